@@ -1,0 +1,175 @@
+Raker-ICE design review
+=======================
+
+The plan was reviewed against the requirements before the specification was
+written, and again when the specification changed it. Each row gives the
+failing case, its severity, the fix now in the specification, and the
+testbench run (``test=NAME``) or flow run that covers it. Testbench runs are
+those of ``design.json``; flow runs are recorded in ``runs/``.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``llr_ready`` falls while the registered ``sense_ready`` is still
+       high, so a beat enters a frozen ingress register and is lost, and on
+       release a beat is sent twice
+     - High
+     - The lane pipeline never stalls. A credit count in the egress buffer
+       admits a sense beat only when a place is free for it, and the store
+       holds 10 beats, derived in the specification (Flow control)
+     - ``test=backpressure``, ``test=workload``
+   * - R2
+     - A fill that no port asked for is dropped, and the waiting head never
+       gets its planes
+     - High
+     - Fill request stream raised at every allocation; the decoder answers
+       only requests
+     - ``test=reuse``
+   * - R3
+     - An erased and reprogrammed neighbor hits an old entry
+     - High
+     - ``INVALIDATE`` command, with marked entries for referenced ones (see
+       C2)
+     - ``test=invalidate``
+   * - R4
+     - A partly dropped or malformed transfer marks a plane valid
+     - High
+     - Write or drop decided at the first beat and held; valid only after
+       exactly 256 beats of one tag and plane; no reallocation during a
+       transfer
+     - ``test=fills``
+   * - R5
+     - A stall after an SRAM read loses the plane word, since the macro
+       drives its output one cycle only
+     - High
+     - Plane buffers capture on their own read strobe, and the pipeline has
+       no stall
+     - ``test=backpressure`` (``llr_ready`` low at each phase of the read
+       period)
+   * - R6
+     - Ports transfer on the first edge of a reset
+     - High
+     - Superseded by C4: ports close on a clock edge before the logic is
+       reset, so no transfer meets logic in reset
+     - ``test=core_reset``, ``test=reg_reset`` (monitors)
+   * - R7
+     - The (s + 1) d^2 stage misses the period
+     - High
+     - Square at edge 3, scale at edge 4
+     - Placed timing of the full block, ``runs/``
+   * - R8
+     - A parameter update is seen half old, half new
+     - Medium
+     - Write-lock bit per set; loads and register writes never interleave
+     - ``test=params``
+   * - R9
+     - The quantizer is biased toward bit 1
+     - Medium
+     - Magnitude rounded to nearest, sign restored, saturation at +-7
+     - ``test=quantizer``, ``model/raker_model.py --self-test``
+   * - R10
+     - Two 408-bit buses share the west lane band
+     - Medium
+     - Active copy and shadow per lane half, loaded over a 64-bit bus
+     - Global route overflow between x = 86 and 172 um, ``runs/``
+   * - R11
+     - The SRAM read run is longer than budgeted
+     - Medium
+     - Centred macro band, plane buffers at the lanes' north edges; figures
+       on the SRAM's typical view are estimates
+     - Placed timing from the east plane-2 ``rd_out`` pins to lane 0,
+       ``runs/``
+   * - R12
+     - The active-set swap enable comes from an unregistered input
+     - Medium
+     - Swap at edge 1 from the sense port register
+     - Input-budget timing from ``sense_valid``, ``runs/``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With ``llr_ready`` only registered, the egress register cannot know in
+       time whether its beat transferred, so a beat is lost or sent twice at
+       full rate. ``fill_req_ready`` has the same fault
+     - High
+     - ``llr_ready`` and ``fill_req_ready`` enable their port registers
+       directly, with ``llr_ready`` at the north centre inside its 534 ps
+       budget
+     - ``test=backpressure``; input budget of ``llr_ready`` in placed timing
+   * - C2
+     - A request accepted after an invalidate command hits the old entry
+       while that entry is still referenced, and each such request extends
+       its life
+     - High
+     - A referenced entry is marked and never hit again; a request for its
+       tag waits at the request port until it is invalidated, then misses
+     - ``test=invalidate``
+   * - C3
+     - A malformed transfer leaves its plane missing with no new request, and
+       the head waits forever
+     - High
+     - A malformed written transfer raises a new fill request for its plane
+     - ``test=fills``
+   * - C4
+     - Output gating by an asynchronously asserted reset moves a handshake
+       output inside the neighbor's setup window
+     - High
+     - Reset assertion is synchronized too; ready, valid and acknowledge
+       registers clear on a clock edge one edge before the logic behind them
+     - ``test=core_reset``, ``test=reg_reset``, ``test=both_reset``
+
+Findings of the specification work
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An entry marked for invalidation before its planes arrive still holds
+       the request that allocated it. If it refused fills, that request would
+       wait forever
+     - High
+     - A marked entry still takes the planes it asked for, and is invalidated
+       once its references drop
+     - ``test=invalidate``
+   * - S2
+     - At power-up both register sides start in an unknown state. If the core
+       leaves reset before the register side's request level is low and
+       synchronized, it performs a spurious register write
+     - Medium
+     - Both resets held together for at least 6 ``reg_clk`` periods
+       (interface, Resets)
+     - ``test=both_reset``
+   * - S3
+     - Two requests in consecutive cycles could both be admitted to the last
+       free entry, because ``req_ready`` is registered
+     - Medium
+     - The request port register holds one request, and ``req_ready`` is
+       high only while it is empty
+     - ``test=reuse``

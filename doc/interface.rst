@@ -1,0 +1,510 @@
+Raker-ICE interface
+===================
+
+Raker-ICE takes soft-sense bins of one TLC wordline slice from the channel
+sequencer and returns three 4-bit LLRs per cell to the LDPC decoder. Where the
+neighbor wordline was programmed later, each cell's level metrics are shifted
+by the neighbor's decoded level, which the decoder supplies as three page
+planes through the fill port. This page gives everything that is visible at
+the ports and registers. Internal structure is in the specification.
+
+Ports
+-----
+
+Every port of the ``clk`` domain is registered inside the block, and every
+output changes only just after a rising edge of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.067 GHz (937 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``req_valid``, ``req_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - Request handshake
+   * - ``req_data``
+     - in
+     - 64
+     - ``clk``
+     - Request word
+   * - ``sense_valid``, ``sense_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - Sense beat handshake
+   * - ``sense_data``
+     - in
+     - 48
+     - ``clk``
+     - Eight 6-bit bins, bin of cell i in bits 6i+5:6i
+   * - ``llr_valid``, ``llr_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - LLR beat handshake
+   * - ``llr_last``
+     - out
+     - 1
+     - ``clk``
+     - Marks beat 2,047 of a slice
+   * - ``llr_data``
+     - out
+     - 96
+     - ``clk``
+     - Eight cells, cell i in bits 12i+11:12i
+   * - ``fill_valid``, ``fill_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - Plane fill handshake
+   * - ``fill_last``
+     - in
+     - 1
+     - ``clk``
+     - Marks the last beat of a transfer
+   * - ``fill_plane``, ``fill_tag``
+     - in
+     - 2, 28
+     - ``clk``
+     - Plane (0 lower, 1 middle, 2 upper) and cache tag of the beat
+   * - ``fill_data``
+     - in
+     - 64
+     - ``clk``
+     - One plane word, bit j is cell 64w + j of word w
+   * - ``fill_req_valid``, ``fill_req_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - Fill request handshake
+   * - ``fill_req_tag``, ``fill_req_planes``
+     - out
+     - 28, 3
+     - ``clk``
+     - Tag and plane mask (bit p asks for plane p)
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - Register clock, 250 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - Register port reset, active low
+   * - ``reg_req``, ``reg_we``
+     - in
+     - 1, 1
+     - ``reg_clk``
+     - Access request and write enable
+   * - ``reg_addr``, ``reg_wdata``
+     - in
+     - 8, 32
+     - ``reg_clk``
+     - Word address and write data
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - ``reg_clk``
+     - Acknowledge and read data
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - test
+     - Scan shift enable and test mode, 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - test
+     - Scan chain ends
+
+A data interface transfers one beat at a rising edge of ``clk`` at which its
+valid and ready are both high. Once the block drives a valid high, it keeps
+the valid and its data unchanged until the beat transfers, unless the core
+reset intervenes. The block does not require this of its neighbors, because
+each input beat is taken only at a transfer.
+
+Requests
+--------
+
+.. list-table:: Request word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 23:0
+     - Target wordline
+     - Not used by the engine
+   * - 47:24
+     - Neighbor wordline
+     - Upper 24 bits of the cache tag
+   * - 51:48
+     - Slice
+     - Lower 4 bits of the cache tag
+   * - 53:52
+     - Parameter set
+     - Set used for every cell of the slice
+   * - 54
+     - Program-order flag
+     - 1 when the neighbor was programmed later
+   * - 63:55
+     - Reserved
+     - Ignored
+
+The cache tag is ``{neighbor, slice}``, 28 bits, the same value that
+``fill_tag`` and ``fill_req_tag`` carry. The engine holds up to eight accepted
+requests and serves them strictly in order of acceptance. ``req_ready`` is
+high for at most one cycle in two, so a request takes at least two cycles.
+
+A request with the flag clear needs no neighbor data and never touches the
+cache. A request with the flag set looks up its tag when it is accepted:
+
+* On a hit it shares the entry that holds the tag.
+* On a miss it takes the least recently used entry that has no reference, no
+  transfer in progress and no pending invalidation. The entry's planes are
+  marked missing, and a fill request for all three planes follows on the
+  ``fill_req_`` stream.
+* With no such entry, ``req_ready`` stays low until one frees.
+
+The queue head starts its slice when its flag is clear or its entry holds all
+three planes, and when its parameter set is loaded (see Parameter sets). Until
+then ``sense_ready`` stays low.
+
+Sense and LLR streams
+---------------------
+
+Each slice is exactly 2,048 sense beats, beat k holding cells 8k to 8k+7. The
+engine counts the beats and starts the next request's slice after beat 2,047,
+so the sequencer must send exactly 2,048 beats per request. The LLR stream
+returns one beat for every sense beat, in the same order, with ``llr_last``
+high on beat 2,047 of each slice.
+
+.. list-table:: LLR field of cell i
+   :header-rows: 1
+
+   * - Bits
+     - Page
+   * - 12i+3:12i
+     - Lower
+   * - 12i+7:12i+4
+     - Middle
+   * - 12i+11:12i+8
+     - Upper
+
+Each LLR is a 4-bit two's complement number from -7 to +7; -8 never appears.
+With both streams unstalled, the LLR beat of a sense beat accepted at edge 0
+is first driven with ``llr_valid`` just after edge 7, and one slice follows
+another with no idle cycle, so a slice takes 2,048 cycles. ``llr_ready`` may
+fall at any time. The engine stores every beat it has accepted and lowers
+``sense_ready`` before its storage can overflow, so no beat is ever lost or
+sent twice.
+
+LLR computation
+---------------
+
+For a cell with bin x (0 to 63) and neighbor level n, the metric of target
+level l (0 to 7) is
+
+.. math::
+
+   m_l = (s_l + 1)\,(x - \mu_{l,n})^2
+
+where :math:`\mu_{l,n}` (6 bits, 0 to 63) and :math:`s_l` (3 bits) come from
+the slice's parameter set. n is 0, the erased column, when the request's flag
+is clear. Otherwise n is the neighbor's level, decoded from bit 64w + j of
+words w of the three planes by the Gray map below. m_l is at most 31,752.
+
+.. list-table:: Gray map (1 is the erased state's value)
+   :header-rows: 1
+
+   * - Level
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Lower page (plane 0)
+     - 1
+     - 1
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1
+   * - Middle page (plane 1)
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+     - 1
+     - 0
+     - 0
+   * - Upper page (plane 2)
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1
+     - 1
+     - 1
+
+For page b, the raw LLR is L = min of m_l over levels whose code has b = 1,
+minus min of m_l over levels whose code has b = 0 (a signed number of at most
+16 bits). With the shift k from ``CONTROL.LLR_SHIFT``, the output is
+
+.. math::
+
+   q = \mathrm{sign}(L)\cdot\min\left(7,\ \left\lfloor (|L| + h) / 2^k \right\rfloor\right),
+   \qquad h = 2^{k-1} \text{ for } k > 0,\ h = 0 \text{ for } k = 0
+
+so the magnitude is rounded to nearest with halves away from zero and the
+quantizer is symmetric about zero.
+
+Cache and fill port
+-------------------
+
+The cache has four entries. Each holds one tag and its three planes of 256
+words. The decoder answers each fill request with one transfer per requested
+plane, in any order and at any later time. A transfer is a run of beats of
+one plane and one tag, ended by the beat with ``fill_last`` high. Beat w of a
+transfer is word w of the plane.
+
+``fill_ready`` is high whenever the core is out of reset, so the fill port
+never waits. At the first beat of a transfer the engine decides to write or to
+drop the whole transfer, and holds that decision until ``fill_last``:
+
+* It writes the transfer when an entry holds the beat's tag and the beat's
+  plane is still missing in that entry.
+* Otherwise it drops the transfer and counts it in ``FILL_DROPPED``. This
+  covers duplicates, tags that no entry holds, and planes already valid.
+
+A written transfer makes its plane valid only if it has exactly 256 beats,
+with ``fill_last`` on beat 255 and the same tag and plane on every beat. Any
+other written transfer is malformed. It is counted in ``FILL_MALFORMED``, its
+plane stays missing, and a new fill request for that plane follows, so a
+waiting slice still completes once a good transfer arrives. Beats past 255
+are never written. A dropped transfer is not checked for its form.
+
+A fill request is raised for every allocation (all three planes) and for every
+malformed written transfer (its plane). The engine keeps one pending request
+per entry and merges further planes into it until it is transferred. Several
+entries' requests go out in round-robin order. A decoder that fills only on
+request therefore sees every plane it must send.
+
+Invalidation
+------------
+
+A write to ``INVALIDATE`` removes one tag, or every tag with ``ALL`` set, for
+use after the neighbor block is erased. An entry with no reference and no
+transfer in progress is invalidated at once. Any other matching entry is
+marked for invalidation: requests already accepted keep using it, it is never
+hit again, and it is invalidated when its last reference drops and its
+transfer ends. A request for a tag held by an entry marked for invalidation is
+held at the request port (``req_ready`` low) until that entry is invalidated,
+and then misses, so it fetches all three planes again. The command has taken
+effect when ``reg_ack`` rises for the write.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Fill beat for the entry being read by the streaming slice
+     - Cannot happen. An entry is read only once all its planes are valid,
+       and a valid plane drops every transfer.
+   * - Transfer that starts while its tag is being allocated
+     - A transfer whose first beat transfers after the fill request for its
+       plane has transferred is written. One whose first beat transfers
+       before that fill request is first driven is dropped when no entry
+       held the tag. Between the two the order is free.
+   * - Allocation while a transfer into the least recently used entry is in
+       progress
+     - That entry is skipped. An entry with a transfer in progress is never
+       reallocated.
+   * - Duplicate transfer, or a tag that no entry holds
+     - Dropped and counted. No state changes.
+   * - Two requests for one missing tag
+     - The second hits the entry allocated for the first and waits for the
+       same planes. One fill request is raised.
+   * - Register write to the parameter set of a queued or streaming slice
+     - A slice uses the values its set had when its shadow load started. A
+       shadow load never starts while the set's lock bit is 1 and never
+       overlaps a register write, so a set rewritten under its lock is seen
+       whole, old or new, by every slice. Without the lock the outcome is
+       free word by word.
+   * - Register write to ``CONTROL.LLR_SHIFT`` during a slice
+     - Takes effect on the beats that reach the quantizer after the write.
+       Change it only while the engine is idle.
+   * - Invalidation of a referenced entry
+     - See Invalidation. Requests accepted before ``reg_ack`` rises for the
+       command may use the old entry; later ones never do.
+   * - Register read of a counter in the cycle it counts
+     - The read returns the value before or after the count; the order is
+       free.
+
+Registers
+---------
+
+The register port uses a four-phase handshake on ``reg_clk``. You drive
+``reg_addr``, ``reg_we`` and ``reg_wdata`` and raise ``reg_req``, and hold
+them until ``reg_ack`` is high. ``reg_rdata`` is valid while ``reg_ack`` is
+high. You then lower ``reg_req``, and the engine lowers ``reg_ack`` after it
+sees ``reg_req`` low. Raise ``reg_req`` again only after ``reg_ack`` is low.
+An access takes several ``reg_clk`` cycles, because it crosses to ``clk``
+and back. Addresses are word addresses. Every access is acknowledged. A read
+of an unmapped address returns 0, and a write to it is ignored.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x524B4943
+     - Block identifier
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0
+     - [3:0] ``LLR_SHIFT``, the quantizer shift k
+   * - 0x02
+     - ``LOCK``
+     - RW
+     - 0
+     - [3:0] write-lock bit of parameter sets 0 to 3
+   * - 0x03
+     - ``INVALIDATE``
+     - WO, reads 0
+     -
+     - [27:0] ``TAG``, [31] ``ALL``
+   * - 0x04
+     - ``STATUS``
+     - RO
+     - 0
+     - [3:0] entry holds a tag, [7:4] entry marked for invalidation,
+       [11:8] requests held (0 to 8), [12] a slice is streaming
+   * - 0x05
+     - ``FILL_DROPPED``
+     - RO, a write clears
+     - 0
+     - [15:0] dropped transfers, saturating
+   * - 0x06
+     - ``FILL_MALFORMED``
+     - RO, a write clears
+     - 0
+     - [15:0] malformed written transfers, saturating
+   * - 0x10 + 16s + w
+     - ``PARAM[s][w]``
+     - RW
+     - none
+     - Word w (0 to 12) of parameter set s (0 to 3)
+
+Parameter sets
+--------------
+
+A parameter set is 408 bits: bits 6(8l + n) + 5 : 6(8l + n) hold
+:math:`\mu_{l,n}`, and bits 384 + 3l + 2 : 384 + 3l hold :math:`s_l`. Word w
+of the register map holds bits 32w + 31 : 32w, and bits 31:24 of word 12 read
+0. The sets are not cleared by any reset, so you must write a set before a
+request names it.
+
+The engine copies a slice's set into a shadow copy, 64 bits a cycle, while the
+previous slice streams, and swaps it in at the slice's first beat. To change a
+set that queued requests name, set its bit in ``LOCK``, write its 13 words,
+and clear the bit. While the bit is set, no slice naming the set starts, and
+requests behind it wait.
+
+Resets
+------
+
+Each reset is asynchronous at its pin and is synchronized to its own clock in
+both directions, so every output changes only just after a clock edge. The
+clock must run while its reset is asserted. Number the rising edges of a
+domain's clock from the first one that samples its reset low (edge 1). An
+edge inside the synchronizer's setup window may or may not count.
+
+* Edges 1 to 3: the ports still work, and beats transferred at these edges are
+  discarded by the reset.
+* Just after edge 3: every ready, valid and acknowledge output of the domain
+  is low.
+* Edge 4: the logic behind the ports is reset.
+
+After the reset pin rises, numbered from the first edge that samples it high,
+the logic leaves reset at edge 4, and ready and valid outputs may rise just
+after edge 4. So no port transfers while the logic behind it is in reset, and
+no output changes inside a neighbor's setup window.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Case
+     - Minimum low time
+     - Reason
+   * - ``rst_n`` alone
+     - 2 ``clk`` periods (1.9 ns, 0.5 ``reg_clk`` period)
+     - One clean sample at the synchronizer; the rest follows by itself
+   * - ``reg_rst_n`` alone
+     - 2 ``reg_clk`` periods (8 ns, 8.5 ``clk`` periods)
+     - As for ``rst_n``
+   * - Both together, and at power-up
+     - 6 ``reg_clk`` periods each (24 ns, 26 ``clk`` periods)
+     - The register side's request must be low and seen by the core side
+       before the core leaves reset, about 4 ``reg_clk`` plus 3 ``clk``
+       periods
+
+A core reset (``rst_n``) empties the request queue, drops every cache entry
+and every pending fill request, ends the fill transfer in progress, and
+discards every sense and LLR beat in flight. ``llr_valid`` and
+``fill_req_valid`` fall even if their beat has not transferred, so the
+decoder must discard a partial slice and repeat any fill request it was
+taking. The sequencer must treat every request and beat that was not answered
+as lost. ``CONTROL``, ``LOCK`` and the counters return to their reset values,
+and the parameter sets are kept. A register access that is waiting on the core side is
+performed again after the core reset ends and is then acknowledged, so a
+write may take effect twice, which is harmless for every register.
+
+A register port reset (``reg_rst_n``) lowers ``reg_ack`` and abandons the
+access in progress. A write that had already crossed to the core may still
+take effect. If ``reg_req`` is still high when the reset ends, the access is
+performed and acknowledged. The core side keeps working.
+
+In ``scan_mode`` the synchronizers are bypassed and each reset pin acts
+directly, as a synchronous reset.
+
+Scan
+----
+
+``scan_mode`` and ``scan_en`` are 0 in functional use. With ``scan_mode`` at
+1, both clock pins take the 100 MHz tester clock. Eight chains run from
+``scan_in[i]`` to ``scan_out[i]``, shifted while ``scan_en`` is 1. The RTL
+ties ``scan_out`` low and the chains are stitched in the layout.

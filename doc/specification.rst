@@ -1,0 +1,386 @@
+Raker-ICE specification
+=======================
+
+Raker-ICE is the wordline interference canceller of a TLC SSD controller. It
+streams soft-sense bins of a 16,384-cell slice and returns LLRs for the
+slice's three pages, correcting every cell for the charge that a
+later-programmed neighbor wordline added. The controller carries two engines,
+each serving four flash channels. Each engine is one flat hardened block in
+ASAP7 at 1.067 GHz (937 ps), with twelve 256x64 SRAM macros. What is visible
+at the ports and registers is given in the interface document. This document
+gives the structure, pipeline, clocking and floorplan that produce it.
+
+The block is built at full size: eight lanes (``LANES`` = 8, accepted from 6
+to 8), four cache entries of three planes each, and four parameter sets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - Request queue
+     - ``raker_queue``
+     - 8-entry in-order FIFO of accepted requests (entry, flag, set)
+   * - Scheduler
+     - ``raker_scheduler``
+     - Request and sense port registers, tag lookup and allocation at
+       acceptance, head dispatch, beat and word counters, cache read
+       schedule, sense admission, shadow load requests
+   * - Neighbor cache
+     - ``raker_cache``
+     - Tags, plane state, reference counts, LRU, invalidation, fill port and
+       write path, fill request stream, 12 ``raker_sram``, 4:1 read mux per
+       plane
+   * - Parameter sets
+     - ``raker_params``
+     - 4 sets x 408 bits of flops, two active copies (west and east lane
+       halves) and their shadows, register write and read port
+   * - Estimation lane
+     - ``raker_lane`` x 8
+     - Beat register, plane buffer, level select, metrics, minima, LLRs,
+       quantizer
+   * - Egress buffer
+     - ``raker_egress``
+     - 10-beat LLR store whose head is the ``llr_`` port register, credit
+       count for sense admission
+   * - Register port
+     - ``raker_regs``
+     - ``reg_clk`` port side, four-phase crossing, core-side registers and
+       counters
+   * - Wrappers
+     - ``raker_sram``, ``raker_clock_gate``, ``raker_sync``,
+       ``raker_reset_sync``
+     - The only modules that name kit cells or macros
+
+``raker_egress`` is a refinement of the plan, which placed the egress buffer
+without naming it. It keeps the port register, the beat store and the credit
+count in one module, because they share one occupancy count.
+
+Pipeline
+--------
+
+Edges are counted from the one at which a sense beat is accepted (edge 0).
+Nothing in the pipeline stalls: a beat moves one stage at every edge, with a
+valid bit, and each stage's registers sit behind a clock gate enabled by that
+valid bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Work in the cycle before it
+   * - 0
+     - Sense port register: bins, valid, first, last, flag, beat phase
+       (k mod 8), buffer half (word mod 2)
+     - Port
+   * - 1
+     - Beat register in each lane; a first beat swaps each active parameter
+       copy with its shadow at this edge
+     - None
+   * - 2
+     - Eight absolute differences, eight scales
+     - Plane bit select, Gray decode of n, eight 8:1 mean selects,
+       subtract, absolute value
+   * - 3
+     - Eight squares d^2, 12 bits
+     - Squares
+   * - 4
+     - Eight metrics (s + 1) d^2, 15 bits
+     - Scale products
+   * - 5
+     - Pairwise minima for each page bit
+     - First compare level
+   * - 6
+     - Three LLRs of 4 bits
+     - Last compare, subtract, rounding shift, saturation
+   * - 7
+     - Egress port register (or the egress store, when the port is busy)
+     - None
+
+The latency is 7 edges of the 9 allowed, with registered ports at both ends.
+Everything a beat needs after level select travels with it, so the last beat
+of one slice and the first beat of the next can use different parameter sets
+in adjacent cycles.
+
+Flow control
+~~~~~~~~~~~~
+
+Because the pipeline never stalls, every accepted sense beat must find room in
+the egress store. ``raker_egress`` keeps a credit count C of free places that
+no beat has claimed. C falls by one at each accepted sense beat and rises by
+one at each LLR transfer. The scheduler sets ``sense_ready`` for the next
+cycle only when C, less a beat accepted at this edge, is at least 1. The beat
+that may arrive in the next cycle then always has a place, whatever
+``llr_ready`` does, so no beat is lost.
+
+For full rate the store must cover the credit loop. A beat accepted at edge t
+reaches the port at edge t + 7 and returns its credit at edge t + 8 at the
+earliest. When the scheduler decides at edge X, beats accepted at edges X - 8
+to X are still counted, which is nine, so one more place is needed for the
+beat of the next cycle: 10 places, the port register and 9 behind it.
+
+``llr_ready`` enables the port register and the store's read side directly,
+since a valid/ready port at one beat a cycle must know in the current cycle
+whether its beat transfers. It arrives 375 ps after the clock at a pin at the
+north centre, which leaves about 530 ps to reach about 100 flops spread over
+the lane row. ``fill_req_ready`` drives the fill request port register the
+same way. Every other input drives only its port register.
+
+Cache reads
+~~~~~~~~~~~
+
+Each SRAM word holds 64 consecutive cells of one plane (bit j is cell 64w +
+j), so lane i uses bits i, 8 + i, ..., 56 + i of every plane word, and each
+read bit goes to one lane only. The three planes of the slice's entry are read
+together, once every 8 beats, through a 4:1 mux per plane.
+
+* The read of word w + 1 is issued (SRAM address and enable registered) at the
+  edge at which beat 8w enters the lane beat registers. The SRAM samples it at
+  the next edge, and each lane captures its 24 bits into the idle half of its
+  double-buffered plane buffer at the edge after that, on its own read strobe.
+  The macro drives its output only in the cycle after a read, so the strobe
+  must not depend on any other event.
+* For word 255 the same rule reads word 0 of the next slice's entry, when that
+  slice is known and its entry is complete. Otherwise the scheduler reads it as
+  soon as it is, and admits the next slice's first beat only after that read
+  has been issued.
+* A slice's reference is dropped when its last beat is accepted, which is
+  after its last read.
+
+Flag-clear slices read nothing. Their beats carry flag 0, and the lanes use
+n = 0.
+
+Parameter sets
+~~~~~~~~~~~~~~
+
+``raker_params`` holds the four sets written by the register port, and for
+each lane half a 408-bit active copy and a 408-bit shadow. The shadows are
+loaded from a set over a 64-bit bus, 7 cycles a set, and both shadows load
+together. At the edge at which a slice's first beat enters the beat registers
+(edge 1), both active copies take their shadows. The enable of that swap comes
+from the sense port register, never from a pin.
+
+The scheduler starts a shadow load when the shadow is free, for the next slice
+to start, once that request is in the queue and its set is not locked. A
+shadow is free from the swap that consumes it. A register write to a set waits
+while a shadow load runs, and a load waits while a register write is in
+progress, so the two never interleave.
+
+Scheduler and admission
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``req_ready`` is a port register. It is high only when the request port
+register is empty and no request is accepted at this edge. The request in the
+port register is looked up in the next cycle, and at the following edge it
+enters the queue with its entry number, or stays in the register while no
+entry can be allocated or while its tag is held by an entry marked for
+invalidation.
+
+``sense_ready`` is a port register. It is set for the next cycle when the
+core is out of reset, the credit test above passes, and the slice that the
+next beat belongs to may stream: its request is in the queue, its entry holds
+all three planes (flag set), its set is in the shadow or already active, and
+its word 0 read has been issued. The beat counter runs 0 to 2,047 and moves to
+the next slice after beat 2,047 with no idle cycle when the next slice is
+ready.
+
+Cache state
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - State of each entry
+     - Width
+   * - Tag valid, tag
+     - 1, 28
+   * - Marked for invalidation
+     - 1
+   * - References (queued requests that use the entry)
+     - 4
+   * - Plane valid, plane missing, fill request pending
+     - 3, 3, 3
+   * - Transfer in progress
+     - 1
+   * - LRU rank
+     - 2
+
+The fill port register accepts a beat at every edge outside reset. A transfer
+state machine takes the write or drop decision at the first beat, from the
+table as it stands, holds it, writes beat w to word w while w is at most 255,
+and at ``fill_last`` either marks the plane valid or treats the transfer as
+malformed. Writes go through registered SRAM controls, one cycle after the
+port register. A plane is written only while it is missing, and an entry is
+read only once all planes are valid, so no macro is read and written in one
+cycle.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+All signals are in the ``clk`` domain unless stated, and all are registered
+at their source unless marked combinational.
+
+.. list-table:: Scheduler to lanes, parameters and egress
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``beat_valid``, ``beat_first``, ``beat_last``, ``beat_flag``
+     - 1 each
+     - Sense port register: beat valid, beat 0, beat 2,047, request flag
+   * - ``beat_bins``
+     - 48
+     - Bins, lane i takes bits 6i+5:6i
+   * - ``beat_phase``, ``beat_half``
+     - 3, 1
+     - Beat number mod 8, word number mod 2
+   * - ``plane_strobe``, ``plane_half``
+     - 1, 1
+     - The plane words are valid in this cycle; capture into this half
+   * - ``plane_word``
+     - 192
+     - ``{plane 2, plane 1, plane 0}`` after the 4:1 muxes, combinational
+       from the macros; lane i takes bits 64p + 8k + i for k = 0 to 7
+   * - ``load_start``, ``load_set``
+     - 1, 2
+     - Start a shadow load of this set (a one-cycle pulse)
+   * - ``beat_accept``
+     - 1
+     - A sense beat transfers at this edge (combinational)
+
+.. list-table:: Other unit signals
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``shadow_full``, ``load_busy``
+     - params, scheduler
+     - Shadow holds a complete set; a load is running
+   * - ``means_west``, ``scales_west``, ``means_east``, ``scales_east``
+     - params, lanes
+     - Active copies, 384 and 24 bits each; lanes 0 to 3 use west
+   * - ``credit_ok``
+     - egress, scheduler
+     - C less ``beat_accept`` is at least 1 (combinational)
+   * - ``lane_valid``, ``lane_last``, ``lane_llr``
+     - lanes, egress
+     - Edge-6 register of each lane: valid, last, 12 bits
+   * - ``llr_shift``
+     - regs, lanes
+     - ``CONTROL.LLR_SHIFT``
+   * - ``lock``
+     - regs, scheduler
+     - ``LOCK``
+   * - ``param_wr_valid``, ``param_wr_ready``, set, word, data
+     - regs, params
+     - Register write to a set word; done at an edge with both high
+   * - ``param_rd_set``, ``param_rd_word``, ``param_rd_data``
+     - regs, params
+     - Register read, data combinational
+   * - ``inval_valid``, ``inval_all``, ``inval_tag``
+     - regs, cache
+     - ``INVALIDATE`` command, one-cycle pulse
+   * - ``fill_dropped``, ``fill_malformed``
+     - cache, regs
+     - One-cycle pulses that count a transfer
+   * - ``entry_valid``, ``entry_marked``, ``queue_count``, ``streaming``
+     - cache, queue, scheduler to regs
+     - ``STATUS`` fields
+
+Clocks and resets
+-----------------
+
+``clk`` clocks everything except the port side of ``raker_regs``, which runs
+on ``reg_clk``. The register crossing is a four-phase handshake: the
+``reg_clk`` side holds address, write flag and data in registers and raises a
+request level; the core side synchronizes it in two flops, captures the held
+fields, performs the access, holds the read data, and raises an acknowledge
+level, which the ``reg_clk`` side synchronizes in two flops before it samples
+the read data. Each side starts a new phase only when the other side's
+synchronized level says so. The synchronizer flops have no reset, so after a
+reset of one side they still show the other side's true level within two
+edges.
+
+Each domain has one ``raker_reset_sync``: three plain flops in a chain that
+sample the reset pin, giving a port reset (low while stage 2 or stage 3 is
+low) and a logic reset (stage 3). Port registers of ready, valid and
+acknowledge outputs clear on the port reset, one edge before the logic behind
+them is reset, and are released with the logic. This replaces the plan's
+asynchronous gating of the port outputs after their flops, because that
+gating moves a handshake output at an arbitrary time inside a neighbor's
+setup window, which the neighbor cannot tolerate when only this block is
+reset. All other registers use the logic reset synchronously, since the ASAP7
+scan flops have no reset pin. The three reset synchronizer flops of each
+domain are the only flops outside the scan chains. In ``scan_mode`` both
+resets are taken from their pins.
+
+The minimum reset lengths and their derivation are in the interface document.
+
+In ``shift`` mode both clock pins carry the 100 MHz tester clock, and timing
+treats them as one clock.
+
+Clock gating and scan
+---------------------
+
+Clock gates are ICG cells behind ``raker_clock_gate``, with the test enable
+on ``scan_en``: one on each lane stage, on the fill registers, on the tags,
+and on each parameter word (storage words of 32 bits, shadow words of 64
+bits, and the active copies). Full scan uses eight chains of equal length,
+stitched by location after placement, from ``scan_in`` on the west edge to
+``scan_out``. The chain that crosses from the ``reg_clk`` tree to the ``clk``
+tree has a lockup latch, and no chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The die is a 4:1 strip with its long axis east to west, between the channel
+sequencers on the south edge and the decoder array on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - North band, 42 um high, centred
+     - 12 macros upright in six facing pairs, plane-major from west to east,
+       pins facing 8 um channels that hold the fill registers and read muxes
+   * - North band, west end
+     - Parameter storage, ``raker_regs``, reset synchronizers
+   * - North band, east end
+     - Fill request logic, room for repair
+   * - South band
+     - Lanes 0 to 7 from west to east, each between its sense pins and its
+       LLR pins; scheduler, queue and egress control at the centre
+
+Request, sense, ``clk`` and ``rst_n`` pins are on the south edge, with bin i
+under lane i. LLR pins are on the north edge, cell i over lane i, with
+``llr_valid``, ``llr_ready`` and ``llr_last`` at the centre. Fill and fill
+request pins are on the north edge over the macro band. The register port,
+``reg_clk``, ``reg_rst_n`` and the scan pins are on the west edge.
+
+Signals use M1 to M7 and power uses M8 and M9 straps over the M1 and M2
+rails. One M6 and M7 track in four belongs to the chip's routing over the
+block. The outline is fixed at RTL freeze from 52% utilization of the
+synthesized cell area plus the macro area.
+
+Timing budgets
+--------------
+
+At the slow corner with 5% OCV, the 937 ps period less 28 ps of setup
+uncertainty leaves 909 ps. The SRAM has a typical view only and takes a 10%
+derate, so its 218 ps clock to output becomes 240 ps. Ports leave 489 ps
+(request, sense) and 534 ps (fill, egress) inside the block. SLVT is held to
+25% of instances, so synthesis maps with RVT and LVT, and SLVT comes only from
+repair. Figures that rest on the SRAM's typical-only view are estimates.
+
+The cache read path runs from the macro through its 4:1 mux and up to about
+270 um of buffered wire to a lane's plane buffer, about 770 ps. It sets the
+floorplan: the macro band is centred, and each plane buffer sits at its lane's
+north edge.
