@@ -27,7 +27,9 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=stalls", "+test=cache", "+test=fills", "+test=invalidate",
+                 "+test=registers", "+test=quantizer", "+test=core_reset", "+test=reg_reset",
+                 "+test=both_resets", "+test=random +seed=1"]
   },
   "spec": "doc/interface.rst",
   "model": "model/raker_model.py",

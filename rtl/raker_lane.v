@@ -1,0 +1,262 @@
+// Estimation lane
+
+module raker_lane (
+  input clk, input rst_n, input scan_en,
+  input beat_valid, input beat_last, input beat_flag,
+  input [5:0] beat_bin, input [2:0] beat_phase, input beat_half,
+  input plane_strobe, input plane_half,
+  input [23:0] plane_bits,
+  input [383:0] means, input [23:0] scales, input [3:0] llr_shift,
+  output lane_valid, output lane_last, output [11:0] lane_llr);
+
+  function [14:0] smaller;
+    input [14:0] first;
+    input [14:0] second;
+    begin
+      smaller = (first < second) ? first : second;
+    end
+  endfunction
+
+  // Gray map, neighbor level of each page code {lower, middle, upper}
+  function [2:0] level_of_code;
+    input [2:0] bits;
+    begin
+      case (bits)
+        3'b111: level_of_code = 3'd0;
+        3'b110: level_of_code = 3'd1;
+        3'b100: level_of_code = 3'd2;
+        3'b000: level_of_code = 3'd3;
+        3'b010: level_of_code = 3'd4;
+        3'b011: level_of_code = 3'd5;
+        3'b001: level_of_code = 3'd6;
+        3'b101: level_of_code = 3'd7;
+      endcase
+    end
+  endfunction
+
+  genvar level;
+  genvar code;
+  genvar stage;
+  genvar page;
+
+  // Stage valid bits
+  reg [6:1] valid;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      valid <= 6'd0;
+    else
+      valid <= {valid[5:1], beat_valid};
+  end
+
+  // Stage clock gates
+  wire [6:1] stage_enable = {valid[5:1], beat_valid};
+  wire [6:1] stage_clk;
+
+  generate
+    for (stage = 1; stage <= 6; stage = stage + 1) begin : gen_stage_gate
+      raker_clock_gate u_gate (
+        .clk(clk),
+        .enable(stage_enable[stage]),
+        .scan_en(scan_en),
+        .gclk(stage_clk[stage])
+      );
+    end
+  endgenerate
+
+  // Beat register
+  reg [5:0] bin_1;
+  reg [2:0] phase_1;
+  reg half_1;
+  reg flag_1;
+  reg last_1;
+
+  always @(posedge stage_clk[1]) begin
+    bin_1 <= beat_bin;
+    phase_1 <= beat_phase;
+    half_1 <= beat_half;
+    flag_1 <= beat_flag;
+    last_1 <= beat_last;
+  end
+
+  // Plane buffer, even and odd words
+  // Each half captures on the read strobe alone, because the macro drives its word for one cycle only.
+  wire even_clk;
+  wire odd_clk;
+  reg [23:0] buffer_even;
+  reg [23:0] buffer_odd;
+
+  raker_clock_gate u_gate_even (
+    .clk(clk),
+    .enable(plane_strobe & ~plane_half),
+    .scan_en(scan_en),
+    .gclk(even_clk)
+  );
+
+  raker_clock_gate u_gate_odd (
+    .clk(clk),
+    .enable(plane_strobe & plane_half),
+    .scan_en(scan_en),
+    .gclk(odd_clk)
+  );
+
+  always @(posedge even_clk)
+    buffer_even <= plane_bits;
+
+  always @(posedge odd_clk)
+    buffer_odd <= plane_bits;
+
+  // Neighbor page bits
+  wire [23:0] buffer_word = half_1 ? buffer_odd : buffer_even;
+  wire [7:0] lower_page = buffer_word[7:0];
+  wire [7:0] middle_page = buffer_word[15:8];
+  wire [7:0] upper_page = buffer_word[23:16];
+  wire lower_bit = lower_page[phase_1];
+  wire middle_bit = middle_page[phase_1];
+  wire upper_bit = upper_page[phase_1];
+
+  // Page code of the neighbor level, or the erased code when the flag is clear
+  // The means are ordered by page code below, so no Gray decode sits on this path.
+  wire [2:0] page_code = {lower_bit, middle_bit, upper_bit} | {3{~flag_1}};
+
+  // Mean select and distance
+  wire [47:0] distance;
+
+  generate
+    for (level = 0; level < 8; level = level + 1) begin : gen_distance
+      wire [47:0] means_by_code;
+
+      for (code = 0; code < 8; code = code + 1) begin : gen_code
+        localparam [2:0] COLUMN = level_of_code(code);
+        assign means_by_code[6 * code +: 6] = means[48 * level + 6 * COLUMN +: 6];
+      end
+
+      wire [5:0] mean = means_by_code[6 * page_code +: 6];
+      wire [5:0] above = bin_1 - mean;
+      wire [5:0] below = mean - bin_1;
+      assign distance[6 * level +: 6] = (bin_1 < mean) ? below : above;
+    end
+  endgenerate
+
+  // Distance register
+  reg [47:0] distance_2;
+  reg [23:0] scale_2;
+  reg last_2;
+
+  always @(posedge stage_clk[2]) begin
+    distance_2 <= distance;
+    scale_2 <= scales;
+    last_2 <= last_1;
+  end
+
+  // Squares
+  wire [95:0] square;
+
+  generate
+    for (level = 0; level < 8; level = level + 1) begin : gen_square
+      wire [11:0] value = {6'd0, distance_2[6 * level +: 6]};
+      assign square[12 * level +: 12] = value * value;
+    end
+  endgenerate
+
+  reg [95:0] square_3;
+  reg [23:0] scale_3;
+  reg last_3;
+
+  always @(posedge stage_clk[3]) begin
+    square_3 <= square;
+    scale_3 <= scale_2;
+    last_3 <= last_2;
+  end
+
+  // Metrics (s + 1) d^2
+  wire [119:0] metric;
+
+  generate
+    for (level = 0; level < 8; level = level + 1) begin : gen_metric
+      wire [14:0] value = {3'd0, square_3[12 * level +: 12]};
+      wire [14:0] weight = {12'd0, scale_3[3 * level +: 3]} + 15'd1;
+      assign metric[15 * level +: 15] = value * weight;
+    end
+  endgenerate
+
+  reg [119:0] metric_4;
+  reg last_4;
+
+  always @(posedge stage_clk[4]) begin
+    metric_4 <= metric;
+    last_4 <= last_3;
+  end
+
+  // Pairwise minima shared between pages
+  wire [14:0] pair_0_1 = smaller(metric_4[0 +: 15], metric_4[15 +: 15]);
+  wire [14:0] pair_0_7 = smaller(metric_4[0 +: 15], metric_4[105 +: 15]);
+  wire [14:0] pair_1_2 = smaller(metric_4[15 +: 15], metric_4[30 +: 15]);
+  wire [14:0] pair_2_7 = smaller(metric_4[30 +: 15], metric_4[105 +: 15]);
+  wire [14:0] pair_3_4 = smaller(metric_4[45 +: 15], metric_4[60 +: 15]);
+  wire [14:0] pair_3_6 = smaller(metric_4[45 +: 15], metric_4[90 +: 15]);
+  wire [14:0] pair_4_5 = smaller(metric_4[60 +: 15], metric_4[75 +: 15]);
+  wire [14:0] pair_5_6 = smaller(metric_4[75 +: 15], metric_4[90 +: 15]);
+
+  // Minima over the levels of each page bit value
+  // Lower is 1 at levels 0, 1, 2, 7; middle at 0, 1, 4, 5; upper at 0, 5, 6, 7.
+  wire [44:0] minimum_one;
+  wire [44:0] minimum_zero;
+
+  assign minimum_one[0 +: 15] = smaller(pair_0_1, pair_2_7);
+  assign minimum_zero[0 +: 15] = smaller(pair_3_4, pair_5_6);
+  assign minimum_one[15 +: 15] = smaller(pair_0_1, pair_4_5);
+  assign minimum_zero[15 +: 15] = smaller(pair_2_7, pair_3_6);
+  assign minimum_one[30 +: 15] = smaller(pair_0_7, pair_5_6);
+  assign minimum_zero[30 +: 15] = smaller(pair_1_2, pair_3_4);
+
+  // Minima register
+  // Both compare levels come before this edge, so that edge 6 holds only the subtract and the quantizer.
+  reg [44:0] minimum_one_5;
+  reg [44:0] minimum_zero_5;
+  reg last_5;
+
+  always @(posedge stage_clk[5]) begin
+    minimum_one_5 <= minimum_one;
+    minimum_zero_5 <= minimum_zero;
+    last_5 <= last_4;
+  end
+
+  // Magnitude bits from k + 3 up saturate the output
+  wire [14:0] saturate_mask = {15{1'b1}} << ({1'b0, llr_shift} + 5'd3);
+
+  // Raw LLR and quantizer
+  wire [11:0] llr;
+
+  generate
+    for (page = 0; page < 3; page = page + 1) begin : gen_quantizer
+      wire [14:0] one = minimum_one_5[15 * page +: 15];
+      wire [14:0] zero = minimum_zero_5[15 * page +: 15];
+      wire negative = one < zero;
+      wire [14:0] magnitude = negative ? zero - one : one - zero;
+
+      // Bits k + 2 to k - 1 of the magnitude, the last one for rounding
+      wire [18:0] padded = {3'd0, magnitude, 1'b0};
+      wire [3:0] scaled = padded[{1'b0, llr_shift} +: 4];
+      wire [3:0] rounded = {1'b0, scaled[3:1]} + {3'd0, scaled[0]};
+      wire saturate = ((magnitude & saturate_mask) != 15'd0) | rounded[3];
+      wire [3:0] size = saturate ? 4'd7 : rounded;
+
+      assign llr[4 * page +: 4] = negative ? 4'd0 - size : size;
+    end
+  endgenerate
+
+  // LLR register
+  reg [11:0] llr_6;
+  reg last_6;
+
+  always @(posedge stage_clk[6]) begin
+    llr_6 <= llr;
+    last_6 <= last_5;
+  end
+
+  assign lane_valid = valid[6];
+  assign lane_last = last_6;
+  assign lane_llr = llr_6;
+
+endmodule

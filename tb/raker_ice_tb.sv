@@ -1,0 +1,2041 @@
+// Raker-ICE top-level testbench
+
+`timescale 1ns/1ps
+
+module raker_ice_tb;
+
+  localparam int BEATS = 2048;
+  localparam int LATENCY = 7;
+  localparam bit [31:0] ID_VALUE = 32'h524B4943;
+
+  localparam bit [7:0] ADDR_ID = 8'h00;
+  localparam bit [7:0] ADDR_CONTROL = 8'h01;
+  localparam bit [7:0] ADDR_LOCK = 8'h02;
+  localparam bit [7:0] ADDR_INVALIDATE = 8'h03;
+  localparam bit [7:0] ADDR_STATUS = 8'h04;
+  localparam bit [7:0] ADDR_DROPPED = 8'h05;
+  localparam bit [7:0] ADDR_MALFORMED = 8'h06;
+
+  // Gray code {upper, middle, lower} of each level
+  localparam bit [2:0] GRAY [8] = '{3'b111, 3'b011, 3'b001, 3'b000, 3'b010, 3'b110, 3'b100, 3'b101};
+
+  // Quantizer edge cases, printed by model/raker_model.py --quantizer-table.
+  // Each case is one parameter set whose column n, at bin QUANT_BIN, gives the
+  // raw LLR QUANT_RAW on page QUANT_PAGE and the cell field QUANT_FIELD.
+  localparam int QUANT_CASES = 17;
+  localparam int QUANT_SHIFT [QUANT_CASES] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 14, 15};
+  localparam bit [31:0] QUANT_WORDS [17][13] = '{
+    '{32'h0003ffc0, 32'hf3c00000, 32'h00000003, 32'h0003fff8, 32'hffc002b0, 32'h00000003, 32'h00e3ffc0, 32'h0fc00000, 32'h01f9c000, 32'h3003fffa, 32'hf4c00000, 32'hfc092bff, 32'h0007ffff},
+    '{32'h3ffff000, 32'hf0000000, 32'ha7fa88ff, 32'h3f2ff000, 32'hffc003f0, 32'h03f03fff, 32'hbffdd03e, 32'hf00003f9, 32'ha3f03f2d, 32'h09fff000, 32'hf03e03f0, 32'h03f03fff, 32'h00ffefcf},
+    '{32'hc0fff000, 32'hf524000f, 32'h7c0e40ff, 32'h80100900, 32'hf00002a0, 32'h000fc0ff, 32'hc01bf000, 32'hf023000f, 32'ha2afc0ff, 32'hc0fff000, 32'hf000000f, 32'h000fffff, 32'h00ffff07},
+    '{32'h00ffffc0, 32'h7ffffff4, 32'hfddfc0fd, 32'heb0d3280, 32'hffc0ffff, 32'h03ffecff, 32'hc0fff280, 32'hffc0ffff, 32'hfff4400f, 32'hc0ffffc0, 32'hffc0fdcf, 32'hffffc0ff, 32'h003ffe3f},
+    '{32'hc0000000, 32'h000003ff, 32'h03ffc0fc, 32'hc0fc0000, 32'h000003ff, 32'h03ffc0fc, 32'h7eff6ff1, 32'h7032add8, 32'h01cfc0ff, 32'h40fc0000, 32'h000003f6, 32'hbffffffc, 32'h00fc0fff},
+    '{32'hc0fff340, 32'hffc0026f, 32'h00db745f, 32'hc0ffffff, 32'hf3c003ff, 32'hd7fff3ff, 32'hc0ffffc0, 32'h0fc003ff, 32'hcfffc0fc, 32'hc05fffc0, 32'hffc003fa, 32'h03ffc0ff, 32'h00ffaff7},
+    '{32'h3f03f0c0, 32'hffc0fff0, 32'h53f00003, 32'h3f03ffc0, 32'hffc0fc00, 32'hfff03f9f, 32'h7f000fc0, 32'hf12dffff, 32'hfedf3f03, 32'h3fafffc0, 32'hfff663f0, 32'hfff03f03, 32'h00fc7fff},
+    '{32'h00029fc0, 32'h0fc003f0, 32'hfff00000, 32'h2d00052c, 32'h0fc0fd80, 32'hfff00000, 32'hc0a17aa1, 32'h0fc0ffff, 32'hfff02500, 32'h00000fc0, 32'h0fc0fdc0, 32'hfff000a4, 32'h00ff8fef},
+    '{32'hff000dbf, 32'h003ffc0f, 32'hfc0fffe4, 32'hff02f03f, 32'h0fbffc0f, 32'hfc0fff00, 32'hff00003f, 32'h003fffdf, 32'h000fff00, 32'h8702703f, 32'h0000fc00, 32'hfe6458e0, 32'h0003ffff},
+    '{32'hff000540, 32'h0fc0ffff, 32'h4fffd600, 32'hff000fc0, 32'h0fc0fc3f, 32'hffffffa8, 32'hffbb7fff, 32'h0fc0ffff, 32'hffffff00, 32'hd801c940, 32'h0fc0fc5f, 32'h8ff03f00, 32'h00e1ffff},
+    '{32'h3f68003c, 32'hf41c0240, 32'h03f980ff, 32'h3ffff000, 32'hf00003f0, 32'ha9c03fff, 32'hff6ffc40, 32'hf000aff1, 32'h03f03fff, 32'h3ffff000, 32'hf00003f0, 32'h03f03fff, 32'h00ff8fc7},
+    '{32'h1d000ff4, 32'h0fc00000, 32'h00000000, 32'h00000fc0, 32'h0c800000, 32'h000fc000, 32'h00038fc0, 32'h0fc00340, 32'hfc000000, 32'hd3fedf24, 32'h0fc0029b, 32'h00000000, 32'h00e17fff},
+    '{32'h80000011, 32'h00000009, 32'h00000000, 32'h3f004880, 32'h000077f0, 32'h03d000fc, 32'h80000000, 32'h0000000d, 32'h00000000, 32'h00010000, 32'h0889a400, 32'h00000000, 32'h00ffffbf},
+    '{32'hc1fcdfff, 32'h0007fc0f, 32'h171403fc, 32'hfffc0fff, 32'h0ffffc0f, 32'hfc033f00, 32'hfffedfff, 32'h0ffffc0f, 32'hfd1ffffc, 32'hfffc0fe8, 32'h0fff980f, 32'hfc0ffffc, 32'h00fffe87},
+    '{32'hffffffe0, 32'hffc003ff, 32'h03ffe4ff, 32'hfffcf5c0, 32'hffc003ff, 32'h03ffffff, 32'hffffffc0, 32'hfdc003ff, 32'h03ffffff, 32'h8dfc4fc0, 32'hffc0fc08, 32'h03ff7f7f, 32'h0083ffff},
+    '{32'h00ffffc0, 32'hffc603f0, 32'h021e734f, 32'h00fff222, 32'hffc003f0, 32'habf013d3, 32'h00fdafc0, 32'hffc003f0, 32'h03f000ff, 32'h00fffa00, 32'hafc0abf6, 32'h03c000fd, 32'h009f6f87},
+    '{32'h3f03ffc0, 32'hffc0fff0, 32'h03f03f93, 32'h3d13ffc0, 32'hffef03f0, 32'h03f03f03, 32'h3f014480, 32'hffef000f, 32'h03f7bf03, 32'h1d03ffc0, 32'h958003f0, 32'h03f03f00, 32'h00fd0fff}
+  };
+  localparam int QUANT_BIN [17][8] = '{
+    '{57, 16, 0, 52, 60, 41, 37, 63},
+    '{63, 63, 30, 11, 9, 33, 0, 40},
+    '{35, 49, 0, 5, 63, 19, 43, 45},
+    '{63, 11, 22, 2, 44, 17, 28, 0},
+    '{42, 63, 62, 0, 63, 21, 29, 47},
+    '{63, 13, 0, 24, 39, 14, 26, 53},
+    '{60, 3, 0, 40, 0, 61, 12, 23},
+    '{50, 7, 52, 41, 40, 63, 28, 0},
+    '{0, 60, 55, 57, 23, 1, 55, 0},
+    '{63, 8, 45, 36, 21, 0, 2, 25},
+    '{60, 48, 0, 26, 0, 39, 24, 42},
+    '{36, 31, 62, 63, 48, 47, 58, 63},
+    '{45, 35, 37, 63, 63, 62, 32, 62},
+    '{8, 0, 45, 0, 0, 13, 49, 6},
+    '{48, 7, 21, 31, 30, 2, 0, 63},
+    '{51, 8, 27, 20, 51, 56, 1, 49},
+    '{47, 21, 3, 52, 13, 41, 0, 63}
+  };
+  localparam int QUANT_PAGE [17][8] = '{
+    '{0, 1, 2, 0, 0, 1, 0, 1},
+    '{1, 2, 2, 2, 1, 0, 1, 2},
+    '{0, 1, 2, 0, 0, 1, 1, 2},
+    '{0, 0, 1, 1, 0, 0, 2, 1},
+    '{2, 0, 2, 1, 2, 1, 2, 2},
+    '{2, 2, 1, 2, 1, 1, 2, 2},
+    '{0, 0, 0, 2, 1, 2, 2, 2},
+    '{1, 1, 0, 0, 2, 2, 0, 1},
+    '{1, 1, 2, 1, 0, 0, 2, 2},
+    '{0, 0, 2, 1, 1, 2, 2, 1},
+    '{2, 0, 1, 0, 2, 0, 1, 1},
+    '{0, 2, 2, 2, 0, 2, 1, 0},
+    '{1, 2, 2, 2, 0, 2, 0, 0},
+    '{0, 0, 2, 2, 2, 1, 0, 2},
+    '{2, 1, 2, 1, 1, 0, 2, 1},
+    '{1, 2, 0, 1, 1, 2, 1, 2},
+    '{2, 0, 1, 1, 0, 2, 0, 1}
+  };
+  localparam int QUANT_RAW [17][8] = '{
+    '{6, -1, -31752, -7, 1, 7, 0, 31752},
+    '{-1, 31752, 1, 0, 2, -13, -31752, -2},
+    '{1, -4, 31752, -3, -31752, -1, 3, 4},
+    '{-31752, -7, -1, 7, 1, 8, -8, 31752},
+    '{15, 31752, -15, -31752, -1, 16, 1, -16},
+    '{31752, -32, -31752, 1, 31, -1, -31, 32},
+    '{63, -1, 31752, 64, -31752, 1, -63, -64},
+    '{1, -127, 127, -1, -128, 31752, 128, -31752},
+    '{31752, 256, -256, -1, -255, 255, 1, -31752},
+    '{31752, 511, -511, 512, -1, -31752, 1, -512},
+    '{-1024, 1023, -31752, -1, 31752, -1023, 1024, 1},
+    '{2048, -2047, 1, -31752, 2047, -2048, -1, 31752},
+    '{-4096, 1, -4095, 31752, -31752, 4096, -1, 4095},
+    '{-8191, -31752, 8192, 31752, -1, 1, -8192, 8191},
+    '{-16384, 16384, 1, 8192, -1, 16381, -31752, 31752},
+    '{2, 8192, -2, -8191, -8192, 8191, -16381, 0},
+    '{0, -1, 1, -16384, 16384, 2, 31752, -31752}
+  };
+  localparam bit [11:0] QUANT_FIELD [17][8] = '{
+    '{12'ha76, 12'h1f9, 12'h997, 12'h979, 12'h971, 12'h979, 12'h000, 12'h979},
+    '{12'h1f1, 12'h777, 12'h197, 12'h000, 12'hf11, 12'h799, 12'h999, 12'hf91},
+    '{12'h090, 12'h7f9, 12'h779, 12'h71f, 12'h979, 12'h709, 12'h11f, 12'h19f},
+    '{12'h799, 12'h71f, 12'h709, 12'h11f, 12'h770, 12'h991, 12'hf11, 12'h777},
+    '{12'h197, 12'h797, 12'hf97, 12'h999, 12'h000, 12'hf17, 12'h097, 12'hf1f},
+    '{12'h779, 12'hfff, 12'h997, 12'h000, 12'h711, 12'h000, 12'hf99, 12'h117},
+    '{12'h9f1, 12'h990, 12'h797, 12'h177, 12'h799, 12'h097, 12'hff1, 12'hf11},
+    '{12'h700, 12'h7f1, 12'h191, 12'h000, 12'hff1, 12'h797, 12'hf71, 12'h999},
+    '{12'h979, 12'h111, 12'hf71, 12'h009, 12'h97f, 12'h971, 12'h000, 12'h997},
+    '{12'h797, 12'h911, 12'hf17, 12'h217, 12'h000, 12'h979, 12'h070, 12'h1fe},
+    '{12'hf9c, 12'h791, 12'hc9c, 12'h090, 12'h79c, 12'h79f, 12'h111, 12'h702},
+    '{12'hb11, 12'hf14, 12'h007, 12'h967, 12'h911, 12'hf37, 12'h007, 12'h9e7},
+    '{12'hefe, 12'h02e, 12'hf21, 12'h777, 12'h779, 12'h1a1, 12'h000, 12'hf71},
+    '{12'h1ff, 12'h4fc, 12'h1f0, 12'h400, 12'h0fc, 12'h200, 12'h1ff, 12'h1ff},
+    '{12'hf00, 12'h010, 12'h010, 12'hf10, 12'h000, 12'he21, 12'he21, 12'he21},
+    '{12'h10f, 12'h10f, 12'h000, 12'h100, 12'h1ff, 12'h000, 12'h1fe, 12'h000},
+    '{12'h001, 12'h000, 12'h000, 12'h0f0, 12'h001, 12'h000, 12'h0f1, 12'h0f0}
+  };
+
+  // Ports
+  logic clk = 0;
+  logic reg_clk = 0;
+  logic rst_n = 0;
+  logic reg_rst_n = 0;
+  logic req_valid = 0;
+  logic [63:0] req_data = 0;
+  wire req_ready;
+  logic sense_valid = 0;
+  logic [47:0] sense_data = 0;
+  wire sense_ready;
+  wire llr_valid;
+  wire llr_last;
+  wire [95:0] llr_data;
+  logic llr_ready = 0;
+  logic fill_valid = 0;
+  logic fill_last = 0;
+  logic [1:0] fill_plane = 0;
+  logic [27:0] fill_tag = 0;
+  logic [63:0] fill_data = 0;
+  wire fill_ready;
+  wire fill_req_valid;
+  wire [27:0] fill_req_tag;
+  wire [2:0] fill_req_planes;
+  logic fill_req_ready = 0;
+  logic reg_req = 0;
+  logic reg_we = 0;
+  logic [7:0] reg_addr = 0;
+  logic [31:0] reg_wdata = 0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  logic scan_en = 0;
+  logic scan_mode = 0;
+  logic [7:0] scan_in = 0;
+  wire [7:0] scan_out;
+
+  raker_ice dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .sense_valid(sense_valid),
+    .sense_ready(sense_ready),
+    .sense_data(sense_data),
+    .llr_valid(llr_valid),
+    .llr_ready(llr_ready),
+    .llr_last(llr_last),
+    .llr_data(llr_data),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_last(fill_last),
+    .fill_plane(fill_plane),
+    .fill_tag(fill_tag),
+    .fill_data(fill_data),
+    .fill_req_valid(fill_req_valid),
+    .fill_req_ready(fill_req_ready),
+    .fill_req_tag(fill_req_tag),
+    .fill_req_planes(fill_req_planes),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 0.937;
+  real clk_high_ns = 0.468;
+  real clk_low_ns = 0.469;
+  real core_skew_ns = 0.2;
+  real reg_skew_ns = 1.0;
+  real reg_phase_ns = 0.0;
+  real clk_rise_time = 0.0;
+  real reg_rise_time = 0.0;
+  bit finished = 0;
+
+  function automatic void fail(string message);
+    if (!finished) begin
+      finished = 1;
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    if (!finished)
+      $display("%11.3f ns  %s", $realtime, message);
+  endfunction
+
+  // Neighbor plane data
+  longint unsigned data_salt = 0;
+
+  function automatic longint unsigned mix(longint unsigned value);
+    value = value + 64'h9E3779B97F4A7C15;
+    value = (value ^ (value >> 30)) * 64'hBF58476D1CE4E5B9;
+    value = (value ^ (value >> 27)) * 64'h94D049BB133111EB;
+    return value ^ (value >> 31);
+  endfunction
+
+  function automatic bit [63:0] plane_word(bit [27:0] tag, int version, int plane, int word);
+    bit [13:0] version_bits = version[13:0];
+    bit [1:0] plane_bits = plane[1:0];
+    bit [7:0] word_bits = word[7:0];
+    return mix(data_salt ^ {tag, version_bits, plane_bits, word_bits, 12'h5a5});
+  endfunction
+
+  // Bench copy of the LLR computation
+  int level_of_code [8];
+
+  function automatic int mean_of(bit [407:0] set, int level, int column);
+    return int'(set[6 * (8 * level + column) +: 6]);
+  endfunction
+
+  function automatic int scale_of(bit [407:0] set, int level);
+    return int'(set[384 + 3 * level +: 3]);
+  endfunction
+
+  function automatic int page_llr(int metric [8], int page);
+    int best_one = 1 << 30;
+    int best_zero = 1 << 30;
+    for (int level = 0; level < 8; level++) begin
+      if (GRAY[level][page]) begin
+        if (metric[level] < best_one) best_one = metric[level];
+      end else begin
+        if (metric[level] < best_zero) best_zero = metric[level];
+      end
+    end
+    return best_one - best_zero;
+  endfunction
+
+  function automatic void cell_metrics(bit [407:0] set, int x, int column, output int metric [8]);
+    for (int level = 0; level < 8; level++) begin
+      int distance = x - mean_of(set, level, column);
+      metric[level] = (scale_of(set, level) + 1) * distance * distance;
+    end
+  endfunction
+
+  function automatic int raw_llr(bit [407:0] set, int x, int column, int page);
+    int metric [8];
+    cell_metrics(set, x, column, metric);
+    return page_llr(metric, page);
+  endfunction
+
+  function automatic bit [3:0] quantize(int raw, int shift);
+    int magnitude = raw < 0 ? -raw : raw;
+    int half = shift > 0 ? 1 << (shift - 1) : 0;
+    int level = (magnitude + half) >>> shift;
+    if (level > 7) level = 7;
+    if (raw < 0) level = -level;
+    return level[3:0];
+  endfunction
+
+  function automatic bit [11:0] cell_field(bit [407:0] set, int x, int column, int shift);
+    int metric [8];
+    bit [11:0] field;
+    cell_metrics(set, x, column, metric);
+    for (int page = 0; page < 3; page++)
+      field[4 * page +: 4] = quantize(page_llr(metric, page), shift);
+    return field;
+  endfunction
+
+  function automatic bit [407:0] quant_set(int index);
+    bit [407:0] value = 0;
+    for (int word = 0; word < 13; word++) begin
+      bit [31:0] data = QUANT_WORDS[index][word];
+      if (word < 12)
+        value[32 * word +: 32] = data;
+      else
+        value[384 +: 24] = data[23:0];
+    end
+    return value;
+  endfunction
+
+  // Parameter set versions, each 408 bits as the register map lays them out
+  bit [407:0] param_versions [$];
+  int param_current [4];
+  int param_previous [4];
+  bit param_window [4];
+
+  // Neighbor data versions per tag; a version changes only with an invalidation
+  int tag_version [bit [27:0]];
+  int tag_previous [bit [27:0]];
+  bit tag_window [bit [27:0]];
+  bit requested_tag [bit [27:0]];
+  int fill_request_count [bit [27:0]];
+
+  function automatic int version_of(bit [27:0] tag);
+    return tag_version.exists(tag) ? tag_version[tag] : 0;
+  endfunction
+
+  class Slice;
+    int id;
+    bit flag;
+    bit [1:0] set;
+    bit [27:0] tag;
+    int shift;
+    int quant_case;
+    int param_options [$];
+    int data_options [$];
+    bit alive [$];
+    int sent;
+    int received;
+    longint accept_edge;
+    longint last_sense_edge;
+    longint first_llr_edge;
+
+    function new();
+      id = 0;
+      flag = 0;
+      set = 0;
+      tag = 0;
+      shift = 0;
+      quant_case = -1;
+      sent = 0;
+      received = 0;
+      accept_edge = 0;
+      last_sense_edge = 0;
+      first_llr_edge = 0;
+    endfunction
+  endclass
+
+  function automatic void add_param_option(Slice slice, int version);
+    bit grown [$];
+    for (int p = 0; p <= slice.param_options.size(); p++)
+      for (int d = 0; d < slice.data_options.size(); d++)
+        grown.push_back(p < slice.param_options.size() ? slice.alive[p * slice.data_options.size() + d] : 1'b1);
+    slice.param_options.push_back(version);
+    slice.alive = grown;
+  endfunction
+
+  function automatic void add_data_option(Slice slice, int version);
+    bit grown [$];
+    int width = slice.data_options.size();
+    for (int p = 0; p < slice.param_options.size(); p++)
+      for (int d = 0; d <= width; d++)
+        grown.push_back(d < width ? slice.alive[p * width + d] : 1'b1);
+    slice.data_options.push_back(version);
+    slice.alive = grown;
+  endfunction
+
+  function automatic bit [95:0] expected_beat(Slice slice, int param_version, int data_version,
+                                              int index, bit [47:0] bin_word);
+    bit [407:0] set = param_versions[param_version];
+    bit [63:0] lower = 0;
+    bit [63:0] middle = 0;
+    bit [63:0] upper = 0;
+    bit [95:0] beat;
+    if (slice.flag) begin
+      lower = plane_word(slice.tag, data_version, 0, index / 8);
+      middle = plane_word(slice.tag, data_version, 1, index / 8);
+      upper = plane_word(slice.tag, data_version, 2, index / 8);
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      int position = 8 * (index % 8) + lane;
+      int column = slice.flag ? level_of_code[{upper[position], middle[position], lower[position]}] : 0;
+      beat[12 * lane +: 12] = cell_field(set, int'(bin_word[6 * lane +: 6]), column, slice.shift);
+    end
+    return beat;
+  endfunction
+
+  // Sequencer, decoder and sink settings
+  int request_gap_percent = 0;
+  int sense_gap_percent = 0;
+  int fill_request_ready_percent = 100;
+  int fill_gap_percent = 0;
+  int fill_delay_max = 16;
+  bit decoder_manual = 0;
+  int llr_random_permille = 0;
+  int llr_long_permille = 0;
+  bit llr_phase_drops = 0;
+
+  // Sequencer state
+  bit [63:0] request_words [$];
+  int request_cases [$];
+  int presented_case = -1;
+  int offer_high_run = 0;
+  Slice slices [$];
+  Slice sense_todo [$];
+  Slice accepted_slices [$];
+  int next_slice_id = 0;
+  int current_shift = 0;
+  bit [3:0] lock_bits = 0;
+
+  // Beats between the sense and LLR ports
+  Slice inflight_slice [$];
+  int inflight_index [$];
+  bit [47:0] inflight_bins [$];
+  longint inflight_edge [$];
+  bit inflight_clean [$];
+  bit llr_clean = 1;
+  bit llr_head_seen = 0;
+  longint llr_head_edge = 0;
+  bit llr_head_clean = 0;
+  int latency_max = 0;
+  int latency_count = 0;
+  longint slice_start_edges [$];
+  bit sense_stall_phase [8];
+  bit llr_drop_phase [8];
+  int llr_boundary_drops = 0;
+  int quant_hits [QUANT_CASES][8];
+
+  // Decoder state
+  class Transfer;
+    bit [27:0] tag;
+    int plane;
+    int version;
+    int beats;
+    int change_at;
+    bit [27:0] other_tag;
+    int other_plane;
+    bit garbage;
+    longint due;
+
+    function new();
+      tag = 0;
+      plane = 0;
+      version = 0;
+      beats = 256;
+      change_at = -1;
+      other_tag = 0;
+      other_plane = 0;
+      garbage = 0;
+      due = 0;
+    endfunction
+  endclass
+
+  Transfer fill_queue [$];
+  Transfer fill_pending [$];
+  Transfer fill_active;
+  bit fill_busy = 0;
+  int fill_beat = 0;
+  bit [27:0] fill_request_tags [$];
+  bit [2:0] fill_request_planes [$];
+  bit [27:0] fill_offer_tags [$];
+  longint fill_offer_edges [$];
+  int expected_dropped = 0;
+  int expected_malformed = 0;
+
+  // Core clock domain sample state
+  longint core_edge = 0;
+  int core_low_run = 0;
+  int core_high_run = 1000;
+  longint core_first_low = 0;
+  bit core_discard = 1;
+  bit core_quiet = 0;
+  bit core_open_next = 0;
+  int core_resets = 0;
+  bit req_fire = 0;
+  bit sense_fire = 0;
+  bit fill_fire = 0;
+  bit fill_req_fire = 0;
+  bit previous_discard = 1;
+  bit previous_llr_valid = 0;
+  bit previous_llr_ready = 0;
+  bit previous_llr_last = 0;
+  bit [95:0] previous_llr_data = 0;
+  bit previous_fill_req_valid = 0;
+  bit previous_fill_req_ready = 0;
+  bit [27:0] previous_fill_req_tag = 0;
+  bit [2:0] previous_fill_req_planes = 0;
+  int accepted_count = 0;
+  int sense_count = 0;
+  int llr_count = 0;
+
+  // Register clock domain sample state
+  longint reg_edge = 0;
+  int reg_low_run = 0;
+  int reg_high_run = 1000;
+  longint reg_first_low = 0;
+  bit reg_discard = 1;
+  bit reg_quiet = 0;
+  bit reg_open_next = 0;
+  int reg_resets = 0;
+  bit reg_ack_seen = 0;
+  bit [31:0] reg_rdata_seen = 0;
+  bit previous_reg_discard = 1;
+  bit previous_reg_ack = 0;
+  bit previous_reg_req = 0;
+  bit [31:0] previous_reg_rdata = 0;
+  bit reg_acked = 0;
+  int reg_busy = 0;
+
+  // Outputs change only just after an edge of their own clock
+  always @(req_ready or sense_ready or llr_valid or llr_last or llr_data or fill_ready
+           or fill_req_valid or fill_req_tag or fill_req_planes)
+    if (core_edge > 0 && $realtime != clk_rise_time)
+      fail($sformatf("core output changed %0.3f ns after the clk edge", $realtime - clk_rise_time));
+
+  always @(reg_ack or reg_rdata)
+    if (reg_edge > 0 && $realtime != reg_rise_time)
+      fail($sformatf("register output changed %0.3f ns after the reg_clk edge", $realtime - reg_rise_time));
+
+  // Flush every model of the core side at the first edge of a core reset
+  function automatic void flush_core();
+    request_words.delete();
+    request_cases.delete();
+    slices.delete();
+    sense_todo.delete();
+    inflight_slice.delete();
+    inflight_index.delete();
+    inflight_bins.delete();
+    inflight_edge.delete();
+    inflight_clean.delete();
+    llr_clean = 1;
+    llr_head_seen = 0;
+    fill_queue.delete();
+    fill_pending.delete();
+    fill_busy = 0;
+    requested_tag.delete();
+    expected_dropped = 0;
+    expected_malformed = 0;
+    current_shift = 0;
+    lock_bits = 0;
+    for (int set = 0; set < 4; set++) param_window[set] = 0;
+  endfunction
+
+  function automatic void accept_request();
+    Slice slice = new();
+    slice.id = next_slice_id++;
+    slice.flag = req_data[54];
+    slice.set = req_data[53:52];
+    slice.tag = {req_data[47:24], req_data[51:48]};
+    slice.shift = current_shift;
+    slice.quant_case = presented_case;
+    slice.accept_edge = core_edge;
+    slice.param_options.push_back(param_current[slice.set]);
+    if (param_window[slice.set]) slice.param_options.push_front(param_previous[slice.set]);
+    slice.data_options.push_back(slice.flag ? version_of(slice.tag) : 0);
+    if (slice.flag && tag_window.exists(slice.tag) && tag_window[slice.tag])
+      slice.data_options.push_front(tag_previous[slice.tag]);
+    repeat (slice.param_options.size() * slice.data_options.size()) slice.alive.push_back(1'b1);
+    if (slice.flag) requested_tag[slice.tag] = 1;
+    slices.push_back(slice);
+    sense_todo.push_back(slice);
+    accepted_slices.push_back(slice);
+    accepted_count++;
+  endfunction
+
+  function automatic void accept_sense();
+    Slice slice;
+    if (sense_todo.size() == 0) begin
+      fail("sense beat accepted with no request outstanding");
+      return;
+    end
+    slice = sense_todo[0];
+    inflight_slice.push_back(slice);
+    inflight_index.push_back(slice.sent);
+    inflight_bins.push_back(sense_data);
+    inflight_edge.push_back(core_edge);
+    inflight_clean.push_back(llr_clean);
+    if (slice.quant_case >= 0) begin
+      bit [63:0] lower = plane_word(slice.tag, slice.data_options[0], 0, slice.sent / 8);
+      bit [63:0] middle = plane_word(slice.tag, slice.data_options[0], 1, slice.sent / 8);
+      bit [63:0] upper = plane_word(slice.tag, slice.data_options[0], 2, slice.sent / 8);
+      for (int lane = 0; lane < 8; lane++) begin
+        int position = 8 * (slice.sent % 8) + lane;
+        int column = level_of_code[{upper[position], middle[position], lower[position]}];
+        if (int'(sense_data[6 * lane +: 6]) == QUANT_BIN[slice.quant_case][column])
+          quant_hits[slice.quant_case][column]++;
+      end
+    end
+    slice.sent++;
+    sense_count++;
+    if (slice.sent == BEATS) begin
+      slice.last_sense_edge = core_edge;
+      void'(sense_todo.pop_front());
+    end
+  endfunction
+
+  function automatic string describe(Slice slice);
+    if (!slice.flag) return $sformatf("slice %0d (flag 0, set %0d, shift %0d)", slice.id, slice.set, slice.shift);
+    return $sformatf("slice %0d (flag 1, set %0d, tag 0x%07h, shift %0d)", slice.id, slice.set, slice.tag, slice.shift);
+  endfunction
+
+  function automatic void check_llr_beat();
+    Slice slice = inflight_slice[0];
+    int index = inflight_index[0];
+    bit [47:0] bin_word = inflight_bins[0];
+    int width = slice.data_options.size();
+    int alive_count = 0;
+    bit [95:0] first_expected = 0;
+    bit have_expected = 0;
+    if (llr_last !== (index == BEATS - 1))
+      fail($sformatf("%s beat %0d: llr_last is %0b", describe(slice), index, llr_last));
+    for (int p = 0; p < slice.param_options.size(); p++) begin
+      for (int d = 0; d < width; d++) begin
+        if (slice.alive[p * width + d]) begin
+          bit [95:0] beat = expected_beat(slice, slice.param_options[p], slice.data_options[d], index, bin_word);
+          if (!have_expected) begin
+            first_expected = beat;
+            have_expected = 1;
+          end
+          if (beat == llr_data)
+            alive_count++;
+          else
+            slice.alive[p * width + d] = 0;
+        end
+      end
+    end
+    if (alive_count == 0) begin
+      string cells = "";
+      for (int lane = 0; lane < 8; lane++)
+        if (first_expected[12 * lane +: 12] != llr_data[12 * lane +: 12])
+          cells = {cells, $sformatf(" cell %0d bin %0d expected %03h seen %03h;", 8 * index + lane,
+                                    bin_word[6 * lane +: 6], first_expected[12 * lane +: 12], llr_data[12 * lane +: 12])};
+      fail($sformatf("%s beat %0d: expected %024h, seen %024h:%s", describe(slice), index,
+                     first_expected, llr_data, cells));
+    end
+    if (index == 0) begin
+      slice.first_llr_edge = core_edge;
+      slice_start_edges.push_back(core_edge);
+    end
+    slice.received++;
+    llr_count++;
+    if (slice.received == BEATS) begin
+      string used = "";
+      for (int p = 0; p < slice.param_options.size(); p++)
+        for (int d = 0; d < width; d++)
+          if (slice.alive[p * width + d])
+            used = {used, $sformatf(" params v%0d", slice.param_options[p]),
+                    slice.flag ? $sformatf(" data v%0d", slice.data_options[d]) : ""};
+      note($sformatf("%s complete, 2048 beats match,%s", describe(slice), used));
+      if (slices.size() == 0 || slices[0] != slice)
+        fail($sformatf("%s completed out of order", describe(slice)));
+      else
+        void'(slices.pop_front());
+    end
+  endfunction
+
+  function automatic void take_fill_request();
+    bit [27:0] tag = fill_req_tag;
+    if (fill_req_planes == 0)
+      fail($sformatf("fill request for tag 0x%07h names no plane", tag));
+    if (!requested_tag.exists(tag))
+      fail($sformatf("fill request for tag 0x%07h, which no flagged request named since reset", tag));
+    fill_request_count[tag] = fill_request_count.exists(tag) ? fill_request_count[tag] + 1 : 1;
+    fill_request_tags.push_back(tag);
+    fill_request_planes.push_back(fill_req_planes);
+    if (!decoder_manual) begin
+      for (int plane = 0; plane < 3; plane++) begin
+        if (fill_req_planes[plane]) begin
+          Transfer transfer = new();
+          transfer.tag = tag;
+          transfer.plane = plane;
+          transfer.version = version_of(tag);
+          transfer.beats = 256;
+          transfer.change_at = -1;
+          transfer.garbage = 0;
+          transfer.due = core_edge + longint'($urandom_range(fill_delay_max, 0));
+          fill_pending.push_back(transfer);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void note_sense_stall();
+    if (sense_todo.size() > 0)
+      if (sense_todo[0].sent > 0) sense_stall_phase[sense_todo[0].sent % 8] = 1;
+  endfunction
+
+  function automatic void sample_llr();
+    int latency;
+    for (int field = 0; field < 24; field++)
+      if (llr_data[4 * field +: 4] == 4'h8)
+        fail($sformatf("LLR field %0d of a beat is -8", field));
+    if (inflight_slice.size() == 0) begin
+      fail("llr_valid with no sense beat outstanding");
+      return;
+    end
+    if (!llr_head_seen) begin
+      llr_head_seen = 1;
+      llr_head_edge = core_edge;
+      llr_head_clean = inflight_clean[0] && llr_clean;
+    end
+    if (!llr_ready) begin
+      llr_clean = 0;
+      return;
+    end
+
+    // Latency counts only beats that never queued behind a stalled one
+    latency = int'(llr_head_edge - 1 - inflight_edge[0]);
+    if (llr_head_clean) begin
+      if (latency != LATENCY)
+        fail($sformatf("%s beat %0d: accepted at edge %0d, first driven after edge %0d, latency %0d",
+                       describe(inflight_slice[0]), inflight_index[0], inflight_edge[0], llr_head_edge - 1, latency));
+      if (latency > latency_max) latency_max = latency;
+      latency_count++;
+    end
+    check_llr_beat();
+    void'(inflight_slice.pop_front());
+    void'(inflight_index.pop_front());
+    void'(inflight_bins.pop_front());
+    void'(inflight_edge.pop_front());
+    void'(inflight_clean.pop_front());
+    llr_head_seen = 0;
+  endfunction
+
+  // Core clock domain: reset tracking, port monitors and scoreboard
+  always @(posedge clk) begin
+    core_edge++;
+    if (!rst_n) begin
+      if (core_low_run == 0 && core_high_run > 2) begin
+        core_first_low = core_edge;
+        core_resets++;
+        flush_core();
+      end
+      core_low_run++;
+      core_high_run = 0;
+    end else begin
+      core_low_run = 0;
+      if (core_high_run < 1000) core_high_run++;
+    end
+    core_discard = core_low_run > 0 || core_high_run <= 4;
+    core_quiet = core_discard && core_edge >= core_first_low + 3;
+    core_open_next = rst_n && core_high_run >= 4;
+
+    req_fire = req_valid && req_ready;
+    sense_fire = sense_valid && sense_ready;
+    fill_fire = fill_valid && fill_ready;
+    fill_req_fire = fill_req_valid && fill_req_ready;
+
+    if (core_quiet && (req_ready || sense_ready || fill_ready || llr_valid || fill_req_valid))
+      fail($sformatf("core port active in reset (edge %0d after the reset pin fell): req_ready %0b sense_ready %0b fill_ready %0b llr_valid %0b fill_req_valid %0b",
+                     core_edge - core_first_low + 1, req_ready, sense_ready, fill_ready, llr_valid, fill_req_valid));
+
+    if (!core_discard) begin
+      if (!fill_ready)
+        fail("fill_ready is low while the core is out of reset");
+      if (!previous_discard && previous_llr_valid && !previous_llr_ready
+          && (!llr_valid || llr_data != previous_llr_data || llr_last != previous_llr_last))
+        fail("LLR beat changed or was withdrawn before it transferred");
+      if (!previous_discard && previous_fill_req_valid && !previous_fill_req_ready
+          && (!fill_req_valid || fill_req_tag != previous_fill_req_tag || fill_req_planes != previous_fill_req_planes))
+        fail("fill request changed or was withdrawn before it transferred");
+
+      if (req_fire) accept_request();
+
+      if (sense_valid && !sense_ready) note_sense_stall();
+      if (sense_fire) accept_sense();
+
+      if (llr_valid) sample_llr();
+      if (inflight_slice.size() == 0) llr_clean = 1;
+
+      if (fill_req_valid && (previous_discard || !previous_fill_req_valid || previous_fill_req_ready)) begin
+        fill_offer_tags.push_back(fill_req_tag);
+        fill_offer_edges.push_back(core_edge);
+      end
+      if (fill_req_fire) take_fill_request();
+    end
+
+    previous_discard = core_discard;
+    previous_llr_valid = llr_valid;
+    previous_llr_ready = llr_ready;
+    previous_llr_last = llr_last;
+    previous_llr_data = llr_data;
+    previous_fill_req_valid = fill_req_valid;
+    previous_fill_req_ready = fill_req_ready;
+    previous_fill_req_tag = fill_req_tag;
+    previous_fill_req_planes = fill_req_planes;
+  end
+
+  // Register clock domain: reset tracking and handshake monitor
+  always @(posedge reg_clk) begin
+    reg_edge++;
+    if (!reg_rst_n) begin
+      if (reg_low_run == 0 && reg_high_run > 2) begin
+        reg_first_low = reg_edge;
+        reg_resets++;
+      end
+      reg_low_run++;
+      reg_high_run = 0;
+    end else begin
+      reg_low_run = 0;
+      if (reg_high_run < 1000) reg_high_run++;
+    end
+    reg_discard = reg_low_run > 0 || reg_high_run <= 4;
+    reg_quiet = reg_discard && reg_edge >= reg_first_low + 3;
+    reg_open_next = reg_rst_n && reg_high_run >= 4;
+    reg_ack_seen = reg_ack;
+    reg_rdata_seen = reg_rdata;
+
+    if (reg_quiet && reg_ack)
+      fail($sformatf("reg_ack high in reset (edge %0d after reg_rst_n fell)", reg_edge - reg_first_low + 1));
+
+    if (reg_req && !previous_reg_req) reg_acked = 0;
+    if (!reg_discard && !previous_reg_discard) begin
+      if (reg_ack && !previous_reg_ack) begin
+        if (!reg_req || !previous_reg_req)
+          fail("reg_ack rose with no access requested");
+        if (reg_acked)
+          fail("reg_ack rose twice for one access");
+        reg_acked = 1;
+      end
+      if (!reg_ack && previous_reg_ack && previous_reg_req)
+        fail("reg_ack fell while reg_req was still high");
+      if (reg_ack && previous_reg_ack && reg_rdata != previous_reg_rdata)
+        fail("reg_rdata changed while reg_ack was high");
+    end
+    if (reg_discard) reg_acked = 0;
+
+    previous_reg_discard = reg_discard;
+    previous_reg_ack = reg_ack;
+    previous_reg_req = reg_req;
+    previous_reg_rdata = reg_rdata;
+  end
+
+  // Clocks
+  task automatic run_core_clock();
+    forever begin
+      #(clk_low_ns);
+      clk_rise_time = $realtime;
+      clk = 1;
+      #(clk_high_ns);
+      clk = 0;
+    end
+  endtask
+
+  task automatic run_reg_clock();
+    #(reg_phase_ns);
+    forever begin
+      #2.0;
+      reg_rise_time = $realtime;
+      reg_clk = 1;
+      #2.0;
+      reg_clk = 0;
+    end
+  endtask
+
+  task automatic core_cycle();
+    @(posedge clk);
+    #(core_skew_ns);
+  endtask
+
+  task automatic reg_cycle();
+    @(posedge reg_clk);
+    #(reg_skew_ns);
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) core_cycle();
+  endtask
+
+  function automatic bit chance(int percent);
+    return percent > 0 && $urandom_range(99, 0) < percent;
+  endfunction
+
+  function automatic bit [47:0] sense_bin_word(Slice slice, int index);
+    bit [47:0] bin_word = 48'({$urandom, $urandom});
+    if (slice.quant_case >= 0 && slice.flag) begin
+      int version = slice.data_options[0];
+      bit [63:0] lower = plane_word(slice.tag, version, 0, index / 8);
+      bit [63:0] middle = plane_word(slice.tag, version, 1, index / 8);
+      bit [63:0] upper = plane_word(slice.tag, version, 2, index / 8);
+      for (int lane = 0; lane < 8; lane++) begin
+        int position = 8 * (index % 8) + lane;
+        int column = level_of_code[{upper[position], middle[position], lower[position]}];
+        if ($urandom_range(3, 0) != 0)
+          bin_word[6 * lane +: 6] = 6'(QUANT_BIN[slice.quant_case][column]);
+      end
+    end
+    return bin_word;
+  endfunction
+
+  // Sequencer: requests
+  task automatic drive_requests();
+    forever begin
+      core_cycle();
+      if (!core_open_next) begin
+        req_valid = 0;
+        continue;
+      end
+      if (req_valid && !req_fire) continue;
+      req_valid = 0;
+      if (request_words.size() > 0 && !chance(request_gap_percent)) begin
+        req_data = request_words.pop_front();
+        presented_case = request_cases.pop_front();
+        offer_high_run = core_high_run;
+        req_valid = 1;
+      end
+    end
+  endtask
+
+  // Sequencer: exactly 2,048 sense beats per accepted request
+  task automatic drive_sense();
+    forever begin
+      core_cycle();
+      if (!core_open_next) begin
+        sense_valid = 0;
+        continue;
+      end
+      if (sense_valid && !sense_fire) continue;
+      sense_valid = 0;
+      if (sense_todo.size() > 0 && !chance(sense_gap_percent)) begin
+        sense_data = sense_bin_word(sense_todo[0], sense_todo[0].sent);
+        sense_valid = 1;
+      end
+    end
+  endtask
+
+  // Decoder: LLR sink
+  task automatic drive_llr_ready();
+    int hold = 0;
+    int last_drop_slice = -1;
+    int last_drop_index = -1;
+    int phase_slice = -1;
+    int phase_next = 0;
+    forever begin
+      core_cycle();
+      llr_ready = 1;
+      if (hold > 0) begin
+        hold--;
+        llr_ready = 0;
+        continue;
+      end
+      if (llr_long_permille > 0 && $urandom_range(999, 0) < llr_long_permille) begin
+        hold = $urandom_range(19, 4);
+        llr_ready = 0;
+        continue;
+      end
+      if (llr_random_permille > 0 && $urandom_range(999, 0) < llr_random_permille) begin
+        hold = $urandom_range(2, 0);
+        llr_ready = 0;
+        continue;
+      end
+      // Drop for one cycle at each phase of the read period, then at the slice boundary
+      if (llr_phase_drops && llr_valid && inflight_slice.size() > 0) begin
+        int index = inflight_index[0];
+        int id = inflight_slice[0].id;
+        bit phase_point;
+        bit boundary = index >= BEATS - 2 || index == 0;
+        if (id != phase_slice) begin
+          phase_slice = id;
+          phase_next = 0;
+        end
+        phase_point = phase_next < 8 && index >= 64 + 201 * phase_next && index % 8 == phase_next;
+        if (phase_point) phase_next++;
+        if ((phase_point || boundary) && !(id == last_drop_slice && index == last_drop_index)) begin
+          last_drop_slice = id;
+          last_drop_index = index;
+          llr_ready = 0;
+          if (phase_point) llr_drop_phase[index % 8] = 1;
+          if (boundary) begin
+            llr_boundary_drops++;
+            hold = $urandom_range(2, 0);
+          end
+        end
+      end
+    end
+  endtask
+
+  // Decoder: fill request port
+  task automatic drive_fill_request_ready();
+    forever begin
+      core_cycle();
+      fill_req_ready = $urandom_range(99, 0) < fill_request_ready_percent;
+    end
+  endtask
+
+  // Decoder: fill transfers, explicit ones first, then answers in random order
+  task automatic drive_fill();
+    forever begin
+      core_cycle();
+      if (!core_open_next) begin
+        fill_valid = 0;
+        fill_busy = 0;
+        continue;
+      end
+      if (fill_valid && fill_fire && fill_busy) fill_beat++;
+      fill_valid = 0;
+      if (fill_busy && fill_beat == fill_active.beats) fill_busy = 0;
+      if (!fill_busy) begin
+        if (fill_queue.size() > 0) begin
+          fill_active = fill_queue.pop_front();
+          fill_busy = 1;
+        end else if (fill_pending.size() > 0 && !chance(fill_gap_percent)) begin
+          int due [$];
+          for (int index = 0; index < fill_pending.size(); index++)
+            if (fill_pending[index].due <= core_edge) due.push_back(index);
+          if (due.size() > 0) begin
+            int pick = due[$urandom_range(due.size() - 1, 0)];
+            fill_active = fill_pending[pick];
+            fill_pending.delete(pick);
+            fill_busy = 1;
+          end
+        end
+        fill_beat = 0;
+      end
+      if (fill_busy && !chance(fill_gap_percent)) begin
+        bit switched = fill_active.change_at >= 0 && fill_beat >= fill_active.change_at;
+        bit [27:0] tag = switched ? fill_active.other_tag : fill_active.tag;
+        int plane = switched ? fill_active.other_plane : fill_active.plane;
+        int version = fill_active.garbage ? fill_active.version + 8192 : fill_active.version;
+        fill_tag = tag;
+        fill_plane = plane[1:0];
+        fill_data = plane_word(tag, version, plane, fill_beat % 256);
+        fill_last = fill_beat == fill_active.beats - 1;
+        fill_valid = 1;
+      end
+    end
+  endtask
+
+  // Register port
+  task automatic reg_access(input bit write, input bit [7:0] address, input bit [31:0] data,
+                            output bit [31:0] read_data, output bit completed,
+                            input bit drop_on_reset = 0);
+    int waited = 0;
+    int start_resets;
+    completed = 0;
+    read_data = 0;
+    reg_cycle();
+    while (reg_busy > 0 || !reg_open_next) reg_cycle();
+    reg_busy = 1;
+    start_resets = reg_resets;
+    reg_addr = address;
+    reg_we = write;
+    reg_wdata = data;
+    reg_req = 1;
+    forever begin
+      reg_cycle();
+      if (drop_on_reset && reg_resets != start_resets) begin
+        reg_req = 0;
+        reg_busy = 0;
+        return;
+      end
+      if (reg_ack_seen && !reg_discard) break;
+      if (++waited > 600)
+        fail($sformatf("register access to 0x%02h not acknowledged", address));
+    end
+    read_data = reg_rdata_seen;
+
+    // Hold the request a little past the acknowledge now and then
+    repeat ($urandom_range(3, 0) == 0 ? $urandom_range(3, 1) : 0) begin
+      reg_cycle();
+      if (reg_discard) break;
+    end
+    reg_req = 0;
+    waited = 0;
+    forever begin
+      reg_cycle();
+      if (!reg_ack_seen || reg_discard) break;
+      if (++waited > 600)
+        fail($sformatf("reg_ack for 0x%02h stayed high", address));
+    end
+    completed = 1;
+    reg_busy = 0;
+  endtask
+
+  // One access at a time may run behind the test, to be cut by a reset
+  bit background_done = 1;
+  bit background_completed = 0;
+  bit [31:0] background_data = 0;
+
+  task automatic start_background(bit write, bit [7:0] address, bit [31:0] data, bit drop_on_reset);
+    background_done = 0;
+    background_completed = 0;
+    fork
+      begin
+        bit [31:0] read_data;
+        bit completed;
+        reg_access(write, address, data, read_data, completed, drop_on_reset);
+        background_data = read_data;
+        background_completed = completed;
+        background_done = 1;
+      end
+    join_none
+  endtask
+
+  task automatic wait_background();
+    int waited = 0;
+    while (!background_done) begin
+      reg_cycle();
+      if (++waited > 1000) fail("background register access never ended");
+    end
+  endtask
+
+  task automatic reg_write(bit [7:0] address, bit [31:0] data);
+    bit [31:0] unused;
+    bit completed;
+    reg_access(1, address, data, unused, completed);
+  endtask
+
+  task automatic reg_read(bit [7:0] address, output bit [31:0] data);
+    bit completed;
+    reg_access(0, address, 0, data, completed);
+  endtask
+
+  task automatic expect_reg(bit [7:0] address, bit [31:0] expected, bit [31:0] mask = 32'hFFFFFFFF);
+    bit [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("register 0x%02h reads %08h, expected %08h (mask %08h)", address, data, expected, mask));
+  endtask
+
+  task automatic set_shift(int shift);
+    reg_write(ADDR_CONTROL, 32'(shift));
+    current_shift = shift;
+  endtask
+
+  task automatic set_lock(bit [3:0] bits);
+    reg_write(ADDR_LOCK, {28'h0, bits});
+    lock_bits = bits;
+  endtask
+
+  // Parameter sets
+  function automatic bit [407:0] random_set();
+    bit [407:0] value;
+    for (int word = 0; word < 12; word++) value[32 * word +: 32] = $urandom;
+    value[384 +: 24] = 24'($urandom);
+    return value;
+  endfunction
+
+  function automatic bit [31:0] set_word(bit [407:0] value, int word);
+    return word < 12 ? value[32 * word +: 32] : {8'h00, value[384 +: 24]};
+  endfunction
+
+  function automatic bit [7:0] param_address(int set, int word);
+    return 8'(16 + 16 * set + word);
+  endfunction
+
+  task automatic write_set_words(int set, bit [407:0] value);
+    for (int word = 0; word < 13; word++) begin
+      bit [31:0] data = set_word(value, word);
+      if (word == 12) data[31:24] = 8'($urandom);
+      reg_write(param_address(set, word), data);
+    end
+  endtask
+
+  // Write a set that no queued or streaming slice names
+  task automatic load_set(int set, bit [407:0] value);
+    param_versions.push_back(value);
+    param_current[set] = param_versions.size() - 1;
+    write_set_words(set, value);
+  endtask
+
+  // Rewrite a set under its lock; a slice that had not started may see either version
+  task automatic update_set_locked(int set, bit [407:0] value);
+    int version;
+    param_versions.push_back(value);
+    version = param_versions.size() - 1;
+    param_previous[set] = param_current[set];
+    param_current[set] = version;
+    param_window[set] = 1;
+    foreach (slices[index])
+      if (int'(slices[index].set) == set && slices[index].sent == 0) add_param_option(slices[index], version);
+    set_lock(lock_bits | (4'b1 << set));
+    write_set_words(set, value);
+    set_lock(lock_bits & ~(4'b1 << set));
+    param_window[set] = 0;
+    note($sformatf("set %0d rewritten under its lock as params v%0d", set, version));
+  endtask
+
+  task automatic prepare_sets();
+    for (int set = 0; set < 4; set++) load_set(set, random_set());
+  endtask
+
+  // Invalidation, after the neighbor data of the tags have changed
+  task automatic invalidate(bit [27:0] tag, bit all);
+    bit [27:0] changed [$];
+    if (all) begin
+      foreach (tag_version[key]) changed.push_back(key);
+      foreach (requested_tag[key]) if (!tag_version.exists(key)) changed.push_back(key);
+    end else
+      changed.push_back(tag);
+    foreach (changed[index]) begin
+      bit [27:0] key = changed[index];
+      tag_previous[key] = version_of(key);
+      tag_version[key] = version_of(key) + 1;
+      tag_window[key] = 1;
+      foreach (slices[slice_index])
+        if (slices[slice_index].flag && slices[slice_index].tag == key && slices[slice_index].sent == 0)
+          add_data_option(slices[slice_index], tag_version[key]);
+    end
+    reg_write(ADDR_INVALIDATE, {all, 3'b000, tag});
+    foreach (changed[index]) tag_window[changed[index]] = 0;
+    if (all) note("invalidated every tag");
+    else note($sformatf("invalidated tag 0x%07h, its data now v%0d", tag, tag_version[tag]));
+  endtask
+
+  // Traffic
+  function automatic bit [63:0] request_word(bit flag, int set, bit [27:0] tag);
+    bit [63:0] word = {$urandom, $urandom};
+    word[47:24] = tag[27:4];
+    word[51:48] = tag[3:0];
+    word[53:52] = set[1:0];
+    word[54] = flag;
+    return word;
+  endfunction
+
+  task automatic send(bit flag, int set, bit [27:0] tag, int quant_case = -1);
+    request_words.push_back(request_word(flag, set, tag));
+    request_cases.push_back(quant_case);
+  endtask
+
+  function automatic bit [27:0] random_tag();
+    return 28'($urandom);
+  endfunction
+
+  task automatic wait_idle(int limit, string what);
+    int waited = 0;
+    while (slices.size() > 0 || request_words.size() > 0 || req_valid) begin
+      core_cycle();
+      if (++waited > limit)
+        fail($sformatf("hang while %s: %0d requests unsent, %0d slices open, %0d sense beats and %0d LLR beats so far",
+                       what, request_words.size(), slices.size(), sense_count, llr_count));
+    end
+  endtask
+
+  task automatic wait_accepted(int count, int limit, string what);
+    int waited = 0;
+    while (accepted_count < count) begin
+      core_cycle();
+      if (++waited > limit) fail($sformatf("hang while %s: %0d requests accepted", what, accepted_count));
+    end
+  endtask
+
+  task automatic wait_llr_beats(Slice slice, int count, int limit);
+    int waited = 0;
+    while (slice.received < count) begin
+      core_cycle();
+      if (++waited > limit) fail($sformatf("hang waiting for LLR beats of %s", describe(slice)));
+    end
+  endtask
+
+  task automatic wait_fill_idle(int limit);
+    int waited = 0;
+    while (fill_queue.size() > 0 || fill_busy || fill_pending.size() > 0) begin
+      core_cycle();
+      if (++waited > limit) fail("hang waiting for the decoder's transfers to end");
+    end
+  endtask
+
+  function automatic Transfer transfer_of(bit [27:0] tag, int plane, int beats, bit garbage);
+    Transfer transfer = new();
+    transfer.tag = tag;
+    transfer.plane = plane;
+    transfer.version = version_of(tag);
+    transfer.beats = beats;
+    transfer.change_at = -1;
+    transfer.garbage = garbage;
+    transfer.due = 0;
+    return transfer;
+  endfunction
+
+  task automatic push_transfer(Transfer transfer);
+    fill_queue.push_back(transfer);
+  endtask
+
+  task automatic wait_fill_request(bit [27:0] tag, bit [2:0] planes, int limit);
+    int waited = 0;
+    bit [2:0] seen = 0;
+    while (seen != planes) begin
+      while (fill_request_tags.size() > 0) begin
+        bit [27:0] request_tag = fill_request_tags.pop_front();
+        bit [2:0] request_planes = fill_request_planes.pop_front();
+        if (request_tag != tag || (request_planes & ~planes) != 0 || (request_planes & seen) != 0)
+          fail($sformatf("fill request for tag 0x%07h planes %03b, expected tag 0x%07h planes %03b",
+                         request_tag, request_planes, tag, planes & ~seen));
+        seen |= request_planes;
+      end
+      if (seen == planes) break;
+      core_cycle();
+      if (++waited > limit)
+        fail($sformatf("no fill request for tag 0x%07h planes %03b", tag, planes & ~seen));
+    end
+  endtask
+
+  task automatic check_counters();
+    expect_reg(ADDR_DROPPED, expected_dropped);
+    expect_reg(ADDR_MALFORMED, expected_malformed);
+    note($sformatf("FILL_DROPPED %0d and FILL_MALFORMED %0d as expected", expected_dropped, expected_malformed));
+  endtask
+
+  // Edge at which the numbered fill request for a tag was first seen
+  function automatic longint fill_offer_edge(bit [27:0] tag, int number);
+    int seen = 0;
+    foreach (fill_offer_tags[index])
+      if (fill_offer_tags[index] == tag)
+        if (++seen == number) return fill_offer_edges[index];
+    fail($sformatf("fill request %0d of tag 0x%07h never seen", number, tag));
+    return 0;
+  endfunction
+
+  task automatic check_fill_requests(bit [27:0] tag, int count);
+    int seen = fill_request_count.exists(tag) ? fill_request_count[tag] : 0;
+    if (seen != count)
+      fail($sformatf("tag 0x%07h drew %0d fill requests, expected %0d", tag, seen, count));
+  endtask
+
+  task automatic pulse_core_reset(real length_ns);
+    @(posedge clk);
+    #(period_ns * $urandom_range(90, 10) / 100.0);
+    rst_n = 0;
+    #(length_ns);
+    rst_n = 1;
+  endtask
+
+  task automatic pulse_reg_reset(real length_ns);
+    @(posedge reg_clk);
+    #(4.0 * $urandom_range(90, 10) / 100.0);
+    reg_rst_n = 0;
+    #(length_ns);
+    reg_rst_n = 1;
+  endtask
+
+  task automatic pulse_both_resets(real length_ns);
+    #($urandom_range(3900, 100) / 1000.0);
+    rst_n = 0;
+    reg_rst_n = 0;
+    #(length_ns);
+    rst_n = 1;
+    reg_rst_n = 1;
+  endtask
+
+  // Wait until the core has left reset and offer traffic in its first cycle
+  task automatic after_core_reset(string what);
+    while (!core_open_next) core_cycle();
+    note($sformatf("core out of reset after %s", what));
+  endtask
+
+  task automatic check_first_offer();
+    int waited = 0;
+    while (!req_valid) begin
+      core_cycle();
+      if (++waited > 20) fail("no request offered after the reset");
+    end
+    // Edge 4 after the release is the first at which the logic is out of reset
+    if (offer_high_run != 4)
+      fail($sformatf("first request after the reset offered %0d edges after release", offer_high_run));
+  endtask
+
+  function automatic int count_ones(bit [3:0] bits);
+    return int'(bits[0]) + int'(bits[1]) + int'(bits[2]) + int'(bits[3]);
+  endfunction
+
+  task automatic read_status(output bit [31:0] status);
+    reg_read(ADDR_STATUS, status);
+  endtask
+
+  task automatic expect_status(int holding, int marked, int held, int streaming, string what);
+    bit [31:0] status;
+    read_status(status);
+    if ((holding >= 0 && count_ones(status[3:0]) != holding) || (marked >= 0 && count_ones(status[7:4]) != marked)
+        || (held >= 0 && int'(status[11:8]) != held) || (streaming >= 0 && int'(status[12]) != streaming) || status[31:13] != 0)
+      fail($sformatf("STATUS %08h %s: expected %0d entries holding tags, %0d marked, %0d requests held, streaming %0d",
+                     status, what, holding, marked, held, streaming));
+  endtask
+
+  // Throughput and latency figures
+  task automatic report_latency();
+    $display("FIGURE latency_cycles %0d", latency_max);
+    note($sformatf("latency measured on %0d beats", latency_count));
+  endtask
+
+  // Tests
+  task automatic test_workload();
+    bit [27:0] tag [4];
+    longint total = 0;
+    int intervals = 0;
+    note("workload: back-to-back slices, both streams unstalled");
+    foreach (tag[index]) tag[index] = random_tag();
+    prepare_sets();
+    set_shift($urandom_range(6, 2));
+    fill_request_ready_percent = 70;
+    fill_gap_percent = 5;
+    fill_delay_max = 20;
+    send(1, 0, tag[0]);
+    send(0, 1, tag[3]);
+    send(1, 2, tag[1]);
+    send(1, 3, tag[1]);
+    send(1, 0, tag[2]);
+    send(0, 2, tag[3]);
+    send(1, 1, tag[0]);
+    wait_idle(40000, "streaming the workload");
+    for (int index = 2; index < slice_start_edges.size(); index++) begin
+      longint interval = slice_start_edges[index] - slice_start_edges[index - 1];
+      if (interval != longint'(BEATS))
+        fail($sformatf("slice %0d started %0d cycles after the one before", index, interval));
+      total += interval;
+      intervals++;
+    end
+    if (intervals < 4) fail("fewer than four steady-state slices");
+    $display("FIGURE slice_cycles %0d", (total + longint'(intervals) - 1) / longint'(intervals));
+    for (int index = 0; index < 3; index++) check_fill_requests(tag[index], 1);
+    check_counters();
+  endtask
+
+  task automatic test_stalls();
+    bit [27:0] tag [2];
+    note("stalls: back-pressure on every stream");
+    foreach (tag[index]) tag[index] = random_tag();
+    prepare_sets();
+    set_shift($urandom_range(5, 1));
+    request_gap_percent = 50;
+    sense_gap_percent = 15;
+    fill_request_ready_percent = 40;
+    fill_gap_percent = 20;
+    fill_delay_max = 200;
+    llr_random_permille = 40;
+    llr_long_permille = 3;
+    llr_phase_drops = 1;
+    send(1, 0, tag[0]);
+    send(0, 1, tag[1]);
+    send(1, 2, tag[1]);
+    send(1, 3, tag[0]);
+    wait_idle(60000, "streaming under back-pressure");
+    for (int phase = 0; phase < 8; phase++) begin
+      if (!llr_drop_phase[phase]) fail($sformatf("no single-cycle llr_ready drop at read phase %0d", phase));
+      if (!sense_stall_phase[phase]) fail($sformatf("sense_ready never fell at read phase %0d", phase));
+    end
+    if (llr_boundary_drops < 6) fail("too few llr_ready drops at slice boundaries");
+    note($sformatf("llr_ready dropped at all 8 read phases and %0d times at slice boundaries; sense stalls seen at all 8 phases",
+                   llr_boundary_drops));
+    check_fill_requests(tag[0], 1);
+    check_fill_requests(tag[1], 1);
+    check_counters();
+  endtask
+
+  task automatic test_cache();
+    bit [27:0] tag [5];
+    int base;
+    note("cache: five neighbors through four entries, then the first again");
+    foreach (tag[index]) tag[index] = random_tag();
+    prepare_sets();
+    set_shift($urandom_range(5, 1));
+    fill_request_ready_percent = 60;
+    fill_delay_max = 40;
+    base = accepted_slices.size();
+    for (int index = 0; index < 5; index++) send(1, $urandom_range(3, 0), tag[index]);
+    send(1, $urandom_range(3, 0), tag[0]);
+    send(1, $urandom_range(3, 0), tag[0]);
+    wait_idle(60000, "cycling five neighbors");
+    // A request that finds no entry still transfers into the request port register,
+    // so the allocation is judged by when its fill request first appears.
+    if (fill_offer_edge(tag[4], 1) <= accepted_slices[base].last_sense_edge)
+      fail("the fifth neighbor took an entry while every entry was referenced");
+    if (fill_offer_edge(tag[0], 2) <= accepted_slices[base + 1].last_sense_edge)
+      fail("the first neighbor came back before an entry was free");
+    check_fill_requests(tag[0], 2);
+    for (int index = 1; index < 5; index++) check_fill_requests(tag[index], 1);
+    note("fill requests: first neighbor twice, every other neighbor once, the repeated request shared one");
+    expect_status(4, 0, 0, 0, "after the cache test");
+    check_counters();
+  endtask
+
+  task automatic test_fills();
+    bit [27:0] tag_a = random_tag();
+    bit [27:0] tag_b = random_tag();
+    bit [27:0] stranger = random_tag();
+    Transfer transfer;
+    int base;
+    note("fills: dropped, malformed and interrupted transfers");
+    prepare_sets();
+    set_shift($urandom_range(5, 1));
+    decoder_manual = 1;
+    fill_request_ready_percent = 100;
+    fill_gap_percent = 0;
+    base = accepted_slices.size();
+    send(1, 0, tag_a);
+    wait_fill_request(tag_a, 3'b111, 200);
+
+    // Unknown tags, one of a single beat
+    push_transfer(transfer_of(stranger, 1, 256, 1));
+    push_transfer(transfer_of(stranger, 0, 1, 1));
+    expected_dropped += 2;
+
+    // Malformed transfers of requested planes, each followed by a new request
+    push_transfer(transfer_of(tag_a, 0, 255, 1));
+    expected_malformed++;
+    wait_fill_request(tag_a, 3'b001, 2000);
+    note("255-beat transfer counted as malformed and plane 0 requested again");
+    push_transfer(transfer_of(tag_a, 1, 257, 1));
+    expected_malformed++;
+    wait_fill_request(tag_a, 3'b010, 2000);
+    note("257-beat transfer counted as malformed and plane 1 requested again");
+    transfer = transfer_of(tag_a, 2, 256, 0);
+    transfer.change_at = 100;
+    transfer.other_tag = stranger;
+    transfer.other_plane = 2;
+    push_transfer(transfer);
+    expected_malformed++;
+    wait_fill_request(tag_a, 3'b100, 2000);
+    note("tag change at beat 100 counted as malformed and plane 2 requested again");
+    transfer = transfer_of(tag_a, 2, 256, 0);
+    transfer.change_at = 50;
+    transfer.other_tag = tag_a;
+    transfer.other_plane = 0;
+    push_transfer(transfer);
+    expected_malformed++;
+    wait_fill_request(tag_a, 3'b100, 2000);
+    note("plane change at beat 50 counted as malformed and plane 2 requested again");
+
+    // Two malformed transfers while fill_req_ready is low merge or follow in turn
+    fill_request_ready_percent = 0;
+    push_transfer(transfer_of(tag_a, 0, 1, 1));
+    push_transfer(transfer_of(tag_a, 1, 255, 1));
+    expected_malformed += 2;
+    wait_fill_idle(2000);
+    core_cycles(20);
+    fill_request_ready_percent = 100;
+    wait_fill_request(tag_a, 3'b011, 200);
+    note("planes 0 and 1 requested again after fill_req_ready returned");
+    if (accepted_slices[base].sent != 0) fail("slice started before its planes were valid");
+
+    // Good answers, then a duplicate while the slice streams
+    push_transfer(transfer_of(tag_a, 2, 256, 0));
+    push_transfer(transfer_of(tag_a, 0, 256, 0));
+    push_transfer(transfer_of(tag_a, 1, 256, 0));
+    wait_llr_beats(accepted_slices[base], 1, 5000);
+    push_transfer(transfer_of(tag_a, 0, 256, 1));
+    expected_dropped++;
+    wait_fill_idle(2000);
+    check_counters();
+
+    // A transfer of an unknown tag is dropped whole, though its tag is allocated midway
+    fill_gap_percent = 60;
+    push_transfer(transfer_of(tag_b, 0, 256, 0));
+    expected_dropped++;
+    while (fill_beat < 60 || !fill_busy) core_cycle();
+    send(1, 1, tag_b);
+    wait_accepted(base + 2, 2000, "sending the second request");
+    if (!fill_busy || fill_beat > 200) fail("the transfer ended before its tag was allocated");
+    note($sformatf("tag 0x%07h allocated at beat %0d of a transfer that is being dropped", tag_b, fill_beat));
+    fill_gap_percent = 0;
+    wait_fill_request(tag_b, 3'b111, 3000);
+    push_transfer(transfer_of(tag_b, 1, 256, 0));
+    push_transfer(transfer_of(tag_b, 0, 256, 0));
+    push_transfer(transfer_of(tag_b, 2, 256, 0));
+    wait_idle(20000, "completing the filled slices");
+    check_counters();
+
+    // A write clears each counter alone
+    reg_write(ADDR_DROPPED, 32'hFFFFFFFF);
+    expected_dropped = 0;
+    check_counters();
+    reg_write(ADDR_MALFORMED, 0);
+    expected_malformed = 0;
+    check_counters();
+    decoder_manual = 0;
+  endtask
+
+  task automatic test_invalidate();
+    bit [27:0] tag_p = random_tag();
+    bit [27:0] tag_q = random_tag();
+    bit [27:0] absent = random_tag();
+    int base;
+    note("invalidate: single tags, a referenced entry, every tag");
+    prepare_sets();
+    set_shift($urandom_range(5, 1));
+    fill_delay_max = 30;
+    base = accepted_slices.size();
+    send(1, 0, tag_p);
+    send(1, 1, tag_q);
+    wait_accepted(base + 2, 2000, "sending the first two requests");
+    wait_llr_beats(accepted_slices[base + 1], 10, 12000);
+
+    // Unreferenced entry goes at once, referenced one is marked
+    expect_status(2, 0, -1, 1, "while the second slice streams");
+    invalidate(tag_p, 0);
+    invalidate(tag_q, 0);
+    expect_status(1, 1, -1, 1, "after invalidating an idle and a referenced entry");
+    invalidate(absent, 0);
+    send(1, 2, tag_p);
+    send(1, 3, tag_q);
+    wait_accepted(base + 4, 6000, "sending the requests after invalidation");
+    wait_idle(20000, "refilling invalidated tags");
+    if (fill_offer_edge(tag_q, 2) <= accepted_slices[base + 1].last_sense_edge)
+      fail("a tag marked for invalidation was fetched again before its entry was released");
+    check_fill_requests(tag_p, 2);
+    check_fill_requests(tag_q, 2);
+    expect_status(2, 0, 0, 0, "after the refill");
+
+    // Every tag at once
+    invalidate(0, 1);
+    expect_status(0, 0, 0, 0, "after invalidating every tag");
+    send(1, 0, tag_q);
+    wait_idle(10000, "refilling after invalidating every tag");
+    check_fill_requests(tag_q, 3);
+    check_counters();
+  endtask
+
+  task automatic test_registers();
+    bit [407:0] value [4];
+    bit [7:0] unmapped [10] = '{8'h07, 8'h0F, 8'h1D, 8'h1F, 8'h2D, 8'h3F, 8'h4D, 8'h50, 8'h90, 8'hFF};
+    int base;
+    note("registers: reset values, access rules, parameter sets and locks");
+
+    // Reset values
+    expect_reg(ADDR_ID, ID_VALUE);
+    expect_reg(ADDR_CONTROL, 0);
+    expect_reg(ADDR_LOCK, 0);
+    expect_reg(ADDR_INVALIDATE, 0);
+    expect_reg(ADDR_STATUS, 0);
+    expect_reg(ADDR_DROPPED, 0);
+    expect_reg(ADDR_MALFORMED, 0);
+
+    // Writable fields, read-only registers
+    reg_write(ADDR_CONTROL, 32'hFFFFFFFF);
+    expect_reg(ADDR_CONTROL, 32'hF, 32'hF);
+    set_shift(9);
+    expect_reg(ADDR_CONTROL, 9);
+    set_lock(4'hA);
+    expect_reg(ADDR_LOCK, 32'hA);
+    set_lock(4'h5);
+    expect_reg(ADDR_LOCK, 32'h5);
+    set_lock(0);
+    expect_reg(ADDR_LOCK, 0);
+    reg_write(ADDR_ID, 32'h0);
+    expect_reg(ADDR_ID, ID_VALUE);
+    reg_write(ADDR_STATUS, 32'hFFFFFFFF);
+    expect_reg(ADDR_STATUS, 0);
+    note("ID, CONTROL, LOCK, STATUS and counters read as specified");
+
+    // Every word of every set
+    for (int set = 0; set < 4; set++) begin
+      value[set] = random_set();
+      load_set(set, value[set]);
+    end
+    for (int set = 0; set < 4; set++)
+      for (int word = 0; word < 13; word++)
+        expect_reg(param_address(set, word), set_word(value[set], word));
+    note("all 52 parameter words read back, bits 31:24 of word 12 as 0");
+
+    // Unmapped addresses
+    foreach (unmapped[index]) begin
+      reg_write(unmapped[index], 32'hFFFFFFFF);
+      expect_reg(unmapped[index], 0);
+    end
+    for (int set = 0; set < 4; set++)
+      for (int word = 0; word < 13; word++)
+        expect_reg(param_address(set, word), set_word(value[set], word));
+    expect_reg(ADDR_CONTROL, 9);
+    expect_reg(ADDR_LOCK, 0);
+    note("unmapped addresses read 0 and writes to them change nothing");
+
+    // A set rewritten under its lock while requests naming it are queued
+    set_shift(4);
+    base = accepted_slices.size();
+    send(0, 1, random_tag());
+    send(1, 1, random_tag());
+    send(0, 1, random_tag());
+    wait_accepted(base + 3, 2000, "queueing three requests on set 1");
+    wait_llr_beats(accepted_slices[base], 1, 4000);
+    expect_status(-1, 0, -1, 1, "while a slice streams");
+    update_set_locked(1, random_set());
+
+    // Words of an idle set during the slice
+    value[3] = random_set();
+    load_set(3, value[3]);
+    for (int word = 0; word < 13; word++) expect_reg(param_address(3, word), set_word(value[3], word));
+    wait_idle(20000, "streaming around the locked update");
+
+    // A locked set holds its slice and every request behind it
+    set_shift(6);
+    set_lock(4'b0100);
+    base = accepted_slices.size();
+    send(0, 2, random_tag());
+    send(0, 0, random_tag());
+    wait_accepted(base + 2, 2000, "queueing behind a locked set");
+    core_cycles(300);
+    if (accepted_slices[base].sent != 0 || accepted_slices[base + 1].sent != 0)
+      fail("a slice started while its set was locked");
+    expect_status(-1, 0, 2, 0, "with two requests held behind a locked set");
+    note("two requests wait behind a locked set");
+    set_lock(0);
+    wait_idle(12000, "streaming after the unlock");
+    check_counters();
+  endtask
+
+  task automatic test_quantizer();
+    bit [27:0] tag = random_tag();
+    note($sformatf("quantizer: %0d parameter sets at every shift", QUANT_CASES));
+    load_set(0, quant_set(0));
+    for (int index = 0; index < QUANT_CASES; index++) begin
+      wait_idle(8000, "streaming a quantizer slice");
+      if (index == 0 || QUANT_SHIFT[index] != current_shift) set_shift(QUANT_SHIFT[index]);
+      send(1, index % 4, tag, index);
+      if (index + 1 < QUANT_CASES) load_set((index + 1) % 4, quant_set(index + 1));
+    end
+    wait_idle(8000, "streaming the last quantizer slice");
+    for (int index = 0; index < QUANT_CASES; index++)
+      for (int column = 0; column < 8; column++)
+        if (quant_hits[index][column] == 0)
+          fail($sformatf("quantizer case %0d column %0d never reached", index, column));
+    note("every quantizer edge case reached on every page it was built for");
+    check_fill_requests(tag, 1);
+    check_counters();
+  endtask
+
+  task automatic test_core_reset();
+    bit [27:0] pool [6];
+    note("core reset: rst_n alone for two clk periods, mid-traffic");
+    foreach (pool[index]) pool[index] = random_tag();
+    prepare_sets();
+    for (int round = 0; round < 6; round++) begin
+      int base = accepted_slices.size();
+      if (slices.size() == 0 && request_words.size() == 0 && !req_valid) set_shift($urandom_range(7, 1));
+      request_gap_percent = $urandom_range(30, 0);
+      sense_gap_percent = $urandom_range(20, 0);
+      fill_request_ready_percent = $urandom_range(100, 30);
+      fill_gap_percent = $urandom_range(20, 0);
+      llr_random_permille = $urandom_range(60, 0);
+      if (round == 2) begin
+        // Full queue behind a locked set, with a request waiting at the port
+        set_lock(4'b1000);
+        for (int index = 0; index < 10; index++) send(0, 3, pool[0]);
+        core_cycles(200);
+        if (accepted_count - base < 8 || accepted_count - base > 9)
+          fail($sformatf("%0d requests accepted into an eight-entry queue", accepted_count - base));
+        expect_status(-1, 0, 8, 0, "with a full queue");
+        note($sformatf("queue full at 8 with %0d requests accepted", accepted_count - base));
+      end else begin
+        for (int index = 0; index < 3; index++)
+          send(chance(70), $urandom_range(3, 0), pool[$urandom_range(5, 0)]);
+        // A dropped transfer that the reset must clear from the counter
+        push_transfer(transfer_of(random_tag(), 0, 1, 1));
+        expected_dropped++;
+        core_cycles($urandom_range(1500, 50));
+      end
+      request_gap_percent = 0;
+      pulse_core_reset(2 * period_ns);
+      send(1, $urandom_range(3, 0), pool[$urandom_range(5, 0)]);
+      after_core_reset($sformatf("reset %0d", round));
+      check_first_offer();
+      expect_reg(ADDR_CONTROL, 0);
+      expect_reg(ADDR_LOCK, 0);
+      expect_reg(ADDR_DROPPED, 0);
+      current_shift = 0;
+      if (round % 2 == 1) wait_idle(12000, "finishing the slice sent after the reset");
+    end
+    request_gap_percent = 0;
+    llr_random_permille = 0;
+    send(1, 1, pool[0]);
+    send(0, 2, pool[1]);
+    wait_idle(20000, "streaming after the resets");
+    check_counters();
+  endtask
+
+  task automatic test_reg_reset();
+    bit [31:0] word_value [13];
+    note("register port reset: reg_rst_n alone for two reg_clk periods, mid-access");
+    prepare_sets();
+    set_shift(3);
+    for (int word = 0; word < 13; word++) word_value[word] = set_word(param_versions[param_current[3]], word);
+    send(1, 0, random_tag());
+    send(0, 1, random_tag());
+    for (int round = 0; round < 10; round++) begin
+      int word = $urandom_range(12, 0);
+      bit write = round % 3 != 2;
+      bit keep = round % 2;
+      bit [31:0] data = $urandom;
+      bit [7:0] address = write || round % 6 == 2 ? param_address(3, word) : ADDR_ID;
+      if (word == 12) data[31:24] = 0;
+      start_background(write, address, data, !keep);
+      repeat ($urandom_range(12, 0)) @(posedge reg_clk);
+      pulse_reg_reset(8.0);
+      if (!keep) begin
+        // Access in the first reg_clk cycle after the reset
+        expect_reg(ADDR_ID, ID_VALUE);
+        wait_background();
+      end else begin
+        wait_background();
+        if (!background_completed) fail("an access held through reg_rst_n was never acknowledged");
+        if (!write && background_data != (address == ADDR_ID ? ID_VALUE : word_value[word]))
+          fail($sformatf("read of 0x%02h through a register port reset returned %08h", address, background_data));
+      end
+      if (write) begin
+        bit [31:0] now;
+        reg_read(address, now);
+        if (keep && now != data)
+          fail($sformatf("write of %08h to 0x%02h held through reset reads back %08h", data, address, now));
+        if (!keep && now != data && now != word_value[word])
+          fail($sformatf("abandoned write to 0x%02h reads back %08h, neither old %08h nor new %08h",
+                         address, now, word_value[word], data));
+        word_value[word] = now;
+      end
+      begin
+        string kind = write ? "write" : "read";
+        string request = keep ? "held" : "dropped";
+        note($sformatf("register reset %0d in a %s of 0x%02h, request %s", round, kind, address, request));
+      end
+    end
+    wait_idle(12000, "streaming through register port resets");
+    expect_reg(ADDR_CONTROL, 3);
+    check_counters();
+  endtask
+
+  task automatic test_both_resets();
+    bit [31:0] old_value;
+    int length = 0;
+    note("both resets: together at the power-up minimum, and in each cycle of a register access");
+    prepare_sets();
+    set_shift(2);
+
+    // Both together, mid-traffic
+    for (int round = 0; round < 2; round++) begin
+      send(1, 0, random_tag());
+      send(0, 1, random_tag());
+      core_cycles($urandom_range(2500, 200));
+      start_background(0, ADDR_STATUS, 0, 0);
+      pulse_both_resets(24.0);
+      send(1, 2, random_tag());
+      after_core_reset("both resets");
+      check_first_offer();
+      wait_background();
+      expect_reg(ADDR_ID, ID_VALUE);
+      expect_reg(ADDR_CONTROL, 0);
+      current_shift = 0;
+    end
+    wait_idle(12000, "streaming after both resets");
+
+    // Length of one access in reg_clk cycles
+    begin
+      longint start = reg_edge;
+      reg_write(param_address(3, 0), $urandom);
+      length = int'(reg_edge - start);
+    end
+    note($sformatf("one register access takes %0d reg_clk cycles", length));
+
+    // Each reset in each cycle of a write
+    for (int cycle = 0; cycle <= length; cycle++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        int word = (cycle + kind) % 12;
+        bit [7:0] address = param_address(3, word);
+        bit [31:0] data = $urandom;
+        bit keep = kind == 0 || $urandom_range(1, 0);
+        bit [31:0] now;
+        reg_read(address, old_value);
+        start_background(1, address, data, !keep);
+        repeat (cycle) @(posedge reg_clk);
+        case (kind)
+          0: pulse_core_reset(2 * period_ns);
+          1: pulse_reg_reset(8.0);
+          default: pulse_both_resets(24.0);
+        endcase
+        wait_background();
+        reg_read(address, now);
+        if (keep && now != data)
+          fail($sformatf("write held through reset kind %0d (core, port, both) in cycle %0d reads back %08h, expected %08h",
+                         kind, cycle, now, data));
+        if (!keep && now != data && now != old_value)
+          fail($sformatf("abandoned write in cycle %0d reads back %08h, neither %08h nor %08h", cycle, now, old_value, data));
+        if (kind != 1) begin
+          expect_reg(ADDR_CONTROL, 0);
+          current_shift = 0;
+        end
+      end
+    end
+    note($sformatf("core, register port and double resets in each of %0d cycles of a write", length + 1));
+    begin
+      bit [407:0] value = param_versions[param_current[3]];
+      for (int word = 0; word < 12; word++) begin
+        bit [31:0] now;
+        reg_read(param_address(3, word), now);
+        value[32 * word +: 32] = now;
+      end
+      param_versions[param_current[3]] = value;
+    end
+    send(1, 3, random_tag());
+    send(0, 0, random_tag());
+    wait_idle(12000, "streaming after the reset sweep");
+    check_counters();
+  endtask
+
+  task automatic test_random();
+    bit [27:0] pool [6];
+    bit reset_done = 0;
+    note($sformatf("random mix, seed %0d", seed));
+    foreach (pool[index]) pool[index] = random_tag();
+    prepare_sets();
+    set_shift($urandom_range(6, 0));
+    for (int round = 0; round < 5; round++) begin
+      int event_kind = $urandom_range(5, 0);
+      request_gap_percent = $urandom_range(40, 0);
+      sense_gap_percent = $urandom_range(20, 0);
+      fill_request_ready_percent = $urandom_range(100, 20);
+      fill_gap_percent = $urandom_range(30, 0);
+      fill_delay_max = $urandom_range(300, 0);
+      llr_random_permille = $urandom_range(80, 0);
+      llr_long_permille = $urandom_range(3, 0);
+      llr_phase_drops = $urandom_range(1, 0);
+      send(chance(70), $urandom_range(3, 0), pool[$urandom_range(5, 0)]);
+      if (chance(50)) send(chance(70), $urandom_range(3, 0), pool[$urandom_range(5, 0)]);
+      core_cycles($urandom_range(1500, 100));
+      case (event_kind)
+        0: invalidate(pool[$urandom_range(5, 0)], 0);
+        1: update_set_locked($urandom_range(3, 0), random_set());
+        2: begin
+          push_transfer(transfer_of(random_tag(), $urandom_range(2, 0), $urandom_range(300, 1), 1));
+          expected_dropped++;
+          wait_fill_idle(20000);
+        end
+        3: if (!reset_done) begin
+          reset_done = 1;
+          pulse_core_reset(2 * period_ns);
+          after_core_reset("random reset");
+        end
+        4: begin
+          start_background(0, ADDR_ID, 0, 1);
+          repeat ($urandom_range(10, 0)) @(posedge reg_clk);
+          pulse_reg_reset(8.0);
+          wait_background();
+          expect_reg(ADDR_ID, ID_VALUE);
+        end
+        default: invalidate(0, 1);
+      endcase
+      if (round == 2) begin
+        wait_idle(30000, "draining the random mix");
+        set_shift($urandom_range(6, 0));
+      end
+    end
+    wait_idle(40000, "draining the random mix");
+    check_counters();
+  endtask
+
+  // Cross-check of the bench's LLR function against the model's table
+  task automatic check_quantizer_table();
+    for (int index = 0; index < QUANT_CASES; index++) begin
+      bit [407:0] set = quant_set(index);
+      for (int column = 0; column < 8; column++) begin
+        int raw = raw_llr(set, QUANT_BIN[index][column], column, QUANT_PAGE[index][column]);
+        bit [11:0] field = cell_field(set, QUANT_BIN[index][column], column, QUANT_SHIFT[index]);
+        if (raw != QUANT_RAW[index][column] || field != QUANT_FIELD[index][column])
+          fail($sformatf("bench LLR function disagrees with the model: case %0d column %0d raw %0d field %03h, model %0d %03h",
+                         index, column, raw, field, QUANT_RAW[index][column], QUANT_FIELD[index][column]));
+      end
+    end
+    note($sformatf("bench LLR function matches the model in %0d quantizer cells", QUANT_CASES * 8));
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "cache": test_cache();
+      "fills": test_fills();
+      "invalidate": test_invalidate();
+      "registers": test_registers();
+      "quantizer": test_quantizer();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "both_resets": test_both_resets();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // Main sequence
+  initial begin
+    int period_ps;
+    real value;
+    if ($value$plusargs("period_ns=%f", value)) period_ns = value;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    period_ps = int'(period_ns * 1000.0 + 0.5);
+    clk_high_ns = (period_ps / 2) / 1000.0;
+    clk_low_ns = (period_ps - period_ps / 2) / 1000.0;
+    core_skew_ns = (period_ps / 5) / 1000.0;
+    reg_phase_ns = $urandom_range(3999, 0) / 1000.0;
+    data_salt = {$urandom, $urandom};
+    for (int level = 0; level < 8; level++) begin
+      level_of_code[GRAY[level]] = level;
+      sense_stall_phase[level] = 0;
+      llr_drop_phase[level] = 0;
+    end
+    for (int index = 0; index < QUANT_CASES; index++)
+      for (int column = 0; column < 8; column++) quant_hits[index][column] = 0;
+    for (int set = 0; set < 4; set++) begin
+      param_versions.push_back(0);
+      param_current[set] = set;
+      param_previous[set] = set;
+      param_window[set] = 0;
+    end
+    note($sformatf("test %s, clk period %0.3f ns, reg_clk 4.000 ns, phase %0.3f ns", test_name, period_ns, reg_phase_ns));
+    check_quantizer_table();
+
+    fork
+      run_core_clock();
+      run_reg_clock();
+      drive_requests();
+      drive_sense();
+      drive_llr_ready();
+      drive_fill_request_ready();
+      drive_fill();
+      begin
+        #(400_000.0);
+        fail("watchdog: the run took longer than 400 us");
+      end
+    join_none
+
+    // Power-up: both resets for six reg_clk periods
+    #(24.0 + $urandom_range(500, 0) / 1000.0);
+    rst_n = 1;
+    reg_rst_n = 1;
+    after_core_reset("power-up");
+    while (!reg_open_next) reg_cycle();
+    expect_reg(ADDR_ID, ID_VALUE);
+
+    run_test();
+
+    if (latency_count == 0) fail("no LLR beat was measured");
+    report_latency();
+    if (!finished) begin
+      finished = 1;
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
