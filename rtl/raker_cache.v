@@ -8,7 +8,7 @@ module raker_cache (
   input  [27:0]  lookup_tag,
   output         lookup_ok,
   output [1:0]   lookup_entry,
-  input          commit,
+  input          lookup_valid,
   input          release_valid,
   input  [1:0]   release_entry,
   output [3:0]   entry_complete,
@@ -44,7 +44,6 @@ module raker_cache (
   genvar e;
   genvar p;
   integer step;
-  integer index;
 
   // Fill port register
   reg         fill_ready_q;
@@ -107,7 +106,6 @@ module raker_cache (
   wire [3:0] alloc;
   wire [3:0] ref_drop;
   wire [3:0] retire;
-  wire [3:0] doomed;
 
   // Transfer state
   reg        xfer_active_q;
@@ -118,15 +116,17 @@ module raker_cache (
   reg        xfer_bad_q;
 
   // Look up request tag
-  reg  [1:0] lookup_age;
+  // A tag that matches no entry at all can allocate, so allocation does not
+  // wait for the hit and marked terms of lookup_ok.
   wire       any_hit = |hit;
-  wire       blocked = |(lookup_match & marked_q);
-  wire [3:0] chosen = any_hit ? hit : victim;
+  wire       no_match = !(|lookup_match);
+  wire [1:0] hit_entry = {hit[3] | hit[2], hit[3] | hit[1]};
+  wire [1:0] victim_entry = {victim[3] | victim[2], victim[3] | victim[1]};
 
-  assign lookup_ok = !blocked & (any_hit | (|eligible));
-  assign lookup_entry = {chosen[3] | chosen[2], chosen[3] | chosen[1]};
-  assign touch = {4{commit}} & chosen;
-  assign alloc = {4{commit & !any_hit}} & victim;
+  assign lookup_ok = any_hit | (no_match & (|eligible));
+  assign lookup_entry = any_hit ? hit_entry : victim_entry;
+  assign alloc = {4{lookup_valid & no_match}} & victim;
+  assign touch = ({4{lookup_valid}} & hit) | alloc;
 
   // Decide transfer at first beat
   wire       first_beat = in_valid_q & !xfer_active_q;
@@ -246,6 +246,7 @@ module raker_cache (
       wire [1:0]  age = age_q[2 * e +: 2];
       wire        xfer_here = (write_entry == INDEX);
       wire [3:0]  older;
+      wire [3:0]  newer;
 
       assign tag_flat[28 * e +: 28] = tag_q;
       assign lookup_match[e] = tag_valid_q[e] & (tag_q == lookup_tag);
@@ -261,12 +262,14 @@ module raker_cache (
       // Choose least recently used eligible entry
       for (p = 0; p < 4; p = p + 1) begin : g_older
         assign older[p] = eligible[p] & (age_q[2 * p +: 2] > age);
+        assign newer[p] = age_q[2 * p +: 2] > age;
       end
       assign victim[e] = eligible[e] & !(|older);
 
-      // Retire at once when idle, else mark
-      assign doomed[e] = marked_q[e] | (inval_valid & inval_match[e] & !alloc[e]);
-      assign retire[e] = doomed[e] & (refs == 4'd0) & !touch[e] & !busy[e];
+      // Retire marked entry once idle
+      // The command always marks first, so an idle entry is dropped one edge
+      // later, and a hit at the command's edge keeps the entry for its slice.
+      assign retire[e] = marked_q[e] & (refs == 4'd0) & !busy[e];
 
       raker_clock_gate u_tag_gate (
         .clk     (clk),
@@ -298,7 +301,7 @@ module raker_cache (
             plane_valid_q[3 * e +: 3] <= 3'd0;
             pending_q[3 * e +: 3] <= 3'b111;
           end else begin
-            marked_q[e] <= doomed[e];
+            marked_q[e] <= marked_q[e] | (inval_valid & inval_match[e]);
             if (plane_done & xfer_here) begin
               plane_valid_q[3 * e +: 3] <= valid | write_plane_bit;
             end
@@ -314,21 +317,12 @@ module raker_cache (
           age_q[2 * e +: 2] <= 2'd3 - INDEX;
         end else if (touch[e]) begin
           age_q[2 * e +: 2] <= 2'd0;
-        end else if (commit & (age < lookup_age)) begin
+        end else if (|(touch & newer)) begin
           age_q[2 * e +: 2] <= age + 2'd1;
         end
       end
     end
   endgenerate
-
-  always @(*) begin
-    lookup_age = 2'd0;
-    for (index = 0; index < 4; index = index + 1) begin
-      if (chosen[index]) begin
-        lookup_age = age_q[2 * index +: 2];
-      end
-    end
-  end
 
   assign entry_complete = {&plane_valid_q[11:9], &plane_valid_q[8:6], &plane_valid_q[5:3], &plane_valid_q[2:0]};
   assign entry_valid = tag_valid_q;

@@ -83,7 +83,7 @@ module raker_ice #(parameter LANES = 8) (
   wire [27:0] lookup_tag;
   wire        lookup_ok;
   wire [1:0]  lookup_entry;
-  wire        commit;
+  wire        lookup_valid;
   wire        release_valid;
   wire [1:0]  release_entry;
   wire [3:0]  entry_complete;
@@ -195,7 +195,7 @@ module raker_ice #(parameter LANES = 8) (
     .lookup_tag     (lookup_tag),
     .lookup_ok      (lookup_ok),
     .lookup_entry   (lookup_entry),
-    .commit         (commit),
+    .lookup_valid   (lookup_valid),
     .release_valid  (release_valid),
     .release_entry  (release_entry),
     .entry_complete (entry_complete),
@@ -219,7 +219,7 @@ module raker_ice #(parameter LANES = 8) (
     .lookup_tag      (lookup_tag),
     .lookup_ok       (lookup_ok),
     .lookup_entry    (lookup_entry),
-    .commit          (commit),
+    .lookup_valid    (lookup_valid),
     .release_valid   (release_valid),
     .release_entry   (release_entry),
     .entry_complete  (entry_complete),

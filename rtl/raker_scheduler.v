@@ -41,7 +41,7 @@ module raker_scheduler (
   output [27:0] lookup_tag,
   input         lookup_ok,
   input  [1:0]  lookup_entry,
-  output        commit,
+  output        lookup_valid,
   output        release_valid,
   output [1:0]  release_entry,
   input  [3:0]  entry_complete,
@@ -66,7 +66,8 @@ module raker_scheduler (
   reg        req_flag_q;
   wire       req_clk;
   wire       req_accept = req_valid & req_ready_q;
-  wire       enqueue = req_held_q & !queue_count[3] & (!req_flag_q | lookup_ok);
+  wire       req_room = req_held_q & !queue_count[3];
+  wire       enqueue = req_room & (!req_flag_q | lookup_ok);
   wire       req_held_d = req_accept | (req_held_q & !enqueue);
 
   raker_clock_gate u_req_gate (
@@ -101,7 +102,7 @@ module raker_scheduler (
 
   assign req_ready = req_ready_q;
   assign lookup_tag = req_tag_q;
-  assign commit = enqueue & req_flag_q;
+  assign lookup_valid = req_room & req_flag_q;
   assign queue_push = enqueue;
   assign push_entry = lookup_entry;
   assign push_flag = req_flag_q;
