@@ -27,14 +27,14 @@ Plan review
      - The lane pipeline never stalls. A credit count in the egress buffer
        admits a sense beat only when a place is free for it, and the store
        holds 10 beats, derived in the specification (Flow control)
-     - ``test=backpressure``, ``test=workload``
+     - ``test=stalls``, ``test=workload``
    * - R2
      - A fill that no port asked for is dropped, and the waiting head never
        gets its planes
      - High
      - Fill request stream raised at every allocation; the decoder answers
        only requests
-     - ``test=reuse``
+     - ``test=cache``
    * - R3
      - An erased and reprogrammed neighbor hits an old entry
      - High
@@ -54,7 +54,7 @@ Plan review
      - High
      - Plane buffers capture on their own read strobe, and the pipeline has
        no stall
-     - ``test=backpressure`` (``llr_ready`` low at each phase of the read
+     - ``test=stalls`` (``llr_ready`` low at each phase of the read
        period)
    * - R6
      - Ports transfer on the first edge of a reset
@@ -71,7 +71,7 @@ Plan review
      - A parameter update is seen half old, half new
      - Medium
      - Write-lock bit per set; loads and register writes never interleave
-     - ``test=params``
+     - ``test=registers``
    * - R9
      - The quantizer is biased toward bit 1
      - Medium
@@ -115,7 +115,7 @@ Second review
      - ``llr_ready`` and ``fill_req_ready`` enable their port registers
        directly, with ``llr_ready`` at the north centre inside its 534 ps
        budget
-     - ``test=backpressure``; input budget of ``llr_ready`` in placed timing
+     - ``test=stalls``; input budget of ``llr_ready`` in placed timing
    * - C2
      - A request accepted after an invalidate command hits the old entry
        while that entry is still referenced, and each such request extends
@@ -136,7 +136,7 @@ Second review
      - High
      - Reset assertion is synchronized too; ready, valid and acknowledge
        registers clear on a clock edge one edge before the logic behind them
-     - ``test=core_reset``, ``test=reg_reset``, ``test=both_reset``
+     - ``test=core_reset``, ``test=reg_reset``, ``test=both_resets``
 
 Findings of the specification work
 ----------------------------------
@@ -165,11 +165,11 @@ Findings of the specification work
      - Medium
      - Both resets held together for at least 6 ``reg_clk`` periods
        (interface, Resets)
-     - ``test=both_reset``
+     - ``test=both_resets``
    * - S3
      - Two requests in consecutive cycles could both be admitted to the last
        free entry, because ``req_ready`` is registered
      - Medium
      - The request port register holds one request, and ``req_ready`` is
        high only while it is empty
-     - ``test=reuse``
+     - ``test=cache``

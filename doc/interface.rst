@@ -170,7 +170,8 @@ Requests
 The cache tag is ``{neighbor, slice}``, 28 bits, the same value that
 ``fill_tag`` and ``fill_req_tag`` carry. The engine holds up to eight accepted
 requests and serves them strictly in order of acceptance. ``req_ready`` is
-high for at most one cycle in two, so a request takes at least two cycles.
+high only while the block's request port register is empty, so it is low for
+at least one cycle after each accepted request.
 
 A request with the flag clear needs no neighbor data and never touches the
 cache. A request with the flag set looks up its tag when it is accepted:
@@ -318,7 +319,8 @@ Invalidation
 
 A write to ``INVALIDATE`` removes one tag, or every tag with ``ALL`` set, for
 use after the neighbor block is erased. An entry with no reference and no
-transfer in progress is invalidated at once. Any other matching entry is
+transfer in progress is invalidated at the edge after the command, well
+before ``reg_ack`` rises. Any other matching entry is
 marked for invalidation: requests already accepted keep using it, it is never
 hit again, and it is invalidated when its last reference drops and its
 transfer ends. A request for a tag held by an entry marked for invalidation is
@@ -375,8 +377,10 @@ The register port uses a four-phase handshake on ``reg_clk``. You drive
 them until ``reg_ack`` is high. ``reg_rdata`` is valid while ``reg_ack`` is
 high. You then lower ``reg_req``, and the engine lowers ``reg_ack`` after it
 sees ``reg_req`` low. Raise ``reg_req`` again only after ``reg_ack`` is low.
-An access takes several ``reg_clk`` cycles, because it crosses to ``clk``
-and back. Addresses are word addresses. Every access is acknowledged. A read
+Counted from the first ``reg_clk`` edge that samples ``reg_req`` high,
+``reg_ack`` rises just after edge 5 to 7, because the access crosses to
+``clk`` and back, and it falls just after the second edge that samples
+``reg_req`` low. Addresses are word addresses. Every access is acknowledged. A read
 of an unmapped address returns 0, and a write to it is ignored.
 
 .. list-table:: Register map
@@ -412,7 +416,8 @@ of an unmapped address returns 0, and a write to it is ignored.
      - RO
      - 0
      - [3:0] entry holds a tag, [7:4] entry marked for invalidation,
-       [11:8] requests held (0 to 8), [12] a slice is streaming
+       [11:8] requests in the queue, the streaming one included (0 to 8),
+       [12] a slice is streaming
    * - 0x05
      - ``FILL_DROPPED``
      - RO, a write clears
@@ -479,7 +484,7 @@ no output changes inside a neighbor's setup window.
    * - Both together, and at power-up
      - 6 ``reg_clk`` periods each (24 ns, 26 ``clk`` periods)
      - The register side's request must be low and seen by the core side
-       before the core leaves reset, about 4 ``reg_clk`` plus 3 ``clk``
+       before the core leaves reset, about 3 ``reg_clk`` plus 3 ``clk``
        periods
 
 A core reset (``rst_n``) empties the request queue, drops every cache entry
@@ -489,14 +494,16 @@ discards every sense and LLR beat in flight. ``llr_valid`` and
 decoder must discard a partial slice and repeat any fill request it was
 taking. The sequencer must treat every request and beat that was not answered
 as lost. ``CONTROL``, ``LOCK`` and the counters return to their reset values,
-and the parameter sets are kept. A register access that is waiting on the core side is
-performed again after the core reset ends and is then acknowledged, so a
-write may take effect twice, which is harmless for every register.
+and the parameter sets are kept. A register access that the core side had not finished
+is performed again after the core reset ends and is then acknowledged, so a
+write caught at the reset edge may take effect twice, which is harmless for
+every register. An access that the core side had already acknowledged is not
+repeated.
 
 A register port reset (``reg_rst_n``) lowers ``reg_ack`` and abandons the
 access in progress. A write that had already crossed to the core may still
 take effect. If ``reg_req`` is still high when the reset ends, the access is
-performed and acknowledged. The core side keeps working.
+performed and acknowledged, so such a write can take effect twice. The core side keeps working.
 
 In ``scan_mode`` the synchronizers are bypassed and each reset pin acts
 directly, as a synchronous reset.

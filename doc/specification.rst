@@ -11,7 +11,12 @@ at the ports and registers is given in the interface document. This document
 gives the structure, pipeline, clocking and floorplan that produce it.
 
 The block is built at full size: eight lanes (``LANES`` = 8, accepted from 6
-to 8), four cache entries of three planes each, and four parameter sets.
+to 8), four cache entries of three planes each, and four parameter sets. Eight
+lanes are what the throughput needs, since a beat carries eight cells and a
+slice must take 2,048 cycles. The first synthesis of the complete RTL at the
+slow corner gave 70,259 cells, against the estimate of about 47,000. One lane
+is about 6,000 cells, so six lanes would come nearer the estimate but would
+miss the throughput, and ``LANES`` stays 8.
 
 Units
 -----
@@ -84,8 +89,9 @@ valid bit.
      - None
    * - 2
      - Eight absolute differences, eight scales
-     - Plane bit select, Gray decode of n, eight 8:1 mean selects,
-       subtract, absolute value
+     - Plane bit select, eight 8:1 mean selects by the neighbor's raw page
+       code (the means are ordered by the Gray map when the design is
+       built, so no decode sits on the path), subtract, absolute value
    * - 3
      - Eight squares d^2, 12 bits
      - Squares
@@ -93,11 +99,11 @@ valid bit.
      - Eight metrics (s + 1) d^2, 15 bits
      - Scale products
    * - 5
-     - Pairwise minima for each page bit
-     - First compare level
+     - Minimum over the four levels of each page bit value, six values
+     - Eight pairwise minima shared by the pages, then six compares
    * - 6
      - Three LLRs of 4 bits
-     - Last compare, subtract, rounding shift, saturation
+     - Subtract, rounding shift, saturation
    * - 7
      - Egress port register (or the egress store, when the port is busy)
      - None
@@ -129,7 +135,12 @@ since a valid/ready port at one beat a cycle must know in the current cycle
 whether its beat transfers. It arrives 375 ps after the clock at a pin at the
 north centre, which leaves about 530 ps to reach about 100 flops spread over
 the lane row. ``fill_req_ready`` drives the fill request port register the
-same way. Every other input drives only its port register.
+same way. ``sense_valid`` also feeds shallow admission logic (the credit test,
+the beat counter and the queue pop), because whether a beat transfers is
+known only in its own cycle. Every other input drives only its port register.
+
+The credit rule also bounds the store: a lane result never arrives while 10
+beats are held, so the store needs no full test on its write side.
 
 Cache reads
 ~~~~~~~~~~~
@@ -149,8 +160,9 @@ together, once every 8 beats, through a 4:1 mux per plane.
   slice is known and its entry is complete. Otherwise the scheduler reads it as
   soon as it is, and admits the next slice's first beat only after that read
   has been issued.
-* A slice's reference is dropped when its last beat is accepted, which is
-  after its last read.
+* A slice's reference is dropped one edge after its last beat is accepted,
+  which is after its last read. The extra edge keeps ``sense_valid`` off the
+  reference counters.
 
 Flag-clear slices read nothing. Their beats carry flag 0, and the lanes use
 n = 0.
@@ -185,7 +197,7 @@ invalidation.
 core is out of reset, the credit test above passes, and the slice that the
 next beat belongs to may stream: its request is in the queue, its entry holds
 all three planes (flag set), its set is in the shadow or already active, and
-its word 0 read has been issued. The beat counter runs 0 to 2,047 and moves to
+its word 0 read has been issued, and its set is not locked. The beat counter runs 0 to 2,047 and moves to
 the next slice after beat 2,047 with no idle cycle when the next slice is
 ready.
 
@@ -203,12 +215,16 @@ Cache state
      - 1
    * - References (queued requests that use the entry)
      - 4
-   * - Plane valid, plane missing, fill request pending
-     - 3, 3, 3
+   * - Plane valid, fill request pending (a plane is missing when the tag
+       is valid and the plane is not)
+     - 3, 3
    * - Transfer in progress
      - 1
    * - LRU rank
      - 2
+
+The LRU rank is updated at allocation and at every hit. After reset entry 0
+is used first, and invalidation leaves the rank unchanged.
 
 The fill port register accepts a beat at every edge outside reset. A transfer
 state machine takes the write or drop decision at the first beat, from the
@@ -303,7 +319,11 @@ on ``reg_clk``. The register crossing is a four-phase handshake: the
 request level; the core side synchronizes it in two flops, captures the held
 fields, performs the access, holds the read data, and raises an acknowledge
 level, which the ``reg_clk`` side synchronizes in two flops before it samples
-the read data. Each side starts a new phase only when the other side's
+the read data. The request level clears on the ``reg_clk`` side's port reset,
+like the ready, valid and acknowledge port registers, and the core side's
+acknowledge level has no reset: it falls only once the core side sees the
+request low, so the read hold register never changes while the ``reg_clk``
+side may sample it. Each side starts a new phase only when the other side's
 synchronized level says so. The synchronizer flops have no reset, so after a
 reset of one side they still show the other side's true level within two
 edges.
@@ -330,9 +350,10 @@ Clock gating and scan
 ---------------------
 
 Clock gates are ICG cells behind ``raker_clock_gate``, with the test enable
-on ``scan_en``: one on each lane stage, on the fill registers, on the tags,
-and on each parameter word (storage words of 32 bits, shadow words of 64
-bits, and the active copies). Full scan uses eight chains of equal length,
+on ``scan_en``: one on each lane stage and plane buffer half, on the fill
+registers, on the tags, on each parameter word (storage words of 32 bits,
+shadow words of 64 bits, and the active copies), on the egress store entries,
+and on the register port's held fields, read hold and read data. Full scan uses eight chains of equal length,
 stitched by location after placement, from ``scan_in`` on the west edge to
 ``scan_out``. The chain that crosses from the ``reg_clk`` tree to the ``clk``
 tree has a lockup latch, and no chain ends on a synchronizer's first stage.
