@@ -1,0 +1,59 @@
+# Raker-ICE
+
+SIGNOFF_CONFIG := signoff/raker_ice.toml
+FLOW := $(MAKE) -f flow/Makefile
+
+.PHONY: check-placed check-floorplan all kit synth floorplan place cts route final flow model model-check bench function early ci signoff clean
+
+all: final
+
+# Physical flow stages
+kit synth floorplan place cts route final:
+	$(FLOW) $@
+
+flow: final
+
+# Protocol models, outside CI
+model:
+	bash model/murphi/run.sh
+
+# Reference model self-test
+model-check:
+	python3 model/raker_model.py --self-test
+
+# Testbench on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Bench, coverage and mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# Constraints and taps on the placed database
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/place.odb --out build/signoff/early
+
+# Slow-corner Liberty of the restricted kit
+SLOW_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard build/kit/asap7/lib/NLDM/asap7sc7p5t_$(group)_*VT_SS_nldm_2*.lib*)) build/kit/asap7/lib/NLDM/fakeram_256x64.lib
+
+# Placed database against constraints, macros and supplies
+check-placed:
+	CHECK_ODB=build/flow/place.odb CHECK_SDC=flow/constraints/raker_ice_func.sdc \
+	  CHECK_LIBS="$(SLOW_LIBS)" bash scripts/check_placed.sh
+
+# Placed database against the floorplan and scan targets
+check-floorplan:
+	CHECK_ODB=build/flow/place.odb CHECK_PIN_ORDER=flow/pin_order.cfg \
+	  CHECK_SYNTH_STAT=build/flow/reports/synth_stat.txt CHECK_CONFIG=build/kit/asap7/config.mk \
+	  openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
+
+# Checks run on every landing
+ci:
+	bash scripts/ci.sh
+
+# Full sign-off from a clean checkout
+signoff:
+	bash scripts/signoff.sh
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,106 @@
+# Raker-ICE physical flow
+#
+# Run from the repository root: make -f flow/Makefile STAGE
+# Stages: kit synth floorplan place cts route final
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+ROOT := $(abspath .)
+BUILD := $(ROOT)/build/flow
+KIT := $(ROOT)/build/kit/asap7
+STAMPS := $(BUILD)/stamps
+RESULTS := $(BUILD)/results/asap7/raker_ice/base
+REPORTS := $(BUILD)/reports
+NUM_CORES ?= 8
+
+ifeq ($(wildcard $(ROOT)/flow/config.mk),)
+$(error run the flow from the repository root)
+endif
+
+# Constraints, written apart from the flow
+SDC_FILE ?= $(ROOT)/flow/constraints/raker_ice_func.sdc
+
+# The platform sets DONT_USE_CELLS outright, so only the command line can add
+# DFFHQx4, which has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(BUILD) \
+  NUM_CORES=$(NUM_CORES) SDC_FILE=$(SDC_FILE) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+# Inputs of each stage, hashed by content
+# The kit depends on its own scripts alone; every later stage also on the
+# settings.
+SETTINGS := flow/Makefile flow/config.mk
+KIT_INPUTS := $(wildcard flow/kit/*.tcl)
+SYNTH_INPUTS := $(SETTINGS) $(STAMPS)/kit $(sort $(wildcard rtl/*.v)) $(SDC_FILE)
+FLOORPLAN_INPUTS := $(SETTINGS) $(STAMPS)/kit $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc \
+  flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/pin_order.cfg flow/pdn.tcl flow/scan_swap.tcl flow/scan_stage.tcl \
+  flow/hooks/footprint.tcl $(wildcard flow/outline.mk)
+PLACE_INPUTS := $(SETTINGS) $(STAMPS)/kit $(BUILD)/floorplan.odb $(RESULTS)/2_floorplan.sdc \
+  flow/hooks/padding.tcl flow/hooks/post_detail_place.tcl flow/report_place.tcl $(SDC_FILE)
+CTS_INPUTS := $(SETTINGS) $(STAMPS)/kit $(BUILD)/place.odb $(RESULTS)/3_place.sdc \
+  flow/hooks/padding.tcl flow/hooks/post_cts.tcl $(SDC_FILE)
+ROUTE_INPUTS := $(SETTINGS) $(STAMPS)/kit $(BUILD)/cts.odb flow/hooks/padding.tcl
+FINAL_INPUTS := $(SETTINGS) $(STAMPS)/kit $(BUILD)/route.odb flow/hooks/pre_final_report.tcl
+
+# Run a stage unless the hash of its inputs matches its stamp
+# $(1) stage, $(2) inputs, $(3) database the stage leaves, $(4) commands
+define staged
+	@mkdir -p $(STAMPS) $(REPORTS)
+	@for input in $(2); do \
+	  [ -f "$$input" ] || { echo "flow: $(1): missing input $$input"; exit 1; }; \
+	done
+	@hash=$$( { sha256sum $(2); $(if $(filter kit,$(1)),find -L $(FLOW_HOME)/platforms/asap7 -type f | sort | xargs sha256sum;) } | sha256sum | cut -c1-64); \
+	if [ -f $(3) ] && [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
+	  echo "flow: $(1) is up to date"; \
+	else \
+	  echo "flow: running $(1)"; \
+	  rm -f $(STAMPS)/$(1); \
+	  $(4); \
+	  [ -f $(3) ] || { echo "flow: $(1) left no $(3)"; exit 1; }; \
+	  echo "$$hash" > $(STAMPS)/$(1); \
+	  echo "flow: $(1) done"; \
+	fi
+endef
+
+.PHONY: kit synth floorplan place cts route final clean
+
+kit:
+	$(call staged,kit,$(KIT_INPUTS),$(KIT)/rules/padding.tcl,\
+	  KIT_DIR=$(KIT) openroad -no_init -threads 1 -exit flow/kit/build_kit.tcl 2>&1 | tee $(REPORTS)/kit.log)
+
+synth: kit
+	$(call staged,synth,$(SYNTH_INPUTS),$(BUILD)/synth.odb,\
+	  $(ORFS) clean_synth && $(ORFS) synth && \
+	  cp $(RESULTS)/1_synth.odb $(BUILD)/synth.odb && cp $(RESULTS)/1_2_yosys.v $(BUILD)/synth.v && \
+	  cp $(BUILD)/reports/asap7/raker_ice/base/synth_stat.txt $(REPORTS)/synth_stat.txt)
+
+floorplan: synth
+	$(call staged,floorplan,$(FLOORPLAN_INPUTS),$(BUILD)/floorplan.odb,\
+	  PLATFORM_DIR=$(KIT) SRAM_MASTER=fakeram_256x64 RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) OUTLINE_FILE=$(BUILD)/outline.mk \
+	    openroad -no_init -threads 1 -exit flow/outline.tcl 2>&1 | tee $(REPORTS)/outline.log && \
+	  SYNTH_ODB=$(BUILD)/synth.odb RESULTS_DIR=$(RESULTS) FLOW_SCRIPTS=$(ROOT)/flow \
+	    openroad -no_init -threads 1 -exit flow/scan_stage.tcl 2>&1 | tee $(REPORTS)/scan.log && \
+	  $(ORFS) do-floorplan && cp $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan.odb)
+
+place: floorplan
+	$(call staged,place,$(PLACE_INPUTS),$(BUILD)/place.odb,\
+	  $(ORFS) do-place && cp $(RESULTS)/3_place.odb $(BUILD)/place.odb && \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/report_place.tcl 2>&1 | tee $(REPORTS)/place.rpt)
+
+cts: place
+	$(call staged,cts,$(CTS_INPUTS),$(BUILD)/cts.odb,\
+	  $(ORFS) do-cts && cp $(RESULTS)/4_cts.odb $(BUILD)/cts.odb)
+
+route: cts
+	$(call staged,route,$(ROUTE_INPUTS),$(BUILD)/route.odb,\
+	  $(ORFS) do-route && cp $(RESULTS)/5_route.odb $(BUILD)/route.odb)
+
+final: route
+	$(call staged,final,$(FINAL_INPUTS),$(BUILD)/final.odb,\
+	  $(ORFS) do-finish && cp $(RESULTS)/6_final.odb $(BUILD)/final.odb)
+
+clean:
+	rm -rf $(BUILD) $(ROOT)/build/kit

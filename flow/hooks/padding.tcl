@@ -1,0 +1,3 @@
+# Placement padding of the restricted kit
+
+source $::env(KIT_PADDING_TCL)

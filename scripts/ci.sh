@@ -1,0 +1,49 @@
+#!/bin/bash
+# Landing checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# Accept an OPEN or PARTIAL verdict only with exit status 0
+signoff_step() {
+    local out=$1
+    shift
+    signoff run signoff/raker_ice.toml "$@" --out "$out" 2>&1 | tee "$out.log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] || return 1
+    tail -n 1 "$out.log" | grep -Eq "SIGNOFF (PASS|OPEN|PARTIAL)"
+}
+
+mkdir -p build/ci
+
+step reference-model python3 model/raker_model.py --self-test
+step function signoff_step build/ci/function --only lock,design,bench,mutants
+step placement make -f flow/Makefile place
+step placement-checks make -s check-placed
+step early signoff_step build/ci/early --early build/flow/place.odb
+step floorplan-targets make -s check-floorplan
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
