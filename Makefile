@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/raker_ice.toml
 FLOW := $(MAKE) -f flow/Makefile
 
-.PHONY: check-placed check-floorplan all kit synth floorplan place cts route final flow model model-check bench function early ci signoff clean
+.PHONY: check-placed check-floorplan picture all kit synth floorplan place cts route final flow model model-check bench function early ci signoff clean
 
 all: final
 
@@ -46,6 +46,12 @@ check-floorplan:
 	CHECK_ODB=build/flow/place.odb CHECK_PIN_ORDER=flow/pin_order.cfg \
 	  CHECK_SYNTH_STAT=build/flow/reports/synth_stat.txt CHECK_CONFIG=build/kit/asap7/config.mk \
 	  openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
+
+# Layout picture of the placed database, committed as runs/layout.png
+picture:
+	PICTURE_ODB=build/flow/place.odb PICTURE_BOXES=build/picture.boxes \
+	  openroad -no_init -threads 2 -exit flow/layout_boxes.tcl
+	klayout -zz -r flow/layout_picture.py -rd boxes=build/picture.boxes -rd png=runs/layout.png
 
 # Checks run on every landing
 ci:

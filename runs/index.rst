@@ -1,0 +1,77 @@
+Raker-ICE runs
+==============
+
+Each row is one run of the flow or of the sign-off command on the full
+design. WNS and TNS are at the slow corner in ``func`` mode. A dash means the
+stage did not produce the figure. Records of the runs that decided something
+are beside this page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 001
+     - 10a5353 with the lookup change of f068e9d in progress
+     - Synthesis
+     - 70,259
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 17,030 with macros
+     - ``001_first_synthesis.rst``
+   * - 002
+     - f434a5f
+     - Floorplan, power grid, scan swap
+     - 70,093
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Core 367.20 x 88.56
+     - ``002_floorplan.rst``
+   * - 003
+     - f068e9d
+     - Bench, coverage, mutants on RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``003_function.rst``
+   * - 004
+     - 0ae243c
+     - Placement
+     - 75,178
+     - -0.0
+     - -0.0
+     - -
+     - -
+     - -
+     - 9,676 cells, 55.7%
+     - ``004_placement.rst``
+   * - 005
+     - 0ae243c
+     - Own checks on bad inputs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``005_checks_on_bad_input.rst``
