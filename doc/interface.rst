@@ -139,6 +139,12 @@ the valid and its data unchanged until the beat transfers, unless the core
 reset intervenes. The block does not require this of its neighbors, because
 each input beat is taken only at a transfer.
 
+While a valid output is low, its data outputs (``llr_data`` and ``llr_last``,
+``fill_req_tag`` and ``fill_req_planes``) keep the values of the last beat.
+They change only at an edge after which their valid is high, or while the core
+is in reset, from the edge that samples ``rst_n`` low until the fourth edge
+after it rises.
+
 Requests
 --------
 
@@ -310,8 +316,9 @@ are never written. A dropped transfer is not checked for its form.
 
 A fill request is raised for every allocation (all three planes) and for every
 malformed written transfer (its plane). The engine keeps one pending request
-per entry and merges further planes into it until it is transferred. Several
-entries' requests go out in round-robin order. A decoder that fills only on
+per entry and merges further planes into it until it is transferred. After
+the request of entry e transfers, the next goes to the first entry after e, in
+the order 0, 1, 2, 3, 0, that has a request pending. A decoder that fills only on
 request therefore sees every plane it must send.
 
 Invalidation
@@ -505,8 +512,13 @@ access in progress. A write that had already crossed to the core may still
 take effect. If ``reg_req`` is still high when the reset ends, the access is
 performed and acknowledged, so such a write can take effect twice. The core side keeps working.
 
-In ``scan_mode`` the synchronizers are bypassed and each reset pin acts
-directly, as a synchronous reset.
+In ``scan_mode`` each reset pin acts as a synchronous reset of its domain.
+Every edge that samples the pin low resets the ports and the logic, so every
+ready, valid and acknowledge output of the domain is low just after the first
+such edge. The logic runs again from the first edge that samples the pin high,
+and ``fill_ready`` is high just after that edge. A register access still
+requested then is performed and acknowledged. Change ``scan_mode`` only after
+both reset pins have been high for at least four edges of their clocks.
 
 Scan
 ----

@@ -475,6 +475,7 @@ module raker_ice_tb;
   longint core_first_low = 0;
   bit core_discard = 1;
   bit core_quiet = 0;
+  bit core_pin_was_low = 1;
   bit core_open_next = 0;
   int core_resets = 0;
   bit req_fire = 0;
@@ -501,6 +502,7 @@ module raker_ice_tb;
   longint reg_first_low = 0;
   bit reg_discard = 1;
   bit reg_quiet = 0;
+  bit reg_pin_was_low = 1;
   bit reg_open_next = 0;
   int reg_resets = 0;
   bit reg_ack_seen = 0;
@@ -743,7 +745,9 @@ module raker_ice_tb;
       if (core_high_run < 1000) core_high_run++;
     end
     core_discard = core_low_run > 0 || core_high_run <= 4;
-    core_quiet = core_discard && core_edge >= core_first_low + 3;
+    // In scan_mode the pin resets the ports at the edge itself
+    core_quiet = scan_mode ? core_pin_was_low : core_discard && core_edge >= core_first_low + 3;
+    core_pin_was_low = !rst_n;
     core_open_next = rst_n && core_high_run >= 4;
 
     req_fire = req_valid && req_ready;
@@ -764,6 +768,15 @@ module raker_ice_tb;
       if (!previous_discard && previous_fill_req_valid && !previous_fill_req_ready
           && (!fill_req_valid || fill_req_tag != previous_fill_req_tag || fill_req_planes != previous_fill_req_planes))
         fail("fill request changed or was withdrawn before it transferred");
+
+      // Check that an idle stream keeps its last beat
+      if (!previous_discard && !llr_valid && (llr_data != previous_llr_data || llr_last != previous_llr_last))
+        fail($sformatf("llr_data or llr_last changed while llr_valid was low: %024h last %0b, was %024h last %0b",
+                       llr_data, llr_last, previous_llr_data, previous_llr_last));
+      if (!previous_discard && !fill_req_valid
+          && (fill_req_tag != previous_fill_req_tag || fill_req_planes != previous_fill_req_planes))
+        fail($sformatf("fill request fields changed while fill_req_valid was low: tag 0x%07h planes %03b, was 0x%07h %03b",
+                       fill_req_tag, fill_req_planes, previous_fill_req_tag, previous_fill_req_planes));
 
       if (req_fire) accept_request();
 
@@ -806,7 +819,8 @@ module raker_ice_tb;
       if (reg_high_run < 1000) reg_high_run++;
     end
     reg_discard = reg_low_run > 0 || reg_high_run <= 4;
-    reg_quiet = reg_discard && reg_edge >= reg_first_low + 3;
+    reg_quiet = scan_mode ? reg_pin_was_low : reg_discard && reg_edge >= reg_first_low + 3;
+    reg_pin_was_low = !reg_rst_n;
     reg_open_next = reg_rst_n && reg_high_run >= 4;
     reg_ack_seen = reg_ack;
     reg_rdata_seen = reg_rdata;
@@ -1695,6 +1709,13 @@ module raker_ice_tb;
     note("two requests wait behind a locked set");
     set_lock(0);
     wait_idle(12000, "streaming after the unlock");
+
+    // Change the shift while idle and expect no move on the LLR port
+    set_shift(15);
+    core_cycles(8);
+    set_shift(0);
+    core_cycles(8);
+    note("LLR_SHIFT changed while idle with the LLR port unchanged");
     check_counters();
   endtask
 
@@ -1890,6 +1911,87 @@ module raker_ice_tb;
     send(1, 3, random_tag());
     send(0, 0, random_tag());
     wait_idle(12000, "streaming after the reset sweep");
+    check_counters();
+    scan_resets();
+  endtask
+
+  // Resets in scan_mode, taken straight from the pins at the clock edge
+  task automatic scan_resets();
+    bit [4:0] core_ports;
+    int waited = 0;
+    note("scan_mode: each reset pin acts directly, as a synchronous reset");
+
+    // Stream a flag-clear slice with a fill request held at its port
+    fill_request_ready_percent = 0;
+    send(0, 1, random_tag());
+    send(1, 0, random_tag());
+    do begin
+      core_cycle();
+      core_ports = {req_ready, sense_ready, fill_ready, llr_valid, fill_req_valid};
+      if (++waited > 3000) fail($sformatf("ready and valid outputs never all high: %05b", core_ports));
+    end while (core_ports != 5'b11111);
+    scan_mode = 1;
+    core_cycle();
+    core_ports = {req_ready, sense_ready, fill_ready, llr_valid, fill_req_valid};
+    if (core_ports != 5'b11111) fail($sformatf("ready and valid outputs moved when scan_mode rose: %05b", core_ports));
+
+    // Hold the core reset pin low for three edges
+    rst_n = 0;
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      core_cycle();
+      core_ports = {req_ready, sense_ready, fill_ready, llr_valid, fill_req_valid};
+      if (core_ports != 0)
+        fail($sformatf("scan_mode: after clk edge %0d with rst_n low, req_ready sense_ready fill_ready llr_valid fill_req_valid are %05b",
+                       edge_number, core_ports));
+    end
+    rst_n = 1;
+    core_cycle();
+    if (!fill_ready) fail("scan_mode: fill_ready still low after the first clk edge with rst_n high");
+    note("scan_mode: core ports low from the first edge with rst_n low, fill_ready back at the first edge with it high");
+    current_shift = 0;
+    fill_request_ready_percent = 100;
+    core_cycles(8);
+
+    // Hold the register port reset low for two edges while reg_ack is high
+    while (reg_busy > 0) reg_cycle();
+    reg_busy = 1;
+    reg_addr = ADDR_ID;
+    reg_we = 0;
+    reg_req = 1;
+    waited = 0;
+    do begin
+      reg_cycle();
+      if (++waited > 50) fail("scan_mode: read of ID not acknowledged");
+    end while (!reg_ack);
+    reg_rst_n = 0;
+    for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+      reg_cycle();
+      if (reg_ack) fail($sformatf("scan_mode: reg_ack high after reg_clk edge %0d with reg_rst_n low", edge_number));
+    end
+    reg_rst_n = 1;
+
+    // Expect the request still held to be performed again
+    waited = 0;
+    do begin
+      reg_cycle();
+      if (++waited > 50) fail("scan_mode: read held through reg_rst_n not acknowledged");
+    end while (!reg_ack);
+    if (reg_rdata != ID_VALUE) fail($sformatf("scan_mode: read of ID after reg_rst_n returned %08h", reg_rdata));
+    reg_req = 0;
+    waited = 0;
+    do begin
+      reg_cycle();
+      if (++waited > 50) fail("scan_mode: reg_ack stayed high");
+    end while (reg_ack);
+    reg_busy = 0;
+    note("scan_mode: reg_ack low from the first edge with reg_rst_n low, held read acknowledged after release");
+
+    // Return to functional mode once both synchronizers have settled
+    repeat (4) reg_cycle();
+    scan_mode = 0;
+    send(1, 2, random_tag());
+    send(0, 3, random_tag());
+    wait_idle(12000, "streaming after the scan_mode resets");
     check_counters();
   endtask
 
