@@ -75,3 +75,14 @@ are beside this page.
      - -
      - -
      - ``005_checks_on_bad_input.rst``
+   * - 006
+     - 6fdbe99
+     - Placement, supplies connected
+     - 74,981
+     - +0.2
+     - 0.0
+     - -6.2 (before the tree)
+     - -
+     - -
+     - 9,661 cells, 55.6%
+     - ``006_placement_connected.rst``

@@ -15,24 +15,24 @@ stitching, routing, GDS and the full sign-off run are still open.
 
 ## Targets and results
 
-Figures come from commit `0ae243c` (runs 001 to 005 in `runs/`).
+Figures come from commit `6fdbe99` (runs 001 to 006 in `runs/`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, placed, slow corner | WNS no worse than -47 ps (5%) | WNS -0.0 ps, TNS -0.0 ps | run 004 |
+| Core clock, placed, slow corner | WNS no worse than -47 ps (5%) | WNS +0.2 ps, TNS 0 | run 006 |
 | Slice time, unstalled | 2,048 cycles | 2,048 | `test=workload` |
 | Bin-to-LLR latency | 9 cycles | 7 | every bench run |
-| Bench, coverage, mutants | pass | pass, 5 survivors listed | run 003 |
+| Bench, coverage, mutants | pass | pass; mutants 30 of 30 and 18 of 20, 2 survivors argued equivalent | run 003 |
 | Synthesized cells | 141,000 (1.5 x 94,000) | 70,093 (first synthesis 70,259) | runs 001, 002 |
-| Placed cells | about 47,000 estimated | 75,178 | run 004 |
-| Starting utilization | 52% | 52.4% (55.7% placed) | runs 002, 004 |
+| Placed cells | about 47,000 estimated | 74,981 | run 006 |
+| Starting utilization | 52% | 52.4% (55.6% placed) | runs 002, 006 |
 | Outline | 4:1 | die 371.52 x 92.88 um, core 367.20 x 88.56 um | run 002 |
-| SLVT share | 25% of instances | 0.1% at placement | run 004 |
+| SLVT share | 25% of instances | 0.1% at placement | run 006 |
 | Constraints and taps (`signoff --early`) | pass | PARTIAL, every judged check passed | run 004 |
 | Hold, skew, routed timing, IR drop, DRC, LVS, rule counts, gate-level simulation | see the limits | not run yet | |
 
 The limits are in `signoff/raker_ice.limits.toml`. A placed cell count of
-75,178 is well above the estimate of about 47,000 instances. Six lanes would
+74,981 is well above the estimate of about 47,000 instances. Six lanes would
 come nearer, but would miss the 2,048-cycle slice, so the design keeps eight
 (run 001).
 
