@@ -133,22 +133,23 @@ foreach edge {north south west} {
     error "pins: the $edge edge cannot hold its [llength $pins] pins"
   }
 
-  # Place them
+  # Place them, each wholly inside the die with one end on its edge
   set layer [dict get $layers $edge]
+  set inset [expr {$pin_length / 2}]
   foreach pin $legal {
     lassign $pin name position
     set along [expr {$position / double($dbu)}]
     switch $edge {
       north {
-        set location [list $along [expr {[$die yMax] / double($dbu)}]]
+        set location [list $along [expr {[$die yMax] / double($dbu) - $inset}]]
         set size [list 0.024 $pin_length]
       }
       south {
-        set location [list $along [expr {[$die yMin] / double($dbu)}]]
+        set location [list $along [expr {[$die yMin] / double($dbu) + $inset}]]
         set size [list 0.024 $pin_length]
       }
       west {
-        set location [list [expr {[$die xMin] / double($dbu)}] $along]
+        set location [list [expr {[$die xMin] / double($dbu) + $inset}] $along]
         set size [list $pin_length 0.024]
       }
     }
