@@ -173,3 +173,38 @@ Findings of the specification work
      - The request port register holds one request, and ``req_ready`` is
        high only while it is empty
      - ``test=cache``
+
+Findings of the protocol models
+-------------------------------
+
+The Murphi models under ``model/murphi`` found two cases that the port rules
+did not cover. Both are now rules for the decoder in the interface. Neither
+has a testbench case yet, because the bench's decoder model keeps both rules
+by construction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A fill request for tag T is taken by the decoder after an
+       unrequested transfer already filled T. T is invalidated and requested
+       again, and the decoder's late answer, read before the erase, is
+       written into the new entry
+     - High
+     - After ``reg_ack`` for an invalidation, the decoder sends only data read
+       after the erase for that tag
+     - ``raker_cache_msgs`` (holds the rule); no bench case
+   * - M2
+     - A core reset cuts a 257-beat transfer after its first beat, and the
+       decoder resumes with 256 beats that look well formed, shifted by one
+       word
+     - High
+     - The decoder abandons the transfer in progress while ``fill_ready`` is
+       low
+     - ``raker_cache_msgs`` (holds the rule); no bench case

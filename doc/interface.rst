@@ -299,7 +299,10 @@ one plane and one tag, ended by the beat with ``fill_last`` high. Beat w of a
 transfer is word w of the plane.
 
 ``fill_ready`` is high whenever the core is out of reset, so the fill port
-never waits. At the first beat of a transfer the engine decides to write or to
+never waits. When ``fill_ready`` is low, which happens only in a core
+reset, the decoder must abandon the transfer in progress and start any later
+transfer from its first beat. A transfer resumed after a reset could
+otherwise look well formed with its words shifted. At the first beat of a transfer the engine decides to write or to
 drop the whole transfer, and holds that decision until ``fill_last``:
 
 * It writes the transfer when an entry holds the beat's tag and the beat's
@@ -334,6 +337,12 @@ transfer ends. A request for a tag held by an entry marked for invalidation is
 held at the request port (``req_ready`` low) until that entry is invalidated,
 and then misses, so it fetches all three planes again. The command has taken
 effect when ``reg_ack`` rises for the write.
+
+Fill transfers carry no request number, so the engine cannot tell an old
+answer from a new one. Every transfer that the decoder starts for a tag after
+``reg_ack`` has risen for an invalidation of that tag must therefore carry
+data read after the erase: the decoder must read again, not replay, any
+answer that it still holds for the tag.
 
 Where requests meet
 -------------------

@@ -196,8 +196,10 @@ invalidation.
 ``sense_ready`` is a port register. It is set for the next cycle when the
 core is out of reset, the credit test above passes, and the slice that the
 next beat belongs to may stream: its request is in the queue, its entry holds
-all three planes (flag set), its set is in the shadow or already active, and
-its word 0 read has been issued, and its set is not locked. The beat counter runs 0 to 2,047 and moves to
+all three planes (flag set), its own set is in the shadow, its word 0 read
+has been issued, and its set is not locked. Every slice loads its own shadow
+copy, even when the previous slice used the same set, because a copy kept
+from an earlier slice could miss a locked rewrite that ended in between. The beat counter runs 0 to 2,047 and moves to
 the next slice after beat 2,047 with no idle cycle when the next slice is
 ready.
 
