@@ -29,7 +29,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=stalls", "+test=cache", "+test=fills", "+test=invalidate",
                  "+test=registers", "+test=quantizer", "+test=core_reset", "+test=reg_reset",
-                 "+test=both_resets", "+test=random +seed=1"]
+                 "+test=both_resets", "+test=random +seed=1", "+test=decoder_rules"]
   },
   "spec": "doc/interface.rst",
   "model": "model/raker_model.py",

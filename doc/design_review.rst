@@ -178,9 +178,9 @@ Findings of the protocol models
 -------------------------------
 
 The Murphi models under ``model/murphi`` found two cases that the port rules
-did not cover. Both are now rules for the decoder in the interface. Neither
-has a testbench case yet, because the bench's decoder model keeps both rules
-by construction.
+did not cover. Both are now rules for the decoder in the interface, and
+``test=decoder_rules`` plays each case with a decoder that keeps the rule and
+checks the block's outcome.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +199,9 @@ by construction.
      - High
      - After ``reg_ack`` for an invalidation, the decoder sends only data read
        after the erase for that tag
-     - ``raker_cache_msgs`` (holds the rule); no bench case
+     - ``test=decoder_rules`` (late answer written into the new entry, slice
+       checked against the data after the erase); ``raker_cache_msgs`` (holds
+       the rule)
    * - M2
      - A core reset cuts a 257-beat transfer after its first beat, and the
        decoder resumes with 256 beats that look well formed, shifted by one
@@ -207,4 +209,5 @@ by construction.
      - High
      - The decoder abandons the transfer in progress while ``fill_ready`` is
        low
-     - ``raker_cache_msgs`` (holds the rule); no bench case
+     - ``test=decoder_rules`` (257-beat transfer cut after beat 0, planes sent
+       again from their first beat); ``raker_cache_msgs`` (holds the rule)

@@ -397,6 +397,7 @@ module raker_ice_tb;
   int fill_gap_percent = 0;
   int fill_delay_max = 16;
   bit decoder_manual = 0;
+  bit fill_direct = 0;
   int llr_random_permille = 0;
   int llr_long_permille = 0;
   bit llr_phase_drops = 0;
@@ -1006,6 +1007,7 @@ module raker_ice_tb;
   task automatic drive_fill();
     forever begin
       core_cycle();
+      if (fill_direct) continue;
       if (!core_open_next) begin
         fill_valid = 0;
         fill_busy = 0;
@@ -2046,6 +2048,149 @@ module raker_ice_tb;
     check_counters();
   endtask
 
+  // Wait until a fill request is driven, without taking it
+  task automatic wait_fill_offer(bit [27:0] tag, bit [2:0] planes, int limit);
+    int waited = 0;
+    while (!(fill_req_valid && fill_req_tag == tag && fill_req_planes == planes)) begin
+      core_cycle();
+      if (++waited > limit)
+        fail($sformatf("fill request for tag 0x%07h planes %03b never driven", tag, planes));
+    end
+  endtask
+
+  // Answer a request taken before an invalidation with data read after it
+  task automatic stale_answer();
+    bit [27:0] tag = random_tag();
+    int owed_planes [$];
+    int base = accepted_slices.size();
+    note("stale answer: a fill request taken after its plane was filled, answered after an invalidation");
+    decoder_manual = 1;
+    fill_request_ready_percent = 100;
+    fill_gap_percent = 0;
+    send(1, 0, tag);
+    wait_fill_request(tag, 3'b111, 2000);
+
+    // Make a second request for plane 0 and hold it at the port
+    push_transfer(transfer_of(tag, 1, 256, 0));
+    push_transfer(transfer_of(tag, 2, 256, 0));
+    wait_fill_idle(2000);
+    fill_request_ready_percent = 0;
+    push_transfer(transfer_of(tag, 0, 255, 1));
+    expected_malformed++;
+    wait_fill_offer(tag, 3'b001, 2000);
+
+    // Fill plane 0 unrequested while that request waits
+    // The first request for plane 0 has transferred, so the interface fixes this transfer as written.
+    // Sent against the allocation's own request, it would land where the order is free.
+    push_transfer(transfer_of(tag, 0, 256, 0));
+    wait_llr_beats(accepted_slices[base], 1, 5000);
+    if (!fill_req_valid || fill_req_tag != tag) fail("the held fill request left the port");
+    note("plane 0 filled by an unrequested transfer, slice streaming, request for plane 0 still held");
+
+    // Take the request late, then let the slice free its entry
+    fill_request_ready_percent = 100;
+    wait_fill_request(tag, 3'b001, 200);
+    owed_planes.push_back(0);
+    wait_idle(8000, "streaming the first slice of the stale-answer case");
+    check_counters();
+
+    // Erase, then request the tag again
+    invalidate(tag, 0);
+    expect_status(0, 0, 0, 0, "after invalidating the idle entry");
+    send(1, 1, tag);
+    wait_fill_request(tag, 3'b111, 2000);
+
+    // Send the owed answer into the new entry, read after the erase
+    foreach (owed_planes[index]) push_transfer(transfer_of(tag, owed_planes[index], 256, 0));
+    push_transfer(transfer_of(tag, 1, 256, 0));
+    push_transfer(transfer_of(tag, 2, 256, 0));
+    wait_llr_beats(accepted_slices[base + 1], 1, 5000);
+    note($sformatf("late answer for plane 0 written into the new entry with data v%0d, slice streaming", version_of(tag)));
+
+    // Expect the answer to the new request for plane 0 to be dropped
+    push_transfer(transfer_of(tag, 0, 256, 0));
+    expected_dropped++;
+    wait_idle(8000, "streaming the slice after the invalidation");
+    check_fill_requests(tag, 3);
+    check_counters();
+    decoder_manual = 0;
+  endtask
+
+  // Cut a 257-beat transfer with a core reset after its first beat
+  task automatic cut_transfer();
+    bit [27:0] tag = random_tag();
+    int version = version_of(tag);
+    int beat = 0;
+    int requests_before;
+    note("cut transfer: a core reset after the first beat of a 257-beat transfer");
+    decoder_manual = 1;
+    fill_request_ready_percent = 100;
+    fill_gap_percent = 0;
+    send(1, 2, tag);
+    wait_fill_request(tag, 3'b111, 2000);
+    push_transfer(transfer_of(tag, 1, 256, 0));
+    push_transfer(transfer_of(tag, 2, 256, 0));
+    wait_fill_idle(2000);
+    requests_before = fill_request_count[tag];
+
+    // Drive plane 0 beat by beat and drop rst_n once beat 0 has transferred
+    fill_direct = 1;
+    fill_tag = tag;
+    fill_plane = 2'd0;
+    fill_data = plane_word(tag, version, 0, 0);
+    fill_last = 0;
+    fill_valid = 1;
+    forever begin
+      core_cycle();
+      if (fill_fire) beat++;
+      if (beat == 1 && rst_n) begin
+        rst_n = 0;
+        fork
+          begin
+            #(2 * period_ns);
+            rst_n = 1;
+          end
+        join_none
+      end
+
+      // Abandon the transfer while fill_ready is low
+      if (!fill_ready) begin
+        fill_valid = 0;
+        break;
+      end
+      if (beat > 256) fail("the 257-beat transfer ended without a reset");
+      fill_data = plane_word(tag, version, 0, beat % 256);
+      fill_last = beat == 256;
+    end
+    if (beat != 4)
+      fail($sformatf("fill_ready fell after %0d beats, expected beat 0 and the beats of edges 1 to 3", beat));
+    note($sformatf("transfer abandoned at fill_ready low after %0d beats, %0d of them in the reset", beat, beat - 1));
+    fill_direct = 0;
+
+    // Repeat the lost request and fetch every plane from its first beat
+    send(1, 2, tag);
+    after_core_reset("the cut transfer");
+    check_first_offer();
+    expect_reg(ADDR_MALFORMED, 0);
+    wait_fill_request(tag, 3'b111, 2000);
+    push_transfer(transfer_of(tag, 0, 256, 0));
+    push_transfer(transfer_of(tag, 1, 256, 0));
+    push_transfer(transfer_of(tag, 2, 256, 0));
+    wait_idle(8000, "streaming after the cut transfer");
+    check_fill_requests(tag, requests_before + 1);
+    check_counters();
+    note("slice matched the planes sent whole after the reset, no transfer counted");
+    decoder_manual = 0;
+  endtask
+
+  task automatic test_decoder_rules();
+    note("decoder rules: answers after an invalidation, transfers across a core reset");
+    prepare_sets();
+    set_shift($urandom_range(5, 1));
+    stale_answer();
+    cut_transfer();
+  endtask
+
   // Cross-check of the bench's LLR function against the model's table
   task automatic check_quantizer_table();
     for (int index = 0; index < QUANT_CASES; index++) begin
@@ -2074,6 +2219,7 @@ module raker_ice_tb;
       "reg_reset": test_reg_reset();
       "both_resets": test_both_resets();
       "random": test_random();
+      "decoder_rules": test_decoder_rules();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -133,6 +133,13 @@ begin
   return slot < queue_count & !lock[queue[slot].set] & !write_valid;
 end;
 
+-- The host's lock reaches the scheduler at an edge, after sense_ready for the
+-- next edge was registered, so one first beat may still be accepted then.
+function lock_set_since_edge(s: set_index): boolean;
+begin
+  return host_moved & host = HOST_LOCKED & host_set = s & host_word = 0 & !write_valid;
+end;
+
 function entry_complete(e: entry_index): boolean;
 begin
   return entries[e].phase = LAST_WRITE | entries[e].phase = COMPLETE;
@@ -257,6 +264,8 @@ ruleset sense_valid: boolean; llr_ready: boolean; fill_done: 0..ENTRY_COUNT do
     -- check the accepted beat against its slice
     if accept & beat_count = 0 then
       assert queue_count > 0 "beat accepted with no request";
+      assert !lock[queue[0].set] | lock_set_since_edge(queue[0].set)
+        "first beat accepted while its parameter set is locked";
       assert shadow.phase = FULL & shadow.sequence = queue[0].sequence
         "first beat accepted before its parameter set is in the shadow";
       assert !queue[0].flag | (word0_issued & entry_complete(queue[0].entry))
@@ -431,6 +440,7 @@ ruleset sense_valid: boolean; llr_ready: boolean; fill_done: 0..ENTRY_COUNT do
     else
       slice_ok := queue_count > 0
                   & shadow.phase = FULL & shadow.sequence = queue[0].sequence
+                  & !lock[queue[0].set]
                   & (!queue[0].flag | (word0_issued & entry_complete(queue[0].entry)));
     end;
     sense_ready := credit_ok & slice_ok;
