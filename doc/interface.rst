@@ -143,7 +143,8 @@ While a valid output is low, its data outputs (``llr_data`` and ``llr_last``,
 ``fill_req_tag`` and ``fill_req_planes``) keep the values of the last beat.
 They change only at an edge after which their valid is high, or while the core
 is in reset, from the edge that samples ``rst_n`` low until the fourth edge
-after it rises.
+after it rises. After a core reset ``llr_last`` is 0 until the first
+beat, and the other data outputs are unknown until their first beat.
 
 Requests
 --------

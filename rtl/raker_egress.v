@@ -81,9 +81,22 @@ module raker_egress (
       valid_q <= ~store_empty | lane_valid;
   end
 
+  // Port data
+  // The data and last flag load only with a beat, so that they keep the last
+  // beat's values while llr_valid is low. The flag clears in reset, so that no
+  // control output is unknown once reset ends.
+  wire port_fill = port_load & (~store_empty | lane_valid);
+
   always @(posedge clk) begin
-    if (port_load)
-      {last_q, data_q} <= store_empty ? {lane_last, lane_llr} : head;
+    if (port_fill)
+      data_q <= store_empty ? lane_llr : head[95:0];
+  end
+
+  always @(posedge clk) begin
+    if (!port_rst_n)
+      last_q <= 1'b0;
+    else if (port_fill)
+      last_q <= store_empty ? lane_last : head[96];
   end
 
   assign llr_valid = valid_q;

@@ -492,6 +492,11 @@ module raker_ice_tb;
   bit previous_fill_req_ready = 0;
   bit [27:0] previous_fill_req_tag = 0;
   bit [2:0] previous_fill_req_planes = 0;
+  logic held_llr_last;
+  logic [95:0] held_llr_data;
+  logic [27:0] held_fill_req_tag;
+  logic [2:0] held_fill_req_planes;
+  bit llr_beat_since_reset = 0;
   int accepted_count = 0;
   int sense_count = 0;
   int llr_count = 0;
@@ -760,6 +765,30 @@ module raker_ice_tb;
       fail($sformatf("core port active in reset (edge %0d after the reset pin fell): req_ready %0b sense_ready %0b fill_ready %0b llr_valid %0b fill_req_valid %0b",
                      core_edge - core_first_low + 1, req_ready, sense_ready, fill_ready, llr_valid, fill_req_valid));
 
+    // Check that idle data outputs keep the last beat
+    // The outputs seen here were driven at the edge before, which lies in the
+    // reset window when previous_discard is set. The compare is four-state, so
+    // that an unknown turning into a value also counts as a change.
+    if (!previous_discard) begin
+      if (!llr_valid && (llr_data !== held_llr_data || llr_last !== held_llr_last))
+        fail($sformatf("llr_data or llr_last changed while llr_valid was low: %024h last %b, was %024h last %b",
+                       llr_data, llr_last, held_llr_data, held_llr_last));
+      if (!fill_req_valid && (fill_req_tag !== held_fill_req_tag || fill_req_planes !== held_fill_req_planes))
+        fail($sformatf("fill request fields changed while fill_req_valid was low: tag 0x%07h planes %03b, was 0x%07h %03b",
+                       fill_req_tag, fill_req_planes, held_fill_req_tag, held_fill_req_planes));
+
+      // Expect llr_last at 0 from the end of a core reset until the first beat
+      if (llr_valid)
+        llr_beat_since_reset = 1;
+      else if (!llr_beat_since_reset && llr_last !== 1'b0)
+        fail($sformatf("llr_last is %b after the core reset, before the first LLR beat", llr_last));
+    end else
+      llr_beat_since_reset = 0;
+    held_llr_last = llr_last;
+    held_llr_data = llr_data;
+    held_fill_req_tag = fill_req_tag;
+    held_fill_req_planes = fill_req_planes;
+
     if (!core_discard) begin
       if (!fill_ready)
         fail("fill_ready is low while the core is out of reset");
@@ -769,15 +798,6 @@ module raker_ice_tb;
       if (!previous_discard && previous_fill_req_valid && !previous_fill_req_ready
           && (!fill_req_valid || fill_req_tag != previous_fill_req_tag || fill_req_planes != previous_fill_req_planes))
         fail("fill request changed or was withdrawn before it transferred");
-
-      // Check that an idle stream keeps its last beat
-      if (!previous_discard && !llr_valid && (llr_data != previous_llr_data || llr_last != previous_llr_last))
-        fail($sformatf("llr_data or llr_last changed while llr_valid was low: %024h last %0b, was %024h last %0b",
-                       llr_data, llr_last, previous_llr_data, previous_llr_last));
-      if (!previous_discard && !fill_req_valid
-          && (fill_req_tag != previous_fill_req_tag || fill_req_planes != previous_fill_req_planes))
-        fail($sformatf("fill request fields changed while fill_req_valid was low: tag 0x%07h planes %03b, was 0x%07h %03b",
-                       fill_req_tag, fill_req_planes, previous_fill_req_tag, previous_fill_req_planes));
 
       if (req_fire) accept_request();
 
