@@ -3,12 +3,12 @@
 SIGNOFF_CONFIG := signoff/raker_ice.toml
 FLOW := $(MAKE) -f flow/Makefile
 
-.PHONY: check-placed check-floorplan picture all kit synth floorplan place cts route final flow model model-check bench function early ci signoff clean
+.PHONY: check-placed check-floorplan picture all kit synth floorplan place scan cts grt route final flow model model-check bench function early ci signoff clean
 
 all: final
 
 # Physical flow stages
-kit synth floorplan place cts route final:
+kit synth floorplan place scan cts grt route final:
 	$(FLOW) $@
 
 flow: final
@@ -41,9 +41,9 @@ check-placed:
 	CHECK_ODB=build/flow/place.odb CHECK_SDC=flow/constraints/raker_ice_func.sdc \
 	  CHECK_LIBS="$(SLOW_LIBS)" bash scripts/check_placed.sh
 
-# Placed database against the floorplan and scan targets
+# Stitched database against the floorplan and scan targets
 check-floorplan:
-	CHECK_ODB=build/flow/place.odb CHECK_PIN_ORDER=flow/pin_order.cfg \
+	CHECK_ODB=build/flow/scan.odb CHECK_PIN_ORDER=flow/pin_order.cfg \
 	  CHECK_SYNTH_STAT=build/flow/reports/synth_stat.txt CHECK_CONFIG=build/kit/asap7/config.mk \
 	  openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
 

@@ -240,6 +240,86 @@ foreach name $plain_flops {
 }
 verdict scan_plain_flops [expr {[llength $stray] == 0}] "plain flops outside the reset synchronizers: [llength $stray]"
 
+# Scan chains
+# Each chain is followed from its scan_in port through buffers, flops and the
+# lockup latch to its scan_out port.
+proc next_stage {net {depth 0}} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "SI"} {
+      return [list flop $inst [[$inst findITerm QN] getNet]]
+    }
+    if {[string match DLL* $master] && $pin eq "D"} {
+      return [list lockup $inst [[$inst findITerm Q] getNet]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      return [list port [$bterm getName] NULL]
+    }
+  }
+  # Look through buffers that repair put on the chain
+  if {$depth < 8} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set found [next_stage [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+        if {[lindex $found 0] ne "end"} {
+          return $found
+        }
+      }
+    }
+  }
+  return [list end "" NULL]
+}
+set chain_lengths {}
+set chain_faults {}
+set lockups 0
+set chained 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set length 0
+  set last ""
+  set ending ""
+  while {$net ne "NULL" && $length <= [expr {$scan_flops + 1}]} {
+    lassign [next_stage $net] kind object net
+    switch $kind {
+      flop {
+        incr length
+        set last [$object getName]
+      }
+      lockup {
+        incr lockups
+      }
+      port {
+        set ending $object
+      }
+    }
+    if {$kind in {port end}} {
+      break
+    }
+  }
+  lappend chain_lengths $length
+  incr chained $length
+  if {$ending ne "scan_out\[$chain\]"} {
+    lappend chain_faults "chain $chain ends at '$ending' after $length flops"
+  } elseif {[string match *_sync.meta_q* $last]} {
+    lappend chain_faults "chain $chain ends on synchronizer first stage $last"
+  }
+}
+set shortest [tcl::mathfunc::min {*}$chain_lengths]
+set longest [tcl::mathfunc::max {*}$chain_lengths]
+verdict scan_chains [expr {[llength $chain_faults] == 0 && $chained == $scan_flops}] \
+  "lengths [join $chain_lengths { }], $chained of $scan_flops scan flops chained[expr {[llength $chain_faults] ? ", [join $chain_faults {, }]" : ""}]"
+verdict scan_balance [expr {$longest - $shortest <= 1 && $shortest > 0}] "chains of $shortest to $longest flops (at most one apart)"
+verdict scan_lockup [expr {$lockups == 1}] "$lockups lockup latch on the chains (one, where reg_clk flops pass to clk flops)"
+
 # Routing layers of the flow settings
 set channel [open $config_file r]
 set config [read $channel]

@@ -40,6 +40,7 @@ step function signoff_step build/ci/function --only lock,design,bench,mutants
 step placement make -f flow/Makefile place
 step placement-checks make -s check-placed
 step early signoff_step build/ci/early --early build/flow/place.odb
+step scan-stitch make -f flow/Makefile scan
 step floorplan-targets make -s check-floorplan
 
 for name in "${failures[@]}"; do

@@ -1,0 +1,87 @@
+#!/bin/bash
+# Scan chain flush
+set -uo pipefail
+
+# Take a database or a netlist, the final database unless given
+input=${SCAN_INPUT:-build/flow/final.odb}
+if [ $# -gt 0 ]; then
+  input=$(realpath -m "$1")
+fi
+cd "$(dirname "$0")/.."
+
+build=${SCAN_BUILD:-build/scan_flush}
+threads=${SCAN_THREADS:-4}
+limit=${SCAN_TIMEOUT:-600}
+start=$SECONDS
+
+fail() {
+  echo "scan flush: $*"
+  echo "scan flush: FAIL"
+  exit 1
+}
+
+for tool in openroad yosys verilator timeout; do
+  command -v "$tool" > /dev/null || fail "$tool is not installed"
+done
+[ -f "$input" ] || fail "no input $input"
+rm -rf "$build"
+mkdir -p "$build"
+
+# Write the netlist
+case "$input" in
+  *.odb)
+    netlist=$build/netlist.v
+    echo "scan flush: writing the netlist of $input"
+    NETLIST_ODB=$input NETLIST_OUT=$netlist \
+      openroad -no_init -no_splash -threads "$threads" -exit scripts/write_netlist.tcl > "$build/netlist.log" 2>&1 \
+      || { tail -n 20 "$build/netlist.log"; fail "openroad could not write the netlist"; }
+    ;;
+  *.v)
+    netlist=$input
+    ;;
+  *)
+    fail "input must be an .odb or a .v file: $input"
+    ;;
+esac
+[ -s "$netlist" ] || fail "empty netlist $netlist"
+
+# Check the scan ports
+grep -qE '^ *input +\[7:0\] +scan_in *;' "$netlist" || fail "no 8-bit scan_in port in $netlist"
+grep -qE '^ *output +\[7:0\] +scan_out *;' "$netlist" || fail "no 8-bit scan_out port in $netlist"
+
+# Count the scan flops and the lockup latches
+scan_flops=$(grep -cE '^ *SDFH[A-Za-z0-9_]+ ' "$netlist")
+latches=$(grep -cE '^ *DLL[A-Za-z0-9_]+ ' "$netlist")
+plain=$(grep -cE '^ *DFFHQN[A-Za-z0-9_]+ ' "$netlist")
+echo "scan flush: $scan_flops scan flops, $latches lockup latches, $plain plain flops in $netlist"
+[ "$scan_flops" -gt 0 ] || fail "no scan flop in $netlist"
+
+# Build the cell models
+bash scripts/sim_models.sh "$build/cells.v" "$netlist" || fail "no cell models"
+
+# Compile the testbench
+# The run takes seconds, so the C++ is built without optimization to save
+# minutes of compile time.
+echo "scan flush: compiling with Verilator"
+compile_start=$SECONDS
+remaining=$((limit - (SECONDS - start)))
+timeout "$remaining" verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-COMBDLY -Wno-LATCH \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" --top-module raker_ice_scan_tb -Mdir "$build/obj" -o scan_tb \
+  tb/raker_ice_scan_tb.sv "$netlist" "$build/cells.v" tb/raker_fakeram_model.v \
+  > "$build/compile.log" 2>&1 \
+  || { tail -n 30 "$build/compile.log"; fail "Verilator did not build the testbench in time"; }
+echo "scan flush: compiled in $((SECONDS - compile_start)) s"
+
+# Run the flush
+run_start=$SECONDS
+remaining=$((limit - (SECONDS - start)))
+[ "$remaining" -gt 0 ] || fail "out of time before the run"
+timeout "$remaining" "$build/obj/scan_tb" +scan_flops="$scan_flops" 2>&1 | tee "$build/run.log"
+status=${PIPESTATUS[0]}
+echo "scan flush: simulated in $((SECONDS - run_start)) s, $((SECONDS - start)) s in all"
+[ "$status" -eq 124 ] && fail "simulation timed out"
+[ "$status" -eq 0 ] || fail "simulation exited with status $status"
+grep -qx 'scan flush: PASS' "$build/run.log" || fail "the testbench did not pass"
+[ "$(grep -c '^scan: .* pass$' "$build/run.log")" -eq 8 ] || fail "the table does not show eight passing chains"
+echo "scan flush: PASS"
