@@ -25,14 +25,19 @@ SDC_FILE ?= $(ROOT)/flow/constraints/raker_ice_func.sdc
 # DFFHQx4, which has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(BUILD) \
+# Each stage reads the settings of its own stage and every earlier one
+ORFS_WITH = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/$(1) WORK_HOME=$(BUILD) \
   NUM_CORES=$(NUM_CORES) SDC_FILE=$(SDC_FILE) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+ORFS = $(call ORFS_WITH,config.mk)
+ORFS_CTS = $(call ORFS_WITH,cts.mk)
+ORFS_ROUTE = $(call ORFS_WITH,route.mk)
 
 # Inputs of each stage, hashed by content
-# The kit depends on its own scripts alone; every later stage also on the
-# settings.
-SETTINGS := flow/Makefile flow/config.mk
+# The kit depends on its own scripts alone. Every later stage also depends on
+# the settings of its own stage and of every earlier one. The recipes in this
+# file are not hashed, so a changed recipe needs the stage's stamp removed.
+SETTINGS := flow/config.mk
 KIT_INPUTS := $(wildcard flow/kit/*.tcl)
 SYNTH_INPUTS := $(SETTINGS) $(STAMPS)/kit $(sort $(wildcard rtl/*.v)) $(SDC_FILE)
 FLOORPLAN_INPUTS := $(SETTINGS) $(STAMPS)/kit $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc \
@@ -40,10 +45,13 @@ FLOORPLAN_INPUTS := $(SETTINGS) $(STAMPS)/kit $(RESULTS)/1_2_yosys.v $(RESULTS)/
   flow/hooks/footprint.tcl $(wildcard flow/outline.mk)
 PLACE_INPUTS := $(SETTINGS) $(STAMPS)/kit $(BUILD)/floorplan.odb $(RESULTS)/2_floorplan.sdc \
   flow/hooks/padding.tcl flow/hooks/post_detail_place.tcl flow/report_place.tcl $(SDC_FILE)
-CTS_INPUTS := $(SETTINGS) $(STAMPS)/kit $(BUILD)/place.odb $(RESULTS)/3_place.sdc \
-  flow/hooks/padding.tcl flow/hooks/post_cts.tcl $(SDC_FILE)
-ROUTE_INPUTS := $(SETTINGS) $(STAMPS)/kit $(BUILD)/cts.odb flow/hooks/padding.tcl
-FINAL_INPUTS := $(SETTINGS) $(STAMPS)/kit $(BUILD)/route.odb flow/hooks/pre_final_report.tcl
+SCAN_INPUTS := $(SETTINGS) $(STAMPS)/kit $(BUILD)/place.odb flow/stitch_stage.tcl flow/scan_stitch.tcl
+CTS_INPUTS := $(SETTINGS) flow/cts.mk $(STAMPS)/kit $(BUILD)/scan.odb $(RESULTS)/3_place.sdc \
+  flow/hooks/padding.tcl flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/hooks/clock_balance.tcl $(SDC_FILE)
+GRT_INPUTS := $(SETTINGS) flow/cts.mk flow/route.mk $(STAMPS)/kit $(BUILD)/cts.odb \
+  flow/hooks/padding.tcl flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl
+ROUTE_INPUTS := $(GRT_INPUTS) $(BUILD)/grt.odb
+FINAL_INPUTS := $(SETTINGS) flow/cts.mk flow/route.mk $(STAMPS)/kit $(BUILD)/route.odb flow/hooks/pre_final_report.tcl
 
 # Run a stage unless the hash of its inputs matches its stamp
 # $(1) stage, $(2) inputs, $(3) database the stage leaves, $(4) commands
@@ -65,7 +73,7 @@ define staged
 	fi
 endef
 
-.PHONY: kit synth floorplan place cts route final clean
+.PHONY: kit synth floorplan place scan cts grt route final clean
 
 kit:
 	$(call staged,kit,$(KIT_INPUTS),$(KIT)/rules/padding.tcl,\
@@ -90,17 +98,30 @@ place: floorplan
 	  $(ORFS) do-place && cp $(RESULTS)/3_place.odb $(BUILD)/place.odb && \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/report_place.tcl 2>&1 | tee $(REPORTS)/place.rpt)
 
-cts: place
-	$(call staged,cts,$(CTS_INPUTS),$(BUILD)/cts.odb,\
-	  $(ORFS) do-cts && cp $(RESULTS)/4_cts.odb $(BUILD)/cts.odb)
+scan: place
+	$(call staged,scan,$(SCAN_INPUTS),$(BUILD)/scan.odb,\
+	  PLACE_ODB=$(BUILD)/place.odb SCAN_ODB=$(BUILD)/scan.odb FLOW_SCRIPTS=$(ROOT)/flow \
+	    KIT_PADDING_TCL=$(KIT)/rules/padding.tcl \
+	    openroad -no_init -threads 1 -exit flow/stitch_stage.tcl 2>&1 | tee $(REPORTS)/stitch.log)
 
-route: cts
+cts: scan
+	$(call staged,cts,$(CTS_INPUTS),$(BUILD)/cts.odb,\
+	  cp $(BUILD)/scan.odb $(RESULTS)/3_place.odb && \
+	  $(ORFS_CTS) do-cts && cp $(RESULTS)/4_cts.odb $(BUILD)/cts.odb)
+
+grt: cts
+	$(call staged,grt,$(GRT_INPUTS),$(BUILD)/grt.odb,\
+	  $(ORFS_ROUTE) do-5_1_grt && cp $(RESULTS)/5_1_grt.odb $(BUILD)/grt.odb)
+
+route: grt
 	$(call staged,route,$(ROUTE_INPUTS),$(BUILD)/route.odb,\
-	  $(ORFS) do-route && cp $(RESULTS)/5_route.odb $(BUILD)/route.odb)
+	  cp $(BUILD)/grt.odb $(RESULTS)/5_1_grt.odb && \
+	  $(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  cp $(RESULTS)/5_route.odb $(BUILD)/route.odb)
 
 final: route
 	$(call staged,final,$(FINAL_INPUTS),$(BUILD)/final.odb,\
-	  $(ORFS) do-finish && cp $(RESULTS)/6_final.odb $(BUILD)/final.odb)
+	  $(ORFS_ROUTE) do-finish && cp $(RESULTS)/6_final.odb $(BUILD)/final.odb)
 
 clean:
 	rm -rf $(BUILD) $(ROOT)/build/kit

@@ -1,0 +1,150 @@
+# Design-review runs R10 and R11
+
+# Run with: openroad -no_init -threads 4 -exit scripts/review_runs.tcl
+# Environment: REVIEW_ODB (database), REVIEW_STAGE (grt or routed),
+# REVIEW_LIBS (slow-corner Liberty), REVIEW_SDC (functional constraints),
+# REVIEW_SPEF (routed only), REVIEW_DRC (routed only, the router's report).
+
+foreach variable {REVIEW_ODB REVIEW_STAGE REVIEW_LIBS REVIEW_SDC} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    puts "review: FAIL  input: $variable is not set"
+    exit 1
+  }
+}
+set stage $::env(REVIEW_STAGE)
+if {$stage ni {grt routed}} {
+  puts "review: FAIL  input: REVIEW_STAGE is '$stage', not grt or routed"
+  exit 1
+}
+foreach path [concat $::env(REVIEW_ODB) $::env(REVIEW_LIBS) $::env(REVIEW_SDC)] {
+  if {![file exists $path]} {
+    puts "review: FAIL  input: no file $path"
+    exit 1
+  }
+}
+set failures 0
+
+# Load the design at the slow corner
+foreach library $::env(REVIEW_LIBS) {
+  read_liberty $library
+}
+read_db $::env(REVIEW_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_sdc $::env(REVIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# Window between the lane halves
+# The active copies and shadows of both lane halves meet between lanes 2 and 5
+# at x = 86 to 172 um.
+set window_low [expr {round(86.0 * $dbu)}]
+set window_high [expr {round(172.0 * $dbu)}]
+
+# R10: congestion in the window
+if {$stage eq "grt"} {
+  set report [file normalize build/review_congestion.rpt]
+  file delete -force $report
+  global_route -congestion_report_file $report -verbose
+  if {![file exists $report]} {
+    set markers {}
+  } else {
+    set channel [open $report r]
+    set markers [regexp -all -inline {\(\s*([0-9.]+)\s*,\s*([0-9.]+)\s*\)\s*,?\s*\(\s*([0-9.]+)\s*,\s*([0-9.]+)\s*\)} [read $channel]]
+    close $channel
+  }
+  set inside 0
+  set total 0
+  foreach {match x1 y1 x2 y2} $markers {
+    incr total
+    if {$x2 * $dbu >= $window_low && $x1 * $dbu <= $window_high} {
+      incr inside
+    }
+  }
+  puts "review: R10 global-route overflow markers: $inside between x = 86 and 172 um, $total in the die"
+  if {$inside > 0} {
+    incr failures
+  }
+  estimate_parasitics -global_routing
+} else {
+  foreach variable {REVIEW_SPEF REVIEW_DRC} {
+    if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
+      puts "review: FAIL  input: $variable names no file"
+      exit 1
+    }
+  }
+  set channel [open $::env(REVIEW_DRC) r]
+  set text [read $channel]
+  close $channel
+  set inside 0
+  set total 0
+  foreach {match x1 y1 x2 y2} [regexp -all -inline {bounds\s*:\s*\(\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\)} $text] {
+    incr total
+    if {$x2 * $dbu >= $window_low && $x1 * $dbu <= $window_high} {
+      incr inside
+    }
+  }
+  puts "review: R10 routed DRC markers: $inside between x = 86 and 172 um, $total in the die"
+  if {$inside > 0} {
+    incr failures
+  }
+  read_spef $::env(REVIEW_SPEF)
+}
+
+# R10: wire in the window by layer
+set lengths {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    set layer [$shape getTechLayer]
+    if {[$shape isVia] || $layer eq "NULL"} {
+      continue
+    }
+    set low [expr {max([$shape xMin], $window_low)}]
+    set high [expr {min([$shape xMax], $window_high)}]
+    if {$high <= $low} {
+      continue
+    }
+    set length [expr {max($high - $low, [$shape yMax] - [$shape yMin])}]
+    dict incr lengths [$layer getName] [expr {int($length)}]
+  }
+}
+if {$stage eq "routed"} {
+  foreach layer [lsort [dict keys $lengths]] {
+    puts [format "review: R10 routed wire in the window on %s: %.0f um" $layer [expr {[dict get $lengths $layer] / double($dbu)}]]
+  }
+}
+
+# R11: SRAM read run to the far lane
+set far_reads [get_pins {u_cache.g_plane\[2\].g_entry\[*\].u_sram.u_macro/rd_out*}]
+set lane_flops [get_cells -filter "is_sequential == true" {g_lane\[0\].*}]
+if {[llength $far_reads] == 0 || [llength $lane_flops] == 0} {
+  puts "review: FAIL  R11: no plane-2 read pins or no lane-0 registers found"
+  exit 1
+}
+set paths [find_timing_paths -from $far_reads -to $lane_flops -path_delay max -group_path_count 1]
+if {[llength $paths] == 0} {
+  puts "review: FAIL  R11: no timed path from plane 2 to lane 0"
+  exit 1
+}
+set path [lindex $paths 0]
+set slack [get_property $path slack]
+puts [format "review: R11 worst slack from plane-2 rd_out to lane 0 at the slow corner: %.1f ps (%s)" $slack \
+  [get_full_name [get_property $path endpoint]]]
+report_checks -from $far_reads -to $lane_flops -path_delay max -format full_clock_expanded -digits 1
+if {$slack < 0} {
+  incr failures
+}
+
+if {$failures} {
+  puts "review: FAIL  $failures of the review figures missed"
+  exit 1
+}
+puts "review: PASS"
