@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/raker_ice.toml
 FLOW := $(MAKE) -f flow/Makefile
 
-.PHONY: check-placed check-floorplan picture all kit synth floorplan place scan cts grt route final flow model model-check bench function early ci signoff clean
+.PHONY: views scan-flush xstate rule-counts clock-skew physical-targets review-grt check-placed check-floorplan picture all kit synth floorplan place scan cts grt route final flow model model-check bench function early ci signoff clean
 
 all: final
 
@@ -60,6 +60,32 @@ ci:
 # Full sign-off from a clean checkout
 signoff:
 	bash scripts/signoff.sh
+
+# Hand-off views of the routed database
+views:
+	bash scripts/views.sh
+
+# Own checks on the final database
+scan-flush:
+	bash scripts/scan_flush.sh build/flow/final.odb
+
+xstate:
+	bash scripts/xstate_sim.sh build/flow/final.odb
+
+rule-counts:
+	RULE_ODB=build/flow/final.odb openroad -no_init -threads 4 -exit scripts/rule_counts.tcl
+
+clock-skew:
+	SKEW_ODB=build/flow/final.odb openroad -no_init -threads 4 -exit scripts/clock_skew.tcl
+
+physical-targets:
+	PHYSICAL_ODB=build/flow/final.odb openroad -no_init -threads 4 -exit scripts/physical_targets.tcl
+
+# Design-review runs R10 and R11 on the globally routed database
+review-grt:
+	REVIEW_ODB=build/flow/grt.odb REVIEW_STAGE=grt REVIEW_LIBS="$(SLOW_LIBS)" \
+	  REVIEW_SDC=flow/constraints/raker_ice_func.sdc PLATFORM_DIR=build/kit/asap7 \
+	  openroad -no_init -threads 4 -exit scripts/review_runs.tcl
 
 clean:
 	rm -rf build/*

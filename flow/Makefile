@@ -121,7 +121,8 @@ route: grt
 
 final: route
 	$(call staged,final,$(FINAL_INPUTS),$(BUILD)/final.odb,\
-	  $(ORFS_ROUTE) do-finish && cp $(RESULTS)/6_final.odb $(BUILD)/final.odb)
+	  cp $(BUILD)/route.odb $(RESULTS)/5_route.odb && \
+	  $(ORFS_ROUTE) do-finish do-gds && cp $(RESULTS)/6_final.odb $(BUILD)/final.odb)
 
 clean:
 	rm -rf $(BUILD) $(ROOT)/build/kit

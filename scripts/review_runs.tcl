@@ -46,7 +46,16 @@ set window_high [expr {round(172.0 * $dbu)}]
 if {$stage eq "grt"} {
   set report [file normalize build/review_congestion.rpt]
   file delete -force $report
-  global_route -congestion_report_file $report -verbose
+  foreach {variable layer} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 MIN_CLK_ROUTING_LAYER M6} {
+    set ::env($variable) $layer
+  }
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+  global_route -congestion_report_file $report -congestion_iterations 10 -allow_congestion -verbose
   if {![file exists $report]} {
     set markers {}
   } else {
