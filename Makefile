@@ -3,12 +3,12 @@
 SIGNOFF_CONFIG := signoff/raker_ice.toml
 FLOW := $(MAKE) -f flow/Makefile
 
-.PHONY: views scan-flush xstate rule-counts clock-skew physical-targets review-grt check-placed check-floorplan picture all kit synth floorplan place scan cts grt route final flow model model-check bench function early ci signoff clean
+.PHONY: views scan-flush xstate rule-counts clock-skew physical-targets review-grt check-placed check-floorplan picture all kit synth floorplan place scan cts grt route eco final flow model model-check bench function early ci signoff clean
 
 all: final
 
 # Physical flow stages
-kit synth floorplan place scan cts grt route final:
+kit synth floorplan place scan cts grt route eco final:
 	$(FLOW) $@
 
 flow: final
@@ -27,7 +27,7 @@ bench:
 
 # Bench, coverage and mutants
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints and taps on the placed database
 early: place

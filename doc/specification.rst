@@ -360,6 +360,40 @@ stitched by location after placement, from ``scan_in`` on the west edge to
 ``scan_out``. The chain that crosses from the ``reg_clk`` tree to the ``clk``
 tree has a lockup latch, and no chain ends on a synchronizer's first stage.
 
+The 8,854 scan flops make chains of 1,106 and 1,107 flops. Each chain takes
+one eighth of the flops by height, runs east through the lower half of its
+band and back west through the upper half, and so starts and ends beside its
+ports. The 119 ``reg_clk`` flops lead the top chain, which passes into the
+``clk`` flops through a ``DLLx1`` latch clocked by ``reg_clk`` and open while
+it is low. Each synchronizer's second stage follows its first stage in the
+chain. The scan flops have only an inverted output, so a chain inverts when
+its length is odd.
+
+Clock tree
+----------
+
+The tree builder makes the ``clk`` and ``reg_clk`` trees from the placed
+registers, with the clock gates as sinks of their own subtrees. Three steps
+of the flow then shape it:
+
+* The twelve SRAM clock pins are taken off ``clk`` before the tree is built,
+  because the builder would give the macros a tree of their own, clocked
+  well ahead of the registers. After the tree, each macro gets a clock buffer
+  beside the nearest leaf buffer of the free-running register tree, driven
+  from the same net.
+* A leaf net that spans a wide stretch clocks its far sinks late. Sinks more
+  than 30 ps after the median leaf move to new buffers beside them, in groups
+  no wider than 25 um.
+* Branches whose sinks all arrive more than 55 ps before the latest sink are
+  delayed by one buffer a round, at the highest tree cell where the whole
+  branch can take it.
+
+Nets above the last buffer level, from the clock pin to each leaf buffer and
+clock gate, are routed on M6 and M7 only. Their double-spacing rule is dropped
+before global routing to leave room on those layers, a quarter of whose tracks
+are reserved. The skew target of 80 ps covers every register and SRAM clock
+pin of each clock, at the slow and fast corners.
+
 Floorplan
 ---------
 

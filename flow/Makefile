@@ -50,8 +50,9 @@ CTS_INPUTS := $(SETTINGS) flow/cts.mk $(STAMPS)/kit $(BUILD)/scan.odb $(RESULTS)
   flow/hooks/padding.tcl flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/hooks/clock_balance.tcl $(SDC_FILE)
 GRT_INPUTS := $(SETTINGS) flow/cts.mk flow/route.mk $(STAMPS)/kit $(BUILD)/cts.odb \
   flow/hooks/padding.tcl flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl
-ROUTE_INPUTS := $(GRT_INPUTS) $(BUILD)/grt.odb
-FINAL_INPUTS := $(SETTINGS) flow/cts.mk flow/route.mk $(STAMPS)/kit $(BUILD)/route.odb flow/hooks/pre_final_report.tcl
+ROUTE_INPUTS := $(GRT_INPUTS) $(BUILD)/grt.odb flow/hooks/pre_detail_route.tcl
+ECO_INPUTS := $(ROUTE_INPUTS) $(BUILD)/route.odb flow/eco.tcl
+FINAL_INPUTS := $(SETTINGS) flow/cts.mk flow/route.mk $(STAMPS)/kit $(BUILD)/eco.odb flow/hooks/pre_final_report.tcl
 
 # Run a stage unless the hash of its inputs matches its stamp
 # $(1) stage, $(2) inputs, $(3) database the stage leaves, $(4) commands
@@ -73,7 +74,7 @@ define staged
 	fi
 endef
 
-.PHONY: kit synth floorplan place scan cts grt route final clean
+.PHONY: kit synth floorplan place scan cts grt route eco final clean
 
 kit:
 	$(call staged,kit,$(KIT_INPUTS),$(KIT)/rules/padding.tcl,\
@@ -119,9 +120,15 @@ route: grt
 	  $(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  cp $(RESULTS)/5_route.odb $(BUILD)/route.odb)
 
-final: route
-	$(call staged,final,$(FINAL_INPUTS),$(BUILD)/final.odb,\
+eco: route
+	$(call staged,eco,$(ECO_INPUTS),$(BUILD)/eco.odb,\
 	  cp $(BUILD)/route.odb $(RESULTS)/5_route.odb && \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco 2>&1 | tee $(REPORTS)/eco.log && \
+	  cp $(RESULTS)/5_eco.odb $(BUILD)/eco.odb)
+
+final: eco
+	$(call staged,final,$(FINAL_INPUTS),$(BUILD)/final.odb,\
+	  cp $(BUILD)/eco.odb $(RESULTS)/5_route.odb && \
 	  $(ORFS_ROUTE) do-finish do-gds && cp $(RESULTS)/6_final.odb $(BUILD)/final.odb)
 
 clean:

@@ -86,3 +86,36 @@ are beside this page.
      - -
      - 9,661 cells, 55.6%
      - ``006_placement_connected.rst``
+   * - 007
+     - 45a086b with the balancing hook in progress
+     - Scan stitching, clock tree
+     - 82,000 with 6,013 hold buffers
+     - -10.7
+     - -
+     - +10.0 (repaired)
+     - -
+     - -
+     - -
+     - ``007_first_clock_tree.rst``
+   * - 008
+     - 45a086b
+     - Global route trials on run 007
+     - -
+     - -
+     - -
+     - -
+     - 1,190 (M6, M7) to not converging
+     - -
+     - -
+     - ``008_global_route_trials.rst``
+   * - 009
+     - d2f1e54 with the routing hooks in progress
+     - Clock tree with balancing, global route
+     - -
+     - +0.06 (placement parasitics)
+     - 0.0
+     - +10.0 (repaired, 6,040 buffers)
+     - 0
+     - -
+     - 18,499 with macros, 57%
+     - ``009_trunk_routing.rst``

@@ -36,7 +36,7 @@ signoff_step() {
 mkdir -p build/ci
 
 step reference-model python3 model/raker_model.py --self-test
-step function signoff_step build/ci/function --only lock,design,bench,mutants
+step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
 step placement make -f flow/Makefile place
 step placement-checks make -s check-placed
 step early signoff_step build/ci/early --early build/flow/place.odb

@@ -2,6 +2,12 @@
 
 source $::env(KIT_PADDING_TCL)
 
+# Route the trunks with the signal layers
+# Held to M6 and M7 here, the global router detoured the trunks and still
+# left segments on other layers (run 009). The detailed-route hook moves the
+# trunks' guides to M6 and M7 instead.
+set_routing_layers -clock M2-M7
+
 # Drop the clock tree's spacing rule
 # The trunks are held to M6 and M7, where one track in four is reserved.
 # With the tree's double-spacing rule on top, the global router met overflow
