@@ -32,9 +32,7 @@ foreach inst [$block getInsts] {
 }
 
 # Repair setup, then hold
-# The incremental global route follows every net that repair changes.
 remove_fillers
-global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
@@ -54,32 +52,34 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Find the nets whose pins changed or moved
-set touched {}
+# Count the cells that repair changed
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    incr changed
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+}
+puts "eco: $changed cells added, resized or moved"
+
+# Route the whole block again
+# An incremental route of the touched nets stopped in the detailed router
+# with guides that missed pins and then crashed (run 010), so every signal
+# wire is routed again from new global routes, with the trunk guides moved
+# to M6 and M7 as in the route stage.
+if {$changed > 0} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
+  pin_access
+  global_route -congestion_iterations 10 -allow_congestion -verbose
+  source $::env(PRE_DETAIL_ROUTE_TCL)
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+    -drc_report_iter_step 5 -verbose 1
 }
-puts "eco: [dict size $touched] nets to route again"
-
-# Route the touched nets again
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 
 # Fill the rows and connect the supplies
 filler_placement $::env(FILL_CELLS)
