@@ -81,14 +81,18 @@ Plan review
      - Two 408-bit buses share the west lane band
      - Medium
      - Active copy and shadow per lane half, loaded over a 64-bit bus
-     - Global route overflow between x = 86 and 172 um, ``runs/``
+     - Global route overflow between x = 86 and 172 um: 0 markers in the
+       window and 0 in the die (run 010, ``make review-grt``). Detailed
+       routing of the same database ended with 0 router violations
    * - R11
      - The SRAM read run is longer than budgeted
      - Medium
      - Centred macro band, plane buffers at the lanes' north edges; figures
        on the SRAM's typical view are estimates
-     - Placed timing from the east plane-2 ``rd_out`` pins to lane 0,
-       ``runs/``
+     - Timing from the plane-2 ``rd_out`` pins to lane 0 at the slow
+       corner: worst slack +181.7 ps on global-route parasitics (run 010,
+       ``make review-grt``); an estimate, since the SRAM has a typical view
+       only
    * - R12
      - The active-set swap enable comes from an unregistered input
      - Medium

@@ -389,10 +389,17 @@ of the flow then shape it:
   branch can take it.
 
 Nets above the last buffer level, from the clock pin to each leaf buffer and
-clock gate, are routed on M6 and M7 only. Their double-spacing rule is dropped
-before global routing to leave room on those layers, a quarter of whose tracks
-are reserved. The skew target of 80 ps covers every register and SRAM clock
-pin of each clock, at the slow and fast corners.
+clock gate, are routed on M6 and M7. The global router routes them with the
+signal layers, and their guides are then moved onto M6 and M7 along the same
+path, with a stack of every layer in the gcells of their pins, because held
+to M6 and M7 the global router detoured them and still left parts on other
+layers. Their double-spacing rule is dropped to leave room on those layers,
+a quarter of whose tracks are reserved. The skew target of 80 ps covers every
+register and SRAM clock pin of each clock, at the slow and fast corners.
+
+The balancing above works on placement estimates. Routed and extracted, the
+arrivals spread over about 150 ps, so the balancing must be repeated on the
+routed database before the target can be met.
 
 Floorplan
 ---------

@@ -119,3 +119,25 @@ are beside this page.
      - -
      - 18,499 with macros, 57%
      - ``009_trunk_routing.rst``
+   * - 010
+     - f62742d
+     - Global route, detailed route, fill
+     - 79,276 and 116,239 fillers
+     - +59.2 (flow extraction)
+     - 0.0
+     - -64.0 (1,064 endpoints)
+     - 0
+     - 0 (router's count)
+     - 59.0% with macros
+     - ``010_first_detailed_route.rst``
+   * - 011
+     - cd9f329
+     - ECO, final, GDS, whole sign-off run
+     - 79,835
+     - -281.7 (sign-off, SS)
+     - -100.0 (1,348 endpoints)
+     - -126.8 (FF)
+     - 0
+     - 35,313 router checker, 25,540 deck
+     - 10,692 cells, 59.2%
+     - ``011_routed_signoff.rst``

@@ -264,7 +264,7 @@ proc next_stage {net {depth 0}} {
     }
   }
   # Look through buffers that repair put on the chain
-  if {$depth < 8} {
+  if {$depth < 64} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {

@@ -132,13 +132,26 @@ if {$stage eq "routed"} {
 }
 
 # R11: SRAM read run to the far lane
-set far_reads [get_pins {u_cache.g_plane\[2\].g_entry\[*\].u_sram.u_macro/rd_out*}]
-set lane_flops [get_cells -filter "is_sequential == true" {g_lane\[0\].*}]
+# Find the pins by the database's names, which hold the bus brackets
+set far_reads {}
+set lane_flops {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match {u_cache.g_plane\\\[2\\\]*u_macro} $name]} {
+    foreach iterm [$inst getITerms] {
+      if {[string match rd_out* [[$iterm getMTerm] getName]]} {
+        lappend far_reads [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+      }
+    }
+  } elseif {[string match {g_lane\\\[0\\\].*} $name] && [string match SDFH* [[$inst getMaster] getName]]} {
+    lappend lane_flops [sta::find_pin "$name/D"]
+  }
+}
 if {[llength $far_reads] == 0 || [llength $lane_flops] == 0} {
   puts "review: FAIL  R11: no plane-2 read pins or no lane-0 registers found"
   exit 1
 }
-set paths [find_timing_paths -from $far_reads -to $lane_flops -path_delay max -group_path_count 1]
+set paths [find_timing_paths -from $far_reads -to $lane_flops -path_delay max -group_path_count 1 -endpoint_path_count 1]
 if {[llength $paths] == 0} {
   puts "review: FAIL  R11: no timed path from plane 2 to lane 0"
   exit 1

@@ -56,7 +56,7 @@ own floorplan_targets env CHECK_ODB="$final" CHECK_PIN_ORDER=flow/pin_order.cfg 
     CHECK_SYNTH_STAT=build/flow/reports/synth_stat.txt CHECK_CONFIG=build/kit/asap7/config.mk \
     openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
 own review_routed env REVIEW_ODB="$final" REVIEW_STAGE=routed REVIEW_LIBS="$slow_libs build/kit/asap7/lib/NLDM/fakeram_256x64.lib" \
-    REVIEW_SDC=flow/constraints/raker_ice_func.sdc REVIEW_SPEF="$out/raker_ice/parasitics/slow.spef" \
+    REVIEW_SDC=flow/constraints/raker_ice_func.sdc REVIEW_SPEF="$out/raker_ice/parasitics/SS.spef" \
     REVIEW_DRC=build/flow/reports/asap7/raker_ice/base/5_route_drc.rpt PLATFORM_DIR=build/kit/asap7 \
     openroad -no_init -threads 4 -exit scripts/review_runs.tcl
 

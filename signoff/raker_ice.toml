@@ -59,3 +59,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops replace the plain flops on the synthesized database, ahead of the floorplan, and the chains are stitched after placement, so scan_in drives nothing in the RTL and scan_out is tied low there. With scan_en at 0 every scan flop takes its D input."
+
+# Netlist structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_7"]
+reason = "The scan lockup latch, a DLLx1 clocked by reg_clk, where the top chain passes from the reg_clk flops to the clk flops."
+
+[[allow]]
+what = "unread_input"
+names = ["req_data[0]", "req_data[1]", "req_data[2]", "req_data[3]", "req_data[4]", "req_data[5]", "req_data[6]", "req_data[7]", "req_data[8]", "req_data[9]", "req_data[10]", "req_data[11]", "req_data[12]", "req_data[13]", "req_data[14]", "req_data[15]", "req_data[16]", "req_data[17]", "req_data[18]", "req_data[19]", "req_data[20]", "req_data[21]", "req_data[22]", "req_data[23]", "req_data[55]", "req_data[56]", "req_data[57]", "req_data[58]", "req_data[59]", "req_data[60]", "req_data[61]", "req_data[62]", "req_data[63]"]
+reason = "The request word's target wordline (bits 23:0) is not used by the engine and bits 63:55 are reserved, as the interface's request word table states."
