@@ -83,7 +83,8 @@ Plan review
      - Active copy and shadow per lane half, loaded over a 64-bit bus
      - Global route overflow between x = 86 and 172 um: 0 markers in the
        window and 0 in the die (run 010, ``make review-grt``). Detailed
-       routing of the same database ended with 0 router violations
+       routing of the same database ended with 0 router violations, and the
+       final database has none in the window (run 011)
    * - R11
      - The SRAM read run is longer than budgeted
      - Medium
@@ -91,8 +92,9 @@ Plan review
        on the SRAM's typical view are estimates
      - Timing from the plane-2 ``rd_out`` pins to lane 0 at the slow
        corner: worst slack +181.7 ps on global-route parasitics (run 010,
-       ``make review-grt``); an estimate, since the SRAM has a typical view
-       only
+       ``make review-grt``) and +156.2 ps on the final database with
+       sign-off's extracted parasitics (run 011); estimates, since the SRAM
+       has a typical view only
    * - R12
      - The active-set swap enable comes from an unregistered input
      - Medium

@@ -72,6 +72,13 @@ request bits (target wordline and reserved bits). Both are now listed under
 ``[[allow]]`` with their reasons, and ``--only structure`` then passed 7 of
 7. The other misses stand in ``signoff/pending``.
 
+``make views`` then wrote and checked the hand-off views from the final
+database: GDS, both netlists, DEF, LEF, a SPEF and a timing model for each
+corner, the SDCs and the pin order (``views: PASS``, 444 ports in each).
+
+The design-review runs on the final database: no router violation between
+x = 86 and 172 um (R10); the R11 figure is in the design review.
+
 Not run: an ECO round that balances the clock again with the routed
 arrivals before timing repair. It was drafted but neither run nor
 committed, because a second detailed route (27 GB at its peak) would not fit

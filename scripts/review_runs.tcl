@@ -101,36 +101,6 @@ if {$stage eq "grt"} {
   read_spef $::env(REVIEW_SPEF)
 }
 
-# R10: wire in the window by layer
-set lengths {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {[$shape isVia] || $layer eq "NULL"} {
-      continue
-    }
-    set low [expr {max([$shape xMin], $window_low)}]
-    set high [expr {min([$shape xMax], $window_high)}]
-    if {$high <= $low} {
-      continue
-    }
-    set length [expr {max($high - $low, [$shape yMax] - [$shape yMin])}]
-    dict incr lengths [$layer getName] [expr {int($length)}]
-  }
-}
-if {$stage eq "routed"} {
-  foreach layer [lsort [dict keys $lengths]] {
-    puts [format "review: R10 routed wire in the window on %s: %.0f um" $layer [expr {[dict get $lengths $layer] / double($dbu)}]]
-  }
-}
-
 # R11: SRAM read run to the far lane
 # Find the pins by the database's names, which hold the bus brackets
 set far_reads {}

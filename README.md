@@ -30,10 +30,10 @@ the row names another run.
 | Scan shift, 100 MHz | slack >= 0 | setup +4.90 ns; hold -337.8 ps between the two trees | 011 |
 | Register port, 250 MHz | 2.0 ns each way | budgets set; `reg_clk` paths are within the setup and hold figures above; crossings pass | 011 |
 | Port budgets, request and sense 420 ps, fill 375 ps, egress 375 ps | as given | set in the SDC; the check `sdc` passes | 011 |
-| Skew, registers and SRAM clock pins | 80 ps | 147.4 ps slow, 149.8 ps fast, routed (`clock_skew.tcl`) | 010 |
+| Skew, registers and SRAM clock pins | 80 ps | clk 185.0 ps slow, 167.1 ps fast; reg_clk 33.2 ps, 6.5 ps (`clock_skew.tcl`) | 011 |
 | Port registers from the mean arrival | 46.85 ps | 139.0 ps | 011 |
 | Clock-pin slew at TT | 60 ps | 311.4 ps | 011 |
-| SLVT share | 25% of instances | 1.59% | 010 |
+| SLVT share | 25% of instances | 1.58% | 011 |
 | Static IR drop per rail, 2 mW per SRAM | 3% | 2.52% (17.6 mV) | 011 |
 | Bin-to-LLR latency | 9 cycles | 7 | 011 |
 | Slice time, unstalled | 2,048 cycles | 2,048 | 011 |
@@ -42,6 +42,7 @@ the row names another run.
 | Scan chains | 8 balanced | 8 chains of 1,106 and 1,107 flops, all flush | 011 |
 | Four-state reset simulation | no unknown control output | pass on RTL and final netlist | 011 |
 | Router checker, DRC deck, LVS | no marker | 35,313, 25,540, 4 missing GDS shapes | 011 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written and checked for ports (`make views`) | 011 |
 | Starting utilization, outline | 52%, 4:1 | 52.3%; die 371.52 x 92.88 um | 002 |
 | Placed cells | about 47,000 estimated | 79,835 with repair, tree and hold buffers (59.2%) | 011 |
 
@@ -69,8 +70,8 @@ floorplan stage. Scan adds about 646 um2 on top, after the outline is fixed.
 ## What is open
 
 - Clock skew after routing. The tree is balanced on placement estimates
-  (50 ps there), but routed and extracted the arrivals spread over about
-  150 ps. Balancing again on the routed database, before the ECO's timing
+  (50 ps there), but routed and extracted the `clk` arrivals spread over
+  185 ps at the slow corner. Balancing again on the routed database, before the ECO's timing
   repair, is the next step and has not been run.
 - Setup and hold misses that follow from the skew, and shift-mode hold
   between the `reg_clk` and `clk` trees, which one tester clock reaches about
