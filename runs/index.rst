@@ -141,3 +141,14 @@ are beside this page.
      - 35,313 router checker, 25,540 deck
      - 10,692 cells, 59.2%
      - ``011_routed_signoff.rst``
+   * - 012
+     - cd9f329
+     - make signoff from a clean checkout
+     - 79,835
+     - -281.7 (sign-off, SS)
+     - -100.0 (1,348 endpoints)
+     - -126.8 (FF)
+     - 0
+     - 35,313 router checker, 25,540 deck
+     - 10,692 cells, 59.2%
+     - ``012_clean_make_signoff.rst``

@@ -10,7 +10,8 @@ twelve 256x64 SRAM macros, built for 1.067 GHz.
 
 The block is **not signed off**. It is built at full size (8 lanes, 12
 macros, 937 ps) from RTL to GDS, with scan, clock trees, routing and an ECO
-stage, and the whole sign-off has run on it once (run 011): `SIGNOFF FAIL`,
+stage, and the whole sign-off has run on it (runs 011 and 012, the second
+from a clean checkout, with equal figures): `SIGNOFF FAIL`,
 with 21 checks passed and every miss listed in `signoff/pending`. The main
 misses are clock skew after routing (about 150 ps against 80 ps) and the
 setup and hold misses that follow from it, the clock-pin slew of the fill
@@ -82,8 +83,10 @@ floorplan stage. Scan adds about 646 um2 on top, after the outline is fixed.
   (mostly V1 enclosure and power-grid V8 spacing), and 4 GDS shapes missing
   for LVS.
 - Buffers on the scan ports, and `runs/signoff.csv` for the check `record`.
-- `make signoff` from a clean checkout of `cd9f329` was started after run 011
-  and had not finished when these figures were recorded.
+- `make signoff` from a clean checkout of `cd9f329` (run 012) rebuilt the
+  block to GDS and views and gave the same figures as run 011. Its sign-off
+  step met files that an earlier, stopped run had left in its output folder,
+  so the command was run once more by hand on the same build.
 
 ## Using it
 
