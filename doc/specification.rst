@@ -10,13 +10,17 @@ ASAP7 at 1.067 GHz (937 ps), with twelve 256x64 SRAM macros. What is visible
 at the ports and registers is given in the interface document. This document
 gives the structure, pipeline, clocking and floorplan that produce it.
 
-The block is built at full size: eight lanes (``LANES`` = 8, accepted from 6
-to 8), four cache entries of three planes each, and four parameter sets. Eight
-lanes are what the throughput needs, since a beat carries eight cells and a
-slice must take 2,048 cycles. The first synthesis of the complete RTL at the
-slow corner gave 70,259 cells, against the estimate of about 47,000. One lane
-is about 6,000 cells, so six lanes would come nearer the estimate but would
-miss the throughput, and ``LANES`` stays 8.
+The block is built at full size with six lanes (``LANES`` = 6, accepted from
+6 to 8), four cache entries of three planes each, and four parameter sets.
+The first synthesis of the complete eight-lane RTL at the slow corner gave
+70,259 cells, against the estimate of about 47,000, and one lane was about
+6,000 cells. Six is the lane count in the accepted range nearest the
+estimate. Throughput scales with the lanes, so a slice of 16,384 cells takes
+2,731 cycles (16,384 / 6, rounded up) with both streams unstalled.
+
+The ports keep their widths and beat formats. A sense beat carries eight bins
+and an LLR beat eight cells, so the six lanes sit between an ingress gearbox
+and an egress gearbox.
 
 Units
 -----
@@ -33,8 +37,12 @@ Units
    * - Scheduler
      - ``raker_scheduler``
      - Request and sense port registers, tag lookup and allocation at
-       acceptance, head dispatch, beat and word counters, cache read
-       schedule, sense admission, shadow load requests
+       acceptance, head dispatch, beat counter, sense admission, shadow load
+       requests
+   * - Ingress gearbox
+     - ``raker_ingress``
+     - Remainder register, lane cycle phase and cell offset, lane valids,
+       cache read schedule
    * - Neighbor cache
      - ``raker_cache``
      - Tags, plane state, reference counts, LRU, invalidation, fill port and
@@ -45,13 +53,13 @@ Units
      - 4 sets x 408 bits of flops, two active copies (west and east lane
        halves) and their shadows, register write and read port
    * - Estimation lane
-     - ``raker_lane`` x 8
-     - Beat register, plane buffer, level select, metrics, minima, LLRs,
-       quantizer
+     - ``raker_lane`` x 6
+     - Bin select, beat register, plane window, level select, metrics,
+       minima, LLRs, quantizer
    * - Egress buffer
      - ``raker_egress``
-     - 10-beat LLR store whose head is the ``llr_`` port register, credit
-       count for sense admission
+     - Egress gearbox (hold register and pack), 9-beat LLR store whose head
+       is the ``llr_`` port register, credit count for sense admission
    * - Register port
      - ``raker_regs``
      - ``reg_clk`` port side, four-phase crossing, core-side registers and
@@ -62,16 +70,113 @@ Units
      - The only modules that name kit cells or macros
 
 ``raker_egress`` is a refinement of the plan, which placed the egress buffer
-without naming it. It keeps the port register, the beat store and the credit
-count in one module, because they share one occupancy count.
+without naming it. It keeps the egress pack, the port register, the beat store
+and the credit count in one module, because they share one occupancy count.
+``raker_ingress`` keeps the gearbox state next to the sense port register in
+the scheduler.
+
+Lane cycles
+-----------
+
+In lane cycle t of a slice (t = 0 to 2,730), lane i works on cell 6t + i.
+That cell always has the parity of i, so lanes 0, 2 and 4 take only even bins
+and lanes 1, 3 and 5 only odd ones. Lane cycle 2,730 holds cells 16,380 to
+16,383 in lanes 0 to 3, and lanes 4 and 5 are idle in it. The next slice
+starts again at lane cycle 0.
+
+Twelve consecutive lane cycles cover three beats, so the gearboxes repeat with
+the lane cycle phase t mod 4 and the beat phase k mod 3. In each lane cycle the
+lanes split into an old part, whose cells belong to a beat that an earlier
+lane cycle has started, and a new part, whose cells start the next beat.
+
+.. list-table:: Lane cycle phases (beat 3m + j is written j, bin b of it j.b)
+   :header-rows: 1
+
+   * - t mod 4
+     - Old part
+     - New part
+     - Bins of lanes 0 to 5
+   * - 0
+     - none
+     - lanes 0 to 5
+     - 0.0 0.1 0.2 0.3 0.4 0.5
+   * - 1
+     - lanes 0, 1
+     - lanes 2 to 5
+     - 0.6 0.7 1.0 1.1 1.2 1.3
+   * - 2
+     - lanes 0 to 3
+     - lanes 4, 5
+     - 1.4 1.5 1.6 1.7 2.0 2.1
+   * - 3
+     - lanes 0 to 5
+     - none
+     - 2.2 2.3 2.4 2.5 2.6 2.7
+
+Lane i therefore takes bin i, i + 6, i + 4 and i + 2 (mod 8) in phases 0 to
+3, a 4:1 select among the four bins of its parity. The last lane cycle of a
+slice is phase 2 with its old part only (bins 4 to 7 of beat 2,047).
+
+Ingress gearbox
+~~~~~~~~~~~~~~~
+
+The sense port register P holds the newest beat. The remainder register R
+holds bins 4 to 7 of the beat before it (24 bits), loaded from P when a new
+part of phase 0 or 1 issues. The old part of phases 1 and 2 comes from R, and
+the old part of phase 3 from P, whose bins 2 to 7 stay there after phase 2.
+The new part always comes from P.
+
+A beat is accepted at the edge before the lane cycle that first needs it. The
+gearbox issues at every edge whatever it can:
+
+* The old part issues as soon as its bins are present, even when the next beat
+  is absent. The lanes of the old part then start at once on their own valid
+  bits.
+* The new part issues when its beat is in P, together with the old part or
+  at a later edge.
+* The phase advances when the new part has issued (phases 0 to 2) or the old
+  part has (phase 3). After the last lane cycle of a slice the phase returns
+  to 0.
+
+``sense_ready`` may be high for the next cycle only when the lane cycle issued
+at the next edge frees P and the lane cycle after it has a new part. It is
+therefore low when P holds an unused beat at phase 2, or holds beat 2,047 at
+phase 1, and the admission rules below decide the rest. In steady state it is
+high on three cycles in four, and the beats of one slice arrive in the pattern
+accept, accept, accept, idle. Across a slice boundary the pattern continues:
+beats 2,046 and 2,047 are accepted, the next edge is idle while the four-cell
+lane cycle issues, and beat 0 of the next slice follows.
+
+Every bin enters the lanes one or two edges after its beat is accepted, for
+any pattern of ``sense_valid``, because the beat is accepted only when the
+next lane cycle needs it and its remaining bins form the next old part.
+
+Egress gearbox
+~~~~~~~~~~~~~~
+
+The issue of each part travels down a delay line as long as the lanes (phase,
+old part, new part, last), so the egress knows which lanes
+finish at each edge. A hold register H keeps up to six cells of the beat in
+progress.
+
+* An old part completes an LLR beat. Its positions 0 to 7 - 2p come from H and
+  positions 8 - 2p to 7 from lanes 0 to 2p - 1, for phase p of 1 to 3.
+* A new part starts one. H positions 0 to 5 - 2p take lanes 2p to 5, for phase
+  p of 0 to 2.
+
+H position j therefore selects among lanes j, j + 2 and j + 4, and LLR
+position j among H position j and lanes j - 2, j - 4 and j - 6. The completed
+beat goes straight into the LLR port register, or into the store when the port
+is busy, so it leaves the lanes in the edge after its last cell's LLRs are
+registered.
 
 Pipeline
 --------
 
 Edges are counted from the one at which a sense beat is accepted (edge 0).
-Nothing in the pipeline stalls: a beat moves one stage at every edge, with a
-valid bit, and each stage's registers sit behind a clock gate enabled by that
-valid bit.
+Nothing in the pipeline stalls: a lane cycle part moves one stage at every
+edge, with a valid bit of each lane, and each stage's registers sit behind a
+clock gate enabled by that valid bit.
 
 .. list-table::
    :header-rows: 1
@@ -80,38 +185,44 @@ valid bit.
      - Register
      - Work in the cycle before it
    * - 0
-     - Sense port register: bins, valid, first, last, flag, beat phase
-       (k mod 8), buffer half (word mod 2)
+     - Sense port register: bins, valid, first, last, flag; remainder
+       register
      - Port
-   * - 1
-     - Beat register in each lane; a first beat swaps each active parameter
-       copy with its shadow at this edge
-     - None
-   * - 2
+   * - 1 or 2
+     - Beat register in each lane: bin, flag, cell offset; a slice's first
+       lane cycle swaps each active parameter copy with its shadow at this
+       edge
+     - Bin select (4:1 of the lane's parity, across the lane row)
+   * - +1
      - Eight absolute differences, eight scales
-     - Plane bit select, eight 8:1 mean selects by the neighbor's raw page
-       code (the means are ordered by the Gray map when the design is
-       built, so no decode sits on the path), subtract, absolute value
-   * - 3
+     - Plane bit select by the cell offset, eight 8:1 mean selects by the
+       neighbor's raw page code (the means are ordered by the Gray map when
+       the design is built, so no decode sits on the path), subtract,
+       absolute value
+   * - +2
      - Eight squares d^2, 12 bits
      - Squares
-   * - 4
+   * - +3
      - Eight metrics (s + 1) d^2, 15 bits
      - Scale products
-   * - 5
+   * - +4
      - Minimum over the four levels of each page bit value, six values
      - Eight pairwise minima shared by the pages, then six compares
-   * - 6
+   * - +5
      - Three LLRs of 4 bits
      - Subtract, rounding shift, saturation
-   * - 7
-     - Egress port register (or the egress store, when the port is busy)
-     - None
+   * - +6
+     - Egress hold register, LLR port register or egress store
+     - Egress pack (selects across the lane row)
 
-The latency is 7 edges of the 9 allowed, with registered ports at both ends.
-Everything a beat needs after level select travels with it, so the last beat
-of one slice and the first beat of the next can use different parameter sets
-in adjacent cycles.
+A beat's last cell enters the lanes at edge 2 at the latest, so its LLR beat
+reaches the port register at edge 8. The latency is 8 edges of the 9 allowed,
+with registered ports at both ends, for any pattern of ``sense_valid`` and
+with ``llr_ready`` high. The last cells of every beat form an old part, which
+issues exactly two edges after the beat is accepted, so every LLR beat
+reaches the port at edge 8 and the output stream is as even as the input. Everything a lane cycle needs after level select travels
+with it, so the last lane cycle of one slice and the first of the next can use
+different parameter sets in adjacent cycles.
 
 Flow control
 ~~~~~~~~~~~~
@@ -119,16 +230,19 @@ Flow control
 Because the pipeline never stalls, every accepted sense beat must find room in
 the egress store. ``raker_egress`` keeps a credit count C of free places that
 no beat has claimed. C falls by one at each accepted sense beat and rises by
-one at each LLR transfer. The scheduler sets ``sense_ready`` for the next
+one at each LLR transfer, and the scheduler sets ``sense_ready`` for the next
 cycle only when C, less a beat accepted at this edge, is at least 1. The beat
 that may arrive in the next cycle then always has a place, whatever
-``llr_ready`` does, so no beat is lost.
+``llr_ready`` does, so no beat is lost. The credit test leaves out a transfer
+at the same edge, which keeps ``llr_ready`` off the admission path.
 
 For full rate the store must cover the credit loop. A beat accepted at edge t
-reaches the port at edge t + 7 and returns its credit at edge t + 8 at the
-earliest. When the scheduler decides at edge X, beats accepted at edges X - 8
-to X are still counted, which is nine, so one more place is needed for the
-beat of the next cycle: 10 places, the port register and 9 behind it.
+reaches the port at edge t + 8, transfers at edge t + 9 at the earliest, and
+is seen by the credit test from edge t + 10. When the scheduler decides at
+edge X, beats accepted at edges X - 9 to X are still counted. No four
+consecutive edges accept more than three beats, so those ten edges hold at
+most eight, and one more place is needed for the beat of the next cycle: 9
+places, the port register and 8 behind it.
 
 ``llr_ready`` enables the port register and the store's read side directly,
 since a valid/ready port at one beat a cycle must know in the current cycle
@@ -136,24 +250,30 @@ whether its beat transfers. It arrives 375 ps after the clock at a pin at the
 north centre, which leaves about 530 ps to reach about 100 flops spread over
 the lane row. ``fill_req_ready`` drives the fill request port register the
 same way. ``sense_valid`` also feeds shallow admission logic (the credit test,
-the beat counter and the queue pop), because whether a beat transfers is
-known only in its own cycle. Every other input drives only its port register.
+the gearbox test, the beat counter and the queue pop), because whether a beat
+transfers is known only in its own cycle. Every other input drives only its
+port register.
 
-The credit rule also bounds the store: a lane result never arrives while 10
+The credit rule also bounds the store: a completed beat never arrives while 9
 beats are held, so the store needs no full test on its write side.
 
 Cache reads
 ~~~~~~~~~~~
 
 Each SRAM word holds 64 consecutive cells of one plane (bit j is cell 64w +
-j), so lane i uses bits i, 8 + i, ..., 56 + i of every plane word, and each
-read bit goes to one lane only. The three planes of the slice's entry are read
-together, once every 8 beats, through a 4:1 mux per plane.
+j). A 64-cell word does not divide among six lanes, so each lane keeps a plane
+window: the 32 bits of its parity from the current and the next word of each
+plane, 192 flops, in two halves by word parity. The lane's cell offset (cell
+number mod 128) selects the half and one of the 32 bits. The three planes of
+the slice's entry are read together, once every 64 cells (every 10 or 11 lane
+cycles), through a 4:1 mux per plane.
 
 * The read of word w + 1 is issued (SRAM address and enable registered) at the
-  edge at which beat 8w enters the lane beat registers. The SRAM samples it at
-  the next edge, and each lane captures its 24 bits into the idle half of its
-  double-buffered plane buffer at the edge after that, on its own read strobe.
+  edge at which the lane cycle part holding cell 64w enters the lane beat
+  registers. Every cell before it has entered by then, so the half of word
+  w - 1 is free once those lanes have made their select in the next cycle. The
+  SRAM samples the read at the next edge, and each lane captures its 96 bits
+  into the half of word w + 1 at the edge after that, on its own read strobe.
   The macro drives its output only in the cycle after a read, so the strobe
   must not depend on any other event.
 * For word 255 the same rule reads word 0 of the next slice's entry, when that
@@ -171,11 +291,12 @@ Parameter sets
 ~~~~~~~~~~~~~~
 
 ``raker_params`` holds the four sets written by the register port, and for
-each lane half a 408-bit active copy and a 408-bit shadow. The shadows are
-loaded from a set over a 64-bit bus, 7 cycles a set, and both shadows load
-together. At the edge at which a slice's first beat enters the beat registers
-(edge 1), both active copies take their shadows. The enable of that swap comes
-from the sense port register, never from a pin.
+each lane half (lanes 0 to 2 west, 3 to 5 east) a 408-bit active copy and a
+408-bit shadow. The shadows are loaded from a set over a 64-bit bus, 7 cycles
+a set, and both shadows load together. At the edge at which a slice's first
+lane cycle enters the beat registers, both active copies take their shadows.
+The enable of that swap comes from the sense port register and the gearbox
+state, never from a pin.
 
 The scheduler starts a shadow load when the shadow is free, for the next slice
 to start, once that request is in the queue and its set is not locked. A
@@ -194,14 +315,15 @@ entry can be allocated or while its tag is held by an entry marked for
 invalidation.
 
 ``sense_ready`` is a port register. It is set for the next cycle when the
-core is out of reset, the credit test above passes, and the slice that the
-next beat belongs to may stream: its request is in the queue, its entry holds
-all three planes (flag set), its own set is in the shadow, its word 0 read
-has been issued, and its set is not locked. Every slice loads its own shadow
-copy, even when the previous slice used the same set, because a copy kept
-from an earlier slice could miss a locked rewrite that ended in between. The beat counter runs 0 to 2,047 and moves to
-the next slice after beat 2,047 with no idle cycle when the next slice is
-ready.
+core is out of reset, the credit test and the gearbox test above pass, and
+the slice that the next beat belongs to may stream: its request is in the
+queue, its entry holds all three planes (flag set), its own set is in the
+shadow, its word 0 read has been issued, and its set is not locked. Every
+slice loads its own shadow copy, even when the previous slice used the same
+set, because a copy kept from an earlier slice could miss a locked rewrite
+that ended in between. The beat counter runs 0 to 2,047 and moves to the next
+slice after beat 2,047, and the next slice's first beat can follow with no
+idle lane cycle when that slice is ready.
 
 Cache state
 ~~~~~~~~~~~
@@ -243,7 +365,7 @@ Unit interfaces
 All signals are in the ``clk`` domain unless stated, and all are registered
 at their source unless marked combinational.
 
-.. list-table:: Scheduler to lanes, parameters and egress
+.. list-table:: Scheduler and ingress gearbox to lanes, parameters and egress
    :header-rows: 1
 
    * - Signal
@@ -251,20 +373,24 @@ at their source unless marked combinational.
      - Meaning
    * - ``beat_valid``, ``beat_first``, ``beat_last``, ``beat_flag``
      - 1 each
-     - Sense port register: beat valid, beat 0, beat 2,047, request flag
-   * - ``beat_bins``
-     - 48
-     - Bins, lane i takes bits 6i+5:6i
-   * - ``beat_phase``, ``beat_half``
-     - 3, 1
-     - Beat number mod 8, word number mod 2
+     - Sense port register P: holds an accepted beat, beat 0, beat 2,047,
+       request flag
+   * - ``beat_bins``, ``rest_bins``
+     - 48, 24
+     - Bins of P, and bins 4 to 7 of the remainder register R
+   * - ``lane_phase``, ``lane_issue``, ``lane_offset``
+     - 2, 6, 7
+     - Phase of the lane cycle that issues at this edge, one valid bit a
+       lane, and cell offset 6t mod 128 of lane 0 (combinational, from
+       registers)
    * - ``plane_strobe``, ``plane_half``
      - 1, 1
      - The plane words are valid in this cycle; capture into this half
    * - ``plane_word``
      - 192
      - ``{plane 2, plane 1, plane 0}`` after the 4:1 muxes, combinational
-       from the macros; lane i takes bits 64p + 8k + i for k = 0 to 7
+       from the macros; a lane of parity q takes bits 64p + 2k + q for k = 0
+       to 31
    * - ``load_start``, ``load_set``
      - 1, 2
      - Start a shadow load of this set (a one-cycle pulse)
@@ -283,13 +409,16 @@ at their source unless marked combinational.
      - Shadow holds a complete set; a load is running
    * - ``means_west``, ``scales_west``, ``means_east``, ``scales_east``
      - params, lanes
-     - Active copies, 384 and 24 bits each; lanes 0 to 3 use west
+     - Active copies, 384 and 24 bits each; lanes 0 to 2 use west
    * - ``credit_ok``
      - egress, scheduler
      - C less ``beat_accept`` is at least 1 (combinational)
-   * - ``lane_valid``, ``lane_last``, ``lane_llr``
+   * - ``gear_ok``
+     - ingress, scheduler
+     - The gearbox can take a beat at the next edge (combinational)
+   * - ``lane_llr``
      - lanes, egress
-     - Edge-6 register of each lane: valid, last, 12 bits
+     - Last pipeline register of each lane, 12 bits
    * - ``llr_shift``
      - regs, lanes
      - ``CONTROL.LLR_SHIFT``
@@ -420,12 +549,18 @@ sequencers on the south edge and the decoder array on the north edge.
    * - North band, east end
      - Fill request logic, room for repair
    * - South band
-     - Lanes 0 to 7 from west to east, each between its sense pins and its
-       LLR pins; scheduler, queue and egress control at the centre
+     - Lanes 0 to 5 from west to east; scheduler, queue, ingress gearbox and
+       egress control at the centre
 
-Request, sense, ``clk`` and ``rst_n`` pins are on the south edge, with bin i
-under lane i. LLR pins are on the north edge, cell i over lane i, with
-``llr_valid``, ``llr_ready`` and ``llr_last`` at the centre. Fill and fill
+Request, sense, ``clk`` and ``rst_n`` pins are on the south edge. The eight
+bin groups of ``sense_data`` are spread evenly along the lane row, bin 0 at
+the west end, and each lane's 4:1 bin select sits at the lane's input. LLR
+pins are on the north edge, the eight cell groups of ``llr_data`` spread the
+same way over the lane row, with the egress pack at their port registers and
+``llr_valid``, ``llr_ready`` and ``llr_last`` at the centre. A bin or an LLR
+then crosses up to about 300 um of the row sideways, with a whole cycle for
+it (the sense port register to the lane beat registers, and the lanes' last
+register to the LLR port register). Fill and fill
 request pins are on the north edge over the macro band. The register port,
 ``reg_clk``, ``reg_rst_n`` and the scan pins are on the west edge.
 

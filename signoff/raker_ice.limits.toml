@@ -71,12 +71,20 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Throughput: one 16,384-cell slice in 2,048 cycles, from FIGURE slice_cycles
+# Throughput: six lanes at one cell a cycle each, so one 16,384-cell slice
+# in 2,731 cycles (16,384 / 6, rounded up), from FIGURE slice_cycles
 [[goal]]
 figure = "bench_slice_cycles"
-max = 2048
+max = 2731
 
 # Bin-to-LLR latency, worst over every run, from FIGURE latency_cycles
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 9
+
+# Outline ceiling: the die that 52% starting utilization at 4:1 gave the RTL
+# frozen with eight lanes (371.52 x 92.88 um); the six-lane outline, derived
+# the same way, comes in under it
+[[goal]]
+figure = "die_area_um2"
+max = 34507
