@@ -4,13 +4,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set lane_width [expr {([$core xMax] - [$core xMin]) / 8.0}]
+set eighth [expr {([$core xMax] - [$core xMin]) / 8.0}]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
 
 # Share the geometry with span_interval
 # The flow sources this file inside a procedure, so these are made global.
-foreach name {core lane_width centre_x centre_y} {
+foreach name {core eighth centre_x centre_y} {
   set ::$name [set $name]
 }
 
@@ -41,7 +41,7 @@ while {[gets $channel line] >= 0} {
   if {$line eq ""} {
     continue
   }
-  if {![regexp {^(north|south|west)\s+(lane\s+[0-7]|centre|band east|band|north half|south half)\s+(.+)$} $line -> edge span words]} {
+  if {![regexp {^(north|south|west)\s+(eighth\s+[0-7]|centre|band east|band|north half|south half)\s+(.+)$} $line -> edge span words]} {
     error "pins: cannot read '$line' in $order_file"
   }
   set names {}
@@ -54,14 +54,14 @@ close $channel
 
 # Turn each span into an interval along its edge
 proc span_interval {span} {
-  global lane_width centre_x centre_y core
+  global eighth centre_x centre_y core
   switch -regexp -matchvar match -- $span {
-    {^lane ([0-7])$} {
-      set middle [expr {[$core xMin] + ([lindex $match 1] + 0.5) * $lane_width}]
-      return [list [expr {$middle - $lane_width / 4}] [expr {$middle + $lane_width / 4}]]
+    {^eighth ([0-7])$} {
+      set middle [expr {[$core xMin] + ([lindex $match 1] + 0.5) * $eighth}]
+      return [list [expr {$middle - $eighth / 4}] [expr {$middle + $eighth / 4}]]
     }
     {^centre$} {
-      return [list [expr {$centre_x - $lane_width / 4}] [expr {$centre_x + $lane_width / 4}]]
+      return [list [expr {$centre_x - $eighth / 4}] [expr {$centre_x + $eighth / 4}]]
     }
     {^band$} {
       return [list $::band_x0 $::band_x1]

@@ -180,7 +180,7 @@ while {[gets $channel line] >= 0} {
   }
   set edge [lindex $line 0]
   foreach word [lrange $line 1 end] {
-    if {$word in {lane centre band east north south half} || [string is integer $word]} {
+    if {$word in {eighth centre band east north south half} || [string is integer $word]} {
       continue
     }
     foreach name [expand $word] {
