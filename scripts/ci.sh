@@ -36,12 +36,36 @@ signoff_step() {
 mkdir -p build/ci
 
 step reference-model python3 model/raker_model.py --self-test
-step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
-step placement make -f flow/Makefile place
+
+# Start the function checks beside the flow
+# The simulations use one thread each and the flow is pinned to eight, so the
+# two fit the machine together. Their log is printed when they end.
+signoff_step build/ci/function --only lock,design,bench,coverage,mutants >build/ci/function.out 2>&1 &
+function_pid=$!
+function_start=$SECONDS
+
+step placement make -f flow/Makefile NUM_CORES=8 place
 step placement-checks make -s check-placed
 step early signoff_step build/ci/early --early build/flow/place.odb
 step scan-stitch make -f flow/Makefile scan
 step floorplan-targets make -s check-floorplan
+
+# Collect the function checks
+echo "=== function: signoff run --only lock,design,bench,coverage,mutants"
+if wait "$function_pid"; then
+    function_status=0
+else
+    function_status=1
+fi
+cat build/ci/function.out
+if [ "$function_status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "=== function: pass ($((SECONDS - function_start)) s, beside the flow)"
+else
+    failed=$((failed + 1))
+    failures+=("function")
+    echo "=== function: FAIL ($((SECONDS - function_start)) s, beside the flow)"
+fi
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
