@@ -219,10 +219,10 @@ Each LLR is a 4-bit two's complement number from -7 to +7; -8 never appears.
 
 The engine computes six cells a cycle, so it takes three sense beats in four
 cycles. With both streams unstalled, ``sense_ready`` is high on three cycles
-in four (accept, accept, accept, idle), and the pattern runs on across slice
-boundaries. One slice of 2,048 beats then takes 2,731 cycles (16,384 cells at
-six a cycle, rounded up), and one slice follows another with no idle lane
-cycle. The LLR beat of a sense beat accepted at edge 0 is first driven with
+in four (accept, accept, accept, idle). Each slice ends with accept, accept,
+idle (beats 2,046 and 2,047), so one slice of 2,048 beats takes 2,731 cycles
+(16,384 cells at six a cycle, rounded up), and the next slice's first beat
+follows at once. The LLR beat of a sense beat accepted at edge 0 is first driven with
 ``llr_valid`` just after edge 8, whatever the pattern of ``sense_valid``, as
 long as ``llr_ready`` is high. ``llr_ready`` may fall at any time. The engine
 stores every beat it has accepted and lowers ``sense_ready`` before its

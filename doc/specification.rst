@@ -84,7 +84,7 @@ and lanes 1, 3 and 5 only odd ones. Lane cycle 2,730 holds cells 16,380 to
 16,383 in lanes 0 to 3, and lanes 4 and 5 are idle in it. The next slice
 starts again at lane cycle 0.
 
-Twelve consecutive lane cycles cover three beats, so the gearboxes repeat with
+Four consecutive lane cycles cover three beats, so the gearboxes repeat with
 the lane cycle phase t mod 4 and the beat phase k mod 3. In each lane cycle the
 lanes split into an old part, whose cells belong to a beat that an earlier
 lane cycle has started, and a new part, whose cells start the next beat.
@@ -120,9 +120,11 @@ slice is phase 2 with its old part only (bins 4 to 7 of beat 2,047).
 Ingress gearbox
 ~~~~~~~~~~~~~~~
 
-The sense port register P holds the newest beat. The remainder register R
-holds bins 4 to 7 of the beat before it (24 bits), loaded from P when a new
-part of phase 0 or 1 issues. The old part of phases 1 and 2 comes from R, and
+The sense port register P holds the newest beat. Its bins load at every edge
+at which ``sense_ready`` is high, which the gearbox test below makes safe, and
+only its valid bit depends on ``sense_valid``. The remainder register R holds
+bins 4 to 7 of the beat before it (24 bits), loaded from P when a new part of
+phase 0 or 1 issues. The old part of phases 1 and 2 comes from R, and
 the old part of phase 3 from P, whose bins 2 to 7 stay there after phase 2.
 The new part always comes from P.
 
@@ -142,10 +144,12 @@ gearbox issues at every edge whatever it can:
 at the next edge frees P and the lane cycle after it has a new part. It is
 therefore low when P holds an unused beat at phase 2, or holds beat 2,047 at
 phase 1, and the admission rules below decide the rest. In steady state it is
-high on three cycles in four, and the beats of one slice arrive in the pattern
-accept, accept, accept, idle. Across a slice boundary the pattern continues:
-beats 2,046 and 2,047 are accepted, the next edge is idle while the four-cell
-lane cycle issues, and beat 0 of the next slice follows.
+high on three cycles in four, and the beats of one slice arrive in 682 groups
+of accept, accept, accept, idle and a last group of accept, accept, idle
+(beats 2,046 and 2,047), 2,731 cycles in all. With E the edge that accepts
+beat 2,047, lane cycle 2,729 issues at E + 1 with no beat accepted, and the
+four-cell lane cycle issues at E + 2, where beat 0 of the next slice can be
+accepted.
 
 Every bin enters the lanes one or two edges after its beat is accepted, for
 any pattern of ``sense_valid``, because the beat is accepted only when the
@@ -185,13 +189,12 @@ clock gate enabled by that valid bit.
      - Register
      - Work in the cycle before it
    * - 0
-     - Sense port register: bins, valid, first, last, flag; remainder
-       register
+     - Sense port register: bins, valid, first, last, flag
      - Port
    * - 1 or 2
-     - Beat register in each lane: bin, flag, cell offset; a slice's first
-       lane cycle swaps each active parameter copy with its shadow at this
-       edge
+     - Beat register in each lane: bin, flag, cell offset; remainder register
+       at the new part of phases 0 and 1; a slice's first lane cycle loads
+       each active parameter copy from its shadow at this edge
      - Bin select (4:1 of the lane's parity, across the lane row)
    * - +1
      - Eight absolute differences, eight scales
@@ -294,13 +297,13 @@ Parameter sets
 each lane half (lanes 0 to 2 west, 3 to 5 east) a 408-bit active copy and a
 408-bit shadow. The shadows are loaded from a set over a 64-bit bus, 7 cycles
 a set, and both shadows load together. At the edge at which a slice's first
-lane cycle enters the beat registers, both active copies take their shadows.
-The enable of that swap comes from the sense port register and the gearbox
-state, never from a pin.
+lane cycle enters the beat registers, both active copies load their shadows,
+and the shadows are free from then on. The enable of that load comes from the
+sense port register and the gearbox state, never from a pin.
 
 The scheduler starts a shadow load when the shadow is free, for the next slice
 to start, once that request is in the queue and its set is not locked. A
-shadow is free from the swap that consumes it. A register write to a set waits
+shadow is free from the load that consumes it. A register write to a set waits
 while a shadow load runs, and a load waits while a register write is in
 progress, so the two never interleave.
 
