@@ -1,148 +1,657 @@
 Raker-ICE integration
 =====================
 
-Raker-ICE is delivered as one flat hard block (``raker_ice``) in ASAP7, die
-371.52 x 92.88 um, with twelve fakeram_256x64 macros inside. The top level sees
-it through the views in ``build/views/``, which ``make views`` writes from the
-routed database ``build/flow/final.odb`` and the final layout. Ports and their
-timing are described in the interface document.
+Raker-ICE is delivered to you as one flat hard block, ``raker_ice``, in ASAP7.
+It holds the logic of the wordline interference canceller and twelve
+fakeram_256x64 macros, runs on a 1.067 GHz core clock and a 250 MHz register
+clock, and is powered through supply straps on M8 and M9. You route to its
+signal pins on M4 and M5 at the die edge, and over it only on the reserved
+M6 and M7 tracks. What the ports carry and how they behave is specified in
+the interface document.
+
+The block is being rebuilt with six estimation lanes. Figures that come from
+a routed database are given here for the eight-lane build, which the views
+were proven on, and every figure that the six-lane release run must supply is
+marked **[release run]**. They are listed together at the end.
 
 Views
 -----
 
+``make views`` writes every view from the routed database and checks it. By
+default it reads ``build/flow/final.odb`` and the flow's final layout and
+writes to ``build/views``. ``VIEWS_ODB``, ``VIEWS_GDS``, ``VIEWS_OUT`` and
+``VIEWS_KIT`` move the database, layout, output folder and run-time kit, and
+``VIEWS_CHECK_ONLY=1`` checks an existing view folder without writing it
+again.
+
 .. list-table::
    :header-rows: 1
+   :widths: 28 72
 
    * - File
      - Contents
-     - Made by
    * - ``raker_ice.gds``
-     - Layout with metal fill, the flow's ``6_final.gds``
-     - Copy
+     - Layout with filler and decap cells, as streamed by the flow. The kit
+       has no metal fill rules, so there is no metal fill. The SRAM cell is
+       empty, because fakeram_256x64 has an abstract only.
    * - ``raker_ice.v``
-     - Netlist without supply pins, taps, fillers or decaps, for simulation and STA
-     - ``write_verilog``
+     - Netlist without supply pins, taps, fillers or decaps, for simulation
+       and timing
    * - ``raker_ice_pwr.v``
-     - Netlist with ``VDD`` and ``VSS`` and every cell, for LVS
-     - ``write_verilog -include_pwr_gnd``
-   * - ``raker_ice.lef``
-     - Abstract with pins and supply pins, every used layer blocked over the block
-     - ``write_abstract_lef -bloat_occupied_layers``
+     - Netlist with ``VDD``, ``VSS`` and every physical cell, for LVS
    * - ``raker_ice.def``
      - Placed and routed design
-     - ``write_def``
-   * - ``raker_ice_slow.spef``, ``raker_ice_fast.spef``
-     - Parasitics of the routed design
-     - ``extract_parasitics`` with ``rcx_patterns.rules``
-   * - ``raker_ice_slow.lib``, ``raker_ice_fast.lib``
-     - Timing models of the block in functional mode
-     - ``write_timing_model``
+   * - ``raker_ice.lef``
+     - Abstract: signal pins with their layer and position, ``VDD`` and
+       ``VSS`` pins on M8 and M9, M1 to M5 blocked over the die, M6 and M7
+       blocked except on the reserved tracks
+   * - ``raker_ice_ss.lib``, ``raker_ice_ff.lib``
+     - Timing model of functional mode at the SS and FF corners, each
+       written in an OpenROAD session of its own, with the port budgets it
+       assumes stated at its head
+   * - ``raker_ice_ss.spef``, ``raker_ice_ff.spef``
+     - Extracted parasitics of the routed design for each corner
    * - ``raker_ice_func.sdc``, ``raker_ice_shift.sdc``
-     - Block constraints of the functional and scan shift modes
-     - Copy
-   * - ``raker_ice_pin_order.cfg``
-     - Pin order on the edges, the flow's ``pin_order.cfg``
-     - Copy
+     - Stand-alone block constraints of functional and scan shift mode
+   * - ``raker_ice_pin_order.cfg``, ``raker_ice_pins.rst``
+     - Pin order as the flow placed it, and the pin table below
+   * - ``raker_ice_rules.rpt``
+     - Violation counts of the kit rules (clock layers, cell padding,
+       reserved tracks) on the routed database
+   * - ``raker_ice_model_ss.rpt``, ``raker_ice_model_ff.rpt``
+     - Each timing model compared with the routed block at its ports
    * - ``manifest.txt``
      - Size and SHA-256 of every view, and the database it came from
-     - ``scripts/views.sh``
 
-Corners
--------
+The corners are those of sign-off: SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+for the cells, with the SRAM's typical view (0.7 V, 25 C) at both. The kit
+has one set of extraction rules, so both SPEF files carry the same
+parasitics.
+
+``make views`` writes the manifest only once every check below has passed.
+
+.. list-table:: Checks on the views
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Check
+   * - Abstract and models
+     - Read into OpenROAD beside the routed database: outline, class, every
+       pin's layer, position and direction, supply pins on M8 and M9, M1 to
+       M5 blocked, every reserved M6 and M7 track open and nothing else, and
+       each model with every pin of the abstract
+   * - Layout
+     - Read in KLayout: one top cell, the outline of the die, the filler and
+       decap count of the database, every cell drawn except the SRAM, metal
+       on M1 to M9
+   * - Constraints
+     - Each mode read into OpenSTA with the netlist, the SS Liberty and the
+       SPEF: no other file read, no sign-off procedure needed, no error or
+       warning, every reference register found, no unconstrained endpoint
+       or unclocked register
+   * - Timing models
+     - Compared with the routed block at every port, as described under
+       Timing model
+   * - Ports
+     - The same signal ports in the netlist, abstract, both models and both
+       SPEF files
+
+Placing the block
+-----------------
+
+Place the block upright (R0) only. The reserved tracks are counted from the
+die origin, and the die is not a whole number of track pitches high, so a
+mirrored block would put them off your grid. The block's M6 and M7 tracks
+start 0.016 um from its origin at a 0.064 um pitch. Place the origin so that
+they fall on your own M6 and M7 tracks.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Cell Liberty
-     - Conditions
-     - SRAM Liberty
-   * - slow
-     - ``*_SS_*`` of AO, INVBUF, OA, SEQ, SIMPLE at RVT, LVT and SLVT
-     - 0.63 V, 100 C
-     - ``fakeram_256x64.lib``, typical (0.7 V, 25 C)
-   * - fast
-     - ``*_FF_*`` of the same groups
-     - 0.77 V, 0 C
-     - ``fakeram_256x64.lib``, typical (0.7 V, 25 C)
+   * - Item
+     - Eight-lane build
+     - Six-lane release
+   * - Die
+     - 371.52 x 92.88 um
+     - **[release run]**
+   * - Instances, of which placed logic cells
+     - 200,395, 79,835
+     - **[release run]**
 
-These are the corners of the flow (``CORNERS`` in ``flow/config.mk``). Use
-the slow model for setup and the fast model for hold at the top level.
-
-Making the views
-----------------
-
-Run ``make views`` from the repository root once the flow has finished. It
-calls ``scripts/views.sh``, which runs five OpenROAD sessions: one for the
-netlists, DEF and LEF, then an extraction and a timing model for each corner.
-Each timing model is made in a session of its own with only that corner's
-Liberty loaded, because with both corners loaded the fast model would take the
-slow clock-to-output delays. The script then copies the layout, constraints
-and pin order, and checks the views. It fails if a view is missing or empty,
-if the LEF, either Liberty or either SPEF lacks a port of the netlist or has
-one too many, if a model has no timing arcs, if a SPEF has fewer nets than
-the design has signal nets to route, or if the layout does not define
-``raker_ice``. It ends with ``views: PASS`` or ``views: FAIL``, and writes the
-manifest only on a pass. Session logs are kept in ``build/views/logs/``.
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - Variable
-     - Default
-     - Meaning
-   * - ``VIEWS_ODB``
-     - ``build/flow/final.odb``
-     - Database to write the views from
-   * - ``VIEWS_GDS``
-     - ``build/flow/results/asap7/raker_ice/base/6_final.gds``
-     - Layout to copy
-   * - ``VIEWS_OUT``
-     - ``build/views``
-     - Output folder
-   * - ``VIEWS_ESTIMATED``
-     - unset
-     - ``1`` lets an unrouted database pass with placement estimates
-   * - ``VIEWS_THREADS``
-     - 4
-     - Threads of each session
+   * - Clock
+     - Pin
+     - Period
+     - Reaches
+   * - ``clk``
+     - South edge, centre, M5
+     - 937 ps (1.067 GHz)
+     - The core, the lanes, the cache and its twelve SRAMs
+   * - ``reg_clk``
+     - West edge, north half, M4
+     - 4 ns (250 MHz), asynchronous to ``clk``
+     - The register port side of ``raker_regs``
+   * - ``scan_clk``
+     - Both clock pins, in scan shift mode only
+     - 10 ns (100 MHz)
+     - Every scan flop
 
-The SPEF step stops with an error if any signal net of the database has no
-route, because there would be no wires to extract. ``VIEWS_ESTIMATED=1``
-writes placement-estimated parasitics instead, and models built on them. This
-is for testing the script only, and the manifest and the last line of the run
-say so.
+The two clocks are asynchronous and cross only through two-flop
+synchronizers inside the block, so you need no timing relation between them.
+Both trees are built inside the block from its clock pin, and the timing
+models carry their insertion delay as clock tree path arcs. Balance your
+clock to the block's pin against the insertion delay below, since every port
+budget is measured from the clock at the register nearest the mean arrival.
 
-Timing models
--------------
+.. list-table:: Insertion delay and skew
+   :header-rows: 1
 
-The models are made from ``raker_ice_func.sdc`` with ``scan_mode`` and
-``scan_en`` held at 0, so they describe functional mode only. The
-``set_driving_cell`` line is left out, because ``write_timing_model`` would
-add the driver's delay to every arc of the clock port. The SDC is read after
-the SPEF with the clock tree marked as built, so that both clocks are
-propagated through the routed tree.
+   * - Clock, corner
+     - Eight-lane build, arrival at the registers
+     - Eight-lane skew
+     - Six-lane release
+   * - ``clk``, SS
+     - 436 to 693 ps
+     - 185.0 ps
+     - **[release run]**
+   * - ``clk``, FF
+     - 242 to 448 ps
+     - 167.1 ps
+     - **[release run]**
+   * - ``reg_clk``, SS
+     - 165 to 224 ps
+     - 33.2 ps
+     - **[release run]**
+   * - ``reg_clk``, FF
+     - 90 to 110 ps
+     - 6.5 ps
+     - **[release run]**
 
-``write_timing_model`` sets aside the SDC's input and output delays, output
-loads and derates. The models therefore hold the block's own delays with no
-on-chip variation, and you must apply your own derates at the top level. The
-clock ports carry their insertion delay as clock tree path arcs. The setup and
-hold arcs are measured at the clock ports and so contain that delay, which
-makes the hold arcs of the inputs large. The block's port budgets assume that
-the top-level tree balances ``clk`` and ``reg_clk`` against these arcs. The
-reset pins have setup arcs only, because the SDC bounds them with
-``set_max_delay`` and no hold check. ``VDD`` and ``VSS`` appear in the models
-as plain input pins with no capacitance.
+The skew target is 80 ps. The eight-lane tree misses it, because its
+balancing was done on placement estimates.
+
+Resets
+------
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port side. Each is
+asynchronous at its pin, active low and synchronized to its own clock, which
+must run while the reset is low. From the first edge that samples the pin
+low, every ready, valid and acknowledge output of that domain is low just
+after the third edge, and the logic behind it is reset at the fourth. After
+the pin rises, the logic leaves reset at the fourth edge. No port transfers
+while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What a reset of it alone does
+     - Minimum low time
+   * - ``rst_n``
+     - Empties the request queue, drops every cache entry and pending fill
+       request, ends the fill transfer and discards every sense and LLR beat
+       in flight. ``llr_valid`` and ``fill_req_valid`` fall even in mid-beat,
+       so the decoder must discard a partial slice and repeat a fill request.
+       The parameter sets are kept. An unfinished register access is
+       performed again after the reset, then acknowledged.
+     - 2 ``clk`` periods (1.9 ns)
+   * - ``reg_rst_n``
+     - Lowers ``reg_ack`` and abandons the access in progress. A write that
+       had crossed to the core may still take effect. The core keeps working.
+     - 2 ``reg_clk`` periods (8 ns)
+   * - Both, and at power-up
+     - Both domains start clean
+     - 6 ``reg_clk`` periods each (24 ns)
+
+In the constraints each reset pin is bounded to one core period
+(``set_max_delay 937``) into its synchronizer, with no hold check. Drive it
+from a flop of your own, or from any source that meets that bound.
+
+Port budgets
+------------
+
+The block meets its own paths only if you keep these budgets. An input delay
+is the time your logic and wires take before the block's pin, and an output
+delay the time after it, both from the clock edge at the block's reference
+register. All figures are in ps. Every input is assumed to be driven by a
+``BUFx4_ASAP7_75t_R`` and every output to see 5 fF, as in sign-off. The
+views' SDC leaves the driver to you.
+
+.. list-table:: Functional mode (``scan_mode`` and ``scan_en`` at 0)
+   :header-rows: 1
+
+   * - Interface
+     - Inputs, max / min
+     - Outputs, max / min
+     - Clock
+   * - Request ingress (``req_valid``, ``req_data``; ``req_ready``)
+     - 420 / 0
+     - 375 / 0
+     - ``clk``
+   * - Sense ingress (``sense_valid``, ``sense_data``; ``sense_ready``)
+     - 420 / 0
+     - 375 / 0
+     - ``clk``
+   * - LLR egress (``llr_ready``; ``llr_valid``, ``llr_last``, ``llr_data``)
+     - 375 / 0
+     - 375 / 0
+     - ``clk``
+   * - Plane fill (``fill_valid``, ``fill_last``, ``fill_plane``,
+       ``fill_tag``, ``fill_data``; ``fill_ready``)
+     - 375 / 0
+     - 375 / 0
+     - ``clk``
+   * - Fill request (``fill_req_ready``; ``fill_req_valid``,
+       ``fill_req_planes``, ``fill_req_tag``)
+     - 375 / 0
+     - 375 / 0
+     - ``clk``
+   * - Register port (``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``;
+       ``reg_ack``, ``reg_rdata``)
+     - 2000 / 0
+     - 2000 / 0
+     - ``reg_clk``
+   * - Resets (``rst_n``, ``reg_rst_n``)
+     - Bounded to 937, no hold
+     - 
+     - Own clock
+   * - Scan (``scan_in``, ``scan_out``)
+     - Bounded to 937, no hold
+     - Bounded to 937, no hold
+     - ``clk``
+
+In scan shift mode every input and output has 4000 / 0 against the 10 ns
+``scan_clk``. Both modes use 28 ps of setup and 8 ps of hold uncertainty and
+5% on-chip variation.
+
+Scan
+----
+
+The block has full scan in eight chains, from ``scan_in[i]`` to
+``scan_out[i]`` on the west edge. Only the three flops of each reset
+synchronizer are outside the chains. The scan flops have an inverted output
+only, so a chain inverts when its length is odd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - Functional
+     - 0
+     - 0
+     - ``clk`` and ``reg_clk``
+   * - Scan shift
+     - 1
+     - 1
+     - Tester clock on both clock pins
+   * - Capture
+     - 1
+     - 0
+     - Tester clock on both clock pins
+
+Constraints are delivered for functional and scan shift mode. Capture runs
+at the tester clock's 10 ns period and is not timed separately.
+
+In ``scan_mode`` both reset pins act as synchronous resets of their domains,
+and every clock gate is open while ``scan_en`` is 1. Change ``scan_mode`` only
+after both reset pins have been high for four edges of their clocks. The
+``reg_clk`` flops lead the top chain, which passes into the ``clk`` flops
+through the lockup latch ``scan_lockup_7`` (a ``DLLx1`` clocked by
+``reg_clk``, open while it is low).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Eight-lane build
+     - Six-lane release
+   * - Scan flops, chain length
+     - 8,854 in chains of 1,106 and 1,107
+     - **[release run]**
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on M8 and M9. The M9 straps run north to south
+over the whole die, 0.8 um wide at a 5.4 um pitch for each net, and reach
+the die edge. These are the pins you connect to. The M8 straps run east to
+west, 0.24 um wide at a 5.4 um pitch for each net, each over an M2 rail of
+its own net, and the abstract also lists their via landings as pin shapes.
+The M1 and M2 rails follow the 0.27 um cell rows. Your M8 and M9 grid must
+run over the block's straps of the same net and nowhere else over the block.
+
+The static IR-drop limit is 3% per rail for the block and the chip together,
+so the block's own drop counts against your share. The block's figure was
+computed with every strap fed at the M9 pins and 2 mW for each SRAM macro,
+which is an assumed figure for the fake macro, not a characterized one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Eight-lane build
+     - Six-lane release
+   * - Static IR drop, worst rail
+     - 2.52% (17.6 mV)
+     - **[release run]**
+   * - Power (sign-off's figure), of which the macros
+     - 86.3 mW, 60.0 mW
+     - **[release run]**
+
+Routing over the block
+----------------------
+
+Signals use M1 to M7 inside the block. One M6 and one M7 track in four is
+yours: the tracks whose index counts 3 mod 4 from the die origin, on the
+kit's 0.064 um grids that start at 0.016 um. The abstract leaves a band of
+0.096 um open on each (the 0.032 um wire and its spacing on both sides) and
+blocks the rest of M6 and M7. Route across the block only on these tracks, at
+minimum width, with no via down to M5. M8 and M9 carry only the block's
+supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Reserved tracks, eight-lane build
+     - Six-lane release
+   * - M6
+     - East to west
+     - 362 of 1,451
+     - **[release run]**
+   * - M7
+     - North to south
+     - 1,451 of 5,805
+     - **[release run]**
+
+``raker_ice_rules.rpt`` gives the count of block shapes on these tracks,
+which must be zero (it was zero in the eight-lane build).
+
+Timing model
+------------
+
+Each model is written by ``write_timing_model`` from the routed database, its
+SPEF and ``raker_ice_func.sdc``, with one corner loaded. It contains:
+
+* a setup and a hold arc from each input to its clock, measured at the clock
+  pin, so they include the insertion delay
+* a clock-to-output table against output load for each output
+* the insertion delay of ``clk`` and ``reg_clk`` as clock tree path arcs
+* the load that each pin presents
+
+It leaves out on-chip variation, clock uncertainty and the 10% SRAM derate,
+which you must apply at the top level. It describes functional mode only.
+Its clock-to-output table holds the latest arrival, so a hold check at your
+receiving flops sees the block's outputs later than they can be. Use the
+earliest clock-to-output from ``raker_ice_model_ff.rpt`` for hold. The set
+and hold arcs are scalar, taken with an ideal input edge. The reset and scan
+arcs stand for the one-period bounds of the constraints, not for real setup
+checks.
+
+Both models were compared with the routed block at every port. Each port was
+timed in both with the clock propagated from its pin, every port budget at
+zero, no derate, an ideal input edge and 5 fF on each output, keeping the
+constraints' hold exceptions on the reset and scan ports. Setup, hold and the
+latest clock-to-output must agree within 2 ps, except that the latest
+clock-to-output may run up to 20 ps late, which is pessimistic for you. The
+earliest clock-to-output is listed only. Every difference beyond 2 ps is
+listed in ``raker_ice_model_ss.rpt`` and ``raker_ice_model_ff.rpt``.
+
+.. list-table:: Model minus block
+   :header-rows: 1
+
+   * - Figure
+     - Eight-lane build, SS
+     - Eight-lane build, FF
+     - Six-lane release
+   * - Setup and hold arcs
+     - Within 0.1 ps at every input
+     - Within 0.1 ps at every input
+     - **[release run]**
+   * - Latest clock-to-output
+     - +2.6 to +14.8 ps, ``scan_out`` +34.6 to +39.4 ps
+     - +1.3 to +6.9 ps, ``scan_out`` up to +16.8 ps
+     - **[release run]**
+   * - Earliest clock-to-output (not modelled)
+     - +27 to +62 ps
+     - up to +30 ps
+     - **[release run]**
+
+The model's output tables treat the block's output net as a lumped load, so
+they add more delay for your load than the block's resistive nets do. On the
+weakly driven ``scan_out`` pins this exceeds the 20 ps allowance at SS, and
+``make views`` fails there on the eight-lane build.
 
 Estimates
 ---------
 
-The following figures are estimates and must be treated as such:
+The SRAM has a typical view only. Both timing models, the SS and FF SPEF
+timing of every path through a macro, the insertion delay and skew of
+``clk`` (whose tree reaches the macros) and the port budgets that the block
+meets all rest on it, and so are estimates. The GDS has no layout for the
+SRAM. The IR-drop figure rests on the assumed 2 mW per macro. The eight-lane
+figures above are of a database that is not signed off: it misses setup by
+281.7 ps at SS and hold by 126.8 ps at FF.
 
-* The SRAM has a typical view only, and both corners use it. Inside the
-  block it is covered by a 10% derate, which the models do not contain. Every
-  arc through a macro is therefore a typical figure at both corners.
-* The platform has one extraction rule set, so the slow and fast SPEF carry
-  the same parasitics. Only the cell Liberty differs between the corners.
-* A model or SPEF made with ``VIEWS_ESTIMATED=1`` rests on placement
-  estimates and is not for hand-off.
+Pin order
+---------
+
+Request, sense, ``clk`` and ``rst_n`` are on the south edge, LLR, fill and
+fill request on the north edge, and the register port and scan on the west
+edge. In the six-lane block the sense and LLR pin groups are spread evenly
+along the lane row. The offset is the pin centre from the die's west edge
+(north and south edges) or south edge (west edge). Regenerate the table from
+the release database with::
+
+    PIN_ODB=build/flow/final.odb PIN_DOC=doc/integration.rst \
+      openroad -no_init -exit scripts/pin_table.tcl
+
+The table below was generated by ``scripts/pin_table.tcl`` from
+``flow/pin_order.cfg`` and the eight-lane database. Its offsets are
+**[release run]** for the six-lane block.
+
+.. pin table begin
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 12 6 16 6 36
+
+   * - Interface
+     - Edge
+     - Span
+     - Layer
+     - Offset (um)
+     - Pins
+     - Order
+   * - Sense ingress
+     - south
+     - eighth 0
+     - M5
+     - 15.548 to 34.673
+     - 6
+     - ``sense_data[0:5]`` (west to east)
+   * - Sense ingress
+     - south
+     - eighth 1
+     - M5
+     - 61.448 to 80.573
+     - 6
+     - ``sense_data[6:11]`` (west to east)
+   * - Sense ingress
+     - south
+     - eighth 2
+     - M5
+     - 107.348 to 126.473
+     - 6
+     - ``sense_data[12:17]`` (west to east)
+   * - Sense ingress
+     - south
+     - eighth 3
+     - M5
+     - 153.248 to 172.373
+     - 6
+     - ``sense_data[18:23]`` (west to east)
+   * - Sense ingress
+     - south
+     - eighth 4
+     - M5
+     - 199.148 to 218.273
+     - 6
+     - ``sense_data[24:29]`` (west to east)
+   * - Sense ingress
+     - south
+     - eighth 5
+     - M5
+     - 245.048 to 264.173
+     - 6
+     - ``sense_data[30:35]`` (west to east)
+   * - Sense ingress
+     - south
+     - eighth 6
+     - M5
+     - 290.948 to 310.073
+     - 6
+     - ``sense_data[36:41]`` (west to east)
+   * - Sense ingress
+     - south
+     - eighth 7
+     - M5
+     - 336.848 to 355.973
+     - 6
+     - ``sense_data[42:47]`` (west to east)
+   * - Sense ingress
+     - south
+     - centre
+     - M5
+     - 196.743 to 197.071
+     - 2
+     - ``sense_valid sense_ready`` (west to east)
+   * - Request ingress
+     - south
+     - centre
+     - M5
+     - 174.449 to 196.415
+     - 66
+     - ``req_valid req_ready req_data[0:63]`` (west to east)
+   * - Core clock and reset
+     - south
+     - centre
+     - M5
+     - 185.596 to 185.924
+     - 2
+     - ``clk rst_n`` (west to east)
+   * - LLR egress
+     - north
+     - eighth 0
+     - M5
+     - 14.591 to 35.629
+     - 12
+     - ``llr_data[0:11]`` (west to east)
+   * - LLR egress
+     - north
+     - eighth 1
+     - M5
+     - 60.491 to 81.529
+     - 12
+     - ``llr_data[12:23]`` (west to east)
+   * - LLR egress
+     - north
+     - eighth 2
+     - M5
+     - 106.391 to 127.429
+     - 12
+     - ``llr_data[24:35]`` (west to east)
+   * - LLR egress
+     - north
+     - eighth 3
+     - M5
+     - 152.291 to 173.329
+     - 12
+     - ``llr_data[36:47]`` (west to east)
+   * - LLR egress
+     - north
+     - eighth 4
+     - M5
+     - 198.191 to 219.229
+     - 12
+     - ``llr_data[48:59]`` (west to east)
+   * - LLR egress
+     - north
+     - eighth 5
+     - M5
+     - 244.091 to 265.129
+     - 12
+     - ``llr_data[60:71]`` (west to east)
+   * - LLR egress
+     - north
+     - eighth 6
+     - M5
+     - 289.991 to 311.029
+     - 12
+     - ``llr_data[72:83]`` (west to east)
+   * - LLR egress
+     - north
+     - eighth 7
+     - M5
+     - 335.891 to 356.929
+     - 12
+     - ``llr_data[84:95]`` (west to east)
+   * - LLR egress
+     - north
+     - centre
+     - M5
+     - 178.124 to 193.504
+     - 3
+     - ``llr_valid llr_ready llr_last`` (west to east)
+   * - Fill request
+     - north
+     - band east
+     - M5
+     - 269.226 to 309.410
+     - 33
+     - ``fill_req_valid fill_req_ready fill_req_planes[0:2] fill_req_tag[0:27]`` (west to east)
+   * - Plane fill
+     - north
+     - band
+     - M5
+     - 62.680 to 308.756
+     - 97
+     - ``fill_valid fill_ready fill_last fill_plane[0:1] fill_tag[0:27] fill_data[0:63]`` (west to east)
+   * - Register port
+     - west
+     - north half
+     - M4
+     - 46.728 to 90.432
+     - 77
+     - ``reg_clk reg_rst_n reg_req reg_we reg_ack reg_addr[0:7] reg_wdata[0:31] reg_rdata[0:31]`` (south to north)
+   * - Scan
+     - west
+     - south half
+     - M4
+     - 3.390 to 45.210
+     - 18
+     - ``scan_en scan_mode scan_in[0:7] scan_out[0:7]`` (south to north)
+
+.. pin table end
+
+Figures to be filled from the release run
+-----------------------------------------
+
+* Die size and instance counts
+* Insertion delay and skew of ``clk`` and ``reg_clk`` at SS and FF
+* Scan flop count and chain lengths
+* Static IR drop and power
+* Reserved track counts on M6 and M7
+* Model against block: setup, hold and clock-to-output differences at SS and
+  FF, and whether ``make views`` passes
+* Pin offsets (regenerate the pin table)

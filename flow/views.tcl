@@ -31,7 +31,4 @@ write_verilog -include_pwr_gnd $out/raker_ice_pwr.v
 # Write the placed and routed design
 write_def $out/raker_ice.def
 
-# Write the abstract
-write_abstract_lef -bloat_occupied_layers $out/raker_ice.lef
-
-puts "views: physical views done"
+puts "views: netlists and DEF done"

@@ -8,9 +8,13 @@ root=$(pwd)
 odb=${VIEWS_ODB:-build/flow/final.odb}
 gds=${VIEWS_GDS:-build/flow/results/asap7/raker_ice/base/6_final.gds}
 out=${VIEWS_OUT:-build/views}
+kit=${VIEWS_KIT:-build/kit/asap7}
 threads=${VIEWS_THREADS:-4}
-kit=$root/build/kit/asap7
-logs=$out/logs
+tolerance=${VIEWS_TOLERANCE:-2}
+pessimism=${VIEWS_PESSIMISM:-20}
+check_only=${VIEWS_CHECK_ONLY:-0}
+load_ff=5
+half=$(( threads > 1 ? threads / 2 : 1 ))
 
 fail() {
     echo "views: $*"
@@ -25,88 +29,125 @@ for input in "$odb" "$gds" "$rules" "$kit/setRC.tcl" flow/pin_order.cfg \
     flow/constraints/raker_ice_func.sdc flow/constraints/raker_ice_shift.sdc; do
     [ -s "$input" ] || fail "missing input $input"
 done
-command -v openroad > /dev/null || fail "openroad is not on the PATH"
+for tool in openroad sta klayout python3; do
+    command -v $tool > /dev/null || fail "$tool is not on the PATH"
+done
 odb=$(realpath "$odb")
 gds=$(realpath "$gds")
+kit=$(realpath "$kit")
 echo "views: database $odb"
 echo "views: layout $gds"
 
 # Collect the Liberty of each corner
 # The fast files are named like the slow ones, as in the flow's corner lists.
 # The kit also holds a newer SIMPLE RVT FF file, which the flow does not use.
-slow_libs=()
+ss_libs=()
 for group in AO INVBUF OA SEQ SIMPLE; do
     found=("$kit"/lib/NLDM/asap7sc7p5t_${group}_*VT_SS_nldm_2*.lib*)
     [ "${#found[@]}" -eq 3 ] && [ -f "${found[0]}" ] || fail "expected 3 SS files of group $group, found ${found[*]}"
-    slow_libs+=("${found[@]}")
+    ss_libs+=("${found[@]}")
 done
-fast_libs=()
-for liberty in "${slow_libs[@]}"; do
+ff_libs=()
+for liberty in "${ss_libs[@]}"; do
     fast=${liberty/_SS_/_FF_}
     [ -f "$fast" ] || fail "missing fast Liberty $fast"
-    fast_libs+=("$fast")
+    ff_libs+=("$fast")
 done
 sram=$kit/lib/NLDM/fakeram_256x64.lib
 [ -f "$sram" ] || fail "missing SRAM Liberty $sram"
-slow_libs+=("$sram")
-fast_libs+=("$sram")
+ss_libs+=("$sram")
+ff_libs+=("$sram")
+corners=(ss ff)
 
-# Clear the previous views
 views=(raker_ice.gds raker_ice.v raker_ice_pwr.v raker_ice.def raker_ice.lef
-    raker_ice_slow.spef raker_ice_fast.spef raker_ice_slow.lib raker_ice_fast.lib
-    raker_ice_func.sdc raker_ice_shift.sdc raker_ice_pin_order.cfg)
-mkdir -p "$out" "$logs"
+    raker_ice_ss.spef raker_ice_ff.spef raker_ice_ss.lib raker_ice_ff.lib
+    raker_ice_func.sdc raker_ice_shift.sdc raker_ice_pin_order.cfg raker_ice_pins.rst
+    raker_ice_rules.rpt raker_ice_model_ss.rpt raker_ice_model_ff.rpt)
+mkdir -p "$out/logs"
 out=$(realpath "$out")
 logs=$out/logs
-for view in "${views[@]}" manifest.txt; do
-    rm -f "$out/$view"
-done
 
-# Drop the driving cell from the model constraints
-# write_timing_model would add the clock port's driving cell to every arc.
-model_sdc=$logs/raker_ice_func_model.sdc
-grep -v '^set_driving_cell' flow/constraints/raker_ice_func.sdc > "$model_sdc"
-removed=$(( $(wc -l < flow/constraints/raker_ice_func.sdc) - $(wc -l < "$model_sdc") ))
-[ "$removed" -eq 1 ] || fail "expected one set_driving_cell line in raker_ice_func.sdc, removed $removed"
-
-# Run one openroad session in the log folder
-session() {
-    local name=$1 script=$2
+# Run one openroad or sta session in the log folder
+run() {
+    local name=$1 tool=$2 script=$3
     local start=$SECONDS
-    echo "views: $name"
-    (cd "$logs" && openroad -no_init -threads "$threads" -exit "$root/$script") > "$logs/$name.log" 2>&1
+    echo "views: $name started"
+    (cd "$logs" && $tool -no_init $( [ "$tool" = openroad ] && echo "-threads $half" ) -exit "$root/$script") > "$logs/$name.log" 2>&1
     local status=$?
-    grep '^views:' "$logs/$name.log" | sed 's/^/  /'
-    if [ "$status" -ne 0 ] || ! grep -q "^views: .* done$" "$logs/$name.log"; then
+    grep -E '^(views|check_views|port_timing|pin_table|rule)' "$logs/$name.log" | sed 's/^/  /'
+    if [ "$status" -ne 0 ]; then
         grep -E '^(Error|\[ERROR)' "$logs/$name.log" | head -n 5 | sed 's/^/  /'
-        fail "$name failed (status $status), see $logs/$name.log"
+        echo "views: $name failed (status $status), see $logs/$name.log"
+        return 1
     fi
     echo "views: $name done ($((SECONDS - start)) s)"
 }
 
-export VIEWS_ODB=$odb VIEWS_DIR=$out VIEWS_RULES=$rules VIEWS_RC_TCL=$kit/setRC.tcl VIEWS_SDC=$model_sdc
+# Run two sessions side by side and fail if either fails
+pair() {
+    local first=$1 second=$2
+    eval "$first" &
+    local first_pid=$!
+    eval "$second" &
+    local second_pid=$!
+    wait $first_pid
+    local first_status=$?
+    wait $second_pid
+    local second_status=$?
+    [ "$first_status" -eq 0 ] && [ "$second_status" -eq 0 ]
+}
 
-# Write netlists, DEF and abstract
-session physical flow/views.tcl
+export VIEWS_ODB=$odb VIEWS_DIR=$out
 
-# Extract and model each corner
-for corner in slow fast; do
-    if [ "$corner" = slow ]; then
-        libs=("${slow_libs[@]}")
-    else
-        libs=("${fast_libs[@]}")
-    fi
-    export VIEWS_CORNER=$corner VIEWS_LIBS="${libs[*]}"
-    export VIEWS_SPEF=$out/raker_ice_$corner.spef VIEWS_LIB=$out/raker_ice_$corner.lib
-    session "${corner}_spef" flow/views_spef.tcl
-    session "${corner}_model" flow/views_model.tcl
-done
+if [ "$check_only" != 1 ]; then
+    for view in "${views[@]}" manifest.txt; do
+        rm -f "$out/$view"
+    done
 
-# Copy layout, constraints and pin order
-echo "views: copying layout, constraints and pin order"
-cp "$gds" "$out/raker_ice.gds"
-cp flow/constraints/raker_ice_func.sdc flow/constraints/raker_ice_shift.sdc "$out/"
-cp flow/pin_order.cfg "$out/raker_ice_pin_order.cfg"
+    # Write netlists, DEF and abstract
+    VIEWS_LEF=$out/raker_ice.lef pair "run physical openroad flow/views.tcl" \
+        "run abstract openroad flow/views_abstract.tcl" || fail "physical views failed"
+
+    # Extract each corner
+    # The kit has one set of extraction rules, so both corners carry the same
+    # parasitics and only the cell Liberty differs.
+    export VIEWS_RULES=$rules VIEWS_RC_TCL=$kit/setRC.tcl
+    pair "VIEWS_CORNER=ss VIEWS_LIBS='${ss_libs[*]}' VIEWS_SPEF=$out/raker_ice_ss.spef run ss_spef openroad flow/views_spef.tcl" \
+        "VIEWS_CORNER=ff VIEWS_LIBS='${ff_libs[*]}' VIEWS_SPEF=$out/raker_ice_ff.spef run ff_spef openroad flow/views_spef.tcl" ||
+        fail "extraction failed"
+
+    # Make the constraints stand alone
+    export VIEWS_SS_LIBS="${ss_libs[*]}" VIEWS_FF_LIBS="${ff_libs[*]}"
+    export VIEWS_SS_SPEF=$out/raker_ice_ss.spef VIEWS_FF_SPEF=$out/raker_ice_ff.spef
+    pair "VIEWS_MODE_SDC=$root/flow/constraints/raker_ice_func.sdc VIEWS_MODE_OUT=$out/raker_ice_func.sdc run func_sdc openroad flow/views_sdc.tcl" \
+        "VIEWS_MODE_SDC=$root/flow/constraints/raker_ice_shift.sdc VIEWS_MODE_OUT=$out/raker_ice_shift.sdc run shift_sdc openroad flow/views_sdc.tcl" ||
+        fail "constraints failed"
+
+    # Model each corner in a session of its own
+    export VIEWS_SDC=$out/raker_ice_func.sdc
+    pair "VIEWS_CORNER=ss VIEWS_LIBS='${ss_libs[*]}' VIEWS_SPEF=$out/raker_ice_ss.spef VIEWS_LIB=$out/raker_ice_ss.lib run ss_model openroad flow/views_model.tcl" \
+        "VIEWS_CORNER=ff VIEWS_LIBS='${ff_libs[*]}' VIEWS_SPEF=$out/raker_ice_ff.spef VIEWS_LIB=$out/raker_ice_ff.lib run ff_model openroad flow/views_model.tcl" ||
+        fail "timing models failed"
+
+    # Count the kit rules and tabulate the pins
+    # The rule report ships whatever its counts are, and only a run that ends
+    # without a verdict stops the views.
+    RULE_ODB=$odb openroad -no_init -threads "$threads" -exit scripts/rule_counts.tcl > "$logs/rules.log" 2>&1
+    verdict=$(grep -E '^rule_counts: (PASS|FAIL)$' "$logs/rules.log" | tail -n 1)
+    grep -E '^rule ' "$logs/rules.log" | sed 's/^/  /'
+    [ -n "$verdict" ] || fail "the rule script ended without a verdict, see $logs/rules.log"
+    grep -E '^(rule|kit)' "$logs/rules.log" > "$out/raker_ice_rules.rpt"
+    echo "views: rule counts ${verdict#rule_counts: }"
+    PIN_ODB=$odb PIN_ORDER=flow/pin_order.cfg PIN_TABLE=$out/raker_ice_pins.rst \
+        openroad -no_init -exit scripts/pin_table.tcl > "$logs/pins.log" 2>&1 ||
+        { grep pin_table "$logs/pins.log"; fail "pin table failed"; }
+    grep pin_table "$logs/pins.log" | sed 's/^/  /'
+
+    # Copy layout and pin order
+    echo "views: copying layout and pin order"
+    cp "$gds" "$out/raker_ice.gds"
+    cp flow/pin_order.cfg "$out/raker_ice_pin_order.cfg"
+fi
 
 failures=0
 check() {
@@ -120,6 +161,7 @@ check() {
 
 # Check every view is present
 for view in "${views[@]}"; do
+    case $view in raker_ice_model_*.rpt) continue ;; esac
     [ -s "$out/$view" ]
     check $? "$view present, $(stat -c %s "$out/$view" 2>/dev/null || echo 0) bytes"
 done
@@ -144,7 +186,7 @@ awk '/^module raker_ice /{top=1} top && /^endmodule/{exit}
     }' "$out/raker_ice.v" | sort > "$ports.netlist"
 awk '/^MACRO raker_ice$/{top=1} top && /^  PIN /{pin=$2} top && /^    USE /{if ($2 !~ /POWER|GROUND/) print pin}
     /^END raker_ice$/{top=0}' "$out/raker_ice.lef" | sort > "$ports.lef"
-for corner in slow fast; do
+for corner in "${corners[@]}"; do
     grep -oE '^ *pin\("[^"]+"\)' "$out/raker_ice_$corner.lib" | sed -E 's/^ *pin\("(.*)"\)/\1/' |
         grep -vxE 'VDD|VSS' | sort > "$ports.$corner.lib"
     awk '/^\*NAME_MAP/{section="map"; next} /^\*PORTS/{section="ports"; next}
@@ -157,43 +199,91 @@ done
 total=$(wc -l < "$ports.netlist")
 [ "$total" -gt 0 ]
 check $? "netlist has $total signal ports"
-
-# Compare the ports
-for view in lef slow.lib fast.lib slow.spef fast.spef; do
+for view in lef ss.lib ff.lib ss.spef ff.spef; do
     missing=$(comm -23 "$ports.netlist" "$ports.$view" | wc -l)
     extra=$(comm -13 "$ports.netlist" "$ports.$view" | wc -l)
     [ "$missing" -eq 0 ] && [ "$extra" -eq 0 ]
     check $? "$view has $(wc -l < "$ports.$view") signal ports, $missing missing, $extra extra"
 done
-for supply in VDD VSS; do
-    grep -q "^  PIN $supply$" "$out/raker_ice.lef"
-    check $? "LEF has supply pin $supply"
-done
 
 # Check the models and parasitics have content
-for corner in slow fast; do
+for corner in "${corners[@]}"; do
     arcs=$(grep -c 'timing() *{' "$out/raker_ice_$corner.lib")
     [ "$arcs" -gt 0 ]
     check $? "raker_ice_$corner.lib has $arcs timing groups"
+    grep -q 'port budgets (ps)' "$out/raker_ice_$corner.lib"
+    check $? "raker_ice_$corner.lib states its port budgets"
     nets=$(grep -c '^\*D_NET' "$out/raker_ice_$corner.spef")
-    needed=$(sed -nE "s/^views: $corner: [0-9]+ of ([0-9]+) signal nets.*/\1/p" "$logs/${corner}_spef.log")
+    needed=$(sed -nE "s/^views: $corner: [0-9]+ of ([0-9]+) signal nets.*/\1/p" "$logs/${corner}_spef.log" 2>/dev/null)
     [ -n "$needed" ] && [ "$nets" -gt 0 ] && [ "$nets" -ge "$needed" ]
     check $? "raker_ice_$corner.spef has $nets nets for ${needed:-an unknown number of} signal nets"
 done
-
-# Check the layout holds the top cell
-python3 - "$out/raker_ice.gds" <<'EOF'
-import mmap, sys
-with open(sys.argv[1], "rb") as stream, mmap.mmap(stream.fileno(), 0, access=mmap.ACCESS_READ) as data:
-    sys.exit(0 if data.find(b"\x00\x0e\x06\x06raker_ice\x00") >= 0 else 1)
-EOF
-check $? "raker_ice.gds defines raker_ice"
 grep -q '^DESIGN raker_ice ;' "$out/raker_ice.def"
 check $? "raker_ice.def is of raker_ice"
 
+# Load abstract and models in openroad
+export CHECK_VIEWS=$out CHECK_ODB=$odb CHECK_MODELS="$out/raker_ice_ss.lib $out/raker_ice_ff.lib"
+run abstract_check openroad scripts/check_abstract.tcl
+check $? "abstract and models load and match the database"
+fill=$(sed -nE 's/^check_views: fill cells ([0-9]+)$/\1/p' "$logs/abstract_check.log")
+
+# Load the layout in klayout
+read -r width height < <(awk '/^  SIZE /{print $2, $4}' "$out/raker_ice.lef")
+echo "views: layout_check started"
+klayout -b -r scripts/check_gds.py -rd gds="$out/raker_ice.gds" -rd top=raker_ice \
+    -rd width="${width:-0}" -rd height="${height:-0}" -rd fill="${fill:--1}" > "$logs/layout_check.log" 2>&1
+status=$?
+grep '^check_views' "$logs/layout_check.log" | sed 's/^/  /'
+[ "$status" -eq 0 ] && grep -q '^check_views: layout: PASS$' "$logs/layout_check.log"
+check $? "layout loads and matches the database"
+
+# Load each mode's constraints with the netlist and SS Liberty in sta
+export CHECK_LIBS="${ss_libs[*]}" CHECK_NETLIST=$out/raker_ice.v CHECK_SPEF=$out/raker_ice_ss.spef
+pair "CHECK_SDC=$out/raker_ice_func.sdc run func_sdc_check sta scripts/check_sdc.tcl" \
+    "CHECK_SDC=$out/raker_ice_shift.sdc CHECK_UNCONSTRAINED=report run shift_sdc_check sta scripts/check_sdc.tcl"
+check $? "both modes' constraints stand alone with the netlist"
+
+# Wrap the model for the timer
+awk '/^module raker_ice /{top=1; next}
+    top && /^ *(input|output|inout) / {
+        line = $0; sub(/;.*/, "", line); declaration[++count] = line
+        name = line; sub(/^ *(input|output|inout) +(\[[0-9]+:[0-9]+\] +)?/, "", name); names[count] = name; next
+    }
+    top && count && !/^ *$/ {exit}
+    END {
+        if (!count) exit 1
+        printf "module raker_ice_model_top ("
+        for (i = 1; i <= count; i++) printf "%s%s", names[i], (i < count ? ", " : ");\n")
+        for (i = 1; i <= count; i++) print declaration[i] ";"
+        printf " raker_ice block ("
+        for (i = 1; i <= count; i++) printf ".%s(%s)%s", names[i], names[i], (i < count ? ", " : ");\n")
+        print "endmodule"
+    }' "$out/raker_ice.v" > "$logs/raker_ice_model_top.v"
+check $? "model wrapper written"
+
+# Time the ports of the block and of each model
+export PORT_SDC=$out/raker_ice_func.sdc PORT_ODB=$odb PORT_WRAPPER=$logs/raker_ice_model_top.v PORT_LOAD=$load_ff
+for corner in "${corners[@]}"; do
+    if [ "$corner" = ss ]; then
+        libs="${ss_libs[*]}"
+    else
+        libs="${ff_libs[*]}"
+    fi
+    rm -f "$logs/block_$corner.tsv" "$logs/model_$corner.tsv"
+    pair "PORT_SIDE=block PORT_LIBS='$libs' PORT_SPEF=$out/raker_ice_$corner.spef PORT_RESULT=$logs/block_$corner.tsv run ${corner}_block_ports openroad scripts/port_timing.tcl" \
+        "PORT_SIDE=model PORT_LIBS=$out/raker_ice_$corner.lib PORT_RESULT=$logs/model_$corner.tsv run ${corner}_model_ports sta scripts/port_timing.tcl"
+    status=$?
+    if [ "$status" -eq 0 ]; then
+        python3 scripts/compare_ports.py "$logs/block_$corner.tsv" "$logs/model_$corner.tsv" --corner "$corner" \
+            --tolerance "$tolerance" --pessimism "$pessimism" --report "$out/raker_ice_model_$corner.rpt" | sed 's/^/  /'
+        status=${PIPESTATUS[0]}
+    fi
+    check $status "raker_ice_$corner.lib within $tolerance ps of the block at its ports (raker_ice_model_$corner.rpt)"
+done
+
 # Note estimated parasitics
 parasitics=extracted
-if grep -q 'parasitics estimated from placement' "$logs"/*_spef.log; then
+if grep -q 'parasitics estimated from placement' "$logs"/*_spef.log 2>/dev/null; then
     parasitics="estimated from placement, not for hand-off"
     echo "views: WARNING parasitics and timing models are placement estimates"
 fi
