@@ -340,7 +340,8 @@ Cache state
      - 1, 28
    * - Marked for invalidation
      - 1
-   * - References (queued requests that use the entry)
+   * - References (queued requests that use the entry, up to 9, since the
+       drop of a finished slice comes one edge after its last beat)
      - 4
    * - Plane valid, fill request pending (a plane is missing when the tag
        is valid and the plane is not)

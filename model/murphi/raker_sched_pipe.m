@@ -1,15 +1,20 @@
 -- Raker-ICE scheduler pipeline
 
 const
-  BEATS_PER_WORD: 2;
+  BEAT_BINS: 8;
+  LANE_COUNT: 6;
+  CELLS_PER_WORD: 16;
   WORDS_PER_SLICE: 4;
-  SLICE_BEATS: 8;
+  SLICE_CELLS: CELLS_PER_WORD * WORDS_PER_SLICE;
+  SLICE_BEATS: SLICE_CELLS / BEAT_BINS;
+  LANE_CYCLES: (SLICE_CELLS + LANE_COUNT - 1) / LANE_COUNT;
   LANE_STAGES: 6;
-  STORE_PLACES: 10;
+  LATENCY: 8;
+  STORE_PLACES: 9;
   QUEUE_DEPTH: 2;
   ENTRY_COUNT: 2;
   SET_COUNT: 2;
-  PARAMETER_WORDS: 2;
+  PARAMETER_WORDS: 7;
   SEQUENCE_COUNT: 8;
   LLR_STALLS: true;
   SENSE_GAPS: true;
@@ -17,7 +22,11 @@ const
 
 type
   beat_index: 0..SLICE_BEATS - 1;
+  cell_index: 0..SLICE_CELLS - 1;
   word_index: 0..WORDS_PER_SLICE - 1;
+  cycle_index: 0..LANE_CYCLES - 1;
+  phase_index: 0..3;
+  lane_index: 0..LANE_COUNT - 1;
   half_index: 0..1;
   stage_index: 1..LANE_STAGES;
   place_index: 0..STORE_PLACES - 1;
@@ -27,11 +36,41 @@ type
   parameter_word: 0..PARAMETER_WORDS - 1;
   sequence: 0..SEQUENCE_COUNT - 1;
 
-  beat: record
-    valid: boolean;
+  held_beat: record
     sequence: sequence;
     index: beat_index;
     flag: boolean;
+    age: 0..1;
+  end;
+
+  port_state: enum { PORT_EMPTY, PORT_FRESH, PORT_PARTIAL };
+
+  sense_port_register: record
+    state: port_state;
+    beat: held_beat;
+  end;
+
+  remainder_register: record
+    valid: boolean;
+    beat: held_beat;
+  end;
+
+  lane_part: record
+    old_valid: boolean;
+    new_valid: boolean;
+    phase: phase_index;
+    cycle: cycle_index;
+    sequence: sequence;
+    flag: boolean;
+    last: boolean;
+    latency: 1..2;
+  end;
+
+  hold_register: record
+    valid: boolean;
+    sequence: sequence;
+    cycle: cycle_index;
+    phase: phase_index;
   end;
 
   llr_beat: record
@@ -48,8 +87,9 @@ type
 
   fill_phase: enum { FILLING, LAST_BEAT, LAST_WRITE, COMPLETE };
 
+  -- A slice keeps its reference for one edge after it leaves the queue.
   entry_state: record
-    references: 0..QUEUE_DEPTH;
+    references: 0..QUEUE_DEPTH + 1;
     phase: fill_phase;
   end;
 
@@ -61,10 +101,12 @@ type
   end;
 
   plane_half: record
-    uses: 0..BEATS_PER_WORD;
+    uses: 0..CELLS_PER_WORD;
     sequence: sequence;
     word: word_index;
   end;
+
+  word0_state: enum { WORD0_WAIT, WORD0_DUE, WORD0_DONE };
 
   load_phase: enum { FREE, LOADING, FULL };
 
@@ -86,13 +128,22 @@ var
   next_sequence: sequence;
   beat_count: beat_index;
   head_swapped: boolean;
-  word0_issued: boolean;
+  word0: word0_state;
+  drop_valid: boolean;
+  drop_entry: entry_index;
   entries: array [entry_index] of entry_state;
 
-  -- sense port, lanes, egress
+  -- sense port and ingress gearbox
   sense_ready: boolean;
-  sense_port: beat;
-  lanes: array [stage_index] of beat;
+  port: sense_port_register;
+  rest: remainder_register;
+  phase: phase_index;
+  cycle: cycle_index;
+  old_done: boolean;
+
+  -- lanes, egress gearbox and store
+  lanes: array [stage_index] of lane_part;
+  hold: hold_register;
   store: array [place_index] of llr_beat;
   store_count: 0..STORE_PLACES;
   credit: 0..STORE_PLACES;
@@ -120,9 +171,11 @@ var
   request_moved: boolean;
   host_moved: boolean;
 
-  -- full-rate check
+  -- full-rate and latency tracking
   steady: boolean;
   started: boolean;
+  slice_edges: 0..LANE_CYCLES;
+  llr_steady: boolean;
 
 -- Common functions
 
@@ -145,22 +198,91 @@ begin
   return entries[e].phase = LAST_WRITE | entries[e].phase = COMPLETE;
 end;
 
-function beats_in_flight(): 0..LANE_STAGES + 1;
-var count: 0..LANE_STAGES + 1;
+function lane_valid(part: lane_part; lane: lane_index): boolean;
 begin
-  count := sense_port.valid ? 1 : 0;
+  return (part.old_valid & lane < 2 * part.phase)
+         | (part.new_valid & lane >= 2 * part.phase);
+end;
+
+function in_flight(): 0..LANE_STAGES + 2;
+var count: 0..LANE_STAGES + 2;
+begin
+  count := 0;
+  if port.state != PORT_EMPTY then
+    count := count + 1;
+  end;
+  if rest.valid then
+    count := count + 1;
+  end;
   for stage: stage_index do
-    if lanes[stage].valid then
+    if lanes[stage].old_valid then
       count := count + 1;
     end;
   end;
   return count;
 end;
 
-procedure clear_beat(var b: beat);
+-- Gearbox test as the rule reads: the lane cycle issued at the next edge frees
+-- P, and the lane cycle after it has a new part for the next beat.
+function gear_rule(): boolean;
+var
+  frees: boolean;
+  completes: boolean;
+  next_phase: phase_index;
+  next_last: boolean;
 begin
-  undefine b;
-  b.valid := false;
+  switch port.state
+  case PORT_EMPTY:
+    frees := true;
+  case PORT_FRESH:
+    frees := phase < 2;
+  case PORT_PARTIAL:
+    frees := phase = 3;
+  end;
+  if phase = 3 | (phase = 2 & rest.valid & rest.beat.index = SLICE_BEATS - 1) then
+    completes := true;
+  else
+    completes := port.state = PORT_FRESH;
+  end;
+  if !completes then
+    return frees & phase != 3;
+  end;
+  if phase = 2 & rest.valid & rest.beat.index = SLICE_BEATS - 1 then
+    return frees;
+  end;
+  next_phase := (phase + 1) % 4;
+  next_last := next_phase = 2 & port.state = PORT_FRESH & port.beat.index = SLICE_BEATS - 1;
+  return frees & next_phase != 3 & !next_last;
+end;
+
+procedure clear_part(var part: lane_part);
+begin
+  undefine part;
+  part.old_valid := false;
+  part.new_valid := false;
+end;
+
+procedure clear_port();
+begin
+  undefine port;
+  port.state := PORT_EMPTY;
+end;
+
+procedure clear_rest();
+begin
+  undefine rest;
+  rest.valid := false;
+end;
+
+procedure clear_hold();
+begin
+  undefine hold;
+  hold.valid := false;
+end;
+
+procedure older(var s: sequence);
+begin
+  s := (s + SEQUENCE_COUNT - 1) % SEQUENCE_COUNT;
 end;
 
 -- Renumber every slice so that the oldest slice on the LLR port is 0.
@@ -168,63 +290,106 @@ procedure renumber();
 begin
   for s: slot_index do
     if s < queue_count then
-      queue[s].sequence := (queue[s].sequence + SEQUENCE_COUNT - 1) % SEQUENCE_COUNT;
+      older(queue[s].sequence);
     end;
   end;
-  next_sequence := (next_sequence + SEQUENCE_COUNT - 1) % SEQUENCE_COUNT;
-  if sense_port.valid then
-    sense_port.sequence := (sense_port.sequence + SEQUENCE_COUNT - 1) % SEQUENCE_COUNT;
+  older(next_sequence);
+  if port.state != PORT_EMPTY then
+    older(port.beat.sequence);
+  end;
+  if rest.valid then
+    older(rest.beat.sequence);
   end;
   for stage: stage_index do
-    if lanes[stage].valid then
-      lanes[stage].sequence := (lanes[stage].sequence + SEQUENCE_COUNT - 1) % SEQUENCE_COUNT;
+    if lanes[stage].old_valid | lanes[stage].new_valid then
+      older(lanes[stage].sequence);
     end;
+  end;
+  if hold.valid then
+    older(hold.sequence);
   end;
   for place: place_index do
     if place < store_count then
-      store[place].sequence := (store[place].sequence + SEQUENCE_COUNT - 1) % SEQUENCE_COUNT;
+      older(store[place].sequence);
     end;
   end;
   if read_issue.valid then
-    read_issue.sequence := (read_issue.sequence + SEQUENCE_COUNT - 1) % SEQUENCE_COUNT;
+    older(read_issue.sequence);
   end;
   if sram_out.valid then
-    sram_out.sequence := (sram_out.sequence + SEQUENCE_COUNT - 1) % SEQUENCE_COUNT;
+    older(sram_out.sequence);
   end;
   for h: half_index do
     if halves[h].uses > 0 then
-      halves[h].sequence := (halves[h].sequence + SEQUENCE_COUNT - 1) % SEQUENCE_COUNT;
+      older(halves[h].sequence);
     end;
   end;
   if shadow.phase != FREE then
-    shadow.sequence := (shadow.sequence + SEQUENCE_COUNT - 1) % SEQUENCE_COUNT;
+    older(shadow.sequence);
   end;
   if !isundefined(active.sequence) then
-    active.sequence := (active.sequence + SEQUENCE_COUNT - 1) % SEQUENCE_COUNT;
+    older(active.sequence);
   end;
 end;
 
--- Level select in the cycle after a beat enters the beat registers
+-- Level select in the cycle after a lane cycle part enters the beat registers
 
-procedure level_select(b: beat);
-var h: half_index;
+procedure level_select(part: lane_part);
+var
+  cell: cell_index;
+  word: word_index;
+  h: half_index;
 begin
-  assert active.phase = FULL & active.sequence = b.sequence
-    "beat uses the parameter copy of another slice";
+  assert active.phase = FULL & active.sequence = part.sequence
+    "lane cycle uses the parameter copy of another slice";
   for w: parameter_word do
-    assert active.words[w] = active.generation "beat uses a parameter set that is not whole";
+    assert active.words[w] = active.generation "lane cycle uses a parameter set that is not whole";
   end;
-  if b.flag then
-    h := (b.index / BEATS_PER_WORD) % 2;
-    assert halves[h].uses > 0 "plane half empty at level select";
-    assert halves[h].sequence = b.sequence & halves[h].word = b.index / BEATS_PER_WORD
-      "plane half holds another word at level select";
-    halves[h].uses := halves[h].uses - 1;
-    if halves[h].uses = 0 then
-      undefine halves[h].sequence;
-      undefine halves[h].word;
+  if part.flag then
+    for lane: lane_index do
+      if lane_valid(part, lane) then
+        cell := 6 * part.cycle + lane;
+        word := cell / CELLS_PER_WORD;
+        h := word % 2;
+        assert halves[h].uses > 0 "plane window half empty at select";
+        assert halves[h].sequence = part.sequence & halves[h].word = word
+          "plane window half holds another word at select";
+        halves[h].uses := halves[h].uses - 1;
+        if halves[h].uses = 0 then
+          undefine halves[h].sequence;
+          undefine halves[h].word;
+        end;
+      end;
     end;
   end;
+end;
+
+-- Egress pack of an old part with the hold register. Position j of the LLR beat
+-- comes from hold position j for j <= 7 - 2p, else from lane j - 8 + 2p.
+function packed_beat(part: lane_part): beat_index;
+var
+  cell: 0..SLICE_CELLS + LANE_COUNT;
+  lane: 0..LANE_COUNT + 1;
+  k: beat_index;
+begin
+  assert part.phase > 0 "old part in phase 0";
+  assert hold.valid & hold.sequence = part.sequence
+         & hold.cycle + 1 = part.cycle & hold.phase + 1 = part.phase
+    "hold register holds another lane cycle";
+  k := (6 * hold.cycle + 2 * hold.phase) / BEAT_BINS;
+  for j: 0..BEAT_BINS - 1 do
+    if j <= 7 - 2 * part.phase then
+      lane := j + 2 * hold.phase;
+      assert lane < LANE_COUNT "hold position never written";
+      cell := 6 * hold.cycle + lane;
+    else
+      lane := j + 2 * part.phase - 8;
+      assert lane < 2 * part.phase "LLR position from a lane outside the old part";
+      cell := 6 * part.cycle + lane;
+    end;
+    assert cell = BEAT_BINS * k + j "LLR position takes the wrong cell";
+  end;
+  return k;
 end;
 
 -- Clock edge
@@ -237,18 +402,33 @@ ruleset sense_valid: boolean; llr_ready: boolean; fill_done: 0..ENTRY_COUNT do
   var
     accept: boolean;
     transfer: boolean;
-    next_count: 0..SLICE_BEATS;
-    credit_ok: boolean;
-    slice_ok: boolean;
-    swap: boolean;
     loading: boolean;
+    last_cycle: boolean;
+    has_old: boolean;
+    has_new: boolean;
+    old_ready: boolean;
+    issue_old: boolean;
+    issue_new: boolean;
+    complete: boolean;
+    issued: lane_part;
+    leaving: lane_part;
+    bin: 0..BEAT_BINS - 1;
+    cell: 0..SLICE_CELLS + LANE_COUNT;
+    word0_trigger: boolean;
     target: 0..QUEUE_DEPTH;
+    swap: boolean;
+    packed: beat_index;
+    slice_sent: boolean;
+    credit_ok: boolean;
+    gear_ok: boolean;
+    slice_ok: boolean;
+    next_count: 0..SLICE_BEATS;
   begin
     accept := sense_ready & sense_valid;
     transfer := store_count > 0 & llr_ready;
     loading := shadow.phase = LOADING;
 
-    -- track the full-rate condition
+    -- Track the full-rate condition
     if !sense_valid | !llr_ready then
       steady := false;
     end;
@@ -256,37 +436,43 @@ ruleset sense_valid: boolean; llr_ready: boolean; fill_done: 0..ENTRY_COUNT do
        & !(queue_count = QUEUE_DEPTH & (!queue[1].flag | entry_complete(queue[1].entry))) then
       steady := false;
     end;
-    assert !(steady & started & !accept) "bubble in the sense stream at full rate";
-    if accept & steady then
-      started := true;
+
+    -- Count the edges of each slice at full rate
+    if !steady then
+      undefine slice_edges;
+    elsif accept & beat_count = 0 then
+      assert !started | slice_edges + 1 = LANE_CYCLES "slice takes more or fewer lane cycles than it holds at full rate";
+      slice_edges := 0;
+    elsif started then
+      slice_edges := slice_edges + 1;
     end;
 
-    -- check the accepted beat against its slice
+    -- Check a first beat against its slice
     if accept & beat_count = 0 then
       assert queue_count > 0 "beat accepted with no request";
       assert !lock[queue[0].set] | lock_set_since_edge(queue[0].set)
         "first beat accepted while its parameter set is locked";
       assert shadow.phase = FULL & shadow.sequence = queue[0].sequence
         "first beat accepted before its parameter set is in the shadow";
-      assert !queue[0].flag | (word0_issued & entry_complete(queue[0].entry))
+      assert !queue[0].flag | (word0 = WORD0_DONE & entry_complete(queue[0].entry))
         "first beat accepted before its word 0 read";
     end;
 
-    -- level select of the beat in the beat registers
-    if lanes[1].valid then
+    -- Select plane bits and parameters for the part in the beat registers
+    if lanes[1].old_valid | lanes[1].new_valid then
       level_select(lanes[1]);
     end;
 
-    -- capture the plane words on the read strobe
+    -- Capture the plane words on the read strobe
     if plane_strobe then
       assert sram_out.valid "strobe without SRAM output";
-      assert halves[strobe_half].uses = 0 "plane half overwritten while beats still need it";
-      halves[strobe_half].uses := BEATS_PER_WORD;
+      assert halves[strobe_half].uses = 0 "plane window half overwritten while cells still need it";
+      halves[strobe_half].uses := CELLS_PER_WORD;
       halves[strobe_half].sequence := sram_out.sequence;
       halves[strobe_half].word := sram_out.word;
     end;
 
-    -- SRAM samples the registered read
+    -- Let the SRAM sample the registered read
     if read_issue.valid then
       assert entries[read_issue.entry].references > 0 "read of an unreferenced entry";
       assert entries[read_issue.entry].phase = COMPLETE
@@ -299,33 +485,109 @@ ruleset sense_valid: boolean; llr_ready: boolean; fill_done: 0..ENTRY_COUNT do
       strobe_half := read_issue.word % 2;
     end;
 
-    -- issue the next read
+    -- Drop the reference of the slice whose last beat came at the last edge
+    if drop_valid then
+      entries[drop_entry].references := entries[drop_entry].references - 1;
+      drop_valid := false;
+      undefine drop_entry;
+    end;
+
+    -- Find the parts of the lane cycle that issue at this edge
+    last_cycle := phase = 2 & rest.valid & rest.beat.index = SLICE_BEATS - 1;
+    assert (cycle = LANE_CYCLES - 1) = last_cycle "last lane cycle not recognized";
+    has_old := phase != 0;
+    has_new := phase != 3 & !last_cycle;
+    if phase = 3 then
+      old_ready := port.state = PORT_PARTIAL;
+    else
+      old_ready := rest.valid;
+    end;
+    issue_old := has_old & !old_done & old_ready;
+    issue_new := has_new & port.state = PORT_FRESH;
+    assert !has_old | old_done | old_ready "old part of a lane cycle without its bins";
+    assert !issue_new | !has_old | old_done | issue_old "new part issued ahead of the old part";
+    assert port.state != PORT_FRESH | issue_new "beat waits in the sense port register";
+    assert port.state != PORT_PARTIAL | issue_old "bins of a beat wait in the sense port register";
+    assert !rest.valid | issue_old "bins of a beat wait in the remainder register";
+
+    -- Check the bin select of every issued lane
+    clear_part(issued);
+    if issue_old | issue_new then
+      issued.old_valid := issue_old;
+      issued.new_valid := issue_new;
+      issued.phase := phase;
+      issued.cycle := cycle;
+      issued.last := last_cycle;
+      if issue_old & phase = 3 then
+        issued.sequence := port.beat.sequence;
+        issued.flag := port.beat.flag;
+        issued.latency := port.beat.age + 1;
+      elsif issue_old then
+        issued.sequence := rest.beat.sequence;
+        issued.flag := rest.beat.flag;
+        issued.latency := rest.beat.age + 1;
+      else
+        issued.sequence := port.beat.sequence;
+        issued.flag := port.beat.flag;
+      end;
+      if issue_new then
+        assert port.beat.sequence = issued.sequence "lane cycle mixes two slices";
+      end;
+      for lane: lane_index do
+        if lane_valid(issued, lane) then
+          bin := (lane + 6 * phase) % BEAT_BINS;
+          if (issue_new & lane >= 2 * phase) | phase = 3 then
+            cell := BEAT_BINS * port.beat.index + bin;
+          else
+            assert bin >= 4 "old part takes a bin that the remainder register does not hold";
+            cell := BEAT_BINS * rest.beat.index + bin;
+          end;
+          assert cell = 6 * cycle + lane "lane takes the wrong bin";
+        end;
+      end;
+    end;
+
+    -- Issue the read of word w + 1 when cell 16w enters the beat registers
+    word0_trigger := false;
     undefine read_issue;
     read_issue.valid := false;
-    if sense_port.valid & sense_port.flag & sense_port.index % BEATS_PER_WORD = 0
-       & sense_port.index < SLICE_BEATS - BEATS_PER_WORD then
-      assert queue_count > 0 & queue[0].sequence = sense_port.sequence "read for a lost slice";
-      read_issue.valid := true;
-      read_issue.entry := queue[0].entry;
-      read_issue.word := sense_port.index / BEATS_PER_WORD + 1;
-      read_issue.sequence := sense_port.sequence;
+    if (issue_old | issue_new) & issued.flag then
+      for lane: lane_index do
+        if lane_valid(issued, lane) & (6 * cycle + lane) % CELLS_PER_WORD = 0 then
+          if (6 * cycle + lane) / CELLS_PER_WORD < WORDS_PER_SLICE - 1 then
+            assert queue_count > 0 & queue[0].sequence = issued.sequence "read for a lost slice";
+            read_issue.valid := true;
+            read_issue.entry := queue[0].entry;
+            read_issue.word := (6 * cycle + lane) / CELLS_PER_WORD + 1;
+            read_issue.sequence := issued.sequence;
+          else
+            word0_trigger := true;
+          end;
+        end;
+      end;
+    end;
+
+    -- Read word 0 of the next slice once it is due and its entry is complete
+    if word0_trigger then
+      assert word0 = WORD0_WAIT "word 0 of the next slice read early";
+      word0 := WORD0_DUE;
     end;
     target := beat_count = 0 ? 0 : 1;
-    if !word0_issued & (beat_count = 0 | beat_count = SLICE_BEATS - 1)
-       & target < queue_count then
+    if word0 = WORD0_DUE & target < queue_count then
       if !queue[target].flag then
-        word0_issued := true;
+        word0 := WORD0_DONE;
       elsif entry_complete(queue[target].entry) then
         assert !read_issue.valid "two reads in one cycle";
         read_issue.valid := true;
         read_issue.entry := queue[target].entry;
         read_issue.word := 0;
         read_issue.sequence := queue[target].sequence;
-        word0_issued := true;
+        word0 := WORD0_DONE;
+        cover "word 0 read after its trigger edge" !word0_trigger & target = 1;
       end;
     end;
 
-    -- load the shadow copy, one word a cycle
+    -- Load the shadow copy, one word a cycle
     if shadow.phase = LOADING then
       assert storage[shadow.set][shadow.next] = shadow.generation
         "register write interleaved with a shadow load";
@@ -348,17 +610,19 @@ ruleset sense_valid: boolean; llr_ready: boolean; fill_done: 0..ENTRY_COUNT do
       shadow.next := 0;
     end;
 
-    -- complete a register write when no load runs
+    -- Complete a register write when no load runs
     if write_valid & !loading then
       storage[host_set][host_word] := host_generation;
       host_word := host_word + 1;
       write_valid := false;
     end;
 
-    -- swap at the first beat entering the beat registers
-    swap := sense_port.valid & sense_port.index = 0;
+    -- Swap at the first lane cycle of a slice
+    swap := issue_new & phase = 0 & port.beat.index = 0;
     if swap then
-      assert shadow.phase = FULL & shadow.sequence = sense_port.sequence
+      assert cycle = 0 "swap away from the first lane cycle";
+      assert queue_count > 0 & queue[0].sequence = issued.sequence "swap for a slice that is not the head";
+      assert shadow.phase = FULL & shadow.sequence = issued.sequence
         "swap without the shadow of the slice";
       active := shadow;
       undefine shadow;
@@ -366,10 +630,11 @@ ruleset sense_valid: boolean; llr_ready: boolean; fill_done: 0..ENTRY_COUNT do
       head_swapped := true;
     end;
 
-    -- egress port and store
+    -- Send the head of the egress store
+    slice_sent := false;
     if transfer then
       assert store[0].sequence = expected_out.sequence & store[0].index = expected_out.index
-        "LLR beat lost or sent twice";
+        "LLR beat lost, sent twice or out of order";
       for place: place_index do
         if place + 1 < store_count then
           store[place] := store[place + 1];
@@ -379,49 +644,106 @@ ruleset sense_valid: boolean; llr_ready: boolean; fill_done: 0..ENTRY_COUNT do
       undefine store[store_count];
       if expected_out.index = SLICE_BEATS - 1 then
         expected_out.index := 0;
-        renumber();
+        slice_sent := true;
       else
         expected_out.index := expected_out.index + 1;
       end;
     end;
-    if lanes[LANE_STAGES].valid then
+
+    -- Pack the part that leaves the lanes
+    leaving := lanes[LANE_STAGES];
+    if leaving.old_valid then
+      packed := packed_beat(leaving);
+      assert leaving.last = (packed = SLICE_BEATS - 1) "last lane cycle flag on the wrong beat";
+      assert leaving.latency + LANE_STAGES = LATENCY "LLR beat reaches the egress late";
       assert store_count < STORE_PLACES "egress store overflow";
-      assert !steady | store_count = 0 "beat late at the LLR port at full rate";
-      store[store_count].sequence := lanes[LANE_STAGES].sequence;
-      store[store_count].index := lanes[LANE_STAGES].index;
+      assert !llr_steady | !llr_ready | store_count = 0
+        "LLR beat not in the port register 8 edges after its sense beat";
+      -- Count stall covers as hit in a configuration without the stall.
+      cover "LLR beat of phase 1 queued behind a held port" !LLR_STALLS | leaving.phase = 1 & store_count > 0 & !llr_ready;
+      cover "LLR beat of phase 2 queued behind a held port" !LLR_STALLS | leaving.phase = 2 & store_count > 0 & !llr_ready;
+      cover "LLR beat of phase 3 queued behind a held port" !LLR_STALLS | leaving.phase = 3 & store_count > 0 & !llr_ready;
+      store[store_count].sequence := leaving.sequence;
+      store[store_count].index := packed;
       store_count := store_count + 1;
+      clear_hold();
+    end;
+    if leaving.new_valid then
+      assert !hold.valid "hold register overwritten";
+      hold.valid := true;
+      hold.sequence := leaving.sequence;
+      hold.cycle := leaving.cycle;
+      hold.phase := leaving.phase;
     end;
 
-    -- credit test for the next cycle
+    -- Update the credit count, leaving out a transfer at this edge
     credit_ok := credit - (accept ? 1 : 0) >= 1;
     credit := credit - (accept ? 1 : 0) + (transfer ? 1 : 0);
 
-    -- shift the lanes
+    -- Shift the lanes
     for offset: 0..LANE_STAGES - 2 do
       lanes[LANE_STAGES - offset] := lanes[LANE_STAGES - offset - 1];
-      if lanes[LANE_STAGES - offset].valid then
-        undefine lanes[LANE_STAGES - offset].flag;
+    end;
+    if lanes[2].old_valid | lanes[2].new_valid then
+      undefine lanes[2].flag;
+    end;
+    lanes[1] := issued;
+
+    -- Advance the gearbox
+    if issue_old & phase != 3 then
+      clear_rest();
+    end;
+    if issue_new & phase < 2 then
+      assert !rest.valid "remainder register overwritten";
+      rest.valid := true;
+      rest.beat := port.beat;
+      rest.beat.age := 1;
+      clear_port();
+    elsif issue_new then
+      port.state := PORT_PARTIAL;
+      port.beat.age := 1;
+    elsif issue_old & phase = 3 then
+      clear_port();
+    end;
+    complete := issue_new | (issue_old & !has_new);
+    assert !(steady & started) | complete "lane cycle missing at full rate";
+    cover "full-rate slice switch" steady & started & last_cycle & accept;
+    if complete & last_cycle then
+      phase := 0;
+      cycle := 0;
+      old_done := false;
+    elsif complete then
+      phase := (phase + 1) % 4;
+      cycle := cycle + 1;
+      old_done := false;
+    elsif issue_old then
+      old_done := true;
+    end;
+
+    -- Take the sense beat into the port register
+    if accept then
+      assert port.state = PORT_EMPTY "sense beat overwrites bins in the sense port register";
+      port.state := PORT_FRESH;
+      port.beat.sequence := queue[0].sequence;
+      port.beat.index := beat_count;
+      port.beat.flag := queue[0].flag;
+      port.beat.age := 0;
+      if steady then
+        started := true;
       end;
     end;
-    lanes[1] := sense_port;
 
-    -- sense port register
-    clear_beat(sense_port);
-    if accept then
-      sense_port.valid := true;
-      sense_port.sequence := queue[0].sequence;
-      sense_port.index := beat_count;
-      sense_port.flag := queue[0].flag;
-    end;
-
-    -- beat counter, reference drop after the last beat
+    -- Count the beat, move to the next slice after its last beat
     next_count := beat_count + (accept ? 1 : 0);
-    if next_count = 1 & accept then
-      word0_issued := false;
+    if accept & beat_count = 0 then
+      word0 := queue[0].flag ? WORD0_WAIT : WORD0_DUE;
     end;
     if next_count = SLICE_BEATS then
+      assert head_swapped "slice ends before its swap";
+      assert word0 != WORD0_WAIT "slice ends before the word 0 read of the next slice is due";
       if queue[0].flag then
-        entries[queue[0].entry].references := entries[queue[0].entry].references - 1;
+        drop_valid := true;
+        drop_entry := queue[0].entry;
       end;
       if queue_count = 2 then
         queue[0] := queue[1];
@@ -434,18 +756,27 @@ ruleset sense_valid: boolean; llr_ready: boolean; fill_done: 0..ENTRY_COUNT do
       beat_count := next_count;
     end;
 
-    -- sense_ready for the next cycle
+    -- Set sense_ready for the next cycle
+    gear_ok := !(port.state = PORT_FRESH
+                 & (phase = 2 | (phase = 1 & port.beat.index = SLICE_BEATS - 1)));
     if beat_count > 0 then
       slice_ok := true;
     else
       slice_ok := queue_count > 0
                   & shadow.phase = FULL & shadow.sequence = queue[0].sequence
                   & !lock[queue[0].set]
-                  & (!queue[0].flag | (word0_issued & entry_complete(queue[0].entry)));
+                  & (!queue[0].flag | (word0 = WORD0_DONE & entry_complete(queue[0].entry)));
     end;
-    sense_ready := credit_ok & slice_ok;
+    sense_ready := credit_ok & gear_ok & slice_ok;
+    assert gear_ok = gear_rule() "gearbox test differs from its rule";
+    assert !(steady & started) | !gear_ok | (credit_ok & slice_ok)
+      "sense_ready low at full rate outside the gearbox pattern";
+    cover "credit holds the sense stream at phase 0" !LLR_STALLS | gear_ok & slice_ok & !credit_ok & phase = 0;
+    cover "credit holds the sense stream at phase 1" !LLR_STALLS | gear_ok & slice_ok & !credit_ok & phase = 1;
+    cover "credit holds the sense stream at phase 2" !LLR_STALLS | gear_ok & slice_ok & !credit_ok & phase = 2;
+    cover "credit holds the sense stream at phase 3" !LLR_STALLS | gear_ok & slice_ok & !credit_ok & phase = 3;
 
-    -- fill write path
+    -- Advance the fill write path
     for e: entry_index do
       switch entries[e].phase
       case LAST_BEAT:
@@ -459,6 +790,16 @@ ruleset sense_valid: boolean; llr_ready: boolean; fill_done: 0..ENTRY_COUNT do
       entries[fill_done].phase := LAST_BEAT;
     end;
 
+    -- Track whether llr_ready has been high since the store was last empty
+    if store_count = 0 then
+      llr_steady := true;
+    elsif !llr_ready then
+      llr_steady := false;
+    end;
+
+    if slice_sent then
+      renumber();
+    end;
     request_moved := false;
     host_moved := false;
   end;
@@ -537,16 +878,23 @@ begin
   next_sequence := 0;
   beat_count := 0;
   head_swapped := false;
-  word0_issued := false;
+  word0 := WORD0_DUE;
+  drop_valid := false;
+  undefine drop_entry;
   for e: entry_index do
     entries[e].references := 0;
     entries[e].phase := COMPLETE;
   end;
   sense_ready := false;
-  clear_beat(sense_port);
+  clear_port();
+  clear_rest();
+  phase := 0;
+  cycle := 0;
+  old_done := false;
   for stage: stage_index do
-    clear_beat(lanes[stage]);
+    clear_part(lanes[stage]);
   end;
+  clear_hold();
   undefine store;
   store_count := 0;
   credit := STORE_PLACES;
@@ -581,13 +929,25 @@ begin
   host_moved := false;
   steady := true;
   started := false;
+  undefine slice_edges;
+  llr_steady := true;
 end;
 
 -- Properties
 
-invariant "credit counts the free places"
-  credit + store_count + beats_in_flight() = STORE_PLACES;
+-- Covers of stalls count as hit in a configuration without the stall.
 
-cover "full-rate slice switch"
-  steady & started & sense_port.valid & sense_port.index = 0
-  & lanes[1].valid & lanes[1].index = SLICE_BEATS - 1;
+invariant "credit counts the free places"
+  credit + store_count + in_flight() = STORE_PLACES;
+
+liveness "the head slice can always stream"
+  queue_count = 0 | sense_ready;
+
+cover "old part of phase 1 issued, new part waiting"
+  !SENSE_GAPS | (phase = 1 & old_done);
+
+cover "old part of phase 2 issued, new part waiting"
+  !SENSE_GAPS | (phase = 2 & old_done);
+
+cover "lane cycle of phase 0 waiting inside a slice"
+  !SENSE_GAPS | (phase = 0 & cycle > 0 & port.state = PORT_EMPTY);

@@ -76,11 +76,13 @@ check() {
 deadline=$(( $(date +%s) + limit_seconds ))
 check raker_cache_msgs full off "$deadline"
 
-# Scheduler pipeline, stalls and parameter rewrite run separately
+# Scheduler pipeline, stalls, parameter rewrite and full rate run separately
 deadline=$(( $(date +%s) + limit_seconds ))
-check raker_sched_pipe stalls stuck "$deadline" \
-  LLR_STALLS=true SENSE_GAPS=true HOST_REWRITES=false
-check raker_sched_pipe rewrite stuck "$deadline" \
-  LLR_STALLS=false SENSE_GAPS=false HOST_REWRITES=true
+check raker_sched_pipe stalls stuttering "$deadline" \
+  LLR_STALLS=true SENSE_GAPS=true HOST_REWRITES=false SET_COUNT=1 PARAMETER_WORDS=2
+check raker_sched_pipe rewrite stuttering "$deadline" \
+  LLR_STALLS=false SENSE_GAPS=false HOST_REWRITES=true PARAMETER_WORDS=2
+check raker_sched_pipe fullrate stuttering "$deadline" \
+  LLR_STALLS=false SENSE_GAPS=false HOST_REWRITES=false WORDS_PER_SLICE=10
 
 echo "model: all models pass"
