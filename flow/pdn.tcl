@@ -137,8 +137,26 @@ proc clears_m8 {net x y} {
   return 1
 }
 
+# Own net's M8 shapes, which a landing may fall on
+proc on_own_m8 {net x y} {
+  set half_x [um 0.096]
+  set half_y [um 0.020]
+  foreach box $::m8_boxes($net) {
+    lassign $box x0 y0 x1 y1
+    if {$x + $half_x > $x0 && $x - $half_x < $x1 && $y + $half_y > $y0 && $y - $half_y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Stack vias from a landing up to M9
+# A landing on an M8 strap of its own net stops at M8. The strap reaches M9
+# through pdngen's via array at the same crossing, and a V8 of the stack
+# there would overlap the array's cuts (V8.W.1, V8.S.1-2).
 proc stack_vias {swire x y first_via} {
+  set net [[$swire getNet] getName]
+  set top_via [expr {[on_own_m8 $net $x $y] ? "VIA78" : "VIA89"}]
   set started 0
   foreach name {VIA34 VIA45 VIA56 VIA67 VIA78 VIA89} {
     if {$name eq $first_via} {
@@ -147,9 +165,15 @@ proc stack_vias {swire x y first_via} {
     if {$started} {
       odb::dbSBox_create $swire [dict get $::vias $name] $x $y STRIPE
     }
+    if {$name eq $top_via} {
+      break
+    }
   }
   dict for {layer_name size} $::patches {
     if {$first_via eq "VIA45" && $layer_name eq "M4"} {
+      continue
+    }
+    if {$top_via eq "VIA78" && $layer_name eq "M8"} {
       continue
     }
     lassign $size along across
@@ -162,6 +186,7 @@ proc stack_vias {swire x y first_via} {
         [expr {$x + [um $across]}] [expr {$y + [um $along]}] STRIPE
     }
   }
+  return $top_via
 }
 
 # Join every rail to each M9 strap of its net
@@ -174,6 +199,7 @@ foreach net {VDD VSS} {
   set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
   set straps [supply_boxes $net M9]
   set count 0
+  set on_strap 0
   set skipped 0
   foreach rail [supply_boxes $net M2 FOLLOWPIN] {
     lassign $rail rail_x0 rail_y0 rail_x1 rail_y1
@@ -195,11 +221,13 @@ foreach net {VDD VSS} {
       odb::dbSBox_create $swire [dict get $vias VIA23] $x $rail_y STRIPE
       odb::dbSBox_create $swire $m3 [expr {$x - [um 0.009]}] [expr {min($rail_y, $y) - [um 0.024]}] \
         [expr {$x + [um 0.009]}] [expr {max($rail_y, $y) + [um 0.024]}] STRIPE
-      stack_vias $swire $x $y VIA34
+      if {[stack_vias $swire $x $y VIA34] eq "VIA78"} {
+        incr on_strap
+      }
       incr count
     }
   }
-  puts "pdn: $count $net rail stacks, $skipped crossings left without one"
+  puts "pdn: $count $net rail stacks, $on_strap of them ending on an M8 strap, $skipped crossings left without one"
 }
 
 # Join each SRAM supply pin row to the M9 straps that cross it
