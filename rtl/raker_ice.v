@@ -1,5 +1,5 @@
 // Raker-ICE top
-module raker_ice #(parameter LANES = 8) (
+module raker_ice #(parameter LANES = 6) (
   input                  clk,
   input                  rst_n,
   input                  req_valid,
@@ -7,11 +7,11 @@ module raker_ice #(parameter LANES = 8) (
   input  [63:0]          req_data,
   input                  sense_valid,
   output                 sense_ready,
-  input  [6*LANES-1:0]   sense_data,
+  input  [47:0]          sense_data,
   output                 llr_valid,
   input                  llr_ready,
   output                 llr_last,
-  output [12*LANES-1:0]  llr_data,
+  output [95:0]          llr_data,
   input                  fill_valid,
   output                 fill_ready,
   input                  fill_last,
@@ -98,9 +98,10 @@ module raker_ice #(parameter LANES = 8) (
   wire         beat_last;
   wire         beat_flag;
   wire [47:0]  beat_bins;
-  wire [2:0]   beat_phase;
-  wire         beat_half;
   wire         beat_accept;
+  wire         accept_last;
+  wire         beat_taken;
+  wire         gear_ok;
   wire         plane_strobe;
   wire         plane_half;
   wire [191:0] plane_word;
@@ -134,13 +135,21 @@ module raker_ice #(parameter LANES = 8) (
   wire         streaming;
   wire         credit_ok;
 
+  // Ingress gearbox to lanes, scheduler and egress
+  wire [23:0]  rest_bins;
+  wire [1:0]   lane_phase;
+  wire [5:0]   lane_issue;
+  wire [6:1]   lane_offset;
+  wire         issue_old;
+  wire         issue_new;
+  wire         issue_last;
+  wire         param_swap;
+  wire         word_read;
+  wire [7:0]   word_number;
+  wire         word_half;
+  wire         tail_read;
+
   // Lane results
-  // Every lane carries the same valid and last bits, and the egress takes
-  // them from a lane at the centre of the row.
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire [LANES-1:0]    lane_valid;
-  wire [LANES-1:0]    lane_last;
-  /* verilator lint_on UNUSEDSIGNAL */
   wire [12*LANES-1:0] lane_llr;
 
   raker_queue u_queue (
@@ -172,14 +181,19 @@ module raker_ice #(parameter LANES = 8) (
     .sense_ready    (sense_ready),
     .sense_data     (sense_data),
     .credit_ok      (credit_ok),
+    .gear_ok        (gear_ok),
     .beat_valid     (beat_valid),
     .beat_first     (beat_first),
     .beat_last      (beat_last),
     .beat_flag      (beat_flag),
     .beat_bins      (beat_bins),
-    .beat_phase     (beat_phase),
-    .beat_half      (beat_half),
     .beat_accept    (beat_accept),
+    .accept_last    (accept_last),
+    .beat_taken     (beat_taken),
+    .word_read      (word_read),
+    .word_number    (word_number),
+    .word_half      (word_half),
+    .tail_read      (tail_read),
     .queue_push     (queue_push),
     .push_entry     (push_entry),
     .push_flag      (push_flag),
@@ -209,6 +223,33 @@ module raker_ice #(parameter LANES = 8) (
     .load_busy      (load_busy),
     .lock           (lock),
     .streaming      (streaming)
+  );
+
+  raker_ingress u_ingress (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .beat_valid  (beat_valid),
+    .beat_first  (beat_first),
+    .beat_last   (beat_last),
+    .beat_flag   (beat_flag),
+    .high_bins   (beat_bins[47:24]),
+    .beat_accept (beat_accept),
+    .accept_last (accept_last),
+    .beat_taken  (beat_taken),
+    .gear_ok     (gear_ok),
+    .rest_bins   (rest_bins),
+    .lane_phase  (lane_phase),
+    .lane_issue  (lane_issue),
+    .lane_offset (lane_offset),
+    .issue_old   (issue_old),
+    .issue_new   (issue_new),
+    .issue_last  (issue_last),
+    .param_swap  (param_swap),
+    .word_read   (word_read),
+    .word_number (word_number),
+    .word_half   (word_half),
+    .tail_read   (tail_read)
   );
 
   raker_cache u_cache (
@@ -265,7 +306,7 @@ module raker_ice #(parameter LANES = 8) (
     .load_set       (load_set),
     .shadow_full    (shadow_full),
     .load_busy      (load_busy),
-    .swap           (beat_valid & beat_first),
+    .swap           (param_swap),
     .means_west     (means_west),
     .scales_west    (scales_west),
     .means_east     (means_east),
@@ -275,33 +316,41 @@ module raker_ice #(parameter LANES = 8) (
   // Estimation lanes
   generate
     for (i = 0; i < LANES; i = i + 1) begin : g_lane
-      wire [23:0] plane_bits;
+      wire [95:0] plane_bits;
+      wire [23:0] lane_bins;
 
-      // Take bits 8k + i of each plane word
+      // Take the plane bits of the lane's parity, 64p + 2k + (i mod 2)
       for (p = 0; p < 3; p = p + 1) begin : g_plane
-        for (k = 0; k < 8; k = k + 1) begin : g_bit
-          assign plane_bits[8 * p + k] = plane_word[64 * p + 8 * k + i];
+        for (k = 0; k < 32; k = k + 1) begin : g_bit
+          assign plane_bits[32 * p + k] = plane_word[64 * p + 2 * k + i % 2];
         end
       end
 
-      raker_lane u_lane (
+      // Bins i, i + 6, i + 4 and i + 2 (mod 8) of phases 0 to 3
+      // Phases 1 and 2 take their old part from bins 4 to 7 of the remainder register.
+      localparam integer FROM_1 = (i < 2) ? i + 2 : i - 2;
+      localparam integer FROM_2 = (i < 4) ? i : i - 4;
+
+      assign lane_bins[5:0] = beat_bins[6 * i +: 6];
+      assign lane_bins[11:6] = (i < 2) ? rest_bins[6 * FROM_1 +: 6] : beat_bins[6 * FROM_1 +: 6];
+      assign lane_bins[17:12] = (i < 4) ? rest_bins[6 * FROM_2 +: 6] : beat_bins[6 * FROM_2 +: 6];
+      assign lane_bins[23:18] = beat_bins[6 * (i + 2) +: 6];
+
+      raker_lane #(.INDEX(i)) u_lane (
         .clk          (clk),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
-        .beat_valid   (beat_valid),
-        .beat_last    (beat_last),
+        .lane_issue   (lane_issue[i]),
+        .lane_phase   (lane_phase),
+        .lane_offset  (lane_offset),
         .beat_flag    (beat_flag),
-        .beat_bin     (beat_bins[6 * i +: 6]),
-        .beat_phase   (beat_phase),
-        .beat_half    (beat_half),
+        .lane_bins    (lane_bins),
         .plane_strobe (plane_strobe),
         .plane_half   (plane_half),
         .plane_bits   (plane_bits),
         .means        ((i < LANES / 2) ? means_west : means_east),
         .scales       ((i < LANES / 2) ? scales_west : scales_east),
         .llr_shift    (llr_shift),
-        .lane_valid   (lane_valid[i]),
-        .lane_last    (lane_last[i]),
         .lane_llr     (lane_llr[12 * i +: 12])
       );
     end
@@ -314,8 +363,10 @@ module raker_ice #(parameter LANES = 8) (
     .scan_en     (scan_en),
     .beat_accept (beat_accept),
     .credit_ok   (credit_ok),
-    .lane_valid  (lane_valid[LANES / 2]),
-    .lane_last   (lane_last[LANES / 2]),
+    .issue_phase (lane_phase),
+    .issue_old   (issue_old),
+    .issue_new   (issue_new),
+    .issue_last  (issue_last),
     .lane_llr    (lane_llr),
     .llr_ready   (llr_ready),
     .llr_valid   (llr_valid),

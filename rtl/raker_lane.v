@@ -1,13 +1,13 @@
 // Estimation lane
 
-module raker_lane (
+module raker_lane #(parameter INDEX = 0) (
   input clk, input rst_n, input scan_en,
-  input beat_valid, input beat_last, input beat_flag,
-  input [5:0] beat_bin, input [2:0] beat_phase, input beat_half,
+  input lane_issue, input [1:0] lane_phase, input [6:1] lane_offset, input beat_flag,
+  input [23:0] lane_bins,
   input plane_strobe, input plane_half,
-  input [23:0] plane_bits,
+  input [95:0] plane_bits,
   input [383:0] means, input [23:0] scales, input [3:0] llr_shift,
-  output lane_valid, output lane_last, output [11:0] lane_llr);
+  output [11:0] lane_llr);
 
   function [14:0] smaller;
     input [14:0] first;
@@ -40,17 +40,17 @@ module raker_lane (
   genvar page;
 
   // Stage valid bits
-  reg [6:1] valid;
+  reg [5:1] valid;
 
   always @(posedge clk) begin
     if (!rst_n)
-      valid <= 6'd0;
+      valid <= 5'd0;
     else
-      valid <= {valid[5:1], beat_valid};
+      valid <= {valid[4:1], lane_issue};
   end
 
   // Stage clock gates
-  wire [6:1] stage_enable = {valid[5:1], beat_valid};
+  wire [6:1] stage_enable = {valid[5:1], lane_issue};
   wire [6:1] stage_clk;
 
   generate
@@ -64,27 +64,32 @@ module raker_lane (
     end
   endgenerate
 
+  // Select the bin of this phase
+  // The four bins of the lane's parity come in phase order, from the sense
+  // port register or the remainder register.
+  wire [5:0] bin = lane_bins[6 * lane_phase +: 6];
+
+  // Cell offset of this lane, in cell pairs
+  localparam [6:1] PAIR = INDEX / 2;
+  wire [6:1] offset = lane_offset + PAIR;
+
   // Beat register
   reg [5:0] bin_1;
-  reg [2:0] phase_1;
-  reg half_1;
+  reg [6:1] offset_1;
   reg flag_1;
-  reg last_1;
 
   always @(posedge stage_clk[1]) begin
-    bin_1 <= beat_bin;
-    phase_1 <= beat_phase;
-    half_1 <= beat_half;
+    bin_1 <= bin;
+    offset_1 <= offset;
     flag_1 <= beat_flag;
-    last_1 <= beat_last;
   end
 
-  // Plane buffer, even and odd words
+  // Plane window, even and odd words
   // Each half captures on the read strobe alone, because the macro drives its word for one cycle only.
   wire even_clk;
   wire odd_clk;
-  reg [23:0] buffer_even;
-  reg [23:0] buffer_odd;
+  reg [95:0] window_even;
+  reg [95:0] window_odd;
 
   raker_clock_gate u_gate_even (
     .clk(clk),
@@ -101,19 +106,20 @@ module raker_lane (
   );
 
   always @(posedge even_clk)
-    buffer_even <= plane_bits;
+    window_even <= plane_bits;
 
   always @(posedge odd_clk)
-    buffer_odd <= plane_bits;
+    window_odd <= plane_bits;
 
   // Neighbor page bits
-  wire [23:0] buffer_word = half_1 ? buffer_odd : buffer_even;
-  wire [7:0] lower_page = buffer_word[7:0];
-  wire [7:0] middle_page = buffer_word[15:8];
-  wire [7:0] upper_page = buffer_word[23:16];
-  wire lower_bit = lower_page[phase_1];
-  wire middle_bit = middle_page[phase_1];
-  wire upper_bit = upper_page[phase_1];
+  // Offset bit 6 is the word parity and bits 5:1 pick the cell among the 32 of the lane's parity.
+  wire [95:0] window_word = offset_1[6] ? window_odd : window_even;
+  wire [31:0] lower_page = window_word[31:0];
+  wire [31:0] middle_page = window_word[63:32];
+  wire [31:0] upper_page = window_word[95:64];
+  wire lower_bit = lower_page[offset_1[5:1]];
+  wire middle_bit = middle_page[offset_1[5:1]];
+  wire upper_bit = upper_page[offset_1[5:1]];
 
   // Page code of the neighbor level, or the erased code when the flag is clear
   // The means are ordered by page code below, so no Gray decode sits on this path.
@@ -141,12 +147,10 @@ module raker_lane (
   // Distance register
   reg [47:0] distance_2;
   reg [23:0] scale_2;
-  reg last_2;
 
   always @(posedge stage_clk[2]) begin
     distance_2 <= distance;
     scale_2 <= scales;
-    last_2 <= last_1;
   end
 
   // Squares
@@ -161,12 +165,10 @@ module raker_lane (
 
   reg [95:0] square_3;
   reg [23:0] scale_3;
-  reg last_3;
 
   always @(posedge stage_clk[3]) begin
     square_3 <= square;
     scale_3 <= scale_2;
-    last_3 <= last_2;
   end
 
   // Metrics (s + 1) d^2
@@ -181,11 +183,9 @@ module raker_lane (
   endgenerate
 
   reg [119:0] metric_4;
-  reg last_4;
 
   always @(posedge stage_clk[4]) begin
     metric_4 <= metric;
-    last_4 <= last_3;
   end
 
   // Pairwise minima shared between pages
@@ -214,12 +214,10 @@ module raker_lane (
   // Both compare levels come before this edge, so that edge 6 holds only the subtract and the quantizer.
   reg [44:0] minimum_one_5;
   reg [44:0] minimum_zero_5;
-  reg last_5;
 
   always @(posedge stage_clk[5]) begin
     minimum_one_5 <= minimum_one;
     minimum_zero_5 <= minimum_zero;
-    last_5 <= last_4;
   end
 
   // Magnitude bits from k + 3 up saturate the output
@@ -248,15 +246,11 @@ module raker_lane (
 
   // LLR register
   reg [11:0] llr_6;
-  reg last_6;
 
   always @(posedge stage_clk[6]) begin
     llr_6 <= llr;
-    last_6 <= last_5;
   end
 
-  assign lane_valid = valid[6];
-  assign lane_last = last_6;
   assign lane_llr = llr_6;
 
 endmodule

@@ -15,15 +15,20 @@ module raker_scheduler (
   output        sense_ready,
   input  [47:0] sense_data,
   input         credit_ok,
+  input         gear_ok,
 
   output        beat_valid,
   output        beat_first,
   output        beat_last,
   output        beat_flag,
   output [47:0] beat_bins,
-  output [2:0]  beat_phase,
-  output        beat_half,
   output        beat_accept,
+  output        accept_last,
+  input         beat_taken,
+  input         word_read,
+  input  [7:0]  word_number,
+  input         word_half,
+  input         tail_read,
 
   output        queue_push,
   output [1:0]  push_entry,
@@ -132,15 +137,12 @@ module raker_scheduler (
   reg        beat_first_q;
   reg        beat_last_q;
   reg        beat_flag_q;
-  reg  [2:0] beat_phase_q;
-  reg        beat_half_q;
-  reg  [7:0] beat_word_q;
   reg  [1:0] beat_entry_q;
   wire       beat_clk;
 
   raker_clock_gate u_beat_gate (
     .clk     (clk),
-    .enable  (sense_accept),
+    .enable  (sense_ready_q),
     .scan_en (scan_en),
     .gclk    (beat_clk)
   );
@@ -151,33 +153,28 @@ module raker_scheduler (
     beat_last_q <= count_at_end;
     beat_flag_q <= head_flag;
     beat_entry_q <= head_entry;
-    beat_phase_q <= beat_count_q[2:0];
-    beat_half_q <= beat_count_q[3];
-    beat_word_q <= beat_count_q[10:3];
   end
 
+  // Hold the beat until its new part issues
   always @(posedge clk) begin
     if (!rst_n) begin
       beat_valid_q <= 1'b0;
     end else begin
-      beat_valid_q <= sense_accept;
+      beat_valid_q <= sense_accept | (beat_valid_q & !beat_taken);
     end
   end
 
-  // Read next word as a beat enters the lanes
-  wire word_read = beat_valid_q & beat_flag_q & (beat_phase_q == 3'd0) & (beat_word_q != 8'hff);
-
   // Read word 0 of next slice
-  // The window opens when beat 2,040 enters the lanes, so half 0 of the
-  // plane buffers is idle by the time the word arrives.
-  wire tail = (beat_count_q[10:3] == 8'hff) & (beat_count_q[2:0] != 3'd0);
-  wire read_window = !started_q | tail;
-  wire word0_read = read_window & next_queued & next_flag & entry_complete[next_entry] & !word0_done_q;
+  // The window opens when cell 64 * 255 enters the lanes, so half 0 of the
+  // plane windows is idle by the time the word arrives.
+  reg        tail_q;
+  wire       read_window = !started_q | tail_q | tail_read;
+  wire       word0_read = read_window & next_queued & next_flag & entry_complete[next_entry] & !word0_done_q;
 
   assign read_valid = word_read | word0_read;
   assign read_entry = word_read ? beat_entry_q : next_entry;
-  assign read_word = {8{word_read}} & (beat_word_q + 8'd1);
-  assign read_half = word_read & !beat_word_q[0];
+  assign read_word = {8{word_read}} & word_number;
+  assign read_half = word_read & word_half;
 
   // Load shadow for next slice
   assign load_start = !shadow_loaded_q & !shadow_full & !load_busy & next_queued & !next_locked;
@@ -189,6 +186,7 @@ module raker_scheduler (
       started_q <= 1'b0;
       word0_done_q <= 1'b0;
       shadow_loaded_q <= 1'b0;
+      tail_q <= 1'b0;
     end else begin
       if (sense_accept) begin
         beat_count_q <= beat_count_q + 11'd1;
@@ -201,9 +199,11 @@ module raker_scheduler (
       if (slice_start) begin
         word0_done_q <= 1'b0;
         shadow_loaded_q <= 1'b0;
+        tail_q <= 1'b0;
       end else begin
         word0_done_q <= word0_done_q | word0_read;
         shadow_loaded_q <= shadow_loaded_q | load_start;
+        tail_q <= tail_q | tail_read;
       end
     end
   end
@@ -238,7 +238,7 @@ module raker_scheduler (
     if (!port_rst_n) begin
       sense_ready_q <= 1'b0;
     end else begin
-      sense_ready_q <= credit_ok & (continuing | next_may_start);
+      sense_ready_q <= credit_ok & gear_ok & (continuing | next_may_start);
     end
   end
 
@@ -249,8 +249,7 @@ module raker_scheduler (
   assign beat_last = beat_last_q;
   assign beat_flag = beat_flag_q;
   assign beat_bins = beat_bins_q;
-  assign beat_phase = beat_phase_q;
-  assign beat_half = beat_half_q;
+  assign accept_last = count_at_end;
   assign queue_pop = slice_end;
   assign release_valid = release_q;
   assign release_entry = release_entry_q;
