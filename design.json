@@ -8,6 +8,7 @@
     "rtl/raker_queue.v",
     "rtl/raker_cache.v",
     "rtl/raker_scheduler.v",
+    "rtl/raker_ingress.v",
     "rtl/raker_params.v",
     "rtl/raker_lane.v",
     "rtl/raker_egress.v",
@@ -27,15 +28,16 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=stalls", "+test=cache", "+test=fills", "+test=invalidate",
-                 "+test=registers", "+test=quantizer", "+test=core_reset", "+test=reg_reset",
-                 "+test=both_resets", "+test=random +seed=1", "+test=decoder_rules"]
+    "plusargs": ["+test=workload", "+test=stalls+llr_drops", "+test=cache+slices", "+test=fills+offsets",
+                 "+test=invalidate+last_cycle", "+test=registers", "+test=quantizer",
+                 "+test=core_reset+gear_resets", "+test=reg_reset", "+test=both_resets", "+test=random +seed=1",
+                 "+test=decoder_rules+pauses"]
   },
   "spec": "doc/interface.rst",
   "model": "model/raker_model.py",
   "macros": ["fakeram_256x64"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/raker_ice_func.sdc"]},
-  "goal": {"figure": "bench_slice_cycles", "claimed": 2048},
+  "goal": {"figure": "bench_slice_cycles", "claimed": 2731},
   "lineage": {"kind": "own", "documents": []}
 }

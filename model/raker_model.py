@@ -7,7 +7,13 @@ import random
 import sys
 
 BEATS = 2048
-LANES = 8
+CELLS_PER_BEAT = 8
+SLICE_CELLS = BEATS * CELLS_PER_BEAT
+LANES = 6
+LANE_CYCLES = -(-SLICE_CELLS // LANES)
+LATENCY = 8
+STORE_PLACES = 9
+LANE_STAGES = 6
 WORDS = 256
 SETS = 4
 SHIFTS = 16
@@ -93,12 +99,12 @@ def slice_llrs(bins, planes, flag, params, shift):
     for beat in range(BEATS):
         word = beat // 8
         value = 0
-        for lane in range(LANES):
+        for position in range(CELLS_PER_BEAT):
             n = 0
             if flag:
-                bit = 8 * (beat % 8) + lane
+                bit = CELLS_PER_BEAT * (beat % 8) + position
                 n = neighbor_level(*((planes[page][word] >> bit) & 1 for page in range(3)))
-            value |= cell_field(bins[beat][lane], n, params, shift) << (12 * lane)
+            value |= cell_field(bins[beat][position], n, params, shift) << (12 * position)
         beats.append(value)
     return beats
 
@@ -314,6 +320,210 @@ def print_quantizer_table():
     rows("QUANT_FIELD", "bit [11:0]", [[f"12'h{f:03x}" for f in case[5]] for case in cases])
 
 
+# Six-lane gearboxes
+
+FAULTS = set()
+
+
+def lane_cell(t, lane):
+    """Cell of a lane in lane cycle t, or None where the lane is idle."""
+    cell = LANES * t + lane
+    return cell if cell < SLICE_CELLS else None
+
+
+def lane_parts(t):
+    """(old lanes, new lanes) of lane cycle t.
+
+    The old part holds cells of a beat that an earlier lane cycle started, the
+    new part cells of the beat that starts in this one.
+    """
+    old, new = [], []
+    for lane in range(LANES):
+        cell = lane_cell(t, lane)
+        if cell is None:
+            continue
+        starts_here = CELLS_PER_BEAT * (cell // CELLS_PER_BEAT) >= LANES * t
+        (new if starts_here else old).append(lane)
+    return old, new
+
+
+def phase_bins(phase):
+    """Bin of each lane in a lane cycle of this phase."""
+    return [(LANES * phase + lane) % CELLS_PER_BEAT for lane in range(LANES)]
+
+
+def new_gear():
+    """Ingress gearbox state out of reset: phase 0 and an empty port register."""
+    return {"phase": 0, "last": False, "old": False, "held": None, "rest": None}
+
+
+def step_gear(gear):
+    """Issue what the gearbox can at one edge; return the parts issued.
+
+    Each part is (kind, beat, bins), beat being (slice, beat number). held is
+    the sense port register P: a fresh beat for the next new part, or the rest
+    of a beat (bins 2 to 7) after phase 2. rest is the beat whose bins 4 to 7
+    sit in the remainder register R.
+    """
+    issued = []
+    phase, held, rest = gear["phase"], gear["held"], gear["rest"]
+    if gear["last"]:
+        issued.append(("old", rest, [4, 5, 6, 7]))
+        gear.update(phase=0, last=False, old=False)
+    elif phase == 3:
+        issued.append(("old", held[1], [2, 3, 4, 5, 6, 7]))
+        gear.update(phase=0, old=False, held=None)
+    else:
+        fresh = held is not None and held[0] == "fresh"
+        if gear["old"] and (fresh or "old-waits" not in FAULTS):
+            issued.append(("old", rest, [6, 7] if phase == 1 else [4, 5, 6, 7]))
+            gear["old"] = False
+        if fresh:
+            beat = held[1]
+            issued.append(("new", beat, [[0, 1, 2, 3, 4, 5], [0, 1, 2, 3], [0, 1]][phase]))
+            if phase == 2:
+                gear.update(held=("rest", beat), phase=3, old=True)
+            else:
+                gear.update(held=None, rest=beat, old=True)
+                if phase == 1 and beat[1] == BEATS - 1:
+                    gear.update(last=True, phase=2)
+                else:
+                    gear["phase"] = phase + 1
+    return issued
+
+
+def gear_ok(gear):
+    """The lane cycle issued at the next edge frees P and the one after it has a new part."""
+    after = dict(gear)
+    step_gear(after)
+    return after["held"] is None and not after["last"] and after["phase"] != 3
+
+
+class Stream:
+    """Cycle model of the sense port, ingress gearbox, lanes, egress store and credit.
+
+    Edges are numbered from 1. The source keeps sense_valid high until its beat
+    transfers, and after each beat named in pauses it holds sense_valid low for
+    that many cycles. Every slice may stream as soon as its first beat is due.
+    """
+
+    def __init__(self, slices, pauses=None, llr_ready=None, places=None):
+        self.slices = slices
+        self.pauses = pauses or {}
+        self.llr_ready = llr_ready or (lambda edge: True)
+        self.places = places if places is not None else (8 if "store-8" in FAULTS else STORE_PLACES)
+        self.accept = {}
+        self.issue = {}
+        self.driven = {}
+        self.transfer = {}
+        self.ready = []
+        self.most_stored = 0
+
+    def run(self, limit=None):
+        total = self.slices * BEATS
+        limit = limit or 4 * total + 200
+        gear = new_gear()
+        store = []
+        completing = {}
+        credit = self.places
+        ready = False
+        valid = True
+        source = (0, 0)
+        pause = 0
+        for edge in range(1, limit + 1):
+            accepted = valid and ready and source[0] < self.slices
+            moved = bool(store) and self.llr_ready(edge)
+
+            # Issue, then take the beat into P
+            for kind, beat, bins in step_gear(gear):
+                self.issue.setdefault(beat, []).append((edge, bins))
+                if kind == "old":
+                    completing.setdefault(edge + LANE_STAGES, []).append(beat)
+            if accepted:
+                if gear["held"] is not None:
+                    raise AssertionError(f"beat {source} accepted at edge {edge} over an unused beat")
+                gear["held"] = ("fresh", source)
+                self.accept[source] = edge
+
+            # Egress store, its head being the LLR port register
+            if moved:
+                self.transfer[store.pop(0)] = edge
+            store.extend(completing.pop(edge, []))
+            if store and store[0] not in self.driven:
+                self.driven[store[0]] = edge
+            self.most_stored = max(self.most_stored, len(store))
+            if len(store) > self.places:
+                raise AssertionError(f"store holds {len(store)} beats at edge {edge}")
+
+            # Credit test leaves out a transfer at this edge
+            credit_ok = credit - int(accepted) >= 1
+            credit += int(moved) - int(accepted)
+            ready = gear_ok(gear) and credit_ok
+            self.ready.append(ready)
+
+            # Source
+            if accepted:
+                pause = self.pauses.get(source, 0)
+                source = (source[0], source[1] + 1) if source[1] + 1 < BEATS else (source[0] + 1, 0)
+            valid = pause == 0
+            pause = max(0, pause - 1)
+            if len(self.transfer) == total:
+                return self
+        raise AssertionError(f"stream did not finish in {limit} edges")
+
+    def latency(self, beat):
+        return self.driven[beat] - self.accept[beat]
+
+# Gearbox cases for the testbench
+
+def gearbox_cases():
+    """Pause cases as (pause beat, pause cycles, first beat of the window).
+
+    Beats are numbered over two back-to-back slices (slice 0 from 0, slice 1
+    from 2,048). A pause after beat 300 + j covers beat phase j, and the
+    boundary cases pause after each of beats 2,044 to 2,047.
+    """
+    cases = [(-1, 0, BEATS - 8)]
+    for phase in range(3):
+        for cycles in (1, 2):
+            cases.append((300 + phase, cycles, 296))
+    for beat in range(BEATS - 4, BEATS):
+        for cycles in (1, 2):
+            cases.append((beat, cycles, BEATS - 8))
+    return cases
+
+
+GEARBOX_WINDOW = 16
+
+
+def gearbox_case(pause_beat, cycles, first):
+    pauses = {} if pause_beat < 0 else {divmod(pause_beat, BEATS): cycles}
+    stream = Stream(2, pauses).run()
+    beats = [divmod(first + index, BEATS) for index in range(GEARBOX_WINDOW)]
+    origin = stream.accept[beats[0]]
+    return ([stream.accept[beat] - origin for beat in beats],
+            [stream.driven[beat] - origin for beat in beats])
+
+
+def print_gearbox_table():
+    cases = gearbox_cases()
+    accepts, drivens = zip(*(gearbox_case(*case) for case in cases))
+
+    def rows(name, values):
+        print(f"  localparam int {name} [{len(cases)}][{GEARBOX_WINDOW}] = '{{")
+        for index, row in enumerate(values):
+            end = "," if index < len(values) - 1 else ""
+            print("    '{" + ", ".join(str(value) for value in row) + "}" + end)
+        print("  };")
+
+    print(f"  localparam int GEAR_CASES = {len(cases)};")
+    for column, name in enumerate(("GEAR_PAUSE_BEAT", "GEAR_PAUSE_CYCLES", "GEAR_FIRST")):
+        print(f"  localparam int {name} [GEAR_CASES] = '{{"
+              + ", ".join(str(case[column]) for case in cases) + "};")
+    rows("GEAR_ACCEPT", accepts)
+    rows("GEAR_DRIVEN", drivens)
+
+
 # Self-test
 
 class Checker:
@@ -387,19 +597,107 @@ def self_test():
 
     # Slice model against the cell model
     params = ParamSet.random(rng)
-    bins = [[rng.randrange(64) for _ in range(LANES)] for _ in range(BEATS)]
+    bins = [[rng.randrange(64) for _ in range(CELLS_PER_BEAT)] for _ in range(BEATS)]
     planes = [[rng.getrandbits(64) for _ in range(WORDS)] for _ in range(3)]
     beats = slice_llrs(bins, planes, True, params, 4)
     flat = slice_llrs(bins, planes, False, params, 4)
     cell = 64 * 37 + 21
-    beat, lane = divmod(cell, LANES)
+    beat, position = divmod(cell, CELLS_PER_BEAT)
     n = neighbor_level(*((planes[p][37] >> 21) & 1 for p in range(3)))
     checker.check("slice beat holds its cells",
-                  (beats[beat] >> (12 * lane)) & 0xFFF == cell_field(bins[beat][lane], n, params, 4))
+                  (beats[beat] >> (12 * position)) & 0xFFF == cell_field(bins[beat][position], n, params, 4))
     checker.check("flag clear uses the erased column",
-                  (flat[beat] >> (12 * lane)) & 0xFFF == cell_field(bins[beat][lane], 0, params, 4))
+                  (flat[beat] >> (12 * position)) & 0xFFF == cell_field(bins[beat][position], 0, params, 4))
     no_minus_eight = all(((b >> (4 * f)) & 0xF) != 8 for b in beats for f in range(24))
     checker.check("no LLR field is -8", no_minus_eight)
+
+    # Lane cycles
+    checker.check("a slice takes 2,731 lane cycles", LANE_CYCLES == 2731, str(LANE_CYCLES))
+    cells = [lane_cell(t, lane) for t in range(LANE_CYCLES) for lane in range(LANES)]
+    checker.check("every cell enters one lane once, in order",
+                  [c for c in cells if c is not None] == list(range(SLICE_CELLS)))
+    checker.check("each lane keeps the parity of its number",
+                  all(c % 2 == index % LANES % 2 for index, c in enumerate(cells) if c is not None))
+    checker.check("lane i takes bins i, i+6, i+4, i+2 in phases 0 to 3",
+                  all(phase_bins(p)[lane] == (lane + [0, 6, 4, 2][p]) % 8 for p in range(4) for lane in range(LANES)))
+    table = {0: ([], [0, 1, 2, 3, 4, 5]), 1: ([0, 1], [2, 3, 4, 5]), 2: ([0, 1, 2, 3], [4, 5]),
+             3: ([0, 1, 2, 3, 4, 5], [])}
+    checker.check("old and new parts follow the phase table",
+                  all(lane_parts(t) == table[t % 4] for t in range(LANE_CYCLES - 1)))
+    last = LANE_CYCLES - 1
+    checker.check("the last lane cycle is phase 2 with four cells of beat 2,047",
+                  last % 4 == 2 and lane_parts(last) == ([0, 1, 2, 3], [])
+                  and [lane_cell(last, lane) for lane in range(4)] == [16380, 16381, 16382, 16383])
+
+    # Egress pack
+    hold_ok, port_ok = True, True
+    for p in range(4):
+        old, new = lane_parts(p)
+        for lane in new:
+            position = phase_bins(p)[lane]
+            hold_ok &= position == lane - 2 * p and lane in (position, position + 2, position + 4)
+        for lane in old:
+            position = phase_bins(p)[lane]
+            port_ok &= position == 8 - 2 * p + lane and lane in (position - 2, position - 4, position - 6)
+    checker.check("H position j takes lanes j, j+2 or j+4", hold_ok)
+    checker.check("LLR position j takes H or lanes j-2, j-4, j-6", port_ok)
+
+    # Plane window
+    spans = all(len({c // 64 for c in (lane_cell(t, lane) for lane in range(LANES)) if c is not None}) <= 2
+                for t in range(LANE_CYCLES))
+    checker.check("a lane cycle spans at most two plane words", spans)
+    crossings = {(64 * w - 1) % LANES for w in range(1, WORDS)}
+    checker.check("word crossings fall after lanes 1, 3 and 5", crossings == {1, 3, 5}, str(crossings))
+
+    # Unstalled streams
+    stream = Stream(3).run()
+    starts = [stream.accept[(s, 0)] for s in range(3)]
+    checker.check("slices start 2,731 cycles apart", starts[1] - starts[0] == 2731 and starts[2] - starts[1] == 2731,
+                  str(starts))
+    pattern = all(stream.accept[(s, k)] - starts[s] == k + k // 3 for s in range(3) for k in range(BEATS))
+    checker.check("beats arrive accept, accept, accept, idle", pattern)
+    boundary = [stream.accept[(0, k)] - starts[0] for k in (2046, 2047)] + [starts[1] - starts[0]]
+    checker.check("beats 2,046 and 2,047 are followed by an idle edge and beat 0", boundary == [2728, 2729, 2731],
+                  str(boundary))
+    window = stream.ready[starts[0] + 100:starts[0] + 2100]
+    checker.check("sense_ready is high on three cycles in four", sum(window) * 4 == len(window) * 3,
+                  f"{sum(window)} of {len(window)}")
+    checker.check("latency is 8 edges unstalled", {stream.latency(b) for b in stream.accept} == {LATENCY})
+    entry = all(min(e for e, _ in stream.issue[b]) - stream.accept[b] >= 1
+                and max(e for e, _ in stream.issue[b]) - stream.accept[b] == 2 for b in stream.accept)
+    checker.check("every bin enters the lanes one or two edges after its beat", entry)
+    bins = all(sorted(x for _, part in stream.issue[b] for x in part) == list(range(8)) for b in stream.accept)
+    checker.check("every bin of every beat issues once", bins)
+
+    # Pauses in every beat phase
+    for phase in range(3):
+        for cycles in (1, 2):
+            pauses = {(s, k): cycles for s in range(2) for k in range(phase, BEATS, 9)}
+            stream = Stream(2, pauses).run()
+            worst = max(stream.latency(b) for b in stream.accept)
+            checker.check(f"pauses of {cycles} after beats of phase {phase} keep the latency at 8",
+                          worst == LATENCY, f"worst {worst}")
+    pauses = {(s, k): rng.choice([0, 0, 1, 2, 3, 5]) for s in range(2) for k in range(BEATS)}
+    stream = Stream(2, pauses).run()
+    checker.check("random pauses keep the latency at 8", {stream.latency(b) for b in stream.accept} == {LATENCY})
+
+    # Credit and the store
+    stalls = {edge for start in range(50, 12000, 397) for edge in range(start, start + rng.randrange(1, 40))}
+    stream = Stream(2, pauses, lambda edge: edge not in stalls and rng.random() < 0.8).run()
+    order = sorted(stream.transfer, key=stream.transfer.get)
+    checker.check("every beat leaves once and in order under llr_ready stalls", order == sorted(stream.accept))
+    checker.check("a long stall fills the store to 9 beats", stream.most_stored == STORE_PLACES,
+                  str(stream.most_stored))
+    stream = Stream(2, places=STORE_PLACES - 1).run()
+    span = stream.accept[(1, 0)] - stream.accept[(0, 0)]
+    checker.check("a store of 8 places loses throughput", span > 2731, str(span))
+    for case in gearbox_cases():
+        accepts, drivens = gearbox_case(*case)
+        if any(d - a != LATENCY for a, d in zip(accepts, drivens)):
+            checker.check(f"gearbox case {case} keeps the latency at 8", False)
+            break
+    else:
+        checker.check("every gearbox table case keeps the latency at 8", True)
 
     # Quantizer edge table
     possible = raw_values()
@@ -427,9 +725,17 @@ def main():
     parser.add_argument("--self-test", action="store_true", help="check the model and exit")
     parser.add_argument("--quantizer-table", action="store_true",
                         help="print the quantizer edge cases as SystemVerilog constants")
+    parser.add_argument("--gearbox-table", action="store_true",
+                        help="print the gearbox pause cases as SystemVerilog constants")
+    parser.add_argument("--fault", choices=["old-waits", "store-8"], action="append", default=[],
+                        help="run with a known gearbox fault, to see the self-test fail")
     args = parser.parse_args()
+    FAULTS.update(args.fault)
     if args.quantizer_table:
         print_quantizer_table()
+        return 0
+    if args.gearbox_table:
+        print_gearbox_table()
         return 0
     if args.self_test:
         return 0 if self_test() else 1

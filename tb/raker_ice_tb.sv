@@ -5,7 +5,10 @@
 module raker_ice_tb;
 
   localparam int BEATS = 2048;
-  localparam int LATENCY = 7;
+  localparam int LATENCY = 8;
+  localparam int SLICE_CYCLES = 2731;
+  localparam int STORE_PLACES = 9;
+  localparam int LANES = 6;
   localparam bit [31:0] ID_VALUE = 32'h524B4943;
 
   localparam bit [7:0] ADDR_ID = 8'h00;
@@ -118,6 +121,51 @@ module raker_ice_tb;
     '{12'hf00, 12'h010, 12'h010, 12'hf10, 12'h000, 12'he21, 12'he21, 12'he21},
     '{12'h10f, 12'h10f, 12'h000, 12'h100, 12'h1ff, 12'h000, 12'h1fe, 12'h000},
     '{12'h001, 12'h000, 12'h000, 12'h0f0, 12'h001, 12'h000, 12'h0f1, 12'h0f0}
+  };
+
+  // Gearbox cases, printed by model/raker_model.py --gearbox-table.
+  // Each case pauses sense_valid for GEAR_PAUSE_CYCLES after beat
+  // GEAR_PAUSE_BEAT of two back-to-back slices (beats of the second counted
+  // from 2,048) and gives the accept edges and the edges after which
+  // llr_valid first drives each beat of a 16-beat window from GEAR_FIRST,
+  // relative to the accept edge of the window's first beat.
+  localparam int GEAR_CASES = 15;
+  localparam int GEAR_PAUSE_BEAT [GEAR_CASES] = '{-1, 300, 300, 301, 301, 302, 302, 2044, 2044, 2045, 2045, 2046, 2046, 2047, 2047};
+  localparam int GEAR_PAUSE_CYCLES [GEAR_CASES] = '{0, 1, 2, 1, 2, 1, 2, 1, 2, 1, 2, 1, 2, 1, 2};
+  localparam int GEAR_FIRST [GEAR_CASES] = '{2040, 296, 296, 296, 296, 296, 296, 2040, 2040, 2040, 2040, 2040, 2040, 2040, 2040};
+  localparam int GEAR_ACCEPT [15][16] = '{
+    '{0, 1, 2, 4, 5, 6, 8, 9, 11, 12, 13, 15, 16, 17, 19, 20},
+    '{0, 2, 3, 4, 6, 8, 9, 11, 12, 13, 15, 16, 17, 19, 20, 21},
+    '{0, 2, 3, 4, 6, 9, 10, 12, 13, 14, 16, 17, 18, 20, 21, 22},
+    '{0, 2, 3, 4, 6, 7, 9, 11, 12, 13, 15, 16, 17, 19, 20, 21},
+    '{0, 2, 3, 4, 6, 7, 10, 12, 13, 14, 16, 17, 18, 20, 21, 22},
+    '{0, 2, 3, 4, 6, 7, 8, 10, 11, 12, 14, 15, 16, 18, 19, 20},
+    '{0, 2, 3, 4, 6, 7, 8, 11, 12, 13, 15, 16, 17, 19, 20, 21},
+    '{0, 1, 2, 4, 5, 7, 9, 10, 12, 13, 14, 16, 17, 18, 20, 21},
+    '{0, 1, 2, 4, 5, 8, 10, 11, 13, 14, 15, 17, 18, 19, 21, 22},
+    '{0, 1, 2, 4, 5, 6, 8, 9, 11, 12, 13, 15, 16, 17, 19, 20},
+    '{0, 1, 2, 4, 5, 6, 9, 10, 12, 13, 14, 16, 17, 18, 20, 21},
+    '{0, 1, 2, 4, 5, 6, 8, 10, 12, 13, 14, 16, 17, 18, 20, 21},
+    '{0, 1, 2, 4, 5, 6, 8, 11, 13, 14, 15, 17, 18, 19, 21, 22},
+    '{0, 1, 2, 4, 5, 6, 8, 9, 11, 12, 13, 15, 16, 17, 19, 20},
+    '{0, 1, 2, 4, 5, 6, 8, 9, 12, 13, 14, 16, 17, 18, 20, 21}
+  };
+  localparam int GEAR_DRIVEN [15][16] = '{
+    '{8, 9, 10, 12, 13, 14, 16, 17, 19, 20, 21, 23, 24, 25, 27, 28},
+    '{8, 10, 11, 12, 14, 16, 17, 19, 20, 21, 23, 24, 25, 27, 28, 29},
+    '{8, 10, 11, 12, 14, 17, 18, 20, 21, 22, 24, 25, 26, 28, 29, 30},
+    '{8, 10, 11, 12, 14, 15, 17, 19, 20, 21, 23, 24, 25, 27, 28, 29},
+    '{8, 10, 11, 12, 14, 15, 18, 20, 21, 22, 24, 25, 26, 28, 29, 30},
+    '{8, 10, 11, 12, 14, 15, 16, 18, 19, 20, 22, 23, 24, 26, 27, 28},
+    '{8, 10, 11, 12, 14, 15, 16, 19, 20, 21, 23, 24, 25, 27, 28, 29},
+    '{8, 9, 10, 12, 13, 15, 17, 18, 20, 21, 22, 24, 25, 26, 28, 29},
+    '{8, 9, 10, 12, 13, 16, 18, 19, 21, 22, 23, 25, 26, 27, 29, 30},
+    '{8, 9, 10, 12, 13, 14, 16, 17, 19, 20, 21, 23, 24, 25, 27, 28},
+    '{8, 9, 10, 12, 13, 14, 17, 18, 20, 21, 22, 24, 25, 26, 28, 29},
+    '{8, 9, 10, 12, 13, 14, 16, 18, 20, 21, 22, 24, 25, 26, 28, 29},
+    '{8, 9, 10, 12, 13, 14, 16, 19, 21, 22, 23, 25, 26, 27, 29, 30},
+    '{8, 9, 10, 12, 13, 14, 16, 17, 19, 20, 21, 23, 24, 25, 27, 28},
+    '{8, 9, 10, 12, 13, 14, 16, 17, 20, 21, 22, 24, 25, 26, 28, 29}
   };
 
   // Ports
@@ -335,6 +383,11 @@ module raker_ice_tb;
     longint accept_edge;
     longint last_sense_edge;
     longint first_llr_edge;
+    longint accept_at [int];
+    longint driven_at [int];
+    int pause_after [int];
+    bit seamless;
+    bit distinct;
 
     function new();
       id = 0;
@@ -348,6 +401,100 @@ module raker_ice_tb;
       accept_edge = 0;
       last_sense_edge = 0;
       first_llr_edge = 0;
+      seamless = 0;
+      distinct = 0;
+    endfunction
+  endclass
+
+  // Ingress gearbox as the specification gives it, stepped at every edge.
+  // held is the sense port register P: 0 empty, 1 a beat for the next new
+  // part, 2 bins 2 to 7 of a beat after phase 2. history[e] is the phase of
+  // the lane cycle part issued e edges ago (-1 none, 4 the last lane cycle).
+  class Gearbox;
+    int phase;
+    bit last;
+    bit old;
+    int held;
+    int held_index;
+    int history [8];
+    bit overrun;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      phase = 0;
+      last = 0;
+      old = 0;
+      held = 0;
+      held_index = 0;
+      overrun = 0;
+      foreach (history[index]) history[index] = -1;
+    endfunction
+
+    // Issue at one edge
+    function void step();
+      int issued = -1;
+      if (last) begin
+        issued = 4;
+        phase = 0;
+        last = 0;
+        old = 0;
+      end else if (phase == 3) begin
+        issued = 3;
+        phase = 0;
+        old = 0;
+        held = 0;
+      end else begin
+        if (old) begin
+          issued = phase;
+          old = 0;
+        end
+        if (held == 1) begin
+          issued = phase;
+          old = 1;
+          if (phase == 2) begin
+            held = 2;
+            phase = 3;
+          end else begin
+            held = 0;
+            if (phase == 1 && held_index == BEATS - 1) begin
+              last = 1;
+              phase = 2;
+            end else
+              phase++;
+          end
+        end
+      end
+      for (int index = 7; index > 0; index--) history[index] = history[index - 1];
+      history[0] = issued;
+    endfunction
+
+    function void take(int index);
+      if (held != 0) overrun = 1;
+      held = 1;
+      held_index = index;
+    endfunction
+
+    // The lane cycle issued at the next edge frees P and the one after it has a new part
+    function bit ready();
+      if (last) return held == 0;
+      if (phase == 3) return 1;
+      if (held == 1) return !(phase == 2 || (phase == 1 && held_index == BEATS - 1));
+      return held == 0;
+    endfunction
+
+    // Phase 0 to 3, 4 to 6 for phases 0 to 2 waiting on their beat, 7 for the last lane cycle
+    function int state();
+      if (last) return 7;
+      if (phase < 3 && held == 0 && !old) return 4 + phase;
+      return phase;
+    endfunction
+
+    // Phase of the part in the egress pack, issued six edges ago
+    function int egress();
+      return history[5];
     endfunction
   endclass
 
@@ -401,6 +548,9 @@ module raker_ice_tb;
   int llr_random_permille = 0;
   int llr_long_permille = 0;
   bit llr_phase_drops = 0;
+  bit llr_plan = 0;
+  int sense_withdraw_percent = 0;
+  bit sense_hold = 0;
 
   // Sequencer state
   bit [63:0] request_words [$];
@@ -428,9 +578,28 @@ module raker_ice_tb;
   int latency_count = 0;
   longint slice_start_edges [$];
   bit sense_stall_phase [8];
-  bit llr_drop_phase [8];
+  bit llr_drop_phase [24];
   int llr_boundary_drops = 0;
   int quant_hits [QUANT_CASES][8];
+
+  // Gearbox and credit tracking
+  Gearbox gear = new();
+  int credit = STORE_PLACES;
+  bit credit_ok = 1;
+  bit predict_valid = 0;
+  bit predict_ready = 0;
+  bit predict_must = 0;
+  int outstanding_max = 0;
+  longint last_accept_edge = 0;
+  int pause_hits [3][3];
+  int reset_ingress_hits [3][8];
+  int reset_egress_hits [3][6];
+  int llr_low_run = 0;
+  int llr_low_phase = -1;
+  int llr_drop_hits [6][4];
+  int offset_hits [128][LANES];
+  int crossing_hits [3][2];
+  string kind_names [3] = '{"core", "register", "both"};
 
   // Decoder state
   class Transfer;
@@ -588,6 +757,8 @@ module raker_ice_tb;
     inflight_bins.push_back(sense_data);
     inflight_edge.push_back(core_edge);
     inflight_clean.push_back(llr_clean);
+    if (slice.sent < 16 || slice.sent >= BEATS - 16 || (slice.sent >= 288 && slice.sent < 320))
+      slice.accept_at[slice.sent] = core_edge;
     if (slice.quant_case >= 0) begin
       bit [63:0] lower = plane_word(slice.tag, slice.data_options[0], 0, slice.sent / 8);
       bit [63:0] middle = plane_word(slice.tag, slice.data_options[0], 1, slice.sent / 8);
@@ -646,6 +817,9 @@ module raker_ice_tb;
       fail($sformatf("%s beat %0d: expected %024h, seen %024h:%s", describe(slice), index,
                      first_expected, llr_data, cells));
     end
+    if (slice.distinct && slice.flag)
+      for (int position = 0; position < 8; position++)
+        offset_hits[(8 * index + position) % 128][(8 * index + position) % LANES]++;
     if (index == 0) begin
       slice.first_llr_edge = core_edge;
       slice_start_edges.push_back(core_edge);
@@ -711,6 +885,8 @@ module raker_ice_tb;
       llr_head_seen = 1;
       llr_head_edge = core_edge;
       llr_head_clean = inflight_clean[0] && llr_clean;
+      if (inflight_slice[0].accept_at.exists(inflight_index[0]))
+        inflight_slice[0].driven_at[inflight_index[0]] = core_edge - 1;
     end
     if (!llr_ready) begin
       llr_clean = 0;
@@ -733,6 +909,79 @@ module raker_ice_tb;
     void'(inflight_edge.pop_front());
     void'(inflight_clean.pop_front());
     llr_head_seen = 0;
+  endfunction
+
+  // sense_ready is set for the next cycle from the gearbox test and the credit
+  // test. Within a slice, and at the start of a slice that the test knows to be
+  // ready, both tests passing must raise it.
+  function automatic void check_sense_ready();
+    if (sense_ready && !predict_ready)
+      fail($sformatf("sense_ready high against the %s (gearbox state %0d, %0d credits, %0d beats outstanding)",
+                     credit_ok ? "gearbox test" : "credit test", gear.state(), credit, inflight_slice.size()));
+    if (!sense_ready && predict_must)
+      fail($sformatf("sense_ready low with the gearbox and credit tests passed, next beat %0d of %s (gearbox state %0d, %0d credits)",
+                     sense_todo[0].sent, describe(sense_todo[0]), gear.state(), credit));
+  endfunction
+
+  // The oldest outstanding beat is driven from edge accept + 8, or as soon as the one before it transfers
+  function automatic void check_llr_timing();
+    longint due;
+    if (inflight_slice.size() == 0) return;
+    due = inflight_edge[0] + LATENCY;
+    if (llr_valid && core_edge - 1 < due)
+      fail($sformatf("%s beat %0d accepted at edge %0d driven after edge %0d, before edge %0d",
+                     describe(inflight_slice[0]), inflight_index[0], inflight_edge[0], core_edge - 1, due));
+    if (!llr_valid && core_edge - 1 >= due)
+      fail($sformatf("%s beat %0d accepted at edge %0d not driven after edge %0d",
+                     describe(inflight_slice[0]), inflight_index[0], inflight_edge[0], core_edge - 1));
+  endfunction
+
+  function automatic void advance_flow();
+    bit moved = llr_valid && llr_ready;
+    gear.step();
+    if (sense_fire) begin
+      int index = sense_todo.size() > 0 ? sense_todo[0].sent : 0;
+
+      // Note plane word crossings, split when a pause held beat 8w back
+      if (index % 8 == 0 && index > 0)
+        if (sense_todo[0].distinct)
+          crossing_hits[index / 8 % 3][core_edge - last_accept_edge > (index % 3 == 0 ? 2 : 1)] += 1;
+      last_accept_edge = core_edge;
+      gear.take(index);
+      if (gear.overrun) fail("sense beat accepted over unused bins in the sense port register");
+    end
+    credit_ok = credit - int'(sense_fire) >= 1;
+    credit += int'(moved) - int'(sense_fire);
+  endfunction
+
+  function automatic void predict_flow();
+    if (inflight_slice.size() > STORE_PLACES)
+      fail($sformatf("%0d beats accepted and not yet sent, the store holds %0d", inflight_slice.size(), STORE_PLACES));
+    if (inflight_slice.size() > outstanding_max) outstanding_max = inflight_slice.size();
+    predict_ready = gear.ready() && credit_ok;
+    predict_must = 0;
+    if (predict_ready && lock_bits == 0 && sense_todo.size() > 0)
+      predict_must = sense_todo[0].sent > 0 || sense_todo[0].seamless;
+    predict_valid = 1;
+  endfunction
+
+  // Coverage of llr_ready drops by the egress pack's phase and the drop length
+  function automatic void note_llr_drop();
+    if (!llr_ready) begin
+      if (llr_low_run == 0) llr_low_phase = gear.egress();
+      llr_low_run++;
+    end else if (llr_low_run > 0) begin
+      int length_class = llr_low_run == 1 ? 0 : llr_low_run == 2 ? 1 : llr_low_run < 9 ? 2 : 3;
+      llr_drop_hits[llr_low_phase + 1][length_class]++;
+      llr_low_run = 0;
+    end
+  endfunction
+
+  function automatic void note_reset_state(int kind);
+    int state = gear.state();
+    int egress = gear.egress() + 1;
+    reset_ingress_hits[kind][state]++;
+    reset_egress_hits[kind][egress]++;
   endfunction
 
   // Core clock domain: reset tracking, port monitors and scoreboard
@@ -801,17 +1050,28 @@ module raker_ice_tb;
 
       if (req_fire) accept_request();
 
+      if (predict_valid) check_sense_ready();
+      if (!previous_discard) check_llr_timing();
+      note_llr_drop();
+      advance_flow();
+
       if (sense_valid && !sense_ready) note_sense_stall();
       if (sense_fire) accept_sense();
 
       if (llr_valid) sample_llr();
       if (inflight_slice.size() == 0) llr_clean = 1;
+      predict_flow();
 
       if (fill_req_valid && (previous_discard || !previous_fill_req_valid || previous_fill_req_ready)) begin
         fill_offer_tags.push_back(fill_req_tag);
         fill_offer_edges.push_back(core_edge);
       end
       if (fill_req_fire) take_fill_request();
+    end else begin
+      gear.reset();
+      credit = STORE_PLACES;
+      predict_valid = 0;
+      llr_low_run = 0;
     end
 
     previous_discard = core_discard;
@@ -911,8 +1171,14 @@ module raker_ice_tb;
     return percent > 0 && $urandom_range(99, 0) < percent;
   endfunction
 
+  // Bins at which the eight neighbor columns of a set give eight different fields
+  int distinct_bins [4][$];
+
   function automatic bit [47:0] sense_bin_word(Slice slice, int index);
     bit [47:0] bin_word = 48'({$urandom, $urandom});
+    if (slice.distinct)
+      for (int position = 0; position < 8; position++)
+        bin_word[6 * position +: 6] = 6'(distinct_bins[slice.set][$urandom_range(distinct_bins[slice.set].size() - 1, 0)]);
     if (slice.quant_case >= 0 && slice.flag) begin
       int version = slice.data_options[0];
       bit [63:0] lower = plane_word(slice.tag, version, 0, index / 8);
@@ -949,15 +1215,38 @@ module raker_ice_tb;
 
   // Sequencer: exactly 2,048 sense beats per accepted request
   task automatic drive_sense();
+    int pause = 0;
+    Slice offered_slice = null;
+    int offered_index = 0;
     forever begin
       core_cycle();
       if (!core_open_next) begin
         sense_valid = 0;
+        pause = 0;
         continue;
       end
-      if (sense_valid && !sense_fire) continue;
+      if (sense_valid && !sense_fire) begin
+        // Withdraw a beat that waits, which the interface allows
+        if (chance(sense_withdraw_percent)) begin
+          sense_valid = 0;
+          sense_data = 48'({$urandom, $urandom});
+        end
+        continue;
+      end
+
+      // Hold sense_valid low for the pause planned after this beat
+      if (sense_valid && offered_slice != null && offered_slice.pause_after.exists(offered_index)) begin
+        pause = offered_slice.pause_after[offered_index];
+        if (pause <= 2) pause_hits[offered_index % 3][pause]++;
+      end
       sense_valid = 0;
-      if (sense_todo.size() > 0 && !chance(sense_gap_percent)) begin
+      if (pause > 0) begin
+        pause--;
+        continue;
+      end
+      if (sense_todo.size() > 0 && !sense_hold && !chance(sense_gap_percent)) begin
+        offered_slice = sense_todo[0];
+        offered_index = sense_todo[0].sent;
         sense_data = sense_bin_word(sense_todo[0], sense_todo[0].sent);
         sense_valid = 1;
       end
@@ -971,6 +1260,9 @@ module raker_ice_tb;
     int last_drop_index = -1;
     int phase_slice = -1;
     int phase_next = 0;
+    int plan_index = 0;
+    int plan_rest = 0;
+    int plan_lengths [5] = '{1, 2, 3, 5, 12};
     forever begin
       core_cycle();
       llr_ready = 1;
@@ -978,6 +1270,20 @@ module raker_ice_tb;
         hold--;
         llr_ready = 0;
         continue;
+      end
+
+      // Drop for each length when the egress pack is at each phase (-1 none, 4 the last lane cycle)
+      if (llr_plan && plan_index < 30) begin
+        int target = plan_index % 6 - 1;
+        if (plan_rest > 0)
+          plan_rest--;
+        else if (gear.egress() == target) begin
+          hold = plan_lengths[plan_index / 6] - 1;
+          llr_ready = 0;
+          plan_index++;
+          plan_rest = 30 + $urandom_range(20, 0);
+          continue;
+        end
       end
       if (llr_long_permille > 0 && $urandom_range(999, 0) < llr_long_permille) begin
         hold = $urandom_range(19, 4);
@@ -999,13 +1305,13 @@ module raker_ice_tb;
           phase_slice = id;
           phase_next = 0;
         end
-        phase_point = phase_next < 8 && index >= 64 + 201 * phase_next && index % 8 == phase_next;
+        phase_point = phase_next < 24 && index >= 64 + 80 * phase_next && index % 24 == phase_next;
         if (phase_point) phase_next++;
         if ((phase_point || boundary) && !(id == last_drop_slice && index == last_drop_index)) begin
           last_drop_slice = id;
           last_drop_index = index;
           llr_ready = 0;
-          if (phase_point) llr_drop_phase[index % 8] = 1;
+          if (phase_point) llr_drop_phase[index % 24] = 1;
           if (boundary) begin
             llr_boundary_drops++;
             hold = $urandom_range(2, 0);
@@ -1164,7 +1470,9 @@ module raker_ice_tb;
     current_shift = shift;
   endtask
 
+  // Count a bit as set from the start of the write that sets it
   task automatic set_lock(bit [3:0] bits);
+    lock_bits |= bits;
     reg_write(ADDR_LOCK, {28'h0, bits});
     lock_bits = bits;
   endtask
@@ -1441,8 +1749,8 @@ module raker_ice_tb;
     wait_idle(40000, "streaming the workload");
     for (int index = 2; index < slice_start_edges.size(); index++) begin
       longint interval = slice_start_edges[index] - slice_start_edges[index - 1];
-      if (interval != longint'(BEATS))
-        fail($sformatf("slice %0d started %0d cycles after the one before", index, interval));
+      if (interval != longint'(SLICE_CYCLES))
+        fail($sformatf("slice %0d started %0d cycles after the one before, expected %0d", index, interval, SLICE_CYCLES));
       total += interval;
       intervals++;
     end
@@ -1471,12 +1779,12 @@ module raker_ice_tb;
     send(1, 2, tag[1]);
     send(1, 3, tag[0]);
     wait_idle(60000, "streaming under back-pressure");
-    for (int phase = 0; phase < 8; phase++) begin
-      if (!llr_drop_phase[phase]) fail($sformatf("no single-cycle llr_ready drop at read phase %0d", phase));
+    for (int phase = 0; phase < 24; phase++)
+      if (!llr_drop_phase[phase]) fail($sformatf("no single-cycle llr_ready drop at beat phase %0d of 24", phase));
+    for (int phase = 0; phase < 8; phase++)
       if (!sense_stall_phase[phase]) fail($sformatf("sense_ready never fell at read phase %0d", phase));
-    end
     if (llr_boundary_drops < 6) fail("too few llr_ready drops at slice boundaries");
-    note($sformatf("llr_ready dropped at all 8 read phases and %0d times at slice boundaries; sense stalls seen at all 8 phases",
+    note($sformatf("llr_ready dropped at all 24 beat phases (read period and gearbox) and %0d times at slice boundaries; sense stalls seen at all 8 phases",
                    llr_boundary_drops));
     check_fill_requests(tag[0], 1);
     check_fill_requests(tag[1], 1);
@@ -2211,6 +2519,444 @@ module raker_ice_tb;
     cut_transfer();
   endtask
 
+  // Traffic settings of a test that starts after another in the same run
+  task automatic default_traffic();
+    request_gap_percent = 0;
+    sense_gap_percent = 0;
+    fill_request_ready_percent = 100;
+    fill_gap_percent = 0;
+    fill_delay_max = 16;
+    decoder_manual = 0;
+    llr_random_permille = 0;
+    llr_long_permille = 0;
+    llr_phase_drops = 0;
+    llr_plan = 0;
+    sense_withdraw_percent = 0;
+    sense_hold = 0;
+  endtask
+
+  // Compare the accept and first-driven edges of two slices with a gearbox case
+  task automatic check_gear_case(Slice first_slice, Slice second_slice, int row);
+    int first = GEAR_FIRST[row];
+    Slice origin_slice = first < BEATS ? first_slice : second_slice;
+    longint origin;
+    if (!origin_slice.accept_at.exists(first % BEATS)) begin
+      fail($sformatf("gearbox case %0d: beat %0d of %s was never accepted", row, first % BEATS, describe(origin_slice)));
+      return;
+    end
+    origin = origin_slice.accept_at[first % BEATS];
+    for (int index = 0; index < 16; index++) begin
+      int beat = first + index;
+      Slice slice = beat < BEATS ? first_slice : second_slice;
+      longint accepted;
+      longint driven;
+      if (!slice.accept_at.exists(beat % BEATS) || !slice.driven_at.exists(beat % BEATS)) begin
+        fail($sformatf("gearbox case %0d: beat %0d of %s has no accept or drive edge", row, beat % BEATS, describe(slice)));
+        return;
+      end
+      accepted = slice.accept_at[beat % BEATS] - origin;
+      driven = slice.driven_at[beat % BEATS] - origin;
+      if (accepted != GEAR_ACCEPT[row][index] || driven != GEAR_DRIVEN[row][index])
+        fail($sformatf("gearbox case %0d (pause of %0d after beat %0d): beat %0d of %s accepted at +%0d and driven after +%0d, the model gives +%0d and +%0d",
+                       row, GEAR_PAUSE_CYCLES[row], GEAR_PAUSE_BEAT[row], beat % BEATS, describe(slice),
+                       accepted, driven, GEAR_ACCEPT[row][index], GEAR_DRIVEN[row][index]));
+    end
+  endtask
+
+  // Pauses for the gearbox case rows of one slice, then more in its middle
+  task automatic plan_pauses(Slice slice, int index);
+    int row = index < 8 ? 7 + index : 0;
+    slice.seamless = 1;
+    if (index < 6) slice.pause_after[GEAR_PAUSE_BEAT[1 + index]] = GEAR_PAUSE_CYCLES[1 + index];
+    if (index <= 8 && GEAR_PAUSE_BEAT[row] >= 0) slice.pause_after[GEAR_PAUSE_BEAT[row]] = GEAR_PAUSE_CYCLES[row];
+    if (index % 2 == 0) begin
+      for (int beat = 330; beat < 1990; beat += 7) slice.pause_after[beat] = 1 + beat / 7 % 2;
+    end else begin
+      for (int beat = 330; beat < 1990; beat++)
+        if (chance(25)) slice.pause_after[beat] = $urandom_range(4, 1);
+    end
+  endtask
+
+  task automatic test_pauses();
+    bit [27:0] tag [2];
+    bit flags [10] = '{1, 0, 1, 0, 1, 1, 0, 1, 0, 0};
+    int sets [10] = '{0, 1, 2, 3, 3, 2, 1, 0, 1, 2};
+    int base;
+    note("pauses: sense_valid low for one and two cycles after beats of each phase, llr_ready high");
+    foreach (tag[index]) tag[index] = random_tag();
+    prepare_sets();
+    set_shift($urandom_range(6, 2));
+    fill_delay_max = 4;
+    base = accepted_slices.size();
+    sense_hold = 1;
+    for (int index = 0; index < 10; index++) send(flags[index], sets[index], tag[index % 2]);
+    wait_accepted(base + 8, 4000, "queueing the paused slices");
+    wait_fill_idle(8000);
+    core_cycles(40);
+    for (int index = 0; index < 8; index++) plan_pauses(accepted_slices[base + index], index);
+    sense_hold = 0;
+    wait_accepted(base + 10, 12000, "queueing the last two paused slices");
+    for (int index = 8; index < 10; index++) plan_pauses(accepted_slices[base + index], index);
+    wait_idle(60000, "streaming the paused slices");
+
+    // Compare every case of the model's table
+    for (int index = 0; index < 9; index++) begin
+      if (index < 6) check_gear_case(accepted_slices[base + index], accepted_slices[base + index + 1], 1 + index);
+      check_gear_case(accepted_slices[base + index], accepted_slices[base + index + 1], index < 8 ? 7 + index : 0);
+    end
+    note($sformatf("accept and drive edges match the model in all %0d gearbox cases", GEAR_CASES));
+    for (int phase = 0; phase < 3; phase++)
+      for (int cycles = 1; cycles <= 2; cycles++)
+        if (pause_hits[phase][cycles] == 0)
+          fail($sformatf("no pause of %0d cycles after a beat of phase %0d", cycles, phase));
+    note($sformatf("pauses after beats of phases 0, 1, 2: %0d, %0d, %0d of one cycle and %0d, %0d, %0d of two",
+                   pause_hits[0][1], pause_hits[1][1], pause_hits[2][1], pause_hits[0][2], pause_hits[1][2], pause_hits[2][2]));
+    note($sformatf("worst latency %0d edges over %0d beats", latency_max, latency_count));
+    check_fill_requests(tag[0], 1);
+    check_fill_requests(tag[1], 1);
+    check_counters();
+  endtask
+
+  task automatic test_slices();
+    bit [27:0] tag [4];
+    int base;
+    note("slices: eight slices back to back, each with another parameter set, neighbor or flag");
+    foreach (tag[index]) tag[index] = random_tag();
+    prepare_sets();
+    set_shift($urandom_range(6, 1));
+    fill_delay_max = 8;
+    base = accepted_slices.size();
+    sense_hold = 1;
+    send(1, 0, tag[0]);
+    send(0, 1, random_tag());
+    send(1, 2, tag[1]);
+    send(1, 2, tag[2]);
+    send(0, 3, random_tag());
+    send(1, 1, tag[0]);
+    send(1, 3, tag[3]);
+    send(0, 3, random_tag());
+    wait_accepted(base + 8, 4000, "queueing eight slices");
+    wait_fill_idle(12000);
+    core_cycles(40);
+    expect_status(4, 0, 8, -1, "with eight slices queued and the sense stream held");
+    for (int index = 0; index < 8; index++) accepted_slices[base + index].seamless = 1;
+    sense_hold = 0;
+    wait_idle(30000, "streaming eight slices back to back");
+    for (int index = 1; index < 8; index++) begin
+      Slice earlier = accepted_slices[base + index - 1];
+      Slice later = accepted_slices[base + index];
+      longint gap = later.accept_at[0] - earlier.accept_at[BEATS - 1];
+      if (later.first_llr_edge - earlier.first_llr_edge != SLICE_CYCLES || gap != 2)
+        fail($sformatf("%s started %0d cycles after the slice before, its beat 0 %0d edges after beat 2,047",
+                       describe(later), later.first_llr_edge - earlier.first_llr_edge, gap));
+    end
+    note($sformatf("seven boundaries with no idle lane cycle, each slice %0d cycles", SLICE_CYCLES));
+    for (int index = 0; index < 4; index++) check_fill_requests(tag[index], 1);
+    check_counters();
+  endtask
+
+  task automatic test_llr_drops();
+    bit [27:0] tag [2];
+    int base;
+    note("llr drops: llr_ready low for 1 to 12 cycles at each phase of the egress pack");
+    foreach (tag[index]) tag[index] = random_tag();
+    prepare_sets();
+    set_shift($urandom_range(6, 1));
+    fill_delay_max = 8;
+    outstanding_max = 0;
+    foreach (llr_drop_hits[phase, length]) llr_drop_hits[phase][length] = 0;
+    base = accepted_slices.size();
+
+    // Rare sense gaps leave edges with nothing in the egress pack
+    sense_gap_percent = 2;
+    llr_plan = 1;
+    for (int index = 0; index < 7; index++) send(index % 3 != 1, index % 4, tag[index % 2]);
+    wait_idle(40000, "streaming with planned llr_ready drops");
+    llr_plan = 0;
+    for (int phase = 0; phase < 6; phase++)
+      for (int length = 0; length < 4; length++)
+        if (llr_drop_hits[phase][length] == 0)
+          fail($sformatf("no llr_ready drop of %s cycles with egress phase %0d", length == 0 ? "1" : length == 1 ? "2" : length == 2 ? "3 to 8" : "9 or more", phase - 1));
+    if (outstanding_max != STORE_PLACES)
+      fail($sformatf("at most %0d beats outstanding under long llr_ready drops, the store holds %0d", outstanding_max, STORE_PLACES));
+    note($sformatf("llr_ready dropped for 1, 2, 3 to 8 and 9 or more cycles at every egress phase; %0d beats outstanding at most",
+                   outstanding_max));
+
+    // Random drops on both streams
+    sense_gap_percent = 20;
+    sense_withdraw_percent = 20;
+    llr_random_permille = 150;
+    llr_long_permille = 8;
+    send(1, 2, tag[0]);
+    send(0, 3, random_tag());
+    wait_idle(20000, "streaming with random drops on both streams");
+    check_counters();
+  endtask
+
+  function automatic int streamed_beats();
+    if (sense_todo.size() == 0) return -1;
+    return sense_todo[0].sent;
+  endfunction
+
+  // Wait for a gearbox state of a reset round; -8 matches any state, -9 any waiting state
+  task automatic wait_gear(int state, int egress, int limit, string what);
+    int waited = 0;
+    forever begin
+      core_cycle();
+      if (!core_discard && (state == -8 || gear.state() == state || (state == -9 && gear.state() >= 4 && gear.state() <= 6))
+          && (egress == -8 || gear.egress() == egress)) break;
+      if (++waited > limit) begin
+        note($sformatf("gearbox state %0d with egress phase %0d not reached while %s", state, egress, what));
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_gear_resets();
+    int states [8] = '{0, 1, 2, 3, -9, -8, 7, -8};
+    int egresses [8] = '{2, 3, 0, 1, -8, -1, -8, 4};
+    note("gearbox resets: core, register port and both resets in every phase of both gearboxes");
+    prepare_sets();
+    foreach (reset_ingress_hits[kind, state]) reset_ingress_hits[kind][state] = 0;
+    foreach (reset_egress_hits[kind, phase]) reset_egress_hits[kind][phase] = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int round = 0; round < 8; round++) begin
+        sense_gap_percent = states[round] == -9 || egresses[round] == -1 ? 30 : 0;
+        if (slices.size() < 2) send(kind == 0 && round == 0, $urandom_range(3, 0), random_tag());
+        if (slices.size() < 2 && (states[round] == 7 || egresses[round] == 4)) send(0, $urandom_range(3, 0), random_tag());
+        wait_gear(-8, -8, 20, "starting");
+        for (int waited = 0; streamed_beats() < 20; waited++) begin
+          core_cycle();
+          if (waited > 4000) fail("no slice streamed between gearbox resets");
+        end
+        wait_gear(states[round], egresses[round], 6000, $sformatf("waiting for a %s reset", kind_names[kind]));
+        note_reset_state(kind);
+        case (kind)
+          0: begin
+            rst_n = 0;
+            #(2 * period_ns);
+            rst_n = 1;
+          end
+          1: begin
+            start_background(0, ADDR_ID, 0, 1);
+            reg_rst_n = 0;
+            #(8.0);
+            reg_rst_n = 1;
+            wait_background();
+            expect_reg(ADDR_ID, ID_VALUE);
+          end
+          default: begin
+            rst_n = 0;
+            reg_rst_n = 0;
+            #(24.0);
+            rst_n = 1;
+            reg_rst_n = 1;
+          end
+        endcase
+        if (kind != 1) begin
+          send(0, $urandom_range(3, 0), random_tag());
+          after_core_reset($sformatf("a %s reset in gearbox state %0d", kind_names[kind], gear.state()));
+          check_first_offer();
+          current_shift = 0;
+          if (kind == 2) expect_reg(ADDR_ID, ID_VALUE);
+        end
+      end
+      note($sformatf("%s resets: ingress states %0d %0d %0d %0d, waiting %0d %0d %0d, last %0d; egress none %0d, phases %0d %0d %0d %0d, last %0d",
+                     kind_names[kind], reset_ingress_hits[kind][0], reset_ingress_hits[kind][1], reset_ingress_hits[kind][2],
+                     reset_ingress_hits[kind][3], reset_ingress_hits[kind][4], reset_ingress_hits[kind][5],
+                     reset_ingress_hits[kind][6], reset_ingress_hits[kind][7], reset_egress_hits[kind][0],
+                     reset_egress_hits[kind][1], reset_egress_hits[kind][2], reset_egress_hits[kind][3],
+                     reset_egress_hits[kind][4], reset_egress_hits[kind][5]));
+    end
+    sense_gap_percent = 0;
+    wait_idle(20000, "streaming after the gearbox resets");
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int state = 0; state < 4; state++)
+        if (reset_ingress_hits[kind][state] == 0 || reset_egress_hits[kind][state + 1] == 0)
+          fail($sformatf("no %s reset with the ingress or egress gearbox in phase %0d", kind_names[kind], state));
+      if (reset_ingress_hits[kind][7] == 0 || reset_egress_hits[kind][5] == 0)
+        fail($sformatf("no %s reset at the last lane cycle of a slice", kind_names[kind]));
+      if (reset_ingress_hits[kind][4] + reset_ingress_hits[kind][5] + reset_ingress_hits[kind][6] == 0)
+        fail($sformatf("no %s reset while the gearbox waited for a beat", kind_names[kind]));
+    end
+    check_counters();
+  endtask
+
+  // A set whose eight neighbor columns give eight different fields at many bins
+  task automatic load_distinct_set(int set);
+    bit [407:0] value;
+    int attempt = 0;
+    // Loops are while loops so that the simulator does not unroll them
+    while (attempt < 400) begin
+      int x = 0;
+      value = random_set();
+      distinct_bins[set].delete();
+      while (x < 64) begin
+        bit [11:0] fields [$];
+        bit same = 0;
+        int column = 0;
+        while (column < 8) begin
+          bit [11:0] field = cell_field(value, x, column, current_shift);
+          foreach (fields[other]) if (fields[other] == field) same = 1;
+          fields.push_back(field);
+          column++;
+        end
+        if (!same) distinct_bins[set].push_back(x);
+        x++;
+      end
+      if (distinct_bins[set].size() >= 8) break;
+      attempt++;
+    end
+    if (distinct_bins[set].size() < 8) fail("no parameter set separates the eight neighbor levels");
+    load_set(set, value);
+    note($sformatf("set %0d separates every neighbor level at %0d bins", set, distinct_bins[set].size()));
+  endtask
+
+  task automatic test_offsets();
+    bit [27:0] tag [2];
+    int base;
+    note("offsets: every cell offset of the plane window and every word crossing, each neighbor level telling");
+    foreach (tag[index]) tag[index] = random_tag();
+    set_shift(5);
+    load_distinct_set(0);
+    load_distinct_set(1);
+    foreach (offset_hits[offset, lane]) offset_hits[offset][lane] = 0;
+    foreach (crossing_hits[position, split]) crossing_hits[position][split] = 0;
+    fill_delay_max = 8;
+    base = accepted_slices.size();
+    sense_hold = 1;
+    for (int index = 0; index < 4; index++) send(1, index % 2, tag[index % 2]);
+    wait_accepted(base + 4, 4000, "queueing the offset slices");
+    wait_fill_idle(8000);
+    core_cycles(40);
+    for (int index = 0; index < 4; index++) begin
+      Slice slice = accepted_slices[base + index];
+      slice.distinct = 1;
+      slice.seamless = 1;
+      for (int word = 1; word < 256; word++) begin
+        if (index == 1) slice.pause_after[8 * word - 1] = 1 + word % 2;
+        if (index == 2) begin
+          slice.pause_after[8 * word - 2] = 1 + word % 2;
+          slice.pause_after[8 * word] = 2 - word % 2;
+        end
+      end
+      if (index == 3)
+        for (int beat = 0; beat < BEATS - 1; beat++)
+          if (chance(20)) slice.pause_after[beat] = $urandom_range(3, 1);
+    end
+    sense_hold = 0;
+    wait_idle(20000, "streaming the offset slices");
+    for (int offset = 0; offset < 128; offset++)
+      for (int lane = offset % 2; lane < LANES; lane += 2)
+        if (offset_hits[offset][lane] == 0) fail($sformatf("cell offset %0d never checked in lane %0d", offset, lane));
+    for (int position = 0; position < 3; position++)
+      for (int split = 0; split < 2; split++)
+        if (crossing_hits[position][split] == 0)
+          fail($sformatf("no %s word crossing with cell 64w in lane %0d", split ? "split" : "whole", (4 * position) % LANES));
+    note($sformatf("every offset checked in every lane of its parity; word crossings at lanes 0, 4, 2: %0d, %0d, %0d whole, %0d, %0d, %0d split",
+                   crossing_hits[0][0], crossing_hits[1][0], crossing_hits[2][0],
+                   crossing_hits[0][1], crossing_hits[1][1], crossing_hits[2][1]));
+    check_counters();
+  endtask
+
+  task automatic test_last_cycle();
+    bit [27:0] tag [3];
+    int base;
+    note("last lane cycle: four cells of beat 2,047 next to the first lane cycle of another slice");
+    foreach (tag[index]) tag[index] = random_tag();
+    prepare_sets();
+    set_shift($urandom_range(6, 1));
+    fill_delay_max = 8;
+    base = accepted_slices.size();
+    sense_hold = 1;
+    send(1, 0, tag[0]);
+    send(0, 1, random_tag());
+    send(1, 2, tag[1]);
+    send(1, 3, tag[0]);
+    send(0, 3, random_tag());
+    wait_accepted(base + 5, 4000, "queueing the boundary slices");
+    wait_fill_idle(8000);
+    core_cycles(40);
+    for (int index = 0; index < 5; index++) accepted_slices[base + index].seamless = 1;
+    accepted_slices[base + 1].pause_after[GEAR_PAUSE_BEAT[11]] = GEAR_PAUSE_CYCLES[11];
+    accepted_slices[base + 2].pause_after[GEAR_PAUSE_BEAT[14]] = GEAR_PAUSE_CYCLES[14];
+    sense_hold = 0;
+
+    // Drop llr_ready around the fourth boundary only, once the cases before it are driven
+    wait_llr_beats(accepted_slices[base + 3], 16, 12000);
+    llr_phase_drops = 1;
+    wait_idle(20000, "streaming the boundary slices");
+    llr_phase_drops = 0;
+    check_gear_case(accepted_slices[base], accepted_slices[base + 1], 0);
+    check_gear_case(accepted_slices[base + 1], accepted_slices[base + 2], 11);
+    check_gear_case(accepted_slices[base + 2], accepted_slices[base + 3], 14);
+    note("boundaries with flag and set changes match the model, unpaused and paused after beats 2,046 and 2,047");
+
+    // An idle engine after the last lane cycle, then a late request and a late fill
+    core_cycles(100);
+    if (llr_valid) fail("llr_valid high with the engine idle");
+    send(0, 1, random_tag());
+    decoder_manual = 1;
+    fill_request_tags.delete();
+    fill_request_planes.delete();
+    send(1, 0, tag[2]);
+    wait_fill_request(tag[2], 3'b111, 2000);
+    while (accepted_slices[base + 5].sent < BEATS) core_cycle();
+    core_cycles($urandom_range(6, 1));
+    push_transfer(transfer_of(tag[2], 0, 256, 0));
+    push_transfer(transfer_of(tag[2], 2, 256, 0));
+    push_transfer(transfer_of(tag[2], 1, 256, 0));
+    wait_idle(12000, "streaming after a late fill");
+    decoder_manual = 0;
+    note("slice after an idle gap and slice after a late fill match");
+    check_counters();
+  endtask
+
+  // The bench's gearbox against the model's table
+  function automatic void check_gearbox_table();
+    for (int row = 0; row < GEAR_CASES; row++) begin
+      Gearbox model = new();
+      longint accepted [int];
+      bit accepted_edge [longint];
+      int beat = 0;
+      int pause = 0;
+      bit valid = 1;
+      bit ready = 0;
+      int credits = STORE_PLACES;
+      for (longint step_edge = 1; beat < 2 * BEATS && step_edge < 16 * BEATS; step_edge++) begin
+        bit take = valid && ready;
+        bit moved = accepted_edge.exists(step_edge - LATENCY - 1);
+        bit credit_pass;
+        model.step();
+        if (take) begin
+          model.take(beat % BEATS);
+          accepted[beat] = step_edge;
+          accepted_edge[step_edge] = 1;
+        end
+        credit_pass = credits - int'(take) >= 1;
+        credits += int'(moved) - int'(take);
+        ready = model.ready() && credit_pass;
+        if (take) begin
+          pause = beat == GEAR_PAUSE_BEAT[row] ? GEAR_PAUSE_CYCLES[row] : 0;
+          beat++;
+        end
+        valid = pause == 0;
+        if (pause > 0) pause--;
+      end
+      if (model.overrun || beat < 2 * BEATS) begin
+        fail($sformatf("bench gearbox stalls or overruns in case %0d", row));
+        return;
+      end
+      for (int index = 0; index < 16; index++) begin
+        longint offset = accepted[GEAR_FIRST[row] + index] - accepted[GEAR_FIRST[row]];
+        if (offset != GEAR_ACCEPT[row][index] || offset + LATENCY != GEAR_DRIVEN[row][index])
+          fail($sformatf("bench gearbox disagrees with the model in case %0d, beat %0d: +%0d, model +%0d driven +%0d",
+                         row, GEAR_FIRST[row] + index, offset, GEAR_ACCEPT[row][index], GEAR_DRIVEN[row][index]));
+      end
+    end
+    note($sformatf("bench gearbox matches the model in %0d pause cases", GEAR_CASES));
+  endfunction
+
   // Cross-check of the bench's LLR function against the model's table
   task automatic check_quantizer_table();
     for (int index = 0; index < QUANT_CASES; index++) begin
@@ -2226,22 +2972,42 @@ module raker_ice_tb;
     note($sformatf("bench LLR function matches the model in %0d quantizer cells", QUANT_CASES * 8));
   endtask
 
+  // A run takes one test or several joined by +, each from where the last one left off
   task automatic run_test();
-    case (test_name)
-      "workload": test_workload();
-      "stalls": test_stalls();
-      "cache": test_cache();
-      "fills": test_fills();
-      "invalidate": test_invalidate();
-      "registers": test_registers();
-      "quantizer": test_quantizer();
-      "core_reset": test_core_reset();
-      "reg_reset": test_reg_reset();
-      "both_resets": test_both_resets();
-      "random": test_random();
-      "decoder_rules": test_decoder_rules();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    string names [$];
+    int start = 0;
+    for (int index = 0; index <= test_name.len(); index++)
+      if (index == test_name.len() || test_name[index] == "+") begin
+        names.push_back(test_name.substr(start, index - 1));
+        start = index + 1;
+      end
+    foreach (names[index]) begin
+      if (index > 0) begin
+        default_traffic();
+        note($sformatf("next test %s", names[index]));
+      end
+      case (names[index])
+        "workload": test_workload();
+        "stalls": test_stalls();
+        "cache": test_cache();
+        "fills": test_fills();
+        "invalidate": test_invalidate();
+        "registers": test_registers();
+        "quantizer": test_quantizer();
+        "core_reset": test_core_reset();
+        "reg_reset": test_reg_reset();
+        "both_resets": test_both_resets();
+        "random": test_random();
+        "decoder_rules": test_decoder_rules();
+        "pauses": test_pauses();
+        "slices": test_slices();
+        "llr_drops": test_llr_drops();
+        "gear_resets": test_gear_resets();
+        "offsets": test_offsets();
+        "last_cycle": test_last_cycle();
+        default: fail($sformatf("unknown test %s", names[index]));
+      endcase
+    end
   endtask
 
   // Main sequence
@@ -2260,8 +3026,8 @@ module raker_ice_tb;
     for (int level = 0; level < 8; level++) begin
       level_of_code[GRAY[level]] = level;
       sense_stall_phase[level] = 0;
-      llr_drop_phase[level] = 0;
     end
+    foreach (llr_drop_phase[phase]) llr_drop_phase[phase] = 0;
     for (int index = 0; index < QUANT_CASES; index++)
       for (int column = 0; column < 8; column++) quant_hits[index][column] = 0;
     for (int set = 0; set < 4; set++) begin
@@ -2272,6 +3038,7 @@ module raker_ice_tb;
     end
     note($sformatf("test %s, clk period %0.3f ns, reg_clk 4.000 ns, phase %0.3f ns", test_name, period_ns, reg_phase_ns));
     check_quantizer_table();
+    check_gearbox_table();
 
     fork
       run_core_clock();
