@@ -74,3 +74,44 @@ foreach path $worst {
   puts [format "report:   %8.1f ps  %s -> %s" [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
+
+# Time the sideways paths of the gearboxes
+# The bin selects and the egress pack cross the lane row, so their worst path
+# and the distance it spans are reported on their own.
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+foreach {label from_pattern to_pattern} {
+  "ingress select" {*u_scheduler*beat_bins* *u_ingress*rest*} {*u_lane*bin_1*}
+  "egress pack" {*u_lane*lane_llr*} {*u_egress*}
+} {
+  set starts [get_cells -quiet $from_pattern]
+  set ends [get_cells -quiet $to_pattern]
+  if {[llength $starts] == 0 || [llength $ends] == 0} {
+    error "report: no cells for the $label paths"
+  }
+  set paths [find_timing_paths -scenes slow -path_delay max -from $starts -to $ends \
+    -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    error "report: no timed $label path"
+  }
+  set worst_slack 1e9
+  set longest 0.0
+  set longest_path ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    set worst_slack [expr {min($worst_slack, $slack)}]
+    set start [sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]]
+    set end [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+    lassign [cell_centre $start] x0 y0
+    lassign [cell_centre $end] x1 y1
+    set sideways [expr {abs($x1 - $x0) / double($dbu)}]
+    if {$sideways > $longest} {
+      set longest $sideways
+      set longest_path [format "%.1f ps, %s -> %s" $slack [$start getName] [$end getName]]
+    }
+  }
+  puts [format "report: %s: worst slack %.1f ps over %d paths" $label $worst_slack [llength $paths]]
+  puts [format "report: %s: longest sideways run %.1f um (%s)" $label $longest $longest_path]
+}
