@@ -47,7 +47,7 @@ PLACE_INPUTS := $(SETTINGS) $(STAMPS)/kit $(BUILD)/floorplan.odb $(RESULTS)/2_fl
   flow/hooks/padding.tcl flow/hooks/post_detail_place.tcl flow/report_place.tcl $(SDC_FILE)
 SCAN_INPUTS := $(SETTINGS) $(STAMPS)/kit $(BUILD)/place.odb flow/stitch_stage.tcl flow/scan_stitch.tcl
 CTS_INPUTS := $(SETTINGS) flow/cts.mk $(STAMPS)/kit $(BUILD)/scan.odb $(RESULTS)/3_place.sdc \
-  flow/hooks/padding.tcl flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/hooks/clock_balance.tcl $(SDC_FILE)
+  flow/clock_tree.tcl flow/hooks/post_cts.tcl $(SDC_FILE)
 GRT_INPUTS := $(SETTINGS) flow/cts.mk flow/route.mk $(STAMPS)/kit $(BUILD)/cts.odb \
   flow/hooks/padding.tcl flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl
 ROUTE_INPUTS := $(GRT_INPUTS) $(BUILD)/grt.odb flow/hooks/pre_detail_route.tcl
@@ -108,7 +108,8 @@ scan: place
 cts: scan
 	$(call staged,cts,$(CTS_INPUTS),$(BUILD)/cts.odb,\
 	  cp $(BUILD)/scan.odb $(RESULTS)/3_place.odb && \
-	  $(ORFS_CTS) do-cts && cp $(RESULTS)/4_cts.odb $(BUILD)/cts.odb)
+	  $(ORFS_CTS) run RUN_SCRIPT=$(ROOT)/flow/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts 2>&1 | tee $(REPORTS)/cts.log && \
+	  cp $(RESULTS)/4_1_cts.odb $(RESULTS)/4_cts.odb && cp $(RESULTS)/4_cts.odb $(BUILD)/cts.odb)
 
 grt: cts
 	$(call staged,grt,$(GRT_INPUTS),$(BUILD)/grt.odb,\

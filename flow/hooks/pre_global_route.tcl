@@ -2,21 +2,8 @@
 
 source $::env(KIT_PADDING_TCL)
 
-# Route the trunks with the signal layers
-# Held to M6 and M7 here, the global router detoured the trunks and still
-# left segments on other layers (run 009). The detailed-route hook moves the
-# trunks' guides to M6 and M7 instead.
-set_routing_layers -clock M2-M7
-
-# Drop the clock tree's spacing rule
-# The trunks are held to M6 and M7, where one track in four is reserved.
-# With the tree's double-spacing rule on top, the global router met overflow
-# on those layers that its iterations could not remove.
-set relaxed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr relaxed
-  }
-}
-puts "grt: $relaxed clock nets routed at the default width and spacing"
+# Hold the clock trunks to M6 and M7
+# The global router gives this range to every clock net that drives no
+# register, latch or macro clock pin, which is every net of the tree above
+# the leaf buffers. Leaf nets keep the signal layers.
+set_routing_layers -clock M6-M7
