@@ -287,57 +287,60 @@ module raker_ice_tb;
   // Bench copy of the LLR computation
   int level_of_code [8];
 
-  function automatic int mean_of(bit [407:0] set, int level, int column);
-    return int'(set[6 * (8 * level + column) +: 6]);
-  endfunction
+  // Static methods, so that the simulator compiles them once rather than into every caller
+  class Llr;
+    static function int mean_of(bit [407:0] set, int level, int column);
+      return int'(set[6 * (8 * level + column) +: 6]);
+    endfunction
 
-  function automatic int scale_of(bit [407:0] set, int level);
-    return int'(set[384 + 3 * level +: 3]);
-  endfunction
+    static function int scale_of(bit [407:0] set, int level);
+      return int'(set[384 + 3 * level +: 3]);
+    endfunction
 
-  function automatic int page_llr(int metric [8], int page);
-    int best_one = 1 << 30;
-    int best_zero = 1 << 30;
-    for (int level = 0; level < 8; level++) begin
-      if (GRAY[level][page]) begin
-        if (metric[level] < best_one) best_one = metric[level];
-      end else begin
-        if (metric[level] < best_zero) best_zero = metric[level];
+    static function int page_llr(int metric [8], int page);
+      int best_one = 1 << 30;
+      int best_zero = 1 << 30;
+      for (int level = 0; level < 8; level++) begin
+        if (GRAY[level][page]) begin
+          if (metric[level] < best_one) best_one = metric[level];
+        end else begin
+          if (metric[level] < best_zero) best_zero = metric[level];
+        end
       end
-    end
-    return best_one - best_zero;
-  endfunction
+      return best_one - best_zero;
+    endfunction
 
-  function automatic void cell_metrics(bit [407:0] set, int x, int column, output int metric [8]);
-    for (int level = 0; level < 8; level++) begin
-      int distance = x - mean_of(set, level, column);
-      metric[level] = (scale_of(set, level) + 1) * distance * distance;
-    end
-  endfunction
+    static function void cell_metrics(bit [407:0] set, int x, int column, output int metric [8]);
+      for (int level = 0; level < 8; level++) begin
+        int distance = x - mean_of(set, level, column);
+        metric[level] = (scale_of(set, level) + 1) * distance * distance;
+      end
+    endfunction
 
-  function automatic int raw_llr(bit [407:0] set, int x, int column, int page);
-    int metric [8];
-    cell_metrics(set, x, column, metric);
-    return page_llr(metric, page);
-  endfunction
+    static function int raw_llr(bit [407:0] set, int x, int column, int page);
+      int metric [8];
+      cell_metrics(set, x, column, metric);
+      return page_llr(metric, page);
+    endfunction
 
-  function automatic bit [3:0] quantize(int raw, int shift);
-    int magnitude = raw < 0 ? -raw : raw;
-    int half = shift > 0 ? 1 << (shift - 1) : 0;
-    int level = (magnitude + half) >>> shift;
-    if (level > 7) level = 7;
-    if (raw < 0) level = -level;
-    return level[3:0];
-  endfunction
+    static function bit [3:0] quantize(int raw, int shift);
+      int magnitude = raw < 0 ? -raw : raw;
+      int half = shift > 0 ? 1 << (shift - 1) : 0;
+      int level = (magnitude + half) >>> shift;
+      if (level > 7) level = 7;
+      if (raw < 0) level = -level;
+      return level[3:0];
+    endfunction
 
-  function automatic bit [11:0] cell_field(bit [407:0] set, int x, int column, int shift);
-    int metric [8];
-    bit [11:0] field;
-    cell_metrics(set, x, column, metric);
-    for (int page = 0; page < 3; page++)
-      field[4 * page +: 4] = quantize(page_llr(metric, page), shift);
-    return field;
-  endfunction
+    static function bit [11:0] cell_field(bit [407:0] set, int x, int column, int shift);
+      int metric [8];
+      bit [11:0] field;
+      cell_metrics(set, x, column, metric);
+      for (int page = 0; page < 3; page++)
+        field[4 * page +: 4] = quantize(page_llr(metric, page), shift);
+      return field;
+    endfunction
+  endclass
 
   function automatic bit [407:0] quant_set(int index);
     bit [407:0] value = 0;
@@ -403,6 +406,11 @@ module raker_ice_tb;
       first_llr_edge = 0;
       seamless = 0;
       distinct = 0;
+    endfunction
+
+    function string describe();
+      if (!flag) return $sformatf("slice %0d (flag 0, set %0d, shift %0d)", id, set, shift);
+      return $sformatf("slice %0d (flag 1, set %0d, tag 0x%07h, shift %0d)", id, set, tag, shift);
     endfunction
   endclass
 
@@ -532,7 +540,7 @@ module raker_ice_tb;
     for (int lane = 0; lane < 8; lane++) begin
       int position = 8 * (index % 8) + lane;
       int column = slice.flag ? level_of_code[{upper[position], middle[position], lower[position]}] : 0;
-      beat[12 * lane +: 12] = cell_field(set, int'(bin_word[6 * lane +: 6]), column, slice.shift);
+      beat[12 * lane +: 12] = Llr::cell_field(set, int'(bin_word[6 * lane +: 6]), column, slice.shift);
     end
     return beat;
   endfunction
@@ -778,11 +786,6 @@ module raker_ice_tb;
     end
   endfunction
 
-  function automatic string describe(Slice slice);
-    if (!slice.flag) return $sformatf("slice %0d (flag 0, set %0d, shift %0d)", slice.id, slice.set, slice.shift);
-    return $sformatf("slice %0d (flag 1, set %0d, tag 0x%07h, shift %0d)", slice.id, slice.set, slice.tag, slice.shift);
-  endfunction
-
   function automatic void check_llr_beat();
     Slice slice = inflight_slice[0];
     int index = inflight_index[0];
@@ -792,7 +795,7 @@ module raker_ice_tb;
     bit [95:0] first_expected = 0;
     bit have_expected = 0;
     if (llr_last !== (index == BEATS - 1))
-      fail($sformatf("%s beat %0d: llr_last is %0b", describe(slice), index, llr_last));
+      fail($sformatf("%s beat %0d: llr_last is %0b", slice.describe(), index, llr_last));
     for (int p = 0; p < slice.param_options.size(); p++) begin
       for (int d = 0; d < width; d++) begin
         if (slice.alive[p * width + d]) begin
@@ -814,7 +817,7 @@ module raker_ice_tb;
         if (first_expected[12 * lane +: 12] != llr_data[12 * lane +: 12])
           cells = {cells, $sformatf(" cell %0d bin %0d expected %03h seen %03h;", 8 * index + lane,
                                     bin_word[6 * lane +: 6], first_expected[12 * lane +: 12], llr_data[12 * lane +: 12])};
-      fail($sformatf("%s beat %0d: expected %024h, seen %024h:%s", describe(slice), index,
+      fail($sformatf("%s beat %0d: expected %024h, seen %024h:%s", slice.describe(), index,
                      first_expected, llr_data, cells));
     end
     if (slice.distinct && slice.flag)
@@ -833,9 +836,9 @@ module raker_ice_tb;
           if (slice.alive[p * width + d])
             used = {used, $sformatf(" params v%0d", slice.param_options[p]),
                     slice.flag ? $sformatf(" data v%0d", slice.data_options[d]) : ""};
-      note($sformatf("%s complete, 2048 beats match,%s", describe(slice), used));
+      note($sformatf("%s complete, 2048 beats match,%s", slice.describe(), used));
       if (slices.size() == 0 || slices[0] != slice)
-        fail($sformatf("%s completed out of order", describe(slice)));
+        fail($sformatf("%s completed out of order", slice.describe()));
       else
         void'(slices.pop_front());
     end
@@ -898,7 +901,7 @@ module raker_ice_tb;
     if (llr_head_clean) begin
       if (latency != LATENCY)
         fail($sformatf("%s beat %0d: accepted at edge %0d, first driven after edge %0d, latency %0d",
-                       describe(inflight_slice[0]), inflight_index[0], inflight_edge[0], llr_head_edge - 1, latency));
+                       inflight_slice[0].describe(), inflight_index[0], inflight_edge[0], llr_head_edge - 1, latency));
       if (latency > latency_max) latency_max = latency;
       latency_count++;
     end
@@ -920,7 +923,7 @@ module raker_ice_tb;
                      credit_ok ? "gearbox test" : "credit test", gear.state(), credit, inflight_slice.size()));
     if (!sense_ready && predict_must)
       fail($sformatf("sense_ready low with the gearbox and credit tests passed, next beat %0d of %s (gearbox state %0d, %0d credits)",
-                     sense_todo[0].sent, describe(sense_todo[0]), gear.state(), credit));
+                     sense_todo[0].sent, sense_todo[0].describe(), gear.state(), credit));
   endfunction
 
   // The oldest outstanding beat is driven from edge accept + 8, or as soon as the one before it transfers
@@ -930,10 +933,10 @@ module raker_ice_tb;
     due = inflight_edge[0] + LATENCY;
     if (llr_valid && core_edge - 1 < due)
       fail($sformatf("%s beat %0d accepted at edge %0d driven after edge %0d, before edge %0d",
-                     describe(inflight_slice[0]), inflight_index[0], inflight_edge[0], core_edge - 1, due));
+                     inflight_slice[0].describe(), inflight_index[0], inflight_edge[0], core_edge - 1, due));
     if (!llr_valid && core_edge - 1 >= due)
       fail($sformatf("%s beat %0d accepted at edge %0d not driven after edge %0d",
-                     describe(inflight_slice[0]), inflight_index[0], inflight_edge[0], core_edge - 1));
+                     inflight_slice[0].describe(), inflight_index[0], inflight_edge[0], core_edge - 1));
   endfunction
 
   function automatic void advance_flow();
@@ -1374,9 +1377,9 @@ module raker_ice_tb;
   endtask
 
   // Register port
-  task automatic reg_access(input bit write, input bit [7:0] address, input bit [31:0] data,
-                            output bit [31:0] read_data, output bit completed,
-                            input bit drop_on_reset = 0);
+  task automatic port_access(input bit write, input bit [7:0] address, input bit [31:0] data,
+                             output bit [31:0] read_data, output bit completed,
+                             input bit drop_on_reset);
     int waited = 0;
     int start_resets;
     completed = 0;
@@ -1419,6 +1422,34 @@ module raker_ice_tb;
     reg_busy = 0;
   endtask
 
+  // Register agent for the test sequence. Each access is handed to the agent
+  // process, so that the simulator does not copy the handshake above into
+  // every caller.
+  bit agent_request = 0;
+  bit agent_write;
+  bit [7:0] agent_address;
+  bit [31:0] agent_data;
+  bit [31:0] agent_read_data;
+  bit agent_completed;
+
+  task automatic run_register_agent();
+    forever begin
+      wait (agent_request);
+      port_access(agent_write, agent_address, agent_data, agent_read_data, agent_completed, 0);
+      agent_request = 0;
+    end
+  endtask
+
+  task automatic reg_access(input bit write, input bit [7:0] address, input bit [31:0] data,
+                            output bit [31:0] read_data);
+    agent_write = write;
+    agent_address = address;
+    agent_data = data;
+    agent_request = 1;
+    wait (!agent_request);
+    read_data = agent_read_data;
+  endtask
+
   // One access at a time may run behind the test, to be cut by a reset
   bit background_done = 1;
   bit background_completed = 0;
@@ -1431,7 +1462,7 @@ module raker_ice_tb;
       begin
         bit [31:0] read_data;
         bit completed;
-        reg_access(write, address, data, read_data, completed, drop_on_reset);
+        port_access(write, address, data, read_data, completed, drop_on_reset);
         background_data = read_data;
         background_completed = completed;
         background_done = 1;
@@ -1449,13 +1480,11 @@ module raker_ice_tb;
 
   task automatic reg_write(bit [7:0] address, bit [31:0] data);
     bit [31:0] unused;
-    bit completed;
-    reg_access(1, address, data, unused, completed);
+    reg_access(1, address, data, unused);
   endtask
 
   task automatic reg_read(bit [7:0] address, output bit [31:0] data);
-    bit completed;
-    reg_access(0, address, 0, data, completed);
+    reg_access(0, address, 0, data);
   endtask
 
   task automatic expect_reg(bit [7:0] address, bit [31:0] expected, bit [31:0] mask = 32'hFFFFFFFF);
@@ -1593,7 +1622,7 @@ module raker_ice_tb;
     int waited = 0;
     while (slice.received < count) begin
       core_cycle();
-      if (++waited > limit) fail($sformatf("hang waiting for LLR beats of %s", describe(slice)));
+      if (++waited > limit) fail($sformatf("hang waiting for LLR beats of %s", slice.describe()));
     end
   endtask
 
@@ -2541,7 +2570,7 @@ module raker_ice_tb;
     Slice origin_slice = first < BEATS ? first_slice : second_slice;
     longint origin;
     if (!origin_slice.accept_at.exists(first % BEATS)) begin
-      fail($sformatf("gearbox case %0d: beat %0d of %s was never accepted", row, first % BEATS, describe(origin_slice)));
+      fail($sformatf("gearbox case %0d: beat %0d of %s was never accepted", row, first % BEATS, origin_slice.describe()));
       return;
     end
     origin = origin_slice.accept_at[first % BEATS];
@@ -2551,14 +2580,14 @@ module raker_ice_tb;
       longint accepted;
       longint driven;
       if (!slice.accept_at.exists(beat % BEATS) || !slice.driven_at.exists(beat % BEATS)) begin
-        fail($sformatf("gearbox case %0d: beat %0d of %s has no accept or drive edge", row, beat % BEATS, describe(slice)));
+        fail($sformatf("gearbox case %0d: beat %0d of %s has no accept or drive edge", row, beat % BEATS, slice.describe()));
         return;
       end
       accepted = slice.accept_at[beat % BEATS] - origin;
       driven = slice.driven_at[beat % BEATS] - origin;
       if (accepted != GEAR_ACCEPT[row][index] || driven != GEAR_DRIVEN[row][index])
         fail($sformatf("gearbox case %0d (pause of %0d after beat %0d): beat %0d of %s accepted at +%0d and driven after +%0d, the model gives +%0d and +%0d",
-                       row, GEAR_PAUSE_CYCLES[row], GEAR_PAUSE_BEAT[row], beat % BEATS, describe(slice),
+                       row, GEAR_PAUSE_CYCLES[row], GEAR_PAUSE_BEAT[row], beat % BEATS, slice.describe(),
                        accepted, driven, GEAR_ACCEPT[row][index], GEAR_DRIVEN[row][index]));
     end
   endtask
@@ -2648,7 +2677,7 @@ module raker_ice_tb;
       longint gap = later.accept_at[0] - earlier.accept_at[BEATS - 1];
       if (later.first_llr_edge - earlier.first_llr_edge != SLICE_CYCLES || gap != 2)
         fail($sformatf("%s started %0d cycles after the slice before, its beat 0 %0d edges after beat 2,047",
-                       describe(later), later.first_llr_edge - earlier.first_llr_edge, gap));
+                       later.describe(), later.first_llr_edge - earlier.first_llr_edge, gap));
     end
     note($sformatf("seven boundaries with no idle lane cycle, each slice %0d cycles", SLICE_CYCLES));
     for (int index = 0; index < 4; index++) check_fill_requests(tag[index], 1);
@@ -2796,7 +2825,7 @@ module raker_ice_tb;
         bit same = 0;
         int column = 0;
         while (column < 8) begin
-          bit [11:0] field = cell_field(value, x, column, current_shift);
+          bit [11:0] field = Llr::cell_field(value, x, column, current_shift);
           foreach (fields[other]) if (fields[other] == field) same = 1;
           fields.push_back(field);
           column++;
@@ -2962,8 +2991,8 @@ module raker_ice_tb;
     for (int index = 0; index < QUANT_CASES; index++) begin
       bit [407:0] set = quant_set(index);
       for (int column = 0; column < 8; column++) begin
-        int raw = raw_llr(set, QUANT_BIN[index][column], column, QUANT_PAGE[index][column]);
-        bit [11:0] field = cell_field(set, QUANT_BIN[index][column], column, QUANT_SHIFT[index]);
+        int raw = Llr::raw_llr(set, QUANT_BIN[index][column], column, QUANT_PAGE[index][column]);
+        bit [11:0] field = Llr::cell_field(set, QUANT_BIN[index][column], column, QUANT_SHIFT[index]);
         if (raw != QUANT_RAW[index][column] || field != QUANT_FIELD[index][column])
           fail($sformatf("bench LLR function disagrees with the model: case %0d column %0d raw %0d field %03h, model %0d %03h",
                          index, column, raw, field, QUANT_RAW[index][column], QUANT_FIELD[index][column]));
@@ -2986,25 +3015,26 @@ module raker_ice_tb;
         default_traffic();
         note($sformatf("next test %s", names[index]));
       end
+      // Run each test in a process of its own, which the simulator compiles as a separate function
       case (names[index])
-        "workload": test_workload();
-        "stalls": test_stalls();
-        "cache": test_cache();
-        "fills": test_fills();
-        "invalidate": test_invalidate();
-        "registers": test_registers();
-        "quantizer": test_quantizer();
-        "core_reset": test_core_reset();
-        "reg_reset": test_reg_reset();
-        "both_resets": test_both_resets();
-        "random": test_random();
-        "decoder_rules": test_decoder_rules();
-        "pauses": test_pauses();
-        "slices": test_slices();
-        "llr_drops": test_llr_drops();
-        "gear_resets": test_gear_resets();
-        "offsets": test_offsets();
-        "last_cycle": test_last_cycle();
+        "workload": fork test_workload(); join
+        "stalls": fork test_stalls(); join
+        "cache": fork test_cache(); join
+        "fills": fork test_fills(); join
+        "invalidate": fork test_invalidate(); join
+        "registers": fork test_registers(); join
+        "quantizer": fork test_quantizer(); join
+        "core_reset": fork test_core_reset(); join
+        "reg_reset": fork test_reg_reset(); join
+        "both_resets": fork test_both_resets(); join
+        "random": fork test_random(); join
+        "decoder_rules": fork test_decoder_rules(); join
+        "pauses": fork test_pauses(); join
+        "slices": fork test_slices(); join
+        "llr_drops": fork test_llr_drops(); join
+        "gear_resets": fork test_gear_resets(); join
+        "offsets": fork test_offsets(); join
+        "last_cycle": fork test_last_cycle(); join
         default: fail($sformatf("unknown test %s", names[index]));
       endcase
     end
@@ -3048,6 +3078,7 @@ module raker_ice_tb;
       drive_llr_ready();
       drive_fill_request_ready();
       drive_fill();
+      run_register_agent();
       begin
         #(400_000.0);
         fail("watchdog: the run took longer than 400 us");
