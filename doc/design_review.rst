@@ -217,3 +217,107 @@ checks the block's outcome.
        low
      - ``test=decoder_rules`` (257-beat transfer cut after beat 0, planes sent
        again from their first beat); ``raker_cache_msgs`` (holds the rule)
+
+Six-lane review
+---------------
+
+The change from eight lanes to six was reviewed in two steps. Cases S6-1 to
+S6-3 were found in the plan before the specification changed, and S6-4 to
+S6-8 in the changed specification by a reviewer with no part in it, who
+worked the gearbox rules edge by edge and in a cycle model of them. The
+pipeline model found M3. Each fix is now in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S6-1
+     - A beat's last cells share a lane cycle with the next beat, so with
+       ``sense_valid`` low they wait for it and the latency has no bound
+       (a pause of g cycles gives 9 + g)
+     - High
+     - A beat is accepted at the edge before the lane cycle that first needs
+       it, the old part of a lane cycle issues at once on its own lane
+       valids, and the egress packs straight into the port register. The
+       latency is 8 for any ``sense_valid`` pattern (Pipeline)
+     - ``test=decoder_rules+pauses`` (pauses of one and two cycles after
+       beats of each phase, worst latency 8 over 26,624 beats);
+       ``raker_sched_pipe`` (latency exactly 8)
+   * - S6-2
+     - Lane i takes bin (6t + i) mod 8, so a bin and an LLR position serve
+       several lanes, and a position register at one end of the row is fed
+       from a lane at the other end
+     - Medium
+     - Lanes keep one bin parity (a 4:1 select in, a 3:1 select out), the
+       pin groups are spread over eighths of the lane row, and each sideways
+       run has a whole cycle (Lane cycles, Floorplan)
+     - Placed timing of the ingress select and egress pack paths
+       (``flow/report_place.tcl``, run 014)
+   * - S6-3
+     - 70,259 cells less two lanes of 6,000 leaves out the wider plane
+       windows and the gearboxes, so an outline from 58,000 cells would be
+       small
+     - Medium
+     - Each window keeps only its lane's parity, and the size and outline
+       come from a six-lane synthesis
+     - Six-lane synthesis against the estimate (run 014)
+   * - S6-4
+     - The text gave twelve lane cycles for the gearbox period, which is
+       four (24 cells, three beats)
+     - Low
+     - Corrected (Lane cycles)
+     - Reading
+   * - S6-5
+     - The text put the idle edge of a slice boundary at the four-cell lane
+       cycle and said the accept pattern runs on unbroken. The slice ends
+       with accept, accept, idle, and beat 0 of the next slice is accepted
+       with the four-cell lane cycle
+     - Low
+     - Corrected in the specification and the interface
+     - ``test=cache+slices`` (beat 0 two edges after beat 2,047, 2,731
+       cycles a slice); the bench's gearbox model checks ``sense_ready`` at
+       every edge
+   * - S6-6
+     - The pipeline table put the remainder register at edge 0. Loaded at
+       the accept edge it holds the next beat's bins when lanes 0 and 1 need
+       bins 6 and 7 of the beat before
+     - Low
+     - The remainder register loads with the lane beat registers at the new
+       part of phases 0 and 1 (Pipeline)
+     - Every run compares each LLR with the scoreboard;
+       ``test=fills+offsets`` checks all 16,384 cells of a slice
+   * - S6-7
+     - The load enable of the sense port register was not stated. Loading on
+       an accepted beat puts ``sense_valid`` on the enables of 48 bin flops
+       across the lane row
+     - Low
+     - The bins load at every edge at which the registered ``sense_ready``
+       is high, which the gearbox test makes safe, and only the valid bit
+       depends on ``sense_valid`` (Ingress gearbox)
+     - ``test=decoder_rules+pauses`` (beats withdrawn while waiting, random
+       pauses)
+   * - S6-8
+     - "Swap" and "take their shadows" disagreed. A swap leaves an old set in
+       the shadow that reads as full
+     - Low
+     - The active copies load their shadows, which are then free (Parameter
+       sets)
+     - ``test=cache+slices`` (back-to-back slices with different sets)
+   * - M3
+     - The reference drop comes one edge after a slice's last beat, so a
+       request hitting the entry in that edge makes the count the queue
+       depth plus one
+     - Low
+     - The count's range, up to 9 in 4 bits, is stated (Cache state)
+     - ``raker_sched_pipe`` (range assertion on the count)
+
+Two risks were raised without a failing case. The plane bit select at the
+stage after the beat register grew from 16:1 to 64:1 ahead of the mean
+selects, and each of the 192 plane-word bits now runs the whole row to three
+lanes. Placed timing at the slow corner and the global route of run 014 cover
+them.

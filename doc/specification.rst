@@ -505,34 +505,32 @@ its length is odd.
 Clock tree
 ----------
 
-The tree builder makes the ``clk`` and ``reg_clk`` trees from the placed
-registers, with the clock gates as sinks of their own subtrees. Three steps
-of the flow then shape it:
+The trees are built by a script of the flow from the placed registers, not by
+the stock tree builder, so that their shape follows the floorplan and every
+branch has the same depth.
 
-* The twelve SRAM clock pins are taken off ``clk`` before the tree is built,
-  because the builder would give the macros a tree of their own, clocked
-  well ahead of the registers. After the tree, each macro gets a clock buffer
-  beside the nearest leaf buffer of the free-running register tree, driven
-  from the same net.
-* A leaf net that spans a wide stretch clocks its far sinks late. Sinks more
-  than 30 ps after the median leaf move to new buffers beside them, in groups
-  no wider than 25 um.
-* Branches whose sinks all arrive more than 55 ps before the latest sink are
-  delayed by one buffer a round, at the highest tree cell where the whole
-  branch can take it.
+* A root buffer sits at each clock pin. ``clk`` then drives an H-tree of
+  ``BUFx16f`` buffers over the core, split until each region is at most
+  24 x 24 um, whose leaves are ``BUFx24`` taps. Each node is placed at the
+  centre of its box, moved clear of the macros, and legalized. Branches over
+  empty regions are removed.
+* Every clock gate sits exactly one level below a tap. A gate whose sinks
+  spread wide is copied, with the same enable and test enable, so that each
+  copy drives a compact group of leaves. Free-running sinks get group
+  buffers at the same level.
+* Leaf buffers drive at most 14 sinks within 14 um, which keeps the clock-pin
+  slew under 60 ps at the typical corner. Each SRAM clock pin is a sink from
+  the start, on a leaf buffer of its own.
+* Branches are balanced by the size of their taps, gates, group buffers and
+  leaves, never by delay chains.
+* ``reg_clk`` gets as many stages as ``clk``, placed along the ``clk``
+  trunk's path, so that in ``shift`` mode, where one tester clock drives both
+  pins, the two trees have the same insertion delay.
 
-Nets above the last buffer level, from the clock pin to each leaf buffer and
-clock gate, are routed on M6 and M7. The global router routes them with the
-signal layers, and their guides are then moved onto M6 and M7 along the same
-path, with a stack of every layer in the gcells of their pins, because held
-to M6 and M7 the global router detoured them and still left parts on other
-layers. Their double-spacing rule is dropped to leave room on those layers,
-a quarter of whose tracks are reserved. The skew target of 80 ps covers every
-register and SRAM clock pin of each clock, at the slow and fast corners.
-
-The balancing above works on placement estimates. Routed and extracted, the
-arrivals spread over about 150 ps, so the balancing must be repeated on the
-routed database before the target can be met.
+Nets above the leaf buffers are routed on M6 and M7, a quarter of whose
+tracks are reserved. The skew target of 80 ps covers every register and SRAM
+clock pin of each clock, at the slow and fast corners, and the port registers
+must stay within sign-off's spread of the mean arrival.
 
 Floorplan
 ---------
@@ -582,6 +580,15 @@ derate, so its 218 ps clock to output becomes 240 ps. Ports leave 489 ps
 (request, sense) and 534 ps (fill, egress) inside the block. SLVT is held to
 25% of instances, so synthesis maps with RVT and LVT, and SLVT comes only from
 repair. Figures that rest on the SRAM's typical-only view are estimates.
+
+The installed fast RVT library of the simple cells is a later release than
+the slow one. On XOR2, XNOR2 and HAxp5 it adds an unconditional non-unate arc
+beside the conditional arcs that both libraries share, and OpenSTA, which
+keys its corners on the slow library, drops that arc with STA-1111. Each
+dropped arc has the same tables as one of the conditional arcs of the fast
+library (XOR2xp5 A to Y: 8.32 ps rise and 6.41 ps fall at the first index in
+both), and the conditional arcs are kept, so fast-corner hold through these
+cells is timed with the fast library's own delays.
 
 The cache read path runs from the macro through its 4:1 mux and up to about
 270 um of buffered wire to a lane's plane buffer, about 770 ps. It sets the
