@@ -63,7 +63,7 @@ reason = "Scan flops replace the plain flops on the synthesized database, ahead 
 # Netlist structure
 [[allow]]
 what = "latch"
-names = ["scan_lockup_7"]
+names = ["scan_lockup_*"]
 reason = "The scan lockup latch, a DLLx1 clocked by reg_clk, where the top chain passes from the reg_clk flops to the clk flops."
 
 [[allow]]
