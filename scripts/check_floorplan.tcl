@@ -56,9 +56,27 @@ if {![regexp {Chip area for module '\\?raker_ice':\s*([0-9.]+)} $stat -> synth_a
   puts "check_floorplan: FAIL  input: no chip area in $stat_file"
   exit 1
 }
-set start_pct [expr {100.0 * $synth_area / ($core_width * $core_height)}]
+
+# Count each macro at its drawn size, as the outline does
+# Synthesis counts a macro at its Liberty area, which is smaller than the
+# block it takes in the core.
+set drawn_macros 0.0
+set macro_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK"} {
+    set drawn_macros [expr {$drawn_macros + [um [$master getWidth]] * [um [$master getHeight]]}]
+    incr macro_count
+  }
+}
+if {$macro_count == 0 || ![regexp -line "^\\s*$macro_count\\s+(\\S+)\\s+fakeram\\w*\\s*$" $stat -> liberty_macros]} {
+  puts "check_floorplan: FAIL  input: no macro line for $macro_count macros in $stat_file"
+  exit 1
+}
+set start_area [expr {$synth_area - $liberty_macros + $drawn_macros}]
+set start_pct [expr {100.0 * $start_area / ($core_width * $core_height)}]
 verdict start_utilization [expr {abs($start_pct - 52.0) <= 1.0}] \
-  [format "synthesized cells and macros %.0f um2 over the core, %.1f%% (target 52%% within 1)" $synth_area $start_pct]
+  [format "synthesized cells and drawn macros %.0f um2 over the core, %.1f%% (target 52%% within 1)" $start_area $start_pct]
 
 # Placed utilization, macros and cells
 set macros {}
