@@ -59,7 +59,7 @@ ci:
 
 # Full sign-off from a clean checkout
 signoff:
-	bash scripts/signoff.sh
+	bash scripts/signoff.sh $(SIGNOFF_ARGS)
 
 # Hand-off views of the routed database
 views:

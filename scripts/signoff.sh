@@ -4,10 +4,16 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # With --reuse, judge the databases already built instead of rebuilding
+# With --record, write the run's main figures to runs/signoff.csv
 reuse=0
-if [ "${1:-}" = "--reuse" ]; then
-    reuse=1
-fi
+record=()
+for argument in "$@"; do
+    case "$argument" in
+        --reuse) reuse=1 ;;
+        --record) record=(--record) ;;
+        *) echo "signoff: unknown option $argument"; exit 2 ;;
+    esac
+done
 
 out=build/signoff
 final=build/flow/final.odb
@@ -26,7 +32,7 @@ mkdir -p "$out"
 
 # Run the sign-off command
 echo "signoff: running every check of the sign-off command"
-signoff run signoff/raker_ice.toml --out "$out/raker_ice" 2>&1 | tee "$out/raker_ice.log"
+signoff run signoff/raker_ice.toml "${record[@]}" --out "$out/raker_ice" 2>&1 | tee "$out/raker_ice.log"
 verdict=$(tail -n 1 "$out/raker_ice.log")
 
 # Run the project's own checks
