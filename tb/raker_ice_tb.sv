@@ -1,6 +1,6 @@
 // Raker-ICE top-level testbench
 
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 
 module raker_ice_tb;
 
@@ -245,9 +245,11 @@ module raker_ice_tb;
   string test_name = "workload";
   int seed = 1;
   real period_ns = 0.937;
+  int period_ps = 937;
   real clk_high_ns = 0.468;
   real clk_low_ns = 0.469;
   real core_skew_ns = 0.2;
+  real test_skew_ns = 0.4;
   real reg_skew_ns = 1.0;
   real reg_phase_ns = 0.0;
   real clk_rise_time = 0.0;
@@ -276,6 +278,46 @@ module raker_ice_tb;
     value = (value ^ (value >> 27)) * 64'h94D049BB133111EB;
     return value ^ (value >> 31);
   endfunction
+
+  // Random streams
+  // Each process draws from a stream of its own. The simulator shares one
+  // generator for $urandom, so processes resumed in the same time step would
+  // otherwise take each other's draws in an order that the build may change.
+  class Stream;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed;
+    endfunction
+
+    function bit [31:0] word();
+      longint unsigned value;
+      state += 64'h9E3779B97F4A7C15;
+      value = (state ^ (state >> 30)) * 64'hBF58476D1CE4E5B9;
+      value = (value ^ (value >> 27)) * 64'h94D049BB133111EB;
+      value = value ^ (value >> 31);
+      return value[63:32];
+    endfunction
+
+    // Same argument order as $urandom_range
+    function int range(int high, int low);
+      return low + int'(word() % 32'(high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return percent > 0 && range(99, 0) < percent;
+    endfunction
+  endclass
+
+  Stream test_stream;
+  Stream request_stream;
+  Stream sense_stream;
+  Stream llr_stream;
+  Stream fill_stream;
+  Stream fill_request_stream;
+  Stream answer_stream;
+  Stream register_stream;
+  Stream background_stream;
 
   function automatic bit [63:0] plane_word(bit [27:0] tag, int version, int plane, int word);
     bit [13:0] version_bits = version[13:0];
@@ -557,6 +599,7 @@ module raker_ice_tb;
   int llr_long_permille = 0;
   bit llr_phase_drops = 0;
   bit llr_plan = 0;
+  int llr_plan_index = 0;
   int sense_withdraw_percent = 0;
   bit sense_hold = 0;
 
@@ -695,7 +738,8 @@ module raker_ice_tb;
   bit previous_reg_req = 0;
   bit [31:0] previous_reg_rdata = 0;
   bit reg_acked = 0;
-  int reg_busy = 0;
+  int reg_tickets = 0;
+  int reg_turn = 0;
 
   // Outputs change only just after an edge of their own clock
   always @(req_ready or sense_ready or llr_valid or llr_last or llr_data or fill_ready
@@ -863,7 +907,7 @@ module raker_ice_tb;
           transfer.beats = 256;
           transfer.change_at = -1;
           transfer.garbage = 0;
-          transfer.due = core_edge + longint'($urandom_range(fill_delay_max, 0));
+          transfer.due = core_edge + longint'(answer_stream.range(fill_delay_max, 0));
           fill_pending.push_back(transfer);
         end
       end
@@ -1156,9 +1200,16 @@ module raker_ice_tb;
     end
   endtask
 
-  task automatic core_cycle();
+  // Drivers move the inputs a fifth of a period after the edge, and the test
+  // sequence acts after them, so its changes reach the drivers one edge later
+  task automatic drive_cycle();
     @(posedge clk);
     #(core_skew_ns);
+  endtask
+
+  task automatic core_cycle();
+    @(posedge clk);
+    #(test_skew_ns);
   endtask
 
   task automatic reg_cycle();
@@ -1170,18 +1221,14 @@ module raker_ice_tb;
     repeat (count) core_cycle();
   endtask
 
-  function automatic bit chance(int percent);
-    return percent > 0 && $urandom_range(99, 0) < percent;
-  endfunction
-
   // Bins at which the eight neighbor columns of a set give eight different fields
   int distinct_bins [4][$];
 
   function automatic bit [47:0] sense_bin_word(Slice slice, int index);
-    bit [47:0] bin_word = 48'({$urandom, $urandom});
+    bit [47:0] bin_word = 48'({sense_stream.word(), sense_stream.word()});
     if (slice.distinct)
       for (int position = 0; position < 8; position++)
-        bin_word[6 * position +: 6] = 6'(distinct_bins[slice.set][$urandom_range(distinct_bins[slice.set].size() - 1, 0)]);
+        bin_word[6 * position +: 6] = 6'(distinct_bins[slice.set][sense_stream.range(distinct_bins[slice.set].size() - 1, 0)]);
     if (slice.quant_case >= 0 && slice.flag) begin
       int version = slice.data_options[0];
       bit [63:0] lower = plane_word(slice.tag, version, 0, index / 8);
@@ -1190,7 +1237,7 @@ module raker_ice_tb;
       for (int lane = 0; lane < 8; lane++) begin
         int position = 8 * (index % 8) + lane;
         int column = level_of_code[{upper[position], middle[position], lower[position]}];
-        if ($urandom_range(3, 0) != 0)
+        if (sense_stream.range(3, 0) != 0)
           bin_word[6 * lane +: 6] = 6'(QUANT_BIN[slice.quant_case][column]);
       end
     end
@@ -1200,14 +1247,14 @@ module raker_ice_tb;
   // Sequencer: requests
   task automatic drive_requests();
     forever begin
-      core_cycle();
+      drive_cycle();
       if (!core_open_next) begin
         req_valid = 0;
         continue;
       end
       if (req_valid && !req_fire) continue;
       req_valid = 0;
-      if (request_words.size() > 0 && !chance(request_gap_percent)) begin
+      if (request_words.size() > 0 && !request_stream.chance(request_gap_percent)) begin
         req_data = request_words.pop_front();
         presented_case = request_cases.pop_front();
         offer_high_run = core_high_run;
@@ -1222,7 +1269,7 @@ module raker_ice_tb;
     Slice offered_slice = null;
     int offered_index = 0;
     forever begin
-      core_cycle();
+      drive_cycle();
       if (!core_open_next) begin
         sense_valid = 0;
         pause = 0;
@@ -1230,9 +1277,9 @@ module raker_ice_tb;
       end
       if (sense_valid && !sense_fire) begin
         // Withdraw a beat that waits, which the interface allows
-        if (chance(sense_withdraw_percent)) begin
+        if (sense_stream.chance(sense_withdraw_percent)) begin
           sense_valid = 0;
-          sense_data = 48'({$urandom, $urandom});
+          sense_data = 48'({sense_stream.word(), sense_stream.word()});
         end
         continue;
       end
@@ -1247,7 +1294,7 @@ module raker_ice_tb;
         pause--;
         continue;
       end
-      if (sense_todo.size() > 0 && !sense_hold && !chance(sense_gap_percent)) begin
+      if (sense_todo.size() > 0 && !sense_hold && !sense_stream.chance(sense_gap_percent)) begin
         offered_slice = sense_todo[0];
         offered_index = sense_todo[0].sent;
         sense_data = sense_bin_word(sense_todo[0], sense_todo[0].sent);
@@ -1263,11 +1310,10 @@ module raker_ice_tb;
     int last_drop_index = -1;
     int phase_slice = -1;
     int phase_next = 0;
-    int plan_index = 0;
     int plan_rest = 0;
     int plan_lengths [5] = '{1, 2, 3, 5, 12};
     forever begin
-      core_cycle();
+      drive_cycle();
       llr_ready = 1;
       if (hold > 0) begin
         hold--;
@@ -1276,25 +1322,25 @@ module raker_ice_tb;
       end
 
       // Drop for each length when the egress pack is at each phase (-1 none, 4 the last lane cycle)
-      if (llr_plan && plan_index < 30) begin
-        int target = plan_index % 6 - 1;
+      if (llr_plan && llr_plan_index < 30) begin
+        int target = llr_plan_index % 6 - 1;
         if (plan_rest > 0)
           plan_rest--;
         else if (gear.egress() == target) begin
-          hold = plan_lengths[plan_index / 6] - 1;
+          hold = plan_lengths[llr_plan_index / 6] - 1;
           llr_ready = 0;
-          plan_index++;
-          plan_rest = 30 + $urandom_range(20, 0);
+          llr_plan_index++;
+          plan_rest = 30 + llr_stream.range(20, 0);
           continue;
         end
       end
-      if (llr_long_permille > 0 && $urandom_range(999, 0) < llr_long_permille) begin
-        hold = $urandom_range(19, 4);
+      if (llr_long_permille > 0 && llr_stream.range(999, 0) < llr_long_permille) begin
+        hold = llr_stream.range(19, 4);
         llr_ready = 0;
         continue;
       end
-      if (llr_random_permille > 0 && $urandom_range(999, 0) < llr_random_permille) begin
-        hold = $urandom_range(2, 0);
+      if (llr_random_permille > 0 && llr_stream.range(999, 0) < llr_random_permille) begin
+        hold = llr_stream.range(2, 0);
         llr_ready = 0;
         continue;
       end
@@ -1317,7 +1363,7 @@ module raker_ice_tb;
           if (phase_point) llr_drop_phase[index % 24] = 1;
           if (boundary) begin
             llr_boundary_drops++;
-            hold = $urandom_range(2, 0);
+            hold = llr_stream.range(2, 0);
           end
         end
       end
@@ -1327,15 +1373,15 @@ module raker_ice_tb;
   // Decoder: fill request port
   task automatic drive_fill_request_ready();
     forever begin
-      core_cycle();
-      fill_req_ready = $urandom_range(99, 0) < fill_request_ready_percent;
+      drive_cycle();
+      fill_req_ready = fill_request_stream.range(99, 0) < fill_request_ready_percent;
     end
   endtask
 
   // Decoder: fill transfers, explicit ones first, then answers in random order
   task automatic drive_fill();
     forever begin
-      core_cycle();
+      drive_cycle();
       if (fill_direct) continue;
       if (!core_open_next) begin
         fill_valid = 0;
@@ -1349,12 +1395,12 @@ module raker_ice_tb;
         if (fill_queue.size() > 0) begin
           fill_active = fill_queue.pop_front();
           fill_busy = 1;
-        end else if (fill_pending.size() > 0 && !chance(fill_gap_percent)) begin
+        end else if (fill_pending.size() > 0 && !fill_stream.chance(fill_gap_percent)) begin
           int due [$];
           for (int index = 0; index < fill_pending.size(); index++)
             if (fill_pending[index].due <= core_edge) due.push_back(index);
           if (due.size() > 0) begin
-            int pick = due[$urandom_range(due.size() - 1, 0)];
+            int pick = due[fill_stream.range(due.size() - 1, 0)];
             fill_active = fill_pending[pick];
             fill_pending.delete(pick);
             fill_busy = 1;
@@ -1362,7 +1408,7 @@ module raker_ice_tb;
         end
         fill_beat = 0;
       end
-      if (fill_busy && !chance(fill_gap_percent)) begin
+      if (fill_busy && !fill_stream.chance(fill_gap_percent)) begin
         bit switched = fill_active.change_at >= 0 && fill_beat >= fill_active.change_at;
         bit [27:0] tag = switched ? fill_active.other_tag : fill_active.tag;
         int plane = switched ? fill_active.other_plane : fill_active.plane;
@@ -1377,16 +1423,19 @@ module raker_ice_tb;
   endtask
 
   // Register port
+  // Accesses take the port in the order of their tickets, which the test
+  // sequence hands out, and each waits for its turn on the change itself
+  // rather than polling at the step where the one before it lets go.
   task automatic port_access(input bit write, input bit [7:0] address, input bit [31:0] data,
                              output bit [31:0] read_data, output bit completed,
-                             input bit drop_on_reset);
+                             input bit drop_on_reset, input int ticket, input Stream stream);
     int waited = 0;
     int start_resets;
     completed = 0;
     read_data = 0;
     reg_cycle();
-    while (reg_busy > 0 || !reg_open_next) reg_cycle();
-    reg_busy = 1;
+    wait (reg_turn == ticket);
+    while (!reg_open_next) reg_cycle();
     start_resets = reg_resets;
     reg_addr = address;
     reg_we = write;
@@ -1396,7 +1445,7 @@ module raker_ice_tb;
       reg_cycle();
       if (drop_on_reset && reg_resets != start_resets) begin
         reg_req = 0;
-        reg_busy = 0;
+        reg_turn++;
         return;
       end
       if (reg_ack_seen && !reg_discard) break;
@@ -1406,7 +1455,7 @@ module raker_ice_tb;
     read_data = reg_rdata_seen;
 
     // Hold the request a little past the acknowledge now and then
-    repeat ($urandom_range(3, 0) == 0 ? $urandom_range(3, 1) : 0) begin
+    repeat (stream.range(3, 0) == 0 ? stream.range(3, 1) : 0) begin
       reg_cycle();
       if (reg_discard) break;
     end
@@ -1419,7 +1468,7 @@ module raker_ice_tb;
         fail($sformatf("reg_ack for 0x%02h stayed high", address));
     end
     completed = 1;
-    reg_busy = 0;
+    reg_turn++;
   endtask
 
   // Register agent for the test sequence. Each access is handed to the agent
@@ -1431,11 +1480,13 @@ module raker_ice_tb;
   bit [31:0] agent_data;
   bit [31:0] agent_read_data;
   bit agent_completed;
+  int agent_ticket;
 
   task automatic run_register_agent();
     forever begin
       wait (agent_request);
-      port_access(agent_write, agent_address, agent_data, agent_read_data, agent_completed, 0);
+      port_access(agent_write, agent_address, agent_data, agent_read_data, agent_completed, 0, agent_ticket,
+                  register_stream);
       agent_request = 0;
     end
   endtask
@@ -1445,6 +1496,7 @@ module raker_ice_tb;
     agent_write = write;
     agent_address = address;
     agent_data = data;
+    agent_ticket = reg_tickets++;
     agent_request = 1;
     wait (!agent_request);
     read_data = agent_read_data;
@@ -1456,13 +1508,14 @@ module raker_ice_tb;
   bit [31:0] background_data = 0;
 
   task automatic start_background(bit write, bit [7:0] address, bit [31:0] data, bit drop_on_reset);
+    int ticket = reg_tickets++;
     background_done = 0;
     background_completed = 0;
     fork
       begin
         bit [31:0] read_data;
         bit completed;
-        port_access(write, address, data, read_data, completed, drop_on_reset);
+        port_access(write, address, data, read_data, completed, drop_on_reset, ticket, background_stream);
         background_data = read_data;
         background_completed = completed;
         background_done = 1;
@@ -1473,7 +1526,7 @@ module raker_ice_tb;
   task automatic wait_background();
     int waited = 0;
     while (!background_done) begin
-      reg_cycle();
+      @(posedge reg_clk or posedge background_done);
       if (++waited > 1000) fail("background register access never ended");
     end
   endtask
@@ -1509,8 +1562,8 @@ module raker_ice_tb;
   // Parameter sets
   function automatic bit [407:0] random_set();
     bit [407:0] value;
-    for (int word = 0; word < 12; word++) value[32 * word +: 32] = $urandom;
-    value[384 +: 24] = 24'($urandom);
+    for (int word = 0; word < 12; word++) value[32 * word +: 32] = test_stream.word();
+    value[384 +: 24] = 24'(test_stream.word());
     return value;
   endfunction
 
@@ -1525,7 +1578,7 @@ module raker_ice_tb;
   task automatic write_set_words(int set, bit [407:0] value);
     for (int word = 0; word < 13; word++) begin
       bit [31:0] data = set_word(value, word);
-      if (word == 12) data[31:24] = 8'($urandom);
+      if (word == 12) data[31:24] = 8'(test_stream.word());
       reg_write(param_address(set, word), data);
     end
   endtask
@@ -1583,7 +1636,7 @@ module raker_ice_tb;
 
   // Traffic
   function automatic bit [63:0] request_word(bit flag, int set, bit [27:0] tag);
-    bit [63:0] word = {$urandom, $urandom};
+    bit [63:0] word = {test_stream.word(), test_stream.word()};
     word[47:24] = tag[27:4];
     word[51:48] = tag[3:0];
     word[53:52] = set[1:0];
@@ -1597,7 +1650,7 @@ module raker_ice_tb;
   endtask
 
   function automatic bit [27:0] random_tag();
-    return 28'($urandom);
+    return 28'(test_stream.word());
   endfunction
 
   task automatic wait_idle(int limit, string what);
@@ -1691,29 +1744,39 @@ module raker_ice_tb;
       fail($sformatf("tag 0x%07h drew %0d fill requests, expected %0d", tag, seen, count));
   endtask
 
+  // Whole picoseconds from 10% to 90% of a clk period, a point that no clk or reg_clk edge shares
+  function automatic real core_fraction();
+    return test_stream.range(period_ps * 9 / 10, period_ps / 10) / 1000.0;
+  endfunction
+
   task automatic pulse_core_reset(real length_ns);
     @(posedge clk);
-    #(period_ns * $urandom_range(90, 10) / 100.0);
+    #(core_fraction());
     rst_n = 0;
     #(length_ns);
     rst_n = 1;
+    core_cycle();
   endtask
 
   task automatic pulse_reg_reset(real length_ns);
     @(posedge reg_clk);
-    #(4.0 * $urandom_range(90, 10) / 100.0);
+    #(4.0 * test_stream.range(90, 10) / 100.0);
     reg_rst_n = 0;
     #(length_ns);
     reg_rst_n = 1;
   endtask
 
   task automatic pulse_both_resets(real length_ns);
-    #($urandom_range(3900, 100) / 1000.0);
+    repeat (test_stream.range(4, 1)) @(posedge clk);
+    #(core_fraction());
     rst_n = 0;
     reg_rst_n = 0;
     #(length_ns);
+    @(posedge clk);
+    #(core_fraction());
     rst_n = 1;
     reg_rst_n = 1;
+    core_cycle();
   endtask
 
   // Wait until the core has left reset and offer traffic in its first cycle
@@ -1764,7 +1827,7 @@ module raker_ice_tb;
     note("workload: back-to-back slices, both streams unstalled");
     foreach (tag[index]) tag[index] = random_tag();
     prepare_sets();
-    set_shift($urandom_range(6, 2));
+    set_shift(test_stream.range(6, 2));
     fill_request_ready_percent = 70;
     fill_gap_percent = 5;
     fill_delay_max = 20;
@@ -1794,7 +1857,7 @@ module raker_ice_tb;
     note("stalls: back-pressure on every stream");
     foreach (tag[index]) tag[index] = random_tag();
     prepare_sets();
-    set_shift($urandom_range(5, 1));
+    set_shift(test_stream.range(5, 1));
     request_gap_percent = 50;
     sense_gap_percent = 15;
     fill_request_ready_percent = 40;
@@ -1826,13 +1889,13 @@ module raker_ice_tb;
     note("cache: five neighbors through four entries, then the first again");
     foreach (tag[index]) tag[index] = random_tag();
     prepare_sets();
-    set_shift($urandom_range(5, 1));
+    set_shift(test_stream.range(5, 1));
     fill_request_ready_percent = 60;
     fill_delay_max = 40;
     base = accepted_slices.size();
-    for (int index = 0; index < 5; index++) send(1, $urandom_range(3, 0), tag[index]);
-    send(1, $urandom_range(3, 0), tag[0]);
-    send(1, $urandom_range(3, 0), tag[0]);
+    for (int index = 0; index < 5; index++) send(1, test_stream.range(3, 0), tag[index]);
+    send(1, test_stream.range(3, 0), tag[0]);
+    send(1, test_stream.range(3, 0), tag[0]);
     wait_idle(60000, "cycling five neighbors");
     // A request that finds no entry still transfers into the request port register,
     // so the allocation is judged by when its fill request first appears.
@@ -1855,7 +1918,7 @@ module raker_ice_tb;
     int base;
     note("fills: dropped, malformed and interrupted transfers");
     prepare_sets();
-    set_shift($urandom_range(5, 1));
+    set_shift(test_stream.range(5, 1));
     decoder_manual = 1;
     fill_request_ready_percent = 100;
     fill_gap_percent = 0;
@@ -1950,7 +2013,7 @@ module raker_ice_tb;
     int base;
     note("invalidate: single tags, a referenced entry, every tag");
     prepare_sets();
-    set_shift($urandom_range(5, 1));
+    set_shift(test_stream.range(5, 1));
     fill_delay_max = 30;
     base = accepted_slices.size();
     send(1, 0, tag_p);
@@ -2105,12 +2168,12 @@ module raker_ice_tb;
     prepare_sets();
     for (int round = 0; round < 6; round++) begin
       int base = accepted_slices.size();
-      if (slices.size() == 0 && request_words.size() == 0 && !req_valid) set_shift($urandom_range(7, 1));
-      request_gap_percent = $urandom_range(30, 0);
-      sense_gap_percent = $urandom_range(20, 0);
-      fill_request_ready_percent = $urandom_range(100, 30);
-      fill_gap_percent = $urandom_range(20, 0);
-      llr_random_permille = $urandom_range(60, 0);
+      if (slices.size() == 0 && request_words.size() == 0 && !req_valid) set_shift(test_stream.range(7, 1));
+      request_gap_percent = test_stream.range(30, 0);
+      sense_gap_percent = test_stream.range(20, 0);
+      fill_request_ready_percent = test_stream.range(100, 30);
+      fill_gap_percent = test_stream.range(20, 0);
+      llr_random_permille = test_stream.range(60, 0);
       if (round == 2) begin
         // Full queue behind a locked set, with a request waiting at the port
         set_lock(4'b1000);
@@ -2122,15 +2185,15 @@ module raker_ice_tb;
         note($sformatf("queue full at 8 with %0d requests accepted", accepted_count - base));
       end else begin
         for (int index = 0; index < 3; index++)
-          send(chance(70), $urandom_range(3, 0), pool[$urandom_range(5, 0)]);
+          send(test_stream.chance(70), test_stream.range(3, 0), pool[test_stream.range(5, 0)]);
         // A dropped transfer that the reset must clear from the counter
         push_transfer(transfer_of(random_tag(), 0, 1, 1));
         expected_dropped++;
-        core_cycles($urandom_range(1500, 50));
+        core_cycles(test_stream.range(1500, 50));
       end
       request_gap_percent = 0;
       pulse_core_reset(2 * period_ns);
-      send(1, $urandom_range(3, 0), pool[$urandom_range(5, 0)]);
+      send(1, test_stream.range(3, 0), pool[test_stream.range(5, 0)]);
       after_core_reset($sformatf("reset %0d", round));
       check_first_offer();
       expect_reg(ADDR_CONTROL, 0);
@@ -2156,14 +2219,14 @@ module raker_ice_tb;
     send(1, 0, random_tag());
     send(0, 1, random_tag());
     for (int round = 0; round < 10; round++) begin
-      int word = $urandom_range(12, 0);
+      int word = test_stream.range(12, 0);
       bit write = round % 3 != 2;
       bit keep = round % 2;
-      bit [31:0] data = $urandom;
+      bit [31:0] data = test_stream.word();
       bit [7:0] address = write || round % 6 == 2 ? param_address(3, word) : ADDR_ID;
       if (word == 12) data[31:24] = 0;
       start_background(write, address, data, !keep);
-      repeat ($urandom_range(12, 0)) @(posedge reg_clk);
+      repeat (test_stream.range(12, 0)) @(posedge reg_clk);
       pulse_reg_reset(8.0);
       if (!keep) begin
         // Access in the first reg_clk cycle after the reset
@@ -2207,7 +2270,7 @@ module raker_ice_tb;
     for (int round = 0; round < 2; round++) begin
       send(1, 0, random_tag());
       send(0, 1, random_tag());
-      core_cycles($urandom_range(2500, 200));
+      core_cycles(test_stream.range(2500, 200));
       start_background(0, ADDR_STATUS, 0, 0);
       pulse_both_resets(24.0);
       send(1, 2, random_tag());
@@ -2223,7 +2286,7 @@ module raker_ice_tb;
     // Length of one access in reg_clk cycles
     begin
       longint start = reg_edge;
-      reg_write(param_address(3, 0), $urandom);
+      reg_write(param_address(3, 0), test_stream.word());
       length = int'(reg_edge - start);
     end
     note($sformatf("one register access takes %0d reg_clk cycles", length));
@@ -2233,8 +2296,8 @@ module raker_ice_tb;
       for (int kind = 0; kind < 3; kind++) begin
         int word = (cycle + kind) % 12;
         bit [7:0] address = param_address(3, word);
-        bit [31:0] data = $urandom;
-        bit keep = kind == 0 || $urandom_range(1, 0);
+        bit [31:0] data = test_stream.word();
+        bit keep = kind == 0 || test_stream.range(1, 0);
         bit [31:0] now;
         reg_read(address, old_value);
         start_background(1, address, data, !keep);
@@ -2278,6 +2341,7 @@ module raker_ice_tb;
   task automatic scan_resets();
     bit [4:0] core_ports;
     int waited = 0;
+    int ticket;
     note("scan_mode: each reset pin acts directly, as a synchronous reset");
 
     // Stream a flag-clear slice with a fill request held at its port
@@ -2312,8 +2376,8 @@ module raker_ice_tb;
     core_cycles(8);
 
     // Hold the register port reset low for two edges while reg_ack is high
-    while (reg_busy > 0) reg_cycle();
-    reg_busy = 1;
+    ticket = reg_tickets++;
+    wait (reg_turn == ticket);
     reg_addr = ADDR_ID;
     reg_we = 0;
     reg_req = 1;
@@ -2342,7 +2406,7 @@ module raker_ice_tb;
       reg_cycle();
       if (++waited > 50) fail("scan_mode: reg_ack stayed high");
     end while (reg_ack);
-    reg_busy = 0;
+    reg_turn++;
     note("scan_mode: reg_ack low from the first edge with reg_rst_n low, held read acknowledged after release");
 
     // Return to functional mode once both synchronizers have settled
@@ -2360,25 +2424,25 @@ module raker_ice_tb;
     note($sformatf("random mix, seed %0d", seed));
     foreach (pool[index]) pool[index] = random_tag();
     prepare_sets();
-    set_shift($urandom_range(6, 0));
+    set_shift(test_stream.range(6, 0));
     for (int round = 0; round < 5; round++) begin
-      int event_kind = $urandom_range(5, 0);
-      request_gap_percent = $urandom_range(40, 0);
-      sense_gap_percent = $urandom_range(20, 0);
-      fill_request_ready_percent = $urandom_range(100, 20);
-      fill_gap_percent = $urandom_range(30, 0);
-      fill_delay_max = $urandom_range(300, 0);
-      llr_random_permille = $urandom_range(80, 0);
-      llr_long_permille = $urandom_range(3, 0);
-      llr_phase_drops = $urandom_range(1, 0);
-      send(chance(70), $urandom_range(3, 0), pool[$urandom_range(5, 0)]);
-      if (chance(50)) send(chance(70), $urandom_range(3, 0), pool[$urandom_range(5, 0)]);
-      core_cycles($urandom_range(1500, 100));
+      int event_kind = test_stream.range(5, 0);
+      request_gap_percent = test_stream.range(40, 0);
+      sense_gap_percent = test_stream.range(20, 0);
+      fill_request_ready_percent = test_stream.range(100, 20);
+      fill_gap_percent = test_stream.range(30, 0);
+      fill_delay_max = test_stream.range(300, 0);
+      llr_random_permille = test_stream.range(80, 0);
+      llr_long_permille = test_stream.range(3, 0);
+      llr_phase_drops = test_stream.range(1, 0);
+      send(test_stream.chance(70), test_stream.range(3, 0), pool[test_stream.range(5, 0)]);
+      if (test_stream.chance(50)) send(test_stream.chance(70), test_stream.range(3, 0), pool[test_stream.range(5, 0)]);
+      core_cycles(test_stream.range(1500, 100));
       case (event_kind)
-        0: invalidate(pool[$urandom_range(5, 0)], 0);
-        1: update_set_locked($urandom_range(3, 0), random_set());
+        0: invalidate(pool[test_stream.range(5, 0)], 0);
+        1: update_set_locked(test_stream.range(3, 0), random_set());
         2: begin
-          push_transfer(transfer_of(random_tag(), $urandom_range(2, 0), $urandom_range(300, 1), 1));
+          push_transfer(transfer_of(random_tag(), test_stream.range(2, 0), test_stream.range(300, 1), 1));
           expected_dropped++;
           wait_fill_idle(20000);
         end
@@ -2389,7 +2453,7 @@ module raker_ice_tb;
         end
         4: begin
           start_background(0, ADDR_ID, 0, 1);
-          repeat ($urandom_range(10, 0)) @(posedge reg_clk);
+          repeat (test_stream.range(10, 0)) @(posedge reg_clk);
           pulse_reg_reset(8.0);
           wait_background();
           expect_reg(ADDR_ID, ID_VALUE);
@@ -2398,7 +2462,7 @@ module raker_ice_tb;
       endcase
       if (round == 2) begin
         wait_idle(30000, "draining the random mix");
-        set_shift($urandom_range(6, 0));
+        set_shift(test_stream.range(6, 0));
       end
     end
     wait_idle(40000, "draining the random mix");
@@ -2543,7 +2607,7 @@ module raker_ice_tb;
   task automatic test_decoder_rules();
     note("decoder rules: answers after an invalidation, transfers across a core reset");
     prepare_sets();
-    set_shift($urandom_range(5, 1));
+    set_shift(test_stream.range(5, 1));
     stale_answer();
     cut_transfer();
   endtask
@@ -2602,7 +2666,7 @@ module raker_ice_tb;
       for (int beat = 330; beat < 1990; beat += 7) slice.pause_after[beat] = 1 + beat / 7 % 2;
     end else begin
       for (int beat = 330; beat < 1990; beat++)
-        if (chance(25)) slice.pause_after[beat] = $urandom_range(4, 1);
+        if (test_stream.chance(25)) slice.pause_after[beat] = test_stream.range(4, 1);
     end
   endtask
 
@@ -2614,7 +2678,7 @@ module raker_ice_tb;
     note("pauses: sense_valid low for one and two cycles after beats of each phase, llr_ready high");
     foreach (tag[index]) tag[index] = random_tag();
     prepare_sets();
-    set_shift($urandom_range(6, 2));
+    set_shift(test_stream.range(6, 2));
     fill_delay_max = 4;
     base = accepted_slices.size();
     sense_hold = 1;
@@ -2652,7 +2716,7 @@ module raker_ice_tb;
     note("slices: eight slices back to back, each with another parameter set, neighbor or flag");
     foreach (tag[index]) tag[index] = random_tag();
     prepare_sets();
-    set_shift($urandom_range(6, 1));
+    set_shift(test_stream.range(6, 1));
     fill_delay_max = 8;
     base = accepted_slices.size();
     sense_hold = 1;
@@ -2690,7 +2754,7 @@ module raker_ice_tb;
     note("llr drops: llr_ready low for 1 to 12 cycles at each phase of the egress pack");
     foreach (tag[index]) tag[index] = random_tag();
     prepare_sets();
-    set_shift($urandom_range(6, 1));
+    set_shift(test_stream.range(6, 1));
     fill_delay_max = 8;
     outstanding_max = 0;
     foreach (llr_drop_hits[phase, length]) llr_drop_hits[phase][length] = 0;
@@ -2698,8 +2762,20 @@ module raker_ice_tb;
 
     // Rare sense gaps leave edges with nothing in the egress pack
     sense_gap_percent = 2;
+    llr_plan_index = 0;
     llr_plan = 1;
     for (int index = 0; index < 7; index++) send(index % 3 != 1, index % 4, tag[index % 2]);
+
+    // Add a slice whenever the queue runs low until all 30 planned drops are made
+    // The drops at the last lane cycle need a slice boundary each.
+    for (int index = 7; llr_plan_index < 30; ) begin
+      core_cycle();
+      if (slices.size() + request_words.size() < 2) begin
+        if (index == 16) fail($sformatf("only %0d of 30 planned llr_ready drops made in 16 slices", llr_plan_index));
+        send(index % 3 != 1, index % 4, tag[index % 2]);
+        index++;
+      end
+    end
     wait_idle(40000, "streaming with planned llr_ready drops");
     llr_plan = 0;
     for (int phase = 0; phase < 6; phase++)
@@ -2751,8 +2827,8 @@ module raker_ice_tb;
     for (int kind = 0; kind < 3; kind++) begin
       for (int round = 0; round < 8; round++) begin
         sense_gap_percent = states[round] == -9 || egresses[round] == -1 ? 30 : 0;
-        if (slices.size() < 2) send(kind == 0 && round == 0, $urandom_range(3, 0), random_tag());
-        if (slices.size() < 2 && (states[round] == 7 || egresses[round] == 4)) send(0, $urandom_range(3, 0), random_tag());
+        if (slices.size() < 2) send(kind == 0 && round == 0, test_stream.range(3, 0), random_tag());
+        if (slices.size() < 2 && (states[round] == 7 || egresses[round] == 4)) send(0, test_stream.range(3, 0), random_tag());
         wait_gear(-8, -8, 20, "starting");
         for (int waited = 0; streamed_beats() < 20; waited++) begin
           core_cycle();
@@ -2778,12 +2854,13 @@ module raker_ice_tb;
             rst_n = 0;
             reg_rst_n = 0;
             #(24.0);
+            core_cycle();
             rst_n = 1;
             reg_rst_n = 1;
           end
         endcase
         if (kind != 1) begin
-          send(0, $urandom_range(3, 0), random_tag());
+          send(0, test_stream.range(3, 0), random_tag());
           after_core_reset($sformatf("a %s reset in gearbox state %0d", kind_names[kind], gear.state()));
           check_first_offer();
           current_shift = 0;
@@ -2871,7 +2948,7 @@ module raker_ice_tb;
       end
       if (index == 3)
         for (int beat = 0; beat < BEATS - 1; beat++)
-          if (chance(20)) slice.pause_after[beat] = $urandom_range(3, 1);
+          if (test_stream.chance(20)) slice.pause_after[beat] = test_stream.range(3, 1);
     end
     sense_hold = 0;
     wait_idle(20000, "streaming the offset slices");
@@ -2894,7 +2971,7 @@ module raker_ice_tb;
     note("last lane cycle: four cells of beat 2,047 next to the first lane cycle of another slice");
     foreach (tag[index]) tag[index] = random_tag();
     prepare_sets();
-    set_shift($urandom_range(6, 1));
+    set_shift(test_stream.range(6, 1));
     fill_delay_max = 8;
     base = accepted_slices.size();
     sense_hold = 1;
@@ -2931,7 +3008,7 @@ module raker_ice_tb;
     send(1, 0, tag[2]);
     wait_fill_request(tag[2], 3'b111, 2000);
     while (accepted_slices[base + 5].sent < BEATS) core_cycle();
-    core_cycles($urandom_range(6, 1));
+    core_cycles(test_stream.range(6, 1));
     push_transfer(transfer_of(tag[2], 0, 256, 0));
     push_transfer(transfer_of(tag[2], 2, 256, 0));
     push_transfer(transfer_of(tag[2], 1, 256, 0));
@@ -3042,7 +3119,6 @@ module raker_ice_tb;
 
   // Main sequence
   initial begin
-    int period_ps;
     real value;
     if ($value$plusargs("period_ns=%f", value)) period_ns = value;
     void'($value$plusargs("test=%s", test_name));
@@ -3051,8 +3127,23 @@ module raker_ice_tb;
     clk_high_ns = (period_ps / 2) / 1000.0;
     clk_low_ns = (period_ps - period_ps / 2) / 1000.0;
     core_skew_ns = (period_ps / 5) / 1000.0;
-    reg_phase_ns = $urandom_range(3999, 0) / 1000.0;
+    test_skew_ns = (2 * (period_ps / 5)) / 1000.0;
+
+    // Keep every reg_clk event half a picosecond off the clk grid
+    // The clk events fall on whole picoseconds and the two periods share no
+    // factor, so without the offset some reg_clk edge would meet a clk edge or
+    // a driver's step, and the outcome would rest on process order.
+    reg_phase_ns = $urandom_range(3999, 0) / 1000.0 + 0.0005;
     data_salt = {$urandom, $urandom};
+    test_stream = new({$urandom, $urandom});
+    request_stream = new({$urandom, $urandom});
+    sense_stream = new({$urandom, $urandom});
+    llr_stream = new({$urandom, $urandom});
+    fill_stream = new({$urandom, $urandom});
+    fill_request_stream = new({$urandom, $urandom});
+    answer_stream = new({$urandom, $urandom});
+    register_stream = new({$urandom, $urandom});
+    background_stream = new({$urandom, $urandom});
     for (int level = 0; level < 8; level++) begin
       level_of_code[GRAY[level]] = level;
       sense_stall_phase[level] = 0;
@@ -3086,7 +3177,9 @@ module raker_ice_tb;
     join_none
 
     // Power-up: both resets for six reg_clk periods
-    #(24.0 + $urandom_range(500, 0) / 1000.0);
+    #(24.0);
+    @(posedge clk);
+    #(core_fraction());
     rst_n = 1;
     reg_rst_n = 1;
     after_core_reset("power-up");
