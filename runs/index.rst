@@ -152,3 +152,36 @@ are beside this page.
      - 35,313 router checker, 25,540 deck
      - 10,692 cells, 59.2%
      - ``012_clean_make_signoff.rst``
+   * - 013
+     - c40e9c9 databases, flow fixes of cbe57aa
+     - Routing, DRC and LVS checks of route and ECO databases
+     - 79,835
+     - -141.7 (route stage with SPEF)
+     - -
+     - -79.7
+     - 0
+     - 0 router checker, 0 V1/M2/M3 classes
+     - -
+     - ``013_eco_routing_drc.rst``
+   * - 014
+     - 45a8223
+     - Six-lane synthesis and placement
+     - 59,287 synthesized, 65,527 placed
+     - -1.3 (placement)
+     - -0.006
+     - -
+     - -
+     - -
+     - 8,495 cells, 54.6%
+     - ``014_six_lanes.rst``
+   * - 015
+     - 44a95e8 (scan stage before da1097b)
+     - Six lanes to GDS, whole sign-off run
+     - 65,736
+     - -47.2 (sign-off, SS)
+     - -3.83 (270 endpoints)
+     - +7.0 func FF; -80.5 shift SS
+     - 0
+     - 0 router checker, 6 deck
+     - 9,266 cells, 57.1%
+     - ``015_six_lane_routed.rst``
