@@ -51,23 +51,31 @@ CTS_INPUTS := $(SETTINGS) flow/cts.mk $(STAMPS)/kit $(BUILD)/scan.odb $(RESULTS)
 GRT_INPUTS := $(SETTINGS) flow/cts.mk flow/route.mk $(STAMPS)/kit $(BUILD)/cts.odb \
   flow/hooks/padding.tcl flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl
 ROUTE_INPUTS := $(GRT_INPUTS) $(BUILD)/grt.odb flow/hooks/pre_detail_route.tcl
-ECO_INPUTS := $(ROUTE_INPUTS) $(BUILD)/route.odb flow/eco.tcl
+ECO_INPUTS := $(ROUTE_INPUTS) $(BUILD)/route.odb flow/eco.tcl flow/eco_repairs.tcl flow/constraints/raker_ice_shift.sdc
 FINAL_INPUTS := $(SETTINGS) flow/cts.mk flow/route.mk $(STAMPS)/kit $(BUILD)/eco.odb flow/hooks/pre_final_report.tcl
 
 # Run a stage unless the hash of its inputs matches its stamp
+# The hash reads each input's content and its name below the repository, so a
+# build folder keeps its stamps in another checkout of the same commit.
+# STAMP_ONLY=1 writes the stamps of stages whose databases exist without
+# running them: it adopts a build folder made by another checkout of the same
+# commit, and is never used on a folder made from other inputs.
 # $(1) stage, $(2) inputs, $(3) database the stage leaves, $(4) commands
 define staged
 	@mkdir -p $(STAMPS) $(REPORTS)
 	@for input in $(2); do \
 	  [ -f "$$input" ] || { echo "flow: $(1): missing input $$input"; exit 1; }; \
 	done
-	@hash=$$( { sha256sum $(2); $(if $(filter kit,$(1)),find -L $(FLOW_HOME)/platforms/asap7 -type f | sort | xargs sha256sum;) } | sha256sum | cut -c1-64); \
+	@hash=$$( { sha256sum $(2) | sed 's| $(ROOT)/| |'; $(if $(filter kit,$(1)),find -L $(FLOW_HOME)/platforms/asap7 -type f | sort | xargs sha256sum;) } | sha256sum | cut -c1-64); \
 	if [ -f $(3) ] && [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
 	  echo "flow: $(1) is up to date"; \
+	elif [ -f $(3) ] && [ -n "$(STAMP_ONLY)" ]; then \
+	  echo "$$hash" > $(STAMPS)/$(1); \
+	  echo "flow: $(1) stamped as up to date, not run (STAMP_ONLY)"; \
 	else \
 	  echo "flow: running $(1)"; \
-	  rm -f $(STAMPS)/$(1); \
-	  $(4); \
+	  rm -f $(STAMPS)/$(1) $(3); \
+	  ( $(4) ) || { echo "flow: $(1) failed"; exit 1; }; \
 	  [ -f $(3) ] || { echo "flow: $(1) left no $(3)"; exit 1; }; \
 	  echo "$$hash" > $(STAMPS)/$(1); \
 	  echo "flow: $(1) done"; \
@@ -121,10 +129,25 @@ route: grt
 	  $(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  cp $(RESULTS)/5_route.odb $(BUILD)/route.odb)
 
+# Timing ECO, one pass a mode (flow/eco.tcl)
+# The func pass swaps cells of failing setup paths to their SLVT flavor, which
+# keeps every footprint; a cell whose output has less hold slack than this
+# guard (ps) keeps its flavor, so that hold repair does not undo the gain.
+ECO_VT_HOLD_GUARD := 25
+# It also gives each net over the slew limit a buffer that drives the failing
+# loads from their centre.
+ECO_SLEW_BUFFER := BUFx6f_ASAP7_75t_SL
+
 eco: route
 	$(call staged,eco,$(ECO_INPUTS),$(BUILD)/eco.odb,\
 	  cp $(BUILD)/route.odb $(RESULTS)/5_route.odb && \
-	  $(ORFS_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco 2>&1 | tee $(REPORTS)/eco.log && \
+	  cp $(ROOT)/flow/constraints/raker_ice_shift.sdc $(RESULTS)/5_eco_shift.sdc && \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func \
+	    ECO_MODE=func ECO_INPUT=5_route.odb ECO_OUTPUT=5_eco_func.odb \
+	    ECO_REPAIRS_TCL=$(ROOT)/flow/eco_repairs.tcl ECO_VT_HOLD_GUARD=$(ECO_VT_HOLD_GUARD) \
+	    ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) 2>&1 | tee $(REPORTS)/eco_func.log && \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift \
+	    ECO_MODE=shift ECO_INPUT=5_eco_func.odb ECO_OUTPUT=5_eco.odb 2>&1 | tee $(REPORTS)/eco_shift.log && \
 	  cp $(RESULTS)/5_eco.odb $(BUILD)/eco.odb)
 
 final: eco

@@ -1,25 +1,47 @@
 # Timing ECO on the routed database
+#
+# The stage runs twice, one mode a session, since the timer holds one set of
+# constraints at a time:
+#   ECO_MODE=func  on 5_route.odb: SLVT swaps on failing setup paths, then
+#                  hold repair, with the func constraints (scan_en left free)
+#   ECO_MODE=shift on the func pass's database: hold repair with the shift
+#                  constraints, where one tester clock drives both trees and
+#                  the register port and scan inputs meet the tester's budgets
+# Each pass legalizes only what it changed and routes only the touched nets.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-source $::env(KIT_PADDING_TCL)
-set block [ord::get_db_block]
+set mode $::env(ECO_MODE)
+if {$mode ni {func shift}} {
+  error "eco: ECO_MODE is '$mode', not func or shift"
+}
+set input_odb $::env(ECO_INPUT)
+set output_odb $::env(ECO_OUTPUT)
 
 # Read the constraints with the tree built
-# scan_en stays free, as after the tree, so that shift paths keep their hold
-# repair.
+# The SDC helper measures the port budgets from the built tree.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-unset_case_analysis [get_ports scan_en]
+source $::env(SCRIPTS_DIR)/load.tcl
+if {$mode eq "func"} {
+  load_design $input_odb 5_route.sdc
+} else {
+  load_design $input_odb 5_eco_shift.sdc
+}
+source $::env(KIT_PADDING_TCL)
+set block [ord::get_db_block]
+if {$mode eq "func"} {
+  # scan_en stays free, as after the tree, so that shift paths keep their
+  # hold repair.
+  read_sdc $::env(FLOW_SDC_FILE)
+  unset_case_analysis [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 
 # Extract the routed parasitics in a session of their own
 # extract_parasitics strips the router's patches from every wire it reads, so
 # it must never run on the database that this stage writes back.
-set spef $::env(RESULTS_DIR)/5_4_eco_route.spef
-set extract_script $::env(RESULTS_DIR)/5_4_eco_extract.tcl
+set spef $::env(RESULTS_DIR)/5_4_eco_${mode}_input.spef
+set extract_script $::env(RESULTS_DIR)/5_4_eco_${mode}_extract.tcl
 set channel [open $extract_script w]
-puts $channel "read_db $::env(RESULTS_DIR)/5_route.odb"
+puts $channel "read_db $::env(RESULTS_DIR)/$input_odb"
 puts $channel "define_process_corner -ext_model_index 0 X"
 puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
 puts $channel "write_spef $spef"
@@ -42,19 +64,25 @@ read_routed_spef $spef
 
 # Report the timing before the ECO
 proc report_eco {label} {
-  puts "eco: timing $label, worst over both corners"
+  puts "eco: $::mode timing $label, worst over both corners"
   report_worst_slack -max -digits 1
   report_tns -digits 1
   report_worst_slack -min -digits 1
 }
 report_eco before
 
-# Note every net's pins, with each pin's cell master and place
+# Note every net's pins, with each pin's cell footprint and place
+# The R, L and SL flavors of an ASAP7 cell differ only in their threshold
+# implant layers, so a flavor swap keeps every pin shape and moves no wire.
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master_name {_ASAP7_75t} footprint
+  return $footprint
+}
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [footprint [[$inst getMaster] getName]] \
       {*}[$inst getLocation] [$inst getOrient]]
   }
   foreach bterm [$net getBTerms] {
@@ -74,26 +102,49 @@ proc note_nets {block} {
 remove_fillers
 set before_pins [note_nets $block]
 set before_cells {}
+set before_flavors {}
 foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before_cells [$inst getName] [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation]]
+  dict set before_flavors [$inst getName] [[$inst getMaster] getName]
+}
+
+# Speed up failing setup paths by flavor swaps
+# On this routed database the resizer's setup moves crashed (signal 11 in
+# UnbufferMove, and in the global router's callback on a resized cell) or
+# stopped it (RSZ-0074 with incremental global routes). A swap to the SLVT
+# flavor keeps the footprint, so it needs no placement and no routing. Cells
+# whose output has less than ECO_VT_HOLD_GUARD ps of hold slack keep their
+# flavor, so that hold repair does not undo the gain.
+if {$mode eq "func"} {
+  source $::env(ECO_REPAIRS_TCL)
+  vt_swap_setup 10 $::env(ECO_VT_HOLD_GUARD)
+  # The incremental worst slack reads stale after replace_cell (-683.9 ps
+  # where no path fails); the count of failing endpoints is searched afresh.
+  set failing [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+  puts "eco: $failing setup endpoints fail after the flavor swaps"
 }
 
 # Repair hold
-# Setup is left to the clock tree and the route stage. On this routed
-# database the resizer's setup moves crashed (signal 11 in UnbufferMove, and
-# in the global router's callback on a resized cell) or stopped it (RSZ-0074
-# with incremental global routes).
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Legalize only what repair added or resized
 # The global router routes again the nets of every cell that moves once it
 # has started, so each new or resized cell is set down again in its place.
 global_route -start_incremental
+
+# Buffer the far loads of nets over the slew limit
+# The buffers go in after -start_incremental, so that the router sees their
+# nets made. Inserted before hold repair, a buffer left the resizer without
+# parasitics (EST-0027, wire-load models), and the router then missed 71 of
+# the hold buffers' nets.
+if {$mode eq "func"} {
+  slew_buffers $::env(ECO_SLEW_BUFFER) $::env(REPORTS_DIR)/5_eco_slew.rpt
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before_cells $name]
-      && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+      && [lindex [dict get $before_cells $name] 0] eq [footprint [[$inst getMaster] getName]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -111,14 +162,17 @@ global_connect
 
 # Count the cells that repair changed
 set changed 0
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set now [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation]]
   if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne $now} {
     incr changed
+  } elseif {[dict get $before_flavors $name] ne [[$inst getMaster] getName]} {
+    incr swapped
   }
 }
-puts "eco: $changed cells added, resized or moved"
+puts "eco: $changed cells added, resized or moved; $swapped cells changed flavor in place"
 
 # Remove the wires of nets whose pins changed or moved
 # Every other wire stays as routed, clock nets included, so that the clock
@@ -146,16 +200,23 @@ puts "eco: wires of $rerouted nets removed, $clock_rerouted of them clock nets"
 # Route the changed nets globally
 # The trunk guides of the route stage stay with their nets, which keep their
 # wires, so the detailed-route hook is not run again.
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set unguided 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-      && [llength [$net getGuides]] == 0} {
-    incr unguided
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${mode}.rpt
+proc unguided_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && [llength [$net getGuides]] == 0} {
+      lappend nets $net
+    }
   }
+  return $nets
 }
-if {$unguided > 0} {
-  error "eco: $unguided nets to route have no global route"
+set unguided [unguided_nets $block]
+foreach net [lrange $unguided 0 19] {
+  puts "eco: no global route for [$net getName], [llength [$net getITerms]] pins, [expr {[dict exists $before_pins [$net getName]] ? "changed" : "new"}]"
+}
+if {[llength $unguided] > 0} {
+  error "eco: [llength $unguided] nets to route have no global route"
 }
 
 # Route the changed nets in detail with the route stage's arguments
@@ -175,8 +236,8 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
   lappend route_args -drc_report_iter_step 5
 }
 if {$rerouted > 0} {
-  log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_eco.log {*}$route_args
+  log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${mode}_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_eco_${mode}.log {*}$route_args
 }
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
@@ -188,12 +249,12 @@ check_placement -verbose
 global_connect
 
 # Write the database before extraction, which would drop the patches
-orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/$output_odb
 
 # Report the timing after the ECO
 # The timer sees extracted parasitics only through a SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-read_routed_spef $::env(RESULTS_DIR)/5_4_eco.spef
+write_spef $::env(RESULTS_DIR)/5_4_eco_${mode}.spef
+read_routed_spef $::env(RESULTS_DIR)/5_4_eco_${mode}.spef
 report_eco after

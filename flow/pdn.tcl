@@ -137,6 +137,59 @@ proc clears_m8 {net x y} {
   return 1
 }
 
+# Reach of VIA78's M8 enclosure from the via's centre
+set via78_m8 {0 0}
+foreach box [[dict get $vias VIA78] getBoxes] {
+  if {[[$box getTechLayer] getName] eq "M8"} {
+    set via78_m8 [list [expr {max(-[$box xMin], [$box xMax])}] [expr {max(-[$box yMin], [$box yMax])}]]
+  }
+}
+if {$via78_m8 eq {0 0}} {
+  error "pdn: VIA78 has no M8 enclosure"
+}
+
+# A landing's M8 against its own net's M8 shapes
+# Either the stack stops on an own strap, with VIA78's M8 enclosure wholly
+# inside it, or its M8 patch clears every own strap by the layer's spacing. A
+# landing that overhangs a strap's edge, or stands beside it closer than the
+# spacing, leaves a notch shorter than M8.L.1 or a gap under M8.S.1.
+proc m8_landing_ok {net x y} {
+  lassign $::via78_m8 reach_x reach_y
+  set half_x [um 0.096]
+  set half_y [um 0.020]
+  foreach box $::m8_boxes($net) {
+    lassign $box x0 y0 x1 y1
+    set inside [expr {$x - $reach_x >= $x0 && $x + $reach_x <= $x1 && $y - $reach_y >= $y0 && $y + $reach_y <= $y1}]
+    set near [expr {$x + $half_x + $::m8_spacing > $x0 && $x - $half_x - $::m8_spacing < $x1
+      && $y + $half_y + $::m8_spacing > $y0 && $y - $half_y - $::m8_spacing < $y1}]
+    if {$near && !$inside} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Free M6 tracks in a window, nearest the target first
+proc free_tracks_by_distance {layer_name low high target} {
+  set found {}
+  foreach position $::free_tracks($layer_name) {
+    if {$position >= $low && $position <= $high} {
+      lappend found [list [expr {abs($position - $target)}] $position]
+    }
+  }
+  return [lmap pair [lsort -integer -index 0 $found] {lindex $pair 1}]
+}
+
+# First free M6 track in a window whose landing suits both nets' M8
+proc landing_track {net x low high target} {
+  foreach y [free_tracks_by_distance M6 $low $high $target] {
+    if {[clears_m8 $net $x $y] && [m8_landing_ok $net $x $y]} {
+      return $y
+    }
+  }
+  return ""
+}
+
 # Own net's M8 shapes, which a landing may fall on
 proc on_own_m8 {net x y} {
   set half_x [um 0.096]
@@ -212,9 +265,13 @@ foreach net {VDD VSS} {
         continue
       }
       set x [free_track M7 $low $high [expr {($low + $high) / 2}]]
-      set y [free_track M6 [expr {max($rail_y - $jog_reach, $strap_y0 + [um 0.100])}] \
+      if {$x eq ""} {
+        incr skipped
+        continue
+      }
+      set y [landing_track $net $x [expr {max($rail_y - $jog_reach, $strap_y0 + [um 0.100])}] \
         [expr {min($rail_y + $jog_reach, $strap_y1 - [um 0.100])}] $rail_y]
-      if {$x eq "" || $y eq "" || ![clears_m8 $net $x $y]} {
+      if {$y eq ""} {
         incr skipped
         continue
       }
@@ -270,11 +327,6 @@ foreach inst [$block getInsts] {
           set rect_x1 [expr {[$bbox xMin] + $pin_x1}]
           set rect_y0 [expr {[$bbox yMin] + $pin_y0}]
           set rect_y1 [expr {[$bbox yMin] + $pin_y1}]
-          set y [free_track M6 [expr {$rect_y0 + [um 0.016]}] [expr {$rect_y1 - [um 0.016]}] \
-            [expr {($rect_y0 + $rect_y1) / 2}]]
-          if {$y eq ""} {
-            continue
-          }
           foreach strap $straps {
             lassign $strap strap_x0 strap_y0 strap_x1 strap_y1
             set low [expr {max($strap_x0, $rect_x0) + [um 0.100]}]
@@ -283,7 +335,12 @@ foreach inst [$block getInsts] {
               continue
             }
             set x [free_track M7 $low $high [expr {($low + $high) / 2}]]
-            if {$x eq "" || ![clears_m8 $net $x $y]} {
+            if {$x eq ""} {
+              continue
+            }
+            set y [landing_track $net $x [expr {$rect_y0 + [um 0.016]}] [expr {$rect_y1 - [um 0.016]}] \
+              [expr {($rect_y0 + $rect_y1) / 2}]]
+            if {$y eq ""} {
               continue
             }
             stack_vias $swire $x $y VIA45
