@@ -134,6 +134,9 @@ route: grt
 # keeps every footprint; a cell whose output has less hold slack than this
 # guard (ps) keeps its flavor, so that hold repair does not undo the gain.
 ECO_VT_HOLD_GUARD := 25
+# The swaps go on until every endpoint has this setup slack (ps), which the
+# reroute of the touched nets and the buffers that follow may take back.
+ECO_VT_SETUP_MARGIN := 10
 # It also gives each net over the slew limit a buffer that drives the failing
 # loads from their centre.
 ECO_SLEW_BUFFER := BUFx6f_ASAP7_75t_SL
@@ -144,7 +147,7 @@ eco: route
 	  cp $(ROOT)/flow/constraints/raker_ice_shift.sdc $(RESULTS)/5_eco_shift.sdc && \
 	  $(ORFS_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func \
 	    ECO_MODE=func ECO_INPUT=5_route.odb ECO_OUTPUT=5_eco_func.odb \
-	    ECO_REPAIRS_TCL=$(ROOT)/flow/eco_repairs.tcl ECO_VT_HOLD_GUARD=$(ECO_VT_HOLD_GUARD) \
+	    ECO_REPAIRS_TCL=$(ROOT)/flow/eco_repairs.tcl ECO_VT_HOLD_GUARD=$(ECO_VT_HOLD_GUARD) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) \
 	    ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) 2>&1 | tee $(REPORTS)/eco_func.log && \
 	  $(ORFS_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift \
 	    ECO_MODE=shift ECO_INPUT=5_eco_func.odb ECO_OUTPUT=5_eco.odb 2>&1 | tee $(REPORTS)/eco_shift.log && \

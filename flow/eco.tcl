@@ -114,10 +114,12 @@ foreach inst [$block getInsts] {
 # stopped it (RSZ-0074 with incremental global routes). A swap to the SLVT
 # flavor keeps the footprint, so it needs no placement and no routing. Cells
 # whose output has less than ECO_VT_HOLD_GUARD ps of hold slack keep their
-# flavor, so that hold repair does not undo the gain.
+# flavor, so that hold repair does not undo the gain. The swaps go on until
+# every endpoint has ECO_VT_SETUP_MARGIN ps: on the run-016 database, swaps to
+# zero slack ended at -2.6 ps once the touched nets were routed again.
 if {$mode eq "func"} {
   source $::env(ECO_REPAIRS_TCL)
-  vt_swap_setup 10 $::env(ECO_VT_HOLD_GUARD)
+  vt_swap_setup 10 $::env(ECO_VT_SETUP_MARGIN) $::env(ECO_VT_HOLD_GUARD)
   # The incremental worst slack reads stale after replace_cell (-683.9 ps
   # where no path fails); the count of failing endpoints is searched afresh.
   set failing [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]

@@ -2,6 +2,8 @@
 
 # Flavor swaps for setup
 # The ASAP7 flavors share one footprint, pin for pin, so a swap moves no wire.
+# Every endpoint below the setup margin counts, so that the reroute of the
+# touched nets and the hold and slew buffers that follow keep it above zero.
 # A cell whose output has less hold slack than the guard keeps its flavor, and
 # registers and the clock network keep theirs.
 proc vt_twin {master} {
@@ -10,11 +12,11 @@ proc vt_twin {master} {
   }
   return ""
 }
-proc vt_swap_setup {rounds hold_guard} {
+proc vt_swap_setup {rounds setup_margin hold_guard} {
   set total 0
   set swapped {}
   for {set round 1} {$round <= $rounds} {incr round} {
-    set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $setup_margin]
     if {[llength $ends] == 0} {
       break
     }
@@ -66,7 +68,7 @@ proc vt_swap_setup {rounds hold_guard} {
       dict set swapped $name $twin
       incr total
     }
-    puts "vt_swap: round $round, [llength $ends] failing endpoints, [dict size $candidates] cells swapped"
+    puts "vt_swap: round $round, [llength $ends] endpoints below $setup_margin ps, [dict size $candidates] cells swapped"
   }
   puts "vt_swap: $total cells swapped to SLVT"
   return $total

@@ -185,3 +185,14 @@ are beside this page.
      - 0 router checker, 6 deck
      - 9,266 cells, 57.1%
      - ``015_six_lane_routed.rst``
+   * - 016
+     - 44a95e8, clean checkout
+     - ``make signoff`` end to end, views
+     - 65,573
+     - -43.2 (sign-off, SS)
+     - -3.19 (294 endpoints)
+     - +7.6 func FF; -62.6 shift TT
+     - 0
+     - 0 router checker, 6 deck
+     - 57.1%
+     - ``016_release_candidate.rst``
