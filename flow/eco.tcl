@@ -62,6 +62,24 @@ proc read_routed_spef {spef} {
 }
 read_routed_spef $spef
 
+# Read the constraints again, now with the extracted parasitics
+# The port budgets refer to the register nearest the clock's mean arrival,
+# which the SDC helper picks while the SDC is read. Read before the SPEF, the
+# pick rested on arrivals without wire delay: in a trial on the run-016
+# database the shift pass reported every hold path at +10.8 ps or more, and
+# sign-off then found -59.9 ps on the scan_in paths, measured from an earlier
+# reference register.
+if {$mode eq "func"} {
+  read_sdc $::env(FLOW_SDC_FILE)
+  unset_case_analysis [get_ports scan_en]
+} else {
+  read_sdc $::env(RESULTS_DIR)/5_eco_shift.sdc
+}
+set_propagated_clock [all_clocks]
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts "eco: budget reference [string map {, " at "} $key]"
+}
+
 # Report the timing before the ECO
 proc report_eco {label} {
   puts "eco: $::mode timing $label, worst over both corners"
