@@ -9,10 +9,10 @@ signal pins on M4 and M5 at the die edge, and over it only on the reserved
 M6 and M7 tracks. What the ports carry and how they behave is specified in
 the interface document.
 
-The block is being rebuilt with six estimation lanes. Figures that come from
-a routed database are given here for the eight-lane build, which the views
-were proven on, and every figure that the six-lane release run must supply is
-marked **[release run]**. They are listed together at the end.
+Every figure from a routed database comes from the release run, run @RUN@:
+``make signoff`` on a clean checkout of commit ``@COMMIT@``, which also
+wrote and checked the views. The block is not signed off; what stays open is
+listed in the README and in ``signoff/pending``.
 
 Views
 -----
@@ -110,14 +110,11 @@ they fall on your own M6 and M7 tracks.
    :header-rows: 1
 
    * - Item
-     - Eight-lane build
-     - Six-lane release
+     - Release run
    * - Die
-     - 371.52 x 92.88 um
-     - **[release run]**
-   * - Instances, of which placed logic cells
-     - 200,395, 79,835
-     - **[release run]**
+     - 362.88 x 90.72 um (32,921 um2)
+   * - Instances, of which logic cells
+     - @INSTANCES@
 
 Clocks
 ------
@@ -153,28 +150,23 @@ budget is measured from the clock at the register nearest the mean arrival.
    :header-rows: 1
 
    * - Clock, corner
-     - Eight-lane build, arrival at the registers
-     - Eight-lane skew
-     - Six-lane release
+     - Arrival at the registers and SRAM clock pins
+     - Skew
    * - ``clk``, SS
-     - 436 to 693 ps
-     - 185.0 ps
-     - **[release run]**
+     - @CLK_SS@
    * - ``clk``, FF
-     - 242 to 448 ps
-     - 167.1 ps
-     - **[release run]**
+     - @CLK_FF@
    * - ``reg_clk``, SS
-     - 165 to 224 ps
-     - 33.2 ps
-     - **[release run]**
+     - @REG_SS@
    * - ``reg_clk``, FF
-     - 90 to 110 ps
-     - 6.5 ps
-     - **[release run]**
+     - @REG_FF@
 
-The skew target is 80 ps. The eight-lane tree misses it, because its
-balancing was done on placement estimates.
+The skew target is 80 ps, measured by ``scripts/clock_skew.tcl`` on the
+routed and extracted database over every register and SRAM clock pin of each
+clock. Both trees are built by ``flow/clock_tree.tcl``: an H-tree from the
+clock pin on M6 and M7, the clock gates of the lanes, cache and parameter
+words at one level, and the SRAM clock pins as sinks from the start. In shift
+mode the tester clock reaches both trees, which are balanced to each other.
 
 Resets
 ------
@@ -305,18 +297,17 @@ In ``scan_mode`` both reset pins act as synchronous resets of their domains,
 and every clock gate is open while ``scan_en`` is 1. Change ``scan_mode`` only
 after both reset pins have been high for four edges of their clocks. The
 ``reg_clk`` flops lead the top chain, which passes into the ``clk`` flops
-through the lockup latch ``scan_lockup_7`` (a ``DLLx1`` clocked by
+through the lockup latch ``scan_lockup_6`` (a ``DLLx1`` clocked by
 ``reg_clk``, open while it is low).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Eight-lane build
-     - Six-lane release
+     - Release run
    * - Scan flops, chain length
-     - 8,854 in chains of 1,106 and 1,107
-     - **[release run]**
+     - 8,838 in chains of 1,104 and 1,105, each flushed end to end on the
+       final netlist by ``scripts/scan_flush.sh``
 
 Power
 -----
@@ -338,14 +329,11 @@ which is an assumed figure for the fake macro, not a characterized one.
    :header-rows: 1
 
    * - Item
-     - Eight-lane build
-     - Six-lane release
-   * - Static IR drop, worst rail
-     - 2.52% (17.6 mV)
-     - **[release run]**
-   * - Power (sign-off's figure), of which the macros
-     - 86.3 mW, 60.0 mW
-     - **[release run]**
+     - Release run
+   * - Static IR drop, VDD and VSS
+     - @IR@
+   * - Power (sign-off's figure at TT)
+     - @POWER@
 
 Routing over the block
 ----------------------
@@ -363,19 +351,16 @@ supply pins.
 
    * - Layer
      - Direction
-     - Reserved tracks, eight-lane build
-     - Six-lane release
+     - Reserved tracks
    * - M6
      - East to west
-     - 362 of 1,451
-     - **[release run]**
+     - @M6@
    * - M7
      - North to south
-     - 1,451 of 5,805
-     - **[release run]**
+     - @M7@
 
 ``raker_ice_rules.rpt`` gives the count of block shapes on these tracks,
-which must be zero (it was zero in the eight-lane build).
+which must be zero: it is @RESERVED@ in the release run.
 
 Timing model
 ------------
@@ -407,30 +392,13 @@ clock-to-output may run up to 20 ps late, which is pessimistic for you. The
 earliest clock-to-output is listed only. Every difference beyond 2 ps is
 listed in ``raker_ice_model_ss.rpt`` and ``raker_ice_model_ff.rpt``.
 
-.. list-table:: Model minus block
+.. list-table:: Model minus block, release run
    :header-rows: 1
 
    * - Figure
-     - Eight-lane build, SS
-     - Eight-lane build, FF
-     - Six-lane release
-   * - Setup and hold arcs
-     - Within 0.1 ps at every input
-     - Within 0.1 ps at every input
-     - **[release run]**
-   * - Latest clock-to-output
-     - +2.6 to +14.8 ps, ``scan_out`` +34.6 to +39.4 ps
-     - +1.3 to +6.9 ps, ``scan_out`` up to +16.8 ps
-     - **[release run]**
-   * - Earliest clock-to-output (not modelled)
-     - +27 to +62 ps
-     - up to +30 ps
-     - **[release run]**
-
-The model's output tables treat the block's output net as a lumped load, so
-they add more delay for your load than the block's resistive nets do. On the
-weakly driven ``scan_out`` pins this exceeds the 20 ps allowance at SS, and
-``make views`` fails there on the eight-lane build.
+     - SS
+     - FF
+@MODEL_ROWS@
 
 Estimates
 ---------
@@ -439,9 +407,9 @@ The SRAM has a typical view only. Both timing models, the SS and FF SPEF
 timing of every path through a macro, the insertion delay and skew of
 ``clk`` (whose tree reaches the macros) and the port budgets that the block
 meets all rest on it, and so are estimates. The GDS has no layout for the
-SRAM. The IR-drop figure rests on the assumed 2 mW per macro. The eight-lane
-figures above are of a database that is not signed off: it misses setup by
-281.7 ps at SS and hold by 126.8 ps at FF.
+SRAM. The IR-drop figure rests on the assumed 2 mW per macro. The figures
+above are of a database that is not signed off; its open items are listed in
+the README.
 
 Pin order
 ---------
@@ -457,8 +425,7 @@ the release database with::
       openroad -no_init -exit scripts/pin_table.tcl
 
 The table below was generated by ``scripts/pin_table.tcl`` from
-``flow/pin_order.cfg`` and the eight-lane database. Its offsets are
-**[release run]** for the six-lane block.
+``flow/pin_order.cfg`` and the release run's final database.
 
 .. pin table begin
 
@@ -643,15 +610,3 @@ The table below was generated by ``scripts/pin_table.tcl`` from
      - ``scan_en scan_mode scan_in[0:7] scan_out[0:7]`` (south to north)
 
 .. pin table end
-
-Figures to be filled from the release run
------------------------------------------
-
-* Die size and instance counts
-* Insertion delay and skew of ``clk`` and ``reg_clk`` at SS and FF
-* Scan flop count and chain lengths
-* Static IR drop and power
-* Reserved track counts on M6 and M7
-* Model against block: setup, hold and clock-to-output differences at SS and
-  FF, and whether ``make views`` passes
-* Pin offsets (regenerate the pin table)

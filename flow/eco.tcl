@@ -16,24 +16,61 @@ if {$mode ni {func shift}} {
 set input_odb $::env(ECO_INPUT)
 set output_odb $::env(ECO_OUTPUT)
 
-# Read the constraints with the tree built
-# The SDC helper measures the port budgets from the built tree.
+# Read the Liberty as sign-off reads it
+# The clock gates' CLK to GCLK timing arcs carry the condition
+# "(ENA) + (!ENA * SE)".
+# With scan_en held at 1, OpenSTA passes no clock edge through such an arc,
+# so in shift mode every register behind a gate is unclocked and its hold is
+# never repaired: in a trial on the run-016 database the shift pass left the
+# read_hold_q to reg_rdata paths at -32.3 ps and the scan_in paths into the
+# gated parameter words at -59.9 ps, while it reported every path at +10.8
+# ps or more. Sign-off reads the Liberty without the condition, and so does
+# this stage, from run-time copies of the sequential libraries.
+set liberty_dir $::env(RESULTS_DIR)/eco_liberty_$mode
+file mkdir $liberty_dir
+set gate_condition {(timing_type : combinational_(?:rise|fall);)\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";}
+foreach corner $::env(CORNERS) {
+  set key [string toupper $corner]_LIB_FILES
+  set files {}
+  foreach liberty $::env($key) {
+    if {![string match *_SEQ_* [file tail $liberty]]} {
+      lappend files $liberty
+      continue
+    }
+    if {[file extension $liberty] eq ".gz"} {
+      set text [exec gzip -dc $liberty]
+      set name [file rootname [file tail $liberty]]
+    } else {
+      set channel [open $liberty]
+      set text [read $channel]
+      close $channel
+      set name [file tail $liberty]
+    }
+    set removed [regsub -all $gate_condition $text "\\1\n" text]
+    if {$removed == 0} {
+      error "eco: no clock gate condition found in $liberty"
+    }
+    set copy $liberty_dir/$name
+    set channel [open $copy w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "eco: $name: $removed clock gate conditions removed"
+    lappend files $copy
+  }
+  set ::env($key) $files
+}
+
+# Load the database without constraints
+# The constraints are read once, after the extracted parasitics (see below).
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
-if {$mode eq "func"} {
-  load_design $input_odb 5_route.sdc
-} else {
-  load_design $input_odb 5_eco_shift.sdc
-}
+set no_sdc 5_4_eco_${mode}_none.sdc
+set channel [open $::env(RESULTS_DIR)/$no_sdc w]
+puts $channel "# No constraints: flow/eco.tcl reads the mode's SDC after the parasitics"
+close $channel
+load_design $input_odb $no_sdc
 source $::env(KIT_PADDING_TCL)
 set block [ord::get_db_block]
-if {$mode eq "func"} {
-  # scan_en stays free, as after the tree, so that shift paths keep their
-  # hold repair.
-  read_sdc $::env(FLOW_SDC_FILE)
-  unset_case_analysis [get_ports scan_en]
-}
-set_propagated_clock [all_clocks]
 
 # Extract the routed parasitics in a session of their own
 # extract_parasitics strips the router's patches from every wire it reads, so
@@ -62,14 +99,16 @@ proc read_routed_spef {spef} {
 }
 read_routed_spef $spef
 
-# Read the constraints again, now with the extracted parasitics
+# Read the constraints once, with the tree built and the parasitics in
 # The port budgets refer to the register nearest the clock's mean arrival,
-# which the SDC helper picks while the SDC is read. Read before the SPEF, the
-# pick rested on arrivals without wire delay: in a trial on the run-016
-# database the shift pass reported every hold path at +10.8 ps or more, and
-# sign-off then found -59.9 ps on the scan_in paths, measured from an earlier
-# reference register.
+# which the SDC helper picks while the SDC is read, so the SDC is read only
+# now. In a trial on the run-016 database the shift pass read its SDC before
+# the parasitics and again after them: it reported every hold path at +10.8
+# ps or more, and sign-off then found -59.9 ps on the scan_in paths. The
+# helper measures the built tree (::clock_tree_built).
 if {$mode eq "func"} {
+  # scan_en stays free, as after the tree, so that shift paths keep their
+  # hold repair.
   read_sdc $::env(FLOW_SDC_FILE)
   unset_case_analysis [get_ports scan_en]
 } else {
