@@ -196,3 +196,25 @@ are beside this page.
      - 0 router checker, 6 deck
      - 57.1%
      - ``016_release_candidate.rst``
+   * - 017
+     - 92834a7, clean checkout
+     - ``make signoff`` end to end, views
+     - 65,596
+     - +9.9 (sign-off, SS)
+     - 0
+     - +2.5 func FF; -59.1 shift SS
+     - 0
+     - 0 router checker, 0 deck
+     - 57.1%
+     - ``017_clean_signoff.rst``
+   * - 018
+     - 406d73f, clean checkout (release 1.0)
+     - ``make signoff`` end to end, views
+     - 65,653
+     - +9.9 (sign-off, SS)
+     - 0
+     - +7.6 func FF; -0.3 shift FF
+     - 0
+     - 0 router checker, 0 deck
+     - 57.1%
+     - ``018_release.rst``

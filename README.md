@@ -8,45 +8,67 @@ estimation lanes and twelve 256x64 SRAM macros, built for 1.067 GHz.
 
 ![Final layout](runs/layout.png)
 
-The block is **not signed off**. It is built at full size (6 lanes, 12
-macros, 937 ps) from RTL to GDS, with scan, scripted clock trees, routing and
-an incremental ECO stage, and the whole sign-off has run on it. The last run,
-run 015, gave `SIGNOFF FAIL` with 22 checks passed, with every miss listed in `signoff/pending`. The
-remaining misses are setup at the slow corner in the lanes' second stage,
-shift-mode hold on the scan inputs, a few slew pins, six M8 DRC markers at the
-power grid's landings, and trunk wiring below M6 on 160 clock nets.
+## Release 1.0
+
+Tag `v1.0`. Every figure below comes from run 018, the release run: `make
+signoff SIGNOFF_ARGS=--record` on a clean checkout of commit `406d73f`, every
+stage from synthesis to the views in one command, unless a row names another
+run. The commits after `406d73f` add this README, the run records, the sign-off
+record `runs/signoff.csv`, the layout picture, the pin table, the integration
+notes' figures and the pending list, and change no input of the flow.
+
+**The block is not signed off.** The sign-off command's verdict for the
+release run is `SIGNOFF FAIL` with 26 checks passed: every functional,
+structural, layout and power check passes, and two timing items miss by small
+amounts. The project's clock-layer rule count is not zero.
+
+Passed in the release run: lock, design, bench, coverage, mutants, gate
+simulation, equivalence, RTL, structure, crossings, size, placement, macros,
+grid, routing, DRC (0 markers), LVS, power, IR drop, corners, parasitics,
+electrical (slew, capacitance and fanout at every corner), constraints,
+exceptions, SDC, goals; setup and hold in `func` at SS, TT and FF; the views
+and their checks; the own checks for scan flush, four-state reset simulation,
+clock skew, SLVT share and utilization, floorplan and scan targets.
+
+Open, each in `signoff/pending` with its figure and attempts:
+
+- Shift-mode hold at FF: -0.3 ps on one endpoint (`read_hold_q[5]` to
+  `reg_rdata[5]`); SS and TT pass.
+- Port registers from the mean clock arrival at SS: 49.1 ps against 46.85 ps,
+  4 of 376 registers (the egress port registers' leaf branch); TT and FF pass.
+- Clock-layer rule: 138 trunk nets keep 261.7 um of wiring below M6 away from
+  their pins, in 599 short wires and vias. Padding and reserved-track counts
+  are 0.
+- Mutant survivors 16, 92 and 100 change no port in any cycle (a clock-gate
+  enable held on, a reset stage masked by the logic reset, repeated reads of
+  unchanged data), so no port-level test can catch them.
 
 ## Targets and results
 
-Figures come from run 015, the stage-by-stage build of the flow scripts of
-commit `44a95e8` with `scripts/signoff.sh --reuse`, unless the row names
-another run. A `make signoff` of the release commit from a clean checkout is
-running and will replace them.
-
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup, slow corner | slack >= 0 at 937 ps | -47.2 ps on 270 endpoints (TT +135.1 ps, FF +204.5 ps) | 015 |
-| Hold, func | slack >= 0 | +8.8 ps SS, +10.8 ps TT, +7.0 ps FF | 015 |
-| Scan shift, 100 MHz | slack >= 0 | setup +4.74 ns; hold -80.5 ps SS on the scan inputs; output hold +90.7 ps | 015 |
-| Register port, 250 MHz | 2.0 ns each way | inside the figures above; crossings pass | 015 |
-| Port budgets, request and sense 420 ps, fill 375 ps, egress 375 ps | as given | set in the SDC; `sdc`, `constrained` and `exceptions` pass | 015 |
-| Skew, registers and SRAM clock pins | 80 ps | clk 75.5 ps slow, 37.4 ps fast; reg_clk 46.0 ps, 16.9 ps (`clock_skew.tcl`) | 015 |
-| Port registers from the mean arrival | 46.85 ps | 45.8 ps | 015 |
-| Clock-pin slew at TT | 60 ps | 43.0 ps | 015 |
-| Signal slew | 320 ps | 3 pins over at SS, 20 at FF, worst 342.2 ps | 015 |
-| SLVT share | 25% of instances | 2.97% | 015 |
-| Static IR drop per rail, 2 mW per SRAM | 3% | 1.37% VDD, 1.16% VSS | 015 |
-| Power, workload at TT | none | 82.0 mW | 015 |
-| Bin-to-LLR latency | 9 cycles | 8 | 015 |
-| Slice time, unstalled | 2,731 cycles | 2,731 | 015 |
-| Die area | 34,507 um2 at most | 32,921 um2 | 014 |
-| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass; mutants 29 of 30 and 18 of 20 | 015 |
-| Rule counts (clock layers, padding, reserved tracks) | 0 each | 160, 0, 0 | 015 |
-| Scan chains | 8 balanced | 8 chains of 1,104 and 1,105 flops, all flush | 015 |
-| Four-state reset simulation | no unknown control output | pass on RTL and final netlist | 015 |
-| Router checker, DRC deck, LVS | no marker | 0, 6 (M8.L.1 and M8.S.1), pass | 015 |
+| Core clock, setup | slack >= 0 at 937 ps | +9.9 ps SS, +144.7 ps TT, +212.9 ps FF | 018 |
+| Hold, func | slack >= 0 | +11.3 ps SS, +10.8 ps TT, +7.6 ps FF | 018 |
+| Scan shift, 100 MHz | slack >= 0 | setup +4.75 ns; hold +10.5 ps SS, +11.5 ps TT, **-0.3 ps FF** (1 endpoint); output hold +36.6 ps | 018 |
+| Register port, 250 MHz | 2.0 ns each way | inside the figures above; crossings pass | 018 |
+| Port budgets, request and sense 420 ps, fill 375 ps, egress 375 ps | as given | set in the SDC; `sdc`, `constrained` and `exceptions` pass | 018 |
+| Skew, registers and SRAM clock pins | 80 ps | clk 78.8 ps SS, 40.6 ps FF; reg_clk 46.9 ps, 16.9 ps (`clock_skew.tcl`) | 018 |
+| Port registers from the mean arrival | 46.85 ps | **49.1 ps SS** (4 of 376), 33.6 ps TT, 25.3 ps FF | 018 |
+| Clock-pin slew at TT | 60 ps | 44.9 ps | 018 |
+| Signal slew | 320 ps | 0 pins over at every corner | 018 |
+| SLVT share | 25% of instances | 8.14% | 018 |
+| Static IR drop per rail, 2 mW per SRAM | 3% | 1.37% (9.56 mV) | 018 |
+| Power, workload at TT | none | 82.25 mW | 018 |
+| Bin-to-LLR latency | 9 cycles | 8 | 018 |
+| Slice time, unstalled | 2,731 cycles | 2,731 | 018 |
+| Die area | 34,507 um2 at most | 32,921 um2 | 018 |
+| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass; mutants 29 of 30 and 18 of 20 | 018 |
+| Rule counts (clock layers, padding, reserved tracks) | 0 each | **138**, 0, 0 | 018 |
+| Scan chains | 8 balanced | 8 chains of 1,104 and 1,105 flops, all flush | 018 |
+| Four-state reset simulation | no unknown control output | pass on RTL and final netlist | 018 |
+| Router checker, DRC deck, LVS | no marker | 0, 0, pass | 018 |
 | Starting utilization, outline | 52%, 4:1 | 51.4%; die 362.88 x 90.72 um | 014 |
-| Placed cells | about 47,000 estimated | 59,287 synthesized, 65,736 placed with tree, repair and hold cells (57.1%) | 014, 015 |
+| Placed cells | about 47,000 estimated | 59,275 synthesized, 65,653 logic instances with tree, repair and hold cells (57.1%) | 018 |
 
 The limits are in `signoff/raker_ice.limits.toml`.
 
@@ -70,22 +92,23 @@ utilization at a 4:1 aspect and is committed as `flow/outline.mk`:
 | Core | 358.56 x 86.40 um at 51.4% |
 | Die | 362.88 x 90.72 um (32,921 um2) with 2.16 um margins |
 
-## What is open
+## How the block is closed
 
-- Setup at the slow corner: -47.2 ps on 270 endpoints, in the lanes'
-  second stage (cell offset through the 64:1 plane-window select), which met
-  timing at placement with ideal clocks and loses to the local skew between
-  the stage gates' branches. The ECO repairs hold only, because setup repair
-  on the routed database crashed in every form tried (run 013).
-- Shift-mode hold on the `scan_in` paths into each chain's first flop:
-  -80.5 ps at SS (run 015, before those ports had buffers).
-- Signal slew on 3 pins at SS and 20 at FF, up to 342.2 ps against 320.
-- Six DRC markers (M8.L.1, M8.S.1) at the power grid's M8 landings.
-- The clock-layer rule: 160 trunk nets keep 255 um of wiring below M6 away
-  from their pins, mostly clock-gate outputs in the crowded parameter area.
-- Mutant survivors 16, 92 and 100 change no port in any cycle (a clock-gate
-  enable held on, a reset stage that is masked by the logic reset, repeated
-  reads of unchanged data), so no port-level test can catch them.
+- Clock trees: `flow/clock_tree.tcl` builds an H-tree from each clock pin on
+  M6 and M7, with the clock gates of the lanes, cache and parameter words at
+  one level and the twelve SRAM clock pins as sinks from the start; the trunk
+  nets get a non-default rule and the first pick of M6 and M7 in global
+  routing (runs 015, 016).
+- ECO on the routed database (`flow/eco.tcl`), one pass a mode. The func pass
+  swaps the cells of paths under 10 ps of setup slack to their SLVT flavor,
+  which keeps every footprint and wire, buffers the far loads of nets over
+  the slew limit and repairs hold; the shift pass repairs hold with the shift
+  constraints. Each pass legalizes only what it changed and routes only the
+  touched nets, and reads the Liberty as sign-off does, without the clock
+  gates' enable condition (runs 016 to 018).
+- Power grid (`flow/pdn.tcl`): M1 and M2 rails, M8 and M9 straps, and via
+  stacks that keep off the reserved M6 and M7 tracks and land wholly on, or
+  clear of, their own M8 straps.
 
 ## Using it
 
