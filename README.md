@@ -30,7 +30,10 @@ exceptions, SDC, goals; setup and hold in `func` at SS, TT and FF; the views
 and their checks; the own checks for scan flush, four-state reset simulation,
 clock skew, SLVT share and utilization, floorplan and scan targets.
 
-Open, each in `signoff/pending` with its figure and attempts:
+Open, each in `signoff/pending` with its figure and attempts. The run itself
+also failed one stale pending row, whose name did not match its item; with
+the corrected list, `signoff run --only slack,clocks` on the run-018 build
+reports both timing misses as open (`SIGNOFF PARTIAL`, open: slack, clocks).
 
 - Shift-mode hold at FF: -0.3 ps on one endpoint (`read_hold_q[5]` to
   `reg_rdata[5]`); SS and TT pass.
