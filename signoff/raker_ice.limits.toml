@@ -82,9 +82,8 @@ max = 2731
 figure = "bench_max_latency_cycles"
 max = 9
 
-# Outline ceiling: the die that 52% starting utilization at 4:1 gave the RTL
-# frozen with eight lanes (371.52 x 92.88 um); the six-lane outline, derived
-# the same way, comes in under it
+# Outline: the die that 52% starting utilization at 4:1 gives the RTL frozen
+# with six lanes (362.88 x 90.72 um, 32,920.5 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 34507
+max = 32921
