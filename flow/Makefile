@@ -51,7 +51,8 @@ CTS_INPUTS := $(SETTINGS) flow/cts.mk $(STAMPS)/kit $(BUILD)/scan.odb $(RESULTS)
 GRT_INPUTS := $(SETTINGS) flow/cts.mk flow/route.mk $(STAMPS)/kit $(BUILD)/cts.odb \
   flow/hooks/padding.tcl flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl
 ROUTE_INPUTS := $(GRT_INPUTS) $(BUILD)/grt.odb flow/hooks/pre_detail_route.tcl
-ECO_INPUTS := $(ROUTE_INPUTS) $(BUILD)/route.odb flow/eco.tcl flow/eco_repairs.tcl flow/constraints/raker_ice_shift.sdc
+ECO_INPUTS := $(ROUTE_INPUTS) $(BUILD)/route.odb flow/eco.tcl flow/eco_repairs.tcl flow/eco_liberty.tcl flow/eco_timing.tcl \
+  flow/constraints/raker_ice_func.sdc flow/constraints/raker_ice_shift.sdc
 FINAL_INPUTS := $(SETTINGS) flow/cts.mk flow/route.mk $(STAMPS)/kit $(BUILD)/eco.odb flow/hooks/pre_final_report.tcl
 
 # Run a stage unless the hash of its inputs matches its stamp
@@ -141,17 +142,48 @@ ECO_VT_SETUP_MARGIN := 10
 # loads from their centre.
 ECO_SLEW_BUFFER := BUFx6f_ASAP7_75t_SL
 
+# Rounds: the func pass, with clock leaf balancing, and the shift pass, then
+# a timing report of each mode and corner in a session of its own; a mode
+# with a hold path under the floor (ps) at some corner, or func setup under
+# zero, gets another pass, up to ECO_ROUNDS rounds in all.
+ECO_ROUNDS := 2
+ECO_HOLD_FLOOR := 3
+# Port registers stay within this band (ps) of their clock's mean arrival at
+# the slow corner. A leaf that drives one earlier gets a delay stage of
+# this cell.
+ECO_CLOCK_BAND := 35
+ECO_CLOCK_DELAY_CELL := BUFx2_ASAP7_75t_R
+
+# $(1) tag, $(2) mode, $(3) input, $(4) output, $(5) balance the clock leaves
+ECO_PASS = $(ORFS_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1) \
+  ECO_TAG=$(1) ECO_MODE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) ECO_BALANCE=$(5) \
+  ECO_LIBERTY_TCL=$(ROOT)/flow/eco_liberty.tcl ECO_REPAIRS_TCL=$(ROOT)/flow/eco_repairs.tcl \
+  ECO_VT_HOLD_GUARD=$(ECO_VT_HOLD_GUARD) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) \
+  ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) ECO_CLOCK_BAND=$(ECO_CLOCK_BAND) ECO_CLOCK_DELAY_CELL=$(ECO_CLOCK_DELAY_CELL) \
+  2>&1 | tee $(REPORTS)/eco_$(1).log
+ECO_TIMING = ECO_TIMING_ODB=$(RESULTS)/$(1) ECO_TIMING_DIR=$(REPORTS)/eco_timing_$(2) ECO_TIMING_HOLD_FLOOR=$(ECO_HOLD_FLOOR) \
+  openroad -no_init -threads 4 -exit flow/eco_timing.tcl 2>&1 | tee $(REPORTS)/eco_timing_$(2).log
+define ECO_COMMANDS
+cp $(BUILD)/route.odb $(RESULTS)/5_route.odb && \
+cp $(ROOT)/flow/constraints/raker_ice_shift.sdc $(RESULTS)/5_eco_shift.sdc && \
+$(call ECO_PASS,func,func,5_route.odb,5_eco_func.odb,1) && \
+$(call ECO_PASS,shift,shift,5_eco_func.odb,5_eco_shift.odb,0) && \
+input=5_eco_shift.odb && round=1 && \
+while true; do \
+  $(call ECO_TIMING,$$input,$$round) && \
+  modes=$$(cat $(REPORTS)/eco_timing_$$round/eco_repair_modes) && \
+  if [ -z "$$modes" ]; then break; fi && \
+  if [ $$round -ge $(ECO_ROUNDS) ]; then echo "flow: eco: still to repair after $$round rounds: $$modes"; break; fi && \
+  round=$$((round + 1)) && \
+  for mode in $$modes; do \
+    $(call ECO_PASS,$$mode$$round,$$mode,$$input,5_eco_$$mode$$round.odb,0) && input=5_eco_$$mode$$round.odb || exit 1; \
+  done; \
+done && \
+cp $(RESULTS)/$$input $(RESULTS)/5_eco.odb && cp $(RESULTS)/5_eco.odb $(BUILD)/eco.odb
+endef
+
 eco: route
-	$(call staged,eco,$(ECO_INPUTS),$(BUILD)/eco.odb,\
-	  cp $(BUILD)/route.odb $(RESULTS)/5_route.odb && \
-	  cp $(ROOT)/flow/constraints/raker_ice_shift.sdc $(RESULTS)/5_eco_shift.sdc && \
-	  $(ORFS_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func \
-	    ECO_MODE=func ECO_INPUT=5_route.odb ECO_OUTPUT=5_eco_func.odb \
-	    ECO_REPAIRS_TCL=$(ROOT)/flow/eco_repairs.tcl ECO_VT_HOLD_GUARD=$(ECO_VT_HOLD_GUARD) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) \
-	    ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) 2>&1 | tee $(REPORTS)/eco_func.log && \
-	  $(ORFS_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift \
-	    ECO_MODE=shift ECO_INPUT=5_eco_func.odb ECO_OUTPUT=5_eco.odb 2>&1 | tee $(REPORTS)/eco_shift.log && \
-	  cp $(RESULTS)/5_eco.odb $(BUILD)/eco.odb)
+	$(call staged,eco,$(ECO_INPUTS),$(BUILD)/eco.odb,$(ECO_COMMANDS))
 
 final: eco
 	$(call staged,final,$(FINAL_INPUTS),$(BUILD)/final.odb,\

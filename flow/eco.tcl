@@ -13,58 +13,22 @@ set mode $::env(ECO_MODE)
 if {$mode ni {func shift}} {
   error "eco: ECO_MODE is '$mode', not func or shift"
 }
+set tag $::env(ECO_TAG)
 set input_odb $::env(ECO_INPUT)
 set output_odb $::env(ECO_OUTPUT)
 
 # Read the Liberty as sign-off reads it
-# The clock gates' CLK to GCLK timing arcs carry the condition
-# "(ENA) + (!ENA * SE)".
-# With scan_en held at 1, OpenSTA passes no clock edge through such an arc,
-# so in shift mode every register behind a gate is unclocked and its hold is
-# never repaired: in a trial on the run-016 database the shift pass left the
-# read_hold_q to reg_rdata paths at -32.3 ps and the scan_in paths into the
-# gated parameter words at -59.9 ps, while it reported every path at +10.8
-# ps or more. Sign-off reads the Liberty without the condition, and so does
-# this stage, from run-time copies of the sequential libraries.
-set liberty_dir $::env(RESULTS_DIR)/eco_liberty_$mode
-file mkdir $liberty_dir
-set gate_condition {(timing_type : combinational_(?:rise|fall);)\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";}
+source $::env(ECO_LIBERTY_TCL)
 foreach corner $::env(CORNERS) {
   set key [string toupper $corner]_LIB_FILES
-  set files {}
-  foreach liberty $::env($key) {
-    if {![string match *_SEQ_* [file tail $liberty]]} {
-      lappend files $liberty
-      continue
-    }
-    if {[file extension $liberty] eq ".gz"} {
-      set text [exec gzip -dc $liberty]
-      set name [file rootname [file tail $liberty]]
-    } else {
-      set channel [open $liberty]
-      set text [read $channel]
-      close $channel
-      set name [file tail $liberty]
-    }
-    set removed [regsub -all $gate_condition $text "\\1\n" text]
-    if {$removed == 0} {
-      error "eco: no clock gate condition found in $liberty"
-    }
-    set copy $liberty_dir/$name
-    set channel [open $copy w]
-    puts -nonewline $channel $text
-    close $channel
-    puts "eco: $name: $removed clock gate conditions removed"
-    lappend files $copy
-  }
-  set ::env($key) $files
+  set ::env($key) [liberty_without_gate_condition $::env($key) $::env(RESULTS_DIR)/eco_liberty_$tag]
 }
 
 # Load the database without constraints
 # The constraints are read once, after the extracted parasitics (see below).
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
-set no_sdc 5_4_eco_${mode}_none.sdc
+set no_sdc 5_4_eco_${tag}_none.sdc
 set channel [open $::env(RESULTS_DIR)/$no_sdc w]
 puts $channel "# No constraints: flow/eco.tcl reads the mode's SDC after the parasitics"
 close $channel
@@ -75,8 +39,8 @@ set block [ord::get_db_block]
 # Extract the routed parasitics in a session of their own
 # extract_parasitics strips the router's patches from every wire it reads, so
 # it must never run on the database that this stage writes back.
-set spef $::env(RESULTS_DIR)/5_4_eco_${mode}_input.spef
-set extract_script $::env(RESULTS_DIR)/5_4_eco_${mode}_extract.tcl
+set spef $::env(RESULTS_DIR)/5_4_eco_${tag}_input.spef
+set extract_script $::env(RESULTS_DIR)/5_4_eco_${tag}_extract.tcl
 set channel [open $extract_script w]
 puts $channel "read_db $::env(RESULTS_DIR)/$input_odb"
 puts $channel "define_process_corner -ext_model_index 0 X"
@@ -174,8 +138,23 @@ foreach inst [$block getInsts] {
 # flavor, so that hold repair does not undo the gain. The swaps go on until
 # every endpoint has ECO_VT_SETUP_MARGIN ps: on the run-016 database, swaps to
 # zero slack ended at -2.6 ps once the touched nets were routed again.
+# Balance the clock leaves on the routed clock nets
+# The first func pass does this ahead of every timing repair, which then
+# works on the clock arrivals that the block keeps.
+source $::env(ECO_REPAIRS_TCL)
+if {$mode eq "func" && $::env(ECO_BALANCE)} {
+  balance_clock_leaves slow $::env(ECO_CLOCK_BAND) $::env(ECO_CLOCK_DELAY_CELL) \
+    {clk reg_clk rst_n reg_rst_n scan_en scan_mode scan_in* scan_out*} $::env(REPORTS_DIR)/5_eco_clock_leaves.rpt
+  foreach net [$block getNets] {
+    if {[string match eco_clock_delay_net_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  set failing [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+  puts "eco: $failing setup endpoints fail after clock balancing"
+}
+
 if {$mode eq "func"} {
-  source $::env(ECO_REPAIRS_TCL)
   vt_swap_setup 10 $::env(ECO_VT_SETUP_MARGIN) $::env(ECO_VT_HOLD_GUARD)
   # The incremental worst slack reads stale after replace_cell (-683.9 ps
   # where no path fails); the count of failing endpoints is searched afresh.
@@ -197,7 +176,7 @@ global_route -start_incremental
 # parasitics (EST-0027, wire-load models), and the router then missed 71 of
 # the hold buffers' nets.
 if {$mode eq "func"} {
-  slew_buffers $::env(ECO_SLEW_BUFFER) $::env(REPORTS_DIR)/5_eco_slew.rpt
+  slew_buffers $::env(ECO_SLEW_BUFFER) $::env(REPORTS_DIR)/5_eco_${tag}_slew.rpt eco_${tag}
 }
 set locked {}
 foreach inst [$block getInsts] {
@@ -259,7 +238,7 @@ puts "eco: wires of $rerouted nets removed, $clock_rerouted of them clock nets"
 # Route the changed nets globally
 # The trunk guides of the route stage stay with their nets, which keep their
 # wires, so the detailed-route hook is not run again.
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${mode}.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${tag}.rpt
 proc unguided_nets {block} {
   set nets {}
   foreach net [$block getNets] {
@@ -295,8 +274,8 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
   lappend route_args -drc_report_iter_step 5
 }
 if {$rerouted > 0} {
-  log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${mode}_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_eco_${mode}.log {*}$route_args
+  log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${tag}_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_eco_${tag}.log {*}$route_args
 }
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
@@ -307,13 +286,7 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
-# Write the database before extraction, which would drop the patches
+# Write the database
+# Its timing, one mode and corner a session as sign-off times it, is reported
+# by flow/eco_timing.tcl.
 orfs_write_db $::env(RESULTS_DIR)/$output_odb
-
-# Report the timing after the ECO
-# The timer sees extracted parasitics only through a SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_${mode}.spef
-read_routed_spef $::env(RESULTS_DIR)/5_4_eco_${mode}.spef
-report_eco after

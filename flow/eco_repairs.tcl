@@ -80,7 +80,7 @@ proc vt_swap_setup {rounds setup_margin hold_guard} {
 # its failing load pins, which drives those pins alone; the detailed placer
 # then sets it down in a free site. The report is read line by line, and a
 # line that is not understood stops the stage.
-proc slew_buffers {buffer_cell report_file} {
+proc slew_buffers {buffer_cell report_file prefix} {
   report_check_types -max_slew -violators -digits 3 > $report_file
   set channel [open $report_file]
   set lines [split [read $channel] \n]
@@ -123,9 +123,224 @@ proc slew_buffers {buffer_cell report_file} {
     set y [expr {$ys / $n / $dbu}]
     incr count
     insert_buffer -buffer_cell $buffer_cell -net [get_nets [string map {[ \\[ ] \\]} $net_name]] -load_pins $pin_list \
-      -location [list $x $y] -buffer_name eco_slew_$count -net_name eco_slew_net_$count
-    puts "eco: slew buffer eco_slew_$count at ([format %.2f $x], [format %.2f $y]) um drives $n loads of $net_name"
+      -location [list $x $y] -buffer_name ${prefix}_slew_$count -net_name ${prefix}_slew_net_$count
+    puts "eco: slew buffer ${prefix}_slew_$count at ([format %.2f $x], [format %.2f $y]) um drives $n loads of $net_name"
   }
   puts "eco: $count slew buffers"
   return $count
+}
+
+# Clock leaf balancing on the routed clock nets
+# The tree balances its leaves on placement estimates, and once routed some
+# leaf branches of port registers arrive far from the clock's mean, against
+# which the port budgets count. A leaf buffer that drives such a register
+# more than the band early gets a delay stage in front of all its sinks,
+# placed beside it, so that the net between the two stays within pin reach of
+# the clock-layer rule. A leaf buffer or clock gate whose latest sink comes
+# more than half the band past the mean changes to its LVT flavor, which moves
+# no wire. Arrivals are the midpoints of the early and late latencies at the
+# slow corner, as the SDC helper measures them.
+proc clock_sink_arrivals {corner} {
+  set arrivals {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      if {[dict exists $corners $corner]} {
+        dict set arrivals $clock [get_full_name $pin] [dict get $corners $corner]
+      }
+    }
+  }
+  return $arrivals
+}
+proc clock_means {arrivals} {
+  set means {}
+  dict for {clock pins} $arrivals {
+    set values [dict values $pins]
+    dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+proc excluded_port {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc port_register_pins {ports_excluded} {
+  set registers {}
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![excluded_port [get_full_name $port] $ports_excluded]} {
+      lappend inputs $port
+    }
+  }
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    dict set registers [get_full_name [$pin instance]] 1
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![excluded_port [get_full_name $port] $ports_excluded]} {
+      lappend outputs $port
+    }
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      dict set registers [get_full_name [$pin instance]] 1
+    }
+  }
+  set pins {}
+  foreach name [dict keys $registers] {
+    foreach clock_pin {CLK clk} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]/$clock_pin]
+      if {[llength $pin] == 1} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  return $pins
+}
+proc leaf_sink_arrivals {leaf_net corner} {
+  set found {}
+  foreach iterm [$leaf_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} {
+      continue
+    }
+    dict for {clock corners} [::clock_arrival::at_vertex $vertex $edge] {
+      if {[dict exists $corners $corner]} {
+        lappend found [dict get $corners $corner]
+      }
+    }
+  }
+  return $found
+}
+proc report_clock_sinks {report label arrivals port_pins} {
+  dict for {clock pins} $arrivals {
+    set values [dict values $pins]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set port_offset 0
+    set ports 0
+    foreach pin_name $port_pins {
+      if {[dict exists $pins $pin_name]} {
+        set port_offset [expr {max($port_offset, abs([dict get $pins $pin_name] - $mean))}]
+        incr ports
+      }
+    }
+    set line [format "%s %s: %d sinks %.1f..%.1f ps, mean %.1f ps, %d port registers within %.1f ps of the mean" $clock $label \
+      [llength $values] [expr {[tcl::mathfunc::min {*}$values] * 1e12}] [expr {[tcl::mathfunc::max {*}$values] * 1e12}] \
+      [expr {$mean * 1e12}] $ports [expr {$port_offset * 1e12}]]
+    puts $report $line
+    puts "eco: $line"
+  }
+}
+proc balance_clock_leaves {corner band_ps delay_cell ports_excluded report_file} {
+  set block [ord::get_db_block]
+  set arrivals [clock_sink_arrivals $corner]
+  set means [clock_means $arrivals]
+  set port_pins [port_register_pins $ports_excluded]
+  set band [expr {$band_ps * 1e-12}]
+  set half [expr {$band / 2.0}]
+  set report [open $report_file w]
+  puts $report "clock leaf balancing at the $corner corner, band $band_ps ps"
+  report_clock_sinks $report before $arrivals $port_pins
+
+  # Sort port registers by leaf driver
+  set early {}
+  foreach pin_name $port_pins {
+    foreach clock [dict keys $arrivals] {
+      if {![dict exists $arrivals $clock $pin_name]} {
+        continue
+      }
+      set offset [expr {[dict get $arrivals $clock $pin_name] - [dict get $means $clock]}]
+      if {$offset >= -$band} {
+        continue
+      }
+      set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+      set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+          if {[string match BUF* [[$driver getMaster] getName]]} {
+            dict set early [$driver getName] [list $clock $net]
+          }
+        }
+      }
+    }
+  }
+
+  # Delay early leaf buffers
+  set delayed 0
+  dict for {name entry} $early {
+    lassign $entry clock net
+    set inst [$block findInst $name]
+    set before [leaf_sink_arrivals $net $corner]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      }
+    }
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    incr delayed
+    insert_buffer -buffer_cell $delay_cell -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_clock_delay_$delayed -net_name eco_clock_delay_net_$delayed
+    set after [leaf_sink_arrivals [$block findNet eco_clock_delay_net_$delayed] $corner]
+    puts $report [format "delay %s with eco_clock_delay_%d: %d sinks %.1f..%.1f ps -> %.1f..%.1f ps (new net unrouted)" \
+      $name $delayed [llength $loads] \
+      [expr {[tcl::mathfunc::min {*}$before] * 1e12}] [expr {[tcl::mathfunc::max {*}$before] * 1e12}] \
+      [expr {[tcl::mathfunc::min {*}$after] * 1e12}] [expr {[tcl::mathfunc::max {*}$after] * 1e12}]]
+  }
+
+  # Speed up late leaves by flavor
+  set swapped 0
+  set late_leaves {}
+  set leaf_clock {}
+  dict for {clock pins} $arrivals {
+    set mean [dict get $means $clock]
+    dict for {pin_name time} $pins {
+      if {$time - $mean <= $half} {
+        continue
+      }
+      set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+      set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set late_leaves [[$iterm getInst] getName] $net
+          dict set leaf_clock [[$iterm getInst] getName] $clock
+        }
+      }
+    }
+  }
+  dict for {name net} $late_leaves {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^((BUF|ICG)\S*_ASAP7_75t_)R$} $master -> stem]} {
+      continue
+    }
+    set before [leaf_sink_arrivals $net $corner]
+    replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] [lindex [get_lib_cells */${stem}L] 0]
+    set after [leaf_sink_arrivals $net $corner]
+    if {[tcl::mathfunc::min {*}$after] < [dict get $means [dict get $leaf_clock $name]] - $band} {
+      replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] [lindex [get_lib_cells */$master] 0]
+      puts $report [format "flavor %s kept: an early sink would leave the band" $name]
+      continue
+    }
+    puts $report [format "flavor %s %s -> %sL: sinks %.1f..%.1f ps -> %.1f..%.1f ps" $name $master $stem \
+      [expr {[tcl::mathfunc::min {*}$before] * 1e12}] [expr {[tcl::mathfunc::max {*}$before] * 1e12}] \
+      [expr {[tcl::mathfunc::min {*}$after] * 1e12}] [expr {[tcl::mathfunc::max {*}$after] * 1e12}]]
+    incr swapped
+  }
+
+  # Report the clocks after balancing
+  report_clock_sinks $report after [clock_sink_arrivals $corner] $port_pins
+  close $report
+  puts "eco: clock leaves balanced, $delayed leaf buffers delayed, $swapped leaf cells changed to LVT ([llength $port_pins] port registers)"
 }

@@ -257,6 +257,78 @@ proc spread {label members} {
   return $skew
 }
 
+# Sort the sinks into groups
+# A port register is one that an interface's input ports reach or that
+# reaches its output ports; it counts under its interface alone.
+set interfaces {
+  "fill request" {fill_req_*}
+  request {req_*}
+  sense {sense_*}
+  egress {llr_*}
+  fill {fill_valid fill_ready fill_last fill_plane* fill_tag* fill_data*}
+  register {reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}
+}
+set port_group {}
+dict for {interface patterns} $interfaces {
+  set ports {}
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      if {![dict exists $port_group port:[get_full_name $port]]} {
+        dict set port_group port:[get_full_name $port] 1
+        lappend ports $port
+      }
+    }
+  }
+  if {[llength $ports] == 0} {
+    give_up "$corner: no port of the $interface interface"
+  }
+  set inputs [lsearch -all -inline -exact -not [lmap port $ports {expr {[get_property $port direction] eq "input" ? $port : ""}}] ""]
+  set outputs [lsearch -all -inline -exact -not [lmap port $ports {expr {[get_property $port direction] eq "output" ? $port : ""}}] ""]
+  set reached {}
+  if {[llength $inputs]} {
+    set reached [get_fanout -from $inputs -endpoints_only -flat]
+  }
+  if {[llength $outputs]} {
+    lappend reached {*}[get_fanin -to $outputs -startpoints_only -flat]
+  }
+  foreach pin $reached {
+    if {![$pin is_top_level_port] && ![dict exists $port_group [get_full_name [$pin instance]]]} {
+      dict set port_group [get_full_name [$pin instance]] "port registers, $interface"
+    }
+  }
+}
+proc sink_group {clock kind pin_name} {
+  regsub {/[^/]+$} $pin_name {} inst_name
+  if {[dict exists $::port_group $inst_name]} {
+    return [dict get $::port_group $inst_name]
+  }
+  if {$kind eq "sram"} {
+    return "SRAM clock pins"
+  }
+  if {$clock eq "reg_clk"} {
+    return "reg_clk registers"
+  }
+  foreach {prefix group} {g_lane lanes u_cache cache u_params parameters u_queue "queue and scheduler"
+                          u_scheduler "queue and scheduler" u_ingress ingress u_egress "egress store" u_regs "register port, clk side"} {
+    if {[string match $prefix* $inst_name]} {
+      return $group
+    }
+  }
+  return "resets and other"
+}
+set groups {}
+dict for {clock members} $measured {
+  foreach member $members {
+    dict lappend groups "$clock: [sink_group $clock [lindex $member 0] [lindex $member 3]]" $member
+  }
+}
+puts "clock_skew: $corner groups, late arrivals"
+dict for {group members} [lsort -stride 2 -index 0 $groups] {
+  set late [lsort -real -index 1 $members]
+  puts [format "clock_skew:   %-40s %5d sinks, earliest %6.1f ps at %s, latest %6.1f ps at %s" $group [llength $members] \
+    [lindex $late 0 1] [lindex $late 0 3] [lindex $late end 1] [lindex $late end 3]]
+}
+
 set failed 0
 foreach name $clock_names {
   if {![dict exists $measured $name]} {
