@@ -321,3 +321,64 @@ stage after the beat register grew from 16:1 to 64:1 ahead of the mean
 selects, and each of the 192 plane-word bits now runs the whole row to three
 lanes. Placed timing at the slow corner and the global route of run 014 cover
 them.
+
+Mutant survivors
+----------------
+
+Sign-off's mutant check leaves three survivors in its draw. Each one changes
+a clock gate enable, a reset or an SRAM enable that the specification
+states, but no port in any cycle. The testbench sees the block only at its
+ports, because sign-off's design check rejects every hierarchical reference
+into ``dut`` and every ``bind`` in the bench, so no run can fail on these
+changes. Both bars of the check are met with the three left alive (29 of 30
+and 18 of 20).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 37 25
+
+   * - Mutant
+     - Change
+     - Why no port changes
+     - Where it shows
+   * - 16
+     - ``g_lane[2].u_lane.valid[4]`` stuck at 1 (``raker_lane.v``). The
+       clock gates of stages 5 and 6 of lane 2 stay enabled, so those
+       registers load at every edge instead of only with a lane cycle part
+     - A stage register loaded without a part takes the same minima again,
+       since the stage ahead of it is still gated. The LLR register can only
+       change with ``LLR_SHIFT``, and the egress reads it only in the cycle
+       after the part's own stage 6 edge, when it holds the value it would
+       have without the mutant
+     - Gated clocks of lane 2, stages 5 and 6 (specification, Pipeline)
+   * - 92
+     - ``u_reg_reset.stage3_rst`` stuck at 0 in the port reset
+       (``raker_reset_sync.v``). The register port reset follows stage 2
+       alone. It is asserted as before, but the request and ``reg_ack``
+       registers leave reset at edge 3 after ``reg_rst_n`` rises instead of
+       edge 4, one edge ahead of the logic
+     - At the one extra edge the logic reset is still asserted, which holds
+       the access start low, and the request level is already 0. The request
+       and ``reg_ack`` registers therefore load 0, as they would in reset.
+       In ``u_core_reset`` the same change raises ``req_ready`` and
+       ``fill_ready`` an edge early, which the reset monitors catch
+     - The port reset net of the register side (specification, Clocks and
+       resets)
+   * - 100
+     - ``word0_read`` stuck at 0 in the update of ``word0_done_q``
+       (``raker_scheduler.v``). Word 0 of the next slice's entry is read
+       again at every edge from its first read until that slice starts
+     - The entry is complete and referenced, so no fill can write it, and
+       every read returns the same word into the even half of the plane
+       windows, which no cell uses before the slice starts. Admission is
+       unchanged, because ``word0_read`` itself stands in for the done flag
+     - SRAM enables of the entry's three macros (specification, Cache
+       reads)
+
+A probe bound to ``fakeram_256x64`` would count the reads of mutant 100 on
+the RTL and on both netlists, since every level keeps the macro instances.
+One bound to ``ICGx1_ASAP7_75t_R`` would see mutant 16 on the RTL and in the
+mutant check's flattened netlist, but not in gate simulation, which turns
+every clock gate into a latch. Mutant 92 changes no pin of a kit cell or
+macro, so no bound probe would see it. Both probes need a ``bind``, which
+the design check does not allow.

@@ -287,8 +287,11 @@ cycles), through a 4:1 mux per plane.
   which is after its last read. The extra edge keeps ``sense_valid`` off the
   reference counters.
 
-Flag-clear slices read nothing. Their beats carry flag 0, and the lanes use
-n = 0.
+Word 0 is read once for its slice, by either rule, and is not read again
+while the slice waits to start. A slice with the flag set therefore reads
+every word of its entry's three macros exactly once, 256 reads of each
+macro. Flag-clear slices read nothing. Their beats carry flag 0, and the
+lanes use n = 0.
 
 Parameter sets
 ~~~~~~~~~~~~~~
