@@ -129,6 +129,18 @@ foreach inst [$block getInsts] {
   dict set before_flavors [$inst getName] [[$inst getMaster] getName]
 }
 
+# Balance the clock leaves on the routed clock nets
+# The first func pass does this ahead of every timing repair, which then
+# works on the clock arrivals that the block keeps.
+source $::env(ECO_REPAIRS_TCL)
+set early_leaves {}
+if {$mode eq "func" && $::env(ECO_BALANCE)} {
+  set early_leaves [balance_clock_leaves slow $::env(ECO_CLOCK_BAND) \
+    {clk reg_clk rst_n reg_rst_n scan_en scan_mode scan_in* scan_out*} $::env(REPORTS_DIR)/5_eco_clock_leaves.rpt]
+  set failing [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+  puts "eco: $failing setup endpoints fail after clock balancing"
+}
+
 # Speed up failing setup paths by flavor swaps
 # On this routed database the resizer's setup moves crashed (signal 11 in
 # UnbufferMove, and in the global router's callback on a resized cell) or
@@ -138,22 +150,6 @@ foreach inst [$block getInsts] {
 # flavor, so that hold repair does not undo the gain. The swaps go on until
 # every endpoint has ECO_VT_SETUP_MARGIN ps: on the run-016 database, swaps to
 # zero slack ended at -2.6 ps once the touched nets were routed again.
-# Balance the clock leaves on the routed clock nets
-# The first func pass does this ahead of every timing repair, which then
-# works on the clock arrivals that the block keeps.
-source $::env(ECO_REPAIRS_TCL)
-if {$mode eq "func" && $::env(ECO_BALANCE)} {
-  balance_clock_leaves slow $::env(ECO_CLOCK_BAND) $::env(ECO_CLOCK_DELAY_CELL) \
-    {clk reg_clk rst_n reg_rst_n scan_en scan_mode scan_in* scan_out*} $::env(REPORTS_DIR)/5_eco_clock_leaves.rpt
-  foreach net [$block getNets] {
-    if {[string match eco_clock_delay_net_* [$net getName]]} {
-      $net setSigType CLOCK
-    }
-  }
-  set failing [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
-  puts "eco: $failing setup endpoints fail after clock balancing"
-}
-
 if {$mode eq "func"} {
   vt_swap_setup 10 $::env(ECO_VT_SETUP_MARGIN) $::env(ECO_VT_HOLD_GUARD)
   # The incremental worst slack reads stale after replace_cell (-683.9 ps
@@ -174,7 +170,15 @@ global_route -start_incremental
 # The buffers go in after -start_incremental, so that the router sees their
 # nets made. Inserted before hold repair, a buffer left the resizer without
 # parasitics (EST-0027, wire-load models), and the router then missed 71 of
-# the hold buffers' nets.
+# the hold buffers' nets. The clock leaves' delay stages go in here too.
+if {[dict size $early_leaves]} {
+  delay_clock_leaves $early_leaves slow $::env(ECO_CLOCK_DELAY_CELL) $::env(REPORTS_DIR)/5_eco_clock_leaves.rpt
+  foreach net [$block getNets] {
+    if {[string match eco_clock_delay_net_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+}
 if {$mode eq "func"} {
   slew_buffers $::env(ECO_SLEW_BUFFER) $::env(REPORTS_DIR)/5_eco_${tag}_slew.rpt eco_${tag}
 }

@@ -134,9 +134,9 @@ proc slew_buffers {buffer_cell report_file prefix} {
 # The tree balances its leaves on placement estimates, and once routed some
 # leaf branches of port registers arrive far from the clock's mean, against
 # which the port budgets count. A leaf buffer that drives such a register
-# more than the band early gets a delay stage in front of all its sinks,
-# placed beside it, so that the net between the two stays within pin reach of
-# the clock-layer rule. A leaf buffer or clock gate whose latest sink comes
+# more than the band early is returned, to get a delay stage in front of all
+# its sinks, placed beside it, so that the net between the two stays within
+# pin reach of the clock-layer rule. A leaf buffer or clock gate whose latest sink comes
 # more than half the band past the mean changes to its LVT flavor, which moves
 # no wire. Arrivals are the midpoints of the early and late latencies at the
 # slow corner, as the SDC helper measures them.
@@ -200,13 +200,19 @@ proc port_register_pins {ports_excluded} {
   }
   return $pins
 }
+proc iterm_pin {iterm} {
+  set name [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+  return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
 proc leaf_sink_arrivals {leaf_net corner} {
+  # Bring the arrivals up to date after a cell change.
+  sta::worst_slack_cmd max
   set found {}
   foreach iterm [$leaf_net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    set pin [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    set pin [iterm_pin $iterm]
     set vertex [lindex [$pin vertices] 0]
     set edge [::clock_arrival::active_edge $vertex]
     if {$edge eq ""} {
@@ -239,7 +245,7 @@ proc report_clock_sinks {report label arrivals port_pins} {
     puts "eco: $line"
   }
 }
-proc balance_clock_leaves {corner band_ps delay_cell ports_excluded report_file} {
+proc balance_clock_leaves {corner band_ps ports_excluded report_file} {
   set block [ord::get_db_block]
   set arrivals [clock_sink_arrivals $corner]
   set means [clock_means $arrivals]
@@ -262,7 +268,7 @@ proc balance_clock_leaves {corner band_ps delay_cell ports_excluded report_file}
         continue
       }
       set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
-      set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           set driver [$iterm getInst]
@@ -272,31 +278,6 @@ proc balance_clock_leaves {corner band_ps delay_cell ports_excluded report_file}
         }
       }
     }
-  }
-
-  # Delay early leaf buffers
-  set delayed 0
-  dict for {name entry} $early {
-    lassign $entry clock net
-    set inst [$block findInst $name]
-    set before [leaf_sink_arrivals $net $corner]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-      }
-    }
-    lassign [$inst getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
-    incr delayed
-    insert_buffer -buffer_cell $delay_cell -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] -load_pins $loads \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_clock_delay_$delayed -net_name eco_clock_delay_net_$delayed
-    set after [leaf_sink_arrivals [$block findNet eco_clock_delay_net_$delayed] $corner]
-    puts $report [format "delay %s with eco_clock_delay_%d: %d sinks %.1f..%.1f ps -> %.1f..%.1f ps (new net unrouted)" \
-      $name $delayed [llength $loads] \
-      [expr {[tcl::mathfunc::min {*}$before] * 1e12}] [expr {[tcl::mathfunc::max {*}$before] * 1e12}] \
-      [expr {[tcl::mathfunc::min {*}$after] * 1e12}] [expr {[tcl::mathfunc::max {*}$after] * 1e12}]]
   }
 
   # Speed up late leaves by flavor
@@ -310,7 +291,7 @@ proc balance_clock_leaves {corner band_ps delay_cell ports_excluded report_file}
         continue
       }
       set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
-      set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           dict set late_leaves [[$iterm getInst] getName] $net
@@ -326,10 +307,11 @@ proc balance_clock_leaves {corner band_ps delay_cell ports_excluded report_file}
       continue
     }
     set before [leaf_sink_arrivals $net $corner]
-    replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] [lindex [get_lib_cells */${stem}L] 0]
+    set cell [get_cells [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]]
+    replace_cell $cell [lindex [get_lib_cells */${stem}L] 0]
     set after [leaf_sink_arrivals $net $corner]
     if {[tcl::mathfunc::min {*}$after] < [dict get $means [dict get $leaf_clock $name]] - $band} {
-      replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] [lindex [get_lib_cells */$master] 0]
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
       puts $report [format "flavor %s kept: an early sink would leave the band" $name]
       continue
     }
@@ -342,5 +324,42 @@ proc balance_clock_leaves {corner band_ps delay_cell ports_excluded report_file}
   # Report the clocks after balancing
   report_clock_sinks $report after [clock_sink_arrivals $corner] $port_pins
   close $report
-  puts "eco: clock leaves balanced, $delayed leaf buffers delayed, $swapped leaf cells changed to LVT ([llength $port_pins] port registers)"
+  puts "eco: clock leaves balanced, [dict size $early] early leaf buffers to delay, $swapped leaf cells changed to LVT"
+  return $early
+}
+
+# Delay early leaf buffers
+# The buffers go in after global_route -start_incremental, as the slew
+# buffers do, so that the router sees their nets made.
+proc delay_clock_leaves {early corner delay_cell report_file} {
+  set block [ord::get_db_block]
+  set report [open $report_file a]
+  set delayed 0
+  dict for {name entry} $early {
+    lassign $entry clock net
+    set inst [$block findInst $name]
+    set before [leaf_sink_arrivals $net $corner]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [iterm_pin $iterm]
+      }
+    }
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    incr delayed
+    insert_buffer -buffer_cell $delay_cell -net [get_nets [string map {[ \\[ ] \\]} [string map {\\ ""} [$net getName]]]] -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_clock_delay_$delayed -net_name eco_clock_delay_net_$delayed
+    # The new net is found through a load, since insert_buffer adds a number
+    # to the name that it is given.
+    set after [leaf_sink_arrivals [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]] $corner]
+    puts $report [format "delay %s with eco_clock_delay_%d: %d sinks %.1f..%.1f ps -> %.1f..%.1f ps (new net unrouted)" \
+      $name $delayed [llength $loads] \
+      [expr {[tcl::mathfunc::min {*}$before] * 1e12}] [expr {[tcl::mathfunc::max {*}$before] * 1e12}] \
+      [expr {[tcl::mathfunc::min {*}$after] * 1e12}] [expr {[tcl::mathfunc::max {*}$after] * 1e12}]]
+  }
+  close $report
+  puts "eco: $delayed leaf buffers delayed by a $delay_cell each"
+  return $delayed
 }
