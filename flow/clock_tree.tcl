@@ -8,6 +8,7 @@ set ::block [ord::get_db_block]
 set ::db [ord::get_db]
 set ::dbu [$::block getDbUnitsPerMicron]
 set ::core [$::block getCoreArea]
+set ::row_site [[lindex [$::block getRows] 0] getSite]
 
 # Tree cells and shapes
 # Regions are the H-tree's leaves. Their largest size sets the trunk depth and
@@ -113,6 +114,15 @@ proc add_buffer {name master_name x y input_net} {
   lappend ::clock_cells $inst
   incr ::cell_count
   return $net
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "clock_tree: [$inst getName] has no output pin"
 }
 
 proc output_net {inst} {
@@ -394,10 +404,24 @@ proc build_gates {clock sinks} {
       lappend gate_cells $gate_inst
 
       # Drive each leaf cluster from its own buffer
+      # The leaf buffers stand in the rows just above and below the gate, with
+      # their inputs under its output, so that the gate's net lies within pin
+      # reach and needs no M6 and M7 track. Their own nets, below the last
+      # buffer level, carry the clock out to the clusters on any layer.
+      lassign [pin_center [output_iterm $gate_inst]] pin_x pin_y
+      set row_offsets {1 -1 2 -2 3 -3 4 -4}
+      set leaf_count 0
       foreach leaf $group {
         lassign $leaf x y leaf_sinks
         set master [expr {[[[[lindex $leaf_sinks 0 0] getInst] getMaster] isBlock] ? $::macro_leaf_master : $::leaf_master}]
-        set leaf_net [add_buffer "clock_leaf_${clock}_[incr leaf_index]" $master $x $y $gate_net]
+        set row [lindex $row_offsets [expr {$leaf_count % [llength $row_offsets]}]]
+        incr leaf_count
+        set leaf_net [add_buffer "clock_leaf_${clock}_[incr leaf_index]" $master $pin_x \
+          [expr {[lindex [$gate_inst getLocation] 1] + [$::row_site getHeight] * $row + [$::row_site getHeight] / 2}] $gate_net]
+        set leaf_inst [[lindex [$leaf_net getITerms] 0] getInst]
+        lassign [pin_center [$leaf_inst findITerm A]] input_x input_y
+        lassign [$leaf_inst getLocation] leaf_x leaf_y
+        $leaf_inst setLocation [expr {$leaf_x + $pin_x - $input_x}] $leaf_y
         foreach sink $leaf_sinks {
           set iterm [lindex $sink 0]
           $iterm disconnect
