@@ -242,28 +242,51 @@ proc stack_vias {swire x y first_via} {
   return $top_via
 }
 
-# Join every rail to each M9 strap of its net
+# Join each rail to every other M9 strap of its net
 # A rail that lies on a reserved M6 track jogs on M3 to the nearest free one.
 # Every stack must land inside its strap: check_power_grid loses the strap's
-# pin when a via top hangs off the strap's end.
+# pin when a via top hangs off the strap's end. Successive rails of a net take
+# alternate straps, which halves the stacks that the M6 and M7 clock trunks
+# must pass (176 of the 599 trunk shapes below M6 in run 018 dipped under a
+# stack's M6 patch); a rail that would get none that way takes every strap.
 set m3 [$tech findLayer M3]
 set jog_reach [um 0.096]
 foreach net {VDD VSS} {
   set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
-  set straps [supply_boxes $net M9]
+  set straps [lsort -integer -index 0 [supply_boxes $net M9]]
+  set rails [supply_boxes $net M2 FOLLOWPIN]
+  set rail_rows [lsort -integer -unique [lmap rail $rails {expr {[lindex $rail 1] + [lindex $rail 3]}}]]
   set count 0
   set on_strap 0
   set skipped 0
-  foreach rail [supply_boxes $net M2 FOLLOWPIN] {
+  foreach rail $rails {
     lassign $rail rail_x0 rail_y0 rail_x1 rail_y1
     set rail_y [expr {($rail_y0 + $rail_y1) / 2}]
+    set row [lsearch -exact -integer $rail_rows [expr {$rail_y0 + $rail_y1}]]
+    set crossings {}
+    set strap_index 0
     foreach strap $straps {
       lassign $strap strap_x0 strap_y0 strap_x1 strap_y1
       set low [expr {max($strap_x0, $rail_x0) + [um 0.100]}]
       set high [expr {min($strap_x1, $rail_x1) - [um 0.100]}]
-      if {$low > $high} {
-        continue
+      if {$low <= $high} {
+        lappend crossings [list $strap_index $strap $low $high]
       }
+      incr strap_index
+    }
+    set chosen $crossings
+    set alternate {}
+    foreach crossing $crossings {
+      if {([lindex $crossing 0] + $row) % 2 == 0} {
+        lappend alternate $crossing
+      }
+    }
+    if {[llength $alternate]} {
+      set chosen $alternate
+    }
+    foreach crossing $chosen {
+      lassign $crossing strap_index strap low high
+      lassign $strap strap_x0 strap_y0 strap_x1 strap_y1
       set x [free_track M7 $low $high [expr {($low + $high) / 2}]]
       if {$x eq ""} {
         incr skipped
