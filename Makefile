@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/raker_ice.toml
 FLOW := $(MAKE) -f flow/Makefile
 
-.PHONY: views scan-flush xstate rule-counts clock-skew physical-targets review-grt check-placed check-floorplan picture all kit synth floorplan place scan cts grt route eco final flow model model-check bench function early ci signoff clean
+.PHONY: views scan-flush xstate probes rule-counts clock-skew physical-targets review-grt check-placed check-floorplan picture all kit synth floorplan place scan cts grt route eco final flow model model-check bench function early ci signoff clean
 
 all: final
 
@@ -64,6 +64,10 @@ signoff:
 # Hand-off views of the routed database
 views:
 	bash scripts/views.sh
+
+# Hierarchical probes on the RTL
+probes:
+	bash scripts/probe_sim.sh rtl
 
 # Own checks on the final database
 scan-flush:

@@ -327,11 +327,11 @@ Mutant survivors
 
 Sign-off's mutant check leaves three survivors in its draw. Each one changes
 a clock gate enable, a reset or an SRAM enable that the specification
-states, but no port in any cycle. The testbench sees the block only at its
-ports, because sign-off's design check rejects every hierarchical reference
-into ``dut`` and every ``bind`` in the bench, so no run can fail on these
-changes. Both bars of the check are met with the three left alive (29 of 30
-and 18 of 20).
+states, but no port in any cycle. The sign-off testbench sees the block only
+at its ports, because sign-off's design check rejects every hierarchical
+reference into ``dut`` and every ``bind`` in the bench, so none of its runs
+can fail on these changes. Both bars of the check are met with the three left
+alive (29 of 30 and 18 of 20).
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +350,8 @@ and 18 of 20).
        change with ``LLR_SHIFT``, and the egress reads it only in the cycle
        after the part's own stage 6 edge, when it holds the value it would
        have without the mutant
-     - Gated clocks of lane 2, stages 5 and 6 (specification, Pipeline)
+     - Gated clocks of lane 2, stages 5 and 6 (specification, Pipeline).
+       The probe bench's clock gate probe fails on it (run 023)
    * - 92
      - ``u_reg_reset.stage3_rst`` stuck at 0 in the port reset
        (``raker_reset_sync.v``). The register port reset follows stage 2
@@ -363,7 +364,7 @@ and 18 of 20).
        In ``u_core_reset`` the same change raises ``req_ready`` and
        ``fill_ready`` an edge early, which the reset monitors catch
      - The port reset net of the register side (specification, Clocks and
-       resets)
+       resets). The probe bench's reset probe fails on it (run 023)
    * - 100
      - ``word0_read`` stuck at 0 in the update of ``word0_done_q``
        (``raker_scheduler.v``). Word 0 of the next slice's entry is read
@@ -373,12 +374,18 @@ and 18 of 20).
        windows, which no cell uses before the slice starts. Admission is
        unchanged, because ``word0_read`` itself stands in for the done flag
      - SRAM enables of the entry's three macros (specification, Cache
-       reads)
+       reads). The probe bench's SRAM read probe fails on it (run 023)
 
-A probe bound to ``fakeram_256x64`` would count the reads of mutant 100 on
-the RTL and on both netlists, since every level keeps the macro instances.
-One bound to ``ICGx1_ASAP7_75t_R`` would see mutant 16 on the RTL and in the
-mutant check's flattened netlist, but not in gate simulation, which turns
-every clock gate into a latch. Mutant 92 changes no pin of a kit cell or
-macro, so no bound probe would see it. Both probes need a ``bind``, which
-the design check does not allow.
+A separate probe bench checks these statements on the RTL with hierarchical
+monitors. It is ``tb/raker_ice_probe_tb.sv``, run by ``scripts/probe_sim.sh``
+as ``make probes`` and as a step of CI. Its clock gate probe watches the
+gated clock of every lane stage and plane buffer half and of the cache's
+fill, write, fill request and tag registers. Its reset probe compares the
+reset inputs of the port registers and the logic with the edges that the
+specification numbers, and its SRAM read probe counts the reads of every
+macro by word and slice. Each probe passes on the RTL and fails on its
+mutation applied by hand to a copy of the RTL (run 023). Mutant 92 was
+applied at the register port's connection to its port reset, because
+``raker_reset_sync`` serves both domains. Sign-off's mutant check runs only
+the sign-off bench, so it still counts the three as survivors. The probes
+run on the RTL only, not on a netlist.

@@ -36,6 +36,7 @@ signoff_step() {
 mkdir -p build/ci
 
 step reference-model python3 model/raker_model.py --self-test
+step probes make -s probes
 
 # Start the function checks beside the flow
 # The simulations use one thread each and the flow is pinned to eight, so the
