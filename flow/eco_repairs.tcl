@@ -86,6 +86,7 @@ proc slew_buffers {buffer_cell report_file prefix} {
   set lines [split [read $channel] \n]
   close $channel
   set loads {}
+  set drivers {}
   foreach line $lines {
     if {[regexp {^\s*$} $line] || [regexp {^max slew$} $line] || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]
         || [regexp {^-+$} $line]} {
@@ -95,11 +96,25 @@ proc slew_buffers {buffer_cell report_file prefix} {
       error "eco: slew report line not understood: $line"
     }
     set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
-    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
-      error "eco: slew violation on $pin_name, which is not one load pin"
+    if {[llength $pin] != 1} {
+      error "eco: slew violation on $pin_name, which is not one pin"
     }
     set net [get_nets -of_objects $pin]
-    dict set loads [get_full_name $net] $pin_name 1
+    set net_name [get_full_name $net]
+
+    # Take every load of a net whose driver is over the limit
+    # The buffer then goes beside the driver, which sees only its input.
+    if {[get_property $pin direction] eq "output"} {
+      dict set drivers $net_name $pin_name
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        dict set loads $net_name [get_full_name $load] 1
+      }
+      continue
+    }
+    if {[get_property $pin direction] ne "input"} {
+      error "eco: slew violation on $pin_name, which is neither a driver nor a load"
+    }
+    dict set loads $net_name $pin_name 1
   }
   set block [ord::get_db_block]
   set count 0
@@ -121,6 +136,11 @@ proc slew_buffers {buffer_cell report_file prefix} {
     set dbu [$block getDbUnitsPerMicron]
     set x [expr {$xs / $n / $dbu}]
     set y [expr {$ys / $n / $dbu}]
+    if {[dict exists $drivers $net_name]} {
+      set inst [[sta::sta_to_db_inst [[get_pins [string map {[ \\[ ] \\]} [dict get $drivers $net_name]]] instance]] getBBox]
+      set x [expr {([$inst xMin] + [$inst xMax]) / 2.0 / $dbu}]
+      set y [expr {([$inst yMin] + [$inst yMax]) / 2.0 / $dbu}]
+    }
     incr count
     insert_buffer -buffer_cell $buffer_cell -net [get_nets [string map {[ \\[ ] \\]} $net_name]] -load_pins $pin_list \
       -location [list $x $y] -buffer_name ${prefix}_slew_$count -net_name ${prefix}_slew_net_$count
