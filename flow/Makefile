@@ -146,17 +146,24 @@ ECO_SLEW_BUFFER := BUFx6f_ASAP7_75t_SL
 # a timing report of each mode and corner in a session of its own; a mode
 # with a hold path under the floor (ps) at some corner, or func setup under
 # zero, gets another pass, up to ECO_ROUNDS rounds in all.
-ECO_ROUNDS := 2
+ECO_ROUNDS := 3
 ECO_HOLD_FLOOR := 3
+# A mode's repeat pass puts delay buffers in front of each endpoint that a
+# one-corner session found under the floor, where its setup slack is at
+# least the guard (ps).
+ECO_HOLD_CELL := BUFx2_ASAP7_75t_R
+ECO_HOLD_SETUP_GUARD := 40
 # Port registers stay within this band (ps) of their clock's mean arrival at
 # the slow corner. A leaf that drives one earlier gets a delay stage of
 # this cell.
 ECO_CLOCK_BAND := 35
 ECO_CLOCK_DELAY_CELL := BUFx2_ASAP7_75t_R
 
-# $(1) tag, $(2) mode, $(3) input, $(4) output, $(5) balance the clock leaves
+# $(1) tag, $(2) mode, $(3) input, $(4) output, $(5) balance the clock leaves,
+# $(6) one-corner timing folder with the hold endpoints to mend
 ECO_PASS = $(ORFS_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1) \
-  ECO_TAG=$(1) ECO_MODE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) ECO_BALANCE=$(5) \
+  ECO_TAG=$(1) ECO_MODE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) ECO_BALANCE=$(5) ECO_HOLD_DIR=$(6) \
+  ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) \
   ECO_LIBERTY_TCL=$(ROOT)/flow/eco_liberty.tcl ECO_REPAIRS_TCL=$(ROOT)/flow/eco_repairs.tcl \
   ECO_VT_HOLD_GUARD=$(ECO_VT_HOLD_GUARD) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) \
   ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) ECO_CLOCK_BAND=$(ECO_CLOCK_BAND) ECO_CLOCK_DELAY_CELL=$(ECO_CLOCK_DELAY_CELL) \
@@ -170,13 +177,13 @@ $(call ECO_PASS,func,func,5_route.odb,5_eco_func.odb,1) && \
 $(call ECO_PASS,shift,shift,5_eco_func.odb,5_eco_shift.odb,0) && \
 input=5_eco_shift.odb && round=1 && \
 while true; do \
-  $(call ECO_TIMING,$$input,$$round) && \
-  modes=$$(cat $(REPORTS)/eco_timing_$$round/eco_repair_modes) && \
-  if [ -z "$$modes" ]; then break; fi && \
-  if [ $$round -ge $(ECO_ROUNDS) ]; then echo "flow: eco: still to repair after $$round rounds: $$modes"; break; fi && \
-  round=$$((round + 1)) && \
+  $(call ECO_TIMING,$$input,$$round) || exit 1; \
+  modes=$$(cat $(REPORTS)/eco_timing_$$round/eco_repair_modes) || exit 1; \
+  if [ -z "$$modes" ]; then break; fi; \
+  if [ $$round -ge $(ECO_ROUNDS) ]; then echo "flow: eco: still to repair after $$round rounds: $$modes"; break; fi; \
+  round=$$((round + 1)); \
   for mode in $$modes; do \
-    $(call ECO_PASS,$$mode$$round,$$mode,$$input,5_eco_$$mode$$round.odb,0) && input=5_eco_$$mode$$round.odb || exit 1; \
+    $(call ECO_PASS,$$mode$$round,$$mode,$$input,5_eco_$$mode$$round.odb,0,$(REPORTS)/eco_timing_$$((round - 1))) && input=5_eco_$$mode$$round.odb || exit 1; \
   done; \
 done && \
 cp $(RESULTS)/$$input $(RESULTS)/5_eco.odb && cp $(RESULTS)/5_eco.odb $(BUILD)/eco.odb

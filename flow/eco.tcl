@@ -182,6 +182,10 @@ if {[dict size $early_leaves]} {
 if {$mode eq "func"} {
   slew_buffers $::env(ECO_SLEW_BUFFER) $::env(REPORTS_DIR)/5_eco_${tag}_slew.rpt eco_${tag}
 }
+if {[env_var_exists_and_non_empty ECO_HOLD_DIR]} {
+  mend_hold_endpoints $::env(ECO_HOLD_DIR) $mode $::env(ECO_HOLD_FLOOR) 2 $::env(ECO_HOLD_CELL) \
+    $::env(ECO_HOLD_SETUP_GUARD) $::env(REPORTS_DIR)/5_eco_${tag}_hold.rpt eco_${tag}
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -383,3 +383,76 @@ proc delay_clock_leaves {early corner delay_cell report_file} {
   puts "eco: $delayed leaf buffers delayed by a $delay_cell each"
   return $delayed
 }
+
+# Hold endpoints from the one-corner sessions
+# With both corners loaded the repair sees a few ps more hold slack at FF
+# than sign-off's one-corner session does (run 022: -1.9 ps on one shift
+# endpoint that this session counted as repaired). Each endpoint that a
+# session of flow/eco_timing.tcl found under the floor gets delay buffers in
+# front of its pin, about 10 ps each at FF, unless its setup slack here is
+# under the guard.
+proc mend_hold_endpoints {timing_dir mode floor_ps margin_ps delay_cell guard_ps report_file prefix} {
+  set worst {}
+  set lists [glob -nocomplain $timing_dir/hold_${mode}_*.txt]
+  if {[llength $lists] == 0} {
+    error "eco: no hold endpoint lists for $mode in $timing_dir"
+  }
+  foreach list_file $lists {
+    set channel [open $list_file]
+    foreach line [split [read $channel] \n] {
+      if {$line eq ""} {
+        continue
+      }
+      if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack]} {
+        error "eco: $list_file: line not understood: $line"
+      }
+      if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+        dict set worst $name $slack
+      }
+    }
+    close $channel
+  }
+
+  set report [open $report_file w]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  dict for {name slack} $worst {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+      puts $report "$name: $slack ps, a port or no single pin, not mended"
+      continue
+    }
+    set setup_end [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
+    set setup [expr {$setup_end eq "" ? 1e6 : [$setup_end slack] * 1e12}]
+    if {$setup < $guard_ps} {
+      puts $report [format "%s: hold %s ps, setup %.1f ps under the %s ps guard, not mended" $name $slack $setup $guard_ps]
+      continue
+    }
+    set count [expr {min(4, int(ceil(($floor_ps + $margin_ps - $slack) / 10.0)))}]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    lassign [$inst getLocation] x y
+    set load $pin
+    for {set index 0} {$index < $count} {incr index} {
+      incr added
+      insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $load] -load_pins [list $load] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${prefix}_hold_$added -net_name ${prefix}_hold_net_$added
+      # Take the new buffer's input through the net that now drives the load
+      set driver ""
+      foreach iterm [[sta::sta_to_db_net [get_nets -of_objects $load]] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        error "eco: no delay buffer found in front of $name"
+      }
+      set load [iterm_pin [$driver findITerm A]]
+    }
+    puts $report [format "%s: hold %s ps, setup %.1f ps, %d x %s" $name $slack $setup $count $delay_cell]
+  }
+  close $report
+  puts "eco: $added hold delay buffers for [dict size $worst] endpoints under the floor"
+  return $added
+}

@@ -52,12 +52,18 @@ if {[info exists ::env(ECO_TIMING_CORNER)]} {
   foreach path_end [find_timing_paths -path_delay min -to [all_outputs] -group_path_count 1 -endpoint_path_count 1] {
     set output_hold [$path_end slack]
   }
-  set below [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max [expr {$floor_ps * 1e-12}]]]
+  set below_ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max [expr {$floor_ps * 1e-12}]]
+  set below [llength $below_ends]
+  set channel [open $work_dir/hold_${mode}_$corner.txt w]
+  foreach path_end $below_ends {
+    puts $channel [format "%s %.2f" [get_full_name [get_property $path_end endpoint]] [expr {[$path_end slack] * 1e12}]]
+  }
+  close $channel
   set worst_hold [lindex [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
   set hold_end ""
   if {$worst_hold ne ""} {
-    set hold_end "[get_full_name [$worst_hold startpoint]] to [get_full_name [$worst_hold endpoint]]"
+    set hold_end "[get_full_name [get_property $worst_hold startpoint]] to [get_full_name [get_property $worst_hold endpoint]]"
   }
   puts [format "eco_timing: %s %s setup %.1f hold %.1f output_hold %s below_floor %d worst_hold %s" $mode $corner \
     [expr {$setup * 1e12}] [expr {$hold * 1e12}] \
