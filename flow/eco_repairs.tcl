@@ -119,9 +119,16 @@ proc slew_buffers {buffer_cell report_file prefix} {
   set block [ord::get_db_block]
   set count 0
   dict for {net_name pins} $loads {
+    # Serve clock-gate enables, which the tree marks CLOCK, but no net that
+    # drives a clock pin
     set db_net [$block findNet $net_name]
-    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
-      error "eco: slew violation on net $net_name, which this repair does not serve"
+    if {$db_net eq "NULL"} {
+      error "eco: slew violation on net $net_name, which is not in the database"
+    }
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        error "eco: slew violation on net $net_name, which drives a clock pin and which this repair does not serve"
+      }
     }
     set xs 0
     set ys 0
