@@ -9,9 +9,11 @@ signal pins on M4 and M5 at the die edge, and over it only on the reserved
 M6 and M7 tracks. What the ports carry and how they behave is specified in
 the interface document.
 
-Every figure from a routed database comes from the release run, run 018:
-``make signoff`` on a clean checkout of commit ``406d73f``, which also
-wrote and checked the views. The block is not signed off; what stays open is
+Every figure from a routed database comes from the run of release 1.0, run
+018: ``make signoff`` on a clean checkout of commit ``406d73f``, which also
+wrote and checked the views. Later runs changed the clock tree, the ECO and
+the power grid, and the README gives their figures; these notes will take
+them with the next release. The block is not signed off; what stays open is
 listed in the README and in ``signoff/pending``.
 
 Views

@@ -218,3 +218,58 @@ are beside this page.
      - 0 router checker, 0 deck
      - 57.1%
      - ``018_release.rst``
+   * - 019
+     - a634ba0, run 018's databases
+     - Clock-layer shapes classified
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``019_clock_layer_classes.rst``
+   * - 020
+     - a634ba0 and later ECO fixes, run 018's build
+     - ECO trials, cut off by a machine stop
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``020_eco_balance_trials.rst``
+   * - 021
+     - b9b37a3, clean checkout
+     - ECO func pass, stopped in the slew repair
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 0 router checker
+     - -
+     - ``021_leaf_buffers_beside_gates.rst``
+   * - 022
+     - 9316481, clean checkout; ECO run again with 3a29cd3 and d33a812
+     - ``make signoff`` stages, views, sign-off
+     - 65,780
+     - +9.6 (sign-off, SS)
+     - 0
+     - +9.0 func and shift FF
+     - 0
+     - 0 router checker, 0 deck
+     - 57.1%
+     - ``022_alternate_rail_stacks.rst``
+   * - 023
+     - 9316481 RTL, probe bench of 755da54
+     - RTL probe simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``023_mutant_probes.rst``

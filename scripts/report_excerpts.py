@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Report excerpts for a run record.
-
-Usage: scripts/report_excerpts.py BUILD_DIR OUT_DIR
-"""
+"""Report excerpts for a run record"""
 
 import pathlib
 import re
