@@ -144,8 +144,9 @@ ECO_SLEW_BUFFER := BUFx6f_ASAP7_75t_SL
 
 # Rounds: the func pass, with clock leaf balancing, and the shift pass, then
 # a timing report of each mode and corner in a session of its own; a mode
-# with a hold path under the floor (ps) at some corner, or func setup under
-# zero, gets another pass, up to ECO_ROUNDS rounds in all.
+# with a hold path under the floor (ps) at some corner, func setup under
+# zero or a clock pin over the slew below gets another pass, up to
+# ECO_ROUNDS rounds in all.
 ECO_ROUNDS := 3
 ECO_HOLD_FLOOR := 3
 # A mode's repeat pass puts delay buffers in front of each endpoint that a
@@ -153,6 +154,9 @@ ECO_HOLD_FLOOR := 3
 # least the guard (ps).
 ECO_HOLD_CELL := BUFx2_ASAP7_75t_R
 ECO_HOLD_SETUP_GUARD := 40
+# The func repeat pass takes each clock leaf buffer one size up that drives a
+# clock pin over this slew (ps) at TT, 1 ps inside the 60 ps limit.
+ECO_CLOCK_SLEW := 59
 # Port registers stay within this band (ps) of their clock's mean arrival at
 # the slow corner. A leaf that drives one earlier gets a delay stage of
 # this cell.
@@ -168,7 +172,7 @@ ECO_PASS = $(ORFS_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5
   ECO_VT_HOLD_GUARD=$(ECO_VT_HOLD_GUARD) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) \
   ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) ECO_CLOCK_BAND=$(ECO_CLOCK_BAND) ECO_CLOCK_DELAY_CELL=$(ECO_CLOCK_DELAY_CELL) \
   2>&1 | tee $(REPORTS)/eco_$(1).log
-ECO_TIMING = ECO_TIMING_ODB=$(RESULTS)/$(1) ECO_TIMING_DIR=$(REPORTS)/eco_timing_$(2) ECO_TIMING_HOLD_FLOOR=$(ECO_HOLD_FLOOR) \
+ECO_TIMING = ECO_TIMING_ODB=$(RESULTS)/$(1) ECO_TIMING_DIR=$(REPORTS)/eco_timing_$(2) ECO_TIMING_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_TIMING_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
   openroad -no_init -threads 4 -exit flow/eco_timing.tcl 2>&1 | tee $(REPORTS)/eco_timing_$(2).log
 define ECO_COMMANDS
 cp $(BUILD)/route.odb $(RESULTS)/5_route.odb && \

@@ -158,6 +158,12 @@ if {$mode eq "func"} {
   puts "eco: $failing setup endpoints fail after the flavor swaps"
 }
 
+# Take slow clock leaves one size up
+if {$mode eq "func" && [env_var_exists_and_non_empty ECO_HOLD_DIR]} {
+  upsize_slow_leaves $::env(ECO_HOLD_DIR) {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24} \
+    $::env(REPORTS_DIR)/5_eco_${tag}_clock_slew.rpt
+}
+
 # Repair hold
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 

@@ -463,3 +463,63 @@ proc mend_hold_endpoints {timing_dir mode floor_ps margin_ps delay_cell guard_ps
   puts "eco: $added hold delay buffers for [dict size $worst] endpoints under the floor"
   return $added
 }
+
+# Clock leaves over the slew limit
+# The tree sizes its leaf buffers for arrival alone, and a small one beside
+# its gate can drive a far cluster too slowly (run 022: a BUFx2 gave 63.8 ps
+# at TT on 14 pins 21 um away, against 60 ps). Each leaf buffer that drives a
+# clock pin listed by the TT session goes up one size, in its own flavor.
+proc upsize_slow_leaves {timing_dir sizes report_file} {
+  set list_file $timing_dir/clock_slew_func_TT.txt
+  if {![file exists $list_file]} {
+    error "eco: no clock slew list $list_file"
+  }
+  set block [ord::get_db_block]
+  set drivers {}
+  set channel [open $list_file]
+  foreach line [split [read $channel] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    if {![regexp {^(\S+) ([0-9.]+)$} $line -> name slew]} {
+      error "eco: $list_file: line not understood: $line"
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    foreach iterm [[sta::sta_to_db_net [get_nets -of_objects $pin]] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        if {![dict exists $drivers [$driver getName]] || $slew > [dict get $drivers [$driver getName]]} {
+          dict set drivers [$driver getName] $slew
+        }
+      }
+    }
+  }
+  close $channel
+
+  set report [open $report_file w]
+  set resized 0
+  dict for {name slew} $drivers {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} $master -> size flavor]} {
+      puts $report "$name ($master): $slew ps, not a buffer, kept"
+      continue
+    }
+    set index [lsearch -exact $sizes $size]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
+      puts $report "$name ($master): $slew ps, no larger size, kept"
+      continue
+    }
+    set new_master [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$flavor
+    set lib_cell [lindex [get_lib_cells */$new_master] 0]
+    if {$lib_cell eq ""} {
+      error "eco: no Liberty cell $new_master"
+    }
+    replace_cell [get_cells [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]] $lib_cell
+    puts $report "$name: $slew ps, $master to $new_master"
+    incr resized
+  }
+  close $report
+  puts "eco: $resized clock leaf buffers one size up for slew"
+  return $resized
+}

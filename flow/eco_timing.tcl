@@ -15,6 +15,7 @@ set kit [setting ECO_TIMING_KIT build/kit/asap7]
 set odb_file $::env(ECO_TIMING_ODB)
 set work_dir $::env(ECO_TIMING_DIR)
 set floor_ps [setting ECO_TIMING_HOLD_FLOOR 2]
+set slew_limit_ps [setting ECO_TIMING_CLOCK_SLEW 59]
 set modes {func shift}
 set corners {SS TT FF}
 set sdc(func) flow/constraints/raker_ice_func.sdc
@@ -60,14 +61,30 @@ if {[info exists ::env(ECO_TIMING_CORNER)]} {
     puts $channel [format "%s %.2f" [get_full_name [get_property $path_end endpoint]] [expr {[$path_end slack] * 1e12}]]
   }
   close $channel
+
+  # List the clock pins over the slew limit, which sign-off judges at TT
+  # Shift mode has the same tree and slews, so only func mode lists them.
+  set slew_over 0
+  if {$mode eq "func" && $corner eq "TT"} {
+    set channel [open $work_dir/clock_slew_${mode}_$corner.txt w]
+    foreach pin [all_registers -clock_pins] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $slew_limit_ps} {
+        puts $channel [format "%s %.2f" [get_full_name $pin] $slew]
+        incr slew_over
+      }
+    }
+    close $channel
+  }
+
   set worst_hold [lindex [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
   set hold_end ""
   if {$worst_hold ne ""} {
     set hold_end "[get_full_name [get_property $worst_hold startpoint]] to [get_full_name [get_property $worst_hold endpoint]]"
   }
-  puts [format "eco_timing: %s %s setup %.1f hold %.1f output_hold %s below_floor %d worst_hold %s" $mode $corner \
+  puts [format "eco_timing: %s %s setup %.1f hold %.1f output_hold %s below_floor %d slew_over %d worst_hold %s" $mode $corner \
     [expr {$setup * 1e12}] [expr {$hold * 1e12}] \
-    [expr {$output_hold eq "" ? "none" : [format %.1f [expr {$output_hold * 1e12}]]}] $below $hold_end]
+    [expr {$output_hold eq "" ? "none" : [format %.1f [expr {$output_hold * 1e12}]]}] $below $slew_over $hold_end]
   exit 0
 }
 
@@ -95,7 +112,7 @@ unset ::env(ECO_TIMING_MODE) ::env(ECO_TIMING_CORNER)
 set repair {}
 set failed 0
 set table [open $work_dir/eco_timing.rpt w]
-puts $table [format "%-6s %-3s %9s %9s %12s %12s  %s" mode corner setup_ps hold_ps output_hold below_floor worst_hold_path]
+puts $table [format "%-6s %-3s %9s %9s %12s %12s %9s  %s" mode corner setup_ps hold_ps output_hold below_floor slew_over worst_hold_path]
 foreach {mode corner channel} $children {
   set found ""
   while {[gets $channel line] >= 0} {
@@ -105,15 +122,15 @@ foreach {mode corner channel} $children {
       puts "eco_timing: $mode $corner: $line"
     }
   }
-  if {[catch {close $channel}] || ![regexp {^eco_timing: (\S+) (\S+) setup (\S+) hold (\S+) output_hold (\S+) below_floor (\d+) worst_hold (.*)$} \
-        $found -> - - setup hold output_hold below path]} {
+  if {[catch {close $channel}] || ![regexp {^eco_timing: (\S+) (\S+) setup (\S+) hold (\S+) output_hold (\S+) below_floor (\d+) slew_over (\d+) worst_hold (.*)$} \
+        $found -> - - setup hold output_hold below slew_over path]} {
     puts "eco_timing: the $mode $corner session gave no figures"
     set failed 1
     continue
   }
   puts $found
-  puts $table [format "%-6s %-3s %9s %9s %12s %12s  %s" $mode $corner $setup $hold $output_hold $below $path]
-  if {$below > 0 || ($corner eq "SS" && $setup < 0)} {
+  puts $table [format "%-6s %-3s %9s %9s %12s %12s %9s  %s" $mode $corner $setup $hold $output_hold $below $slew_over $path]
+  if {$below > 0 || $slew_over > 0 || ($corner eq "SS" && $setup < 0)} {
     dict set repair $mode 1
   }
 }
