@@ -121,10 +121,11 @@ proc slew_buffers {buffer_cell report_file prefix} {
   dict for {net_name pins} $loads {
     # Serve clock-gate enables, which the tree marks CLOCK, but no net that
     # drives a clock pin
-    set db_net [$block findNet $net_name]
-    if {$db_net eq "NULL"} {
-      error "eco: slew violation on net $net_name, which is not in the database"
+    set sta_net [get_nets -quiet [string map {[ \\[ ] \\]} $net_name]]
+    if {[llength $sta_net] != 1} {
+      error "eco: slew violation on net $net_name, which is not one net"
     }
+    set db_net [sta::sta_to_db_net $sta_net]
     foreach iterm [$db_net getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
         error "eco: slew violation on net $net_name, which drives a clock pin and which this repair does not serve"
