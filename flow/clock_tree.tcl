@@ -565,14 +565,13 @@ puts "clock_tree: $::cell_count cells added"
 
 # Legalize and estimate the tree
 log_cmd detailed_placement
+set_propagated_clock [all_clocks]
+log_cmd estimate_parasitics -placement
 
-# Pin the leaf buffers beside their legalized gates
-# The legalizer moved leaf buffers up to 3 um from the gate that drives them
-# where the rows around it were full, and the gate net then ran past pin reach
-# below M6 (63 of 103 clock-layer shapes in run 022). Each leaf buffer now goes
-# to the nearest free site in the rows above and below its gate, input under
-# the gate output, with room for its largest size, and stays FIRM while the
-# rest is legalized around it.
+# Balance the branches by sizing
+# The structure fixes the stages and most of the wire. What is left, the load
+# that each tap, gate and leaf drives, is evened out by choosing each cell's
+# size so that the sinks below it arrive closest to the clk target.
 proc loads_of {inst} {
   set loads {}
   foreach iterm [[output_net $inst] getITerms] {
@@ -582,122 +581,6 @@ proc loads_of {inst} {
   }
   return $loads
 }
-
-proc row_segments {} {
-  set segments {}
-  foreach row [$::block getRows] {
-    set box [$row getBBox]
-    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
-  }
-  return $segments
-}
-
-proc is_free {taken y x0 x1} {
-  if {![dict exists $taken $y]} {
-    return 1
-  }
-  foreach span [dict get $taken $y] {
-    if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-proc widest {names} {
-  set width 0
-  foreach name $names {
-    set width [expr {max($width, [[$::db findMaster $name] getWidth])}]
-  }
-  return $width
-}
-
-proc pin_leaf_buffers {clock} {
-  set segments [row_segments]
-  set height [$::row_site getHeight]
-  set site [$::row_site getWidth]
-
-  # Mark fixed cells and gates as taken
-  set taken {}
-  foreach inst [$::block getInsts] {
-    set box [$inst getBBox]
-    set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}}]
-    set gate [is_clock_gate $inst]
-    if {!$fixed && !$gate && ![string match clock_group_* [$inst getName]]} {
-      continue
-    }
-    set pad [expr {$gate ? $site : 0}]
-    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $height} {
-      dict lappend taken $y [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]]
-    }
-  }
-
-  set pinned 0
-  set unplaced 0
-  set leaf_width [widest $::leaf_sizes]
-  set macro_width [widest {BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}]
-  foreach gate $::gate_cells($clock) {
-    lassign [pin_center [output_iterm $gate]] pin_x pin_y
-    set gate_y [[$gate getBBox] yMin]
-    foreach leaf [loads_of $gate] {
-      if {![string match clock_leaf_* [$leaf getName]]} {
-        continue
-      }
-      set width [expr {[[[lindex [loads_of $leaf] 0] getMaster] isBlock] ? $macro_width : $leaf_width}]
-      set input [$leaf findITerm A]
-      set best ""
-      foreach rows {1 -1 2 -2 3 -3 4 -4} {
-        set y [expr {$gate_y + $rows * $height}]
-        if {![dict exists $segments $y]} {
-          continue
-        }
-        foreach segment [dict get $segments $y] {
-          lassign $segment x_low x_high orient
-          $leaf setOrient $orient
-          $leaf setLocation $x_low $y
-          set offset [expr {[lindex [pin_center $input] 0] - $x_low}]
-          foreach shift {0 1 -1 2 -2} {
-            set x [expr {$pin_x - $offset + $shift * ($width + $site)}]
-            set x [expr {$x_low + round(double($x - $x_low) / $site) * $site}]
-            if {$x < $x_low || $x + $width > $x_high || ![is_free $taken $y $x [expr {$x + $width}]]} {
-              continue
-            }
-            set cost [expr {abs($rows) * $height + abs($shift) * ($width + $site)}]
-            if {$best eq "" || $cost < [lindex $best 0]} {
-              set best [list $cost $x $y $orient]
-            }
-          }
-        }
-        if {$best ne "" && [lindex $best 0] <= abs($rows) * $height} {
-          break
-        }
-      }
-      if {$best eq ""} {
-        incr unplaced
-        continue
-      }
-      lassign $best cost x y orient
-      $leaf setOrient $orient
-      $leaf setLocation $x $y
-      $leaf setPlacementStatus FIRM
-      dict lappend taken $y [list $x [expr {$x + $width}]]
-      incr pinned
-    }
-  }
-  puts "clock_tree: $clock: $pinned leaf buffers pinned beside their gates, $unplaced left to the legalizer"
-}
-
-foreach clock {clk reg_clk} {
-  pin_leaf_buffers $clock
-}
-log_cmd detailed_placement
-set_propagated_clock [all_clocks]
-log_cmd estimate_parasitics -placement
-
-# Balance the branches by sizing
-# The structure fixes the stages and most of the wire. What is left, the load
-# that each tap, gate and leaf drives, is evened out by choosing each cell's
-# size so that the sinks below it arrive closest to the clk target.
 
 # Find one sink pin below each leaf buffer under a cell
 proc probes_below {inst} {
@@ -826,13 +709,6 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   log_cmd estimate_parasitics -placement
 }
 puts "clock_tree: [llength $::clock_cells] tree cells, [llength $::clock_nets] tree nets"
-
-# Release the pinned leaf buffers to the later stages
-foreach inst $::clock_cells {
-  if {[$inst getPlacementStatus] eq "FIRM"} {
-    $inst setPlacementStatus PLACED
-  }
-}
 
 # Repair timing and write the stage
 source $::env(POST_CTS_TCL)
