@@ -273,3 +273,25 @@ are beside this page.
      - -
      - -
      - ``023_mutant_probes.rst``
+   * - 024
+     - d33a812, clean checkout; ECO run again with e0de8b2
+     - Detailed route; ECO func pass stopped twice in the slew repair
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 0 router checker
+     - -
+     - ``024_pinned_leaf_buffers.rst``
+   * - 025
+     - run 022's database, one func pass of 52d939c by hand
+     - Final database, sign-off
+     - 65,780
+     - +10.2 (sign-off, SS)
+     - 0
+     - +9.0 func and shift FF
+     - 0
+     - 0 router checker, 0 deck
+     - 57.1%
+     - ``025_clock_slew_round.rst``

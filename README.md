@@ -6,72 +6,95 @@ the slice's three pages, correcting each cell for the charge that a
 later-programmed neighbor wordline added. It is one flat ASAP7 block with six
 estimation lanes and twelve 256x64 SRAM macros, built for 1.067 GHz.
 
-![Final layout](runs/layout.png)
+![Final layout of run 022](runs/022/layout.png)
+
+## State of the block
+
+**The block is not signed off.** Release 1.1, one clean `make signoff`
+that closes the items of release 1.0, has not been made yet. The latest
+sign-off figures come from run 025: the routed database of run 022 (commit
+`9316481` from a clean checkout to routing, its ECO run again in the same
+build with the fixes of `3a29cd3` and `d33a812`), with one more ECO pass,
+the clock-slew round of commit `52d939c`, run on it by hand. The flow at
+the head of this branch builds the same databases as run 022 up to routing,
+and its ECO holds that round and two later fixes of the slew repair
+(`e0de8b2`, `858a226`) that neither run reached. A clean `make signoff` of
+the head is the next run.
+
+On run 025's databases the sign-off command gives `SIGNOFF PASS` (29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults), and the
+own checks pass except the clock-layer rule count. That verdict is not a
+release: the run is no clean rebuild, and the flow that produced it ran in
+three parts (run 022's build, its ECO again, one pass by hand).
+
+What stays open:
+
+- Clock-layer rule (own check): 85 trunk nets keep 144.9 um of wiring below
+  M6 away from their pins, in 103 escapes 1 to 2 um long (599 shapes on 138
+  nets in release 1.0). Three attempts aimed at the causes that run 019
+  classified took it to 93, 85 and 86 nets (runs 021, 022, 024). Padding
+  and reserved-track counts are 0.
+- Output hold in func mode reads 13.5 to 21.0 ps more slack in the ECO's
+  own one-corner sessions than in sign-off. Internal setup and hold agree
+  within 0.1 ps (run 022).
+- The two clean runs of this work stopped in the ECO's slew repair (runs 021
+  and 024), so no run of the current flow is clean from end to end.
+
+Own checks of run 025: scan flush (8 of 8 chains), four-state reset
+simulation, clock skew, physical targets, floorplan targets and the routed
+review pass; the rule counts fail on the clock-layer rule.
+
+The landing checks (`.ci/run` in a clean clone with an empty `HOME`)
+passed 8 of 8 steps at commit `c5bc41f`.
 
 ## Release 1.0
 
-Tag `v1.0`. Every figure below comes from run 018, the release run: `make
-signoff SIGNOFF_ARGS=--record` on a clean checkout of commit `406d73f`, every
-stage from synthesis to the views in one command, unless a row names another
-run. The commits after `406d73f` add this README, the run records, the sign-off
-record `runs/signoff.csv`, the layout picture, the pin table, the integration
-notes' figures and the pending list, and change no input of the flow.
+Release 1.0 is commit `8b53f7a` on this branch (only the branch lands, so
+there is no tag). Its figures come from run 018, `make signoff
+SIGNOFF_ARGS=--record` on a clean checkout of commit `406d73f`, and its
+`runs/signoff.csv` is that run's record. The verdict was `SIGNOFF FAIL` with
+26 checks passed: shift hold at FF missed by 0.3 ps on one endpoint, the
+port registers at SS sat 49.1 ps from the mean against 46.85 ps, and the
+clock-layer rule counted 138 nets.
 
-**The block is not signed off.** The sign-off command's verdict for the
-release run is `SIGNOFF FAIL` with 26 checks passed: every functional,
-structural, layout and power check passes, and two timing items miss by small
-amounts. The project's clock-layer rule count is not zero.
+## Changes since release 1.0
 
-Passed in the release run: lock, design, bench, coverage, mutants, gate
-simulation, equivalence, RTL, structure, crossings, size, placement, macros,
-grid, routing, DRC (0 markers), LVS, power, IR drop, corners, parasitics,
-electrical (slew, capacitance and fanout at every corner), constraints,
-exceptions, SDC, goals; setup and hold in `func` at SS, TT and FF; the views
-and their checks; the own checks for scan flush, four-state reset simulation,
-clock skew, SLVT share and utilization, floorplan and scan targets.
-
-Open, each in `signoff/pending` with its figure and attempts. The run itself
-also failed one stale pending row, whose name did not match its item; with
-the corrected list, `signoff run --only slack,clocks` on the run-018 build
-reports both timing misses as open (`SIGNOFF PARTIAL`, open: slack, clocks).
-
-- Shift-mode hold at FF: -0.3 ps on one endpoint (`read_hold_q[5]` to
-  `reg_rdata[5]`); SS and TT pass.
-- Port registers from the mean clock arrival at SS: 49.1 ps against 46.85 ps,
-  4 of 376 registers (the egress port registers' leaf branch); TT and FF pass.
-- Clock-layer rule: 138 trunk nets keep 261.7 um of wiring below M6 away from
-  their pins, in 599 short wires and vias. Padding and reserved-track counts
-  are 0.
-- Mutant survivors 16, 92 and 100 change no port in any cycle (a clock-gate
-  enable held on, a reset stage masked by the logic reset, repeated reads of
-  unchanged data), so no port-level test can catch them.
+| Item | Release 1.0 (run 018) | Now (runs 022, 025) | Change |
+|---|---|---|---|
+| Shift hold, FF | -0.3 ps | +9.0 ps | The ECO times each mode and corner in a session of its own, with the SDC read after the parasitics, and mends each endpoint under 3 ps with delay buffers (run 022) |
+| Port registers from the mean, SS | 49.1 ps | 32.5 ps | Leaf buffers beside their gates, and the ECO balances the port registers' leaves on the routed clock nets (runs 021, 022) |
+| clk skew, SS (`clock_skew.tcl`) | 78.8 ps | 59.5 ps | as above |
+| Clock-layer rule | 138 nets, 599 shapes | 85 nets, 103 shapes | Leaf buffers beside their gates, rail stacks on alternate M9 straps (runs 019, 021, 022) |
+| Clock-pin slew, TT | 44.9 ps | 58.6 ps | 63.8 ps in run 022, a miss from the leaf buffers beside their gates; the ECO's TT session now finds such pins and a func pass takes their leaf buffer a size up (run 025) |
+| IR drop | 1.37% | 1.10% | |
+| Mutant survivors 16, 92, 100 | no test | each caught by an own probe bench on the RTL (run 023) | `make probes`, in CI |
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup | slack >= 0 at 937 ps | +9.9 ps SS, +144.7 ps TT, +212.9 ps FF | 018 |
-| Hold, func | slack >= 0 | +11.3 ps SS, +10.8 ps TT, +7.6 ps FF | 018 |
-| Scan shift, 100 MHz | slack >= 0 | setup +4.75 ns; hold +10.5 ps SS, +11.5 ps TT, **-0.3 ps FF** (1 endpoint); output hold +36.6 ps | 018 |
-| Register port, 250 MHz | 2.0 ns each way | inside the figures above; crossings pass | 018 |
-| Port budgets, request and sense 420 ps, fill 375 ps, egress 375 ps | as given | set in the SDC; `sdc`, `constrained` and `exceptions` pass | 018 |
-| Skew, registers and SRAM clock pins | 80 ps | clk 78.8 ps SS, 40.6 ps FF; reg_clk 46.9 ps, 16.9 ps (`clock_skew.tcl`) | 018 |
-| Port registers from the mean arrival | 46.85 ps | **49.1 ps SS** (4 of 376), 33.6 ps TT, 25.3 ps FF | 018 |
-| Clock-pin slew at TT | 60 ps | 44.9 ps | 018 |
-| Signal slew | 320 ps | 0 pins over at every corner | 018 |
-| SLVT share | 25% of instances | 8.14% | 018 |
-| Static IR drop per rail, 2 mW per SRAM | 3% | 1.37% (9.56 mV) | 018 |
-| Power, workload at TT | none | 82.25 mW | 018 |
-| Bin-to-LLR latency | 9 cycles | 8 | 018 |
-| Slice time, unstalled | 2,731 cycles | 2,731 | 018 |
-| Die area | 34,507 um2 at most | 32,921 um2 | 018 |
-| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass; mutants 29 of 30 and 18 of 20 | 018 |
-| Rule counts (clock layers, padding, reserved tracks) | 0 each | **138**, 0, 0 | 018 |
-| Scan chains | 8 balanced | 8 chains of 1,104 and 1,105 flops, all flush | 018 |
-| Four-state reset simulation | no unknown control output | pass on RTL and final netlist | 018 |
-| Router checker, DRC deck, LVS | no marker | 0, 0, pass | 018 |
+| Core clock, setup | slack >= 0 at 937 ps | +10.2 ps SS, +172.8 ps TT, +240.0 ps FF | 025 |
+| Hold, func | slack >= 0 | +21.6 ps SS, +15.4 ps TT, +9.0 ps FF | 025 |
+| Scan shift, 100 MHz | slack >= 0 | setup +4.75 ns; hold +21.6 ps SS, +15.4 ps TT, +9.0 ps FF; output hold +47.8 ps | 025 |
+| Register port, 250 MHz | 2.0 ns each way | inside the figures above; crossings pass | 022 |
+| Port budgets, request and sense 420 ps, fill 375 ps, egress 375 ps | as given | set in the SDC; `sdc`, `constrained` and `exceptions` pass | 022 |
+| Skew, registers and SRAM clock pins | 80 ps | clk 59.5 ps SS, 34.8 ps FF; reg_clk 41.6 ps SS (`clock_skew.tcl`) | 022 |
+| Port registers from the mean arrival | 46.85 ps | 32.5 ps SS, 23.3 ps TT, 18.5 ps FF | 025 |
+| Clock-pin slew at TT | 60 ps | 58.6 ps (63.8 ps on 14 pins in run 022) | 025 |
+| Signal slew | 320 ps | 0 pins over at every corner | 022 |
+| SLVT share | 25% of instances | 7.98% | 022 |
+| Static IR drop per rail, 2 mW per SRAM | 3% | 1.10% (7.70 mV) | 022 |
+| Power, workload at TT | none | 82.25 mW | 022 |
+| Bin-to-LLR latency | 9 cycles | 8 | 022 |
+| Slice time, unstalled | 2,731 cycles | 2,731 | 022 |
+| Die area | 32,921 um2 at most | 32,920.5 um2 | 022 |
+| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass; mutants 29 of 30 and 18 of 20 | 022 |
+| Rule counts (clock layers, padding, reserved tracks) | 0 each | **85**, 0, 0 | 022 |
+| Scan chains | 8 balanced | 8 chains of 1,104 and 1,105 flops, all flush | 022 |
+| Four-state reset simulation | no unknown control output | pass on RTL and final netlist | 022 |
+| Router checker, DRC deck, LVS | no marker | 0, 0, pass | 022 |
 | Starting utilization, outline | 52%, 4:1 | 51.4%; die 362.88 x 90.72 um | 014 |
-| Placed cells | about 47,000 estimated | 59,275 synthesized, 65,653 logic instances with tree, repair and hold cells (57.1%) | 018 |
+| Placed cells | about 47,000 estimated | 59,275 synthesized, 65,780 logic instances with tree, repair and hold cells (57.1%) | 022 |
 
 The limits are in `signoff/raker_ice.limits.toml`.
 
@@ -99,19 +122,28 @@ utilization at a 4:1 aspect and is committed as `flow/outline.mk`:
 
 - Clock trees: `flow/clock_tree.tcl` builds an H-tree from each clock pin on
   M6 and M7, with the clock gates of the lanes, cache and parameter words at
-  one level and the twelve SRAM clock pins as sinks from the start; the trunk
-  nets get a non-default rule and the first pick of M6 and M7 in global
-  routing (runs 015, 016).
-- ECO on the routed database (`flow/eco.tcl`), one pass a mode. The func pass
-  swaps the cells of paths under 10 ps of setup slack to their SLVT flavor,
-  which keeps every footprint and wire, buffers the far loads of nets over
-  the slew limit and repairs hold; the shift pass repairs hold with the shift
-  constraints. Each pass legalizes only what it changed and routes only the
-  touched nets, and reads the Liberty as sign-off does, without the clock
-  gates' enable condition (runs 016 to 018).
+  one level and the twelve SRAM clock pins as sinks from the start. The
+  trunk nets get a non-default rule and the first pick of M6 and M7 in
+  global routing (runs 015, 016). Each gate's leaf buffers stand in the rows
+  beside it, inputs under its output, so that the gate net stays within pin
+  reach (run 021).
+- ECO on the routed database (`flow/eco.tcl`), one pass a mode. The func
+  pass first balances the port registers' clock leaves on the extracted
+  clock nets: a late leaf changes to LVT, an early one gets a delay stage
+  beside it. It then swaps the cells of paths under 10 ps of setup slack to
+  their SLVT flavor, which keeps every footprint and wire, buffers nets over
+  the slew limit and repairs hold. The shift pass repairs hold with the
+  shift constraints. `flow/eco_timing.tcl` then times each mode and corner
+  in a session of its own, as sign-off does. A mode with an endpoint under
+  3 ps of hold, func setup under zero at SS, or a clock pin over 59 ps of
+  slew at TT gets another pass, which puts delay buffers in front of those
+  endpoints and takes the leaf buffers of those clock pins a size up, for
+  up to three rounds. Each pass legalizes only what it changed and routes
+  only the touched nets (runs 016 to 025).
 - Power grid (`flow/pdn.tcl`): M1 and M2 rails, M8 and M9 straps, and via
   stacks that keep off the reserved M6 and M7 tracks and land wholly on, or
-  clear of, their own M8 straps.
+  clear of, their own M8 straps. Successive rails of a net join alternate M9
+  straps (run 022).
 
 ## Using it
 
@@ -123,12 +155,13 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: reference model, bench with coverage and mutants beside the flow through placement and scan stitching, placed-database checks, `signoff run --early`, floorplan and scan targets |
+| `make ci` | The landing checks: reference model, RTL probes, bench with coverage and mutants beside the flow through placement and scan stitching, placed-database checks, `signoff run --early`, floorplan and scan targets |
 | `make bench`, `make function` | The testbench on the RTL; with coverage and mutants |
 | `make synth` ... `make final` | Flow stages (synth, floorplan, place, scan, cts, grt, route, eco, final); each reruns only when the content of its inputs changed |
 | `make signoff` | Rebuild from a clean checkout to GDS, write the views, run `signoff` and the own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make views` | Hand-off views: GDS, LEF, netlists, SPEF and a timing model per corner, standalone SDCs, rule report, pin table, each checked |
 | `make scan-flush`, `make xstate`, `make rule-counts`, `make clock-skew`, `make physical-targets`, `make review-grt` | The own checks, one at a time |
+| `make probes` | Hierarchical probes on the RTL: gated clocks idle, port reset edges, SRAM reads a slice |
 | `make model` | Murphi models of the cache protocol and the scheduler pipeline (rumur) |
 
 `build/` holds every result and is not committed; point it at a cache folder
@@ -139,7 +172,7 @@ if you like.
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog, one module per file |
-| `tb/` | Self-checking top-level testbench, scan and four-state benches |
+| `tb/` | Self-checking top-level testbench, scan, four-state and probe benches |
 | `model/` | Reference model and Murphi models |
 | `doc/` | Specification, interface, design review, integration notes |
 | `flow/` | Restricted kit, stage settings, outline, floorplan, pins, power grid, scan, clock tree, routing and ECO scripts, constraints, views |
