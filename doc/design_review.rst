@@ -384,7 +384,7 @@ fill, write, fill request and tag registers. Its reset probe compares the
 reset inputs of the port registers and the logic with the edges that the
 specification numbers, and its SRAM read probe counts the reads of every
 macro by word and slice. Each probe passes on the RTL and fails on its
-mutation applied by hand to a copy of the RTL (run 023). Mutant 92 was
+mutation applied with ``sed`` to a copy of the RTL (run 023). Mutant 92 was
 applied at the register port's connection to its port reset, because
 ``raker_reset_sync`` serves both domains. Sign-off's mutant check runs only
 the sign-off bench, so it still counts the three as survivors. The probes

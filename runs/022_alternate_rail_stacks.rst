@@ -72,10 +72,10 @@ The one-corner timing script then stopped on its first run::
     Error: eco_timing.tcl, 66 Invalid method. Must be one of: ... slack margin data_required_time ...
 
 and the make recipe's loop, whose body was one ``&&`` list, started it again
-instead of failing, every eight minutes, until the stage was stopped by hand
-after about 40 minutes. The script now takes the path's ends with
+instead of failing, every eight minutes, until the stage was stopped by its
+process ids after about 40 minutes. The script now takes the path's ends with
 ``get_property``, and the loop exits on any failure (commit ``d33a812``).
-Run by hand on the shift pass's database, the script's shift session at FF
+Run alone on the shift pass's database, the script's shift session at FF
 gave::
 
     eco_timing: shift FF setup 4846.3 hold -1.9 output_hold 48.3 below_floor 1 worst_hold u_regs.read_hold_q[5]$_DFF_P_/QN to u_regs.reg_rdata[5]$_DFF_P_/D

@@ -18,8 +18,8 @@ leaf buffer that drives one a size up, in its own flavor.
 Trial
 -----
 
-The new round ran by hand on run 022's ECO database, in a copy of its build,
-with the commands that the ECO recipe runs: ``flow/eco_timing.tcl`` on
+The new round ran outside the make recipe on run 022's ECO database, in a
+copy of its build, with the commands that the ECO recipe runs: ``flow/eco_timing.tcl`` on
 ``5_eco.odb``, a func pass (``func3``) with that timing folder, and
 ``flow/eco_timing.tcl`` again on its output. The first sessions listed the
 14 pins (``func TT ... slew_over 14``). The pass reported::

@@ -15,9 +15,9 @@ that closes the items of release 1.0, has not been made yet. The latest
 sign-off figures come from run 025: the routed database of run 022 (commit
 `9316481` from a clean checkout to routing, its ECO run again in the same
 build with the fixes of `3a29cd3` and `d33a812`), with one more ECO pass,
-the clock-slew round of commit `52d939c`, run on it by hand. The flow at
-the head of this branch builds the same databases as run 022 up to routing,
-and its ECO holds that round and two later fixes of the slew repair
+the clock-slew round of commit `52d939c`, run on it outside the make
+recipe. The flow at the head of this branch builds the same databases as
+run 022 up to routing, and its ECO holds that round and two later fixes of the slew repair
 (`e0de8b2`, `858a226`) that neither run reached. A clean `make signoff` of
 the head is the next run.
 
@@ -25,7 +25,7 @@ On run 025's databases the sign-off command gives `SIGNOFF PASS` (29
 passed; not applicable: frozen, antenna, rebuilt, levels, faults), and the
 own checks pass except the clock-layer rule count. That verdict is not a
 release: the run is no clean rebuild, and the flow that produced it ran in
-three parts (run 022's build, its ECO again, one pass by hand).
+three parts (run 022's build, its ECO again, one pass outside the recipe).
 
 What stays open:
 
