@@ -46,7 +46,8 @@ On ``route.odb``, by ``scripts/rule_counts.tcl`` and
      - 0, 0
      - 0, 0
 
-100 of the 103 shapes are escapes 1 to 2 um long, mostly on M3. 69 leave a
+100 of the 103 shapes are escapes, 96 of them 1 to 2 um from the nearest
+pin and most on M3. 69 leave a
 pin whose via stack site is covered by a signal wire, and 32 leave a clock
 gate's CLK pin under the gate's own M2 obstruction (tap nets). The gate nets
 that kept shapes have their leaf buffers 0.3 to 3.0 um from the gate output:
