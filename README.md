@@ -31,8 +31,8 @@ What stays open:
 
 - Clock-layer rule (own check): 85 trunk nets keep 144.9 um of wiring below
   M6 away from their pins, in 103 short wires and vias, most of them
-escapes 1 to 2 um from the nearest pin (599 shapes on 138
-  nets in release 1.0). Three attempts aimed at the causes that run 019
+  escapes 1 to 2 um from the nearest pin (599 shapes on 138 nets in
+  release 1.0). Three attempts aimed at the causes that run 019
   classified took it to 93, 85 and 86 nets (runs 021, 022, 024). Padding
   and reserved-track counts are 0.
 - Output hold in func mode reads 13.5 to 21.0 ps more slack in the ECO's
