@@ -295,3 +295,14 @@ are beside this page.
      - 0 router checker, 0 deck
      - 57.1%
      - ``025_clock_slew_round.rst``
+   * - 026
+     - c5bc41f, ECO stage on run 022's routed database
+     - ECO (one-corner figures only)
+     - -
+     - +10.2 (ECO session, SS)
+     - 0
+     - +9.0 func and shift FF
+     - -
+     - -
+     - -
+     - ``026_head_eco.rst``

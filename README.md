@@ -18,8 +18,10 @@ build with the fixes of `3a29cd3` and `d33a812`), with one more ECO pass,
 the clock-slew round of commit `52d939c`, run on it outside the make
 recipe. The flow at the head of this branch builds the same databases as
 run 022 up to routing, and its ECO holds that round and two later fixes of the slew repair
-(`e0de8b2`, `858a226`) that neither run reached. A clean `make signoff` of
-the head is the next run.
+(`e0de8b2`, `858a226`) that neither run reached. Run 026 ran the head's
+ECO stage with `make` on run 022's routed database and ended with the same
+one-corner figures as run 025, with nothing left to repair. A clean `make
+signoff` of the head is the next run.
 
 On run 025's databases the sign-off command gives `SIGNOFF PASS` (29
 passed; not applicable: frozen, antenna, rebuilt, levels, faults), and the
