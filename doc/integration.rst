@@ -9,12 +9,12 @@ signal pins on M4 and M5 at the die edge, and over it only on the reserved
 M6 and M7 tracks. What the ports carry and how they behave is specified in
 the interface document.
 
-Every figure from a routed database comes from the run of release 1.0, run
-018: ``make signoff`` on a clean checkout of commit ``406d73f``, which also
-wrote and checked the views. Later runs changed the clock tree, the ECO and
-the power grid, and the README gives their figures; these notes will take
-them with the next release. The block is not signed off; what stays open is
-listed in the README and in ``signoff/pending``.
+Every figure from a routed database comes from the run of release 1.1, run
+027: ``make signoff`` on a clean checkout of commit ``81f27a0``, which also
+wrote and checked the views. The sign-off command passes on that run, but
+the block is not signed off, because one own check, the clock-layer rule
+count, still fails. What stays open is listed in the README and in
+``signoff/pending``.
 
 Views
 -----
@@ -116,7 +116,7 @@ they fall on your own M6 and M7 tracks.
    * - Die
      - 362.88 x 90.72 um (32,921 um2)
    * - Instances, of which logic cells
-     - 177,694, of which 65,653 logic cells (12 macros) and 112,041 fill, decap, tap and end cells
+     - 177,419, of which 65,792 logic cells (12 macros) and 111,627 fill, decap, tap and end cells
 
 Clocks
 ------
@@ -337,7 +337,7 @@ which is an assumed figure for the fake macro, not a characterized one.
    * - Item
      - Release run
    * - Static IR drop, worst rail, 2 mW per macro
-     - 1.37% (9.56 mV)
+     - 1.10% (7.70 mV, VSS; 0.83% on VDD)
    * - Power (sign-off's figure at TT)
      - 82.25 mW for the workload, of which sign-off counts 59.97 mW to the twelve macros
 
@@ -408,11 +408,11 @@ listed in ``raker_ice_model_ss.rpt`` and ``raker_ice_model_ff.rpt``.
      - Within 0.1 ps at every input
      - Within 0.1 ps at every input
    * - Latest clock-to-output
-     - +12.7 to +15.5 ps, ``scan_out`` up to +18.3 ps
-     - +5.5 to +7.2 ps, ``scan_out`` up to +7.6 ps
+     - +10.5 to +15.3 ps, ``scan_out`` up to +17.6 ps
+     - +5.7 to +7.2 ps, ``scan_out`` up to +7.6 ps
    * - Earliest clock-to-output (not modelled)
-     - +31.7 to +50.6 ps
-     - +16.9 to +24.0 ps
+     - +28.0 to +45.5 ps
+     - +15.2 to +21.6 ps
 
 Every latest clock-to-output lies within the 20 ps allowance, so ``make
 views`` passes at both corners. The model's output tables treat the block's

@@ -19,7 +19,7 @@ trunk guides moved to M6 and M7:
     worst slack min -61.1
 
 The ECO script was edited while it ran, which broke its last line after the
-database was written, so the stage's database and stamp were taken by hand.
+database was written, so the stage's database and stamp were copied into place outside the make recipe.
 The final stage then placed the fill, wrote the final report and streamed
 the GDS. ``scripts/signoff.sh --reuse`` ran the sign-off command and the own
 checks on that database. The verdicts are in ``011/signoff_verdicts.txt`` and

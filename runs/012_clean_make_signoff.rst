@@ -12,7 +12,7 @@ Its sign-off step stopped with ``SIGNOFF ERROR: build/signoff/raker_ice holds
 files that signoff did not write``. An earlier clean run, stopped at 01:17 to
 take the ECO fix, had left its driver running; it ran ``signoff`` in the new
 clone's folder within a minute and left two traceback files there. The
-sign-off command was then run by hand on the rebuilt database with its own
+sign-off command was then run outside the make recipe on the rebuilt database with its own
 ``--out``:
 
 .. code-block:: text
@@ -35,7 +35,7 @@ clock slew 311.4 ps, IR drop 2.52%, 86.32 mW, 35,313 router-checker and
     clock_skew: fast clk: ... skew 167.1 ps over the 80 ps limit
     physical_targets: slvt_share: 1.58% (1258 of 79847 instances), limit 25%
 
-So the stage databases that run 011 took by hand match what the committed
+So the stage databases that run 011 took outside the recipe match what the committed
 flow builds. At ``cd9f329`` the floorplan-target check still stopped its chain
 trace after 8 buffers on one hop and the review script read a SPEF name that
 sign-off does not write; both failed there and are fixed in later commits

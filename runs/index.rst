@@ -285,7 +285,7 @@ are beside this page.
      - -
      - ``024_pinned_leaf_buffers.rst``
    * - 025
-     - run 022's database, one func pass of 52d939c by hand
+     - run 022's database, one func pass of 52d939c outside the make recipe
      - Final database, sign-off
      - 65,780
      - +10.2 (sign-off, SS)
@@ -306,3 +306,14 @@ are beside this page.
      - -
      - -
      - ``026_head_eco.rst``
+   * - 027
+     - 81f27a0, clean checkout, ``make signoff SIGNOFF_ARGS=--record`` (release 1.1)
+     - Sign-off: SIGNOFF PASS, 28 passed; own rule counts fail (85 nets)
+     - 65,792
+     - +10.2 (sign-off, SS)
+     - 0
+     - +9.0 func and shift FF
+     - 0
+     - 0 router checker, 0 deck
+     - 57.1%
+     - ``027_release_1_1.rst``

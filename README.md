@@ -6,98 +6,99 @@ the slice's three pages, correcting each cell for the charge that a
 later-programmed neighbor wordline added. It is one flat ASAP7 block with six
 estimation lanes and twelve 256x64 SRAM macros, built for 1.067 GHz.
 
-![Final layout of run 022](runs/022/layout.png)
+![Final layout of run 027](runs/027/layout.png)
 
 ## State of the block
 
-**The block is not signed off.** Release 1.1, one clean `make signoff`
-that closes the items of release 1.0, has not been made yet. The latest
-sign-off figures come from run 025: the routed database of run 022 (commit
-`9316481` from a clean checkout to routing, its ECO run again in the same
-build with the fixes of `3a29cd3` and `d33a812`), with one more ECO pass,
-the clock-slew round of commit `52d939c`, run on it outside the make
-recipe. The flow at the head of this branch builds the same databases as
-run 022 up to routing, and its ECO holds that round and two later fixes of the slew repair
-(`e0de8b2`, `858a226`) that neither run reached. Run 026 ran the head's
-ECO stage with `make` on run 022's routed database and ended with the same
-one-corner figures as run 025, with nothing left to repair. A clean `make
-signoff` of the head is the next run.
+**The block is not signed off.** The sign-off command gives `SIGNOFF PASS`
+for release 1.1, but one own check still fails: the clock-layer rule
+count (85 trunk nets).
 
-On run 025's databases the sign-off command gives `SIGNOFF PASS` (29
-passed; not applicable: frozen, antenna, rebuilt, levels, faults), and the
-own checks pass except the clock-layer rule count. That verdict is not a
-release: the run is no clean rebuild, and the flow that produced it ran in
-three parts (run 022's build, its ECO again, one pass outside the recipe).
+Release 1.1 is the flow of commit `81f27a0`, with the records of its
+release run committed on top. Its figures come from run 027, `make signoff
+SIGNOFF_ARGS=--record` on a clean checkout of `81f27a0`, every stage from
+synthesis to the views in one command (2 h 19 min on 8 threads). There is
+no tag, because only the branch lands.
 
-What stays open:
+- Sign-off command: `SIGNOFF PASS raker_ice: 28 passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults, record`. `record` is not
+  applicable because `--record` writes `runs/signoff.csv` instead of
+  comparing it.
+- Own checks passed: scan flush (8 of 8 chains), four-state reset
+  simulation, clock skew, physical targets, floorplan targets and the
+  routed review.
+- Own check failed: the rule counts. 85 clock trunk nets keep 144.9 um of
+  wiring below M6 away from their pins, in 103 short wires and vias.
+  Padding and reserved-track counts are 0. Three attempts aimed at the
+  causes that run 019 classified gave 93, 85 and 86 nets (runs 021, 022,
+  024), and the item is listed in `signoff/pending`.
 
-- Clock-layer rule (own check): 85 trunk nets keep 144.9 um of wiring below
-  M6 away from their pins, in 103 short wires and vias, most of them
-  escapes 1 to 2 um from the nearest pin (599 shapes on 138 nets in
-  release 1.0). Three attempts aimed at the causes that run 019
-  classified took it to 93, 85 and 86 nets (runs 021, 022, 024). Padding
-  and reserved-track counts are 0.
-- Output hold in func mode reads 13.5 to 21.0 ps more slack in the ECO's
-  own one-corner sessions than in sign-off. Internal setup and hold agree
-  within 0.1 ps (run 022).
-- The two clean runs of this work stopped in the ECO's slew repair (runs 021
-  and 024), so no run of the current flow is clean from end to end.
+Also open:
 
-Own checks of run 025: scan flush (8 of 8 chains), four-state reset
-simulation, clock skew, physical targets, floorplan targets and the routed
-review pass; the rule counts fail on the clock-layer rule.
+- The ECO's printed func output hold is the worst path of the `reg_clk`
+  group, not the design's worst (61.5 ps printed against sign-off's
+  48.3 ps at FF). The decision to repair again counts every group, so no
+  repair was missed.
+- Mutant survivors 16, 92 and 100 survive the sign-off command's own
+  port-level bench; the probe bench (`make probes`) catches each.
 
 The landing checks (`.ci/run` in a clean clone with an empty `HOME`)
-passed 8 of 8 steps at commit `c5bc41f`.
+passed 8 of 8 steps at commit `c5bc41f`, whose flow and checks are those
+of `81f27a0`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `8b53f7a` on this branch (only the branch lands, so
-there is no tag). Its figures come from run 018, `make signoff
-SIGNOFF_ARGS=--record` on a clean checkout of commit `406d73f`, and its
-`runs/signoff.csv` is that run's record. The verdict was `SIGNOFF FAIL` with
-26 checks passed: shift hold at FF missed by 0.3 ps on one endpoint, the
-port registers at SS sat 49.1 ps from the mean against 46.85 ps, and the
-clock-layer rule counted 138 nets.
+Changes since release 1.0, with the release runs' figures (run 018 for
+1.0, run 027 for 1.1):
 
-## Changes since release 1.0
-
-| Item | Release 1.0 (run 018) | Now (runs 022, 025) | Change |
+| Item | Release 1.0 | Release 1.1 | Change |
 |---|---|---|---|
-| Shift hold, FF | -0.3 ps | +9.0 ps | The ECO times each mode and corner in a session of its own, with the SDC read after the parasitics, and mends each endpoint under 3 ps with delay buffers (run 022) |
-| Port registers from the mean, SS | 49.1 ps | 32.5 ps | Leaf buffers beside their gates, and the ECO balances the port registers' leaves on the routed clock nets (runs 021, 022) |
-| clk skew, SS (`clock_skew.tcl`) | 78.8 ps | 59.5 ps | as above |
-| Clock-layer rule | 138 nets, 599 shapes | 85 nets, 103 shapes | Leaf buffers beside their gates, rail stacks on alternate M9 straps (runs 019, 021, 022) |
-| Clock-pin slew, TT | 44.9 ps | 58.6 ps | 63.8 ps in run 022, a miss from the leaf buffers beside their gates; the ECO's TT session now finds such pins and a func pass takes their leaf buffer a size up (run 025) |
-| IR drop | 1.37% | 1.10% | |
-| Mutant survivors 16, 92, 100 | no test | each caught by an own probe bench on the RTL (run 023) | `make probes`, in CI |
+| Verdict of the sign-off command | `SIGNOFF FAIL`, 26 passed | `SIGNOFF PASS`, 28 passed | |
+| Shift hold, FF | -0.3 ps | +9.0 ps | The ECO times each mode and corner in a session of its own, with the SDC read after the parasitics, and mends each endpoint under 3 ps with delay buffers |
+| Port registers from the mean, SS | 49.1 ps | 32.5 ps (23.3 TT, 18.5 FF) | Leaf buffers beside their gates, and the ECO balances the port registers' leaves on the routed clock nets |
+| clk skew, SS and FF (`clock_skew.tcl`) | 78.8 ps, 40.6 ps | 59.5 ps, 34.8 ps | as above |
+| `clock_skew_ns` of the sign-off command | 92.4 ps | 73.3 ps | as above |
+| Setup, func SS | +9.9 ps | +10.2 ps | |
+| Clock-layer rule | 138 nets, 599 shapes | 85 nets, 103 shapes | Leaf buffers beside their gates, rail stacks on alternate M9 straps |
+| Clock-pin slew, TT | 44.9 ps | 58.6 ps | The leaf buffers beside their gates gave 63.8 ps on 14 pins in run 022; the ECO's TT session now finds such pins and takes their leaf buffer a size up |
+| IR drop | 1.37% | 1.10% | Rail stacks on alternate M9 straps |
+| Die area limit | none | 32,921 um2 (32,920.5 um2 used) | Locked limit added |
+| Mutant survivors 16, 92, 100 | no test | each caught by the probe bench on the RTL | `make probes`, in CI |
+
+Release 1.0 is commit `8b53f7a`, with figures from run 018 (clean checkout
+of `406d73f`). Its verdict was `SIGNOFF FAIL` with 26 checks passed: shift
+hold at FF missed by 0.3 ps on one endpoint, the port registers at SS sat
+49.1 ps from the mean against 46.85 ps, and the clock-layer rule counted
+138 nets.
 
 ## Targets and results
 
+Figures of run 027 (release 1.1) unless the row names another run.
+
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup | slack >= 0 at 937 ps | +10.2 ps SS, +172.8 ps TT, +240.0 ps FF | 025 |
-| Hold, func | slack >= 0 | +21.6 ps SS, +15.4 ps TT, +9.0 ps FF | 025 |
-| Scan shift, 100 MHz | slack >= 0 | setup +4.75 ns; hold +21.6 ps SS, +15.4 ps TT, +9.0 ps FF; output hold +47.8 ps | 025 |
-| Register port, 250 MHz | 2.0 ns each way | inside the figures above; crossings pass | 022 |
-| Port budgets, request and sense 420 ps, fill 375 ps, egress 375 ps | as given | set in the SDC; `sdc`, `constrained` and `exceptions` pass | 022 |
-| Skew, registers and SRAM clock pins | 80 ps | clk 59.5 ps SS, 34.8 ps FF; reg_clk 41.6 ps SS (`clock_skew.tcl`) | 022 |
-| Port registers from the mean arrival | 46.85 ps | 32.5 ps SS, 23.3 ps TT, 18.5 ps FF | 025 |
-| Clock-pin slew at TT | 60 ps | 58.6 ps (63.8 ps on 14 pins in run 022) | 025 |
-| Signal slew | 320 ps | 0 pins over at every corner | 022 |
-| SLVT share | 25% of instances | 7.98% | 022 |
-| Static IR drop per rail, 2 mW per SRAM | 3% | 1.10% (7.70 mV) | 022 |
-| Power, workload at TT | none | 82.25 mW | 022 |
-| Bin-to-LLR latency | 9 cycles | 8 | 022 |
-| Slice time, unstalled | 2,731 cycles | 2,731 | 022 |
-| Die area | 32,921 um2 at most | 32,920.5 um2 | 022 |
-| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass; mutants 29 of 30 and 18 of 20 | 022 |
-| Rule counts (clock layers, padding, reserved tracks) | 0 each | **85**, 0, 0 | 022 |
-| Scan chains | 8 balanced | 8 chains of 1,104 and 1,105 flops, all flush | 022 |
-| Four-state reset simulation | no unknown control output | pass on RTL and final netlist | 022 |
-| Router checker, DRC deck, LVS | no marker | 0, 0, pass | 022 |
+| Core clock, setup | slack >= 0 at 937 ps | +10.2 ps SS, +172.8 ps TT, +240.0 ps FF | 027 |
+| Hold, func | slack >= 0 | +21.6 ps SS, +15.4 ps TT, +9.0 ps FF | 027 |
+| Scan shift, 100 MHz | slack >= 0 | setup +4.75 ns; hold +21.6 ps SS, +15.4 ps TT, +9.0 ps FF | 027 |
+| Register port, 250 MHz | 2.0 ns each way | inside the figures above; crossings pass | 027 |
+| Port budgets, request and sense 420 ps, fill 375 ps, egress 375 ps | as given | set in the SDC; `sdc`, `constrained` and `exceptions` pass | 027 |
+| Skew, registers and SRAM clock pins | 80 ps | clk 59.5 ps SS, 34.8 ps FF; reg_clk 41.6 ps SS, 15.4 ps FF (`clock_skew.tcl`) | 027 |
+| Port registers from the mean arrival | 46.85 ps | 32.5 ps SS, 23.3 ps TT, 18.5 ps FF | 027 |
+| Clock-pin slew at TT | 60 ps | 58.6 ps | 027 |
+| Signal slew | 320 ps | 0 pins over at every corner | 027 |
+| SLVT share | 25% of instances | 7.99% | 027 |
+| Static IR drop per rail, 2 mW per SRAM | 3% | 1.10% (7.7 mV, VSS) | 027 |
+| Power, workload at TT | none | 82.25 mW | 027 |
+| Bin-to-LLR latency | 9 cycles | 8 | 027 |
+| Slice time, unstalled | 2,731 cycles | 2,731 | 027 |
+| Die area | 32,921 um2 at most | 32,920.5 um2 | 027 |
+| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass; mutants 29 of 30 and 18 of 20 | 027 |
+| Rule counts (clock layers, padding, reserved tracks) | 0 each | **85**, 0, 0 | 027 |
+| Scan chains | 8 balanced | 8 chains of 1,104 and 1,105 flops, all flush | 027 |
+| Four-state reset simulation | no unknown control output | pass on RTL and final netlist | 027 |
+| Router checker, DRC deck, LVS | no marker | 0, 0, pass | 027 |
 | Starting utilization, outline | 52%, 4:1 | 51.4%; die 362.88 x 90.72 um | 014 |
-| Placed cells | about 47,000 estimated | 59,275 synthesized, 65,780 logic instances with tree, repair and hold cells (57.1%) | 022 |
+| Placed cells | about 47,000 estimated | 59,275 synthesized, 65,792 logic instances with tree, repair and hold cells (57.1%) | 027 |
 
 The limits are in `signoff/raker_ice.limits.toml`.
 
