@@ -49,9 +49,14 @@ if {[info exists ::env(ECO_TIMING_CORNER)]} {
   # Report the worst paths
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
+  # Take the least slack over every path group
+  # Each clock is a path group of its own, and the worst path of each comes
+  # back in group order, not by slack.
   set output_hold ""
   foreach path_end [find_timing_paths -path_delay min -to [all_outputs] -group_path_count 1 -endpoint_path_count 1] {
-    set output_hold [$path_end slack]
+    if {$output_hold eq "" || [$path_end slack] < $output_hold} {
+      set output_hold [$path_end slack]
+    }
   }
   set below_ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max [expr {$floor_ps * 1e-12}]]
@@ -77,7 +82,12 @@ if {[info exists ::env(ECO_TIMING_CORNER)]} {
     close $channel
   }
 
-  set worst_hold [lindex [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
+  set worst_hold ""
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+    if {$worst_hold eq "" || [$path_end slack] < [$worst_hold slack]} {
+      set worst_hold $path_end
+    }
+  }
   set hold_end ""
   if {$worst_hold ne ""} {
     set hold_end "[get_full_name [get_property $worst_hold startpoint]] to [get_full_name [get_property $worst_hold endpoint]]"

@@ -317,3 +317,14 @@ are beside this page.
      - 0 router checker, 0 deck
      - 57.1%
      - ``027_release_1_1.rst``
+   * - 028
+     - run 025's final database; ECO timing sessions only
+     - Timing sessions
+     - -
+     - +10.2 (ECO session, SS)
+     - 0
+     - +9.0 func FF
+     - -
+     - -
+     - -
+     - ``028_eco_output_hold.rst``

@@ -35,10 +35,12 @@ no tag, because only the branch lands.
 
 Also open:
 
-- The ECO's printed func output hold is the worst path of the `reg_clk`
-  group, not the design's worst (61.5 ps printed against sign-off's
-  48.3 ps at FF). The decision to repair again counts every group, so no
-  repair was missed.
+- In release 1.1 the ECO's printed func output hold is the worst path of
+  the `reg_clk` group, not the design's worst (61.5 ps printed against
+  sign-off's 48.3 ps at FF). The decision to repair again counts every
+  group, so no repair was missed. The head prints the least slack over the
+  groups, which agrees with sign-off (run 028); no full build of the head
+  has been run since.
 - Mutant survivors 16, 92 and 100 survive the sign-off command's own
   port-level bench; the probe bench (`make probes`) catches each.
 
