@@ -96,6 +96,25 @@ proc wire_shapes {wire} {
       }
     }
   }
+
+  # Add the router's patches, which the path iterator skips
+  # A patch is stored as four offsets from the last point, in the data
+  # words from its junction id on.
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set point {0 0}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [$decoder getPoint]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      set id [$decoder getJunctionId]
+      lassign $point x y
+      lappend shapes [list [[$decoder getLayer] getName] 0 [expr {$x + [$wire getData $id]}] \
+        [expr {$y + [$wire getData [expr {$id + 1}]]}] [expr {$x + [$wire getData [expr {$id + 2}]]}] \
+        [expr {$y + [$wire getData [expr {$id + 3}]]}] {}]
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
   return $shapes
 }
 
