@@ -50,7 +50,7 @@ CTS_INPUTS := $(SETTINGS) flow/cts.mk $(STAMPS)/kit $(BUILD)/scan.odb $(RESULTS)
   flow/clock_tree.tcl flow/hooks/post_cts.tcl $(SDC_FILE)
 GRT_INPUTS := $(SETTINGS) flow/cts.mk flow/route.mk $(STAMPS)/kit $(BUILD)/cts.odb \
   flow/hooks/padding.tcl flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl
-ROUTE_INPUTS := $(GRT_INPUTS) $(BUILD)/grt.odb flow/hooks/pre_detail_route.tcl flow/clock_preroute.tcl
+ROUTE_INPUTS := $(GRT_INPUTS) $(BUILD)/grt.odb flow/hooks/pre_detail_route.tcl
 ECO_INPUTS := $(ROUTE_INPUTS) $(BUILD)/route.odb flow/eco.tcl flow/eco_repairs.tcl flow/eco_liberty.tcl flow/eco_timing.tcl \
   flow/constraints/raker_ice_func.sdc flow/constraints/raker_ice_shift.sdc
 FINAL_INPUTS := $(SETTINGS) flow/cts.mk flow/route.mk $(STAMPS)/kit $(BUILD)/eco.odb flow/hooks/pre_final_report.tcl

@@ -82,10 +82,3 @@ foreach net $trunks {
   incr lifted
 }
 puts "drt: guides of $lifted trunk nets moved to M6 and M7"
-
-# Route the trunks ahead of the signals
-# Each pin keeps a window of 0.33 um on M2 to M5, so that two windows of one
-# net that touch still lie inside one pin's 1.0 um reach.
-source $::env(FLOW_SCRIPTS)/clock_preroute.tcl
-clock_preroute $trunks [list -output_drc $::env(REPORTS_DIR)/5_route_trunk_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5] 330
