@@ -328,3 +328,14 @@ are beside this page.
      - -
      - -
      - ``028_eco_output_hold.rst``
+   * - 029
+     - run 022's global-routed database; 19276c2 in a copy of run 027's build
+     - Trunk pass (sessions outside the flow); route stage stopped in the signal pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0 after the trunk pass
+     - -
+     - ``029_clock_preroute.rst``

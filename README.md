@@ -31,7 +31,13 @@ no tag, because only the branch lands.
   wiring below M6 away from their pins, in 103 short wires and vias.
   Padding and reserved-track counts are 0. Three attempts aimed at the
   causes that run 019 classified gave 93, 85 and 86 nets (runs 021, 022,
-  024), and the item is listed in `signoff/pending`.
+  024), and the item is listed in `signoff/pending`. Run 029 showed that
+  the shapes left are pin-to-pin joins of one trunk net on M2 to M4, not
+  escapes around signal wires: the trunks routed with no signal at all
+  gave 83 nets. A trunk pass ahead of the signals with M2 to M5 blocked
+  outside each pin's window took the count to 49 nets, but the signal pass
+  after it in the route stage ran far slower than usual, so the flow does
+  not use it.
 
 Also open:
 
@@ -44,9 +50,12 @@ Also open:
 - Mutant survivors 16, 92 and 100 survive the sign-off command's own
   port-level bench; the probe bench (`make probes`) catches each.
 
-The landing checks (`.ci/run` in a clean clone with an empty `HOME`)
-passed 8 of 8 steps at commit `c5bc41f`, whose flow and checks are those
-of `81f27a0`.
+The head of this branch differs from release 1.1 in the ECO's printed
+timing figures (run 028) and in the rule script, which now also reads the
+router's patches (the same 85 nets and 103 shapes on run 027's database).
+No database of the head has been built. The landing checks (`.ci/run` in a
+clean clone with an empty `HOME`) passed 8 of 8 steps at commit
+`19276c2`, whose checks are those of the head.
 
 ## Release 1.1
 
