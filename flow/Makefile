@@ -50,7 +50,8 @@ CTS_INPUTS := $(SETTINGS) flow/cts.mk $(STAMPS)/kit $(BUILD)/scan.odb $(RESULTS)
   flow/clock_tree.tcl flow/hooks/post_cts.tcl $(SDC_FILE)
 GRT_INPUTS := $(SETTINGS) flow/cts.mk flow/route.mk $(STAMPS)/kit $(BUILD)/cts.odb \
   flow/hooks/padding.tcl flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl
-ROUTE_INPUTS := $(GRT_INPUTS) $(BUILD)/grt.odb flow/hooks/pre_detail_route.tcl
+PREROUTE_INPUTS := $(GRT_INPUTS) $(BUILD)/grt.odb flow/preroute_stage.tcl flow/clock_preroute.tcl
+ROUTE_INPUTS := $(GRT_INPUTS) $(BUILD)/preroute.odb flow/hooks/pre_detail_route.tcl
 ECO_INPUTS := $(ROUTE_INPUTS) $(BUILD)/route.odb flow/eco.tcl flow/eco_repairs.tcl flow/eco_liberty.tcl flow/eco_timing.tcl \
   flow/constraints/raker_ice_func.sdc flow/constraints/raker_ice_shift.sdc
 FINAL_INPUTS := $(SETTINGS) flow/cts.mk flow/route.mk $(STAMPS)/kit $(BUILD)/eco.odb flow/hooks/pre_final_report.tcl
@@ -83,7 +84,7 @@ define staged
 	fi
 endef
 
-.PHONY: kit synth floorplan place scan cts grt route eco final clean
+.PHONY: kit synth floorplan place scan cts grt preroute route eco final clean
 
 kit:
 	$(call staged,kit,$(KIT_INPUTS),$(KIT)/rules/padding.tcl,\
@@ -124,9 +125,16 @@ grt: cts
 	$(call staged,grt,$(GRT_INPUTS),$(BUILD)/grt.odb,\
 	  $(ORFS_ROUTE) do-5_1_grt && cp $(RESULTS)/5_1_grt.odb $(BUILD)/grt.odb)
 
-route: grt
+# Clock trunks routed ahead of the signals (flow/preroute_stage.tcl)
+preroute: grt
+	$(call staged,preroute,$(PREROUTE_INPUTS),$(BUILD)/preroute.odb,\
+	  PREROUTE_IN=$(BUILD)/grt.odb PREROUTE_OUT=$(BUILD)/preroute.odb REPORTS_DIR=$(REPORTS) \
+	    KIT_PADDING_TCL=$(KIT)/rules/padding.tcl FLOW_SCRIPTS=$(ROOT)/flow \
+	    openroad -no_init -threads $(NUM_CORES) -exit flow/preroute_stage.tcl 2>&1 | tee $(REPORTS)/preroute.log)
+
+route: preroute
 	$(call staged,route,$(ROUTE_INPUTS),$(BUILD)/route.odb,\
-	  cp $(BUILD)/grt.odb $(RESULTS)/5_1_grt.odb && \
+	  cp $(BUILD)/preroute.odb $(RESULTS)/5_1_grt.odb && \
 	  $(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  cp $(RESULTS)/5_route.odb $(BUILD)/route.odb)
 
