@@ -3,12 +3,12 @@
 SIGNOFF_CONFIG := signoff/raker_ice.toml
 FLOW := $(MAKE) -f flow/Makefile
 
-.PHONY: views scan-flush xstate probes rule-counts clock-skew physical-targets review-grt check-placed check-floorplan picture all kit synth floorplan place scan cts grt route eco final flow model model-check bench function early ci signoff clean
+.PHONY: views scan-flush xstate probes rule-counts clock-skew physical-targets review-grt check-placed check-floorplan picture all kit synth floorplan place scan cts grt preroute route eco final flow model model-check bench function early ci signoff clean
 
 all: final
 
 # Physical flow stages
-kit synth floorplan place scan cts grt route eco final:
+kit synth floorplan place scan cts grt preroute route eco final:
 	$(FLOW) $@
 
 flow: final

@@ -47,19 +47,67 @@ left do.
 In the flow
 -----------
 
-Commit ``19276c2`` put the trunk pass into the route stage's hook ahead of
-the flow's detailed route. It ran with ``make -f flow/Makefile final`` in
-a copy of run 027's build, which took every stage up to global routing as
-up to date. The trunk pass repeated the figures above (129, 1, 0
-violations). The signal pass that followed reached 10% of its first
-iteration after 21 minutes, against 9 min 20 s for the whole first
-iteration in run 027, and had not reached 20% seven minutes later. It was
-stopped by its process ids, and commit ``011cddf`` takes the pre-route out
-of the flow again. In the trunk pass's sessions outside the flow, the
-signal pass ran at the usual speed when the trunks were held as special
-wiring without guides (about 2 minutes to 30% of the first iteration), so
-the trunk nets' own guides, kept beside their routed wires, are the
-suspect. That was not tested to the end in this run.
+Commit ``19276c2`` put the trunk pass into the route stage's hook, in the
+same session as the flow's detailed route. The trunk pass repeated the
+figures above (129, 1, 0 violations), but the signal pass after it
+reached 10% of its first iteration only after 21 minutes, against 9 min
+20 s for the whole first iteration in run 027. It was stopped by its
+process ids, and commit ``011cddf`` took the pre-route out again.
+
+The same slowness came back with the trunk guides removed, and with the
+trunks held as special wiring, although an earlier signal pass with
+special wiring and no trunk obstructions had run at the usual speed. The
+second of the grouped passes below also reported shorts against
+obstructions that were no longer in the database. The detailed router
+keeps the obstructions of its first run in a session for every later run
+there, so the signal pass routed with M2 to M5 still blocked. Written to a
+database and routed in a fresh session, the same trunk pass gave a signal
+pass at the usual speed (19,822 violations after its first iteration,
+against 19,414 in run 027). Commit ``731074a`` makes the trunk pass a
+flow stage of its own, ``preroute``, between global and detailed routing.
+
+The preroute stage
+------------------
+
+``make -f flow/Makefile route`` at ``731074a``, 8 threads, in a copy of
+run 027's build, which took every stage up to global routing as up to
+date. The preroute stage took 11 minutes and the route stage 33 minutes
+(28 min 38 s in run 022). Detailed routing of the signals converged as
+usual (19,822, 1,397, 748, 9 and 0 violations) and kept every trunk wire
+of the preroute stage, since the length away from the pins is unchanged::
+
+    rule_counts: clock_layers: 1389.36 um of trunk wire below M6, 78.53 um of it away from the pins
+    rule_counts: clock_layers: 57 wires and vias below M6 away from the pins
+    rule clock_layers: 49 violations
+    rule padding: 0 violations
+    rule reserved_tracks: 0 violations
+
+.. list-table:: Clock-layer rule at routing
+   :header-rows: 1
+
+   * - Run
+     - Nets
+     - Shapes
+     - Length away from the pins (um)
+   * - 027 (release 1.1, final database)
+     - 85
+     - 103
+     - 144.9
+   * - 029, trunks with no signal routed
+     - 83
+     - 102
+     - 141.5
+   * - 029, preroute stage and route stage
+     - 49
+     - 57
+     - 78.5
+
+The ECO, the final stage, the views and the sign-off command were not run
+on this database for lack of time, so its timing, DRC and LVS are not
+known. A clean ``make signoff`` of the head is the next run. The 49 nets
+left join pins through a window of another net's pin, in the clock-gate
+columns; routing nets whose windows touch in separate passes is the next
+step, each pass in a session of its own.
 
 Trials that failed
 ------------------
@@ -69,15 +117,17 @@ Each was stopped by its process id.
 * Windows that stop growing 0.06 um short of another net's window, one
   pass: most windows in the gate columns stayed too small for a via stack,
   and the trunk pass did not converge (4,806 violations, then 4,107).
-* Nets with touching windows in separate passes (8 passes at 0.33 um): the
-  second pass started with about 4,300 violations, mostly shorts on M2 and
-  M3 at the new nets' own pins against an obstruction, although no
-  obstruction box of the pass covers those shapes. The nets of the first
-  pass kept their wires. The cause was not found.
+* Nets with touching windows in separate passes (8 passes at 0.33 um), in
+  one session: the second pass started with about 4,300 violations, mostly
+  shorts on M2 and M3 at the new nets' own pins against the first pass's
+  obstructions, which the router had kept (see above). The nets of the
+  first pass kept their wires.
 * Trunks held as special wiring while the signals route: the router
   routes a special signal net again when it has pins (M7 wire length in the
   signal pass equalled that of the plain route), and with the pins taken
   off the held nets it reports shorts between the held wiring and the pins.
+  The held wiring is not needed: in a fresh session the router keeps the
+  routed trunks' wires and routes only the unrouted nets.
 
 The wire path iterator that the rule script used skips the router's
 patches (3,552 on the trunk nets of the trunk pass). The rule script now

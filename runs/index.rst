@@ -329,13 +329,13 @@ are beside this page.
      - -
      - ``028_eco_output_hold.rst``
    * - 029
-     - run 022's global-routed database; 19276c2 in a copy of run 027's build
-     - Trunk pass (sessions outside the flow); route stage stopped in the signal pass
+     - 731074a, preroute and route stages in a copy of run 027's build (trials on 19276c2 before it)
+     - Detailed route; clock-layer rule 49 nets
      - -
      - -
      - -
      - -
-     - -
-     - 0 after the trunk pass
+     - 0
+     - 0 router
      - -
      - ``029_clock_preroute.rst``

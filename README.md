@@ -34,10 +34,9 @@ no tag, because only the branch lands.
   024), and the item is listed in `signoff/pending`. Run 029 showed that
   the shapes left are pin-to-pin joins of one trunk net on M2 to M4, not
   escapes around signal wires: the trunks routed with no signal at all
-  gave 83 nets. A trunk pass ahead of the signals with M2 to M5 blocked
-  outside each pin's window took the count to 49 nets, but the signal pass
-  after it in the route stage ran far slower than usual, so the flow does
-  not use it.
+  gave 83 nets. The head's preroute stage routes the trunks first with M2
+  to M5 blocked outside each pin's window, which gives 49 nets and 57
+  shapes at routing (run 029); no ECO or sign-off has run on it yet.
 
 Also open:
 
@@ -50,12 +49,14 @@ Also open:
 - Mutant survivors 16, 92 and 100 survive the sign-off command's own
   port-level bench; the probe bench (`make probes`) catches each.
 
-The head of this branch differs from release 1.1 in the ECO's printed
-timing figures (run 028) and in the rule script, which now also reads the
-router's patches (the same 85 nets and 103 shapes on run 027's database).
-No database of the head has been built. The landing checks (`.ci/run` in a
-clean clone with an empty `HOME`) passed 8 of 8 steps at commit
-`19276c2`, whose checks are those of the head.
+The head of this branch differs from release 1.1 in the preroute stage
+(run 029), in the ECO's printed timing figures (run 028) and in the rule
+script, which now also reads the router's patches (the same 85 nets and
+103 shapes on run 027's database). The head has been built only up to
+detailed routing, so a clean `make signoff` of the head is the next run.
+The landing checks (`.ci/run` in a clean clone with an empty `HOME`)
+passed 8 of 8 steps at commit `19276c2`, whose checks are those of the
+head.
 
 ## Release 1.1
 
@@ -155,6 +156,12 @@ utilization at a 4:1 aspect and is committed as `flow/outline.mk`:
   endpoints and takes the leaf buffers of those clock pins a size up, for
   up to three rounds. Each pass legalizes only what it changed and routes
   only the touched nets (runs 016 to 025).
+- Clock pre-route (`flow/preroute_stage.tcl`, from commit `731074a`, after
+  release 1.1): the trunk nets route alone before the signals, with M2 to
+  M5 blocked outside a 0.33 um window at each trunk pin, so that pins of
+  one trunk a few microns apart join on M6 and M7. It runs as a stage of
+  its own because the detailed router keeps the obstructions of its first
+  run in a session (run 029).
 - Power grid (`flow/pdn.tcl`): M1 and M2 rails, M8 and M9 straps, and via
   stacks that keep off the reserved M6 and M7 tracks and land wholly on, or
   clear of, their own M8 straps. Successive rails of a net join alternate M9
@@ -172,7 +179,7 @@ signed off.
 |---|---|
 | `make ci` | The landing checks: reference model, RTL probes, bench with coverage and mutants beside the flow through placement and scan stitching, placed-database checks, `signoff run --early`, floorplan and scan targets |
 | `make bench`, `make function` | The testbench on the RTL; with coverage and mutants |
-| `make synth` ... `make final` | Flow stages (synth, floorplan, place, scan, cts, grt, route, eco, final); each reruns only when the content of its inputs changed |
+| `make synth` ... `make final` | Flow stages (synth, floorplan, place, scan, cts, grt, preroute, route, eco, final); each reruns only when the content of its inputs changed |
 | `make signoff` | Rebuild from a clean checkout to GDS, write the views, run `signoff` and the own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make views` | Hand-off views: GDS, LEF, netlists, SPEF and a timing model per corner, standalone SDCs, rule report, pin table, each checked |
 | `make scan-flush`, `make xstate`, `make rule-counts`, `make clock-skew`, `make physical-targets`, `make review-grt` | The own checks, one at a time |
