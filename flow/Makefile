@@ -50,9 +50,11 @@ CTS_INPUTS := $(SETTINGS) flow/cts.mk $(STAMPS)/kit $(BUILD)/scan.odb $(RESULTS)
   flow/clock_tree.tcl flow/hooks/post_cts.tcl $(SDC_FILE)
 GRT_INPUTS := $(SETTINGS) flow/cts.mk flow/route.mk $(STAMPS)/kit $(BUILD)/cts.odb \
   flow/hooks/padding.tcl flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl
-PREROUTE_INPUTS := $(GRT_INPUTS) $(BUILD)/grt.odb flow/preroute_stage.tcl flow/clock_preroute.tcl
+PREROUTE_INPUTS := $(GRT_INPUTS) $(BUILD)/grt.odb flow/preroute.sh flow/preroute_stage.tcl flow/clock_preroute.tcl \
+  scripts/wire_shapes.tcl
 ROUTE_INPUTS := $(GRT_INPUTS) $(BUILD)/preroute.odb flow/hooks/pre_detail_route.tcl
 ECO_INPUTS := $(ROUTE_INPUTS) $(BUILD)/route.odb flow/eco.tcl flow/eco_repairs.tcl flow/eco_liberty.tcl flow/eco_timing.tcl \
+  flow/preroute.sh flow/preroute_stage.tcl flow/clock_preroute.tcl scripts/wire_shapes.tcl \
   flow/constraints/raker_ice_func.sdc flow/constraints/raker_ice_shift.sdc
 FINAL_INPUTS := $(SETTINGS) flow/cts.mk flow/route.mk $(STAMPS)/kit $(BUILD)/eco.odb flow/hooks/pre_final_report.tcl
 
@@ -125,12 +127,20 @@ grt: cts
 	$(call staged,grt,$(GRT_INPUTS),$(BUILD)/grt.odb,\
 	  $(ORFS_ROUTE) do-5_1_grt && cp $(RESULTS)/5_1_grt.odb $(BUILD)/grt.odb)
 
-# Clock trunks routed ahead of the signals (flow/preroute_stage.tcl)
+# Clock trunks routed ahead of the signals (flow/preroute.sh)
+# Pass 0 routes every trunk; each later pass, in a session of its own, routes
+# again a group of the trunk nets that left their pins' reach, up to this
+# pass.
+PREROUTE_PASSES := 8
+# $(1) input, $(2) output, $(3) work name, $(4) first pass, $(5) last pass,
+# $(6) signals routed (0 or 1), $(7) log
+PREROUTE_RUN = PREROUTE_INPUT=$(1) PREROUTE_OUTPUT=$(2) PREROUTE_WORK=$(3) PREROUTE_FIRST=$(4) \
+  PREROUTE_PASSES=$(5) PREROUTE_ROUTED=$(6) NUM_CORES=$(NUM_CORES) REPORTS_DIR=$(REPORTS) \
+  KIT_PADDING_TCL=$(KIT)/rules/padding.tcl FLOW_SCRIPTS=$(ROOT)/flow WIRE_SHAPES_TCL=$(ROOT)/scripts/wire_shapes.tcl \
+  bash flow/preroute.sh 2>&1 | tee $(7)
 preroute: grt
 	$(call staged,preroute,$(PREROUTE_INPUTS),$(BUILD)/preroute.odb,\
-	  PREROUTE_IN=$(BUILD)/grt.odb PREROUTE_OUT=$(BUILD)/preroute.odb REPORTS_DIR=$(REPORTS) \
-	    KIT_PADDING_TCL=$(KIT)/rules/padding.tcl FLOW_SCRIPTS=$(ROOT)/flow \
-	    openroad -no_init -threads $(NUM_CORES) -exit flow/preroute_stage.tcl 2>&1 | tee $(REPORTS)/preroute.log)
+	  $(call PREROUTE_RUN,$(BUILD)/grt.odb,$(BUILD)/preroute.odb,$(BUILD)/preroute,0,$(PREROUTE_PASSES),0,$(REPORTS)/preroute.log))
 
 route: preroute
 	$(call staged,route,$(ROUTE_INPUTS),$(BUILD)/route.odb,\
@@ -171,15 +181,21 @@ ECO_CLOCK_SLEW := 59
 ECO_CLOCK_BAND := 35
 ECO_CLOCK_DELAY_CELL := BUFx2_ASAP7_75t_R
 
+# After each ECO pass, a trunk net whose new route left its pins' reach
+# is routed again as in the preroute stage, up to this many passes.
+ECO_TRUNK_PASSES := 2
+
 # $(1) tag, $(2) mode, $(3) input, $(4) output, $(5) balance the clock leaves,
 # $(6) one-corner timing folder with the hold endpoints to mend
+# The pass's own output is then mended by the trunk passes in place.
 ECO_PASS = $(ORFS_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1) \
   ECO_TAG=$(1) ECO_MODE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) ECO_BALANCE=$(5) ECO_HOLD_DIR=$(6) \
   ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) \
   ECO_LIBERTY_TCL=$(ROOT)/flow/eco_liberty.tcl ECO_REPAIRS_TCL=$(ROOT)/flow/eco_repairs.tcl \
   ECO_VT_HOLD_GUARD=$(ECO_VT_HOLD_GUARD) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) \
   ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) ECO_CLOCK_BAND=$(ECO_CLOCK_BAND) ECO_CLOCK_DELAY_CELL=$(ECO_CLOCK_DELAY_CELL) \
-  2>&1 | tee $(REPORTS)/eco_$(1).log
+  2>&1 | tee $(REPORTS)/eco_$(1).log && \
+  $(call PREROUTE_RUN,$(RESULTS)/$(4),$(RESULTS)/$(4),$(RESULTS)/5_eco_$(1)-trunks,1,$(ECO_TRUNK_PASSES),1,$(REPORTS)/eco_$(1)-trunks.log)
 ECO_TIMING = ECO_TIMING_ODB=$(RESULTS)/$(1) ECO_TIMING_DIR=$(REPORTS)/eco_timing_$(2) ECO_TIMING_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_TIMING_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
   openroad -no_init -threads 4 -exit flow/eco_timing.tcl 2>&1 | tee $(REPORTS)/eco_timing_$(2).log
 define ECO_COMMANDS

@@ -1,95 +1,76 @@
 # Clock pre-route stage
+#
+# One pass a session, since the detailed router keeps the obstructions of
+# its first run in a session for every later run there (run 029):
+#   PREROUTE_PASS=0  on grt.odb: lift the trunk guides to M6 and M7 and route
+#                    every trunk with M2 to M5 open only in pin windows
+#   PREROUTE_PASS=n  on pass n-1's database: route again a group of the trunk
+#                    nets that still have lower-layer shapes beyond their
+#                    pins' reach, each with only its own windows open
+# With PREROUTE_ROUTED=1 the signals are routed already: the ECO stage runs
+# passes from 1 on each ECO pass's output, for any trunk net that its
+# reroute took beyond its pins' reach.
+# Each pass writes the count of such nets to PREROUTE_COUNT, so that
+# flow/preroute.sh can stop once none is left.
 
 read_db $::env(PREROUTE_IN)
 source $::env(KIT_PADDING_TCL)
-
-# Find the trunk nets of each clock
-# The walk follows buffers, inverters and clock gates down from each clock
-# pin. A net that drives no register, latch or SRAM clock pin lies above the
-# last buffer level.
+source $::env(FLOW_SCRIPTS)/clock_preroute.tcl
+source $::env(WIRE_SHAPES_TCL)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set trunks {}
-foreach port {clk reg_clk} {
-  set pending [list [[$block findBTerm $port] getNet]]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set drives_sink 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[regexp {^(BUF|INV|CKINV)} $master]} {
-        lappend pending [[$inst findITerm Y] getNet]
-      } elseif {[string match ICG* $master] && $pin eq "CLK"} {
-        lappend pending [[$inst findITerm GCLK] getNet]
-      } elseif {[regexp {^(SDFH|DFF|DLL)} $master] || [string match fakeram* $master]} {
-        set drives_sink 1
-      }
-    }
-    if {!$drives_sink} {
-      lappend trunks $net
-    }
-  }
-}
+set pass $::env(PREROUTE_PASS)
+set signals_routed [expr {[info exists ::env(PREROUTE_ROUTED)] && $::env(PREROUTE_ROUTED)}]
+set tag [expr {$signals_routed ? "eco_$pass" : $pass}]
+
+# Window margin around each pin, and the pin reach of the clock-layer rule
+# A window of 0.33 um keeps two windows of one net that touch inside one
+# pin's reach of 1.0 um.
+set margin 330
+set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set route_args [list -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+
+set trunks [clock_preroute_trunks {clk reg_clk}]
 puts "drt: [llength $trunks] clock trunk nets"
 
-# Lift the trunk guides to M6 and M7
-# The global router routes the trunks with the signal layers, because held to
-# M6 and M7 it detoured them badly (run 009). Each trunk keeps its global
-# path, moved onto both trunk layers, and a stack of every layer in the
-# gcells of its pins, so that the detailed router can reach the pins.
-set trunk_layers [list [$tech findLayer M6] [$tech findLayer M7]]
-set stack_names {M1 M2 M3 M4 M5 M6 M7}
-set lifted 0
-foreach net $trunks {
-  set paths {}
-  set pins {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {[$guide isConnectedToTerm]} {
-      lappend pins $corners
-    }
-    if {[$guide getLayer] eq [$guide getViaLayer]} {
-      lappend paths $corners
-    }
-    odb::dbGuide_destroy $guide
-  }
-  foreach corners [lsort -unique $paths] {
-    set box [odb::new_Rect {*}$corners]
-    foreach layer $trunk_layers {
-      odb::dbGuide_create $net $layer $layer $box 0
-    }
-  }
-  foreach corners [lsort -unique $pins] {
-    set box [odb::new_Rect {*}$corners]
-    for {set index 0} {$index < [llength $stack_names]} {incr index} {
-      set layer [$tech findLayer [lindex $stack_names $index]]
-      set above [$tech findLayer [lindex $stack_names [expr {min($index + 1, [llength $stack_names] - 1)}]]]
-      set guide [odb::dbGuide_create $net $layer $above $box 0]
-      if {$index == 0} {
-        $guide setIsConnectedToTerm 1
-      }
-    }
-  }
-  incr lifted
-}
-puts "drt: guides of $lifted trunk nets moved to M6 and M7"
+if {$pass == 0} {
+  # Lift the trunk guides to M6 and M7 (clock_preroute_lift)
+  clock_preroute_lift $trunks
+  puts "drt: guides of [llength $trunks] trunk nets moved to M6 and M7"
 
-# Route the trunks ahead of the signals
-# Each pin keeps a window of 0.33 um on M2 to M5, so that two windows of one
-# net that touch still lie inside one pin's 1.0 um reach. This runs in a
-# session of its own, because the detailed router keeps the obstructions of
-# its first run in a session for every later run there.
-source $::env(FLOW_SCRIPTS)/clock_preroute.tcl
-clock_preroute $trunks [list -output_drc $::env(REPORTS_DIR)/5_route_trunk_drc.rpt \
-  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5] 330
+  # Route the trunks ahead of the signals
+  # Each pin keeps a window on M2 to M5. Where pins of different nets stand
+  # closer than two margins, as in the clock-gate columns, their windows
+  # touch and a net can join its pins through another's window (run 030's
+  # classes: all 57 shapes left by run 029); the later passes mend that.
+  clock_preroute $trunks [concat [list -output_drc $::env(REPORTS_DIR)/5_route_trunk_drc.rpt] $route_args] $margin
+} else {
+  # Route again the nets that left their pins' reach, a group at a time
+  # Nets whose windows lie within 0.1 um of each other go to different
+  # passes (run 030's first trial kept them a margin apart, and its pass
+  # took 25 of 49 nets). The other nets keep their wires, and an
+  # obstruction keeps a clearance from their lower shapes: 0.04 um on M2
+  # and M3, more than their spacing, and 0.08 um on M4 and M5, more than the
+  # 0.072 um that their spacing tables ask next to wide metal, as an
+  # obstruction is (with 0.04 um, a trial pass met 3,709 spacing markers on
+  # M4 and M5).
+  set strays [clock_preroute_strays $trunks $reach]
+  set group [clock_preroute_group $strays $margin 100]
+  puts "clock_preroute: pass $pass: [llength $strays] trunk nets beyond their pins' reach, [llength $group] of them routed again now"
+  if {[llength $group]} {
+    clock_preroute_again $trunks $group \
+      [concat [list -output_drc $::env(REPORTS_DIR)/5_route_trunk_${tag}_drc.rpt] $route_args] $margin {M2 40 M3 40 M4 80 M5 80} 3000 \
+      $signals_routed
+  }
+}
+
+# Count what is left for the next pass
+set strays [clock_preroute_strays $trunks $reach]
+puts "clock_preroute: after pass $pass, [llength $strays] trunk nets have lower-layer shapes beyond their pins' reach"
+foreach net [lrange $strays 0 19] {
+  puts "clock_preroute:   [$net getName]"
+}
+set channel [open $::env(PREROUTE_COUNT) w]
+puts $channel [llength $strays]
+close $channel
 write_db $::env(PREROUTE_OUT)

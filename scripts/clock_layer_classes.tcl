@@ -24,6 +24,7 @@ set clock_ports {clk reg_clk}
 set pin_reach_um [setting CLASS_PIN_REACH 1.0]
 set example_count [setting CLASS_EXAMPLES 8]
 set affected_file [setting CLASS_AFFECTED ""]
+set window_um [setting CLASS_WINDOW 0.33]
 set default_libs [lsort [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_*VT_SS_nldm_2*.lib*]]
 lappend default_libs $kit/lib/NLDM/fakeram_256x64.lib
 set libs [setting CLASS_LIBS $default_libs]
@@ -52,54 +53,10 @@ set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round($pin_reach_um * $dbu)}]
 puts "clock_layer_classes: [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
 
-# Shape decoding as in rule_counts
+# Shape decoding shared with rule_counts
 # Each shape is {layer_name is_via x0 y0 x1 y1 via}, a via's box being its
-# whole outline.
-set wire_paths [odb::dbWirePathItr]
-set wire_path [odb::dbWirePath]
-set wire_item [odb::dbWirePathShape]
-proc wire_shapes {wire} {
-  set shapes {}
-  set paths $::wire_paths
-  set item $::wire_item
-  $paths begin $wire
-  while {[$paths getNextPath $::wire_path]} {
-    while {[$paths getNextShape $item]} {
-      set shape [$item cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set point [$item cget -point]
-        lappend shapes [list "" 1 [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
-          [list $via [$point getX] [$point getY]]]
-      } else {
-        lappend shapes [list [[$shape getTechLayer] getName] 0 [$shape xMin] [$shape yMin] \
-          [$shape xMax] [$shape yMax] {}]
-      }
-    }
-  }
-  return $shapes
-}
-
-proc special_shapes {net} {
-  set shapes {}
-  foreach swire [$net getSWires] {
-    foreach sbox [$swire getWires] {
-      if {[$sbox isVia]} {
-        set via [$sbox getTechVia]
-        if {$via eq "NULL"} {
-          set via [$sbox getBlockVia]
-        }
-        lappend shapes [list "" 1 [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] [list $via {*}[$sbox getViaXY]]]
-      } else {
-        lappend shapes [list [[$sbox getTechLayer] getName] 0 [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] {}]
-      }
-    }
-  }
-  return $shapes
-}
+# whole outline; the router's patches are read too.
+source [file join [file dirname [info script]] wire_shapes.tcl]
 
 # List a via's metal boxes at its origin, and name its cut layer
 proc via_boxes {via x y} {
@@ -642,6 +599,98 @@ proc in_guides {guides layer_name x y} {
 # the pin's x nor its y span, and a guide is blamed when the pin's gcell lacks
 # a guide layer or the shape leaves the guides.
 puts "clock_layer_classes: classifying $total shapes"
+
+# Collect the pin windows of every trunk net
+# A window is the pin's box grown by CLASS_WINDOW on each side, as the
+# preroute stage opens it on M2 to M5.
+set window [expr {round($window_um * $dbu)}]
+set trunk_pins {}
+dict for {net leaf} $network {
+  if {$leaf} {
+    continue
+  }
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend trunk_pins [list $net $term [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Name a pin for the tables
+proc pin_label {term} {
+  if {[string match *dbITerm* $term]} {
+    return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  return "port [$term getName]"
+}
+
+# Place a shape against the windows
+# foreign: it overlaps the window of another trunk net's pin, and the nearest
+# such pin is named with its distance from the shape's own nearest pin. own
+# chain: it lies inside the union of its own net's windows but reaches more
+# than the pin reach from any one pin. outside: part of it lies outside every
+# window, so no window was open there when it was routed.
+proc window_class {net x0 y0 x1 y1 px0 py0 px1 py1} {
+  set w $::window
+  set foreign ""
+  set foreign_gap 0
+  set own_boxes {}
+  foreach entry $::trunk_pins {
+    lassign $entry other term wx0 wy0 wx1 wy1
+    set wx0 [expr {$wx0 - $w}]
+    set wy0 [expr {$wy0 - $w}]
+    set wx1 [expr {$wx1 + $w}]
+    set wy1 [expr {$wy1 + $w}]
+    if {$x1 < $wx0 || $x0 > $wx1 || $y1 < $wy0 || $y0 > $wy1} {
+      continue
+    }
+    if {$other eq $net} {
+      lappend own_boxes [list $wx0 $wy0 $wx1 $wy1]
+      continue
+    }
+    lassign $entry - - ox0 oy0 ox1 oy1
+    set gap [expr {max(0, $ox0 - $px1, $px0 - $ox1, $oy0 - $py1, $py0 - $oy1)}]
+    if {$foreign eq "" || $gap < $foreign_gap} {
+      set foreign [list $other $term]
+      set foreign_gap $gap
+    }
+  }
+  if {$foreign ne ""} {
+    lassign $foreign other term
+    return [list foreign "[$other getName] [pin_label $term]" [expr {$foreign_gap / double($::dbu)}]]
+  }
+
+  # Sample the shape against its own windows
+  set inside 1
+  set steps [expr {max(1, max($x1 - $x0, $y1 - $y0) / 20)}]
+  for {set step 0} {$step <= $steps && $inside} {incr step} {
+    if {$x1 - $x0 >= $y1 - $y0} {
+      set points [list [list [expr {$x0 + ($x1 - $x0) * $step / $steps}] $y0] \
+        [list [expr {$x0 + ($x1 - $x0) * $step / $steps}] $y1]]
+    } else {
+      set points [list [list $x0 [expr {$y0 + ($y1 - $y0) * $step / $steps}]] \
+        [list $x1 [expr {$y0 + ($y1 - $y0) * $step / $steps}]]]
+    }
+    foreach point $points {
+      lassign $point x y
+      set found 0
+      foreach box $own_boxes {
+        lassign $box wx0 wy0 wx1 wy1
+        if {$x >= $wx0 && $x <= $wx1 && $y >= $wy0 && $y <= $wy1} {
+          set found 1
+          break
+        }
+      }
+      if {!$found} {
+        set inside 0
+        break
+      }
+    }
+  }
+  if {$inside && [llength $own_boxes] > 1} {
+    return [list "own chain" "[llength $own_boxes] own windows" 0]
+  }
+  return [list outside "" 0]
+}
 set guide_count 0
 set classes {}
 foreach record $records {
@@ -777,12 +826,10 @@ foreach record $records {
     }
   }
 
-  if {[string match *dbITerm* $term]} {
-    set pin_name "[[$term getInst] getName]/[[$term getMTerm] getName]"
-  } else {
-    set pin_name "port [$term getName]"
-  }
+  set pin_name [pin_label $term]
+  lassign [window_class $net $x0 $y0 $x1 $y1 $px0 $py0 $px1 $py1] window_kind window_owner window_gap
   lappend classes [dict create net [$net getName] level $level_of($net) layer [dict get $record label] \
+    window $window_kind window_owner $window_owner window_gap $window_gap \
     band $band distance $distance guide $guide_state blocker $blocker blocked_layer $blocked_layer \
     owner $owner form $form obstacle $obstacle obstacle_owner $obstacle_owner pin $pin_name \
     length [dict get $record length] box [list $x0 $y0 $x1 $y1]]
@@ -854,6 +901,7 @@ table guides guide
 table "route form" form
 table "stack blocker" blocker
 table "dip obstacle" obstacle
+table "pin window" window
 
 # Count what covers the stack sites layer by layer
 puts ""
@@ -882,11 +930,13 @@ cross "level x layer" level layer
 cross "level x blocker" level blocker
 cross "level x form" level form
 cross "form x guides" form guide
+cross "level x window" level window
+cross "layer x window" layer window
 
 # Write every shape for the record
 set detail_file $out_dir/clock_layer_classes_$stage.tsv
 set channel [open $detail_file w]
-puts $channel [join {net level layer x0 y0 x1 y1 distance pin form guide blocker blocked_layer owner obstacle obstacle_owner} \t]
+puts $channel [join {net level layer x0 y0 x1 y1 distance pin form guide blocker blocked_layer owner obstacle obstacle_owner window window_owner window_gap} \t]
 set affected {}
 foreach class $classes {
   lassign [dict get $class box] x0 y0 x1 y1
@@ -895,9 +945,10 @@ foreach class $classes {
     lappend row [format %.3f [expr {$value / double($dbu)}]]
   }
   lappend row [format %.3f [dict get $class distance]]
-  foreach field {pin form guide blocker blocked_layer owner obstacle obstacle_owner} {
+  foreach field {pin form guide blocker blocked_layer owner obstacle obstacle_owner window window_owner} {
     lappend row [dict get $class $field]
   }
+  lappend row [format %.3f [dict get $class window_gap]]
   puts $channel [join $row \t]
   dict set affected [dict get $class net] 1
 }
