@@ -292,6 +292,25 @@ proc clock_preroute_strays {trunks reach} {
   return $strays
 }
 
+# Trunk nets that a pass may route again
+# Before the signals route, every trunk. After the ECO, those with a planar
+# guide below M6, which only a new global route gives them.
+proc clock_preroute_candidates {trunks signals_routed} {
+  if {!$signals_routed} {
+    return $trunks
+  }
+  set candidates {}
+  foreach net $trunks {
+    foreach guide [$net getGuides] {
+      if {[$guide getLayer] eq [$guide getViaLayer] && [[$guide getLayer] getName] ni {M6 M7}} {
+        lappend candidates $net
+        break
+      }
+    }
+  }
+  return $candidates
+}
+
 # Pin windows of a net
 proc clock_preroute_windows {net margin} {
   set die [[ord::get_db_block] getDieArea]
@@ -405,16 +424,18 @@ proc clock_preroute_pin_outline {net} {
 
 # Route some trunk nets again with only their own windows open
 # The nets lose their wires, get lifted guides and route alone, as in
-# clock_preroute, but M2 to M5 stay open only in their own pin windows and
+# clock_preroute, but M2 to M5 are blocked only in a ring of width ring
+# around each of their pin windows, so that they can leave a window only on
+# M6 or M7. The rings stay open in the other windows of these nets and
 # around the lower shapes of the nets that keep their wires (grown by the
 # layer's clearance in the dict clearance), which would otherwise lie under
-# an obstruction. The obstructions cover each net's outline grown by reach,
-# since the router keeps a net near its guides.
+# an obstruction.
 # With signals_routed 0 the signals have no wires yet and their guides are
 # hidden, and the nets that keep their wires are the other trunks. With 1
 # (after the ECO) every net keeps its wires and guides, and the nets that
-# keep their wires are those whose pins lie within detour of an outline.
-proc clock_preroute_again {trunks nets route_args margin clearance reach {signals_routed 0} {detour 20000}} {
+# keep their wires are those whose pin outline comes within detour of a
+# ring.
+proc clock_preroute_again {trunks nets route_args margin clearance ring {signals_routed 0} {detour 5000}} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set die [$block getDieArea]
@@ -445,26 +466,32 @@ proc clock_preroute_again {trunks nets route_args margin clearance reach {signal
   }
   clock_preroute_lift $nets
 
-  # Windows and outlines of the nets to route
+  # Windows of the nets to route, and the rings around them
   set windows {}
   set areas {}
   foreach net $nets {
-    lappend windows {*}[clock_preroute_windows $net $margin]
-    lassign [clock_preroute_pin_outline $net] x0 y0 x1 y1
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set x0 [expr {min($x0, [$box xMin])}]
-      set y0 [expr {min($y0, [$box yMin])}]
-      set x1 [expr {max($x1, [$box xMax])}]
-      set y1 [expr {max($y1, [$box yMax])}]
+    foreach window [clock_preroute_windows $net $margin] {
+      lappend windows $window
+      lassign $window x0 y0 x1 y1
+      lappend areas [list [expr {max([$die xMin], $x0 - $ring)}] [expr {max([$die yMin], $y0 - $ring)}] \
+        [expr {min([$die xMax], $x1 + $ring)}] [expr {min([$die yMax], $y1 + $ring)}]]
     }
-    lappend areas [list [expr {max([$die xMin], $x0 - $reach)}] [expr {max([$die yMin], $y0 - $reach)}] \
-      [expr {min([$die xMax], $x1 + $reach)}] [expr {min([$die yMax], $y1 + $reach)}]]
   }
 
   # Keep room around the lower shapes of the nets that keep their wires
+  # The rings are found through a grid of 10 um buckets.
   set keep {}
   if {$signals_routed} {
+    set bucket 10000
+    set grid {}
+    foreach area $areas {
+      lassign $area x0 y0 x1 y1
+      for {set bx [expr {($x0 - $detour) / $bucket}]} {$bx <= ($x1 + $detour) / $bucket} {incr bx} {
+        for {set by [expr {($y0 - $detour) / $bucket}]} {$by <= ($y1 + $detour) / $bucket} {incr by} {
+          dict lappend grid [list $bx $by] $area
+        }
+      }
+    }
     foreach net [$block getNets] {
       if {[$net isSpecial] || [dict exists $again [$net getId]] || [$net getWire] eq "NULL"} {
         continue
@@ -474,12 +501,23 @@ proc clock_preroute_again {trunks nets route_args margin clearance reach {signal
         continue
       }
       lassign $outline nx0 ny0 nx1 ny1
-      foreach area $areas {
-        lassign $area ax0 ay0 ax1 ay1
-        if {$nx0 - $detour < $ax1 && $ax0 < $nx1 + $detour && $ny0 - $detour < $ay1 && $ay0 < $ny1 + $detour} {
-          lappend keep $net
-          break
+      set near 0
+      for {set bx [expr {$nx0 / $bucket}]} {$bx <= $nx1 / $bucket && !$near} {incr bx} {
+        for {set by [expr {$ny0 / $bucket}]} {$by <= $ny1 / $bucket && !$near} {incr by} {
+          if {![dict exists $grid [list $bx $by]]} {
+            continue
+          }
+          foreach area [dict get $grid [list $bx $by]] {
+            lassign $area ax0 ay0 ax1 ay1
+            if {$nx0 - $detour < $ax1 && $ax0 < $nx1 + $detour && $ny0 - $detour < $ay1 && $ay0 < $ny1 + $detour} {
+              set near 1
+              break
+            }
+          }
         }
+      }
+      if {$near} {
+        lappend keep $net
       }
     }
   } else {
@@ -501,7 +539,7 @@ proc clock_preroute_again {trunks nets route_args margin clearance reach {signal
     }
   }
 
-  # Block M2 to M5 in each outline outside the windows and holes
+  # Block M2 to M5 in each ring outside the windows and holes
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

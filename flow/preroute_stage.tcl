@@ -54,23 +54,30 @@ if {$pass == 0} {
   # 0.072 um that their spacing tables ask next to wide metal, as an
   # obstruction is (with 0.04 um, a trial pass met 3,709 spacing markers on
   # M4 and M5).
-  set strays [clock_preroute_strays $trunks $reach]
+  # Each ring is 0.5 um wide. After the ECO, only the trunk nets that it
+  # routed again are candidates: their guides are the global router's, with
+  # planar guides below M6, where every lifted net has only pin stacks.
+  set candidates [clock_preroute_candidates $trunks $signals_routed]
+  set strays [clock_preroute_strays $candidates $reach]
   set group [clock_preroute_group $strays $margin 100]
-  puts "clock_preroute: pass $pass: [llength $strays] trunk nets beyond their pins' reach, [llength $group] of them routed again now"
+  puts "clock_preroute: pass $pass: [llength $strays] of [llength $candidates] candidate trunk nets beyond their pins' reach,\
+    [llength $group] of them routed again now"
   if {[llength $group]} {
     clock_preroute_again $trunks $group \
-      [concat [list -output_drc $::env(REPORTS_DIR)/5_route_trunk_${tag}_drc.rpt] $route_args] $margin {M2 40 M3 40 M4 80 M5 80} 3000 \
+      [concat [list -output_drc $::env(REPORTS_DIR)/5_route_trunk_${tag}_drc.rpt] $route_args] $margin {M2 40 M3 40 M4 80 M5 80} 500 \
       $signals_routed
   }
 }
 
 # Count what is left for the next pass
-set strays [clock_preroute_strays $trunks $reach]
-puts "clock_preroute: after pass $pass, [llength $strays] trunk nets have lower-layer shapes beyond their pins' reach"
-foreach net [lrange $strays 0 19] {
+set all_strays [clock_preroute_strays $trunks $reach]
+puts "clock_preroute: after pass $pass, [llength $all_strays] trunk nets have lower-layer shapes beyond their pins' reach"
+foreach net [lrange $all_strays 0 19] {
   puts "clock_preroute:   [$net getName]"
 }
+set left [llength [clock_preroute_strays [clock_preroute_candidates $trunks $signals_routed] $reach]]
+puts "clock_preroute: after pass $pass, $left of them candidates for the next pass"
 set channel [open $::env(PREROUTE_COUNT) w]
-puts $channel [llength $strays]
+puts $channel $left
 close $channel
 write_db $::env(PREROUTE_OUT)
