@@ -47,11 +47,13 @@ check-floorplan:
 	  CHECK_SYNTH_STAT=build/flow/reports/synth_stat.txt CHECK_CONFIG=build/kit/asap7/config.mk \
 	  openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
 
-# Layout picture of the final database, committed as runs/layout.png
+# Layout picture of the final database, committed as runs/layout.png, and a
+# small copy for the README
 picture:
 	PICTURE_ODB=build/flow/final.odb PICTURE_BOXES=build/picture.boxes \
 	  openroad -no_init -threads 2 -exit flow/layout_boxes.tcl
 	klayout -zz -r flow/layout_picture.py -rd boxes=build/picture.boxes -rd png=runs/layout.png
+	klayout -zz -r flow/layout_picture.py -rd boxes=build/picture.boxes -rd png=runs/layout_small.png -rd width=800
 
 # Checks run on every landing
 ci:

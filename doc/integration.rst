@@ -419,6 +419,59 @@ views`` passes at both corners. The model's output tables treat the block's
 output net as a lumped load, so they add more delay for your load than the
 block's resistive nets do.
 
+How the block is built
+----------------------
+
+This section says how the flow closes the block, for anyone who rebuilds it
+or changes the flow. ``make signoff`` runs every stage below from a clean
+checkout.
+
+* Size and outline: six estimation lanes, since the eight-lane RTL
+  synthesized to 70,259 cells against an estimate of about 47,000 (the
+  specification's opening section gives the reasoning). The RTL is frozen at
+  commit ``9b10ba6``, and the outline is fixed from 52% starting
+  utilization at a 4:1 aspect (``flow/outline.mk``; the specification's
+  Floorplan section).
+* Clock trees (``flow/clock_tree.tcl``): an H-tree from each clock pin on M6
+  and M7, with the clock gates of the lanes, cache and parameter words at one
+  level and the twelve SRAM clock pins as sinks from the start. The trunk
+  nets get a non-default rule and the first pick of M6 and M7 in global
+  routing (runs 015, 016). Each gate's leaf buffers stand in the rows beside
+  it, inputs under its output, so that the gate net stays within pin reach
+  (run 021).
+* Clock pre-route (``flow/preroute.sh``, ``flow/preroute_stage.tcl``): the
+  trunk nets route alone before the signals, in passes of one tool session
+  each, since the detailed router keeps the obstructions of its first run in
+  a session (run 029). Pass 0 routes every trunk with M2 to M5 blocked
+  outside a 0.33 um window at each trunk pin, so that pins of one trunk a
+  few microns apart join on M6 and M7. Where the pins of different trunks
+  stand closer than two windows, as in the clock-gate columns, a net can
+  still join its pins through another net's window (every one of the 57
+  shapes left by pass 0 in run 029 does, run 030). Each later pass takes the
+  trunk nets that have lower-layer shapes beyond 1.0 um of their pins,
+  chooses a group whose windows lie at least 0.1 um apart, and routes that
+  group again with M2 to M5 blocked in a 0.5 um ring around each of its
+  windows, every other net keeping its wires.
+* ECO on the routed database (``flow/eco.tcl``), one pass a mode. The func
+  pass first balances the port registers' clock leaves on the extracted
+  clock nets: a late leaf changes to LVT, an early one gets a delay stage
+  beside it. It then swaps the cells of paths under 10 ps of setup slack to
+  their SLVT flavor, which keeps every footprint and wire, buffers nets over
+  the slew limit and repairs hold. The shift pass repairs hold with the
+  shift constraints. ``flow/eco_timing.tcl`` then times each mode and corner
+  in a session of its own, as sign-off does. A mode with an endpoint under
+  3 ps of hold, func setup under zero at SS, or a clock pin over 59 ps of
+  slew at TT gets another pass, which puts delay buffers in front of those
+  endpoints and takes the leaf buffers of those clock pins a size up, for up
+  to three rounds. Each pass legalizes only what it changed and routes only
+  the touched nets (runs 016 to 025); a trunk net that it routed again and
+  that left its pins' reach is then routed again under windows, as in the
+  pre-route passes.
+* Power grid (``flow/pdn.tcl``): M1 and M2 rails, M8 and M9 straps, and via
+  stacks that keep off the reserved M6 and M7 tracks and land wholly on, or
+  clear of, their own M8 straps. Successive rails of a net join alternate M9
+  straps (run 022).
+
 Estimates
 ---------
 

@@ -1,6 +1,6 @@
 # Layout picture
 
-# Run with: klayout -zz -r flow/layout_picture.py -rd boxes=BOXES -rd png=OUT.png
+# Run with: klayout -zz -r flow/layout_picture.py -rd boxes=BOXES -rd png=OUT.png [-rd width=PIXELS]
 import sys
 import pya
 
@@ -58,5 +58,7 @@ for kind, (number, color) in kinds.items():
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_file, 1600, 420)
+# The die is about 4:1, so the picture keeps that aspect.
+width = int(globals().get("width") or 1600)
+view.save_image(png_file, width, width * 420 // 1600)
 print(f"layout_picture: wrote {png_file}")
