@@ -70,7 +70,10 @@ own review_routed env REVIEW_ODB="$final" REVIEW_STAGE=routed REVIEW_LIBS="$slow
 echo "signoff: sign-off command: $verdict"
 echo "signoff: own checks passed: ${passed[*]:-none}"
 echo "signoff: own checks failed: ${failed[*]:-none}"
-if [ "$verdict" = "SIGNOFF PASS" ] && [ "${#failed[@]}" -eq 0 ]; then
+# The command's last line is "SIGNOFF PASS <block>: ..." when every check
+# passes; run 032's summary compared the whole line with "SIGNOFF PASS" and
+# said "not signed off" although every check had passed.
+if [[ "$verdict" == "SIGNOFF PASS "* ]] && [ "${#failed[@]}" -eq 0 ]; then
     echo "signoff: signed off"
     exit 0
 fi
