@@ -9,12 +9,12 @@ signal pins on M4 and M5 at the die edge, and over it only on the reserved
 M6 and M7 tracks. What the ports carry and how they behave is specified in
 the interface document.
 
-Every figure from a routed database comes from the run of release 1.1, run
-027: ``make signoff`` on a clean checkout of commit ``81f27a0``, which also
-wrote and checked the views. The sign-off command passes on that run, but
-the block is not signed off, because one own check, the clock-layer rule
-count, still fails. What stays open is listed in the README and in
-``signoff/pending``.
+Every figure from a routed database comes from the run of release 1.2, run
+032: ``make signoff`` on a clean checkout of commit ``ec1b0ba``, which also
+wrote and checked the views. The sign-off command passes on that run
+(``SIGNOFF PASS``), and so does every own check of the project, the rule
+counts included. The README lists what stays open; none of it is a
+sign-off item.
 
 Views
 -----
@@ -155,17 +155,17 @@ budget is measured from the clock at the register nearest the mean arrival.
      - Arrival at the registers and SRAM clock pins
      - Skew
    * - ``clk``, SS
-     - 331 to 460 ps (early 331 to 392, late 381 to 460)
-     - 78.8 ps
+     - 336 to 446 ps (early 336 to 379, late 387 to 446)
+     - 59.0 ps
    * - ``clk``, FF
-     - 186 to 255 ps (early 186 to 219, late 214 to 255)
-     - 40.6 ps
+     - 188 to 251 ps (early 188 to 215, late 216 to 251)
+     - 34.6 ps
    * - ``reg_clk``, SS
-     - 375 to 478 ps (early 375 to 420, late 431 to 478)
-     - 46.9 ps
+     - 366 to 460 ps (early 366 to 404, late 419 to 460)
+     - 41.3 ps
    * - ``reg_clk``, FF
-     - 228 to 278 ps (early 228 to 243, late 261 to 278)
-     - 16.9 ps
+     - 223 to 270 ps (early 223 to 236, late 255 to 270)
+     - 15.0 ps
 
 The skew target is 80 ps, measured by ``scripts/clock_skew.tcl`` on the
 routed and extracted database over every register and SRAM clock pin of each
@@ -339,7 +339,7 @@ which is an assumed figure for the fake macro, not a characterized one.
    * - Static IR drop, worst rail, 2 mW per macro
      - 1.10% (7.70 mV, VSS; 0.83% on VDD)
    * - Power (sign-off's figure at TT)
-     - 82.25 mW for the workload, of which sign-off counts 59.97 mW to the twelve macros
+     - 82.22 mW for the workload, of which sign-off counts 59.97 mW to the twelve macros
 
 Routing over the block
 ----------------------
@@ -408,11 +408,11 @@ listed in ``raker_ice_model_ss.rpt`` and ``raker_ice_model_ff.rpt``.
      - Within 0.1 ps at every input
      - Within 0.1 ps at every input
    * - Latest clock-to-output
-     - +10.5 to +15.3 ps, ``scan_out`` up to +17.6 ps
-     - +5.7 to +7.2 ps, ``scan_out`` up to +7.6 ps
+     - +12.7 to +15.3 ps, ``scan_out`` up to +17.6 ps
+     - +5.6 to +7.2 ps, ``scan_out`` up to +7.6 ps
    * - Earliest clock-to-output (not modelled)
-     - +28.0 to +45.5 ps
-     - +15.2 to +21.6 ps
+     - +31.2 to +45.4 ps
+     - +16.7 to +21.6 ps
 
 Every latest clock-to-output lies within the 20 ps allowance, so ``make
 views`` passes at both corners. The model's output tables treat the block's
@@ -480,8 +480,8 @@ timing of every path through a macro, the insertion delay and skew of
 ``clk`` (whose tree reaches the macros) and the port budgets that the block
 meets all rest on it, and so are estimates. The GDS has no layout for the
 SRAM. The IR-drop figure rests on the assumed 2 mW per macro. The figures
-above are of a database that is not signed off; its open items are listed in
-the README.
+above are of the release 1.2 database, which the sign-off command and every
+own check pass; what stays open is listed in the README.
 
 Pin order
 ---------

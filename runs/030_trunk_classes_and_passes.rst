@@ -125,6 +125,16 @@ as well as an obstruction over its whole outline does, with far fewer
 obstruction boxes: 1,622 for 7 nets, against 5,217 for 12 nets and
 10,018 for 25.
 
+The same pass was tried on run 029's routed database, with every signal
+routed (``mendtest``: two stray nets, rings of 0.5 um, the lower shapes of
+the 3,381 nets whose pins lie within 5 um of a ring kept clear). The
+router ended with 0 markers after four iterations on 4 threads; one net
+came back within reach, and the other joined two of its clock-gate pins
+1.5 um apart with an M4 wire on a free track between two signal wires,
+whose clear zones (0.08 um each) met over that track. That is the path
+that the ECO's trunk passes take, so the weakness stands there; with the
+signals still unrouted, as in the preroute stage, no such leak showed.
+
 Each pass costs a full detailed-route session, about 10 minutes, however
 few nets it routes, since the router visits the whole die in each
 iteration. Commits ``e2d2c7f`` and ``ec1b0ba`` put the passes into the

@@ -339,3 +339,47 @@ are beside this page.
      - 0 router
      - -
      - ``029_clock_preroute.rst``
+   * - 030
+     - run 029's databases; class script and trunk passes of e2d2c7f and ec1b0ba, one session each
+     - Trunk passes; 49 stray nets to 5 in three passes (trials)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0 router
+     - -
+     - ``030_trunk_classes_and_passes.rst``
+   * - 031
+     - fd8f98a, clean checkout, ``make signoff SIGNOFF_ARGS=--record``
+     - Sign-off: SIGNOFF PASS, 28 passed; own rule counts fail (49 nets)
+     - 65,787
+     - +10.5 (sign-off, SS)
+     - 0
+     - +8.7 func and shift FF
+     - 0
+     - 0 router checker, 0 deck
+     - 57.1%
+     - ``031_head_fd8f98a_signoff.rst``
+   * - 032
+     - ec1b0ba, clean checkout, ``make signoff SIGNOFF_ARGS=--record`` (release 1.2)
+     - Sign-off: SIGNOFF PASS, 28 passed; every own check passes (rule counts 0, 0, 0)
+     - 65,798
+     - +10.7 (sign-off, SS)
+     - 0
+     - +8.7 func and shift FF
+     - 0
+     - 0 router checker, 0 deck
+     - 57.1%
+     - ``032_release_1_2.rst``
+   * - 033
+     - run 032's build, ``scripts/signoff.sh --reuse`` of 27d95b3
+     - Sign-off: SIGNOFF PASS, 29 passed (record compared with release 1.1's file); own checks as run 032
+     - 65,798
+     - +10.7 (sign-off, SS)
+     - 0
+     - +8.7 func and shift FF
+     - 0
+     - 0 router checker, 0 deck
+     - 57.1%
+     - ``032_release_1_2.rst``

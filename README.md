@@ -6,166 +6,130 @@ the slice's three pages, correcting each cell for the charge that a
 later-programmed neighbor wordline added. It is one flat ASAP7 block with six
 estimation lanes and twelve 256x64 SRAM macros, built for 1.067 GHz.
 
-![Final layout of run 027](runs/027/layout.png)
+![Final layout of run 032](runs/layout_small.png)
+
+Colours: logic blue, buffers and inverters green, flops orange, clock gates
+red, SRAM macros dark grey ([full size](runs/layout.png)).
+
+## Targets and results
+
+Figures of run 032 (release 1.2) unless the row names another run.
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Core clock, setup | slack >= 0 at 937 ps | +10.7 ps SS, +174.3 ps TT, +244.7 ps FF | 032 |
+| Hold, func | slack >= 0 | +21.6 ps SS, +15.1 ps TT, +8.7 ps FF | 032 |
+| Scan shift, 100 MHz | slack >= 0 | setup +4.75 ns; hold +21.6 ps SS, +15.1 ps TT, +8.7 ps FF | 032 |
+| Register port, 250 MHz | 2.0 ns each way | inside the figures above; crossings pass | 032 |
+| Port budgets, request and sense 420 ps, fill 375 ps, egress 375 ps | as given | set in the SDC; `sdc`, `constrained` and `exceptions` pass | 032 |
+| Skew, registers and SRAM clock pins | 80 ps | clk 59.0 ps SS, 34.6 ps FF; reg_clk 41.3 ps SS, 15.0 ps FF (`clock_skew.tcl`) | 032 |
+| Port registers from the mean arrival | 46.85 ps | 32.6 ps SS, 22.9 ps TT, 18.2 ps FF | 032 |
+| Clock-pin slew at TT | 60 ps | 58.4 ps | 032 |
+| Signal slew | 320 ps | 0 pins over at every corner | 032 |
+| SLVT share | 25% of instances | 7.75% | 032 |
+| Static IR drop per rail, 2 mW per SRAM | 3% | 1.10% (7.7 mV, VSS) | 032 |
+| Power, workload at TT | none | 82.22 mW | 032 |
+| Bin-to-LLR latency | 9 cycles | 8 | 032 |
+| Slice time, unstalled | 2,731 cycles | 2,731 | 032 |
+| Die area | 32,921 um2 at most | 32,920.5 um2 | 032 |
+| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass; mutants 29 of 30 and 18 of 20 | 032 |
+| Rule counts (clock layers, padding, reserved tracks) | 0 each | 0, 0, 0 | 032 |
+| Scan chains | 8 balanced | 8 chains, all flush | 032 |
+| Four-state reset simulation | no unknown control output | pass on RTL and final netlist | 032 |
+| Router checker, DRC deck, LVS | no marker | 0, 0, pass | 032 |
+| Starting utilization, outline | 52%, 4:1 | 51.4%; die 362.88 x 90.72 um | 014 |
+| Placed cells | about 47,000 estimated | 59,275 synthesized with six lanes (the eight-lane RTL gave 70,259, run 001); 65,798 logic instances with tree, repair and hold cells (57.1%) | 032 |
+
+The limits are in `signoff/raker_ice.limits.toml`.
 
 ## State of the block
 
-**The block is not signed off.** The sign-off command gives `SIGNOFF PASS`
-for release 1.1, but one own check still fails: the clock-layer rule
-count (85 trunk nets).
-
-Release 1.1 is the flow of commit `81f27a0`, with the records of its
-release run committed on top. Its figures come from run 027, `make signoff
-SIGNOFF_ARGS=--record` on a clean checkout of `81f27a0`, every stage from
-synthesis to the views in one command (2 h 19 min on 8 threads). There is
-no tag, because only the branch lands.
+**Release 1.2 meets every target.** Run 032, `make signoff
+SIGNOFF_ARGS=--record` on a clean checkout of commit `ec1b0ba`, every stage
+from synthesis to the views in one command (3 h 14 min on 8 threads, on a
+shared machine), gave:
 
 - Sign-off command: `SIGNOFF PASS raker_ice: 28 passed; not applicable:
   frozen, antenna, rebuilt, levels, faults, record`. `record` is not
   applicable because `--record` writes `runs/signoff.csv` instead of
   comparing it.
-- Own checks passed: scan flush (8 of 8 chains), four-state reset
-  simulation, clock skew, physical targets, floorplan targets and the
-  routed review.
-- Own check failed: the rule counts. 85 clock trunk nets keep 144.9 um of
-  wiring below M6 away from their pins, in 103 short wires and vias.
-  Padding and reserved-track counts are 0. Three attempts aimed at the
-  causes that run 019 classified gave 93, 85 and 86 nets (runs 021, 022,
-  024), and the item is listed in `signoff/pending`. Run 029 showed that
-  the shapes left are pin-to-pin joins of one trunk net on M2 to M4, not
-  escapes around signal wires: the trunks routed with no signal at all
-  gave 83 nets. The head's preroute stage routes the trunks first with M2
-  to M5 blocked outside each pin's window, which gives 49 nets and 57
-  shapes at routing (run 029); no ECO or sign-off has run on it yet.
+- Own checks, all passed: scan flush (8 of 8 chains), four-state reset
+  simulation, rule counts (clock layers 0, padding 0, reserved tracks 0),
+  clock skew, physical targets, floorplan targets and the routed review.
+- Views rebuilt and checked from the release database: `views: PASS`.
 
-Also open:
+The release run's own summary line read "not signed off" although every
+check had passed, because `scripts/signoff.sh` compared the command's whole
+verdict line with `SIGNOFF PASS`. Commit `27d95b3` fixes the comparison;
+run 033 re-ran the sign-off command and the own checks with the fixed
+script on the release build (`--reuse`): `SIGNOFF PASS raker_ice: 29
+passed` (its `record` check compared the figures with release 1.1's
+`runs/signoff.csv`, then committed, and passed), every own check passed, and
+the summary read "signoff: signed off".
 
-- In release 1.1 the ECO's printed func output hold is the worst path of
-  the `reg_clk` group, not the design's worst (61.5 ps printed against
-  sign-off's 48.3 ps at FF). The decision to repair again counts every
-  group, so no repair was missed. The head prints the least slack over the
-  groups, which agrees with sign-off (run 028); no full build of the head
-  has been run since.
+The commits after `ec1b0ba` change only that summary line, records,
+documents and the layout pictures. `signoff/pending` is empty. There is no
+tag, because only the branch lands.
+
+Open, none of them a sign-off item:
+
+- Hold at FF is +8.7 ps in both modes, 0.3 ps under release 1.1's +9.0 ps,
+  on one path into an SRAM write enable. It meets its limit; it moved with
+  the clock routing of the preroute stage (run 031 gives the same figure).
+- The trunk passes that follow each ECO pass can leak through a free track
+  between two signal wires (one of two nets in a trial, run 030). Release
+  1.2's ECO gave them nothing to route.
+- The leaf buffers are not sized for their load when the tree is built; the
+  ECO still takes a few a size up for clock-pin slew.
 - Mutant survivors 16, 92 and 100 survive the sign-off command's own
   port-level bench; the probe bench (`make probes`) catches each.
 
-The head of this branch differs from release 1.1 in the preroute stage
-(run 029), in the ECO's printed timing figures (run 028) and in the rule
-script, which now also reads the router's patches (the same 85 nets and
-103 shapes on run 027's database). The head has been built only up to
-detailed routing, so a clean `make signoff` of the head is the next run.
 The landing checks (`.ci/run` in a clean clone with an empty `HOME`)
-passed 8 of 8 steps at commit `19276c2`, whose checks are those of the
+passed 8 of 8 steps at commit `51ef66a`, whose checks are those of the
 head.
 
-## Release 1.1
+## Release notes
 
-Changes since release 1.0, with the release runs' figures (run 018 for
-1.0, run 027 for 1.1):
+### Release 1.2 (run 032, commit `ec1b0ba`)
 
-| Item | Release 1.0 | Release 1.1 | Change |
-|---|---|---|---|
-| Verdict of the sign-off command | `SIGNOFF FAIL`, 26 passed | `SIGNOFF PASS`, 28 passed | |
-| Shift hold, FF | -0.3 ps | +9.0 ps | The ECO times each mode and corner in a session of its own, with the SDC read after the parasitics, and mends each endpoint under 3 ps with delay buffers |
-| Port registers from the mean, SS | 49.1 ps | 32.5 ps (23.3 TT, 18.5 FF) | Leaf buffers beside their gates, and the ECO balances the port registers' leaves on the routed clock nets |
-| clk skew, SS and FF (`clock_skew.tcl`) | 78.8 ps, 40.6 ps | 59.5 ps, 34.8 ps | as above |
-| `clock_skew_ns` of the sign-off command | 92.4 ps | 73.3 ps | as above |
-| Setup, func SS | +9.9 ps | +10.2 ps | |
-| Clock-layer rule | 138 nets, 599 shapes | 85 nets, 103 shapes | Leaf buffers beside their gates, rail stacks on alternate M9 straps |
-| Clock-pin slew, TT | 44.9 ps | 58.6 ps | The leaf buffers beside their gates gave 63.8 ps on 14 pins in run 022; the ECO's TT session now finds such pins and takes their leaf buffer a size up |
-| IR drop | 1.37% | 1.10% | Rail stacks on alternate M9 straps |
-| Die area limit | none | 32,921 um2 (32,920.5 um2 used) | Locked limit added |
-| Mutant survivors 16, 92, 100 | no test | each caught by the probe bench on the RTL | `make probes`, in CI |
+The clock trunks now route in passes before the signals, each pass in a tool
+session of its own. Pass 0 routes every trunk with M2 to M5 open only in a
+0.33 um window at each trunk pin. Every shape that it left beyond 1.0 um of
+its own pins ran through another trunk's window in the clock-gate columns
+(57 of 57, run 030). Each later pass routes a group of those nets again,
+with windows at least 0.1 um apart, with M2 to M5 blocked in a 0.5 um ring
+around each window and the other nets keeping their wires: 49, 23, 11, 3
+and 0 nets over five passes. After each ECO pass, any trunk net that the
+ECO routed again and that left its pins' reach would be routed the same
+way. How the flow closes the block is in the integration notes.
 
-Release 1.0 is commit `8b53f7a`, with figures from run 018 (clean checkout
-of `406d73f`). Its verdict was `SIGNOFF FAIL` with 26 checks passed: shift
-hold at FF missed by 0.3 ps on one endpoint, the port registers at SS sat
-49.1 ps from the mean against 46.85 ps, and the clock-layer rule counted
-138 nets.
+| Item | Release 1.1 (run 027) | Release 1.2 (run 032) |
+|---|---|---|
+| Own checks | rule counts fail | all pass |
+| Clock-layer rule, nets and shapes | 85, 103 | 0, 0 (also 0 after the preroute, route and ECO stages) |
+| Setup, func SS | +10.2 ps | +10.7 ps |
+| Hold, FF, func and shift | +9.0 ps | +8.7 ps |
+| Port registers from the mean, SS | 32.5 ps | 32.6 ps |
+| clk skew, SS and FF (`clock_skew.tcl`) | 59.5 ps, 34.8 ps | 59.0 ps, 34.6 ps |
+| `clock_skew_ns` of the sign-off command | 73.3 ps | 70.7 ps |
+| Clock-pin slew, TT | 58.6 ps | 58.4 ps |
+| IR drop, power | 1.10%, 82.25 mW | 1.10%, 82.22 mW |
+| Wire length | 420,531 um | 419,700 um |
+| Flow time, routing | route stage 21 min, on a machine of its own | preroute stage 34 min and route stage 32 min, on a machine shared with run 031 |
 
-## Targets and results
+### Release 1.1 (run 027, commit `81f27a0`)
 
-Figures of run 027 (release 1.1) unless the row names another run.
+`SIGNOFF PASS` with 28 checks passed; the own clock-layer rule count failed
+at 85 nets. Against release 1.0: shift hold at FF -0.3 to +9.0 ps, port
+registers from the mean at SS 49.1 to 32.5 ps, clk skew 78.8 to 59.5 ps at
+SS, IR drop 1.37% to 1.10%, clock-layer rule 138 to 85 nets. Its records
+are in commit `df4e25f` and `runs/027_release_1_1.rst`.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Core clock, setup | slack >= 0 at 937 ps | +10.2 ps SS, +172.8 ps TT, +240.0 ps FF | 027 |
-| Hold, func | slack >= 0 | +21.6 ps SS, +15.4 ps TT, +9.0 ps FF | 027 |
-| Scan shift, 100 MHz | slack >= 0 | setup +4.75 ns; hold +21.6 ps SS, +15.4 ps TT, +9.0 ps FF | 027 |
-| Register port, 250 MHz | 2.0 ns each way | inside the figures above; crossings pass | 027 |
-| Port budgets, request and sense 420 ps, fill 375 ps, egress 375 ps | as given | set in the SDC; `sdc`, `constrained` and `exceptions` pass | 027 |
-| Skew, registers and SRAM clock pins | 80 ps | clk 59.5 ps SS, 34.8 ps FF; reg_clk 41.6 ps SS, 15.4 ps FF (`clock_skew.tcl`) | 027 |
-| Port registers from the mean arrival | 46.85 ps | 32.5 ps SS, 23.3 ps TT, 18.5 ps FF | 027 |
-| Clock-pin slew at TT | 60 ps | 58.6 ps | 027 |
-| Signal slew | 320 ps | 0 pins over at every corner | 027 |
-| SLVT share | 25% of instances | 7.99% | 027 |
-| Static IR drop per rail, 2 mW per SRAM | 3% | 1.10% (7.7 mV, VSS) | 027 |
-| Power, workload at TT | none | 82.25 mW | 027 |
-| Bin-to-LLR latency | 9 cycles | 8 | 027 |
-| Slice time, unstalled | 2,731 cycles | 2,731 | 027 |
-| Die area | 32,921 um2 at most | 32,920.5 um2 | 027 |
-| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass; mutants 29 of 30 and 18 of 20 | 027 |
-| Rule counts (clock layers, padding, reserved tracks) | 0 each | **85**, 0, 0 | 027 |
-| Scan chains | 8 balanced | 8 chains of 1,104 and 1,105 flops, all flush | 027 |
-| Four-state reset simulation | no unknown control output | pass on RTL and final netlist | 027 |
-| Router checker, DRC deck, LVS | no marker | 0, 0, pass | 027 |
-| Starting utilization, outline | 52%, 4:1 | 51.4%; die 362.88 x 90.72 um | 014 |
-| Placed cells | about 47,000 estimated | 59,275 synthesized, 65,792 logic instances with tree, repair and hold cells (57.1%) | 027 |
+### Release 1.0 (run 018, commit `8b53f7a`)
 
-The limits are in `signoff/raker_ice.limits.toml`.
-
-## Six lanes, RTL freeze and outline
-
-The first synthesis of the complete eight-lane RTL gave 70,259 cells against
-an estimate of about 47,000. The block is therefore built with six lanes, the
-lane count in the accepted range nearest the estimate, and throughput scales
-with it: six cells a cycle, 2,731 cycles a slice. An ingress and an egress
-gearbox keep the ports' eight-cell beats. The six-lane synthesis, 59,287 cells
-against the plan's 60,000, is the planned size (run 014).
-
-The RTL is frozen at commit `9b10ba6`. The outline follows from 52% starting
-utilization at a 4:1 aspect and is committed as `flow/outline.mk`:
-
-| Quantity | Value |
-|---|---|
-| Synthesized chip area | 15,761.3 um2, of which synthesis counts 688.0 um2 per macro |
-| Standard-cell area | 7,505.6 um2 |
-| Macro area | 8,426.9 um2 (12 x 16.72 x 42.00 um) |
-| Core | 358.56 x 86.40 um at 51.4% |
-| Die | 362.88 x 90.72 um (32,921 um2) with 2.16 um margins |
-
-## How the block is closed
-
-- Clock trees: `flow/clock_tree.tcl` builds an H-tree from each clock pin on
-  M6 and M7, with the clock gates of the lanes, cache and parameter words at
-  one level and the twelve SRAM clock pins as sinks from the start. The
-  trunk nets get a non-default rule and the first pick of M6 and M7 in
-  global routing (runs 015, 016). Each gate's leaf buffers stand in the rows
-  beside it, inputs under its output, so that the gate net stays within pin
-  reach (run 021).
-- ECO on the routed database (`flow/eco.tcl`), one pass a mode. The func
-  pass first balances the port registers' clock leaves on the extracted
-  clock nets: a late leaf changes to LVT, an early one gets a delay stage
-  beside it. It then swaps the cells of paths under 10 ps of setup slack to
-  their SLVT flavor, which keeps every footprint and wire, buffers nets over
-  the slew limit and repairs hold. The shift pass repairs hold with the
-  shift constraints. `flow/eco_timing.tcl` then times each mode and corner
-  in a session of its own, as sign-off does. A mode with an endpoint under
-  3 ps of hold, func setup under zero at SS, or a clock pin over 59 ps of
-  slew at TT gets another pass, which puts delay buffers in front of those
-  endpoints and takes the leaf buffers of those clock pins a size up, for
-  up to three rounds. Each pass legalizes only what it changed and routes
-  only the touched nets (runs 016 to 025).
-- Clock pre-route (`flow/preroute_stage.tcl`, from commit `731074a`, after
-  release 1.1): the trunk nets route alone before the signals, with M2 to
-  M5 blocked outside a 0.33 um window at each trunk pin, so that pins of
-  one trunk a few microns apart join on M6 and M7. It runs as a stage of
-  its own because the detailed router keeps the obstructions of its first
-  run in a session (run 029).
-- Power grid (`flow/pdn.tcl`): M1 and M2 rails, M8 and M9 straps, and via
-  stacks that keep off the reserved M6 and M7 tracks and land wholly on, or
-  clear of, their own M8 straps. Successive rails of a net join alternate M9
-  straps (run 022).
+`SIGNOFF FAIL` with 26 checks passed: shift hold at FF missed by 0.3 ps on
+one endpoint, the port registers at SS sat 49.1 ps from the mean against
+46.85 ps, and the clock-layer rule counted 138 nets.
 
 ## Using it
 
@@ -185,9 +149,11 @@ signed off.
 | `make scan-flush`, `make xstate`, `make rule-counts`, `make clock-skew`, `make physical-targets`, `make review-grt` | The own checks, one at a time |
 | `make probes` | Hierarchical probes on the RTL: gated clocks idle, port reset edges, SRAM reads a slice |
 | `make model` | Murphi models of the cache protocol and the scheduler pipeline (rumur) |
+| `make picture` | The layout pictures of `runs/` from the final database |
 
 `build/` holds every result and is not committed; point it at a cache folder
-if you like.
+if you like. How the flow builds and closes the block is described in the
+integration notes (`doc/integration.rst`, section "How the block is built").
 
 ## Layout of the repository
 
@@ -200,4 +166,4 @@ if you like.
 | `flow/` | Restricted kit, stage settings, outline, floorplan, pins, power grid, scan, clock tree, routing and ECO scripts, constraints, views |
 | `scripts/` | Landing checks, sign-off driver, view checks and the own target checks |
 | `signoff/` | Sign-off configuration, locked limits, open items |
-| `runs/` | Run table, run records, report excerpts and the layout picture |
+| `runs/` | Run table, run records, report excerpts and the layout pictures |
