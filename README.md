@@ -44,10 +44,10 @@ The limits are in `signoff/raker_ice.limits.toml`.
 
 ## State of the block
 
-**Release 1.2 meets every target.** Run 032, `make signoff
-SIGNOFF_ARGS=--record` on a clean checkout of commit `ec1b0ba`, every stage
-from synthesis to the views in one command (3 h 14 min on 8 threads, on a
-shared machine), gave:
+**The block is signed off at release 1.2:** every target is met. Run 032,
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
+`ec1b0ba`, every stage from synthesis to the views in one command (3 h 14
+min on 8 threads, on a shared machine), gave:
 
 - Sign-off command: `SIGNOFF PASS raker_ice: 28 passed; not applicable:
   frozen, antenna, rebuilt, levels, faults, record`. `record` is not
@@ -85,7 +85,7 @@ Open, none of them a sign-off item:
   port-level bench; the probe bench (`make probes`) catches each.
 
 The landing checks (`.ci/run` in a clean clone with an empty `HOME`)
-passed 8 of 8 steps at commit `51ef66a`, whose checks are those of the
+passed 8 of 8 steps at commit `2c3599e`, whose checks are those of the
 head.
 
 ## Release notes
