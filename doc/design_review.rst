@@ -322,6 +322,109 @@ selects, and each of the 192 plane-word bits now runs the whole row to three
 lanes. Placed timing at the slow corner and the global route of run 014 cover
 them.
 
+ECO 1 review
+------------
+
+The ECO 1 section of the specification and the interface rows it changes
+were reviewed by a reviewer with no part in them, who got only the
+requirements and that text. The reviewer worked back-to-back slices, writes
+in a slice's last beats, during a load, while a load waits on a ``LOCK`` bit
+and in the cycle a load starts, each reset alone in mid-slice, scan shift and
+hold at FF through the plan. Every slice took exactly one shift, the one
+``CONTROL`` held at its load start, in each of these cases. The findings
+below are gaps in the interface text, the budget and the physical steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1-1
+     - A ``CONTROL`` write that the core performs and acknowledges just
+       before ``rst_n`` is asserted is cleared by the reset, but ``reg_ack``
+       still rises on the ``reg_clk`` side, while a write caught one edge
+       later is performed again after the reset. The ports look the same in
+       both cases, and the window rule predicted the written value for both
+     - Medium
+     - A row of Where requests meet: a write whose ``reg_ack`` rises after
+       ``rst_n`` is asserted leaves 0 or the written value, the order is
+       free, and the first slice after the reset uses that value for every
+       LLR (interface)
+     - Not tested. No testbench case applies a core reset while a
+       ``CONTROL`` write is in flight
+   * - E1-2
+     - The interface said that a write during slice N applies from slice
+       N + 2, which a write landing one edge after beat 0 of N contradicts,
+       named the internal load start in the ``CONTROL`` rows, and did not say
+       which side waits when a load meets a parameter-set write
+     - Low
+     - The rows refer to the port-visible load window, a write applies from
+       N + 2 at the earliest, and a parameter-set write waits for a running
+       load while a load never waits (interface, Parameter sets)
+     - ``test=registers+shift_stream`` checks every slice against the
+       window
+   * - E1-3
+     - The shortest new paths run from a QN straight to an SI pin, 16 new
+       SI pins and 8 chain flops behind them, on other clock leaves. The
+       budget had hold buffers for the D pins only
+     - Medium
+     - The ECO times shift mode at FF on its database like func mode, and
+       the budget counts hold buffers for SI pins too (specification, ECO 1)
+     - Sign-off slack of ``raker_ice_eco1``, shift mode at FF
+   * - E1-4
+     - Wiring every lane's shift pins to an ``SDFHx1`` output would leave
+       six lanes on an x1 driver, a one-cycle path at SS
+     - Medium
+     - Each bit's lane tree stays whole, and only its root buffer's input
+       moves to ``slice_shift``, so no cell is removed
+       (``flow/eco1.tcl``)
+     - Sign-off electrical and slack of ``raker_ice_eco1``
+   * - E1-5
+     - Without the kit's padding in the ECO session a new flop could abut an
+       existing one, and new wires could take reserved M6 and M7 tracks
+     - Medium
+     - The ECO session sources the kit's padding before it legalizes the
+       new cells, and the reserved tracks are blockages of the database,
+       which the router keeps clear. The rule script runs on the ECO
+       database
+     - Rule counts of ``raker_ice_eco1`` (own check)
+   * - E1-6
+     - New sinks on a leaf move the arrival of its other flops, and so the
+       timing of paths that the ECO did not touch, port registers included.
+       The leaves nearest the lanes are gated branches
+     - Medium
+     - New flops take only leaves that ``clk`` reaches through buffers
+       alone, at most four new flops a leaf, and sign-off times every path.
+       Goals hold the port skew and clock skew within 2% of release 1.2
+     - Sign-off clocks, slack and goals of ``raker_ice_eco1``
+   * - E1-7
+     - The plan named no bench or model patch, no ECO sign-off configuration
+       and no new chain lengths for the scan flush
+     - Medium
+     - ``eco/eco1.patch`` holds the RTL, bench and model changes,
+       ``signoff/raker_ice_eco1.toml`` the frozen table and goals, and the
+       scan flush takes planned chain lengths (specification, ECO 1)
+     - CI step ``eco1-bench``; ``make signoff``
+   * - E1-8
+     - The cell budget left out the scan enable net and the gates that
+       synthesis gives each held bit, and the net budget did not follow
+       from the pins that change
+     - Medium
+     - The budget is recounted from the resynthesized cones and the ECO's
+       own pin changes (specification, ECO 1)
+     - Goals ``cells_added``, ``cells_removed``, ``cells_resized``,
+       ``cells_moved`` and ``nets_rerouted`` of ``raker_ice_eco1``
+
+The reviewer also asked for an assertion that the next shadow load never
+starts before the edge that loads ``active_shift``. It holds by the
+scheduler's rules (a load needs the shadow copies empty, which the swap
+makes them), but no testbench assertion checks it, because the sign-off
+testbench sees only the ports.
+
 Mutant survivors
 ----------------
 

@@ -285,7 +285,8 @@ words w of the three planes by the Gray map below. m_l is at most 31,752.
 
 For page b, the raw LLR is L = min of m_l over levels whose code has b = 1,
 minus min of m_l over levels whose code has b = 0 (a signed number of at most
-16 bits). With the shift k from ``CONTROL.LLR_SHIFT``, the output is
+16 bits). With the shift k that the slice took from ``CONTROL.LLR_SHIFT``
+when its parameter set was loaded (see Parameter sets), the output is
 
 .. math::
 
@@ -293,7 +294,7 @@ minus min of m_l over levels whose code has b = 0 (a signed number of at most
    \qquad h = 2^{k-1} \text{ for } k > 0,\ h = 0 \text{ for } k = 0
 
 so the magnitude is rounded to nearest with halves away from zero and the
-quantizer is symmetric about zero.
+quantizer is symmetric about zero. Every LLR of a slice uses the same k.
 
 Cache and fill port
 -------------------
@@ -376,14 +377,28 @@ Where requests meet
      - The second hits the entry allocated for the first and waits for the
        same planes. One fill request is raised.
    * - Register write to the parameter set of a queued or streaming slice
-     - A slice uses the values its set had when its shadow load started. A
+     - A slice uses the values its set had when its shadow load started (see
+       Parameter sets for when that is). A
        shadow load never starts while the set's lock bit is 1 and never
        overlaps a register write, so a set rewritten under its lock is seen
        whole, old or new, by every slice. Without the lock the outcome is
        free word by word.
-   * - Register write to ``CONTROL.LLR_SHIFT`` during a slice
-     - Takes effect on the beats that reach the quantizer after the write.
-       Change it only while the engine is idle.
+   * - Register write to ``CONTROL.LLR_SHIFT`` acknowledged before a
+       slice's shadow load window opens (see Parameter sets)
+     - The slice uses the new value for every LLR.
+   * - Register write to ``CONTROL.LLR_SHIFT`` whose ``reg_req`` rises after
+       a slice's shadow load window closed
+     - The slice uses the old value for every LLR. The write applies from
+       the first slice whose window opens after ``reg_ack`` rises.
+   * - Register write to ``CONTROL.LLR_SHIFT`` in flight inside a slice's
+       shadow load window
+     - The slice uses the old value or the new one for every LLR. The order
+       is free.
+   * - Register write to ``CONTROL.LLR_SHIFT`` whose ``reg_ack`` rises after
+       ``rst_n`` is asserted
+     - ``CONTROL`` holds 0 or the written value once the core reset ends,
+       and the first slice after the reset uses that value for every LLR.
+       The order is free.
    * - Invalidation of a referenced entry
      - See Invalidation. Requests accepted before ``reg_ack`` rises for the
        command may use the old entry; later ones never do.
@@ -422,7 +437,8 @@ of an unmapped address returns 0, and a write to it is ignored.
      - ``CONTROL``
      - RW
      - 0
-     - [3:0] ``LLR_SHIFT``, the quantizer shift k
+     - [3:0] ``LLR_SHIFT``, the quantizer shift k. Each slice takes it when
+       its shadow load starts, and a read returns the written value at once.
    * - 0x02
      - ``LOCK``
      - RW
@@ -471,6 +487,40 @@ set that queued requests name, set its bit in ``LOCK``, write its 13 words,
 and clear the bit. While the bit is set, no slice naming the set starts, and
 requests behind it wait.
 
+The shadow load starts at one ``clk`` edge, which fixes both the values of the
+set and the shift k that the slice takes from ``CONTROL.LLR_SHIFT``. A write
+to ``CONTROL`` therefore applies from the first slice whose load starts after
+it, while a read returns the written value at once. When the request of slice
+N + 1 is already queued and its set is not locked, its load starts two edges
+after beat 0 of slice N is accepted. A write whose ``reg_req`` rises after
+that edge applies from slice N + 2 at the earliest. Release 1.2 applied the shift at once instead, to
+every beat that reached the quantizer after the write.
+
+For slice N in request order, the load starts inside the following window of
+``clk`` edges. It does not start while the ``LOCK`` bit of the slice's set is
+1, which can only move the start later inside the window. A register write to
+a parameter set waits for a running load, and a load never waits for a
+register write.
+
+.. list-table:: Shadow load window of slice N
+   :header-rows: 1
+
+   * - Bound
+     - Edge
+   * - Opens
+     - Two edges after the later of the edge that accepts slice N's request
+       and the edge that accepts beat 0 of slice N - 1 (the request alone for
+       the first slice after a core reset)
+   * - Closes
+     - Nine edges before the edge that accepts beat 0 of slice N
+
+A register write reaches the core after the first ``reg_clk`` edge that
+samples ``reg_req`` high and before ``reg_ack`` rises. Slice N uses the value
+that ``CONTROL`` holds just before one edge of the window. For a single
+write, slice N uses the new value when ``reg_ack`` rises before the edge at
+which the window opens, and the old value when ``reg_req`` rises after the
+edge at which it closes. A write in flight inside the window may give either.
+
 Resets
 ------
 
@@ -516,7 +566,9 @@ discards every sense and LLR beat in flight. ``llr_valid`` and
 decoder must discard a partial slice and repeat any fill request it was
 taking. The sequencer must treat every request and beat that was not answered
 as lost. ``CONTROL``, ``LOCK`` and the counters return to their reset values,
-and the parameter sets are kept. A register access that the core side had not finished
+and the parameter sets are kept. The first slice after the reset takes
+``CONTROL`` at its own shadow load, so it uses k = 0 unless ``CONTROL`` is
+written first. A register access that the core side had not finished
 is performed again after the core reset ends and is then acknowledged, so a
 write caught at the reset edge may take effect twice, which is harmless for
 every register. An access that the core side had already acknowledged is not

@@ -51,7 +51,8 @@ Units
    * - Parameter sets
      - ``raker_params``
      - 4 sets x 408 bits of flops, two active copies (west and east lane
-       halves) and their shadows, register write and read port
+       halves) and their shadows, slice shift registers, register write and
+       read port
    * - Estimation lane
      - ``raker_lane`` x 6
      - Bin select, beat register, plane window, level select, metrics,
@@ -223,9 +224,14 @@ reaches the port register at edge 8. The latency is 8 edges of the 9 allowed,
 with registered ports at both ends, for any pattern of ``sense_valid`` and
 with ``llr_ready`` high. The last cells of every beat form an old part, which
 issues exactly two edges after the beat is accepted, so every LLR beat
-reaches the port at edge 8 and the output stream is as even as the input. Everything a lane cycle needs after level select travels
-with it, so the last lane cycle of one slice and the first of the next can use
-different parameter sets in adjacent cycles.
+reaches the port at edge 8 and the output stream is as even as the input.
+
+Everything a lane cycle needs after level select travels with it, except the
+quantizer shift. The shift of a slice reaches the quantizers four edges after
+its active copies load, at the edge at which the slice's first lane cycle
+reaches them (see ECO 1: slice shift). The last lane cycle of one slice and the
+first of the next can therefore use different parameter sets and shifts in
+adjacent cycles.
 
 Flow control
 ~~~~~~~~~~~~
@@ -302,7 +308,9 @@ each lane half (lanes 0 to 2 west, 3 to 5 east) a 408-bit active copy and a
 a set, and both shadows load together. At the edge at which a slice's first
 lane cycle enters the beat registers, both active copies load their shadows,
 and the shadows are free from then on. The enable of that load comes from the
-sense port register and the gearbox state, never from a pin.
+sense port register and the gearbox state, never from a pin. The shadow load
+also takes ``CONTROL.LLR_SHIFT`` for the slice, and the swap passes it on
+towards the quantizers (see ECO 1: slice shift).
 
 The scheduler starts a shadow load when the shadow is free, for the next slice
 to start, once that request is in the queue and its set is not locked. A
@@ -404,6 +412,10 @@ at their source unless marked combinational.
    * - ``beat_accept``
      - 1
      - A sense beat transfers at this edge (combinational)
+   * - ``param_swap``
+     - 1
+     - A slice's first lane cycle issues at this edge, so the active copies
+       load their shadows (combinational, from registers)
 
 .. list-table:: Other unit signals
    :header-rows: 1
@@ -427,8 +439,11 @@ at their source unless marked combinational.
      - lanes, egress
      - Last pipeline register of each lane, 12 bits
    * - ``llr_shift``
-     - regs, lanes
+     - regs, params
      - ``CONTROL.LLR_SHIFT``
+   * - ``quantizer_shift``
+     - params, lanes
+     - Shift of the slice at the quantizers (``slice_shift``)
    * - ``lock``
      - regs, scheduler
      - ``LOCK``
@@ -496,8 +511,9 @@ stitched by location after placement, from ``scan_in`` on the west edge to
 ``scan_out``. The chain that crosses from the ``reg_clk`` tree to the ``clk``
 tree has a lockup latch, and no chain ends on a synchronizer's first stage.
 
-The 8,838 scan flops of the six-lane build make chains of 1,104 and 1,105
-flops. Each chain takes one eighth of the flops by height, runs east through
+In release 1.2 the 8,838 scan flops of the six-lane build make chains of 1,104
+and 1,105 flops. ECO 1 adds two flops to each chain (see ECO 1: slice shift).
+Each chain takes one eighth of the flops by height, runs east through
 the lower half of its band and back west through the upper half, and so
 starts and ends beside its ports. The 119 ``reg_clk`` flops lead the chain of
 the band that holds them (chain 6), which passes into the ``clk`` flops
@@ -573,6 +589,216 @@ Signals use M1 to M7 and power uses M8 and M9 straps over the M1 and M2
 rails. One M6 and M7 track in four belongs to the chip's routing over the
 block. The outline is fixed at RTL freeze from 52% utilization of the
 synthesized cell area plus the macro area.
+
+ECO 1: slice shift
+------------------
+
+ECO 1 applies from release 1.3. In release 1.2 ``CONTROL.LLR_SHIFT``
+(``u_regs.control_q``, driven out as ``llr_shift``) went straight to the
+quantizer of every lane. A write during a slice changed the LLRs of the beats
+in flight, so firmware had to change the shift only while the engine was idle.
+Under a sustained workload the engine is never idle. From release 1.3 every
+LLR of a slice is quantized with the value that ``CONTROL.LLR_SHIFT`` held
+when the slice's shadow load started, the same edge that fixes its parameter
+set. Slices still follow each other with no idle lane cycle, and a read of
+``CONTROL`` returns the written value at once. The outcomes at the ports are
+given in Raker-ICE interface, Parameter sets and Where requests meet.
+
+Registers
+~~~~~~~~~
+
+Four 4-bit registers in ``raker_params`` carry the shift from the register
+port to the quantizers, 16 flops in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Loads at an edge with
+     - Takes
+     - Drives
+   * - ``shadow_shift[3:0]``
+     - ``load_start``
+     - ``llr_shift`` (``CONTROL.LLR_SHIFT``)
+     - ``active_shift``
+   * - ``active_shift[3:0]``
+     - ``param_swap``
+     - ``shadow_shift``
+     - ``slice_shift``
+   * - ``swap_delay[4:1]``
+     - Every edge, cleared by the core reset
+     - ``param_swap`` into stage 1, each stage into the next
+     - Load enable of ``slice_shift`` (stage 4)
+   * - ``slice_shift[3:0]``
+     - ``swap_delay[4]``
+     - ``active_shift``
+     - ``llr_shift`` input of every lane (``quantizer_shift``)
+
+``shadow_shift`` thus loads with the shadow copies and ``active_shift`` with
+the active copies. ``param_swap`` is high in the cycle in which a slice's
+first lane cycle issues, at phase 0 with all six lanes taking new parts.
+``u_regs.control_q`` keeps its other load, the read mux, so a read still
+returns the written value.
+
+Alignment with the quantizer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing in the lane pipeline stalls. A part issued in cycle c is in stage 1
+(``bin_1``, where the mean select reads the active copies) in cycle c + 1,
+and at the quantizer (the stage-5 registers ``minimum_*_5``, which write
+``llr_6``) in cycle c + 5. Let cycle c be the one in which ``param_swap`` is
+high for slice N. The active copies change at edge c + 1 and ``slice_shift``
+at edge c + 5. The last part of slice N - 1 issues in cycle c - 1 at the
+latest, so it is quantized in cycle c + 4 with the old shift, and the first
+part of slice N is quantized in cycle c + 5 with the new one.
+
+.. list-table:: Shift at a slice boundary (cycle c ends at edge c + 1)
+   :header-rows: 1
+
+   * - Cycle
+     - Last part of slice N - 1
+     - First part of slice N
+     - Shift registers
+   * - c
+     - Stage 1, old active copies
+     - Issues, ``param_swap`` high
+     - ``active_shift`` loads at the end of the cycle
+   * - c + 1
+     - Stage 2
+     - Stage 1, new active copies
+     - ``swap_delay[1]`` high
+   * - c + 2
+     - Stage 3
+     - Stage 2
+     - ``swap_delay[2]`` high
+   * - c + 3
+     - Stage 4
+     - Stage 3
+     - ``swap_delay[3]`` high
+   * - c + 4
+     - Quantizer, old ``slice_shift``
+     - Stage 4
+     - ``swap_delay[4]`` high, ``slice_shift`` loads at the end of the cycle
+   * - c + 5
+     - ``llr_6``
+     - Quantizer, new ``slice_shift``
+     -
+
+Two swaps are always a slice apart, at least 2,731 cycles, so
+``active_shift`` is still unchanged when ``slice_shift`` takes it. The next
+shadow load can start at edge c + 2 at the earliest, after ``active_shift``
+has taken the shadow.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - Core reset (``rst_n``)
+     - ``swap_delay`` clears, so a pending update of ``slice_shift`` is
+       dropped together with the lane valid bits and the beats in flight.
+       ``CONTROL`` returns to 0 and the shadow state (load running, shadow
+       full, shadow loaded) clears. The first slice after the reset therefore
+       starts with a new shadow load, which takes ``CONTROL`` again.
+   * - Register port reset (``reg_rst_n``)
+     - No effect on the four registers or on ``CONTROL``, whose flops are on
+       the ``clk`` side and use the core logic reset. A write that had
+       already crossed to the core may still take effect, and the next shadow
+       load takes it like any other write.
+
+``shadow_shift``, ``active_shift`` and ``slice_shift`` have no reset, like
+the parameter copies, because each is written before any LLR uses it. After
+power-up they are unknown until the first slice's load, swap and delayed
+load have passed a value through.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The 16 flops are clocked by ``clk`` with no clock gate, and a hold gate in
+front of each D pin keeps the value between loads. A gate would need a new
+gated branch of the tree, which the ECO does not add. Each new flop takes the
+leaf net of the nearest flop whose clock pin ``clk`` reaches through buffers
+alone, with at most four new flops on one leaf, so no trunk net changes. A
+leaf buffer that gains sinks goes one size up if a clock pin on its leaf
+passes 60 ps of slew at TT.
+
+Each new flop is a scan flop (``SDFHx1``, inverted output only). The ECO
+stitches two into each of the eight chains, each ahead of the nearest chain
+flop whose SI net has no other load, in the ``clk`` part of the chain (after
+the lockup latch in chain 6). Chains 0 to 5 grow from 1,105 to 1,107 flops
+and chains 6 and 7 from 1,104 to 1,106, 8,854 flops in all. Every chain keeps
+the parity of its length, so it inverts as it did in release 1.2. All new SE
+pins join the scan enable leaf net nearest the new flops.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The frozen release 1.2 RTL, flow and configuration stay as they are, so that
+``make`` still rebuilds the release 1.2 database. ECO 1 is built from these
+parts:
+
+* ``eco/eco1.patch`` changes the RTL, the testbench and the reference model.
+  The flow applies it to a copy under ``build/eco1/src`` and synthesizes the
+  copy with the release settings.
+* ``scripts/eco_patch.py`` compares the new netlist with the netlist of the
+  release 1.2 database. It lists the new registers and the gates in front of
+  their D pins, and reads every other signal from an existing net of the same
+  function, found by simulating both netlists on the same random register
+  and port values.
+* ``flow/eco1.tcl`` works on a copy of the final release 1.2 database. It
+  makes the cells, moves the root buffer of each bit's lane shift tree from
+  ``u_regs.control_q`` to ``slice_shift`` (the trees themselves stay), places
+  the new cells near their pins with every start cell fixed and the kit's
+  padding applied, stitches, clocks and enables the new flops, and routes the
+  changed nets globally. ``flow/eco1_route.tcl`` routes them in detail, keeps
+  the reserved M6 and M7 tracks clear because they are blockages of the
+  database, and puts back the fill cells that no new cell covers.
+* The final stage of the release flow then writes the layout and its
+  reports, and the hand-off views are written from the ECO database.
+* ``signoff/raker_ice_eco1.toml`` signs the ECO off with the same limits. Its
+  frozen table starts from the release 1.2 database and its goals hold the
+  budget below and the release 1.2 figures within 2%. The scan flush test
+  holds each chain to the lengths above.
+
+.. list-table:: Cell and net budget of the ECO on the routed database
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Basis
+   * - Flops
+     - 16
+     - Four registers of 4 bits
+   * - Hold and reset gates
+     - 16
+     - One hold gate a bit of ``shadow_shift``, ``active_shift`` and
+       ``slice_shift`` (12), one reset gate a stage of ``swap_delay`` (4)
+   * - Hold buffers
+     - Up to 16
+     - One a new flop, for the short paths between neighboring flops at the
+       fast corner
+   * - ``cells_added``
+     - At most 48
+     - Sum of the three rows above
+   * - ``cells_removed``
+     - At most 4
+     - Buffers of the old shift nets that the rewiring leaves without a
+       load, at most one a bit
+   * - ``cells_resized``
+     - At most 24
+     - Leaf clock buffers that gain sinks, and threshold swaps for repair
+   * - ``cells_moved``
+     - 0
+     - Every cell of the starting database is fixed
+   * - ``nets_rerouted``
+     - At most 160
+     - About 80 new and rewired nets (D and output nets of the new flops,
+       hold buffer nets, clock leaf nets, cut scan nets, ``CONTROL`` and lane
+       shift nets, enables and reset), doubled for neighbors that detailed
+       routing rips up
 
 Timing budgets
 --------------

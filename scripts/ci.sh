@@ -27,7 +27,7 @@ step() {
 signoff_step() {
     local out=$1
     shift
-    signoff run signoff/raker_ice.toml "$@" --out "$out" 2>&1 | tee "$out.log"
+    signoff run "${SIGNOFF_CONFIG:-signoff/raker_ice.toml}" "$@" --out "$out" 2>&1 | tee "$out.log"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] || return 1
     tail -n 1 "$out.log" | grep -Eq "SIGNOFF (PASS|OPEN|PARTIAL)"
@@ -45,6 +45,9 @@ signoff_step build/ci/function --only lock,design,bench,coverage,mutants >build/
 function_pid=$!
 function_start=$SECONDS
 
+# Apply ECO 1 to a copy and run its testbench
+step eco1-source make -s eco1-source
+SIGNOFF_CONFIG=signoff/raker_ice_eco1.toml step eco1-bench signoff_step build/ci/eco1_bench --only lock,design,bench
 step placement make -f flow/Makefile NUM_CORES=8 place
 step placement-checks make -s check-placed
 step early signoff_step build/ci/early --early build/flow/place.odb

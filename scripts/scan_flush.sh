@@ -77,7 +77,18 @@ echo "scan flush: compiled in $((SECONDS - compile_start)) s"
 run_start=$SECONDS
 remaining=$((limit - (SECONDS - start)))
 [ "$remaining" -gt 0 ] || fail "out of time before the run"
-timeout "$remaining" "$build/obj/scan_tb" +scan_flops="$scan_flops" 2>&1 | tee "$build/run.log"
+# Hold each chain to its planned length, where given
+planned=()
+if [ -n "${SCAN_LENGTHS:-}" ]; then
+    read -r -a lengths <<< "$SCAN_LENGTHS"
+    [ "${#lengths[@]}" -eq 8 ] || fail "SCAN_LENGTHS gives ${#lengths[@]} lengths, not 8"
+    for chain in "${!lengths[@]}"; do
+        [[ "${lengths[$chain]}" =~ ^[1-9][0-9]*$ ]] || fail "SCAN_LENGTHS has a bad length '${lengths[$chain]}'"
+        planned+=("+length$chain=${lengths[$chain]}")
+    done
+    echo "scan flush: planned chain lengths $SCAN_LENGTHS"
+fi
+timeout "$remaining" "$build/obj/scan_tb" +scan_flops="$scan_flops" "${planned[@]}" 2>&1 | tee "$build/run.log"
 status=${PIPESTATUS[0]}
 echo "scan flush: simulated in $((SECONDS - run_start)) s, $((SECONDS - start)) s in all"
 [ "$status" -eq 124 ] && fail "simulation timed out"

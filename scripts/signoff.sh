@@ -16,29 +16,31 @@ for argument in "$@"; do
 done
 
 out=build/signoff
-final=build/flow/final.odb
 
-# Rebuild every stage from nothing
+# Rebuild every stage from nothing, release 1.2 and then ECO 1
 if [ "$reuse" -eq 0 ]; then
-    rm -rf build/flow build/kit build/views build/scan_flush build/xstate "$out"
+    rm -rf build/flow build/kit build/eco1 build/views build/eco1_views build/scan_flush build/xstate "$out"
     echo "signoff: building the flow to its last stage"
     if ! make -f flow/Makefile final; then
         echo "signoff: the flow stopped before the final database; the checks run on what exists"
     fi
     echo "signoff: writing the hand-off views"
     bash scripts/views.sh || echo "signoff: the views are incomplete"
+    echo "signoff: building ECO 1 on the release 1.2 database"
+    if ! make -f flow/eco1.mk eco1-final; then
+        echo "signoff: ECO 1 stopped before its final database; the checks run on what exists"
+    fi
+    echo "signoff: writing the hand-off views of ECO 1"
+    VIEWS_ODB=build/eco1/final.odb VIEWS_GDS=build/eco1/flow/results/asap7/raker_ice/base/6_final.gds \
+        VIEWS_OUT=build/eco1_views bash scripts/views.sh || echo "signoff: the ECO 1 views are incomplete"
 fi
 mkdir -p "$out"
-
-# Run the sign-off command
-echo "signoff: running every check of the sign-off command"
-signoff run signoff/raker_ice.toml "${record[@]}" --out "$out/raker_ice" 2>&1 | tee "$out/raker_ice.log"
-verdict=$(tail -n 1 "$out/raker_ice.log")
-
-# Run the project's own checks
 slow_libs="$(ls build/kit/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_*VT_SS_nldm_2*.lib* 2>/dev/null | tr '\n' ' ')"
 passed=()
 failed=()
+verdicts=()
+
+# Run one own check
 own() {
     local name=$1
     shift
@@ -53,27 +55,48 @@ own() {
     tail -n 12 "$out/$name.log"
 }
 
-own scan_flush bash scripts/scan_flush.sh "$final"
-own xstate bash scripts/xstate_sim.sh "$final"
-own rule_counts env RULE_ODB="$final" openroad -no_init -threads 4 -exit scripts/rule_counts.tcl
-own clock_skew env SKEW_ODB="$final" openroad -no_init -threads 4 -exit scripts/clock_skew.tcl
-own physical_targets env PHYSICAL_ODB="$final" openroad -no_init -threads 4 -exit scripts/physical_targets.tcl
-own floorplan_targets env CHECK_ODB="$final" CHECK_PIN_ORDER=flow/pin_order.cfg \
-    CHECK_SYNTH_STAT=build/flow/reports/synth_stat.txt CHECK_CONFIG=build/kit/asap7/config.mk \
-    openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
-own review_routed env REVIEW_ODB="$final" REVIEW_STAGE=routed REVIEW_LIBS="$slow_libs build/kit/asap7/lib/NLDM/fakeram_256x64.lib" \
-    REVIEW_SDC=flow/constraints/raker_ice_func.sdc REVIEW_SPEF="$out/raker_ice/parasitics/SS.spef" \
-    REVIEW_DRC=build/flow/reports/asap7/raker_ice/base/5_route_drc.rpt PLATFORM_DIR=build/kit/asap7 \
-    openroad -no_init -threads 4 -exit scripts/review_runs.tcl
+# Sign off one level: the command, then every own check
+# $1 configuration name, $2 final database, $3 its work folder, $4 RTL folder,
+# $5 synthesis statistics, $6 planned chain lengths, $7 detailed route report
+level() {
+    local name=$1 final=$2 work=$3 rtl=$4 synth_stat=$5 lengths=$6 route_drc=$7
+    echo "signoff: running every check of the sign-off command on $name"
+    signoff run "signoff/$name.toml" "${record[@]}" --out "$out/$name" 2>&1 | tee "$out/$name.log"
+    verdicts+=("$name: $(tail -n 1 "$out/$name.log")")
+
+    own "$name.scan_flush" env SCAN_BUILD="$work/scan_flush" SCAN_LENGTHS="$lengths" bash scripts/scan_flush.sh "$final"
+    own "$name.xstate" env XSTATE_BUILD="$work/xstate" XSTATE_RTL="$rtl" bash scripts/xstate_sim.sh "$final"
+    own "$name.rule_counts" env RULE_ODB="$final" openroad -no_init -threads 4 -exit scripts/rule_counts.tcl
+    own "$name.clock_skew" env SKEW_ODB="$final" openroad -no_init -threads 4 -exit scripts/clock_skew.tcl
+    own "$name.physical_targets" env PHYSICAL_ODB="$final" openroad -no_init -threads 4 -exit scripts/physical_targets.tcl
+    own "$name.floorplan_targets" env CHECK_ODB="$final" CHECK_PIN_ORDER=flow/pin_order.cfg \
+        CHECK_SYNTH_STAT="$synth_stat" CHECK_CONFIG=build/kit/asap7/config.mk \
+        openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
+    own "$name.review_routed" env REVIEW_ODB="$final" REVIEW_STAGE=routed \
+        REVIEW_LIBS="$slow_libs build/kit/asap7/lib/NLDM/fakeram_256x64.lib" \
+        REVIEW_SDC=flow/constraints/raker_ice_func.sdc REVIEW_SPEF="$out/$name/parasitics/SS.spef" \
+        REVIEW_DRC="$route_drc" PLATFORM_DIR=build/kit/asap7 \
+        openroad -no_init -threads 4 -exit scripts/review_runs.tcl
+}
+
+# Release 1.2, then ECO 1 on its database
+level raker_ice build/flow/final.odb build/signoff_work/raker_ice rtl build/flow/reports/synth_stat.txt \
+    "1105 1105 1105 1105 1105 1105 1104 1104" build/flow/reports/asap7/raker_ice/base/5_route_drc.rpt
+level raker_ice_eco1 build/eco1/final.odb build/signoff_work/raker_ice_eco1 build/eco1/src/rtl build/eco1/synth_stat.txt \
+    "1107 1107 1107 1107 1107 1107 1106 1106" build/eco1/flow/reports/asap7/raker_ice/base/eco1_drc.rpt
 
 # Summarize
-echo "signoff: sign-off command: $verdict"
-echo "signoff: own checks passed: ${passed[*]:-none}"
-echo "signoff: own checks failed: ${failed[*]:-none}"
 # The command's last line is "SIGNOFF PASS <block>: ..." when every check
 # passes; run 032's summary compared the whole line with "SIGNOFF PASS" and
 # said "not signed off" although every check had passed.
-if [[ "$verdict" == "SIGNOFF PASS "* ]] && [ "${#failed[@]}" -eq 0 ]; then
+all_pass=1
+for verdict in "${verdicts[@]}"; do
+    echo "signoff: sign-off command, $verdict"
+    [[ "${verdict#*: }" == "SIGNOFF PASS "* ]] || all_pass=0
+done
+echo "signoff: own checks passed: ${passed[*]:-none}"
+echo "signoff: own checks failed: ${failed[*]:-none}"
+if [ "$all_pass" -eq 1 ] && [ "${#verdicts[@]}" -eq 2 ] && [ "${#failed[@]}" -eq 0 ]; then
     echo "signoff: signed off"
     exit 0
 fi

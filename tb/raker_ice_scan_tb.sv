@@ -66,6 +66,7 @@ module raker_ice_scan_tb;
   // Run settings
   int scan_flops = 0;
   int seed = 1;
+  int planned [CHAINS];
 
   // Chain results
   int length [CHAINS];
@@ -104,6 +105,10 @@ module raker_ice_scan_tb;
   initial begin
     void'($value$plusargs("scan_flops=%d", scan_flops));
     void'($value$plusargs("seed=%d", seed));
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      planned[chain] = 0;
+      void'($value$plusargs($sformatf("length%0d=%%d", chain), planned[chain]));
+    end
     if (scan_flops <= 0) begin
       $display("scan flush: FAIL");
       $fatal(1, "no +scan_flops count given");
@@ -208,7 +213,11 @@ module raker_ice_scan_tb;
       string polarity;
       string parity;
       string outcome;
-      passed[chain] = stable[chain] && length[chain] > 0 && clean_marker[chain] && errors[chain] == 0;
+      passed[chain] = stable[chain] && length[chain] > 0 && clean_marker[chain] && errors[chain] == 0
+                      && (planned[chain] == 0 || length[chain] == planned[chain]);
+      if (planned[chain] != 0 && length[chain] != planned[chain]) begin
+        $display("scan: chain %0d: %0d flops, planned %0d", chain, length[chain], planned[chain]);
+      end
       polarity = !stable[chain] ? "unsettled" : length[chain] <= 0 ? "-" : idle[chain] ? "inverting" : "non-inverting";
       parity = length[chain] <= 0 ? "-" : length[chain] % 2 ? "odd" : "even";
       if (length[chain] <= 0) begin
