@@ -772,33 +772,41 @@ parts:
    * - Flops
      - 16
      - Four registers of 4 bits
-   * - Hold and reset gates
-     - 16
-     - One hold gate a bit of ``shadow_shift``, ``active_shift`` and
-       ``slice_shift`` (12), one reset gate a stage of ``swap_delay`` (4)
+   * - Gates
+     - 37
+     - The resynthesized cones: an inverter, a NAND2 and an OA21 for each
+       bit of ``shadow_shift`` and ``active_shift`` (24), a NAND2 and an OA21
+       for each bit of ``slice_shift`` (8), an AND2 and three NOR2 for
+       ``swap_delay`` (4), and one inverter that takes ``load_start`` from
+       the complement of an existing net (1)
    * - Hold buffers
-     - Up to 16
-     - One a new flop, for the short paths between neighboring flops at the
-       fast corner
+     - Up to 40
+     - One for each new D pin (16), each new SI pin (16) and each chain
+       flop behind a new flop (8)
    * - ``cells_added``
-     - At most 48
-     - Sum of the three rows above
+     - At most 93
+     - Sum of the three rows above. Fill cells are not counted
    * - ``cells_removed``
-     - At most 4
-     - Buffers of the old shift nets that the rewiring leaves without a
-       load, at most one a bit
+     - 0
+     - The lane shift trees stay whole
    * - ``cells_resized``
-     - At most 24
-     - Leaf clock buffers that gain sinks, and threshold swaps for repair
+     - At most 32
+     - One for each clock leaf that gains sinks (at most 16) and up to 16
+       threshold swaps on the touched paths
    * - ``cells_moved``
      - 0
      - Every cell of the starting database is fixed
    * - ``nets_rerouted``
-     - At most 160
-     - About 80 new and rewired nets (D and output nets of the new flops,
-       hold buffer nets, clock leaf nets, cut scan nets, ``CONTROL`` and lane
-       shift nets, enables and reset), doubled for neighbors that detailed
-       routing rips up
+     - At most 172
+     - The nets whose pins change, 138 at most: the outputs of the new cells
+       (53), the database nets that they read (8), the four ``CONTROL``
+       shift nets, the 16 chain nets cut, up to 16 clock leaves, one scan
+       enable net and up to 40 hold buffer nets. A quarter more is allowed
+       for nets that the detailed router rips up beside them
+
+The goals of ``signoff/raker_ice_eco1.toml`` hold these targets, and hold
+the release 1.2 figures of setup, hold, port skew, clock skew and IR drop
+within 2% (a slack within 2% of the period).
 
 Timing budgets
 --------------

@@ -36,14 +36,15 @@ eco1-synth: eco1-source kit
 	  cp $(ECO1)/flow/reports/asap7/raker_ice/base/synth_stat.txt $(ECO1)/synth_stat.txt)
 
 # Cells and nets that the routed database lacks
-SLOW_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_*VT_SS_nldm_2*.lib*))
+ECO1_LIBERTY := $(KIT)/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_*VT_SS_nldm_2*.lib*
 ECO1_PATCH_INPUTS := $(ECO1_SYNTH_INPUTS) $(ECO1)/synth.v $(BUILD)/final.odb scripts/eco_patch.py scripts/write_netlist.tcl
 eco1-patch: eco1-synth final
 	$(call staged,eco1-patch,$(ECO1_PATCH_INPUTS),$(ECO1)/patch.tcl,\
 	  NETLIST_ODB=$(BUILD)/final.odb NETLIST_OUT=$(ECO1)/release.v \
 	    openroad -no_init -threads 1 -exit scripts/write_netlist.tcl && \
 	  python3 scripts/eco_patch.py --new $(ECO1)/synth.v --base $(ECO1)/release.v \
-	    --liberty $(SLOW_LIBERTY) --out $(ECO1)/patch.tcl 2>&1 | tee $(ECO1)/patch.log)
+	    --liberty $$(ls $(ECO1_LIBERTY)) \
+	    --out $(ECO1)/patch.tcl 2>&1 | tee $(ECO1)/patch.log)
 
 # New cells placed, stitched, clocked and routed globally on the final
 # database (flow/eco1.tcl), then routed in detail (flow/eco1_route.tcl)

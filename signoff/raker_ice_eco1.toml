@@ -86,19 +86,19 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 72
+max = 93
 
 [[goal]]
 figure = "cells_removed"
-max = 4
+max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 24
+max = 32
 
 [[goal]]
 figure = "nets_rerouted"
-max = 160
+max = 172
 
 # Release 1.2 figures (run 032), within the record check's 2%, a slack within
 # 2% of the period (18.7 ps)
