@@ -67,10 +67,11 @@ check-floorplan:
 	  CHECK_SYNTH_STAT=build/flow/reports/synth_stat.txt CHECK_CONFIG=build/kit/asap7/config.mk \
 	  openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
 
-# Layout picture of the final database, committed as runs/layout.png, and a
-# small copy for the README
+# Layout picture of the final database of the current release, ECO 1 on
+# release 1.2, committed as runs/layout.png, and a small copy for the README
+PICTURE_ODB ?= build/eco1/final.odb
 picture:
-	PICTURE_ODB=build/flow/final.odb PICTURE_BOXES=build/picture.boxes \
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=build/picture.boxes \
 	  openroad -no_init -threads 2 -exit flow/layout_boxes.tcl
 	klayout -zz -r flow/layout_picture.py -rd boxes=build/picture.boxes -rd png=runs/layout.png
 	klayout -zz -r flow/layout_picture.py -rd boxes=build/picture.boxes -rd png=runs/layout_small.png -rd width=800

@@ -34,12 +34,13 @@ def worst_path(report):
 
 
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: report_excerpts.py BUILD_DIR OUT_DIR")
+    if len(sys.argv) not in (3, 4):
+        fail("usage: report_excerpts.py BUILD_DIR OUT_DIR [CONFIGURATION]")
     build = pathlib.Path(sys.argv[1])
     out = pathlib.Path(sys.argv[2])
+    name = sys.argv[3] if len(sys.argv) == 4 else "raker_ice"
     out.mkdir(parents=True, exist_ok=True)
-    timing = build / "signoff" / "raker_ice" / "timing"
+    timing = build / "signoff" / name / "timing"
 
     # Take the worst path of each check
     for mode in MODES:
@@ -49,13 +50,13 @@ def main():
                 if not report.is_file():
                     fail(f"missing {report}")
                 slack, block = worst_path(report)
-                name = out / f"{check}_{mode}_{corner}.txt"
-                name.write_text(f"Worst {check} path, {mode} mode, {corner}, "
+                excerpt = out / f"{check}_{mode}_{corner}.txt"
+                excerpt.write_text(f"Worst {check} path, {mode} mode, {corner}, "
                                 f"from the sign-off command's {report.name}\n\n{block}\n")
                 print(f"report_excerpts: {check} {mode} {corner}: {slack * 1000:+.1f} ps")
 
     # Take the clock-skew groups and verdicts
-    skew_log = build / "signoff" / "clock_skew.log"
+    skew_log = build / "signoff" / f"{name}.clock_skew.log"
     if not skew_log.is_file():
         fail(f"missing {skew_log}")
     lines = [line for line in skew_log.read_text().splitlines()
@@ -66,7 +67,7 @@ def main():
     print(f"report_excerpts: clock skew, {len(lines)} lines")
 
     # Take the rule-count summary
-    rule_log = build / "signoff" / "rule_counts.log"
+    rule_log = build / "signoff" / f"{name}.rule_counts.log"
     if not rule_log.is_file():
         fail(f"missing {rule_log}")
     lines = [line for line in rule_log.read_text().splitlines()
