@@ -197,12 +197,6 @@ for {set bit 0} {$bit < 4} {incr bit} {
   if {[llength $lane_pins] == 0} {
     error "eco1: CONTROL shift bit $bit reaches no lane"
   }
-
-  # Give the slice shift flop the flavor of the CONTROL flop
-  # Release 1.2's setup repair chose it for the path into the lanes, which
-  # the new flop now drives. Both are SDFHx1, so the footprint is the same.
-  $slice swapMaster [$control getMaster]
-  note "bit $bit: [$slice getName] takes [[$control getMaster] getName]"
   foreach iterm $lane_pins {
     lappend moved_roots [$iterm getInst]
     $iterm disconnect
