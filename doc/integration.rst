@@ -9,12 +9,42 @@ signal pins on M4 and M5 at the die edge, and over it only on the reserved
 M6 and M7 tracks. What the ports carry and how they behave is specified in
 the interface document.
 
-Every figure from a routed database comes from the run of release 1.2, run
-032: ``make signoff`` on a clean checkout of commit ``ec1b0ba``, which also
-wrote and checked the views. The sign-off command passes on that run
-(``SIGNOFF PASS``), and so does every own check of the project, the rule
-counts included. The README lists what stays open; none of it is a
-sign-off item.
+Release 1.3 is release 1.2 with one functional ECO, ECO 1, made on the
+routed release 1.2 database. Figures of the release 1.2 database come from
+run 032, ``make signoff`` on a clean checkout of commit ``ec1b0ba``, which
+also wrote and checked the views. Figures of the ECO 1 database come from
+run 034, ECO 1 made on run 032's database and judged by the sign-off command and the own checks (the clean rebuild of both in one command is run 035). The README lists what stays open.
+
+Changes in release 1.3
+-----------------------
+
+ECO 1 changes when ``CONTROL.LLR_SHIFT`` takes effect. Each slice now takes
+the shift when its shadow parameter load starts and keeps it for every LLR,
+so firmware can write the register at any time, also under a sustained
+workload (interface, Parameter sets). Release 1.2 applied a write at once to
+the beats in flight. Nothing else at the ports changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View or figure
+     - Release 1.3 against release 1.2
+   * - Outline, pins, pin order, LEF abstract
+     - Unchanged. The LEF written from the ECO database equals release
+       1.2's byte for byte, and so do the pin table and the pin order
+   * - Netlist, GDS, DEF, SPEF
+     - New. 16 flops and 37 gates added in free sites, no cell of release
+       1.2 moved, removed or resized
+   * - Timing models
+     - New. The largest change of any arc is 10.1 ps at SS (latest
+       clock-to-output of ``req_ready``) and 7.6 ps at FF (hold of
+       ``req_valid``), because new clock sinks joined leaves that clock
+       port registers. Take both models from release 1.3
+   * - Scan chains
+     - Chains 0 to 5 have 1,107 flops and chains 6 and 7 have 1,106 (1,105
+       and 1,104 in release 1.2). Regenerate your test patterns
+   * - Power, workload at TT
+     - 82.25 mW (82.22 mW)
 
 Views
 -----
@@ -467,6 +497,17 @@ checkout.
   the touched nets (runs 016 to 025); a trunk net that it routed again and
   that left its pins' reach is then routed again under windows, as in the
   pre-route passes.
+* ECO 1 (``flow/eco1.mk``): the patch in ``eco/`` goes onto a copy of the
+  RTL, which is synthesized with the release settings.
+  ``scripts/eco_patch.py`` finds the new registers and the gates in front
+  of them, reading every other signal from an existing net of the same
+  function, and ``flow/eco1.tcl`` adds them to a copy of the final release
+  1.2 database with every start cell fixed. It moves the root buffer of
+  each lane shift tree to its new flop, sets that flop beside the buffer,
+  stitches two new flops into each scan chain and clocks them from ungated
+  ``clk`` leaves. ``flow/eco1_route.tcl`` routes the changed nets. Where the
+  detailed router stops on a pin without access points (DRT-1231), that
+  pin's net is routed again too, and the route is repeated (run 034).
 * Power grid (``flow/pdn.tcl``): M1 and M2 rails, M8 and M9 straps, and via
   stacks that keep off the reserved M6 and M7 tracks and land wholly on, or
   clear of, their own M8 straps. Successive rails of a net join alternate M9

@@ -383,3 +383,14 @@ are beside this page.
      - 0 router checker, 0 deck
      - 57.1%
      - ``032_release_1_2.rst``
+   * - 034
+     - run 032's database with ECO 1 of d64fdf4 and 0e7e4a6, by hand, then ``scripts/signoff.sh --reuse``
+     - Sign-off of both levels: raker_ice SIGNOFF PASS, 29 passed; raker_ice_eco1 SIGNOFF FAIL on ``record`` alone (no row for it without ``--record``), 29 passed, ``frozen`` and 20 goals pass; every own check passes on both
+     - 65,851
+     - +8.1 (sign-off, SS)
+     - 0
+     - +8.7 func and shift FF
+     - 0
+     - 0 router checker, 0 deck
+     - 57.2%
+     - ``034_eco1_development.rst``

@@ -6,89 +6,120 @@ the slice's three pages, correcting each cell for the charge that a
 later-programmed neighbor wordline added. It is one flat ASAP7 block with six
 estimation lanes and twelve 256x64 SRAM macros, built for 1.067 GHz.
 
-![Final layout of run 032](runs/layout_small.png)
+Release 1.3 is release 1.2 with one functional ECO, ECO 1, made on its routed
+database: each slice now takes `CONTROL.LLR_SHIFT` when its parameter set is
+loaded, so firmware can change the shift under a sustained workload.
+
+![Final layout of run 034, ECO 1 on release 1.2](runs/layout_small.png)
 
 Colours: logic blue, buffers and inverters green, flops orange, clock gates
 red, SRAM macros dark grey ([full size](runs/layout.png)).
 
 ## Targets and results
 
-Figures of run 032 (release 1.2) unless the row names another run.
+Figures of the ECO 1 database of run 034 (release 1.3), with release 1.2's
+(run 032) in brackets where they differ, unless the row names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup | slack >= 0 at 937 ps | +10.7 ps SS, +174.3 ps TT, +244.7 ps FF | 032 |
-| Hold, func | slack >= 0 | +21.6 ps SS, +15.1 ps TT, +8.7 ps FF | 032 |
-| Scan shift, 100 MHz | slack >= 0 | setup +4.75 ns; hold +21.6 ps SS, +15.1 ps TT, +8.7 ps FF | 032 |
-| Register port, 250 MHz | 2.0 ns each way | inside the figures above; crossings pass | 032 |
-| Port budgets, request and sense 420 ps, fill 375 ps, egress 375 ps | as given | set in the SDC; `sdc`, `constrained` and `exceptions` pass | 032 |
-| Skew, registers and SRAM clock pins | 80 ps | clk 59.0 ps SS, 34.6 ps FF; reg_clk 41.3 ps SS, 15.0 ps FF (`clock_skew.tcl`) | 032 |
-| Port registers from the mean arrival | 46.85 ps | 32.6 ps SS, 22.9 ps TT, 18.2 ps FF | 032 |
-| Clock-pin slew at TT | 60 ps | 58.4 ps | 032 |
-| Signal slew | 320 ps | 0 pins over at every corner | 032 |
-| SLVT share | 25% of instances | 7.75% | 032 |
-| Static IR drop per rail, 2 mW per SRAM | 3% | 1.10% (7.7 mV, VSS) | 032 |
-| Power, workload at TT | none | 82.22 mW | 032 |
-| Bin-to-LLR latency | 9 cycles | 8 | 032 |
-| Slice time, unstalled | 2,731 cycles | 2,731 | 032 |
-| Die area | 32,921 um2 at most | 32,920.5 um2 | 032 |
-| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass; mutants 29 of 30 and 18 of 20 | 032 |
-| Rule counts (clock layers, padding, reserved tracks) | 0 each | 0, 0, 0 | 032 |
-| Scan chains | 8 balanced | 8 chains, all flush | 032 |
-| Four-state reset simulation | no unknown control output | pass on RTL and final netlist | 032 |
-| Router checker, DRC deck, LVS | no marker | 0, 0, pass | 032 |
+| Core clock, setup | slack >= 0 at 937 ps | +8.1 ps SS (+10.7), +174.4 ps TT, +245.4 ps FF | 034 |
+| Hold, func | slack >= 0 | +20.0 ps SS (+21.6), +15.1 ps TT, +8.7 ps FF | 034 |
+| Scan shift, 100 MHz | slack >= 0 | setup +4.75 ns; hold +20.0 ps SS, +15.1 ps TT, +8.7 ps FF | 034 |
+| Register port, 250 MHz | 2.0 ns each way | inside the figures above; crossings pass | 034 |
+| Port budgets, request and sense 420 ps, fill 375 ps, egress 375 ps | as given | set in the SDC; `sdc`, `constrained` and `exceptions` pass | 034 |
+| Skew, registers and SRAM clock pins | 80 ps | clk 59.0 ps SS, 34.6 ps FF; reg_clk 41.3 ps SS, 15.0 ps FF (`clock_skew.tcl`) | 034 |
+| Port registers from the mean arrival | 46.85 ps | 32.6 ps SS, 22.9 ps TT, 18.2 ps FF | 034 |
+| Clock-pin slew at TT | 60 ps | 58.4 ps | 034 |
+| Signal slew | 320 ps | 0 pins over at every corner | 034 |
+| SLVT share | 25% of instances | 7.74% | 034 |
+| Static IR drop per rail, 2 mW per SRAM | 3% | 1.10% (7.7 mV, VSS) | 034 |
+| Power, workload at TT | none | 82.25 mW (82.22) | 034 |
+| Bin-to-LLR latency | 9 cycles | 8 | 034 |
+| Slice time, unstalled | 2,731 cycles | 2,731 | 034 |
+| Die area | 32,921 um2 at most | 32,920.5 um2 | 034 |
+| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass; mutants 29 of 30 and 18 of 20 | 034 |
+| ECO 1 against release 1.2 | cells moved 0; added, removed, resized at most 93, 0, 32; nets rerouted at most 172 | 0; 53, 0, 0; 112; `frozen` passes on ports, pins, pin order, outline and placement | 034 |
+| Rule counts (clock layers, padding, reserved tracks) | 0 each | 0, 0, 0 | 034 |
+| Scan chains | 8 balanced | 8 chains of 1,107 and 1,106 flops, all flush | 034 |
+| Four-state reset simulation | no unknown control output | pass on RTL and final netlist | 034 |
+| Router checker, DRC deck, LVS | no marker | 0, 0, pass | 034 |
 | Starting utilization, outline | 52%, 4:1 | 51.4%; die 362.88 x 90.72 um | 014 |
-| Placed cells | about 47,000 estimated | 59,275 synthesized with six lanes (the eight-lane RTL gave 70,259, run 001); 65,798 logic instances with tree, repair and hold cells (57.1%) | 032 |
+| Placed cells | about 47,000 estimated | 59,275 synthesized with six lanes (the eight-lane RTL gave 70,259, run 001); 65,851 logic instances with tree, repair, hold and ECO cells (57.2%) | 034 |
 
-The limits are in `signoff/raker_ice.limits.toml`.
+The limits are in `signoff/raker_ice.limits.toml`; the ECO's budgets and
+its goals on the release 1.2 figures are in `signoff/raker_ice_eco1.toml`.
 
 ## State of the block
 
-**The block is signed off at release 1.2:** every target is met. Run 032,
-`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
-`ec1b0ba`, every stage from synthesis to the views in one command (3 h 14
-min on 8 threads, on a shared machine), gave:
+**Release 1.2 is signed off (run 032). Release 1.3, ECO 1 on its database,
+is not signed off yet.** Run 034 made ECO 1 on run 032's database with the
+scripts of commit `88d61a1` and ran `scripts/signoff.sh --reuse` on both
+levels:
 
-- Sign-off command: `SIGNOFF PASS raker_ice: 28 passed; not applicable:
-  frozen, antenna, rebuilt, levels, faults, record`. `record` is not
-  applicable because `--record` writes `runs/signoff.csv` instead of
-  comparing it.
-- Own checks, all passed: scan flush (8 of 8 chains), four-state reset
-  simulation, rule counts (clock layers 0, padding 0, reserved tracks 0),
-  clock skew, physical targets, floorplan targets and the routed review.
-- Views rebuilt and checked from the release database: `views: PASS`.
+- `raker_ice` (release 1.2 again): `SIGNOFF PASS raker_ice: 29 passed`.
+- `raker_ice_eco1`: `SIGNOFF FAIL`, 29 passed, `record` failed because
+  `runs/signoff.csv` has no row for it until a run with `--record` writes
+  one. `frozen` passes on ports, pins, pin order, outline and placement, and
+  all 20 goals pass, the ECO budgets and release 1.2's figures within 2%
+  among them.
+- Own checks, all passed on both databases: scan flush against the planned
+  chain lengths, four-state reset simulation, rule counts 0, 0 and 0, clock
+  skew, physical targets, floorplan targets and the routed review.
+- Views of the ECO database rebuilt and checked: `views: PASS`.
 
-The release run's own summary line read "not signed off" although every
-check had passed, because `scripts/signoff.sh` compared the command's whole
-verdict line with `SIGNOFF PASS`. Commit `27d95b3` fixes the comparison;
-run 033 re-ran the sign-off command and the own checks with the fixed
-script on the release build (`--reuse`): `SIGNOFF PASS raker_ice: 29
-passed` (its `record` check compared the figures with release 1.1's
-`runs/signoff.csv`, then committed, and passed), every own check passed, and
-the summary read "signoff: signed off".
+The release run, one clean `make signoff SIGNOFF_ARGS=--record` that
+rebuilds release 1.2 and then ECO 1 and records both, is run 035, which had
+not ended at this commit.
 
-The commits after `ec1b0ba` change only that summary line, records,
-documents and the layout pictures. `signoff/pending` is empty. There is no
-tag, because only the branch lands.
+Open:
 
-Open, none of them a sign-off item:
-
+- Release 1.3 sign-off: the clean release run (run 035) and the `record`
+  rows of `raker_ice_eco1`.
+- The ECO's detailed route stops once on a pin of an unchanged net
+  (DRT-1231, `u_params.active_west[146]/SI`) and succeeds when that net is
+  routed again, which `flow/eco1.mk` does by itself; the cause in the router
+  was not found.
+- No testbench case applies a core reset while a `CONTROL` write is in
+  flight (review finding E1-1); the interface gives the outcome.
+- A draw of the mutant check with another seed left `!next_locked` stuck at
+  1 in `next_may_start` alive (scheduler, not ECO 1): no test locks a set
+  after its slice's shadow is loaded.
 - Hold at FF is +8.7 ps in both modes, 0.3 ps under release 1.1's +9.0 ps,
-  on one path into an SRAM write enable. It meets its limit; it moved with
-  the clock routing of the preroute stage (run 031 gives the same figure).
+  on one path into an SRAM write enable; it meets its limit.
 - The trunk passes that follow each ECO pass can leak through a free track
-  between two signal wires (one of two nets in a trial, run 030). Release
-  1.2's ECO gave them nothing to route.
-- The leaf buffers are not sized for their load when the tree is built; the
-  ECO still takes a few a size up for clock-pin slew.
+  between two signal wires (one of two nets in a trial, run 030).
+- The leaf buffers are not sized for their load when the tree is built.
 - Mutant survivors 16, 92 and 100 survive the sign-off command's own
   port-level bench; the probe bench (`make probes`) catches each.
 
-The landing checks (`.ci/run` in a clean clone with an empty `HOME`)
-passed 8 of 8 steps at commit `2c3599e`, whose checks are those of the
-head.
+The landing checks (`.ci/run` in a clean clone with an empty `HOME`) are
+recorded in the run table with the commit they ran on.
 
 ## Release notes
+
+### Release 1.3 (run 034, scripts of commit `88d61a1`)
+
+ECO 1 changes when `CONTROL.LLR_SHIFT` takes effect: a slice takes it when
+its shadow parameter load starts, the moment that fixes its parameter set,
+and keeps it for every LLR, while a read returns the written value at once.
+Sixteen flops in `raker_params` carry the shift (the specification's ECO 1
+section). The change is `eco/eco1.patch` on a copy of the frozen RTL, bench
+and model; `flow/eco1.mk` resynthesizes the copy with the release settings
+and adds the new registers and the 37 gates in front of them to the routed
+release 1.2 database, with every start cell fixed. The outline, pins, pin
+order and LEF abstract are unchanged; the scan chains grow to 1,107 and
+1,106 flops. The integration notes list what changes for you.
+
+| Item | Release 1.2 (run 032) | Release 1.3 (run 034) |
+|---|---|---|
+| Setup, func SS | +10.7 ps | +8.1 ps |
+| Hold, FF, func and shift | +8.7 ps | +8.7 ps |
+| Port registers from the mean, SS | 32.6 ps | 32.6 ps |
+| clk skew, SS (`clock_skew.tcl`) | 59.0 ps | 59.0 ps |
+| IR drop, power | 1.10%, 82.22 mW | 1.10%, 82.25 mW |
+| Cells added, removed, resized, moved | - | 53, 0, 0, 0 |
+| Nets rerouted | - | 112 |
+| Wire length | 419,700 um | 420,586 um |
 
 ### Release 1.2 (run 032, commit `ec1b0ba`)
 
@@ -141,10 +172,12 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: reference model, RTL probes, bench with coverage and mutants beside the flow through placement and scan stitching, placed-database checks, `signoff run --early`, floorplan and scan targets |
+| `make ci` | The landing checks: reference model, RTL probes, bench with coverage and mutants beside the flow through placement and scan stitching, the ECO 1 bench on the patched RTL, placed-database checks, `signoff run --early`, floorplan and scan targets |
 | `make bench`, `make function` | The testbench on the RTL; with coverage and mutants |
 | `make synth` ... `make final` | Flow stages (synth, floorplan, place, scan, cts, grt, preroute, route, eco, final); each reruns only when the content of its inputs changed |
-| `make signoff` | Rebuild from a clean checkout to GDS, write the views, run `signoff` and the own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | Rebuild release 1.2 and then ECO 1 from a clean checkout to GDS, write the views of both, run `signoff` and the own checks on both; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make eco1`, `make eco1-views` | ECO 1 on the final release 1.2 database (`flow/eco1.mk`: patch, resynthesis, ECO, route, final stage), and its views |
+| `make eco1-bench`, `make eco1-function` | The testbench on the patched RTL; with coverage and mutants |
 | `make views` | Hand-off views: GDS, LEF, netlists, SPEF and a timing model per corner, standalone SDCs, rule report, pin table, each checked |
 | `make scan-flush`, `make xstate`, `make rule-counts`, `make clock-skew`, `make physical-targets`, `make review-grt` | The own checks, one at a time |
 | `make probes` | Hierarchical probes on the RTL: gated clocks idle, port reset edges, SRAM reads a slice |
@@ -165,5 +198,6 @@ integration notes (`doc/integration.rst`, section "How the block is built").
 | `doc/` | Specification, interface, design review, integration notes |
 | `flow/` | Restricted kit, stage settings, outline, floorplan, pins, power grid, scan, clock tree, routing and ECO scripts, constraints, views |
 | `scripts/` | Landing checks, sign-off driver, view checks and the own target checks |
-| `signoff/` | Sign-off configuration, locked limits, open items |
+| `eco/` | ECO 1: the patch to the RTL, bench and model, and the design file of the patched copy |
+| `signoff/` | Sign-off configurations of release 1.2 and ECO 1, locked limits, open items |
 | `runs/` | Run table, run records, report excerpts and the layout pictures |
