@@ -92,8 +92,9 @@ Open:
 - Mutant survivors 16, 92 and 100 survive the sign-off command's own
   port-level bench; the probe bench (`make probes`) catches each.
 
-The landing checks (`.ci/run` in a clean clone with an empty `HOME`) are
-recorded in the run table with the commit they ran on.
+The landing checks (`.ci/run` in a clean clone with an empty `HOME`),
+which now also apply ECO 1 and run its testbench, passed 10 of 10 steps at
+commit `88d61a1` in about 16 minutes.
 
 ## Release notes
 
