@@ -354,8 +354,12 @@ below are gaps in the interface text, the budget and the physical steps.
        ``rst_n`` is asserted leaves 0 or the written value, the order is
        free, and the first slice after the reset uses that value for every
        LLR (interface)
-     - Not tested. No testbench case applies a core reset while a
-       ``CONTROL`` write is in flight
+     - ``test=core_reset+gear_resets+shift_reset`` (ten placements of the
+       reset in the write's handshake, early and late; the first slice uses
+       0 or the written value for every LLR). It showed that a write
+       performed again after the reset can land after the first slice's
+       load, so that slice used 0 while ``CONTROL`` then read the written
+       value, and the row was worded for that
    * - E1-2
      - The interface said that a write during slice N applies from slice
        N + 2, which a write landing one edge after beat 0 of N contradicts,

@@ -396,9 +396,11 @@ Where requests meet
        is free.
    * - Register write to ``CONTROL.LLR_SHIFT`` whose ``reg_ack`` rises after
        ``rst_n`` is asserted
-     - ``CONTROL`` holds 0 or the written value once the core reset ends,
-       and the first slice after the reset uses that value for every LLR.
-       The order is free.
+     - ``CONTROL`` holds 0 or the written value after the access ends. A
+       write that the core side performs again after the reset counts as a
+       write in flight until ``reg_ack`` rises, so the first slice after the
+       reset uses 0 or the written value for every LLR, whatever a later
+       read returns. The order is free.
    * - Invalidation of a referenced entry
      - See Invalidation. Requests accepted before ``reg_ack`` rises for the
        command may use the old entry; later ones never do.

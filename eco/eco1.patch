@@ -162,7 +162,7 @@ index d6b2260..b5f02ef 100644
    assign scales_west = active_west[407:384];
    assign means_east = active_east[383:0];
 diff --git a/tb/raker_ice_tb.sv b/tb/raker_ice_tb.sv
-index 9013955..baa6c11 100644
+index 9013955..6a57601 100644
 --- a/tb/raker_ice_tb.sv
 +++ b/tb/raker_ice_tb.sv
 @@ -382,6 +382,21 @@ module raker_ice_tb;
@@ -387,7 +387,7 @@ index 9013955..baa6c11 100644
 -                     first_expected, llr_data, cells));
 +      fail($sformatf("%s beat %0d matches no allowed option, %s tried; expected %024h, seen %024h:%s",
 +                     slice.describe(), index, Slice::shift_text(tried, "and"), first_expected, llr_data, cells));
-+    end
+     end
 +
 +    // Count beats that exactly one of the rival shifts explains
 +    if (slice.rival_shifts != 0 && alive_count > 0) begin
@@ -395,7 +395,7 @@ index 9013955..baa6c11 100644
 +      for (int shift = 0; shift < 16; shift++)
 +        if (slice.rival_shifts[shift] && Llr::quantize_beat(matched_raw, shift) == llr_data) explained++;
 +      if (explained == 1) slice.told_apart++;
-     end
++    end
 +
      if (slice.distinct && slice.flag)
        for (int position = 0; position < 8; position++)
@@ -449,7 +449,7 @@ index 9013955..baa6c11 100644
  
        if (llr_valid) sample_llr();
        if (inflight_slice.size() == 0) llr_clean = 1;
-@@ -1178,6 +1286,21 @@ module raker_ice_tb;
+@@ -1178,6 +1286,26 @@ module raker_ice_tb;
      previous_reg_rdata = reg_rdata;
    end
  
@@ -462,7 +462,12 @@ index 9013955..baa6c11 100644
 +    if (reg_we && reg_addr == ADDR_LOCK) lock_sure &= reg_wdata[3:0];
 +  end
 +
++  realtime reg_ack_rise_time = 0;
++  longint reg_ack_core_edge = 0;
++
 +  always @(posedge reg_ack) begin
++    reg_ack_rise_time = $realtime;
++    reg_ack_core_edge = core_edge;
 +    if (pending_write && pending_address == ADDR_CONTROL) control_held = 16'b1 << pending_data[3:0];
 +    if (pending_write && pending_address == ADDR_LOCK) lock_sure = pending_data[3:0];
 +    pending_write = 0;
@@ -471,7 +476,7 @@ index 9013955..baa6c11 100644
    // Clocks
    task automatic run_core_clock();
      forever begin
-@@ -2161,6 +2284,147 @@ module raker_ice_tb;
+@@ -2161,6 +2289,147 @@ module raker_ice_tb;
      check_counters();
    endtask
  
@@ -619,11 +624,131 @@ index 9013955..baa6c11 100644
    task automatic test_core_reset();
      bit [27:0] pool [6];
      note("core reset: rst_n alone for two clk periods, mid-traffic");
-@@ -3112,6 +3376,7 @@ module raker_ice_tb;
+@@ -2210,6 +2479,118 @@ module raker_ice_tb;
+     check_counters();
+   endtask
+ 
++  // Core reset while a CONTROL write is in flight on the register port
++  // Each placement puts the fall of rst_n a number of reg_clk periods after
++  // reg_req rises, then moves it off the clk edges. The first slice after the
++  // reset must use 0 or the written shift for every LLR, and CONTROL must read
++  // the same value once the write is acknowledged.
++  task automatic test_shift_reset();
++    real placement [10] = '{0.2, 1.0, 2.0, 3.0, 4.0, 4.5, 5.0, 5.5, 6.0, 6.5};
++    int shift [4] = '{5, 9, 6, 8};
++    int early = 0;
++    int late = 0;
++    int took_written = 0;
++    int took_zero = 0;
++    int raced = 0;
++    note("shift reset: rst_n asserted while an LLR_SHIFT write is in flight");
++    prepare_sets();
++    foreach (placement[index]) begin
++      int written = shift[index % 4];
++      bit [15:0] rivals = (16'b1 << written) | 16'b1;
++      realtime request_time;
++      realtime reset_time;
++      realtime gap;
++      longint write_ack_edge;
++      bit acked_before;
++      bit [31:0] control;
++      bit [15:0] used;
++      Slice first_slice;
++      Slice next_slice;
++      int base;
++      wait_idle(12000, "settling before the shift reset");
++
++      // Start the write and place the reset inside its handshake
++      start_background(1, ADDR_CONTROL, 32'(written), 0);
++      @(posedge reg_req);
++      request_time = $realtime;
++      #(4.0 * placement[index]);
++      @(posedge clk);
++      #(core_fraction());
++      acked_before = reg_ack_rise_time > request_time;
++      reset_time = $realtime;
++      rst_n = 0;
++      #(2 * period_ns);
++      rst_n = 1;
++      core_cycle();
++
++      // Offer the first slice at the first edge the core takes it
++      base = accepted_slices.size();
++      send(0, index % 4, random_tag());
++      after_core_reset($sformatf("shift reset %0d", index));
++      check_first_offer();
++      wait_accepted(base + 1, 2000, "sending the first slice after the shift reset");
++      first_slice = accepted_slices[base];
++      first_slice.rival_shifts = rivals;
++
++      // Read CONTROL once the write has been acknowledged
++      wait_background();
++      if (!background_completed) fail("CONTROL write cut by the core reset was never acknowledged");
++      gap = reg_ack_rise_time - reset_time;
++      write_ack_edge = reg_ack_core_edge;
++      if (acked_before) begin
++        note($sformatf("placement %0d: reg_ack rose %0.3f ns before rst_n fell", index, -gap));
++      end else begin
++        if (reset_time - request_time < 4.0) early++;
++        if (gap < 4.0) late++;
++        note($sformatf("placement %0d: rst_n fell %0.3f ns after reg_req rose and %0.3f ns before reg_ack rose",
++                       index, reset_time - request_time, gap));
++      end
++      reg_read(ADDR_CONTROL, control);
++      if (acked_before ? control != 0 : control != 0 && control != written)
++        fail($sformatf("CONTROL reads %08h after the core reset, expected %s", control,
++                       acked_before ? "0" : $sformatf("0 or %0d", written)));
++
++      // Check that the first slice used one shift, the one CONTROL holds
++      wait_idle(12000, "streaming the first slice after the shift reset");
++      used = surviving_shifts(first_slice);
++      if ((used & ~rivals) != 0 || used == 0)
++        fail($sformatf("%s took %s, expected shift 0 or %0d", first_slice.describe(), Slice::shift_text(used), written));
++      if (first_slice.told_apart < BEATS - 48)
++        fail($sformatf("%s: only %0d of 2048 beats tell %s apart", first_slice.describe(), first_slice.told_apart,
++                       Slice::shift_text(rivals)));
++      else if (used != 16'b1 << control[3:0]) begin
++        // Allow a write performed again after the reset to land after the slice's load window opened
++        if (write_ack_edge < first_slice.accept_edge + 2)
++          fail($sformatf("%s took %s while CONTROL reads %0d, acknowledged before its load window opened",
++                         first_slice.describe(), Slice::shift_text(used), control));
++        raced++;
++      end
++      if (used == 16'b1) took_zero++; else took_written++;
++      note($sformatf("%s took %s, CONTROL reads %0d, reg_ack rose %0d edges after the request was accepted",
++                     first_slice.describe(), Slice::shift_text(used), control, write_ack_edge - first_slice.accept_edge));
++
++      // Expect the read value alone on the next slice
++      control_held = 16'b1 << control[3:0];
++      current_shift = int'(control[3:0]);
++      base = accepted_slices.size();
++      send(0, (index + 1) % 4, random_tag());
++      wait_accepted(base + 1, 2000, "sending the slice after the read");
++      next_slice = accepted_slices[base];
++      wait_idle(12000, "streaming the slice after the read");
++      if (next_slice.shift_mask != 16'b1 << control[3:0])
++        fail($sformatf("%s allows %s, expected shift %0d alone", next_slice.describe(),
++                       Slice::shift_text(next_slice.shift_mask), control));
++    end
++
++    // Check that the placements reached both ends of the handshake
++    if (early == 0) fail("no core reset fell within a reg_clk period of reg_req rising");
++    if (late == 0) fail("no core reset fell within a reg_clk period before reg_ack rose");
++    note($sformatf("%0d placements early and %0d late in the handshake; first slices took the written shift %0d times and 0 %0d times",
++                   early, late, took_written, took_zero));
++    note($sformatf("%0d first slices loaded before the write performed again after the reset landed", raced));
++    check_counters();
++  endtask
++
+   task automatic test_reg_reset();
+     bit [31:0] word_value [13];
+     note("register port reset: reg_rst_n alone for two reg_clk periods, mid-access");
+@@ -3112,6 +3493,8 @@ module raker_ice_tb;
          "gear_resets": fork test_gear_resets(); join
          "offsets": fork test_offsets(); join
          "last_cycle": fork test_last_cycle(); join
 +        "shift_stream": fork test_shift_stream(); join
++        "shift_reset": fork test_shift_reset(); join
          default: fail($sformatf("unknown test %s", names[index]));
        endcase
      end

@@ -56,7 +56,7 @@
       "+test=invalidate+last_cycle",
       "+test=registers+shift_stream",
       "+test=quantizer",
-      "+test=core_reset+gear_resets",
+      "+test=core_reset+gear_resets+shift_reset",
       "+test=reg_reset",
       "+test=both_resets",
       "+test=random +seed=1",

@@ -79,8 +79,6 @@ Open:
   (DRT-1231, `u_params.active_west[146]/SI`) and succeeds when that net is
   routed again, which `flow/eco1.mk` does by itself; the cause in the router
   was not found.
-- No testbench case applies a core reset while a `CONTROL` write is in
-  flight (review finding E1-1); the interface gives the outcome.
 - A draw of the mutant check with another seed left `!next_locked` stuck at
   1 in `next_may_start` alive (scheduler, not ECO 1): no test locks a set
   after its slice's shadow is loaded.
