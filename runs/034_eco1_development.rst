@@ -34,6 +34,13 @@ from the new lines of ``raker_params``. Eight mutants planted there by hand
 ``slice_shift`` loaded at every edge, a data bit stuck) were each caught by
 ``shift_stream``.
 
+After this run the bench gained the test ``shift_reset`` (commit
+``3f6cff5``), which puts a core reset at ten places in a ``CONTROL`` write's
+handshake. A write that the core side performs again after the reset can
+land after the first slice's load, so that slice used 0 while ``CONTROL``
+then read the written value. The interface row for that case was worded to
+match, and the design was not changed.
+
 Resynthesis and patch
 ---------------------
 
