@@ -394,3 +394,14 @@ are beside this page.
      - 0 router checker, 0 deck
      - 57.2%
      - ``034_eco1_development.rst``
+   * - 035
+     - clean clone, ``make signoff SIGNOFF_ARGS=--record``; release 1.2 stages at d64fdf4, ECO 1 and sign-off at 3f6cff5 (no release input differs)
+     - Release 1.3: raker_ice SIGNOFF PASS, 28 passed (every figure equal to run 032's); raker_ice_eco1 SIGNOFF PASS, 29 passed, ``frozen`` and 20 goals pass; every own check passes on both; views of both pass
+     - 65,851
+     - +8.1 (sign-off, SS)
+     - 0
+     - +8.7 func and shift FF
+     - 0
+     - 0 router checker, 0 deck
+     - 57.2%
+     - ``035_release_1_3.rst``

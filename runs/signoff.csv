@@ -14,3 +14,18 @@ raker_ice,setup_slack_ns,0.010679
 raker_ice,synth_cells,59275
 raker_ice,timed_endpoints,38507
 raker_ice,wire_length_um,419700
+raker_ice_eco1,bench_latency_cycles,8
+raker_ice_eco1,bench_slice_cycles,2731
+raker_ice_eco1,cell_area_um2,9153.85
+raker_ice_eco1,core_area_um2,30979.6
+raker_ice_eco1,die_area_um2,32920.5
+raker_ice_eco1,excepted_endpoints,206
+raker_ice_eco1,exceptions,20
+raker_ice_eco1,hold_slack_ns,0.008706
+raker_ice_eco1,max_delays_ns,0.937
+raker_ice_eco1,period_ns,0.937
+raker_ice_eco1,power_mw,82.2469
+raker_ice_eco1,setup_slack_ns,0.008062
+raker_ice_eco1,synth_cells,60445
+raker_ice_eco1,timed_endpoints,38571
+raker_ice_eco1,wire_length_um,420586

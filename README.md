@@ -10,71 +10,71 @@ Release 1.3 is release 1.2 with one functional ECO, ECO 1, made on its routed
 database: each slice now takes `CONTROL.LLR_SHIFT` when its parameter set is
 loaded, so firmware can change the shift under a sustained workload.
 
-![Final layout of run 034, ECO 1 on release 1.2](runs/layout_small.png)
+![Final layout of run 035, ECO 1 on release 1.2](runs/layout_small.png)
 
 Colours: logic blue, buffers and inverters green, flops orange, clock gates
 red, SRAM macros dark grey ([full size](runs/layout.png)).
 
 ## Targets and results
 
-Figures of the ECO 1 database of run 034 (release 1.3), with release 1.2's
+Figures of the ECO 1 database of run 035 (release 1.3), with release 1.2's
 (run 032) in brackets where they differ, unless the row names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup | slack >= 0 at 937 ps | +8.1 ps SS (+10.7), +174.4 ps TT, +245.4 ps FF | 034 |
-| Hold, func | slack >= 0 | +20.0 ps SS (+21.6), +15.1 ps TT, +8.7 ps FF | 034 |
-| Scan shift, 100 MHz | slack >= 0 | setup +4.75 ns; hold +20.0 ps SS, +15.1 ps TT, +8.7 ps FF | 034 |
-| Register port, 250 MHz | 2.0 ns each way | inside the figures above; crossings pass | 034 |
-| Port budgets, request and sense 420 ps, fill 375 ps, egress 375 ps | as given | set in the SDC; `sdc`, `constrained` and `exceptions` pass | 034 |
-| Skew, registers and SRAM clock pins | 80 ps | clk 59.0 ps SS, 34.6 ps FF; reg_clk 41.3 ps SS, 15.0 ps FF (`clock_skew.tcl`) | 034 |
-| Port registers from the mean arrival | 46.85 ps | 32.6 ps SS, 22.9 ps TT, 18.2 ps FF | 034 |
-| Clock-pin slew at TT | 60 ps | 58.4 ps | 034 |
-| Signal slew | 320 ps | 0 pins over at every corner | 034 |
-| SLVT share | 25% of instances | 7.74% | 034 |
-| Static IR drop per rail, 2 mW per SRAM | 3% | 1.10% (7.7 mV, VSS) | 034 |
-| Power, workload at TT | none | 82.25 mW (82.22) | 034 |
-| Bin-to-LLR latency | 9 cycles | 8 | 034 |
-| Slice time, unstalled | 2,731 cycles | 2,731 | 034 |
-| Die area | 32,921 um2 at most | 32,920.5 um2 | 034 |
-| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass; mutants 29 of 30 and 18 of 20 | 034 |
-| ECO 1 against release 1.2 | cells moved 0; added, removed, resized at most 93, 0, 32; nets rerouted at most 172 | 0; 53, 0, 0; 112; `frozen` passes on ports, pins, pin order, outline and placement | 034 |
-| Rule counts (clock layers, padding, reserved tracks) | 0 each | 0, 0, 0 | 034 |
-| Scan chains | 8 balanced | 8 chains of 1,107 and 1,106 flops, all flush | 034 |
-| Four-state reset simulation | no unknown control output | pass on RTL and final netlist | 034 |
-| Router checker, DRC deck, LVS | no marker | 0, 0, pass | 034 |
+| Core clock, setup | slack >= 0 at 937 ps | +8.1 ps SS (+10.7), +174.4 ps TT, +245.4 ps FF | 035 |
+| Hold, func | slack >= 0 | +20.0 ps SS (+21.6), +15.1 ps TT, +8.7 ps FF | 035 |
+| Scan shift, 100 MHz | slack >= 0 | setup +4.75 ns; hold +20.0 ps SS, +15.1 ps TT, +8.7 ps FF | 035 |
+| Register port, 250 MHz | 2.0 ns each way | inside the figures above; crossings pass | 035 |
+| Port budgets, request and sense 420 ps, fill 375 ps, egress 375 ps | as given | set in the SDC; `sdc`, `constrained` and `exceptions` pass | 035 |
+| Skew, registers and SRAM clock pins | 80 ps | clk 59.0 ps SS, 34.6 ps FF; reg_clk 41.3 ps SS, 15.0 ps FF (`clock_skew.tcl`) | 035 |
+| Port registers from the mean arrival | 46.85 ps | 32.6 ps SS, 22.9 ps TT, 18.2 ps FF | 035 |
+| Clock-pin slew at TT | 60 ps | 58.4 ps | 035 |
+| Signal slew | 320 ps | 0 pins over at every corner | 035 |
+| SLVT share | 25% of instances | 7.74% | 035 |
+| Static IR drop per rail, 2 mW per SRAM | 3% | 1.10% (7.7 mV, VSS) | 035 |
+| Power, workload at TT | none | 82.25 mW (82.22) | 035 |
+| Bin-to-LLR latency | 9 cycles | 8 | 035 |
+| Slice time, unstalled | 2,731 cycles | 2,731 | 035 |
+| Die area | 32,921 um2 at most | 32,920.5 um2 | 035 |
+| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass; mutants 29 of 30 and 18 of 20 | 035 |
+| ECO 1 against release 1.2 | cells moved 0; added, removed, resized at most 93, 0, 32; nets rerouted at most 172 | 0; 53, 0, 0; 112; `frozen` passes on ports, pins, pin order, outline and placement | 035 |
+| Rule counts (clock layers, padding, reserved tracks) | 0 each | 0, 0, 0 | 035 |
+| Scan chains | 8 balanced | 8 chains of 1,107 and 1,106 flops, all flush | 035 |
+| Four-state reset simulation | no unknown control output | pass on RTL and final netlist | 035 |
+| Router checker, DRC deck, LVS | no marker | 0, 0, pass | 035 |
 | Starting utilization, outline | 52%, 4:1 | 51.4%; die 362.88 x 90.72 um | 014 |
-| Placed cells | about 47,000 estimated | 59,275 synthesized with six lanes (the eight-lane RTL gave 70,259, run 001); 65,851 logic instances with tree, repair, hold and ECO cells (57.2%) | 034 |
+| Placed cells | about 47,000 estimated | 59,275 synthesized with six lanes (the eight-lane RTL gave 70,259, run 001); 65,851 logic instances with tree, repair, hold and ECO cells (57.2%) | 035 |
 
 The limits are in `signoff/raker_ice.limits.toml`; the ECO's budgets and
 its goals on the release 1.2 figures are in `signoff/raker_ice_eco1.toml`.
 
 ## State of the block
 
-**Release 1.2 is signed off (run 032). Release 1.3, ECO 1 on its database,
-is not signed off yet.** Run 034 made ECO 1 on run 032's database with the
-scripts of commit `88d61a1` and ran `scripts/signoff.sh --reuse` on both
-levels:
+**The block is signed off at release 1.3**, ECO 1 on release 1.2's database:
+every target is met on both databases. Run 035, `make signoff
+SIGNOFF_ARGS=--record` on a clean clone, rebuilt release 1.2 and then ECO 1
+in one command (3 h 45 min on 8 threads) and gave:
 
-- `raker_ice` (release 1.2 again): `SIGNOFF PASS raker_ice: 29 passed`.
-- `raker_ice_eco1`: `SIGNOFF FAIL`, 29 passed, `record` failed because
-  `runs/signoff.csv` has no row for it until a run with `--record` writes
-  one. `frozen` passes on ports, pins, pin order, outline and placement, and
-  all 20 goals pass, the ECO budgets and release 1.2's figures within 2%
-  among them.
+- `SIGNOFF PASS raker_ice: 28 passed` and `SIGNOFF PASS raker_ice_eco1: 29
+  passed`; `record` is not applicable in both because `--record` wrote
+  `runs/signoff.csv`. `frozen` passes on ports, pins, pin order, outline and
+  placement, and all 20 goals of the ECO pass, its budgets and release 1.2's
+  figures within 2% among them.
 - Own checks, all passed on both databases: scan flush against the planned
   chain lengths, four-state reset simulation, rule counts 0, 0 and 0, clock
   skew, physical targets, floorplan targets and the routed review.
-- Views of the ECO database rebuilt and checked: `views: PASS`.
+- Views of both databases written and checked (`views: PASS`). The release
+  1.2 database came out equal to run 032's in every figure of the sign-off
+  command.
 
-The release run, one clean `make signoff SIGNOFF_ARGS=--record` that
-rebuilds release 1.2 and then ECO 1 and records both, is run 035, which had
-not ended at this commit.
+The run started at commit `d64fdf4`, and its clone was moved to `3f6cff5`
+before the ECO stages began; no input of the release 1.2 stages differs
+between the two (`runs/035_release_1_3.rst`). The commits after `3f6cff5`
+change only records and documents. `signoff/pending` is empty.
 
-Open:
+Open, none of them a sign-off item:
 
-- Release 1.3 sign-off: the clean release run (run 035) and the `record`
-  rows of `raker_ice_eco1`.
 - The ECO's detailed route stops once on a pin of an unchanged net
   (DRT-1231, `u_params.active_west[146]/SI`) and succeeds when that net is
   routed again, which `flow/eco1.mk` does by itself; the cause in the router
@@ -96,7 +96,7 @@ commit `88d61a1` in about 16 minutes.
 
 ## Release notes
 
-### Release 1.3 (run 034, scripts of commit `88d61a1`)
+### Release 1.3 (run 035, commit `3f6cff5`)
 
 ECO 1 changes when `CONTROL.LLR_SHIFT` takes effect: a slice takes it when
 its shadow parameter load starts, the moment that fixes its parameter set,
@@ -109,7 +109,7 @@ release 1.2 database, with every start cell fixed. The outline, pins, pin
 order and LEF abstract are unchanged; the scan chains grow to 1,107 and
 1,106 flops. The integration notes list what changes for you.
 
-| Item | Release 1.2 (run 032) | Release 1.3 (run 034) |
+| Item | Release 1.2 (run 032) | Release 1.3 (run 035) |
 |---|---|---|
 | Setup, func SS | +10.7 ps | +8.1 ps |
 | Hold, FF, func and shift | +8.7 ps | +8.7 ps |
