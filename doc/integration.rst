@@ -13,7 +13,10 @@ Release 1.3 is release 1.2 with one functional ECO, ECO 1, made on the
 routed release 1.2 database. Figures of the release 1.2 database come from
 run 032, ``make signoff`` on a clean checkout of commit ``ec1b0ba``, which
 also wrote and checked the views. Figures of the ECO 1 database come from
-run 035, the clean ``make signoff`` of release 1.3, which rebuilt the release 1.2 database with run 032's figures and then made ECO 1 on it. The sign-off command and every own check pass on both databases. The README lists what stays open.
+run 035, the clean ``make signoff`` of release 1.3, which rebuilt the
+release 1.2 database with run 032's figures and then made ECO 1 on it. The
+sign-off command and every own check pass on both databases. The README
+lists what stays open.
 
 Changes in release 1.3
 -----------------------
