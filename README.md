@@ -92,7 +92,7 @@ Open, none of them a sign-off item:
 
 The landing checks (`.ci/run` in a clean clone with an empty `HOME`),
 which now also apply ECO 1 and run its testbench, passed 10 of 10 steps at
-commit `88d61a1` in about 16 minutes.
+commit `805593c`, whose checks are those of the head, in about 18 minutes.
 
 ## Release notes
 
