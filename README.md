@@ -79,6 +79,12 @@ Open, none of them a sign-off item:
   (DRT-1231, `u_params.active_west[146]/SI`) and succeeds when that net is
   routed again, which `flow/eco1.mk` does by itself; the cause in the router
   was not found.
+- Under a sustained workload, slice N's load window spans slice N - 1, so
+  firmware cannot tell whether a write in mid-stream reaches slice N or
+  N + 1 (as specified; the `LOCK` bit pins it only if set before that
+  load starts). The four stages of `swap_delay` follow the lane pipeline's
+  depth by the specification alone; a retimed lane needs them changed, which
+  the bench would catch.
 - A draw of the mutant check with another seed left `!next_locked` stuck at
   1 in `next_may_start` alive (scheduler, not ECO 1): no test locks a set
   after its slice's shadow is loaded.
