@@ -16,12 +16,15 @@ module raker_ice_probe_tb;
   localparam bit [31:0] ID_VALUE = 32'h524B4943;
   localparam bit [7:0] ADDR_ID = 8'h00;
   localparam bit [7:0] ADDR_CONTROL = 8'h01;
+  localparam bit [7:0] ADDR_LOCK = 8'h02;
   localparam bit [7:0] ADDR_STATUS = 8'h04;
 
   localparam int CLOCK_GATES = 0;
   localparam int RESETS = 1;
   localparam int SRAM_READS = 2;
   localparam int STIMULUS = 3;
+  localparam int LATE_LOCK = 4;
+  localparam int PROBES = 5;
 
   // Ports
   logic clk = 0;
@@ -96,12 +99,12 @@ module raker_ice_probe_tb;
     .scan_out(scan_out)
   );
 
-  // Clocks, 937 ps and 4 ns
+  // Clocks, 833 ps and 4 ns
   // reg_clk runs half a picosecond off the clk grid, so no edge of one clock
   // meets an edge of the other or a driver step.
   always begin
-    #0.469 clk = 1;
-    #0.468 clk = 0;
+    #0.417 clk = 1;
+    #0.416 clk = 0;
   end
 
   initial begin
@@ -116,8 +119,8 @@ module raker_ice_probe_tb;
   end
 
   // Failures by probe
-  string probe_names [4] = '{"clock gates", "resets", "sram reads", "stimulus"};
-  int failures [4] = '{0, 0, 0, 0};
+  string probe_names [PROBES] = '{"clock gates", "resets", "sram reads", "stimulus", "late lock"};
+  int failures [PROBES] = '{0, 0, 0, 0, 0};
 
   function automatic void fail(int probe, string message);
     failures[probe]++;
@@ -959,8 +962,222 @@ module raker_ice_probe_tb;
     end
   end
 
+  // Late lock probe
+  // sense_valid stays high from the first edge at which the locked slice
+  // could start. Judging ends at the first edge that sees reg_req high for
+  // the clear, since the core cannot take the write before that edge, so any
+  // admission under the lock shows as sense_ready high at a judged edge.
+  localparam int LOAD_LIMIT = 100;
+  localparam int START_LIMIT = 16;
+  bit [12:0][31:0] set_words [2];
+  bit lock_judging = 0;
+  bit unlock_watching = 0;
+  int lock_beats = 0;
+  int lock_edges = 0;
+  int lock_admissions = 0;
+  int lock_loads = 0;
+  int lock_cases = 0;
+  int lock_edges_total = 0;
+  longint lock_first_admission = -1;
+  longint unlock_request_edge = -1;
+  longint unlock_ack_edge = -1;
+  longint late_first_beat = -1;
+
+  always @(posedge clk) begin
+    if (unlock_watching && lock_judging && reg_req === 1'b1) begin
+      lock_judging = 0;
+      unlock_request_edge = cycle;
+    end
+    if (lock_judging && sense_valid === 1'b1) begin
+      lock_edges++;
+      if (sense_ready !== 1'b0) begin
+        if (lock_admissions == 0) begin
+          lock_first_admission = cycle;
+          $display("late lock: sense_ready is %b at edge %0d with LOCK[1] set", sense_ready, cycle);
+        end
+        lock_admissions++;
+      end
+    end
+    if (lock_judging && dut.u_params.load_start !== 1'b0) begin
+      lock_loads++;
+    end
+    if (unlock_watching && unlock_ack_edge < 0 && reg_ack === 1'b1) begin
+      unlock_ack_edge = cycle;
+    end
+    if (sense_valid === 1'b1 && sense_ready === 1'b1) begin
+      lock_beats++;
+      if ((lock_judging || unlock_watching) && late_first_beat < 0) begin
+        late_first_beat = cycle;
+      end
+    end
+  end
+
+  // Set bits as the shadow holds them
+  function automatic bit [407:0] set_image(bit [12:0][31:0] words);
+    bit [407:0] bits;
+    for (int word = 0; word < 12; word++) begin
+      bits[32 * word +: 32] = words[word];
+    end
+    bits[384 +: 24] = words[12][23:0];
+    return bits;
+  endfunction
+
+  // Lock set 1 after its slice's shadow load
+  // With behind set, a slice of set 0 is queued first and streams while the
+  // load of set 1 runs, as in a sustained workload.
+  task automatic late_lock(bit behind);
+    bit [31:0] data;
+    bit done;
+    bit [12:0][31:0] rewritten;
+    bit [407:0] loaded;
+    string where;
+    int lead;
+    int waited;
+    int llr_start;
+    where = behind ? "behind a streaming slice" : "engine idle";
+    lead = behind ? BEATS : 0;
+    $display("probes: late lock, %s", where);
+    lock_edges = 0;
+    lock_admissions = 0;
+    lock_loads = 0;
+    lock_first_admission = -1;
+    unlock_request_edge = -1;
+    unlock_ack_edge = -1;
+    late_first_beat = -1;
+    llr_start = llr_beats;
+    loaded = set_image(set_words[1]);
+    lock_beats = 0;
+    if (behind) begin
+      send_request(0, 0, 28'h0);
+    end
+    send_request(0, 1, 28'h0);
+
+    fork
+      begin
+        if (!behind) begin
+          wait (lock_judging);
+        end
+        stream(lead + BEATS);
+      end
+      begin
+        // Wait for the shadow load of set 1 to end
+        waited = 0;
+        while (!(dut.u_scheduler.shadow_loaded_q === 1'b1 && dut.u_params.shadow_full === 1'b1
+                 && dut.u_params.load_busy === 1'b0 && dut.u_params.source_set === 2'd1) && waited < LOAD_LIMIT) begin
+          @(negedge clk);
+          waited++;
+        end
+        if (waited == LOAD_LIMIT) begin
+          fail(LATE_LOCK, $sformatf("%s: no shadow load of set 1 ended within %0d cycles of the requests", where,
+                                    LOAD_LIMIT));
+        end else begin
+          $display("late lock: %s: shadow load of set 1 ended by cycle %0d, %0d beats streamed", where, cycle,
+                   lock_beats);
+        end
+
+        // Lock set 1 with the shadow full
+        register_access(1, ADDR_LOCK, 32'h2, data, done);
+        if (!done) begin
+          fail(LATE_LOCK, $sformatf("%s: LOCK write not acknowledged", where));
+        end
+        if (dut.u_params.shadow_full !== 1'b1 || dut.u_params.load_busy !== 1'b0
+            || lock_beats >= (behind ? lead : 1)) begin
+          fail(LATE_LOCK, $sformatf("%s: shadow full %b, load running %b and %0d beats streamed when LOCK[1] was acknowledged at cycle %0d, test not set up",
+                                    where, dut.u_params.shadow_full, dut.u_params.load_busy, lock_beats, cycle));
+        end
+        if (behind) begin
+          while (lock_beats < lead) begin
+            @(negedge clk);
+          end
+        end else begin
+          repeat (2) @(negedge clk);
+        end
+        lock_judging = 1;
+        $display("late lock: %s: LOCK[1] set, judging from cycle %0d with sense_valid high", where, cycle);
+
+        // Rewrite set 1 under the lock
+        for (int word = 0; word < 13; word++) begin
+          rewritten[word] = ~set_words[1][word];
+          register_access(1, 8'h10 + 8'(16 + word), rewritten[word], data, done);
+          if (!done) begin
+            fail(LATE_LOCK, $sformatf("%s: write of set 1 word %0d under the lock not acknowledged", where, word));
+          end
+        end
+        set_words[1] = rewritten;
+        $display("late lock: %s: set 1 rewritten under the lock by cycle %0d", where, cycle);
+
+        // Clear the lock and wait for the first beat
+        unlock_watching = 1;
+        register_access(1, ADDR_LOCK, 32'h0, data, done);
+        if (!done) begin
+          fail(LATE_LOCK, $sformatf("%s: LOCK clear not acknowledged", where));
+        end
+        waited = 0;
+        while (late_first_beat < 0 && waited < 2 * START_LIMIT) begin
+          @(negedge clk);
+          waited++;
+        end
+        unlock_watching = 0;
+        if (late_first_beat < 0) begin
+          fail(LATE_LOCK, $sformatf("%s: no beat accepted by cycle %0d, LOCK clear with reg_req at edge %0d and reg_ack at edge %0d",
+                                    where, cycle, unlock_request_edge, unlock_ack_edge));
+          stop_stream = 1;
+        end else if (late_first_beat <= unlock_request_edge) begin
+          fail(LATE_LOCK, $sformatf("%s: first beat of the slice at edge %0d with LOCK[1] set, clear requested at edge %0d",
+                                    where, late_first_beat, unlock_request_edge));
+        end else if (late_first_beat > unlock_ack_edge + START_LIMIT) begin
+          fail(LATE_LOCK, $sformatf("%s: first beat at edge %0d, more than %0d edges after reg_ack of the LOCK clear at edge %0d",
+                                    where, late_first_beat, START_LIMIT, unlock_ack_edge));
+        end else begin
+          $display("late lock: %s: first beat at edge %0d, LOCK clear with reg_req at edge %0d and reg_ack at edge %0d",
+                   where, late_first_beat, unlock_request_edge, unlock_ack_edge);
+        end
+
+        // Check the set the slice took
+        repeat (4) @(negedge clk);
+        if (dut.u_params.active_west !== loaded || dut.u_params.active_east !== loaded) begin
+          fail(LATE_LOCK, $sformatf("%s: active copies equal set 1 as loaded %0d and %0d (west, east), as rewritten %0d and %0d, specification the set as it was at the shadow load (interface, Where requests meet)",
+                                    where, dut.u_params.active_west === loaded, dut.u_params.active_east === loaded,
+                                    dut.u_params.active_west === set_image(rewritten),
+                                    dut.u_params.active_east === set_image(rewritten)));
+        end else begin
+          $display("late lock: %s: the slice took set 1 as it was at its shadow load, both lane halves", where);
+        end
+      end
+    join
+    stop_stream = 0;
+
+    // Drain the slices
+    waited = 0;
+    while (llr_beats < llr_start + lead + BEATS && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    repeat (20) @(negedge clk);
+    if (llr_beats != llr_start + lead + BEATS) begin
+      fail(LATE_LOCK, $sformatf("%s: %0d LLR beats, expected %0d", where, llr_beats - llr_start, lead + BEATS));
+    end
+    if (lock_admissions != 0) begin
+      fail(LATE_LOCK, $sformatf("%s: %0d edges with sense_ready high and LOCK[1] set, first at edge %0d, specification no slice naming a locked set starts (interface, Parameter sets)",
+                                where, lock_admissions, lock_first_admission));
+    end
+    if (lock_loads != 0) begin
+      fail(LATE_LOCK, $sformatf("%s: %0d shadow loads started with LOCK[1] set (interface, Parameter sets)", where,
+                                lock_loads));
+    end
+    if (lock_edges == 0) begin
+      fail(LATE_LOCK, $sformatf("%s: no edge judged with LOCK[1] set, nothing to check", where));
+    end else begin
+      lock_cases++;
+    end
+    lock_edges_total += lock_edges;
+    $display("late lock: %s: %0d edges with LOCK[1] set and sense_valid high judged, %0d with sense_ready high, %0d LLR beats by cycle %0d",
+             where, lock_edges, lock_admissions, llr_beats - llr_start, cycle);
+  endtask
+
   // Report and finish
   task automatic report(string ending);
+    int total;
     $display("probes: %s at cycle %0d", ending, cycle);
 
     // Clock gates
@@ -1021,14 +1238,23 @@ module raker_ice_probe_tb;
       fail(SRAM_READS, $sformatf("%0d unknown macro enables while judging", unknown_enables));
     end
 
-    for (int probe = 0; probe < 4; probe++) begin
+    // Late lock
+    $display("late lock: %0d of 2 cases judged, %0d edges with LOCK[1] set and sense_valid high", lock_cases,
+             lock_edges_total);
+    if (lock_cases != 2) begin
+      fail(LATE_LOCK, $sformatf("%0d of 2 cases judged", lock_cases));
+    end
+
+    total = 0;
+    for (int probe = 0; probe < PROBES; probe++) begin
+      total += failures[probe];
       if (failures[probe] == 0) begin
         $display("probes: %s PASS", probe_names[probe]);
       end else begin
         $display("probes: %s FAIL (%0d failures)", probe_names[probe], failures[probe]);
       end
     end
-    if (failures[0] + failures[1] + failures[2] + failures[3] == 0) begin
+    if (total == 0) begin
       $display("probes: PASS");
     end else begin
       $display("probes: FAIL");
@@ -1108,7 +1334,8 @@ module raker_ice_probe_tb;
     register_access(1, ADDR_CONTROL, 32'd3, data, done);
     for (int set = 0; set < 2; set++) begin
       for (int word = 0; word < 13; word++) begin
-        register_access(1, 8'h10 + 8'(16 * set + word), $urandom, data, done);
+        set_words[set][word] = $urandom;
+        register_access(1, 8'h10 + 8'(16 * set + word), set_words[set][word], data, done);
         if (!done) begin
           fail(STIMULUS, $sformatf("write of set %0d word %0d not acknowledged", set, word));
         end
@@ -1147,6 +1374,9 @@ module raker_ice_probe_tb;
     // Close the last window and stop judging reads
     sram_judging = 0;
     close_window(-1);
+
+    late_lock(0);
+    late_lock(1);
 
     // Core reset alone, in the middle of a slice
     $display("probes: core reset alone during a slice");

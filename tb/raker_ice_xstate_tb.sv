@@ -83,8 +83,12 @@ module raker_ice_xstate_tb;
     .scan_out(scan_out)
   );
 
-  // Clocks, 937 ps and 4 ns
-  always #0.4685 clk = ~clk;
+  // Clocks, 833 ps and 4 ns
+  always begin
+    #0.417 clk = 1;
+    #0.416 clk = 0;
+  end
+
   always #2 reg_clk = ~reg_clk;
 
   // Release both resets after 6 reg_clk periods

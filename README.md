@@ -102,8 +102,9 @@ Open, none of them a sign-off item:
   depth by the specification alone; a retimed lane needs them changed, which
   the bench would catch.
 - A draw of the mutant check with another seed left `!next_locked` stuck at
-  1 in `next_may_start` alive (scheduler): no test locks a set after its
-  slice's shadow is loaded.
+  1 in `next_may_start` alive (scheduler), because the locked bench never
+  locks a set after its slice's shadow is loaded. The probe bench's late
+  lock probe does, and fails on that change (run 040).
 - The trunk passes that follow each ECO pass can leak through a free track
   between two signal wires (one of two nets in a trial, run 030).
 - Mutant survivors 16, 92 and 100 survive the sign-off command's own
@@ -229,7 +230,7 @@ signed off.
 | `make views` | Hand-off views: GDS, LEF, netlists, SPEF and a timing model per corner, standalone SDCs, rule report, pin table, each checked |
 | `make abstract-check`, `make abstract-moved-pin` | The views' outline, pins and pin table against release 1.3's (`signoff/release_1_3_abstract.txt`); the same check on a copy with one pin moved, which must fail |
 | `make scan-flush`, `make xstate`, `make rule-counts`, `make clock-skew`, `make physical-targets`, `make review-grt` | The own checks, one at a time |
-| `make probes` | Hierarchical probes on the RTL: gated clocks idle, port reset edges, SRAM reads a slice |
+| `make probes` | Hierarchical probes on the RTL: gated clocks idle, port reset edges, SRAM reads a slice, no slice admitted under a `LOCK` bit set after its shadow load |
 | `make model` | Murphi models of the cache protocol and the scheduler pipeline (rumur) |
 | `make picture` | The layout pictures of `runs/` from the final database |
 
