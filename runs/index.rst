@@ -449,3 +449,14 @@ are beside this page.
      - 0 router checker, 0 deck
      - 57.1%
      - ``039_release_2_0.rst``
+   * - 040
+     - 74e87a7 RTL, probe and four-state benches of b69290d; no layout
+     - Late lock probe: no slice admitted under a ``LOCK`` bit set after its shadow load, passes on the RTL and fails with ``!next_locked`` replaced by 1; probe and four-state benches pass at 833 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``040_lock_after_load.rst``
