@@ -17,7 +17,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.937, "target_ns": 0.937},
+    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833},
     {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -28,10 +28,10 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=stalls+llr_drops", "+test=cache+slices", "+test=fills+offsets",
-                 "+test=invalidate+last_cycle", "+test=registers+shift_stream", "+test=quantizer",
-                 "+test=core_reset+gear_resets+shift_reset", "+test=reg_reset", "+test=both_resets", "+test=random +seed=1",
-                 "+test=decoder_rules+pauses"]
+    "plusargs": ["+test=workload +period_ns=0.833", "+test=stalls+llr_drops +period_ns=0.833", "+test=cache+slices +period_ns=0.833", "+test=fills+offsets +period_ns=0.833",
+                 "+test=invalidate+last_cycle +period_ns=0.833", "+test=registers+shift_stream +period_ns=0.833", "+test=quantizer +period_ns=0.833",
+                 "+test=core_reset+gear_resets+shift_reset +period_ns=0.833", "+test=reg_reset +period_ns=0.833", "+test=both_resets +period_ns=0.833", "+test=random +seed=1 +period_ns=0.833",
+                 "+test=decoder_rules+pauses +period_ns=0.833"]
   },
   "spec": "doc/interface.rst",
   "model": "model/raker_model.py",

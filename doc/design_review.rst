@@ -603,3 +603,120 @@ applied at the register port's connection to its port reset, because
 ``raker_reset_sync`` serves both domains. Sign-off's mutant check runs only
 the sign-off bench, so it still counts the three as survivors. The probes
 run on the RTL only, not on a netlist.
+
+1.2 GHz grade review
+--------------------
+
+The plan's section on the 1.2 GHz grade was read against the requirements
+first, which gave T3-1 to T3-3. The specification's section 1.2 GHz grade was
+then reviewed by a reviewer with no part in it, who got only the
+requirements and that section. The reviewer worked a slice boundary with
+different sets and shifts in adjacent lane cycles, word 0 of the next slice
+after a late fill, ``llr_ready`` stalls, each reset alone in mid-slice, scan
+shift and capture, the budgets at SS and hold at FF, the recoded weight for
+all 512 pairs of s and d, the registered last-beat flag against the beat
+count, the latency and the slice time. The budgets, the recoded weight
+(largest metric 31,752 within 15 bits, the negative term exact modulo
+2^15), the latency of 8 edges, 2,731 cycles a slice, the one-hot cell
+select, the shared pairwise minima and the resets held. The findings are in
+the text, in one claim of the timing argument and in what the flow reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T3-1
+     - A register after the cache read mux brings every read to level
+       select two cycles after the access, which the requirements rule out,
+       and delays the first beat after a late fill, so ``sense_ready``
+       moves. Without it the path is at least 32 ps over the 737.5 ps left
+       at SS
+     - High
+     - No register. The macro clocks may arrive up to about 40 ps early
+       with the skew within 80 ps, then the read wire is buffered, and the
+       macros move inside the band only if the path still fails
+       (specification, 1.2 GHz grade, Cache read)
+     - The cache-to-window class of ``scripts/failing_classes.tcl`` at
+       placement and after the tree (runs 041 and 042), and sign-off SS
+       setup and FF hold of the release run
+   * - T3-2
+     - With slices back to back the first cells of slice N read the active
+       copy in the cycle right after it loads, so a two-cycle load gives
+       them the previous set's means and scales in the far lanes
+     - Medium
+     - The copy-to-select path stays one cycle. It had no failing endpoint
+       in runs 041 and 042, so each lane half keeps its one copy
+       (specification, 1.2 GHz grade, Parameter copies)
+     - ``test=cache+slices`` and ``test=random`` (back-to-back slices with
+       different sets) at 833 ps, and the copy-to-select class at placement
+       and after the tree
+   * - T3-3
+     - The plan set the ``llr_ready`` budget after setup against the
+       specification's figure before setup
+     - Low
+     - 430 ps against 534 ps, both before setup (specification, 1.2 GHz
+       grade, Budgets)
+     - The ``llr_ready`` class at placement and after the tree
+   * - R3-1
+     - The reviewer took release 2.0 to round the signed difference, so
+       that rounding the magnitude and then applying the sign would change
+       negative LLRs (shift 1, raw -3 gives -1 against -2)
+     - Rejected
+     - Release 2.0's quantizer already formed sign and magnitude and rounded
+       the magnitude (its lane RTL at 6488b21). The subtract only moves
+       ahead of its register. The section now says so
+     - The locked bench's ``test=quantizer`` against the reference model at
+       833 ps, 16 of 16 runs passing on the retimed RTL
+   * - R3-2
+     - Counting carry chains, the worst stage keeps two in series, and the
+       section named no change to the adder structure although it blamed
+       ripple carries, so nothing supported the 700 ps target
+     - Medium
+     - Synthesis maps for a shorter period than the clock, so that ABC
+       keeps fast carries on the lane arithmetic (specification, 1.2 GHz
+       grade, Lane stages). Each stage's data path is measured after
+       placement
+     - Run 042, lane stage table with and without the synthesis target
+   * - R3-3
+     - The table showed the scales registered one edge after the means, so
+       no single load edge of the active copy would serve both the last and
+       the first lane cycle of two slices
+     - Low
+     - The table was wrong. Means and scales are both read in the cycle
+       before edge +1, as in release 2.0, and the text says so
+     - Text only; ``test=cache+slices`` covers the boundary
+   * - R3-4
+     - The section did not say when ``at_end_q`` clears. Cleared only by
+       reset, the first beat of the next slice would pop the queue
+     - Low
+     - The section gives the next state (loaded at each accepted beat with
+       whether it is beat 2,046, cleared by the core logic reset), which is
+       the RTL's
+     - Every locked bench run at 833 ps (a wrong pop breaks the slice
+       order); the reviewer's own model agreed over 2 million cycles
+   * - R3-5
+     - An all-zero one-hot read pointer after reset selects no head, and
+       the queue would deadlock
+     - Low
+     - The pointer resets to slot 0, and the section says so
+     - Every locked bench run, each of which starts from reset
+   * - R3-6
+     - Earlier macro clocks cost hold on the read paths from the macro
+       outputs, which the section did not list among the reported paths
+     - Low
+     - Setup at SS and hold at FF are reported from every macro output as
+       well as into every macro input
+     - Sign-off FF hold of the release run, and the read-path rows of its
+       record
+   * - R3-7
+     - At the same activity a cycle, the power that follows the clock
+       grows by 937/833, so the IR drop of release 2.0 must be checked
+       again
+     - Low
+     - Sign-off's IR drop runs on the activity of the 833 ps workload
+     - Sign-off ``ir`` of the release run

@@ -6,7 +6,8 @@ streams soft-sense bins of a 16,384-cell slice and returns LLRs for the
 slice's three pages, correcting every cell for the charge that a
 later-programmed neighbor wordline added. The controller carries two engines,
 each serving four flash channels. Each engine is one flat hardened block in
-ASAP7 at 1.067 GHz (937 ps), with twelve 256x64 SRAM macros. What is visible
+ASAP7 with twelve 256x64 SRAM macros, closed at 1.2 GHz (833 ps) from release
+3.0 and at 1.067 GHz (937 ps) before it (see 1.2 GHz grade). What is visible
 at the ports and registers is given in the interface document. This document
 gives the structure, pipeline, clocking and floorplan that produce it.
 
@@ -193,28 +194,29 @@ clock gate enabled by that valid bit.
      - Sense port register: bins, valid, first, last, flag
      - Port
    * - 1 or 2
-     - Beat register in each lane: bin, flag, cell offset; remainder register
-       at the new part of phases 0 and 1; a slice's first lane cycle loads
-       each active parameter copy from its shadow at this edge
+     - Beat register in each lane: bin, flag, word parity and one-hot cell
+       of the cell offset; remainder register at the new part of phases 0
+       and 1; a slice's first lane cycle loads each active parameter copy
+       from its shadow at this edge
      - Bin select (4:1 of the lane's parity, across the lane row)
    * - +1
      - Eight absolute differences, eight scales
-     - Plane bit select by the cell offset, eight 8:1 mean selects by the
-       neighbor's raw page code (the means are ordered by the Gray map when
-       the design is built, so no decode sits on the path), subtract,
-       absolute value
+     - Plane bit select by the one-hot cell (one AND-OR level), eight 8:1
+       mean selects by the neighbor's raw page code (the means are ordered by
+       the Gray map when the design is built, so no decode sits on the path),
+       subtract, absolute value
    * - +2
-     - Eight squares d^2, 12 bits
-     - Squares
+     - Eight squares d^2 of 12 bits, eight recoded weights
+     - Squares, weight recode
    * - +3
-     - Eight metrics (s + 1) d^2, 15 bits
-     - Scale products
+     - Eight pairwise minima of the metrics, shared by the pages
+     - Metrics (s + 1) d^2 as one add of shifted d^2, pairwise compares
    * - +4
-     - Minimum over the four levels of each page bit value, six values
-     - Eight pairwise minima shared by the pages, then six compares
+     - Sign and 15-bit magnitude of each page's raw LLR
+     - Six minima over the levels of each page bit value, subtract
    * - +5
      - Three LLRs of 4 bits
-     - Subtract, rounding shift, saturation
+     - Rounding shift, saturation, sign
    * - +6
      - Egress hold register, LLR port register or egress store
      - Egress pack (selects across the lane row)
@@ -256,8 +258,8 @@ places, the port register and 8 behind it.
 ``llr_ready`` enables the port register and the store's read side directly,
 since a valid/ready port at one beat a cycle must know in the current cycle
 whether its beat transfers. It arrives 375 ps after the clock at a pin at the
-north centre, which leaves about 530 ps to reach about 100 flops spread over
-the lane row. ``fill_req_ready`` drives the fill request port register the
+north centre, which leaves about 430 ps at 833 ps (530 ps at 937 ps) to reach
+about 100 flops spread over the lane row. ``fill_req_ready`` drives the fill request port register the
 same way. ``sense_valid`` also feeds shallow admission logic (the credit test,
 the gearbox test, the beat counter and the queue pop), because whether a beat
 transfers is known only in its own cycle. Every other input drives only its
@@ -757,8 +759,8 @@ Alignment with the quantizer
 
 Nothing in the lane pipeline stalls. A part issued in cycle c is in stage 1
 (``bin_1``, where the mean select reads the active copies) in cycle c + 1,
-and at the quantizer (the stage-5 registers ``minimum_*_5``, which write
-``llr_6``) in cycle c + 5. Let cycle c be the one in which ``param_swap`` is
+and at the quantizer (the stage-5 registers ``magnitude_5`` and
+``negative_5``, which write ``lane_llr``) in cycle c + 5. Let cycle c be the one in which ``param_swap`` is
 high for slice N. The active copies change at edge c + 1 and ``slice_shift``
 at edge c + 5. The last part of slice N - 1 issues in cycle c - 1 at the
 latest, so it is quantized in cycle c + 4 with the old shift, and the first
@@ -792,7 +794,7 @@ part of slice N is quantized in cycle c + 5 with the new one.
      - Stage 4
      - ``swap_delay[4]`` high, ``slice_shift`` loads at the end of the cycle
    * - c + 5
-     - ``llr_6``
+     - ``lane_llr``
      - Quantizer, new ``slice_shift``
      -
 
@@ -846,8 +848,9 @@ Changes in release 1.3.
 Timing budgets
 --------------
 
-At the slow corner with 5% OCV, the 937 ps period less 28 ps of setup
-uncertainty leaves 909 ps. The SRAM has a typical view only and takes a 10%
+At the slow corner with 5% OCV, the 937 ps period of releases 1.0 to 2.0
+less 28 ps of setup uncertainty leaves 909 ps. The budgets at 833 ps are in
+1.2 GHz grade. The SRAM has a typical view only and takes a 10%
 derate, so its 218 ps clock to output becomes 240 ps. Ports leave 489 ps
 (request, sense) and 534 ps (fill, egress) inside the block. SLVT is held to
 25% of instances, so synthesis maps with RVT and LVT, and SLVT comes only from
@@ -866,3 +869,149 @@ The cache read path runs from the macro through its 4:1 mux and up to about
 270 um of buffered wire to a lane's plane buffer, about 770 ps. It sets the
 floorplan: the macro band is centred, and each plane buffer sits at its lane's
 north edge.
+
+1.2 GHz grade
+-------------
+
+Release 3.0 runs ``clk`` at 833 ps (1.2 GHz), the rate that keeps pace with a
+3,600 MT/s channel. Everything that the interface specifies stays as in
+release 2.0: the latency of 8 edges, 2,731 cycles a slice, the credit rule,
+fill requests, the register map, the outline, the pins and their order. The
+port delays are absolute and hold does not depend on the period, so the same
+block also serves the 1.067 GHz grade at 937 ps.
+
+Budgets
+~~~~~~~
+
+At the slow corner with 5% OCV, the 833 ps period less 28 ps of setup
+uncertainty leaves 805 ps, 104 ps less than at 937 ps. Every path loses the
+same 104 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, before setup
+     - 937 ps
+     - 833 ps
+   * - Register to register
+     - 909 ps
+     - 805 ps
+   * - Request and sense inputs (420 ps outside) to their registers
+     - 489 ps
+     - 385 ps
+   * - Fill inputs, ``llr_ready`` and ``fill_req_ready`` (375 ps outside)
+     - 534 ps
+     - 430 ps
+   * - Registers to every output (375 ps outside)
+     - 534 ps
+     - 430 ps
+   * - Lane stage, data path after placement at SS (target)
+     - about 800 ps
+     - about 700 ps
+
+The lane target leaves about 100 ps for the setup time of the capturing
+flop, the clock tree's OCV and skew, and routing. The register-port
+crossings keep their bound of one core period, now 833 ps. No path inside
+``clk`` has a multicycle or false-path exception.
+
+Lane stages
+~~~~~~~~~~~
+
+A trial of release 2.0's RTL at 833 ps (run 041) failed 407 endpoints after
+placement, 337 of them in four lane stages whose data paths were 766 to
+800 ps long. Synthesis had built the sums in those stages as ripple carries,
+and the plane bit select decoded the binary cell offset in front of a 32:1
+mux. The lane arithmetic is therefore rebalanced across the same six
+registers. Nothing is added in the pipeline and no register moves across a
+port, so the latency stays 8 edges.
+
+.. list-table:: Lane registers and the work in the cycle before each
+   :header-rows: 1
+
+   * - Edge
+     - Release 2.0
+     - Release 3.0
+   * - 1 or 2
+     - Bin, flag, cell offset (6 bits)
+     - Bin, flag, word parity, cell one-hot (32 bits)
+   * - +1
+     - Plane bit select (32:1 by the offset), mean selects, absolute
+       differences; scales taken from the active copy
+     - Plane bit select (AND-OR with the one-hot cell), mean selects,
+       absolute differences; scales taken from the active copy
+   * - +2
+     - Squares d^2, scales passed on
+     - Squares d^2, scales recoded into weights s + 1
+   * - +3
+     - Metrics (s + 1) d^2
+     - Metrics as one add of shifted d^2, then the eight pairwise minima
+   * - +4
+     - Eight pairwise minima, then six minima of each page bit value
+     - Six minima of each page bit value, then the sign and magnitude of
+       each raw LLR
+   * - +5
+     - Sign and magnitude of the difference, rounding shift of the
+       magnitude, saturation, sign
+     - Rounding shift of the magnitude, saturation, sign
+
+The means and the scales of a lane cycle are both read from the active copy
+in the cycle before edge +1, so the whole copy still loads at one edge.
+Release 2.0 already formed the sign and magnitude of each raw LLR first and
+rounded the magnitude, so moving that subtract ahead of edge +4 changes no
+LLR value.
+
+The weight s + 1 (1 to 8) is recoded at edge +2 into a shift of d^2 (0 to 3
+places) and one extra term of 0, d^2, 2d^2 or -d^2, so 3 = 2 + 1, 5 = 4 + 1,
+6 = 4 + 2 and 7 = 8 - 1. The scale product is then a single 15-bit add with
+a carry in for the negative term. The result equals (s + 1) d^2 for every
+s and d, so the function and the reference model do not change.
+
+The quantizer still works in the cycle before edge +5 and reads the shift of
+the slice from ``slice_shift``, so the alignment of the shift with a slice's
+first lane cycle is unchanged (see Alignment with the quantizer, with the
+stage-5 registers now ``magnitude_5`` and ``negative_5``).
+
+Cache read
+~~~~~~~~~~
+
+The cache read gets no register after its 4:1 mux. Every read must reach the
+lanes' level select in the cycle after the SRAM access, and a register there
+would also delay the first beat after a late fill, which ``sense_ready``
+would show. The word 0 rule, the read strobe and ``sense_ready`` after a late
+word 0 are therefore as in release 2.0.
+
+The path is closed in place. The macro clock pins may arrive up to about
+40 ps earlier than the lane flops, with the skew still within 80 ps. The
+macro input paths pay for it in setup and gain it in hold, and the read
+paths from the macro outputs gain it in setup and pay for it in hold. Then
+the read wire is buffered for speed, and the macros may be placed again
+inside the band only if the measured path still fails. For any change of the
+macro clocks, setup at SS and hold at FF are reported into every macro input
+and from every macro output.
+
+Port paths
+~~~~~~~~~~
+
+``sense_valid`` decides the queue pop, the beat count, the credit test and
+the gearbox test in its own cycle, with 385 ps left inside the block. In
+the first retimed trial (run 042) the pop reached the queue count through 12
+gates and failed by 46.9 ps after placement, because synthesis had merged the
+last-beat compare of the 11-bit beat count behind ``sense_valid``. The last-beat flag is now a register beside the count
+(``at_end_q``, loaded at each accepted beat with whether that beat is beat
+2,046, and cleared by the core logic reset), the queue count takes the
+pop as its last select, and the credit test selects between two compares of
+the credit count. Each keeps ``sense_valid`` within two gates of its
+register. No port takes a later register, since that would change the
+latency or the valid/ready timing.
+
+The queue's read pointer is one-hot and resets to slot 0, so the head and
+second slots that feed admission, the shadow load and the cache read are
+each one AND-OR level from their register. In run 041 the binary pointer's decode limited 58 endpoints.
+
+Parameter copies
+~~~~~~~~~~~~~~~~
+
+The active copies are read in the cycle right after they load, by the last
+lane cycle of one slice and the first of the next, so the copy-to-select
+path stays a one-cycle path. It had no failing endpoint in run 041 or in the
+retimed trials, so each lane half keeps its one copy.

@@ -191,6 +191,11 @@ module raker_egress (
   end
 
   // Room for a beat in the next cycle
-  assign credit_ok = credit > {3'd0, beat_accept};
+  // A beat accepted at this edge selects between two compares of the count,
+  // which keeps sense_valid to the last gate.
+  wire credit_above_zero = credit != 4'd0;
+  wire credit_above_one = credit > 4'd1;
+
+  assign credit_ok = beat_accept ? credit_above_one : credit_above_zero;
 
 endmodule

@@ -18,12 +18,25 @@ module raker_queue (
 
   reg [4:0] slot_q [0:7];
   reg [2:0] write_ptr_q;
-  reg [2:0] read_ptr_q;
+  reg [7:0] read_ptr_q;
   reg [3:0] count_q;
 
-  wire [2:0] second_ptr = read_ptr_q + 3'd1;
-  wire [4:0] head_slot = slot_q[read_ptr_q];
-  wire [4:0] second_slot = slot_q[second_ptr];
+  // Read head and second slots
+  // The read pointer is one-hot, so that each slot select is a single AND-OR
+  // level on the scheduler's admission and load paths.
+  wire [7:0] second_ptr = {read_ptr_q[6:0], read_ptr_q[7]};
+  reg [4:0] head_slot;
+  reg [4:0] second_slot;
+  integer slot;
+
+  always @(*) begin
+    head_slot = 5'd0;
+    second_slot = 5'd0;
+    for (slot = 0; slot < 8; slot = slot + 1) begin
+      head_slot = head_slot | ({5{read_ptr_q[slot]}} & slot_q[slot]);
+      second_slot = second_slot | ({5{second_ptr[slot]}} & slot_q[slot]);
+    end
+  end
 
   // Store pushed request
   always @(posedge clk) begin
@@ -33,10 +46,14 @@ module raker_queue (
   end
 
   // Move pointers and count
+  // The pop comes late from sense_valid, so it makes the last select.
+  wire [3:0] count_kept = push ? count_q + 4'd1 : count_q;
+  wire [3:0] count_after_pop = push ? count_q : count_q - 4'd1;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       write_ptr_q <= 3'd0;
-      read_ptr_q <= 3'd0;
+      read_ptr_q <= 8'd1;
       count_q <= 4'd0;
     end else begin
       if (push) begin
@@ -45,9 +62,7 @@ module raker_queue (
       if (pop) begin
         read_ptr_q <= second_ptr;
       end
-      if (push != pop) begin
-        count_q <= push ? count_q + 4'd1 : count_q - 4'd1;
-      end
+      count_q <= pop ? count_after_pop : count_kept;
     end
   end
 

@@ -114,13 +114,16 @@ module raker_scheduler (
   assign push_set = req_set_q;
 
   // Beat counter and slice state
+  // The last-beat flag is registered beside the count, so that sense_valid
+  // meets only one gate before the queue pop and the admission terms.
   reg [10:0] beat_count_q;
   reg        started_q;
   reg        word0_done_q;
   reg        shadow_loaded_q;
   reg        sense_ready_q;
+  reg        at_end_q;
   wire       sense_accept = sense_valid & sense_ready_q;
-  wire       count_at_end = (beat_count_q == 11'd2047);
+  wire       count_at_end = at_end_q;
   wire       slice_start = sense_accept & !started_q;
   wire       slice_end = sense_accept & count_at_end;
 
@@ -183,6 +186,7 @@ module raker_scheduler (
   always @(posedge clk) begin
     if (!rst_n) begin
       beat_count_q <= 11'd0;
+      at_end_q <= 1'b0;
       started_q <= 1'b0;
       word0_done_q <= 1'b0;
       shadow_loaded_q <= 1'b0;
@@ -190,6 +194,7 @@ module raker_scheduler (
     end else begin
       if (sense_accept) begin
         beat_count_q <= beat_count_q + 11'd1;
+        at_end_q <= (beat_count_q == 11'd2046);
       end
       if (slice_start) begin
         started_q <= 1'b1;

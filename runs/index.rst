@@ -460,3 +460,14 @@ are beside this page.
      - -
      - -
      - ``040_lock_after_load.rst``
+   * - 041
+     - 74e87a7 with ``clk`` at 833 ps
+     - Placement; tree stopped in its hold repair (setup after repair -40.3 ps, 36 endpoints)
+     - 69,181
+     - -25.9
+     - -4.04
+     - -
+     - -
+     - -
+     - 55.7%
+     - ``041_trial_833.rst``

@@ -71,7 +71,7 @@ what = "unread_input"
 names = ["req_data[0]", "req_data[1]", "req_data[2]", "req_data[3]", "req_data[4]", "req_data[5]", "req_data[6]", "req_data[7]", "req_data[8]", "req_data[9]", "req_data[10]", "req_data[11]", "req_data[12]", "req_data[13]", "req_data[14]", "req_data[15]", "req_data[16]", "req_data[17]", "req_data[18]", "req_data[19]", "req_data[20]", "req_data[21]", "req_data[22]", "req_data[23]", "req_data[55]", "req_data[56]", "req_data[57]", "req_data[58]", "req_data[59]", "req_data[60]", "req_data[61]", "req_data[62]", "req_data[63]"]
 reason = "The request word's target wordline (bits 23:0) is not used by the engine and bits 63:55 are reserved, as the interface's request word table states."
 
-# Power at TT on the sustained workload, from FIGURE power_mw
+# Power at TT on the sustained workload at the SDC period, from FIGURE power_mw
 # Release 1.3 draws 82.25 mW (run 035), of which 59.97 mW are in the twelve
 # macros: 34.42 mW of clock-edge charge (the macro view charges each edge,
 # 2.868 mW a macro at 1.067 GHz), 1.55 mW of leakage and the 24 mW that the
@@ -81,7 +81,19 @@ reason = "The request word's target wordline (bits 23:0) is not used by the engi
 # 035's activity), so the edge charge falls to about 0.7 mW and the block to
 # about 49 mW. The goal, 58.0 mW, is 29.5% under release 1.3 and leaves about
 # 9 mW for the twelve gates, the clock tree's changes and the estimate. The
-# macro figures rest on a typical-only view and are estimates.
+# macro figures rest on a typical-only view and are estimates. Release 2.0
+# draws 48.16 mW at 937 ps (run 039). At 833 ps the 24 mW adder and the
+# 1.62 mW leakage stay, the other 22.5 mW scale with the clock to about
+# 25.4 mW, and the added registers and upsizing bring the block to about 52
+# to 54 mW, so the goal stays 58.0 mW.
 [[goal]]
 figure = "power_mw"
 max = 58.0
+
+# Core clock period, from FIGURE period_clk_ns
+# The 1.2 GHz grade keeps pace with a 3,600 MT/s channel at one third of its
+# transfer rate, 833 ps. The port delays are absolute, so the block closed at
+# 833 ps also meets the 1.067 GHz grade (937 ps).
+[[goal]]
+figure = "period_clk_ns"
+max = 0.833

@@ -54,6 +54,14 @@ its derivation, is in `signoff/raker_ice.toml`.
 
 ## State of the block
 
+**Release 3.0, the 1.2 GHz grade, is in progress and not signed off.** The
+head runs `clk` at 833 ps in the SDC, in `design.json` and in the benches,
+with the lane arithmetic rebalanced and three admission paths shortened
+(specification, 1.2 GHz grade). The locked bench passes 16 of 16 at 833 ps
+on it. Its layout has reached placement and the tree in trials (runs 041
+and 042); no figure of the table below comes from the head. Release 2.0
+builds from commit `6488b21` with `make signoff`.
+
 **The block is signed off at release 2.0.** Run 039, `make signoff
 SIGNOFF_ARGS=--record` on a clean clone of commit `6488b21` (2 h 17 min on
 8 threads), gave:
