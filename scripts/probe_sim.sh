@@ -57,7 +57,7 @@ echo "probe sim: took $((SECONDS - start)) s"
 
 # Judge the log
 grep -q "FAIL" "$build/probe.log" && fail "a probe failed"
-for probe in "clock gates" "resets" "sram reads" "stimulus" "late lock"; do
+for probe in "clock gates" "resets" "sram reads" "stimulus" "late lock" "retimed registers"; do
   grep -qx "probes: $probe PASS" "$build/probe.log" || fail "no verdict of the $probe probe"
 done
 grep -qx "probes: PASS" "$build/probe.log" || fail "no overall verdict"

@@ -24,7 +24,8 @@ module raker_ice_probe_tb;
   localparam int SRAM_READS = 2;
   localparam int STIMULUS = 3;
   localparam int LATE_LOCK = 4;
-  localparam int PROBES = 5;
+  localparam int RETIMED_REGISTERS = 5;
+  localparam int PROBES = 6;
 
   // Ports
   logic clk = 0;
@@ -119,8 +120,9 @@ module raker_ice_probe_tb;
   end
 
   // Failures by probe
-  string probe_names [PROBES] = '{"clock gates", "resets", "sram reads", "stimulus", "late lock"};
-  int failures [PROBES] = '{0, 0, 0, 0, 0};
+  string probe_names [PROBES] = '{"clock gates", "resets", "sram reads", "stimulus", "late lock",
+                                  "retimed registers"};
+  int failures [PROBES] = '{0, 0, 0, 0, 0, 0};
 
   function automatic void fail(int probe, string message);
     failures[probe]++;
@@ -1175,6 +1177,61 @@ module raker_ice_probe_tb;
              where, lock_edges, lock_admissions, llr_beats - llr_start, cycle);
   endtask
 
+  // Retimed register probe
+  // The registers are read at the edge, before it updates them, so each
+  // judged edge checks the state that the edge before it left. Unknown bits
+  // are found with a reduction XOR, since $isunknown of a concatenation gave
+  // 1 for known values under Icarus 13.
+  localparam int VIOLATION_LIMIT = 3;
+  int retimed_edges = 0;
+  int last_beat_edges = 0;
+  int at_end_violations = 0;
+  int pointer_violations = 0;
+  longint at_end_first = -1;
+  longint pointer_first = -1;
+  bit [7:0] pointer_slots = 0;
+
+  always @(posedge clk) begin
+    logic at_end;
+    logic [10:0] beat_count;
+    logic [7:0] pointer;
+    at_end = dut.u_scheduler.at_end_q;
+    beat_count = dut.u_scheduler.beat_count_q;
+    pointer = dut.u_queue.read_ptr_q;
+    if (dut.core_rst_n === 1'b1) begin
+      retimed_edges++;
+
+      // Last-beat flag against the beat count
+      if (beat_count === 11'd2047) begin
+        last_beat_edges++;
+      end
+      if (^{at_end, beat_count} === 1'bx || at_end != (beat_count == 11'd2047)) begin
+        at_end_violations++;
+        if (at_end_first < 0) begin
+          at_end_first = cycle;
+        end
+        if (at_end_violations <= VIOLATION_LIMIT) begin
+          fail(RETIMED_REGISTERS, $sformatf("edge %0d: u_scheduler.at_end_q is %b with beat_count_q %0d, specification 1 at a count of 2047 and 0 at every other count (specification, 1.2 GHz grade, Port paths)",
+                                            cycle, at_end, beat_count));
+        end
+      end
+
+      // Read pointer one-hot
+      if (^pointer === 1'bx || pointer == 8'd0 || (pointer & (pointer - 8'd1)) != 8'd0) begin
+        pointer_violations++;
+        if (pointer_first < 0) begin
+          pointer_first = cycle;
+        end
+        if (pointer_violations <= VIOLATION_LIMIT) begin
+          fail(RETIMED_REGISTERS, $sformatf("edge %0d: u_queue.read_ptr_q is %b, specification one-hot, from slot 0 at reset and one slot on at each pop (specification, 1.2 GHz grade, Port paths)",
+                                            cycle, pointer));
+        end
+      end else begin
+        pointer_slots |= pointer;
+      end
+    end
+  end
+
   // Report and finish
   task automatic report(string ending);
     int total;
@@ -1243,6 +1300,30 @@ module raker_ice_probe_tb;
              lock_edges_total);
     if (lock_cases != 2) begin
       fail(LATE_LOCK, $sformatf("%0d of 2 cases judged", lock_cases));
+    end
+
+    // Retimed registers
+    $display("retimed registers: %0d edges judged with the core logic reset released, %0d of them at beat count 2047",
+             retimed_edges, last_beat_edges);
+    $display("retimed registers: read pointer seen at %0d of 8 slots, at_end_q wrong at %0d edges, read_ptr_q not one-hot at %0d edges",
+             $countones(pointer_slots), at_end_violations, pointer_violations);
+    if (retimed_edges == 0) begin
+      fail(RETIMED_REGISTERS, "no edge judged with the core logic reset released, nothing to check");
+    end
+    if (last_beat_edges == 0) begin
+      fail(RETIMED_REGISTERS, "no edge judged at beat count 2047, the set side of at_end_q is unchecked");
+    end
+    if (pointer_slots != 8'hff) begin
+      fail(RETIMED_REGISTERS, $sformatf("read pointer seen one-hot at slots %b only, its rotation is not covered",
+                                        pointer_slots));
+    end
+    if (at_end_violations > VIOLATION_LIMIT) begin
+      fail(RETIMED_REGISTERS, $sformatf("u_scheduler.at_end_q wrong at %0d edges in all, first at edge %0d (specification, 1.2 GHz grade, Port paths)",
+                                        at_end_violations, at_end_first));
+    end
+    if (pointer_violations > VIOLATION_LIMIT) begin
+      fail(RETIMED_REGISTERS, $sformatf("u_queue.read_ptr_q not one-hot at %0d edges in all, first at edge %0d (specification, 1.2 GHz grade, Port paths)",
+                                        pointer_violations, pointer_first));
     end
 
     total = 0;

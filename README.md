@@ -238,7 +238,7 @@ signed off.
 | `make views` | Hand-off views: GDS, LEF, netlists, SPEF and a timing model per corner, standalone SDCs, rule report, pin table, each checked |
 | `make abstract-check`, `make abstract-moved-pin` | The views' outline, pins and pin table against release 1.3's (`signoff/release_1_3_abstract.txt`); the same check on a copy with one pin moved, which must fail |
 | `make scan-flush`, `make xstate`, `make rule-counts`, `make clock-skew`, `make physical-targets`, `make review-grt` | The own checks, one at a time |
-| `make probes` | Hierarchical probes on the RTL: gated clocks idle, port reset edges, SRAM reads a slice, no slice admitted under a `LOCK` bit set after its shadow load |
+| `make probes` | Hierarchical probes on the RTL: gated clocks idle, port reset edges, SRAM reads a slice, no slice admitted under a `LOCK` bit set after its shadow load, the registered last-beat flag against the beat count and a one-hot queue read pointer |
 | `make model` | Murphi models of the cache protocol and the scheduler pipeline (rumur) |
 | `make picture` | The layout pictures of `runs/` from the final database |
 
