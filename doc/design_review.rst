@@ -677,11 +677,12 @@ the text, in one claim of the timing argument and in what the flow reports.
        section named no change to the adder structure although it blamed
        ripple carries, so nothing supported the 700 ps target
      - Medium
-     - Synthesis maps for a shorter period than the clock, so that ABC
-       keeps fast carries on the lane arithmetic (specification, 1.2 GHz
-       grade, Lane stages). Each stage's data path is measured after
-       placement
-     - Run 042, lane stage table with and without the synthesis target
+     - Confirmed in run 042: synthesis had built ripple carries in every
+       lane stage. Each lane is now kept as its own module through
+       synthesis, so that it is mapped against its own deepest stage, the
+       squares come from a table, and the gates of every path under 50 ps
+       take SLVT at placement (specification, 1.2 GHz grade, Lane stages)
+     - Run 042, lane stage tables of trials c, e, h and i
    * - R3-3
      - The table showed the scales registered one edge after the means, so
        no single load edge of the active copy would serve both the last and
@@ -694,17 +695,21 @@ the text, in one claim of the timing argument and in what the flow reports.
      - The section did not say when ``at_end_q`` clears. Cleared only by
        reset, the first beat of the next slice would pop the queue
      - Low
-     - The section gives the next state (loaded at each accepted beat with
-       whether it is beat 2,046, cleared by the core logic reset), which is
-       the RTL's
+     - The section gives the next state of the counter and both flags
+       (each loaded at an accepted beat from the register before it, cleared
+       by the core logic reset), which is the RTL's. The probe bench checks
+       both flags against the count at every edge
      - Every locked bench run at 833 ps (a wrong pop breaks the slice
-       order); the reviewer's own model agreed over 2 million cycles
+       order) and the probe bench's retimed register probe, which fails on
+       ``tests/cases/at_end_clear_missing.patch`` (run 042)
    * - R3-5
      - An all-zero one-hot read pointer after reset selects no head, and
        the queue would deadlock
      - Low
      - The pointer resets to slot 0, and the section says so
-     - Every locked bench run, each of which starts from reset
+     - Every locked bench run, each of which starts from reset, and the
+       probe bench's one-hot check, which fails on
+       ``tests/cases/read_ptr_reset_zero.patch`` (run 042)
    * - R3-6
      - Earlier macro clocks cost hold on the read paths from the macro
        outputs, which the section did not list among the reported paths

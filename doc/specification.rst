@@ -200,14 +200,14 @@ clock gate enabled by that valid bit.
        from its shadow at this edge
      - Bin select (4:1 of the lane's parity, across the lane row)
    * - +1
-     - Eight absolute differences, eight scales
+     - Eight selected means, the bin, eight scales
      - Plane bit select by the one-hot cell (one AND-OR level), eight 8:1
        mean selects by the neighbor's raw page code (the means are ordered by
-       the Gray map when the design is built, so no decode sits on the path),
-       subtract, absolute value
+       the Gray map when the design is built, so no decode sits on the path)
    * - +2
      - Eight squares d^2 of 12 bits, eight recoded weights
-     - Squares, weight recode
+     - Subtract, square read from a table by the signed difference, weight
+       recode
    * - +3
      - Eight pairwise minima of the metrics, shared by the pages
      - Metrics (s + 1) d^2 as one add of shifted d^2, pairwise compares
@@ -937,11 +937,12 @@ port, so the latency stays 8 edges.
    * - +1
      - Plane bit select (32:1 by the offset), mean selects, absolute
        differences; scales taken from the active copy
-     - Plane bit select (AND-OR with the one-hot cell), mean selects,
-       absolute differences; scales taken from the active copy
+     - Plane bit select (AND-OR with the one-hot cell), mean selects; the
+       selected means, the bin and the scales taken from the active copy
    * - +2
      - Squares d^2, scales passed on
-     - Squares d^2, scales recoded into weights s + 1
+     - Subtract, squares d^2 read from a 128-entry table by the signed
+       difference, scales recoded into weights s + 1
    * - +3
      - Metrics (s + 1) d^2
      - Metrics as one add of shifted d^2, then the eight pairwise minima
@@ -960,11 +961,26 @@ Release 2.0 already formed the sign and magnitude of each raw LLR first and
 rounded the magnitude, so moving that subtract ahead of edge +4 changes no
 LLR value.
 
+The square needs no absolute value, because (b - m)^2 is the same for either
+sign. The table holds the 12-bit square of each 7-bit signed difference, and
+synthesis reduces it to a function of seven inputs for each output bit, which
+is shallower than the absolute value and the 6x6 multiplier that it
+replaces.
+
 The weight s + 1 (1 to 8) is recoded at edge +2 into a shift of d^2 (0 to 3
 places) and one extra term of 0, d^2, 2d^2 or -d^2, so 3 = 2 + 1, 5 = 4 + 1,
 6 = 4 + 2 and 7 = 8 - 1. The scale product is then a single 15-bit add with
 a carry in for the negative term. The result equals (s + 1) d^2 for every
 s and d, so the function and the reference model do not change.
+
+Synthesis maps each lane as its own module (``keep_hierarchy`` on
+``raker_lane``). Mapped with the rest of the block, the lane arithmetic came
+out as ripple carries, because the mapper recovers area on every path shorter
+than the deepest logic of the whole netlist. On its own a lane is mapped
+against its deepest stage. Placement then repairs setup as before, and every
+gate on a path less than 50 ps above zero takes its SLVT flavor, which keeps
+its footprint, so that the clock tree's share of the period (about 35 ps in
+run 042) is paid in advance.
 
 The quantizer still works in the cycle before edge +5 and reads the shift of
 the slice from ``slice_shift``, so the alignment of the shift with a slice's
@@ -996,12 +1012,18 @@ Port paths
 the gearbox test in its own cycle, with 385 ps left inside the block. In
 the first retimed trial (run 042) the pop reached the queue count through 12
 gates and failed by 46.9 ps after placement, because synthesis had merged the
-last-beat compare of the 11-bit beat count behind ``sense_valid``. The last-beat flag is now a register beside the count
-(``at_end_q``, loaded at each accepted beat with whether that beat is beat
-2,046, and cleared by the core logic reset), the queue count takes the
-pop as its last select, and the credit test selects between two compares of
-the credit count. Each keeps ``sense_valid`` within two gates of its
-register. No port takes a later register, since that would change the
+last-beat compare of the 11-bit beat count behind ``sense_valid``. In a later
+trial it took the accept as the carry in of the count's increment, which
+failed by 16.2 ps after the tree. The beat counter therefore holds the number
+of the beat after the next one (``beat_next_q``, 1 after the core logic
+reset), and two flags beside it say whether the next beat is beat 2,046
+(``before_end_q``) or beat 2,047 (``at_end_q``). At each accepted beat the
+counter takes its increment and each flag the one before it, all formed from
+registers in the previous cycle. The queue count takes the pop as its last
+select, and the credit test selects between two compares of the credit count.
+The increments and compares behind these selects are kept wires, so that
+synthesis cannot fold ``sense_valid`` into them, and each path from the pin
+ends in a select between held values. No port takes a later register, since that would change the
 latency or the valid/ready timing.
 
 The queue's read pointer is one-hot and resets to slot 0, so the head and

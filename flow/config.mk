@@ -57,6 +57,7 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/hooks/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl
 export TNS_END_PERCENT = 100
+export PLACE_SETUP_MARGIN = 50
 
 # Clock tree
 # Timing repair after the tree runs in POST_CTS_TCL, once the SDC has been read

@@ -193,8 +193,8 @@ module raker_egress (
   // Room for a beat in the next cycle
   // A beat accepted at this edge selects between two compares of the count,
   // which keeps sense_valid to the last gate.
-  wire credit_above_zero = credit != 4'd0;
-  wire credit_above_one = credit > 4'd1;
+  (* keep *) wire credit_above_zero = credit != 4'd0;
+  (* keep *) wire credit_above_one = credit > 4'd1;
 
   assign credit_ok = beat_accept ? credit_above_one : credit_above_zero;
 

@@ -1,5 +1,6 @@
 // Estimation lane
 
+(* keep_hierarchy *)
 module raker_lane #(parameter INDEX = 0) (
   input clk, input rst_n, input scan_en,
   input lane_issue, input [1:0] lane_phase, input [6:1] lane_offset, input beat_flag,
@@ -39,6 +40,22 @@ module raker_lane #(parameter INDEX = 0) (
       endcase
     end
   endfunction
+
+  // Square of each 7-bit signed difference
+  function [1535:0] square_table;
+    input unused;
+    integer index;
+    integer magnitude;
+    begin
+      square_table = 1536'd0;
+      for (index = 0; index < 128; index = index + 1) begin
+        magnitude = (index < 64) ? index : 128 - index;
+        square_table[12 * index +: 12] = magnitude * magnitude;
+      end
+    end
+  endfunction
+
+  localparam [1535:0] SQUARES = square_table(1'b0);
 
   genvar level;
   genvar code;
@@ -142,11 +159,11 @@ module raker_lane #(parameter INDEX = 0) (
   // The means are ordered by page code below, so no Gray decode sits on this path.
   wire [2:0] page_code = {lower_bit, middle_bit, upper_bit} | {3{~flag_1}};
 
-  // Mean select and distance
-  wire [47:0] distance;
+  // Mean select
+  wire [47:0] mean;
 
   generate
-    for (level = 0; level < 8; level = level + 1) begin : gen_distance
+    for (level = 0; level < 8; level = level + 1) begin : gen_mean
       wire [47:0] means_by_code;
 
       for (code = 0; code < 8; code = code + 1) begin : gen_code
@@ -154,29 +171,30 @@ module raker_lane #(parameter INDEX = 0) (
         assign means_by_code[6 * code +: 6] = means[48 * level + 6 * COLUMN +: 6];
       end
 
-      wire [5:0] mean = means_by_code[6 * page_code +: 6];
-      wire [5:0] above = bin_1 - mean;
-      wire [5:0] below = mean - bin_1;
-      assign distance[6 * level +: 6] = (bin_1 < mean) ? below : above;
+      assign mean[6 * level +: 6] = means_by_code[6 * page_code +: 6];
     end
   endgenerate
 
-  // Distance register
-  reg [47:0] distance_2;
+  // Mean register
+  reg [47:0] mean_2;
+  reg [5:0] bin_2;
   reg [23:0] scale_2;
 
   always @(posedge stage_clk[2]) begin
-    distance_2 <= distance;
+    mean_2 <= mean;
+    bin_2 <= bin_1;
     scale_2 <= scales;
   end
 
   // Squares
+  // Each square is read from a table by the signed difference, so that no
+  // absolute value or multiplier follows the subtract.
   wire [95:0] square;
 
   generate
     for (level = 0; level < 8; level = level + 1) begin : gen_square
-      wire [11:0] value = {6'd0, distance_2[6 * level +: 6]};
-      assign square[12 * level +: 12] = value * value;
+      wire [6:0] difference = {1'b0, bin_2} - {1'b0, mean_2[6 * level +: 6]};
+      assign square[12 * level +: 12] = SQUARES[12 * difference +: 12];
     end
   endgenerate
 

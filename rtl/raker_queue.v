@@ -47,8 +47,8 @@ module raker_queue (
 
   // Move pointers and count
   // The pop comes late from sense_valid, so it makes the last select.
-  wire [3:0] count_kept = push ? count_q + 4'd1 : count_q;
-  wire [3:0] count_after_pop = push ? count_q : count_q - 4'd1;
+  (* keep *) wire [3:0] count_kept = push ? count_q + 4'd1 : count_q;
+  (* keep *) wire [3:0] count_after_pop = push ? count_q : count_q - 4'd1;
 
   always @(posedge clk) begin
     if (!rst_n) begin

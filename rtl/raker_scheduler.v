@@ -114,9 +114,15 @@ module raker_scheduler (
   assign push_set = req_set_q;
 
   // Beat counter and slice state
-  // The last-beat flag is registered beside the count, so that sense_valid
-  // meets only one gate before the queue pop and the admission terms.
-  reg [10:0] beat_count_q;
+  // The counter holds the number of the beat after the next one, and the
+  // flags for beats 2,046 and 2,047 are registers beside it, so that
+  // sense_valid only selects between held values before the queue pop, the
+  // counter and the admission terms. The kept wires stop synthesis from
+  // folding the accept into the increment as its carry in.
+  reg [10:0] beat_next_q;
+  reg        before_end_q;
+  (* keep *) wire [10:0] beat_stepped = beat_next_q + 11'd1;
+  (* keep *) wire        beat_before_end = beat_next_q == 11'd2046;
   reg        started_q;
   reg        word0_done_q;
   reg        shadow_loaded_q;
@@ -185,7 +191,8 @@ module raker_scheduler (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      beat_count_q <= 11'd0;
+      beat_next_q <= 11'd1;
+      before_end_q <= 1'b0;
       at_end_q <= 1'b0;
       started_q <= 1'b0;
       word0_done_q <= 1'b0;
@@ -193,8 +200,9 @@ module raker_scheduler (
       tail_q <= 1'b0;
     end else begin
       if (sense_accept) begin
-        beat_count_q <= beat_count_q + 11'd1;
-        at_end_q <= (beat_count_q == 11'd2046);
+        beat_next_q <= beat_stepped;
+        before_end_q <= beat_before_end;
+        at_end_q <= before_end_q;
       end
       if (slice_start) begin
         started_q <= 1'b1;

@@ -471,3 +471,14 @@ are beside this page.
      - -
      - 55.7%
      - ``041_trial_833.rst``
+   * - 042
+     - 0a7ef76 and its working changes, trials b to i
+     - Placement (b, d to i); tree (c, h)
+     - 66,166 (c)
+     - -0.5 (c, placement); -25.2 (c, tree); -16.2 (h, tree)
+     - -0.002 (c, placement)
+     - -
+     - -
+     - -
+     - 54.8% (c)
+     - ``042_retimed_trials.rst``

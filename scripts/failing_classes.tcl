@@ -5,7 +5,8 @@
 # Settings: CLASSES_ODB (database), CLASSES_SDC, CLASSES_CORNER (slow or
 # fast), CLASSES_PARASITICS (placement, global or extract), CLASSES_TREE
 # (1 when the clock tree is built, so that clocks are propagated),
-# CLASSES_OUT (table file). The table gives, for each class, the failing
+# CLASSES_OUT (table file), CLASSES_SLACK_MAX (slack in ps under which an
+# endpoint counts, 0 by default). The table gives, for each class, the failing
 # endpoints, their worst slack and the worst path; then, for each lane stage,
 # the data-path delay of its worst path whether it fails or not.
 # Each failing endpoint counts in the first class that matches it, and one
@@ -32,6 +33,7 @@ set corner [setting CLASSES_CORNER slow]
 set parasitics [setting CLASSES_PARASITICS placement]
 set tree [setting CLASSES_TREE 0]
 set out_file [setting CLASSES_OUT build/failing_classes.txt]
+set slack_limit [setting CLASSES_SLACK_MAX 0]
 
 if {$corner ni {slow fast}} {
   give_up "CLASSES_CORNER must be slow or fast, not $corner"
@@ -87,16 +89,16 @@ if {$parasitics eq "placement"} {
 set classes {
   {reg_crossing     {u_regs\.u_(request|ack)_sync\.}                {.*}}
   {reg_crossing     {.*}                                          {u_regs\.(hold_|read_hold_q)}}
-  {cache_to_window  {u_lane\.window_(even|odd)}                   {u_cache\.}}
-  {window_gate      {u_lane\.u_gate_(even|odd)}                   {.*}}
-  {copy_to_select   {u_lane\.(distance_2|scale_2)}                {u_params\.active_}}
-  {lane_1           {u_lane\.(bin_1|offset_1|cell_1|half_1|flag_1)} {.*}}
-  {lane_2           {u_lane\.(distance_2|scale_2)}                {.*}}
-  {lane_3           {u_lane\.(square_3|scale_3|weight_3)}         {.*}}
-  {lane_4           {u_lane\.(metric_4|pair_4)}                   {.*}}
-  {lane_5           {u_lane\.(minimum_(one|zero)|magnitude|negative)_5} {.*}}
-  {lane_6           {u_lane\.lane_llr}                             {.*}}
-  {lane_gate        {u_lane\.gen_stage_gate}                      {.*}}
+  {cache_to_window  {u_lane[./]window_(even|odd)}                   {u_cache\.}}
+  {window_gate      {u_lane[./]u_gate_(even|odd)}                   {.*}}
+  {copy_to_select   {u_lane[./](distance_2|mean_2|bin_2|scale_2)}                {u_params\.active_}}
+  {lane_1           {u_lane[./](bin_1|offset_1|cell_1|half_1|flag_1)} {.*}}
+  {lane_2           {u_lane[./](distance_2|mean_2|bin_2|scale_2)}                {.*}}
+  {lane_3           {u_lane[./](square_3|scale_3|weight_3)}         {.*}}
+  {lane_4           {u_lane[./](metric_4|pair_4)}                   {.*}}
+  {lane_5           {u_lane[./](minimum_(one|zero)|magnitude|negative)_5} {.*}}
+  {lane_6           {u_lane[./]lane_llr}                             {.*}}
+  {lane_gate        {u_lane[./]gen_stage_gate}                      {.*}}
   {sense_valid      {.*}                                          {^sense_valid$}}
   {llr_ready        {.*}                                          {^llr_ready$}}
   {input_port       {.*}                                          {^[a-z_]+(\[[0-9]+\])?$}}
@@ -125,7 +127,7 @@ proc class_of {start end} {
 
 # Time the failing endpoints
 set paths [find_timing_paths -path_delay max -group_path_count 1000000 \
-  -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+  -endpoint_path_count 1 -slack_max $slack_limit -sort_by_slack]
 set ui [sta::time_sta_ui 1.0]
 foreach class [lsort -unique [concat [lmap c $classes {lindex $c 0}] other]] {
   set count($class) 0
@@ -149,13 +151,13 @@ foreach path $paths {
 # clock-to-output included, without the clock's own latency.
 set stage_rows {}
 foreach {stage pattern} {
-  1 {g_lane*.u_lane.bin_1* g_lane*.u_lane.offset_1* g_lane*.u_lane.cell_1* g_lane*.u_lane.half_1* g_lane*.u_lane.flag_1*}
-  2 {g_lane*.u_lane.distance_2* g_lane*.u_lane.scale_2*}
-  3 {g_lane*.u_lane.square_3* g_lane*.u_lane.scale_3* g_lane*.u_lane.weight_3*}
-  4 {g_lane*.u_lane.metric_4* g_lane*.u_lane.pair_4*}
-  5 {g_lane*.u_lane.minimum_one_5* g_lane*.u_lane.minimum_zero_5* g_lane*.u_lane.magnitude_5* g_lane*.u_lane.negative_5*}
-  6 {g_lane*.u_lane.lane_llr*}
-  window {g_lane*.u_lane.window_even* g_lane*.u_lane.window_odd*}
+  1 {g_lane*.u_lane.bin_1* g_lane*.u_lane.offset_1* g_lane*.u_lane.cell_1* g_lane*.u_lane.half_1* g_lane*.u_lane.flag_1* g_lane*.u_lane/bin_1* g_lane*.u_lane/offset_1* g_lane*.u_lane/cell_1* g_lane*.u_lane/half_1* g_lane*.u_lane/flag_1*}
+  2 {g_lane*.u_lane.distance_2* g_lane*.u_lane.mean_2* g_lane*.u_lane.bin_2* g_lane*.u_lane.scale_2* g_lane*.u_lane/distance_2* g_lane*.u_lane/mean_2* g_lane*.u_lane/bin_2* g_lane*.u_lane/scale_2*}
+  3 {g_lane*.u_lane.square_3* g_lane*.u_lane.scale_3* g_lane*.u_lane.weight_3* g_lane*.u_lane/square_3* g_lane*.u_lane/scale_3* g_lane*.u_lane/weight_3*}
+  4 {g_lane*.u_lane.metric_4* g_lane*.u_lane.pair_4* g_lane*.u_lane/metric_4* g_lane*.u_lane/pair_4*}
+  5 {g_lane*.u_lane.minimum_one_5* g_lane*.u_lane.minimum_zero_5* g_lane*.u_lane.magnitude_5* g_lane*.u_lane.negative_5* g_lane*.u_lane/minimum_one_5* g_lane*.u_lane/minimum_zero_5* g_lane*.u_lane/magnitude_5* g_lane*.u_lane/negative_5*}
+  6 {g_lane*.u_lane.lane_llr* g_lane*.u_lane/lane_llr*}
+  window {g_lane*.u_lane.window_even* g_lane*.u_lane.window_odd* g_lane*.u_lane/window_even* g_lane*.u_lane/window_odd*}
 } {
   set cells [get_cells $pattern]
   if {[llength $cells] == 0} {
@@ -171,17 +173,27 @@ foreach {stage pattern} {
   if {[llength $found] == 0} {
     give_up "lane stage $stage: no constrained path"
   }
+  # Read the path before the clock query, which frees the path objects.
   set path [lindex $found 0]
   set arrival [expr {[$path data_arrival_time] * $ui}]
-  set latency [expr {[$path source_clk_latency] * $ui}]
-  set data [expr {$arrival - $latency}]
-  lappend stage_rows [list $stage [get_property $path slack] $data \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  set slack [get_property $path slack]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  set latency 0.0
+  regsub {/[^/]+$} $start {} launch
+  set clock_pins [get_pins -quiet "[string map {[ \\[ ] \\]} $launch]/CLK"]
+  if {[llength $clock_pins] == 1} {
+    set latency [get_property [lindex $clock_pins 0] arrival_max_rise]
+  }
+  if {![string is double -strict $latency]} {
+    give_up "lane stage $stage: no clock arrival at $launch"
+  }
+  lappend stage_rows [list $stage $slack [expr {$arrival - $latency}] $start $end]
 }
 
 # Write the table
 set channel [open $out_file w]
-set header "Failing setup endpoints by class: $odb_file, $corner corner, $parasitics parasitics, tree [expr {$tree ? {propagated} : {ideal}}]"
+set header "Setup endpoints under $slack_limit ps by class: $odb_file, $corner corner, $parasitics parasitics, tree [expr {$tree ? {propagated} : {ideal}}]"
 puts $channel $header
 puts $channel [format "%-16s %7s %10s %12s  %s" class count worst_ps tns_ps "worst path"]
 set all 0

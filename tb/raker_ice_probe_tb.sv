@@ -1193,26 +1193,31 @@ module raker_ice_probe_tb;
 
   always @(posedge clk) begin
     logic at_end;
+    logic before_end;
     logic [10:0] beat_count;
     logic [7:0] pointer;
     at_end = dut.u_scheduler.at_end_q;
-    beat_count = dut.u_scheduler.beat_count_q;
+    before_end = dut.u_scheduler.before_end_q;
+    beat_count = dut.u_scheduler.beat_next_q - 11'd1;
     pointer = dut.u_queue.read_ptr_q;
     if (dut.core_rst_n === 1'b1) begin
       retimed_edges++;
 
-      // Last-beat flag against the beat count
+      // Last-beat flags against the beat count
+      // The count of the next beat is one less than the counter, which holds
+      // the number of the beat after it.
       if (beat_count === 11'd2047) begin
         last_beat_edges++;
       end
-      if (^{at_end, beat_count} === 1'bx || at_end != (beat_count == 11'd2047)) begin
+      if (^{at_end, before_end, beat_count} === 1'bx || at_end != (beat_count == 11'd2047) ||
+          before_end != (beat_count == 11'd2046)) begin
         at_end_violations++;
         if (at_end_first < 0) begin
           at_end_first = cycle;
         end
         if (at_end_violations <= VIOLATION_LIMIT) begin
-          fail(RETIMED_REGISTERS, $sformatf("edge %0d: u_scheduler.at_end_q is %b with beat_count_q %0d, specification 1 at a count of 2047 and 0 at every other count (specification, 1.2 GHz grade, Port paths)",
-                                            cycle, at_end, beat_count));
+          fail(RETIMED_REGISTERS, $sformatf("edge %0d: u_scheduler.at_end_q is %b and before_end_q %b with the next beat %0d, specification at_end_q 1 only at beat 2047 and before_end_q 1 only at beat 2046 (specification, 1.2 GHz grade, Port paths)",
+                                            cycle, at_end, before_end, beat_count));
         end
       end
 
