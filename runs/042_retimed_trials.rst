@@ -51,12 +51,21 @@ propagated.
      - g with each lane kept as its own module through synthesis
      - Before repair -59.2 ps against -223.3 ps for e; after repair +6.6 ps,
        423 endpoints under 40 ps, SLVT 4.3%
-     - Scan and tree ran on the hierarchical names
+     - Scan and tree ran on the hierarchical names (8,866 scan flops). After
+       290 s of repair: 7 failing, -16.2 ps (``sense_valid`` to the beat
+       count), lanes -3.1 ps; cache read into the windows +7.5 ps
    * - h, SLVT pass
      - Every gate on a path under 50 ps of h's placed database to SLVT
        (the ECO's ``vt_swap_setup``), as a script on the database
      - 3,836 cells swapped, 2 endpoints under 40 ps, SLVT 9.9%
      - -
+   * - i
+     - h's RTL with placement repair at no margin, then the SLVT pass for
+       paths under 50 ps in the placement stage
+     - +29.4 ps, 0 failing, 6,742 cells swapped, SLVT 10.3%
+     - After 110 s of repair: 4 failing, -3.5 ps (``sense_valid`` to the
+       beat count), lanes -1.2 ps, 703 endpoints under 20 ps; cache read
+       into the windows +7.5 ps
 
 Causes
 ------
@@ -86,5 +95,17 @@ SS in c, its worst path from the read mux select, so the macro clocks stay
 where the tree puts them and the macros stay in place. The copy-to-select
 path had no endpoint under zero in any trial.
 
+In h and i the accept still reached the beat count's increment as its carry
+in, the one path class left failing after the tree. The counter and both
+last-beat flags were then made registers with kept increments, so that
+``sense_valid`` only selects between held values (commit ``995a4a2``).
+
+The cache read into the windows fell from +62.8 ps (c) to +7.5 ps (h, i)
+after the tree. Its worst path starts at the read mux select
+``u_cache.select_q[0]``, which drives the 192 select legs through two
+``BUFx5`` with 50 and 79 loads (144 ps slew), and ends in a 67 ps wire to the
+window flop. Placement left it weak because it had 131 ps of room with ideal
+clocks. It is watched at every later stage.
+
 Not run: trials b, d, f and g did not reach the tree; e was judged at
-placement only.
+placement only; no trial went past the tree.

@@ -56,11 +56,16 @@ its derivation, is in `signoff/raker_ice.toml`.
 
 **Release 3.0, the 1.2 GHz grade, is in progress and not signed off.** The
 head runs `clk` at 833 ps in the SDC, in `design.json` and in the benches,
-with the lane arithmetic rebalanced and three admission paths shortened
-(specification, 1.2 GHz grade). The locked bench passes 16 of 16 at 833 ps
-on it. Its layout has reached placement and the tree in trials (runs 041
-and 042); no figure of the table below comes from the head. Release 2.0
-builds from commit `6488b21` with `make signoff`.
+with the lane arithmetic rebalanced, each lane mapped as its own module, an
+SLVT pass at placement and the `sense_valid` paths ending in selects between
+registers (specification, 1.2 GHz grade). On the head's RTL the locked bench
+passes 16 of 16 at 833 ps, coverage is 100% of lines and branches, and the
+mutant check keeps release 2.0's three survivors (29 of 30, 18 of 20), which
+the probe bench catches. The trials of run 042 reached the tree with 4
+failing endpoints, the worst -3.5 ps on the path that the head's counter
+change removes; no layout of the head has been routed yet, and no figure of
+the table below comes from the head. Release 2.0 builds from commit
+`6488b21` with `make signoff`.
 
 **The block is signed off at release 2.0.** Run 039, `make signoff
 SIGNOFF_ARGS=--record` on a clean clone of commit `6488b21` (2 h 17 min on
