@@ -52,7 +52,10 @@ verdict aspect [expr {abs($aspect - 4.0) <= 0.02}] \
 set channel [open $stat_file r]
 set stat [read $channel]
 close $channel
-if {![regexp {Chip area for module '\\?raker_ice':\s*([0-9.]+)} $stat -> synth_area]} {
+# With the lanes kept as modules, the top's own line leaves them out, and the
+# line for the top module counts the whole hierarchy.
+if {![regexp {Chip area for top module '\\?raker_ice':\s*([0-9.]+)} $stat -> synth_area] &&
+    ![regexp {Chip area for module '\\?raker_ice':\s*([0-9.]+)} $stat -> synth_area]} {
   puts "check_floorplan: FAIL  input: no chip area in $stat_file"
   exit 1
 }
