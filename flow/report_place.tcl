@@ -14,6 +14,11 @@ if {![file exists $report]} {
 set channel [open $report r]
 set text [read $channel]
 close $channel
+# With modules kept, the hierarchy section at the end holds the totals.
+set hierarchy [string first "=== design hierarchy ===" $text]
+if {$hierarchy >= 0} {
+  set text [string range $text $hierarchy end]
+}
 if {![regexp -line {^\s*(\d+)\s+\S+\s+cells\s*$} $text -> synth_cells]} {
   error "report: $report has no cell count"
 }

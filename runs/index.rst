@@ -482,3 +482,25 @@ are beside this page.
      - -
      - 54.8% (c)
      - ``042_retimed_trials.rst``
+   * - 043
+     - 995a4a2 (flow inputs of 2fd3f24)
+     - Final, views; sign-off killed after 13 checks (out of memory beside run 044), all 13 passed
+     - 69,479
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 58.2%
+     - ``044_release_3_0_candidate.rst``
+   * - 044
+     - 2fd3f24, clean make signoff
+     - Sign-off: FAIL on electrical (one slew pin, 416 ps against 320), 27 checks and every own check pass
+     - 69,479
+     - +4.3
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 58.2%
+     - ``044_release_3_0_candidate.rst``

@@ -78,8 +78,13 @@ if {$parasitics eq "placement"} {
   }
   estimate_parasitics -global_routing
 } else {
+  # Read the extracted parasitics back from SPEF, which the timer uses; the
+  # extraction alone left the wires out of the delays.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  set spef_file [file rootname $out_file].spef
+  write_spef $spef_file
+  read_spef $spef_file
 }
 
 # Path classes

@@ -54,18 +54,30 @@ its derivation, is in `signoff/raker_ice.toml`.
 
 ## State of the block
 
-**Release 3.0, the 1.2 GHz grade, is in progress and not signed off.** The
-head runs `clk` at 833 ps in the SDC, in `design.json` and in the benches,
-with the lane arithmetic rebalanced, each lane mapped as its own module, an
-SLVT pass at placement and the `sense_valid` paths ending in selects between
-registers (specification, 1.2 GHz grade). On the head's RTL the locked bench
-passes 16 of 16 at 833 ps, coverage is 100% of lines and branches, and the
-mutant check keeps release 2.0's three survivors (29 of 30, 18 of 20), which
-the probe bench catches. The trials of run 042 reached the tree with 4
-failing endpoints, the worst -3.5 ps on the path that the head's counter
-change removes; no layout of the head has been routed yet, and no figure of
-the table below comes from the head. Release 2.0 builds from commit
-`6488b21` with `make signoff`.
+**Release 3.0, the 1.2 GHz grade, is not signed off yet: one pin misses
+its slew limit.** Run 044, `make signoff SIGNOFF_ARGS=--record` on a clean
+clone of commit `2fd3f24` (2 h 37 min on 8 threads), closed timing at
+833 ps and gave `SIGNOFF FAIL raker_ice: 27 passed; failed: electrical`.
+The one failure is the input of a slew buffer that the ECO stage placed on
+the `scan_mode` net, 416 ps at SS against 320 ps; it stands in
+`signoff/pending` (`runs/044_release_3_0_candidate.rst`). Every other check
+passed, and every own check too:
+
+- Setup in `func` +4.3 ps SS, +101.4 ps TT, +157.0 ps FF; hold +11.4, +12.1
+  and +10.0 ps (shift +8.2 ps at FF). Goals `period_clk_ns` 0.833 and
+  `power_mw` 51.45 (at most 58).
+- Locked bench 16 of 16 at 833 ps, coverage 100%, mutants 29 of 30 and 18
+  of 20 (release 2.0's three survivors, which the probe bench catches).
+- Skew 63.8 ps SS (`clock_skew.tcl`), port registers within 35.7 ps of the
+  mean, clock-pin slew 55.0 ps at TT, SLVT 12.18%, IR drop 1.53%, rule
+  counts 0, scan 8,867 flops in eight chains that flush, abstract against
+  release 1.3 with 0 differences.
+
+The head adds records, the pending row and a fix to a placement report
+(which counted only the top module's cells once the lanes became modules).
+What changed for release 3.0 is in the specification's section 1.2 GHz
+grade; the trials behind it are runs 041 to 044. Release 2.0 builds from
+commit `6488b21` with `make signoff`.
 
 **The block is signed off at release 2.0.** Run 039, `make signoff
 SIGNOFF_ARGS=--record` on a clean clone of commit `6488b21` (2 h 17 min on
