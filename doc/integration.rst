@@ -3,11 +3,16 @@ Raker-ICE integration
 
 Raker-ICE is delivered to you as one flat hard block, ``raker_ice``, in ASAP7.
 It holds the logic of the wordline interference canceller and twelve
-fakeram_256x64 macros, runs on a 1.067 GHz core clock and a 250 MHz register
-clock, and is powered through supply straps on M8 and M9. You route to its
+fakeram_256x64 macros, runs on a 1.2 GHz core clock (833 ps, from release
+3.0; 1.067 GHz before) and a 250 MHz register clock, and is powered through supply straps on M8 and M9. You route to its
 signal pins on M4 and M5 at the die edge, and over it only on the reserved
 M6 and M7 tracks. What the ports carry and how they behave is specified in
 the interface document.
+
+Release 3.0 runs the same function and boundary at 833 ps. It is not signed
+off yet, and its changes for you are listed below with the figures of run
+044. The sections after them describe release 2.0, whose figures they keep
+unless a row names release 3.0.
 
 Release 2.0 is a new build from RTL with release 1.3's function. Each of
 the twelve SRAM macros is now clocked through a clock gate enabled by its
@@ -18,6 +23,51 @@ release 2.0 come from run 039, ``make signoff`` on a clean checkout of
 commit ``6488b21``, which also wrote and checked the views; the sign-off
 command and every own check pass. Release 1.3 builds from commit
 ``d3996c3``. The README lists what stays open.
+
+Changes in release 3.0
+----------------------
+
+Release 3.0 is the 1.2 GHz grade: ``clk`` runs at 833 ps, and nothing else
+changes at the ports. The latency, the slice time, the credit rule, fill
+requests and the register map are release 2.0's, so the block is
+cycle-identical to release 2.0 at its ports. The port delays of the
+constraints are absolute (request and sense 420 ps, fill, egress and ready
+375 ps after the clock), and hold does not depend on the period, so the same
+block also serves the 1.067 GHz grade at 937 ps. Release 2.0 builds from
+commit ``6488b21``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View or figure
+     - Release 3.0 against release 2.0
+   * - Outline, pins, pin order, LEF abstract
+     - Unchanged: 444 pins and the pin table with 0 differences against
+       release 1.3's reference
+   * - SDC
+     - ``clk`` at 833 ps; the reset, register-crossing and scan bounds at
+       one core period, 833 ps. Every port delay as before
+   * - Netlist, GDS, DEF, SPEF
+     - New. Each of the six lanes is a module of its own in the netlist
+       (``raker_lane$raker_ice.g_lane[i].u_lane``), so instance names inside
+       a lane read ``g_lane[i].u_lane/...``
+   * - Timing models
+     - New, at 833 ps. Take both from release 3.0
+   * - Scan chains
+     - 8,867 flops, 1,109 in chains 0 to 2 and 1,108 in chains 3 to 7,
+       stitched anew. Regenerate your test patterns
+   * - Power, workload at TT, at 833 ps
+     - 51.45 mW (48.16 mW at 937 ps), 26.37 mW of it counted to the twelve
+       macros, 24 mW of that the assumed 2 mW a macro
+   * - Static IR drop, worst rail
+     - 1.53% (1.34%)
+   * - ``clk`` insertion at SS
+     - 329 to 443 ps at the registers and SRAM clock pins, skew 63.8 ps
+       (60.2 ps)
+
+The figures are those of run 044, ``make signoff`` on a clean checkout of
+commit ``2fd3f24``, which is not signed off: one pin misses its slew limit
+(README, state of the block).
 
 Changes in release 2.0
 ----------------------
@@ -201,7 +251,8 @@ Clocks
      - Reaches
    * - ``clk``
      - South edge, centre, M5
-     - 937 ps (1.067 GHz)
+     - 833 ps (1.2 GHz) from release 3.0, which also serves 937 ps
+       (1.067 GHz)
      - The core, the lanes, the cache and its twelve SRAMs
    * - ``reg_clk``
      - West edge, north half, M4

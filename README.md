@@ -4,7 +4,7 @@ Raker-ICE is the wordline interference canceller of a TLC SSD controller. It
 streams the soft-sense bins of a 16,384-cell slice and returns 4-bit LLRs for
 the slice's three pages, correcting each cell for the charge that a
 later-programmed neighbor wordline added. It is one flat ASAP7 block with six
-estimation lanes and twelve 256x64 SRAM macros, built for 1.067 GHz.
+estimation lanes and twelve 256x64 SRAM macros, built for 1.067 GHz (release 2.0) and, from release 3.0, for 1.2 GHz.
 
 Release 2.0 is a respin for power: a new build from RTL in which each SRAM
 macro's clock is gated by its registered chip enable, with release 1.3's
@@ -145,6 +145,21 @@ The landing checks (`.ci/run` in a clean clone with an empty `HOME`) passed
 no file that they read.
 
 ## Release notes
+
+### Release 3.0 candidate (run 044, commit `2fd3f24`), not signed off
+
+`clk` runs at 833 ps (1.2 GHz) with release 2.0's ports, latency and slice
+time; the same block serves 937 ps. The lane arithmetic is rebalanced over
+the same six registers: a one-hot cell select, the mean select registered
+before the subtract, squares read from a table by the signed difference,
+the scale recoded into a shift and one extra term, the pairwise minima one
+stage earlier and the sign and magnitude of each raw LLR one stage earlier.
+The queue's read pointer is one-hot, and the beat counter and its last-beat
+flags are registers, so that `sense_valid` only selects between held values.
+Each lane is mapped as its own module, and placement gives every gate on a
+path within 50 ps of zero its SLVT flavor. Timing closes at 833 ps (setup
++4.3 ps at SS, hold +10.0 ps at FF) at 51.45 mW; one ECO slew buffer's
+input misses the slew limit (416 ps against 320). Records: runs 041 to 044.
 
 ### Release 2.0 (run 039, commit `6488b21`)
 
