@@ -187,6 +187,30 @@ if {[dict size $early_leaves]} {
 }
 if {$mode eq "func"} {
   slew_buffers $::env(ECO_SLEW_BUFFER) $::env(REPORTS_DIR)/5_eco_${tag}_slew.rpt eco_${tag}
+
+  # Upsize weak buffers that drive the slew buffers
+  # A slew buffer placed at its loads has its own input at the far end of
+  # the wire that they shared, behind the same driver. Behind a BUFx2 port
+  # buffer that input was 416 ps at SS in run 044, so a driving buffer
+  # smaller than the slew buffer takes the slew buffer's size.
+  foreach inst [$block getInsts] {
+    if {![string match eco_${tag}_slew_* [$inst getName]]} {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    foreach iterm [$input_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[regexp {^BUFx([0-9]+)[a-z]*_ASAP7_75t_(R|L|SL)$} $master -> size flavor] && $size < 6} {
+        replace_cell [get_cells [string map {[ \\[ ] \\]} [$driver getName]]] \
+          [lindex [get_lib_cells */BUFx6f_ASAP7_75t_$flavor] 0]
+        puts "eco: driver [$driver getName] of [$input_net getName] upsized from $master to BUFx6f_ASAP7_75t_$flavor"
+      }
+    }
+  }
 }
 if {[env_var_exists_and_non_empty ECO_HOLD_DIR]} {
   mend_hold_endpoints $::env(ECO_HOLD_DIR) $mode $::env(ECO_HOLD_FLOOR) 2 $::env(ECO_HOLD_CELL) \

@@ -104,7 +104,29 @@ workload; the power section's fixed 2 mW a macro (24 mW) stays. Three
 recoveries for the logic and the clock tree were judged at placement and
 after the tree, and none was taken (run 038).
 
-Open, none of them a sign-off item:
+Open for release 3.0 (run 044):
+
+- The ECO slew repair places a buffer at the centre of a net's far loads
+  and does not judge that buffer's own input; behind the `BUFx2` port buffer
+  of `scan_mode` it saw 416 ps at SS (pending row). The ECO stage now sizes
+  such a driver up to `BUFx6f`; that change has not yet been through a
+  sign-off run when this line was written.
+- `clock_skew_ns` is 76.5 ps against the 80 ps target (`clock_skew.tcl`
+  63.8 ps over registers and SRAM pins at SS); port registers lie within
+  35.7 ps of the mean against 41.65 ps (5% of 833 ps).
+- The cache read into the plane windows has +43 ps at SS after the ECO in
+  run 043; its worst path starts at the read mux select, whose two
+  `BUFx5` stages drive 50 and 79 loads, so it is the class to watch first
+  if the floorplan or the macros change.
+- `scripts/failing_classes.tcl` first read extracted parasitics without a
+  SPEF round trip and then saw no failing endpoint on a routed database
+  where the ECO saw 158; it now writes and reads the SPEF (run 044 record).
+  Its classes and stage tables are the project's own reading, not
+  sign-off's.
+- The lanes are modules in the netlist, so cell names inside a lane use
+  `/` after `u_lane`; the project's scripts accept both forms.
+
+Open from release 2.0, none of them a sign-off item:
 
 - The leaf buffers of the clock tree are not sized for their load. Sized
   for it at the tree stage (run 038), the clock network drew 0.30 mW less
