@@ -9,9 +9,10 @@ signal pins on M4 and M5 at the die edge, and over it only on the reserved
 M6 and M7 tracks. What the ports carry and how they behave is specified in
 the interface document.
 
-Release 3.0 runs the same function and boundary at 833 ps. It is not signed
-off yet, and its changes for you are listed below with the figures of run
-044. The sections after them describe release 2.0, whose figures they keep
+Release 3.0 runs the same function and boundary at 833 ps. Its routed
+database of run 045 passes sign-off, but the clean release run is still to
+come, and its changes for you are listed below with the figures of runs 044
+and 045, which agree. The sections after them describe release 2.0, whose figures they keep
 unless a row names release 3.0.
 
 Release 2.0 is a new build from RTL with release 1.3's function. Each of
@@ -66,8 +67,10 @@ commit ``6488b21``.
        (60.2 ps)
 
 The figures are those of run 044, ``make signoff`` on a clean checkout of
-commit ``2fd3f24``, which is not signed off: one pin misses its slew limit
-(README, state of the block).
+commit ``2fd3f24``, which missed the slew limit on one pin, and of run 045,
+its ECO stage run again with the fix of commit ``707af16``, which passes
+(README, state of the block). One more buffer, the port buffer of
+``scan_mode``, is a ``BUFx6f`` in run 045.
 
 Changes in release 2.0
 ----------------------

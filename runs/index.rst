@@ -504,3 +504,14 @@ are beside this page.
      - 0
      - 58.2%
      - ``044_release_3_0_candidate.rst``
+   * - 045
+     - 707af16 ECO stage on run 044's routed database
+     - Sign-off with ``--reuse``: SIGNOFF PASS, 28 checks and every own check pass
+     - 69,479
+     - +4.3
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 58.2%
+     - ``045_slew_eco_signoff.rst``

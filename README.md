@@ -6,77 +6,77 @@ the slice's three pages, correcting each cell for the charge that a
 later-programmed neighbor wordline added. It is one flat ASAP7 block with six
 estimation lanes and twelve 256x64 SRAM macros, built for 1.067 GHz (release 2.0) and, from release 3.0, for 1.2 GHz.
 
-Release 2.0 is a respin for power: a new build from RTL in which each SRAM
-macro's clock is gated by its registered chip enable, with release 1.3's
-slice shift (ECO 1) folded into the RTL. Function, outline, pins and pin
-order are release 1.3's; the block draws 48.16 mW in the workload, down from
-82.25 mW.
+Release 3.0 is the 1.2 GHz grade: `clk` at 833 ps with release 2.0's
+ports, latency, slice time and outline, the lane arithmetic rebalanced over
+the same registers. It passes the sign-off command and every own check on
+the routed database of run 045; the clean rebuild that a release needs has
+not been run yet (see State of the block). Release 2.0, the 1.067 GHz block,
+is signed off and builds from commit `6488b21`.
 
-![Final layout of run 039, release 2.0](runs/layout_small.png)
+![Final layout of run 045, release 3.0 candidate](runs/layout_small.png)
 
 Colours: logic blue, buffers and inverters green, flops orange, clock gates
 red, SRAM macros dark grey ([full size](runs/layout.png)).
 
 ## Targets and results
 
-Figures of run 039 (release 2.0), with release 1.3's (run 035) in brackets
-where they differ, unless the row names another run.
+Figures of run 045 (release 3.0 candidate, 833 ps), with release 2.0's
+(run 039, 937 ps) in brackets where they differ, unless the row names
+another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup | slack >= 0 at 937 ps | +10.1 ps SS (+8.1), +166.7 ps TT (+174.4), +236.7 ps FF (+245.4) | 039 |
-| Hold, func | slack >= 0 | +16.0 ps SS (+20.0), +14.4 ps TT (+15.1), +7.2 ps FF (+8.7) | 039 |
-| Scan shift, 100 MHz | slack >= 0 | setup +4.81 ns; hold +18.1 ps SS, +14.4 ps TT, +7.2 ps FF | 039 |
-| Register port, 250 MHz | 2.0 ns each way | inside the figures above; crossings pass | 039 |
-| Port budgets, request and sense 420 ps, fill 375 ps, egress 375 ps | as given | set in the SDC; `sdc`, `constrained` and `exceptions` pass | 039 |
-| Skew, registers and SRAM clock pins | 80 ps | clk 60.2 ps SS (59.0), 30.8 ps FF (34.6); reg_clk 37.4 ps SS (41.3), 13.5 ps FF (15.0) (`clock_skew.tcl`) | 039 |
-| SRAM clock pins against release 1.3 | where release 1.3 had them (plan) | 421.3 to 440.5 ps SS (413.0 to 437.3), 234.3 to 244.9 ps FF (231.8 to 241.7); each pin within 16.2 ps of its 1.3 figure | 039 |
-| Port registers from the mean arrival | 46.85 ps | 24.9 ps SS (32.6), 18.5 ps TT (22.9), 15.6 ps FF (18.2) | 039 |
-| Clock-pin slew at TT | 60 ps | 56.7 ps (58.4) | 039 |
-| Signal slew | 320 ps | 0 pins over at every corner | 039 |
-| SLVT share | 25% of instances | 6.70% (7.74%) | 039 |
-| Static IR drop per rail, 2 mW per SRAM | 3% | 1.34% (9.36 mV, VSS) (1.10%) | 039 |
-| Power, workload at TT (goal `power_mw`) | 58.0 mW at most | 48.16 mW (82.25) | 039 |
-| Bin-to-LLR latency | 9 cycles | 8 | 039 |
-| Slice time, unstalled | 2,731 cycles | 2,731 | 039 |
-| Die area | 32,921 um2 at most | 32,920.5 um2 | 039 |
-| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass; bench 16 of 16, coverage 100% and 100%, mutants 29 of 30 and 18 of 20 | 039 |
-| Abstract against release 1.3 (outline, every pin, pin table) | no difference | 444 pins, 0 differences; fails on a moved pin | 039 |
-| Rule counts (clock layers, padding, reserved tracks) | 0 each | 0, 0, 0 at the preroute, route, ECO and final stages | 039 |
-| Scan chains | 8 balanced | 8 chains of 1,107 and 1,106 flops, all flush | 039 |
-| Four-state reset simulation | no unknown control output | pass on RTL and final netlist | 039 |
-| Router checker, DRC deck, LVS | no marker | 0, 0, pass | 039 |
-| Starting utilization, outline | 52%, 4:1 | 51.4%; die 362.88 x 90.72 um | 014 |
-| Placed cells | about 47,000 estimated | 59,342 synthesized with six lanes (the eight-lane RTL gave 70,259, run 001); 65,592 logic instances with tree, repair, hold and ECO cells (57.1%) | 039 |
+| Core clock period (goal `period_clk_ns`) | 0.833 ns at most | 0.833 ns (0.937) | 045 |
+| Core clock, setup | slack >= 0 | +4.3 ps SS (+10.1), +101.4 ps TT (+166.7), +157.0 ps FF (+236.7) | 045 |
+| Hold, func | slack >= 0 | +11.4 ps SS (+16.0), +12.1 ps TT (+14.4), +10.0 ps FF (+7.2) | 045 |
+| Scan shift, 100 MHz | slack >= 0 | setup +4.75 ns; hold +10.5 ps SS, +12.8 ps TT, +8.2 ps FF | 045 |
+| Register port, 250 MHz | 2.0 ns each way | inside the figures above; crossings pass, bounds of one core period (833 ps) | 045 |
+| Port budgets, request and sense 420 ps, fill 375 ps, egress 375 ps | as given | set in the SDC; `sdc`, `constrained` and `exceptions` pass | 045 |
+| Skew, registers and SRAM clock pins | 80 ps | clk 63.8 ps SS (60.2), 35.4 ps FF (30.8); reg_clk 41.5 ps SS, 15.3 ps FF (`clock_skew.tcl`); `clock_skew_ns` 76.5 ps (51.2) | 045 |
+| Port registers from the mean arrival | 41.65 ps (5% of 833) | 35.7 ps (`port_skew_ns`; 31.4) | 045 |
+| Clock-pin slew at TT | 60 ps | 55.0 ps (56.7) | 045 |
+| Signal slew | 320 ps | 0 pins over at every corner (one pin at 416 ps in run 044, mended by the ECO stage) | 045 |
+| SLVT share | 25% of instances | 12.18% (6.70%) | 045 |
+| Static IR drop per rail, 2 mW per SRAM | 3% | 1.53% (10.7 mV) (1.34%) | 045 |
+| Power, workload at TT at the SDC period (goal `power_mw`) | 58.0 mW at most | 51.45 mW at 833 ps (48.16 at 937 ps) | 045 |
+| Bin-to-LLR latency | 9 cycles | 8 | 045 |
+| Slice time, unstalled | 2,731 cycles | 2,731 | 045 |
+| Die area | 32,921 um2 at most | 32,920.5 um2 | 045 |
+| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass; bench 16 of 16 at 833 ps, coverage 100% and 100%, mutants 29 of 30 and 18 of 20 | 045 |
+| Abstract against release 1.3 (outline, every pin, pin table) | no difference | 444 pins, 0 differences | 045 |
+| Rule counts (clock layers, padding, reserved tracks) | 0 each | 0 at the preroute, route, ECO and final stages | 044, 045 |
+| Scan chains | 8 balanced | 3 chains of 1,109 and 5 of 1,108 flops (8,867), all flush | 045 |
+| Four-state reset simulation | no unknown control output | pass on RTL and final netlist | 045 |
+| Router checker, DRC deck, LVS | no marker | 0, 0, pass | 045 |
+| Starting utilization, outline | 52%, 4:1 | 51.8%; die 362.88 x 90.72 um | 045 |
+| Placed cells | about 47,000 estimated | 60,263 synthesized with six lanes; 69,479 logic instances with tree, repair, hold and ECO cells (58.2%) | 045 |
 
-The limits are in `signoff/raker_ice.limits.toml`; the power goal, with
-its derivation, is in `signoff/raker_ice.toml`.
+The limits are in `signoff/raker_ice.limits.toml`; the goals, with their
+derivations, are in `signoff/raker_ice.toml`.
 
 ## State of the block
 
-**Release 3.0, the 1.2 GHz grade, is not signed off yet: one pin misses
-its slew limit.** Run 044, `make signoff SIGNOFF_ARGS=--record` on a clean
-clone of commit `2fd3f24` (2 h 37 min on 8 threads), closed timing at
-833 ps and gave `SIGNOFF FAIL raker_ice: 27 passed; failed: electrical`.
-The one failure is the input of a slew buffer that the ECO stage placed on
-the `scan_mode` net, 416 ps at SS against 320 ps; it stands in
-`signoff/pending` (`runs/044_release_3_0_candidate.rst`). Every other check
-passed, and every own check too:
+**Release 3.0, the 1.2 GHz grade, passes sign-off on a rebuilt ECO stage,
+but its clean release run is still to come.** Run 044, `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of commit `2fd3f24` (2 h 37 min on
+8 threads), closed timing at 833 ps and gave `SIGNOFF FAIL raker_ice: 27
+passed; failed: electrical`, one pin: the input of an ECO slew buffer on the
+`scan_mode` net, 416 ps at SS against 320 ps. Commit `707af16` makes the ECO
+stage size a weak buffer that drives such a slew buffer up to `BUFx6f`.
+Run 045 ran that ECO stage again on run 044's routed database, then the
+final stage, the views and `scripts/signoff.sh --reuse --record`:
 
-- Setup in `func` +4.3 ps SS, +101.4 ps TT, +157.0 ps FF; hold +11.4, +12.1
-  and +10.0 ps (shift +8.2 ps at FF). Goals `period_clk_ns` 0.833 and
-  `power_mw` 51.45 (at most 58).
-- Locked bench 16 of 16 at 833 ps, coverage 100%, mutants 29 of 30 and 18
-  of 20 (release 2.0's three survivors, which the probe bench catches).
-- Skew 63.8 ps SS (`clock_skew.tcl`), port registers within 35.7 ps of the
-  mean, clock-pin slew 55.0 ps at TT, SLVT 12.18%, IR drop 1.53%, rule
-  counts 0, scan 8,867 flops in eight chains that flush, abstract against
-  release 1.3 with 0 differences.
+- `SIGNOFF PASS raker_ice: 28 passed`; goals `period_clk_ns` 0.833 and
+  `power_mw` 51.45 (at most 58); every own check passed, the abstract
+  against release 1.3 among them; views written and checked.
+- `signoff/pending` is empty.
 
-The head adds records, the pending row and a fix to a placement report
-(which counted only the top module's cells once the lanes became modules).
-What changed for release 3.0 is in the specification's section 1.2 GHz
-grade; the trials behind it are runs 041 to 044. Release 2.0 builds from
+Because the stages before the ECO come from run 044 and were not run again
+at `707af16`, run 045 is not the one clean `make signoff` that a release
+needs; that run is the next step. The records are
+`runs/044_release_3_0_candidate.rst` and `runs/045_slew_eco_signoff.rst`;
+what changed for release 3.0 is in the specification's section 1.2 GHz
+grade, and the trials behind it are runs 041 to 043. Release 2.0 builds from
 commit `6488b21` with `make signoff`.
 
 **The block is signed off at release 2.0.** Run 039, `make signoff
@@ -108,9 +108,9 @@ Open for release 3.0 (run 044):
 
 - The ECO slew repair places a buffer at the centre of a net's far loads
   and does not judge that buffer's own input; behind the `BUFx2` port buffer
-  of `scan_mode` it saw 416 ps at SS (pending row). The ECO stage now sizes
-  such a driver up to `BUFx6f`; that change has not yet been through a
-  sign-off run when this line was written.
+  of `scan_mode` it saw 416 ps at SS in run 044. The ECO stage now sizes
+  such a driver up to `BUFx6f` (run 045); a driver that is not a buffer is
+  still left as it is.
 - `clock_skew_ns` is 76.5 ps against the 80 ps target (`clock_skew.tcl`
   63.8 ps over registers and SRAM pins at SS); port registers lie within
   35.7 ps of the mean against 41.65 ps (5% of 833 ps).
@@ -118,6 +118,8 @@ Open for release 3.0 (run 044):
   run 043; its worst path starts at the read mux select, whose two
   `BUFx5` stages drive 50 and 79 loads, so it is the class to watch first
   if the floorplan or the macros change.
+- Hold at FF is +10.0 ps in `func` and +8.2 ps in shift, within 2 ps of
+  release 2.0's; setup at SS is +4.3 ps (release 2.0: +10.1 ps at 937 ps).
 - `scripts/failing_classes.tcl` first read extracted parasitics without a
   SPEF round trip and then saw no failing endpoint on a routed database
   where the ECO saw 158; it now writes and reads the SPEF (run 044 record).
@@ -168,7 +170,7 @@ The landing checks (`.ci/run` in a clean clone with an empty `HOME`) passed
 
 ## Release notes
 
-### Release 3.0 candidate (run 044, commit `2fd3f24`), not signed off
+### Release 3.0 candidate (runs 044 and 045, commits `2fd3f24` and `707af16`)
 
 `clk` runs at 833 ps (1.2 GHz) with release 2.0's ports, latency and slice
 time; the same block serves 937 ps. The lane arithmetic is rebalanced over
@@ -180,8 +182,10 @@ The queue's read pointer is one-hot, and the beat counter and its last-beat
 flags are registers, so that `sense_valid` only selects between held values.
 Each lane is mapped as its own module, and placement gives every gate on a
 path within 50 ps of zero its SLVT flavor. Timing closes at 833 ps (setup
-+4.3 ps at SS, hold +10.0 ps at FF) at 51.45 mW; one ECO slew buffer's
-input misses the slew limit (416 ps against 320). Records: runs 041 to 044.
++4.3 ps at SS, hold +10.0 ps at FF) at 51.45 mW. One ECO slew buffer's input
+missed the slew limit in run 044 (416 ps against 320); the ECO stage now
+sizes its driving buffer up, and run 045 passes sign-off on run 044's routed
+database with that stage run again. Records: runs 041 to 045.
 
 ### Release 2.0 (run 039, commit `6488b21`)
 
