@@ -642,8 +642,9 @@ the text, in one claim of the timing argument and in what the flow reports.
        macros move inside the band only if the path still fails
        (specification, 1.2 GHz grade, Cache read)
      - The cache-to-window class of ``scripts/failing_classes.tcl`` at
-       placement and after the tree (runs 041 and 042), and sign-off SS
-       setup and FF hold of the release run
+       every stage (runs 041 to 043: +90.5 ps at placement, +43.0 ps on the
+       final database, the macro clocks unchanged), and sign-off SS setup
+       and FF hold of runs 044 and 045, both passing
    * - T3-2
      - With slices back to back the first cells of slice N read the active
        copy in the cycle right after it loads, so a two-cycle load gives

@@ -996,8 +996,12 @@ would also delay the first beat after a late fill, which ``sense_ready``
 would show. The word 0 rule, the read strobe and ``sense_ready`` after a late
 word 0 are therefore as in release 2.0.
 
-The path is closed in place. The macro clock pins may arrive up to about
-40 ps earlier than the lane flops, with the skew still within 80 ps. The
+The path is closed in place. It passed without any change of the macro
+clocks or the macro placement: +62.8 ps at SS after the tree in trial c of
+run 042, and +43.0 ps on the final database of run 043, whose worst path
+starts at the read mux select. Had it failed, the macro clock pins could
+arrive up to about 40 ps earlier than the lane flops, with the skew still
+within 80 ps. The
 macro input paths pay for it in setup and gain it in hold, and the read
 paths from the macro outputs gain it in setup and pay for it in hold. Then
 the read wire is buffered for speed, and the macros may be placed again
