@@ -165,8 +165,9 @@ Open from release 2.0, none of them a sign-off item:
   level.
 
 The landing checks (`.ci/run` in a clean clone with an empty `HOME`) passed
-8 of 8 steps at commit `12a2adc` in about 17 minutes, the placement step
-940 s of it; the commits after it change no file that they read.
+8 of 8 steps at commit `95b4e68` in about 17 minutes (placement 909 s, the
+function checks 978 s beside it), and at `12a2adc` before; the commits after
+`95b4e68` change no file that they read.
 
 ## Release notes
 
