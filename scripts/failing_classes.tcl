@@ -3,7 +3,9 @@
 # Run from the repository root:
 #   openroad -no_init -threads 8 -exit scripts/failing_classes.tcl
 # Settings: CLASSES_ODB (database), CLASSES_SDC, CLASSES_CORNER (slow or
-# fast), CLASSES_PARASITICS (placement, global or extract), CLASSES_TREE
+# fast), CLASSES_PARASITICS (placement, global, extract or spef; spef reads
+# the file CLASSES_SPEF, such as the sign-off command's SPEF of the corner),
+# CLASSES_TREE
 # (1 when the clock tree is built, so that clocks are propagated),
 # CLASSES_OUT (table file), CLASSES_SLACK_MAX (slack in ps under which an
 # endpoint counts, 0 by default). The table gives, for each class, the failing
@@ -38,8 +40,12 @@ set slack_limit [setting CLASSES_SLACK_MAX 0]
 if {$corner ni {slow fast}} {
   give_up "CLASSES_CORNER must be slow or fast, not $corner"
 }
-if {$parasitics ni {placement global extract}} {
-  give_up "CLASSES_PARASITICS must be placement, global or extract, not $parasitics"
+if {$parasitics ni {placement global extract spef}} {
+  give_up "CLASSES_PARASITICS must be placement, global, extract or spef, not $parasitics"
+}
+set spef_in [setting CLASSES_SPEF ""]
+if {$parasitics eq "spef" && ![file readable $spef_in]} {
+  give_up "CLASSES_PARASITICS spef needs a readable CLASSES_SPEF, not '$spef_in'"
 }
 
 # Read the corner
@@ -77,6 +83,15 @@ if {$parasitics eq "placement"} {
     give_up "global-route parasitics asked for, but the database has no global route"
   }
   estimate_parasitics -global_routing
+} elseif {$parasitics eq "spef"} {
+  # The file's own hierarchy divider is used while it is read.
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef_in] 1]
+  if {$divider eq ""} {
+    give_up "no *DIVIDER line in $spef_in"
+  }
+  sta::set_path_divider $divider
+  read_spef $spef_in
+  sta::set_path_divider /
 } else {
   # Read the extracted parasitics back from SPEF, which the timer uses; the
   # extraction alone left the wires out of the delays.
