@@ -101,6 +101,22 @@ for key in sorted(set(old) | set(new)):
 EOF
 grep -E "^(power_mw|setup_slack_ns|hold_slack_ns|clock_skew_ns|period_clk_ns) " "$out/figures.txt"
 
+echo "record: macro power and the SLVT share"
+python3 - "$so/power/instances.tsv" > "$out/macros.txt" <<'EOF'
+import csv, sys
+rows = [r for r in csv.DictReader(open(sys.argv[1]), delimiter="\t") if r["cell"] == "fakeram_256x64"]
+if len(rows) != 12:
+    sys.exit(f"record: {len(rows)} macro rows in {sys.argv[1]}, not 12")
+print("The twelve macros in the sign-off command's power/instances.tsv (uW); the")
+print("power section's 2 mW a macro is not in this file")
+for r in rows:
+    print(f"{r['instance']:<48} internal {float(r['internal_w'])*1e6:8.2f} switching {float(r['switching_w'])*1e6:6.2f} leakage {float(r['leakage_w'])*1e6:8.2f}")
+for key in ("internal_w", "switching_w", "leakage_w"):
+    print(f"sum {key[:-2]}: {sum(float(r[key]) for r in rows)*1e3:.3f} mW")
+EOF
+grep -E "^physical_targets: (slvt_share:|[0-9]+ logic instances)" "$BUILD/signoff/raker_ice.physical_targets.log" > "$out/slvt.txt"
+[ "$(wc -l < "$out/slvt.txt")" -eq 2 ] || { echo "record: SLVT lines missing"; exit 1; }
+
 echo "record: timing models against release 2.0"
 for corner in ss ff; do
     python3 scripts/compare_model_reports.py runs/039/raker_ice_model_$corner.rpt \
