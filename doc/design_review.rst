@@ -643,8 +643,10 @@ the text, in one claim of the timing argument and in what the flow reports.
        (specification, 1.2 GHz grade, Cache read)
      - The cache-to-window class of ``scripts/failing_classes.tcl`` at
        every stage (runs 041 to 043: +90.5 ps at placement, +43.0 ps on the
-       final database, the macro clocks unchanged), and sign-off SS setup
-       and FF hold of runs 044 and 045, both passing
+       final database, the macro clocks unchanged; +43.0 ps in run 046),
+       and sign-off SS setup and FF hold of runs 044 to 046, all passing
+       (release run 046: wd_in setup +101.4 ps at SS, addr_in hold +11.1 ps
+       at FF, the worst macro inputs)
    * - T3-2
      - With slices back to back the first cells of slice N read the active
        copy in the cycle right after it loads, so a two-cycle load gives
@@ -718,11 +720,13 @@ the text, in one claim of the timing argument and in what the flow reports.
      - Setup at SS and hold at FF are reported from every macro output as
        well as into every macro input
      - Sign-off FF hold of the release run, and the read-path rows of its
-       record
+       record (run 046: setup +63.6 ps at SS and hold +199.5 ps at FF out of
+       the macros, worst of the twelve)
    * - R3-7
      - At the same activity a cycle, the power that follows the clock
        grows by 937/833, so the IR drop of release 2.0 must be checked
        again
      - Low
      - Sign-off's IR drop runs on the activity of the 833 ps workload
-     - Sign-off ``ir`` of the release run
+     - Sign-off ``ir`` of the release run (run 046: 1.53%, 10.7 mV on VSS,
+       against 1.34% in release 2.0)

@@ -9,11 +9,12 @@ signal pins on M4 and M5 at the die edge, and over it only on the reserved
 M6 and M7 tracks. What the ports carry and how they behave is specified in
 the interface document.
 
-Release 3.0 runs the same function and boundary at 833 ps. Its routed
-database of run 045 passes sign-off, but the clean release run is still to
-come, and its changes for you are listed below with the figures of runs 044
-and 045, which agree. The sections after them describe release 2.0, whose figures they keep
-unless a row names release 3.0.
+Release 3.0 runs the same function and boundary at 833 ps. It is signed
+off by run 046, ``make signoff`` on a clean checkout of commit ``a70e5ef``,
+which also wrote and checked the views; the sign-off command and every own
+check pass. Its changes for you are listed below, and the figures of the
+sections after them are release 3.0's, from run 046, unless a row names
+another release.
 
 Release 2.0 is a new build from RTL with release 1.3's function. Each of
 the twelve SRAM macros is now clocked through a clock gate enabled by its
@@ -53,7 +54,14 @@ commit ``6488b21``.
        (``raker_lane$raker_ice.g_lane[i].u_lane``), so instance names inside
        a lane read ``g_lane[i].u_lane/...``
    * - Timing models
-     - New, at 833 ps. Take both from release 3.0
+     - New, at 833 ps. Take both from release 3.0. Against release 2.0's at
+       SS, port group by port group: setup arcs -78.2 to +97.6 ps (the
+       largest rises: ``scan_in`` on ``reg_clk`` +97.6, ``reg_wdata``
+       +85.6, ``rst_n`` +79.8, ``fill_tag`` +61.1), hold arcs -49.3 to
+       +75.4 ps (``llr_ready`` +75.4), latest clock-to-output -88.3 to
+       +61.3 ps (``fill_req_tag`` +61.3, to 711.1 ps). The block meets every
+       port budget below at 833 ps (run 046); at 937 ps each setup path has
+       104 ps more, and hold does not depend on the period
    * - Scan chains
      - 8,867 flops, 1,109 in chains 0 to 2 and 1,108 in chains 3 to 7,
        stitched anew. Regenerate your test patterns
@@ -66,11 +74,10 @@ commit ``6488b21``.
      - 329 to 443 ps at the registers and SRAM clock pins, skew 63.8 ps
        (60.2 ps)
 
-The figures are those of run 044, ``make signoff`` on a clean checkout of
-commit ``2fd3f24``, which missed the slew limit on one pin, and of run 045,
-its ECO stage run again with the fix of commit ``707af16``, which passes
-(README, state of the block). One more buffer, the port buffer of
-``scan_mode``, is a ``BUFx6f`` in run 045.
+The figures are those of run 046. Its final database is the one that run
+045 built, and run 044 before it differed in one buffer, the port buffer of
+``scan_mode``, now a ``BUFx6f``. The tables of the model changes are in the
+run record (``runs/046_release_3_0.rst``).
 
 Changes in release 2.0
 ----------------------
@@ -240,7 +247,7 @@ they fall on your own M6 and M7 tracks.
    * - Die
      - 362.88 x 90.72 um (32,921 um2)
    * - Instances, of which logic cells
-     - 177,419, of which 65,792 logic cells (12 macros) and 111,627 fill, decap, tap and end cells
+     - 182,183, of which 69,479 logic cells (12 macros) and 112,704 fill, decap, tap and end cells
 
 Clocks
 ------
@@ -280,21 +287,21 @@ budget is measured from the clock at the register nearest the mean arrival.
      - Arrival at the registers and SRAM clock pins
      - Skew
    * - ``clk``, SS
-     - 342 to 454 ps (early 342 to 385, late 394 to 454)
-     - 60.2 ps
+     - 329 to 443 ps (early 329 to 375, late 379 to 443)
+     - 63.8 ps
    * - ``clk``, FF
-     - 193 to 253 ps (early 193 to 218, late 222 to 253)
-     - 30.8 ps
+     - 184 to 247 ps (early 184 to 212, late 212 to 247)
+     - 35.4 ps
    * - ``reg_clk``, SS
-     - 344 to 433 ps (early 344 to 379, late 395 to 433)
-     - 37.4 ps
+     - 365 to 458 ps (early 365 to 403, late 417 to 458)
+     - 41.5 ps
    * - ``reg_clk``, FF
-     - 207 to 251 ps (early 207 to 219, late 238 to 251)
-     - 13.5 ps
+     - 221 to 268 ps (early 221 to 235, late 253 to 268)
+     - 15.3 ps
 
 The skew target is 80 ps, measured by ``scripts/clock_skew.tcl`` on the
 routed and extracted database over every register and SRAM clock pin of each
-clock (run 039). Both trees are built by ``flow/clock_tree.tcl``: an H-tree
+clock (run 046). Both trees are built by ``flow/clock_tree.tcl``: an H-tree
 from the clock pin on M6 and M7, and the clock gates of the lanes, cache,
 parameter words and the twelve SRAMs at one level. Each SRAM's gate stands
 beside the macro's clock pin and drives the macro's own leaf buffer. In
@@ -325,7 +332,7 @@ while the logic behind it is in reset.
        so the decoder must discard a partial slice and repeat a fill request.
        The parameter sets are kept. An unfinished register access is
        performed again after the reset, then acknowledged.
-     - 2 ``clk`` periods (1.9 ns)
+     - 2 ``clk`` periods (1.7 ns at 833 ps)
    * - ``reg_rst_n``
      - Lowers ``reg_ack`` and abandons the access in progress. A write that
        had crossed to the core may still take effect. The core keeps working.
@@ -335,7 +342,7 @@ while the logic behind it is in reset.
      - 6 ``reg_clk`` periods each (24 ns)
 
 In the constraints each reset pin is bounded to one core period
-(``set_max_delay 937``) into its synchronizer, with no hold check. Drive it
+(``set_max_delay 833``) into its synchronizer, with no hold check. Drive it
 from a flop of your own, or from any source that meets that bound.
 
 Port budgets
@@ -383,12 +390,12 @@ views' SDC leaves the driver to you.
      - 2000 / 0
      - ``reg_clk``
    * - Resets (``rst_n``, ``reg_rst_n``)
-     - Bounded to 937, no hold
+     - Bounded to 833, no hold
      - 
      - Own clock
    * - Scan (``scan_in``, ``scan_out``)
-     - Bounded to 937, no hold
-     - Bounded to 937, no hold
+     - Bounded to 833, no hold
+     - Bounded to 833, no hold
      - ``clk``
 
 In scan shift mode every input and output has 4000 / 0 against the 10 ns
@@ -439,8 +446,8 @@ through the lockup latch ``scan_lockup_6`` (a ``DLLx1`` clocked by
    * - Item
      - Release run
    * - Scan flops, chain length
-     - 8,854 in chains of 1,107 and 1,106, each flushed end to end on the
-       final netlist by ``scripts/scan_flush.sh``
+     - 8,867 in three chains of 1,109 and five of 1,108, each flushed end
+       to end on the final netlist by ``scripts/scan_flush.sh``
 
 Power
 -----
@@ -464,11 +471,10 @@ which is an assumed figure for the fake macro, not a characterized one.
    * - Item
      - Release run
    * - Static IR drop, worst rail, 2 mW per macro
-     - 1.34% (9.36 mV, VSS; 0.71% on VDD)
-   * - Power (sign-off's figure at TT)
-     - 48.16 mW for the workload, of which sign-off counts 26.29 mW to the
-       twelve macros: 24 mW assumed, 1.55 mW leakage and 0.74 mW of clocked
-       access
+     - 1.53% (10.7 mV, VSS; 1.22% on VDD)
+   * - Power (sign-off's figure at TT, workload at 833 ps)
+     - 51.45 mW for the workload, of which sign-off counts 26.37 mW to the
+       twelve macros, 24 mW of it assumed
 
 Routing over the block
 ----------------------
@@ -537,16 +543,23 @@ listed in ``raker_ice_model_ss.rpt`` and ``raker_ice_model_ff.rpt``.
      - Within 0.1 ps at every input
      - Within 0.1 ps at every input
    * - Latest clock-to-output
-     - +12.8 to +15.5 ps, ``scan_out`` up to +18.5 ps
-     - +5.8 to +7.3 ps, ``scan_out`` up to +7.7 ps
+     - +2.3 to +16.0 ps, ``scan_out`` +15.1 to +18.2 ps
+     - +5.2 to +7.4 ps at the ports listed beyond 2 ps (12 more within
+       2 ps), ``scan_out`` +7.2 to +7.6 ps
    * - Earliest clock-to-output (not modelled)
-     - +31.0 to +45.5 ps
-     - +16.5 to +22.5 ps
+     - +27.2 to +46.3 ps
+     - +14.3 to +23.0 ps
 
 Every latest clock-to-output lies within the 20 ps allowance, so ``make
 views`` passes at both corners. The model's output tables treat the block's
 output net as a lumped load, so they add more delay for your load than the
 block's resistive nets do.
+
+Inside the block, hold at FF is +10.0 ps in functional mode and +8.2 ps in
+scan shift (run 046). Timed flat inside a top level, with the top's clock
+and parasitics, hold inside a block can read a few ps worse than the block
+alone, so run a flat hold check at FF on the top as well as the model-based
+one.
 
 How the block is built
 ----------------------
@@ -615,6 +628,17 @@ checkout.
   ECO 1's sixteen flops (``flow/eco1.tcl``), its make file, its patch and
   its sign-off configuration were specific to that change and left the head
   with release 2.0.
+* Release 3.0, the 833 ps grade (the specification's section 1.2 GHz grade):
+  the RTL rebalances the lane stages over the same registers, and each lane
+  (``raker_lane``) is kept as a module through synthesis, so that the mapper
+  judges its logic against the lane's own deepest stage. After placement and
+  its repair, every gate on a path less than 50 ps above zero setup slack
+  takes its SLVT flavor (``PLACE_SETUP_MARGIN``, in
+  ``flow/hooks/post_detail_place.tcl``), which keeps its footprint. The ECO
+  stage also sizes a buffer smaller than ``BUFx6f`` that drives one of its
+  own slew buffers up to ``BUFx6f`` (the port buffer of ``scan_mode`` in
+  release 3.0). The outline, pins, pin order, power grid, tree script and
+  macro placement are release 2.0's.
 * Power grid (``flow/pdn.tcl``): M1 and M2 rails, M8 and M9 straps, and via
   stacks that keep off the reserved M6 and M7 tracks and land wholly on, or
   clear of, their own M8 straps. Successive rails of a net join alternate M9
@@ -629,7 +653,7 @@ timing of every path through a macro, the insertion delay and skew of
 meets all rest on it, and so are estimates. The GDS has no layout for the
 SRAM. The IR-drop and power figures rest on the assumed 2 mW per macro, and
 the macros' clocked power on the typical view's energy per edge. The
-figures above are of the release 2.0 database (run 039), which the sign-off
+figures above are of the release 3.0 database (run 046), which the sign-off
 command and every own check pass; what stays open is listed in the README.
 
 Pin order

@@ -515,3 +515,14 @@ are beside this page.
      - 0
      - 58.2%
      - ``045_slew_eco_signoff.rst``
+   * - 046
+     - a70e5ef, clean make signoff, release 3.0
+     - Sign-off: SIGNOFF PASS, 28 checks and every own check pass; final database equal to run 045's
+     - 69,479
+     - +4.3
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 58.2%
+     - ``046_release_3_0.rst``

@@ -11,7 +11,8 @@
 # path that the command's FF reports list; setup endpoints by class at SS with
 # the command's SS parasitics (scripts/failing_classes.tcl, worst of every
 # class and the failing ones); setup and hold into every macro input at SS and
-# FF (runs/039/macro_pin_slack.tcl); rule counts on the preroute, route and
+# FF (runs/039/macro_pin_slack.tcl) and out of every macro
+# (runs/046/macro_read_slack.tcl); rule counts on the preroute, route and
 # ECO databases; the sign-off figures against release 2.0's; the timing
 # models against release 2.0's (scripts/compare_model_reports.py).
 set -euo pipefail
@@ -76,6 +77,15 @@ for corner in SS FF; do
     grep "^macro_pins $corner " "$BUILD/macro_pin_slack_$corner.log" >> "$out/macro_pin_slack.txt"
 done
 [ "$(grep -c '^macro_pins' "$out/macro_pin_slack.txt")" -eq 24 ] || { echo "record: macro pin lines missing"; exit 1; }
+
+echo "record: macro read paths at SS and FF"
+: > "$out/macro_read_slack.txt"
+for corner in SS FF; do
+    SIGNOFF_TIMING_DIR="$so/timing/func/$corner" openroad -no_init -threads 4 -exit runs/046/macro_read_slack.tcl \
+        > "$BUILD/macro_read_slack_$corner.log" 2>&1
+    grep "^macro_read $corner p" "$BUILD/macro_read_slack_$corner.log" >> "$out/macro_read_slack.txt"
+done
+[ "$(grep -c '^macro_read' "$out/macro_read_slack.txt")" -eq 24 ] || { echo "record: macro read lines missing"; exit 1; }
 
 echo "record: rule counts at each stage"
 : > "$out/rule_counts_stages.txt"

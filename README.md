@@ -8,80 +8,85 @@ estimation lanes and twelve 256x64 SRAM macros, built for 1.067 GHz (release 2.0
 
 Release 3.0 is the 1.2 GHz grade: `clk` at 833 ps with release 2.0's
 ports, latency, slice time and outline, the lane arithmetic rebalanced over
-the same registers. It passes the sign-off command and every own check on
-the routed database of run 045; the clean rebuild that a release needs has
-not been run yet (see State of the block). Release 2.0, the 1.067 GHz block,
-is signed off and builds from commit `6488b21`.
+the same registers. It is signed off: run 046, `make signoff` on a clean
+clone of commit `a70e5ef`, gave `SIGNOFF PASS` and every own check passed.
+The same block serves the 1.067 GHz grade, since the port delays are
+absolute and hold does not depend on the period. Release 2.0, the earlier
+1.067 GHz block, builds from commit `6488b21`.
 
-![Final layout of run 045, release 3.0 candidate](runs/layout_small.png)
+![Final layout of run 046, release 3.0](runs/layout_small.png)
 
 Colours: logic blue, buffers and inverters green, flops orange, clock gates
 red, SRAM macros dark grey ([full size](runs/layout.png)).
 
 ## Targets and results
 
-Figures of run 045 (release 3.0 candidate, 833 ps), with release 2.0's
-(run 039, 937 ps) in brackets where they differ, unless the row names
+Figures of run 046 (release 3.0, 833 ps, commit `a70e5ef`), with release
+2.0's (run 039, 937 ps) in brackets where they differ, unless the row names
 another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock period (goal `period_clk_ns`) | 0.833 ns at most | 0.833 ns (0.937) | 045 |
-| Core clock, setup | slack >= 0 | +4.3 ps SS (+10.1), +101.4 ps TT (+166.7), +157.0 ps FF (+236.7) | 045 |
-| Hold, func | slack >= 0 | +11.4 ps SS (+16.0), +12.1 ps TT (+14.4), +10.0 ps FF (+7.2) | 045 |
-| Scan shift, 100 MHz | slack >= 0 | setup +4.75 ns; hold +10.5 ps SS, +12.8 ps TT, +8.2 ps FF | 045 |
-| Register port, 250 MHz | 2.0 ns each way | inside the figures above; crossings pass, bounds of one core period (833 ps) | 045 |
-| Port budgets, request and sense 420 ps, fill 375 ps, egress 375 ps | as given | set in the SDC; `sdc`, `constrained` and `exceptions` pass | 045 |
-| Skew, registers and SRAM clock pins | 80 ps | clk 63.8 ps SS (60.2), 35.4 ps FF (30.8); reg_clk 41.5 ps SS, 15.3 ps FF (`clock_skew.tcl`); `clock_skew_ns` 76.5 ps (51.2) | 045 |
-| Port registers from the mean arrival | 41.65 ps (5% of 833) | 35.7 ps (`port_skew_ns`; 31.4) | 045 |
-| Clock-pin slew at TT | 60 ps | 55.0 ps (56.7) | 045 |
-| Signal slew | 320 ps | 0 pins over at every corner (one pin at 416 ps in run 044, mended by the ECO stage) | 045 |
-| SLVT share | 25% of instances | 12.18% (6.70%) | 045 |
-| Static IR drop per rail, 2 mW per SRAM | 3% | 1.53% (10.7 mV) (1.34%) | 045 |
-| Power, workload at TT at the SDC period (goal `power_mw`) | 58.0 mW at most | 51.45 mW at 833 ps (48.16 at 937 ps) | 045 |
-| Bin-to-LLR latency | 9 cycles | 8 | 045 |
-| Slice time, unstalled | 2,731 cycles | 2,731 | 045 |
-| Die area | 32,921 um2 at most | 32,920.5 um2 | 045 |
-| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass; bench 16 of 16 at 833 ps, coverage 100% and 100%, mutants 29 of 30 and 18 of 20 | 045 |
-| Abstract against release 1.3 (outline, every pin, pin table) | no difference | 444 pins, 0 differences | 045 |
-| Rule counts (clock layers, padding, reserved tracks) | 0 each | 0 at the preroute, route, ECO and final stages | 044, 045 |
-| Scan chains | 8 balanced | 3 chains of 1,109 and 5 of 1,108 flops (8,867), all flush | 045 |
-| Four-state reset simulation | no unknown control output | pass on RTL and final netlist | 045 |
-| Router checker, DRC deck, LVS | no marker | 0, 0, pass | 045 |
-| Starting utilization, outline | 52%, 4:1 | 51.8%; die 362.88 x 90.72 um | 045 |
-| Placed cells | about 47,000 estimated | 60,263 synthesized with six lanes; 69,479 logic instances with tree, repair, hold and ECO cells (58.2%) | 045 |
+| Core clock period (goal `period_clk_ns`) | 0.833 ns at most | 0.833 ns (0.937) | 046 |
+| Core clock, setup | slack >= 0 | +4.3 ps SS (+10.1), +101.4 ps TT (+166.7), +157.0 ps FF (+236.7) | 046 |
+| Hold, func | slack >= 0 | +11.4 ps SS (+16.0), +12.1 ps TT (+14.4), +10.0 ps FF (+7.2) | 046 |
+| Scan shift, 100 MHz | slack >= 0 | setup +4.75 ns; hold +10.5 ps SS, +12.8 ps TT, +8.2 ps FF | 046 |
+| Register port, 250 MHz | 2.0 ns each way | inside the figures above; crossings pass, bounds of one core period (833 ps) | 046 |
+| Port budgets, request and sense 420 ps, fill 375 ps, egress 375 ps | as given | set in the SDC; `sdc`, `constrained` and `exceptions` pass | 046 |
+| Skew, registers and SRAM clock pins | 80 ps | clk 63.8 ps SS (60.2), 35.4 ps FF (30.8); reg_clk 41.5 ps SS, 15.3 ps FF (`clock_skew.tcl`); `clock_skew_ns` 76.5 ps (51.2) | 046 |
+| Port registers from the mean arrival | 41.65 ps (5% of 833) | 35.7 ps (`port_skew_ns`; 31.4) | 046 |
+| Clock-pin slew at TT | 60 ps | 55.0 ps (56.7) | 046 |
+| Signal slew | 320 ps | 0 pins over at every corner (one pin at 416 ps in run 044, mended by the ECO stage) | 046 |
+| SLVT share | 25% of instances | 12.18% (6.70%) | 046 |
+| Static IR drop per rail, 2 mW per SRAM | 3% | 1.53% (10.7 mV) (1.34%) | 046 |
+| Power, workload at TT at the SDC period (goal `power_mw`) | 58.0 mW at most | 51.45 mW at 833 ps (48.16 at 937 ps) | 046 |
+| Bin-to-LLR latency | 9 cycles | 8 | 046 |
+| Slice time, unstalled | 2,731 cycles | 2,731 | 046 |
+| Die area | 32,921 um2 at most | 32,920.5 um2 | 046 |
+| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass; bench 16 of 16 at 833 ps, coverage 100% and 100%, mutants 29 of 30 and 18 of 20 | 046 |
+| Abstract against release 1.3 (outline, every pin, pin table) | no difference | 444 pins, 0 differences | 046 |
+| Rule counts (clock layers, padding, reserved tracks) | 0 each | 0 at the preroute, route, ECO and final stages | 046 |
+| Scan chains | 8 balanced | 3 chains of 1,109 and 5 of 1,108 flops (8,867), all flush | 046 |
+| Four-state reset simulation | no unknown control output | pass on RTL and final netlist | 046 |
+| Router checker, DRC deck, LVS | no marker | 0, 0, pass | 046 |
+| Starting utilization, outline | 52%, 4:1 | 51.8%; die 362.88 x 90.72 um | 046 |
+| Placed cells | about 47,000 estimated | 60,263 synthesized with six lanes; 69,479 logic instances with tree, repair, hold and ECO cells (58.2%) | 046 |
 
 The limits are in `signoff/raker_ice.limits.toml`; the goals, with their
 derivations, are in `signoff/raker_ice.toml`.
 
 ## State of the block
 
-**Release 3.0, the 1.2 GHz grade, passes sign-off on a rebuilt ECO stage,
-but its clean release run is still to come.** Run 044, `make signoff
-SIGNOFF_ARGS=--record` on a clean clone of commit `2fd3f24` (2 h 37 min on
-8 threads), closed timing at 833 ps and gave `SIGNOFF FAIL raker_ice: 27
-passed; failed: electrical`, one pin: the input of an ECO slew buffer on the
-`scan_mode` net, 416 ps at SS against 320 ps. Commit `707af16` makes the ECO
-stage size a weak buffer that drives such a slew buffer up to `BUFx6f`.
-Run 045 ran that ECO stage again on run 044's routed database, then the
-final stage, the views and `scripts/signoff.sh --reuse --record`:
+**The block is signed off at release 3.0, the 1.2 GHz grade.** Run 046,
+`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit `a70e5ef`
+(2 h 15 min on 8 threads), built the block from synthesis to its views and
+gave:
 
-- `SIGNOFF PASS raker_ice: 28 passed`; goals `period_clk_ns` 0.833 and
-  `power_mw` 51.45 (at most 58); every own check passed, the abstract
-  against release 1.3 among them; views written and checked.
-- `signoff/pending` is empty.
+- `SIGNOFF PASS raker_ice: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record`; the five goals pass, `period_clk_ns`
+  0.833 (at most 0.833) and `power_mw` 51.45 (at most 58.0) among them.
+  `record` is not applicable because `--record` wrote `runs/signoff.csv`.
+- Own checks, all passed: scan flush against the planned chain lengths
+  (three of 1,109 and five of 1,108), four-state reset simulation, rule
+  counts 0, 0 and 0, clock skew, physical targets, floorplan targets, the
+  routed review and the abstract against release 1.3 (444 pins, 0
+  differences).
+- Views written and checked (`views: PASS`). `signoff/pending` is empty.
 
-Because the stages before the ECO come from run 044 and were not run again
-at `707af16`, run 045 is not the one clean `make signoff` that a release
-needs; that run is the next step. The records are
-`runs/044_release_3_0_candidate.rst` and `runs/045_slew_eco_signoff.rst`;
-what changed for release 3.0 is in the specification's section 1.2 GHz
-grade, and the trials behind it are runs 041 to 043. Release 2.0 builds from
-commit `6488b21` with `make signoff`.
+Its final database is byte for byte that of run 045 (the ECO stage of
+`707af16` run again on run 044's routed database), so runs 044 to 046 agree
+in every figure. The record is `runs/046_release_3_0.rst`: the tool's
+lines, the failing classes at 833 ps before (run 041) and after, the worst
+path of each class, hold at FF, the macro inputs, power by group against
+release 2.0, rule counts at every stage and the timing models against
+release 2.0's. What changed for release 3.0 is in the specification's
+section 1.2 GHz grade; the trials behind it are runs 041 to 045. The commits
+after `a70e5ef` change records, documents and two scripts that neither the
+flow nor the sign-off runs.
 
-**The block is signed off at release 2.0.** Run 039, `make signoff
+**Release 2.0 was signed off** by run 039, `make signoff
 SIGNOFF_ARGS=--record` on a clean clone of commit `6488b21` (2 h 17 min on
-8 threads), gave:
+8 threads), which gave:
 
 - `SIGNOFF PASS raker_ice: 28 passed`; `record` is not applicable because
   `--record` wrote `runs/signoff.csv`. The four goals pass, `power_mw` at
@@ -104,7 +109,7 @@ workload; the power section's fixed 2 mW a macro (24 mW) stays. Three
 recoveries for the logic and the clock tree were judged at placement and
 after the tree, and none was taken (run 038).
 
-Open for release 3.0 (run 044):
+Open for release 3.0 (runs 044 to 046), none of them a sign-off item:
 
 - The ECO slew repair places a buffer at the centre of a net's far loads
   and does not judge that buffer's own input; behind the `BUFx2` port buffer
@@ -114,17 +119,25 @@ Open for release 3.0 (run 044):
 - `clock_skew_ns` is 76.5 ps against the 80 ps target (`clock_skew.tcl`
   63.8 ps over registers and SRAM pins at SS); port registers lie within
   35.7 ps of the mean against 41.65 ps (5% of 833 ps).
-- The cache read into the plane windows has +43 ps at SS after the ECO in
-  run 043; its worst path starts at the read mux select, whose two
+- The cache read into the plane windows has +43.0 ps at SS in run 046; its
+  worst path starts at the read mux select, whose two
   `BUFx5` stages drive 50 and 79 loads, so it is the class to watch first
   if the floorplan or the macros change.
 - Hold at FF is +10.0 ps in `func` and +8.2 ps in shift, within 2 ps of
   release 2.0's; setup at SS is +4.3 ps (release 2.0: +10.1 ps at 937 ps).
 - `scripts/failing_classes.tcl` first read extracted parasitics without a
   SPEF round trip and then saw no failing endpoint on a routed database
-  where the ECO saw 158; it now writes and reads the SPEF (run 044 record).
-  Its classes and stage tables are the project's own reading, not
-  sign-off's.
+  where the ECO saw 158; it now writes and reads the SPEF (run 044 record),
+  or reads a given one. Its classes and stage tables are the project's own
+  reading, not sign-off's: on the command's SS parasitics of run 046 it
+  equals the command on register-to-register paths but reads -0.5 ps on the
+  `llr_ready` path that the command times at +4.3 ps; the cause was not
+  traced.
+- 30 `BUFx2` buffers that placement repair put in front of scan inputs in
+  the lanes drive nothing from the tree stage on, and stay in the final
+  netlist (run 046, read on the stage databases); each still loads the net
+  that feeds it. Which step of the tree stage takes their loads was not
+  traced. The equivalence, gate simulation and scan flush checks pass.
 - The lanes are modules in the netlist, so cell names inside a lane use
   `/` after `u_lane`; the project's scripts accept both forms.
 
@@ -171,22 +184,27 @@ function checks 978 s beside it), and at `12a2adc` before; the commits after
 
 ## Release notes
 
-### Release 3.0 candidate (runs 044 and 045, commits `2fd3f24` and `707af16`)
+### Release 3.0 (run 046, commit `a70e5ef`)
 
-`clk` runs at 833 ps (1.2 GHz) with release 2.0's ports, latency and slice
-time; the same block serves 937 ps. The lane arithmetic is rebalanced over
-the same six registers: a one-hot cell select, the mean select registered
-before the subtract, squares read from a table by the signed difference,
-the scale recoded into a shift and one extra term, the pairwise minima one
-stage earlier and the sign and magnitude of each raw LLR one stage earlier.
-The queue's read pointer is one-hot, and the beat counter and its last-beat
-flags are registers, so that `sense_valid` only selects between held values.
-Each lane is mapped as its own module, and placement gives every gate on a
-path within 50 ps of zero its SLVT flavor. Timing closes at 833 ps (setup
-+4.3 ps at SS, hold +10.0 ps at FF) at 51.45 mW. One ECO slew buffer's input
-missed the slew limit in run 044 (416 ps against 320); the ECO stage now
-sizes its driving buffer up, and run 045 passes sign-off on run 044's routed
-database with that stage run again. Records: runs 041 to 045.
+The 1.2 GHz grade. `clk` runs at 833 ps with release 2.0's ports, latency,
+slice time, credit rule, register map, outline, pins, pin order and LEF
+abstract, so the block is cycle-identical to release 2.0 at its ports; the
+same block serves the 1.067 GHz grade at 937 ps. The lane arithmetic is
+rebalanced over the same six registers: a one-hot cell select, the mean
+select registered before the subtract, squares read from a table by the
+signed difference, the scale recoded into a shift and one extra term, the
+pairwise minima one stage earlier and the sign and magnitude of each raw LLR
+one stage earlier. The queue's read pointer is one-hot, and the beat counter
+and its last-beat flags are registers, so that `sense_valid` only selects
+between held values. Each lane is mapped as its own module, placement gives
+every gate on a path within 50 ps of zero its SLVT flavor, and the ECO stage
+sizes up a weak buffer that drives one of its slew buffers. The constraints
+put `clk` and every one-period bound at 833 ps; no exception inside `clk`.
+Timing closes at 833 ps (setup +4.3 ps at SS, hold +10.0 ps at FF in
+`func`, +8.2 ps in shift) at 51.45 mW (48.16 mW in release 2.0 at 937 ps),
+SLVT 12.18%, `clock_skew_ns` 76.5 ps. New netlist, GDS, DEF, SPEF, timing
+models and scan order; the integration notes list what changes for chip
+integration. Records: runs 040 to 046; the release run is run 046.
 
 ### Release 2.0 (run 039, commit `6488b21`)
 
