@@ -134,10 +134,15 @@ Open for release 3.0 (runs 044 to 046), none of them a sign-off item:
   `llr_ready` path that the command times at +4.3 ps; the cause was not
   traced.
 - 30 `BUFx2` buffers that placement repair put in front of scan inputs in
-  the lanes drive nothing from the tree stage on, and stay in the final
-  netlist (run 046, read on the stage databases); each still loads the net
-  that feeds it. Which step of the tree stage takes their loads was not
-  traced. The equivalence, gate simulation and scan flush checks pass.
+  the lanes drive nothing from the scan stitch stage on, and stay in the
+  final netlist (run 046, read on the stage databases: 0 on the placed
+  database, 30 on the stitched one and after). The stitch
+  (`flow/scan_stitch.tcl`) disconnects each scan input from its net before
+  the chain order and connects it to the previous flop of the chain, and
+  leaves a buffer that drove only that input without a load. Each still
+  loads the flop output that feeds it. Removing such buffers in the stitch
+  would change every stage after it, so it waits for the next rebuild. The
+  equivalence, gate simulation and scan flush checks pass.
 - The lanes are modules in the netlist, so cell names inside a lane use
   `/` after `u_lane`; the project's scripts accept both forms.
 
