@@ -183,9 +183,9 @@ Open from release 2.0, none of them a sign-off item:
   level.
 
 The landing checks (`.ci/run` in a clean clone with an empty `HOME`) passed
-8 of 8 steps at commit `95b4e68` in about 17 minutes (placement 909 s, the
-function checks 978 s beside it), and at `12a2adc` before; the commits after
-`95b4e68` change no file that they read.
+8 of 8 steps at commit `1fd46b0` in about 16.5 minutes (placement 892 s, the
+function checks 955 s beside it), and at `95b4e68` before; the commits after
+`1fd46b0` change no file that they read.
 
 ## Release notes
 
