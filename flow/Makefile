@@ -44,7 +44,8 @@ FLOORPLAN_INPUTS := $(SETTINGS) $(STAMPS)/kit $(RESULTS)/1_2_yosys.v $(RESULTS)/
   flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/pin_order.cfg flow/pdn.tcl flow/scan_swap.tcl flow/scan_stage.tcl \
   flow/hooks/footprint.tcl $(wildcard flow/outline.mk)
 PLACE_INPUTS := $(SETTINGS) $(STAMPS)/kit $(BUILD)/floorplan.odb $(RESULTS)/2_floorplan.sdc \
-  flow/hooks/padding.tcl flow/hooks/post_detail_place.tcl flow/eco_repairs.tcl flow/report_place.tcl $(SDC_FILE)
+  flow/hooks/padding.tcl flow/hooks/post_global_place.tcl flow/spare_cells.tcl flow/hooks/post_detail_place.tcl \
+  flow/eco_repairs.tcl flow/report_place.tcl $(SDC_FILE)
 SCAN_INPUTS := $(SETTINGS) $(STAMPS)/kit $(BUILD)/place.odb flow/stitch_stage.tcl flow/scan_stitch.tcl
 CTS_INPUTS := $(SETTINGS) flow/cts.mk $(STAMPS)/kit $(BUILD)/scan.odb $(RESULTS)/3_place.sdc \
   flow/clock_tree.tcl flow/hooks/post_cts.tcl $(SDC_FILE)

@@ -53,6 +53,7 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/hooks/padding.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/hooks/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl

@@ -31,4 +31,25 @@ write_verilog -include_pwr_gnd $out/raker_ice_pwr.v
 # Write the placed and routed design
 write_def $out/raker_ice.def
 
+# Write the spare cell list
+# A metal-only fix picks its spares from this list by cluster and location.
+set spares {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]+)_(.+)$} [$inst getName] -> cluster kind]} {
+    set box [$inst getBBox]
+    lappend spares [list [$inst getName] [[$inst getMaster] getName] $cluster \
+      [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [$inst getOrient]]
+  }
+}
+set list_file [open $out/raker_ice_spares.csv w]
+puts $list_file "# Raker-ICE spare cells, written by make views from [file tail $::env(VIEWS_ODB)]"
+puts $list_file "# Location is the cell's lower-left corner in um. Every input is tied within its cluster."
+puts $list_file "name,cell,cluster,x_um,y_um,orientation"
+foreach spare [lsort -index 0 $spares] {
+  lassign $spare name master cluster x y orient
+  puts $list_file [format "%s,%s,%s,%.3f,%.3f,%s" $name $master $cluster $x $y $orient]
+}
+close $list_file
+puts "views: spare list of [llength $spares] cells"
+
 puts "views: netlists and DEF done"

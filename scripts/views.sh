@@ -62,7 +62,7 @@ corners=(ss ff)
 views=(raker_ice.gds raker_ice.v raker_ice_pwr.v raker_ice.def raker_ice.lef
     raker_ice_ss.spef raker_ice_ff.spef raker_ice_ss.lib raker_ice_ff.lib
     raker_ice_func.sdc raker_ice_shift.sdc raker_ice_pin_order.cfg raker_ice_pins.rst
-    raker_ice_rules.rpt raker_ice_model_ss.rpt raker_ice_model_ff.rpt)
+    raker_ice_rules.rpt raker_ice_model_ss.rpt raker_ice_model_ff.rpt raker_ice_spares.csv)
 mkdir -p "$out/logs"
 out=$(realpath "$out")
 logs=$out/logs
@@ -220,6 +220,13 @@ for corner in "${corners[@]}"; do
 done
 grep -q '^DESIGN raker_ice ;' "$out/raker_ice.def"
 check $? "raker_ice.def is of raker_ice"
+
+# Check the spare list against the netlist
+listed=$(grep -c '^spare_' "$out/raker_ice_spares.csv")
+clusters=$(grep '^spare_' "$out/raker_ice_spares.csv" | cut -d, -f3 | sort -u | wc -l)
+in_netlist=$(grep -cE '^ *[A-Za-z0-9_]+ +spare_[0-9]+_[a-z0-9_]+ +\(' "$out/raker_ice_pwr.v")
+[ "$listed" -gt 0 ] && [ "$listed" -eq "$in_netlist" ]
+check $? "raker_ice_spares.csv lists $listed spare cells in $clusters clusters, $in_netlist in the netlist"
 
 # Load abstract and models in openroad
 export CHECK_VIEWS=$out CHECK_ODB=$odb CHECK_MODELS="$out/raker_ice_ss.lib $out/raker_ice_ff.lib"
