@@ -710,6 +710,48 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 puts "clock_tree: [llength $::clock_cells] tree cells, [llength $::clock_nets] tree nets"
 
+# Clock the lockup latch from above its leaf
+# The sizing above times every sink on its rising edge, but the scan lockup
+# latch opens on the falling edge, which reaches it about 38 ps later at SS
+# through the reg_clk tree. In shift mode both trees are one clock, so in
+# release 3.0 the latch set the command's clock_skew_ns at 76.5 ps against
+# 54.5 ps for the rising edges. Taken from its leaf's input net, the latch
+# skips one buffer and keeps the move only if its falling edge lands nearer
+# the target.
+foreach latch [$::block getInsts] {
+  if {![string match scan_lockup_* [$latch getName]]} {
+    continue
+  }
+  set clock_pin [$latch findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  set leaf ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  if {$leaf eq "" || ![string match clock_leaf_* [$leaf getName]]} {
+    puts "clock_tree: [$latch getName] has no leaf buffer, left in place"
+    continue
+  }
+  # The latch hangs on reg_clk, whose falling edge comes half a period in.
+  set pin [sta::find_pin "[$latch getName]/CLK"]
+  set fall_edge [expr {[get_property [get_clocks reg_clk] period] / 2.0}]
+  set before [expr {[get_property $pin arrival_max_fall] - $fall_edge}]
+  $clock_pin disconnect
+  $clock_pin connect [[$leaf findITerm A] getNet]
+  est::estimate_parasitic_net [sta::find_net [[[$leaf findITerm A] getNet] getName]]
+  est::estimate_parasitic_net [sta::find_net [$leaf_net getName]]
+  set after [expr {[get_property $pin arrival_max_fall] - $fall_edge}]
+  if {abs($after - $target) >= abs($before - $target)} {
+    $clock_pin disconnect
+    $clock_pin connect $leaf_net
+    log_cmd estimate_parasitics -placement
+    set after $before
+  }
+  puts [format "clock_tree: %s falling edge %.1f -> %.1f ps, target %.1f ps" [$latch getName] $before $after $target]
+}
+
 # Repair timing and write the stage
 source $::env(POST_CTS_TCL)
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb

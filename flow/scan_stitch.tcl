@@ -41,7 +41,7 @@ proc clock_source {iterm} {
 # Collect the scan flops by clock
 set domain_flops [dict create clk {} reg_clk {}]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set source [clock_source [$inst findITerm CLK]]
@@ -157,11 +157,36 @@ if {$next != [llength $core_units]} {
 }
 
 # Connect a scan input to the chain's previous output
+# Placement may have buffered a flop's loop from its output to its own scan
+# input. A buffer left without a load by the new connection is removed, and
+# so is any buffer before it that then drives nothing.
 proc link_input {block flop net} {
   set si [$flop findITerm SI]
+  set old_net [$si getNet]
   $si disconnect
   $si connect $net
+  while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    set input_net [[$driver findITerm A] getNet]
+    puts "scan: removing [$driver getName], which drove only [$flop getName]/SI"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    incr ::removed_buffers
+    set old_net $input_net
+  }
 }
+set ::removed_buffers 0
 
 # Take the output net of a flop, made if the flop had none
 proc output_net {block flop} {
@@ -309,4 +334,4 @@ foreach inst [concat $core_flops $register_flops] {
 if {$loops > 0} {
   error "scan: $loops flops still loop onto themselves"
 }
-puts "scan: $total flops in $chain_count chains"
+puts "scan: $total flops in $chain_count chains, $::removed_buffers buffers left without a load removed"

@@ -33,7 +33,9 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Core clock
-create_clock -name clk -period 833 [get_ports clk]
+# The bounds across the clock crossings below are one core period.
+set clk_period 833
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 set core [at_mean_arrival clk]
@@ -67,7 +69,8 @@ set_output_delay {*}$core -max 375 $fill_request
 set_output_delay {*}$core -min 0 $fill_request
 
 # Register clock
-create_clock -name reg_clk -period 4000 [get_ports reg_clk]
+set reg_clk_period 4000
+create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
 set_clock_uncertainty -setup 28 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 set register [at_mean_arrival reg_clk]
@@ -86,7 +89,7 @@ set_output_delay {*}$register -min 0 $response
 # and the zero input delay only gives the bound a start.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
-set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Request level
@@ -94,7 +97,7 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # The clocks are asynchronous, so the path is bounded to one core period and
 # has no hold check.
 set request_sync [get_cells u_regs.u_request_sync.meta_q*]
-set_max_delay 833 -ignore_clock_latency -from [get_clocks reg_clk] -to $request_sync
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to $request_sync
 set_false_path -hold -from [get_clocks reg_clk] -to $request_sync
 
 # Held access fields
@@ -103,14 +106,14 @@ set_false_path -hold -from [get_clocks reg_clk] -to $request_sync
 # request is high. They are bounded like the request, so that they settle
 # before it is seen.
 set held [get_cells {u_regs.hold_we_q* u_regs.hold_addr_q* u_regs.hold_wdata_q*}]
-set_max_delay 833 -ignore_clock_latency -from $held -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from $held -to [get_clocks clk]
 set_false_path -hold -from $held -to [get_clocks clk]
 
 # Acknowledge level
 # The core side's acknowledge level enters a two-flop synchronizer on reg_clk.
 # It is bounded to one core period with no hold check.
 set acknowledge_sync [get_cells u_regs.u_ack_sync.meta_q*]
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 
 # Held read word
@@ -118,7 +121,7 @@ set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 # register side samples it only once the synchronized acknowledge is high. It
 # is bounded like the acknowledge.
 set read_hold [get_cells u_regs.read_hold_q*]
-set_max_delay 833 -ignore_clock_latency -from $read_hold -to [get_clocks reg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from $read_hold -to [get_clocks reg_clk]
 set_false_path -hold -from $read_hold -to [get_clocks reg_clk]
 
 # Scan chain ends
@@ -130,8 +133,8 @@ set_false_path -hold -from $read_hold -to [get_clocks reg_clk]
 set_input_delay -clock clk 0 [get_ports scan_in*]
 set_output_delay -clock clk 0 [get_ports scan_out*]
 if {[llength [get_fanout -from [get_ports scan_in*] -endpoints_only -flat]]} {
-    set_max_delay 833 -ignore_clock_latency -from [get_ports scan_in*]
-    set_max_delay 833 -ignore_clock_latency -to [get_ports scan_out*]
+    set_max_delay $clk_period -ignore_clock_latency -from [get_ports scan_in*]
+    set_max_delay $clk_period -ignore_clock_latency -to [get_ports scan_out*]
     set_false_path -hold -from [get_ports scan_in*]
     set_false_path -hold -to [get_ports scan_out*]
 }
@@ -147,6 +150,6 @@ if {[llength [get_fanout -from [get_ports scan_in*] -endpoints_only -flat]]} {
 set lockups [concat [get_cells -quiet -filter "ref_name =~ DLLx*"] [get_cells -quiet -filter "ref_name =~ DHLx*"]]
 if {[llength $lockups]} {
     set hop_ends [get_fanout -from [get_pins -of_objects $lockups -filter "direction == output"] -endpoints_only -flat]
-    set_max_delay 833 -ignore_clock_latency -from [get_clocks reg_clk] -to $hop_ends
+    set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to $hop_ends
     set_false_path -hold -from [get_clocks reg_clk] -to $hop_ends
 }
