@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/raker_ice.toml
 FLOW := $(MAKE) -f flow/Makefile
 
-.PHONY: views abstract-check abstract-moved-pin scan-flush xstate probes rule-counts clock-skew physical-targets review-grt check-placed check-floorplan picture all kit synth floorplan place scan cts grt preroute route eco final flow model model-check bench function early ci signoff clean
+.PHONY: views abstract-check abstract-moved-pin spare-cases scan-flush xstate probes rule-counts clock-skew physical-targets review-grt check-placed check-floorplan picture all kit synth floorplan place scan cts grt preroute route eco final flow model model-check bench function early ci signoff clean
 
 all: final
 
@@ -76,6 +76,10 @@ abstract-check:
 # The abstract check seen failing on a copy of the views with one pin moved
 abstract-moved-pin:
 	bash tests/cases/abstract_moved_pin.sh build/views/raker_ice.lef build/views/raker_ice_pins.rst
+
+# The spare checks seen failing on edited copies of the stitched database
+spare-cases:
+	for name in cluster_removed output_loaded input_untied chain_and_status list_bad_line; do bash tests/cases/spare_$$name.sh build/flow/scan.odb || exit 1; done
 
 # Hierarchical probes on the RTL
 probes:

@@ -2,7 +2,9 @@
 
 # Run with: openroad -no_init -exit scripts/check_floorplan.tcl
 # Environment: CHECK_ODB (placed database), CHECK_PIN_ORDER (pin-order file),
-# CHECK_SYNTH_STAT (synthesis statistics), CHECK_CONFIG (flow settings).
+# CHECK_SYNTH_STAT (synthesis statistics), CHECK_CONFIG (flow settings),
+# CHECK_SPARE_CHANGES (used spares and retired cells, flow/spare_changes.txt
+# by default).
 # Every target prints one line; any miss or missing input ends with status 1.
 
 set failures 0
@@ -35,6 +37,16 @@ set config_file [need_file CHECK_CONFIG]
 read_db $odb_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Find the spare cells
+set spare_prefix check_floorplan
+source [file join [file dirname [info script]] spare_checks.tcl]
+set spare_file [file normalize [file join [file dirname [info script]] .. flow spare_changes.txt]]
+if {[info exists ::env(CHECK_SPARE_CHANGES)] && $::env(CHECK_SPARE_CHANGES) ne ""} {
+  set spare_file $::env(CHECK_SPARE_CHANGES)
+}
+spare_load $block $spare_file
+
 proc um {value} {
   return [expr {$value / double($::dbu)}]
 }
@@ -82,8 +94,11 @@ verdict start_utilization [expr {abs($start_pct - 52.0) <= 1.0}] \
   [format "synthesized cells and drawn macros %.0f um2 over the core, %.1f%% (target 52%% within 1)" $start_area $start_pct]
 
 # Placed utilization, macros and cells
+# Spares count toward the area, apart from the design cells.
 set macros {}
 set cell_area 0.0
+set spare_area 0.0
+set spare_count 0
 set scan_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
@@ -94,6 +109,11 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$master isFiller]} {
+    continue
+  }
+  if {[spare_is [$inst getName]]} {
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    incr spare_count
     continue
   }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
@@ -108,9 +128,10 @@ foreach inst $macros {
   set master [$inst getMaster]
   set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set placed_pct [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+set placed_pct [expr {100.0 * ($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]
 verdict placed_utilization [expr {$placed_pct <= 70.0}] \
-  [format "cells %.0f um2 and macros %.0f um2, %.1f%% of the core (at most 70%%)" $cell_area $macro_area $placed_pct]
+  [format "cells %.0f um2, %d spare cells %.0f um2 and macros %.0f um2, %.1f%% of the core (at most 70%%)" \
+    $cell_area $spare_count $spare_area $macro_area $placed_pct]
 
 # Macro band
 verdict macro_count [expr {[llength $macros] == 12}] "[llength $macros] macros (12)"
@@ -252,7 +273,7 @@ verdict pin_sides [expr {$side_misses == 0 && $unplaced == 0 && $seen > 0}] \
 
 # Scan flops
 verdict scan_swap [expr {$scan_flops > 0 && [llength $plain_flops] == 6}] \
-  "$scan_flops scan flops, [llength $plain_flops] plain flops (the six reset synchronizer stages)"
+  "$scan_flops design scan flops, [llength $plain_flops] plain flops (the six reset synchronizer stages), spares left out"
 set stray {}
 foreach name $plain_flops {
   if {![string match *reset* $name]} {
@@ -302,18 +323,25 @@ set chain_lengths {}
 set chain_faults {}
 set lockups 0
 set chained 0
+set chained_spares {}
+set chained_used 0
 for {set chain 0} {$chain < 8} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
   set length 0
   set last ""
   set ending ""
-  while {$net ne "NULL" && $length <= [expr {$scan_flops + 1}]} {
+  while {$net ne "NULL" && $length <= [expr {$scan_flops + $spare_count + 1}]} {
     lassign [next_stage $net] kind object net
     switch $kind {
       flop {
         incr length
         set last [$object getName]
+        if {[spare_is_used $last]} {
+          incr chained_used
+        } elseif {[spare_is $last]} {
+          lappend chained_spares $last
+        }
       }
       lockup {
         incr lockups
@@ -336,10 +364,18 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 set shortest [tcl::mathfunc::min {*}$chain_lengths]
 set longest [tcl::mathfunc::max {*}$chain_lengths]
+if {[llength $chained_spares] > 0} {
+  lappend chain_faults "unused spare flops on the chains: [join [lrange $chained_spares 0 4] { }]"
+}
+# Compare design flops only, with used spares counted apart
+set chained [expr {$chained - [llength $chained_spares] - $chained_used}]
 verdict scan_chains [expr {[llength $chain_faults] == 0 && $chained == $scan_flops}] \
-  "lengths [join $chain_lengths { }], $chained of $scan_flops scan flops chained[expr {[llength $chain_faults] ? ", [join $chain_faults {, }]" : ""}]"
+  "lengths [join $chain_lengths { }], $chained of $scan_flops design scan flops and $chained_used used spare flops chained[expr {[llength $chain_faults] ? ", [join $chain_faults {, }]" : ""}]"
 verdict scan_balance [expr {$longest - $shortest <= 1 && $shortest > 0}] "chains of $shortest to $longest flops (at most one apart)"
 verdict scan_lockup [expr {$lockups == 1}] "$lockups lockup latch on the chains (one, where reg_clk flops pass to clk flops)"
+
+# Spare cells
+spare_checks $block
 
 # Routing layers of the flow settings
 set channel [open $config_file r]

@@ -25,6 +25,28 @@ set clock_names [setting SKEW_CLOCKS "clk reg_clk"]
 set limit [setting SKEW_LIMIT 80]
 set parasitics [setting SKEW_PARASITICS auto]
 set rules_file [setting SKEW_RCX_RULES $kit/rcx_patterns.rules]
+set changes_file [setting SKEW_SPARE_CHANGES flow/spare_changes.txt]
+
+# Read the used spares
+# A spare flop's clock pin stays tied until a metal-only fix uses it, so
+# only the spare flops that the list names as used are sinks.
+if {![file readable $changes_file]} {
+  give_up "cannot read the spare list $changes_file"
+}
+set used_spares {}
+set channel [open $changes_file]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*(#.*)?$} $line]} {
+    continue
+  }
+  if {![regexp {^(used|retired)\s+(\S+)\s*$} $line -> kind name]} {
+    give_up "$changes_file: line not understood: $line"
+  }
+  if {$kind eq "used"} {
+    lappend used_spares $name
+  }
+}
+close $channel
 
 foreach corner $corners {
   if {$corner ni {slow fast}} {
@@ -183,9 +205,15 @@ proc clock_pins_of {cell} {
 }
 
 set sinks {}
+set spare_flops 0
 foreach inst [get_cells *] {
   set cell [$inst liberty_cell]
   if {$cell eq "NULL" || $cell eq ""} {
+    continue
+  }
+  set name [get_full_name $inst]
+  if {[regexp {^spare_[0-9]+_flop} $name] && $name ni $used_spares} {
+    incr spare_flops
     continue
   }
   dict for {port edge} [clock_pins_of $cell] {
@@ -197,7 +225,7 @@ foreach inst [get_cells *] {
     lappend sinks [list $pin $edge $kind]
   }
 }
-puts "clock_skew: $corner: [llength $sinks] register, latch and SRAM clock pins"
+puts "clock_skew: $corner: [llength $sinks] register, latch and SRAM clock pins, $spare_flops unused spare flops left out"
 if {[llength $sinks] == 0} {
   give_up "$corner: no register clock pin found"
 }

@@ -50,10 +50,17 @@ grep -qE '^ *input +\[7:0\] +scan_in *;' "$netlist" || fail "no 8-bit scan_in po
 grep -qE '^ *output +\[7:0\] +scan_out *;' "$netlist" || fail "no 8-bit scan_out port in $netlist"
 
 # Count the scan flops and the lockup latches
-scan_flops=$(grep -cE '^ *SDFH[A-Za-z0-9_]+ ' "$netlist")
+# Spare flops stay out of the chains until a metal-only fix joins one, which
+# the spare list then names as used.
+changes=${SCAN_SPARE_CHANGES:-flow/spare_changes.txt}
+[ -f "$changes" ] || fail "no spare list $changes"
+all_flops=$(grep -cE '^ *SDFH[A-Za-z0-9_]+ ' "$netlist")
+spare_flops=$(grep -cE '^ *SDFH[A-Za-z0-9_]+ +spare_[0-9]+_flop' "$netlist")
+used_flops=$(grep -cE '^used +spare_[0-9]+_flop_[0-9]+ *$' "$changes")
+scan_flops=$((all_flops - spare_flops + used_flops))
 latches=$(grep -cE '^ *DLL[A-Za-z0-9_]+ ' "$netlist")
 plain=$(grep -cE '^ *DFFHQN[A-Za-z0-9_]+ ' "$netlist")
-echo "scan flush: $scan_flops scan flops, $latches lockup latches, $plain plain flops in $netlist"
+echo "scan flush: $scan_flops scan flops ($spare_flops spare flops, $used_flops of them used), $latches lockup latches, $plain plain flops in $netlist"
 [ "$scan_flops" -gt 0 ] || fail "no scan flop in $netlist"
 
 # Build the cell models

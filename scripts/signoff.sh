@@ -72,8 +72,9 @@ level() {
         openroad -no_init -threads 4 -exit scripts/review_runs.tcl
 }
 
-# Release 3.0
-# 8,867 scan flops in eight chains, three of 1,109 and five of 1,108
+# Release 3.1
+# 8,867 scan flops in eight chains, three of 1,109 and five of 1,108, and 80
+# spare flops outside them
 level raker_ice build/flow/final.odb build/signoff_work/raker_ice rtl build/flow/reports/synth_stat.txt \
     "1109 1109 1109 1108 1108 1108 1108 1108" build/flow/reports/asap7/raker_ice/base/5_route_drc.rpt
 own raker_ice.abstract python3 scripts/abstract_compare.py --reference signoff/release_1_3_abstract.txt \
