@@ -68,6 +68,28 @@ foreach liberty $libs {
   read_liberty $liberty
 }
 read_db $odb_file
+
+# Read the SPEF before the constraints
+# at_mean_arrival in the SDC picks the reference register of the port budgets
+# from the clock arrivals at the time the SDC is read. Read without wires, it
+# picked a clk register 4.8 ps later at SS than the sign-off command's, which
+# moved every clk port path by that much. The other modes still read the SDC
+# first, so with CLASSES_TREE=1 their ports count from a register picked
+# without wires.
+proc read_spef_file {file} {
+  # The file's own hierarchy divider is used while it is read.
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
+  if {$divider eq ""} {
+    give_up "no *DIVIDER line in $file"
+  }
+  sta::set_path_divider $divider
+  read_spef $file
+  sta::set_path_divider /
+}
+if {$parasitics eq "spef"} {
+  read_spef_file $spef_in
+}
+
 if {$tree} {
   set ::clock_tree_built 1
 }
@@ -84,14 +106,8 @@ if {$parasitics eq "placement"} {
   }
   estimate_parasitics -global_routing
 } elseif {$parasitics eq "spef"} {
-  # The file's own hierarchy divider is used while it is read.
-  set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef_in] 1]
-  if {$divider eq ""} {
-    give_up "no *DIVIDER line in $spef_in"
-  }
-  sta::set_path_divider $divider
-  read_spef $spef_in
-  sta::set_path_divider /
+  # Read the file again after the constraints, as the sign-off command does
+  read_spef_file $spef_in
 } else {
   # Read the extracted parasitics back from SPEF, which the timer uses; the
   # extraction alone left the wires out of the delays.
