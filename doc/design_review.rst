@@ -730,3 +730,96 @@ the text, in one claim of the timing argument and in what the flow reports.
      - Sign-off's IR drop runs on the activity of the 833 ps workload
      - Sign-off ``ir`` of the release run (run 046: 1.53%, 10.7 mV on VSS,
        against 1.34% in release 2.0)
+
+Spare cells review
+------------------
+
+The plan's section on the spare cells of release 3.1 was reviewed by a
+reviewer with no part in it, who got only the requirements and that section
+and worked the tree build, a used spare flop, the skew trace, the grid
+against the floorplan and the choice of clock for a used flop through it.
+The specification's section Spare cells carries each fix. SP-7 was found
+when the insertion first ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - Every spare marked don't-touch, spare flops included, stops the
+       clock tree builder on the first such flop (ODB-0370), so the release
+       would not pass the tree stage
+     - High
+     - Spare gates and tie cells are don't-touch. Spare flops are fixed
+       only, with their clock pins tied, so no clock net reaches them. The
+       check asks for don't-touch on gates and tie cells only
+     - The tree stage of every 3.1 build (runs RUNS), and the physical
+       targets check's ``spare_fixed`` and ``spare_dont_touch`` on the
+       final database
+   * - SP-2
+     - A used spare flop of the plain type (``DFFHQN``) leaves a functional
+       flop outside every chain, and a scan mux made of spare gates takes
+       two of a cluster's three mux-capable cells and four gate levels
+     - High
+     - The spare flops are ``SDFHx1``, the scan swap's type, with ``CLK``,
+       ``D``, ``SE`` and ``SI`` tied. A fix joins a used flop to the nearest
+       chain in metal, and that chain grows by one
+     - The floorplan check's ``spare_not_chained`` and ``scan_chains`` (the
+       eight chains keep release 3.0's lengths) in CI and at sign-off. The
+       metal-only fix that follows release 3.1 raises a length and runs the
+       scan flush on it
+   * - SP-3
+     - Balancing the sink pair behind the rise of ``clock_skew_ns`` from
+       51.2 to 76.5 ps could give back a skew that the flow made on
+       purpose, at the cost of the cache read path (+43.0 ps in run 046)
+       in a block with +4.3 ps at SS
+     - High
+     - The pair is traced before the tree changes. A pair skewed on purpose
+       stays and is written down as useful skew. Only an unintended one is
+       fixed, and the cache read's slack is reported against run 046
+     - SKEW_COVER
+   * - SP-4
+     - A 30 um pitch with one cluster per end region and one per channel
+       gives about 32 clusters, not 40, and leaves the corners of the
+       57 by 42 um end regions about 45 um from their cluster, where the
+       register and parameter logic sits
+     - Medium
+     - Two by two clusters in each end region and one per channel, the
+       south band's columns sized to the 26 um limit less 2 um for the
+       cluster and the legalizer (14, not 12), no spare
+       over a macro or its halo, and a check that no logic cell lies
+       farther than 26 um from a cluster
+     - The physical targets and floorplan checks' ``spare_distance``, and
+       ``tests/cases/spare_cluster_removed.sh``, in which it fails with one
+       cluster removed
+   * - SP-5
+     - A used spare flop tied to its nearest leaf takes a gated macro clock
+       in a channel, ``reg_clk`` or a parameter word's gate at the west end,
+       or another stage's gate in the lanes, which equivalence or the
+       crossings check would fail
+     - Medium
+     - The flop takes a leaf net of its register's own clock and gate, as
+       the fix's synthesized netlist names it, and the spare is chosen by
+       distance to that net. Setup and hold are timed at SS and FF for
+       every sink of the net
+     - The metal-only fix that follows release 3.1 (not run yet)
+   * - SP-6
+     - The spare checks would fail by construction on the first metal-only
+       fix, since a used spare is no longer tied and a bypassed gate drives
+       nothing
+     - Low
+     - Each check reads the list of used spares and retired cells in
+       ``flow/spare_changes.txt``, which is empty in release 3.1
+     - ``tests/cases/spare_bad_list.sh``, in which a line that does not
+       parse fails the checks
+   * - SP-7
+     - Global connection skips don't-touch cells (ODB-0383), so spares
+       flagged before it would have no supply connection
+     - Medium
+     - The insertion connects the supplies first and sets the flag last
+     - LVS and the power grid check of the release run

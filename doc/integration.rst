@@ -656,6 +656,92 @@ the macros' clocked power on the typical view's energy per edge. The
 figures above are of the release 3.0 database (run 046), which the sign-off
 command and every own check pass; what stays open is listed in the README.
 
+Open items
+----------
+
+None of the items below is a sign-off item. The sign-off command and every
+own check pass with each of them in place (run 046). These items came with
+release 3.0 (runs 044 to 046):
+
+* The slew repair of the ECO stage places a buffer at the centre of the far
+  loads of a net and does not judge the input of that buffer. Behind the
+  ``BUFx2`` port buffer of ``scan_mode`` it saw 416 ps at SS in run 044.
+  Since run 045 the ECO stage sizes such a driver up to ``BUFx6f``. A driver
+  that is not a buffer is still left as it is.
+* ``clock_skew_ns`` is 76.5 ps against the 80 ps target, and
+  ``clock_skew.tcl`` reads 63.8 ps over the registers and SRAM clock pins at
+  SS. The port registers lie within 35.7 ps of the mean arrival, against
+  41.65 ps (5% of 833 ps).
+* The read from the cache into the plane windows has +43.0 ps of setup at
+  SS in run 046. Its worst path starts at the select of the read mux, whose
+  two ``BUFx5`` stages drive 50 and 79 loads. It is the class to watch first
+  if the floorplan or the macros change.
+* Setup at SS is +4.3 ps (release 2.0: +10.1 ps at 937 ps). Hold at FF is
+  +10.0 ps in ``func`` and +8.2 ps in shift, against +7.2 ps in both modes
+  in release 2.0.
+* ``scripts/failing_classes.tcl`` first read the extracted parasitics
+  without a SPEF round trip, and then saw no failing endpoint on a routed
+  database where the ECO saw 158. It now writes and reads the SPEF (record
+  of run 044), or reads a given one. Its classes and stage tables are the
+  project's own reading, not the sign-off command's. On the command's SS
+  parasitics of run 046 it equals the command on register-to-register
+  paths, but reads -0.5 ps on the ``llr_ready`` path that the command times
+  at +4.3 ps. The cause was not traced.
+* 30 ``BUFx2`` buffers that placement repair put in front of scan inputs in
+  the lanes drive nothing from the scan stitch stage on, and they stay in
+  the final netlist. This was read on the stage databases of run 046: 0 such
+  buffers on the placed database, 30 on the stitched one and on every one
+  after it. The stitch (``flow/scan_stitch.tcl``) disconnects each scan
+  input from its net before it orders the chain and connects the input to
+  the previous flop of the chain, which leaves a buffer that drove only that
+  input without a load. Each buffer still loads the flop output that feeds
+  it. Removing such buffers in the stitch would change every stage after it,
+  so the change waits for the next rebuild. The equivalence, gate simulation
+  and scan flush checks pass.
+* The lanes are modules in the netlist, so cell names inside a lane use
+  ``/`` after ``u_lane`` (section Changes in release 3.0). The project's
+  scripts accept both forms.
+
+These items are open from release 2.0:
+
+* The leaf buffers of the clock tree are not sized for their load. Sized
+  for it at the tree stage (run 038), the clock network drew 0.30 mW less in
+  an estimate with default activity, and the tree needed 170 more hold
+  buffers. The change was not taken.
+* In release 2.0, hold at FF was +7.2 ps in both modes, on a macro address
+  path, 1.5 ps under release 1.3's +8.7 ps (run 039). It met its limit.
+* Static IR drop rose from 1.10% to 1.34% in release 2.0 while the power
+  fell. The worst point (VSS, 9.36 mV, run 039) is the trunk buffer
+  ``clock_trunk_clkbbabba`` (20.3 uW) at the first site of a row just east
+  of the macro band, and the worst VDD point is also a trunk buffer. The
+  worst point of release 1.3 was not recorded, so the rise was not traced
+  further. It meets the 3% limit.
+* The locked bench sees a plane strobe one edge late only through word 0 of
+  a slice, on which 11 of its 12 runs fail. The probe bench judges every
+  load (run 037).
+* Under a sustained workload, the load window of slice N spans slice N - 1,
+  so firmware cannot tell whether a write in mid-stream reaches slice N or
+  N + 1. This is as specified, and the ``LOCK`` bit pins it only if it is
+  set before that load starts (interface, Parameter sets).
+* The four stages of ``swap_delay`` follow the depth of the lane pipeline
+  by the specification alone. A retimed lane needs them changed, which the
+  bench would catch.
+* A draw of the mutant check with another seed left ``!next_locked`` stuck
+  at 1 in ``next_may_start`` (scheduler) alive, because the locked bench
+  never locks a set after the shadow of its slice is loaded. The late lock
+  probe of the probe bench does, and it fails on that change (run 040).
+* The trunk passes that follow each ECO pass can leak through a free track
+  between two signal wires. This happened to one of two nets in a trial
+  (run 030).
+* Mutants 16, 92 and 100 survive the port-level bench of the sign-off
+  command. The probe bench (``make probes``) catches each of them (design
+  review, section Mutant survivors).
+* The timing models of release 1.3 are not in the repository, so the models
+  of release 2.0 were not compared with them arc by arc.
+* ``runs/signoff.csv`` keeps the ``raker_ice_eco1`` rows of release 1.3,
+  which the sign-off command left in place. No configuration of the head
+  names that level.
+
 Pin order
 ---------
 

@@ -548,6 +548,15 @@ branch has the same depth.
 * ``reg_clk`` gets as many stages as ``clk``, placed along the ``clk``
   trunk's path, so that in ``shift`` mode, where one tester clock drives both
   pins, the two trees have the same insertion delay.
+* The scan lockup latch opens on the falling edge, which reaches it about
+  38 ps after the rising edge at SS through the ``reg_clk`` tree, while the
+  sizing above times every sink on its rising edge. From release 3.1 the
+  latch is clocked from the input net of its leaf buffer when that brings its
+  falling edge nearer the target. In release 3.0 it was the latest sink of
+  the ``shift`` mode's one clock and set the sign-off command's
+  ``clock_skew_ns`` at 76.5 ps, against 54.5 ps for the rising edges alone.
+  No timing path joins it to the earliest sink, so the skew was neither
+  useful nor harmful to a path.
 
 Nets above the leaf buffers are routed on M6 and M7, a quarter of whose
 tracks are reserved. The skew target of 80 ps covers every register and SRAM
@@ -1041,3 +1050,167 @@ The active copies are read in the cycle right after they load, by the last
 lane cycle of one slice and the first of the next, so the copy-to-select
 path stays a one-cycle path. It had no failing endpoint in run 041 or in the
 retimed trials, so each lane half keeps its one copy.
+
+Spare cells
+-----------
+
+Release 3.1 carries a set of spare gates and flops spread over the logic,
+with every input tied, so that a fault found after the base layers are made
+can be fixed in metal and vias only. The set has no function, so it is not in
+the RTL. The flow inserts it after global placement and finds each spare
+again by its name, ``spare_NN_KIND`` with ``NN`` the cluster index.
+
+Clusters
+~~~~~~~~
+
+Each cluster holds the smallest drive of each cell in the RVT flavour, and
+its own tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs tied to
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - ``tielo``
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - ``tielo``
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - ``tiehi``
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - ``tiehi``
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - ``tiehi``
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - ``tiehi``
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - ``tielo``
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``, a 2:1 mux with one spare inverter on the select
+     - 1
+     - ``tiehi``
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``, the scan flop of the scan swap
+     - 2
+     - ``tielo`` (``CLK``, ``D``, ``SE`` and ``SI``)
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 1 each
+     - none
+
+A cluster is 15 cells in three rows, 1.92 um2 of cells and 2.07 um2 with the
+padding rule's site on each side of the flops, ``AOI22``, ``OAI22`` and
+``AO22``. The tie-low cell drives 13 pins and the tie-high cell 20. Outputs
+stay open. The block resets synchronously, so a used flop takes its reset
+from a spare ``NAND2``, ``NOR2`` or ``AO22`` in front of ``D``.
+
+Grid
+~~~~
+
+The logic lies in the south band, in the two end regions beside the macro
+band and in the six channels between the macro pairs. No spare sits over a
+macro or its 1 um halo. A region of height h gets two rows of clusters at h/4
+and 3h/4 (one row at h/2 in a channel) and enough columns that half the
+pitch plus the row distance stays within 24 um. The other 2 um of the 26 um
+limit are kept for the cluster's own extent and for the legalizer, which
+moved spares by up to 1.6 um in the first trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Clusters
+     - Farthest point from a cluster centre (um)
+   * - South band
+     - 358.6 x 44.4
+     - 14 x 2 (pitch 25.6 um)
+     - 23.9
+   * - West end
+     - 53.9 x 42.0
+     - 2 x 2
+     - 24.0
+   * - East end
+     - 54.0 x 42.0
+     - 2 x 2
+     - 24.0
+   * - Channels
+     - 6.0 x 42.0 each
+     - 6 x 1
+     - 24.0
+
+The block thus holds 42 clusters and 630 spare cells, 80.8 um2 of cells
+(87.0 um2 with padding). A 30 um pitch would leave 12 columns in the south
+band and its corners 26.0 um from their cluster centre, at the limit before
+any legalizer move.
+
+A wire of 26 um, half on M3 and half on M4, is about 740 ohm and 4.5 fF by
+the kit's layer values. Its own RC delay is under 2 ps, but its load
+adds about 29 ps to an ``INVx1`` and about 15 ps to a ``BUFx2`` at SS (their
+delay rises 6.4 and 3.3 ps per fF at 10 ps input slew). A fix that crosses
+the full distance therefore drives the wire from the spare ``BUFx2`` and must
+fit that delay into the slack that the timing report shows at the spot.
+
+Placement and repair
+~~~~~~~~~~~~~~~~~~~~
+
+The clusters are set down at their grid points on free sites, clear of the
+taps, with the padding rule, and fixed before detailed placement, which then
+legalizes the logic around them. Spare gates and tie cells are marked
+don't-touch, so that repair, hold fixing, the clock tree and the ECO stage
+never size, buffer or move them. The spare flops are fixed but not
+don't-touch, because the tree builder stops on a don't-touch flop
+(ODB-0370). Their clock pins are tied, so no clock net reaches them, no
+timing path starts or ends at them and repair never sees them. The timer
+lists their 80 clock pins as unclocked, and the placed-database check of CI
+accepts that finding only when it names spare flop clock pins alone. Global
+connection skips don't-touch cells, so the spares' supplies are connected
+before the flag is set. The scan stitch leaves the spare flops out, and the
+eight chains keep release 3.0's lengths.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only fix lists each spare that it connects as ``used`` and each
+design cell that it bypasses as ``retired`` in ``flow/spare_changes.txt``,
+which is empty in release 3.1. The floorplan and physical targets checks read
+that list: a used spare is no longer held to be tied, open and out of the
+chains, and a retired cell may drive nothing.
+
+A register bit added by a fix must stay in a chain. A used spare flop is
+therefore joined to the nearest chain in metal: its ``SE`` to ``scan_en``,
+its ``SI`` from the previous flop's ``QN``, and its ``QN`` to the next flop's
+``SI``. That chain grows by one, and the scan flush and the chain check read
+the new length. ``SDFHx1`` has only ``QN``, so the chain inverts at the new
+flop as at every other.
+
+The flop takes its clock from a leaf net of the register's own clock and
+gate as the fix's synthesized netlist names it, and the spare is chosen by
+its distance to that net, not to the nearest leaf. In a channel the nearest
+leaves are the gated macro clocks, at the west end they may be ``reg_clk`` or
+a parameter word's gate, and in the lanes they belong to other stages. The
+new pin loads the leaf, so setup and hold are then timed at SS and FF for
+every sink of that leaf net.
+
+Cost
+~~~~
+
+The spares take 80.8 um2 of cells, which raises the placed density by 0.26%
+of the core. They add only leakage to the power figure, as no spare
+input toggles.
