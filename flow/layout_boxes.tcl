@@ -16,7 +16,9 @@ foreach inst [$block getInsts] {
   }
   set master [$inst getMaster]
   set name [$master getName]
-  if {[$master isBlock]} {
+  if {[string match spare_* [$inst getName]]} {
+    set kind spare
+  } elseif {[$master isBlock]} {
     set kind macro
   } elseif {[$master isFiller] || [string match TAPCELL* $name]} {
     continue

@@ -18,6 +18,7 @@ kinds = {
     "gate": (4, 0xd03030),
     "macro": (5, 0x404040),
     "die": (6, 0x000000),
+    "spare": (7, 0xc020c0),
 }
 layout = pya.Layout()
 top = layout.create_cell("raker_ice")

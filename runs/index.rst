@@ -526,3 +526,14 @@ are beside this page.
      - 0
      - 58.2%
      - ``046_release_3_0.rst``
+   * - 047
+     - Working tree before 979e957, spare grid of 40 clusters
+     - Global route; spares legalized within 1.62 um, every spare target met on the stitched database
+     - 68,999 and 600 spares
+     - -42.3
+     - -9.21
+     - +10.0 (tree, estimate)
+     - 0
+     - -
+     - 58.3%
+     - ``047_spare_trial.rst``

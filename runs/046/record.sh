@@ -6,6 +6,10 @@
 #
 #   CLONE=/path/to/clone BUILD=/path/to/its/build [OUT=runs/046] bash runs/046/record.sh
 #
+# A later release's record compares with another run by REFERENCE (the
+# folder with figures.json and the model reports, runs/039 by default),
+# REFERENCE_RELEASE (2.0), RELEASE (3.0) and RUN (046).
+#
 # Steps: the sign-off command's worst paths of every mode and corner, the
 # clock-skew and rule-count lines (scripts/report_excerpts.py); every hold
 # path that the command's FF reports list; setup endpoints by class at SS with
@@ -19,13 +23,17 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 : "${BUILD:?BUILD names the build folder of the run}"
 out=${OUT:-runs/046}
+reference=${REFERENCE:-runs/039}
+reference_release=${REFERENCE_RELEASE:-2.0}
+release=${RELEASE:-3.0}
+run=${RUN:-046}
 mkdir -p "$out"
 so=$BUILD/signoff/raker_ice
 clone=${CLONE:?CLONE names the clean clone whose build BUILD is}
 for path in "$so/report.json" "$so/parasitics/SS.spef" "$so/layout/final.odb" \
             "$BUILD/flow/preroute.odb" "$BUILD/flow/route.odb" "$BUILD/flow/eco.odb" \
             "$BUILD/views/raker_ice_model_ss.rpt" "$BUILD/views/raker_ice_model_ff.rpt" \
-            runs/039/raker_ice_model_ss.rpt runs/039/raker_ice_model_ff.rpt runs/039/figures.json; do
+            "$reference/raker_ice_model_ss.rpt" "$reference/raker_ice_model_ff.rpt" "$reference/figures.json"; do
     [ -e "$path" ] || { echo "record: missing $path"; exit 1; }
 done
 
@@ -96,12 +104,12 @@ for stage in preroute route eco; do
 done
 [ "$(grep -c '^rule_counts: PASS' "$out/rule_counts_stages.txt")" -eq 3 ] || { echo "record: a stage's rule counts did not pass"; exit 1; }
 
-echo "record: figures against release 2.0"
-python3 - runs/039/figures.json "$so/report.json" > "$out/figures.txt" <<'EOF'
+echo "record: figures against release $reference_release"
+python3 - "$reference/figures.json" "$so/report.json" "$reference_release" "$run" > "$out/figures.txt" <<'EOF'
 import json, sys
 old = json.load(open(sys.argv[1]))
 new = json.load(open(sys.argv[2]))["figures"]
-print(f"{'figure':<44} {'release 2.0':>14} {'run 046':>14}")
+print(f"{'figure':<44} {'release ' + sys.argv[3]:>14} {'run ' + sys.argv[4]:>14}")
 for key in sorted(set(old) | set(new)):
     a, b = old.get(key), new.get(key)
     if isinstance(a, dict) or isinstance(b, dict) or isinstance(a, list) or isinstance(b, list):
@@ -127,9 +135,9 @@ EOF
 grep -E "^physical_targets: (slvt_share:|[0-9]+ logic instances)" "$BUILD/signoff/raker_ice.physical_targets.log" > "$out/slvt.txt"
 [ "$(wc -l < "$out/slvt.txt")" -eq 2 ] || { echo "record: SLVT lines missing"; exit 1; }
 
-echo "record: timing models against release 2.0"
+echo "record: timing models against release $reference_release"
 for corner in ss ff; do
-    python3 scripts/compare_model_reports.py runs/039/raker_ice_model_$corner.rpt \
-        "$BUILD/views/raker_ice_model_$corner.rpt" 2.0 3.0 > "$out/models_$corner.txt"
+    python3 scripts/compare_model_reports.py "$reference/raker_ice_model_$corner.rpt" \
+        "$BUILD/views/raker_ice_model_$corner.rpt" "$reference_release" "$release" > "$out/models_$corner.txt"
 done
 echo "record: done"
