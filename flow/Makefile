@@ -160,6 +160,9 @@ ECO_VT_SETUP_MARGIN := 10
 # It also gives each net over the slew limit a buffer that drives the failing
 # loads from their centre.
 ECO_SLEW_BUFFER := BUFx6f_ASAP7_75t_SL
+# A gate on a path that still fails after the swaps moves back between its
+# path neighbours when it lies this far (um) off the straight way.
+ECO_DETOUR_UM := 20
 
 # Rounds: the func pass, with clock leaf balancing, and the shift pass, then
 # a timing report of each mode and corner in a session of its own; a mode
@@ -194,7 +197,7 @@ ECO_PASS = $(ORFS_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5
   ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) \
   ECO_LIBERTY_TCL=$(ROOT)/flow/eco_liberty.tcl ECO_REPAIRS_TCL=$(ROOT)/flow/eco_repairs.tcl \
   ECO_VT_HOLD_GUARD=$(ECO_VT_HOLD_GUARD) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) \
-  ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) ECO_CLOCK_BAND=$(ECO_CLOCK_BAND) ECO_CLOCK_DELAY_CELL=$(ECO_CLOCK_DELAY_CELL) \
+  ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) ECO_DETOUR_UM=$(ECO_DETOUR_UM) ECO_CLOCK_BAND=$(ECO_CLOCK_BAND) ECO_CLOCK_DELAY_CELL=$(ECO_CLOCK_DELAY_CELL) \
   2>&1 | tee $(REPORTS)/eco_$(1).log && \
   $(call PREROUTE_RUN,$(RESULTS)/$(4),$(RESULTS)/$(4),$(RESULTS)/5_eco_$(1)-trunks,1,$(ECO_TRUNK_PASSES),1,$(REPORTS)/eco_$(1)-trunks.log)
 ECO_TIMING = ECO_TIMING_ODB=$(RESULTS)/$(1) ECO_TIMING_DIR=$(REPORTS)/eco_timing_$(2) ECO_TIMING_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_TIMING_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \

@@ -156,6 +156,11 @@ if {$mode eq "func"} {
   # where no path fails); the count of failing endpoints is searched afresh.
   set failing [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
   puts "eco: $failing setup endpoints fail after the flavor swaps"
+
+  # Move detoured gates on the paths that still fail
+  if {$failing > 0} {
+    move_detoured_cells $::env(ECO_DETOUR_UM) $::env(REPORTS_DIR)/5_eco_${tag}_detours.rpt
+  }
 }
 
 # Take slow clock leaves one size up
@@ -220,7 +225,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before_cells $name]
-      && [lindex [dict get $before_cells $name] 0] eq [footprint [[$inst getMaster] getName]]} {
+      && [dict get $before_cells $name] eq [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst

@@ -74,6 +74,94 @@ proc vt_swap_setup {rounds setup_margin hold_guard} {
   return $total
 }
 
+# Move detoured cells back onto failing paths
+# A gate that placement pulled toward its other inputs can leave a path
+# running out and back, which no flavor swap recovers. In run 048 the worst
+# path from llr_ready ran 167 um through an OA211 placed 43 um east of both
+# its path neighbours, where 80 um lay between them. For each endpoint still
+# under zero, the gate on its worst path with the largest detour, if over
+# the given length, goes to the midpoint between the driver of its path input
+# and its path load. The legalizer then sets it down and its nets are routed
+# again, so only the next round's timing judges the move.
+proc pin_centre {block pin} {
+  if {[$pin is_top_level_port]} {
+    set bterm [$block findBTerm [get_full_name $pin]]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+  } else {
+    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc move_detoured_cells {min_detour_um report_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set report [open $report_file w]
+  set moves [dict create]
+  set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+
+  # Collect each path's gates with their neighbours first, since a slack
+  # query frees the path objects
+  set candidates {}
+  foreach path_end $ends {
+    set pins [[$path_end path] pins]
+    set endpoint [get_full_name [lindex $pins 0]]
+    set best {}
+    for {set index 1} {$index + 2 < [llength $pins]} {incr index} {
+      set output [lindex $pins $index]
+      set input [lindex $pins [expr {$index + 1}]]
+      if {[$output is_top_level_port] || [$input is_top_level_port]} {
+        break
+      }
+      if {![$output is_driver] || [$output instance] ne [$input instance]} {
+        continue
+      }
+
+      # Stop at the startpoint, before the clock path
+      set inst [sta::sta_to_db_inst [$output instance]]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] || [[$inst getMaster] isBlock]} {
+        break
+      }
+      if {[string match TIE* $master] || [$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      lassign [pin_centre $block [lindex $pins [expr {$index - 1}]]] load_x load_y
+      lassign [pin_centre $block [lindex $pins [expr {$index + 2}]]] driver_x driver_y
+      lassign [pin_centre $block $output] x y
+      set detour [expr {abs($x - $driver_x) + abs($y - $driver_y) + abs($x - $load_x) + abs($y - $load_y)
+                        - abs($load_x - $driver_x) - abs($load_y - $driver_y)}]
+      if {$best eq "" || $detour > [lindex $best 1]} {
+        set best [list $inst $detour [expr {($load_x + $driver_x) / 2}] [expr {($load_y + $driver_y) / 2}]]
+      }
+    }
+    if {$best ne ""} {
+      lappend candidates [list $endpoint {*}$best]
+    }
+  }
+
+  # Move each chosen gate once
+  foreach candidate $candidates {
+    lassign $candidate endpoint inst detour x y
+    set name [$inst getName]
+    if {$detour < $min_detour_um * $dbu || [dict exists $moves $name]} {
+      puts $report [format "kept %s on the path to %s: detour %.1f um" $name $endpoint [expr {$detour / double($dbu)}]]
+      continue
+    }
+    lassign [$inst getLocation] old_x old_y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+    dict set moves $name 1
+    puts $report [format "moved %s (%s) on the path to %s: detour %.1f um, from (%.2f, %.2f) to (%.2f, %.2f) um" \
+      $name [[$inst getMaster] getName] $endpoint [expr {$detour / double($dbu)}] \
+      [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] \
+      [expr {($x - $width / 2) / double($dbu)}] [expr {($y - $height / 2) / double($dbu)}]]
+  }
+  close $report
+  puts "eco: [llength $candidates] failing endpoints looked at, [dict size $moves] detoured gates moved"
+  return [dict size $moves]
+}
+
 # Buffers for the loads of nets that break the slew limit
 # The resizer's repair_design finds these nets but leaves them as they are on
 # a routed database. Each such net gets one buffer, placed at the centre of
