@@ -67,9 +67,32 @@ check [expr {$named > 0 && $found == $named}] "$label: $found of $named referenc
 # Clocks, and no endpoint left unconstrained
 set clocks [lmap clock [all_clocks] {get_name $clock}]
 check [expr {[llength $clocks] > 0}] "$label creates clocks [join $clocks {, }]"
-sta::with_output_to_variable setup_report { check_setup -no_clock -loops -generated_clocks }
-set problems [regexp -all -line {^\S.*$} $setup_report]
-check [expr {$problems == 0}] "$label leaves no unclocked register, loop or bad generated clock"
+sta::with_output_to_variable setup_report { check_setup -verbose -no_clock -loops -generated_clocks }
+
+# Count the findings, leaving out the tied spare flop clocks
+# A finding of unclocked pins that names only spare flop clock pins is the
+# spare set, whose clock pins are tied until a metal-only fix uses them.
+set problems 0
+set spare_pins 0
+set finding ""
+set pins {}
+foreach line [concat [split $setup_report \n] {{}}] {
+  if {[regexp {^\s+(\S+)$} $line -> pin]} {
+    lappend pins $pin
+    continue
+  }
+  if {$finding ne ""} {
+    set spares [llength [lsearch -all -regexp $pins {^spare_[0-9]+_flop_[0-9]+/CLK$}]]
+    if {[string match "*unclocked register/latch pin*" $finding] && $spares > 0 && $spares == [llength $pins]} {
+      incr spare_pins $spares
+    } else {
+      incr problems
+    }
+  }
+  set finding [expr {[regexp {^\S} $line] ? $line : ""}]
+  set pins {}
+}
+check [expr {$problems == 0}] "$label leaves no unclocked register, loop or bad generated clock ($spare_pins tied spare flop clock pins left out)"
 foreach line [lrange [split [string trim $setup_report] \n] 0 9] {
   if {$line ne ""} {
     puts "check_views:   $line"

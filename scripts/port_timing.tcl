@@ -37,7 +37,7 @@ puts "port_timing: $side loaded"
 set channel [open $sdc_file]
 set clocks {}
 foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*(create_clock|set_case_analysis)\s} $line] ||
+  if {[regexp {^\s*(create_clock|set_case_analysis)\s} $line] || [regexp {^\s*set\s+\w+_period\s+[0-9.]+\s*$} $line] ||
       [regexp {^\s*set_false_path -hold -(from|to) \[get_ports} $line]} {
     eval $line
   }
