@@ -293,22 +293,12 @@ proc clock_preroute_strays {trunks reach} {
 }
 
 # Trunk nets that a pass may route again
-# Before the signals route, every trunk. After the ECO, those with a planar
-# guide below M6, which only a new global route gives them.
+# Every trunk, before the signals route and after the ECO. The detailed
+# route of the signals can also move a lifted trunk below M6, as it did to
+# one net in run 048, which no ECO trunk pass took up while only the nets
+# with a new global route were candidates.
 proc clock_preroute_candidates {trunks signals_routed} {
-  if {!$signals_routed} {
-    return $trunks
-  }
-  set candidates {}
-  foreach net $trunks {
-    foreach guide [$net getGuides] {
-      if {[$guide getLayer] eq [$guide getViaLayer] && [[$guide getLayer] getName] ni {M6 M7}} {
-        lappend candidates $net
-        break
-      }
-    }
-  }
-  return $candidates
+  return $trunks
 }
 
 # Pin windows of a net

@@ -54,9 +54,7 @@ if {$pass == 0} {
   # 0.072 um that their spacing tables ask next to wide metal, as an
   # obstruction is (with 0.04 um, a trial pass met 3,709 spacing markers on
   # M4 and M5).
-  # Each ring is 0.5 um wide. After the ECO, only the trunk nets that it
-  # routed again are candidates: their guides are the global router's, with
-  # planar guides below M6, where every lifted net has only pin stacks.
+  # Each ring is 0.5 um wide.
   set candidates [clock_preroute_candidates $trunks $signals_routed]
   set strays [clock_preroute_strays $candidates $reach]
   set group [clock_preroute_group $strays $margin 100]
