@@ -537,3 +537,14 @@ are beside this page.
      - -
      - 58.3%
      - ``047_spare_trial.rst``
+   * - 048
+     - 2f527dc, clean make signoff, release 3.1
+     - Sign-off: SIGNOFF FAIL on one setup path (llr_ready to llr_data[40]); rule counts fail on one trunk net; every spare target met
+     - 69,540 and 630 spares
+     - -22.4
+     - -0.02
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 58.3%
+     - ``048_release_3_1_first_build.rst``

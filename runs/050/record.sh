@@ -1,11 +1,11 @@
 #!/bin/bash
-# Record script of run 048, run by hand after the run; not part of the flow.
+# Record script of run 050, run by hand after the run; not part of the flow.
 # Reads the run's build folder and release 3.0's (run 046) and writes the
-# excerpts of the run record into runs/048. Every step that cannot run stops
+# excerpts of the run record into runs/050. Every step that cannot run stops
 # the script with a message.
 #
 #   CLONE=/path/to/clone BUILD=/path/to/its/build REFERENCE_BUILD=/path/to/run/046/build \
-#     bash runs/048/record.sh
+#     bash runs/050/record.sh
 #
 # Steps: release 3.0's sign-off figures and model reports kept in runs/046,
 # where missing; run 046's record steps against them (runs/046/record.sh);
@@ -17,7 +17,7 @@ cd "$(dirname "$0")/../.."
 : "${BUILD:?BUILD names the build folder of the run}"
 : "${CLONE:?CLONE names the clean clone whose build BUILD is}"
 : "${REFERENCE_BUILD:?REFERENCE_BUILD names the build folder of run 046}"
-out=runs/048
+out=runs/050
 so=$BUILD/signoff/raker_ice
 reference_so=$REFERENCE_BUILD/signoff/raker_ice
 for path in "$reference_so/report.json" "$REFERENCE_BUILD/views/raker_ice_model_ss.rpt" \
@@ -39,12 +39,12 @@ for corner in ss ff; do
 done
 
 echo "record: the steps of run 046's record"
-OUT=$out REFERENCE=runs/046 REFERENCE_RELEASE=3.0 RELEASE=3.1 RUN=048 bash runs/046/record.sh
+OUT=$out REFERENCE=runs/046 REFERENCE_RELEASE=3.0 RELEASE=3.1 RUN=050 bash runs/046/record.sh
 
 echo "record: sink pairs behind clock_skew_ns"
 python3 - "$reference_so" "$so" > "$out/skew_pairs.txt" <<'PY'
 import pathlib, sys
-for label, folder in (("run 046", sys.argv[1]), ("run 048", sys.argv[2])):
+for label, folder in (("run 046", sys.argv[1]), ("run 050", sys.argv[2])):
     tables = sorted(pathlib.Path(folder, "timing").glob("*/*/sta.tsv"))
     if not tables:
         sys.exit(f"record: no sta.tsv under {folder}")
@@ -81,14 +81,14 @@ cat "$out/spares.txt"
 
 echo "record: wire length and placed cells"
 {
-    for pair in "run 046:$REFERENCE_BUILD" "run 048:$BUILD"; do
+    for pair in "run 046:$REFERENCE_BUILD" "run 050:$BUILD"; do
         label=${pair%%:*}
         folder=${pair#*:}
         length=$(grep -E "^Total wire length = " "$folder/flow/logs/asap7/raker_ice/base/5_2_route.log" | tail -n 1)
         [ -n "$length" ] || { echo "record: no wire length for $label" >&2; exit 1; }
         echo "$label detailed route: $length"
     done
-    grep -E "^physical_targets: [0-9]+ logic instances" "$BUILD/signoff/raker_ice.physical_targets.log" | sed 's/^/run 048 /'
+    grep -E "^physical_targets: [0-9]+ logic instances" "$BUILD/signoff/raker_ice.physical_targets.log" | sed 's/^/run 050 /'
 } > "$out/wire_cells.txt"
 cat "$out/wire_cells.txt"
 echo "record: done"
