@@ -758,7 +758,7 @@ when the insertion first ran.
      - Spare gates and tie cells are don't-touch. Spare flops are fixed
        only, with their clock pins tied, so no clock net reaches them. The
        check asks for don't-touch on gates and tie cells only
-     - The tree stage of every 3.1 build (runs RUNS), and the physical
+     - The tree stage of every 3.1 build (runs 047 and 048), and the physical
        targets check's ``spare_fixed`` and ``spare_dont_touch`` on the
        final database
    * - SP-2
@@ -781,8 +781,14 @@ when the insertion first ran.
      - High
      - The pair is traced before the tree changes. A pair skewed on purpose
        stays and is written down as useful skew. Only an unintended one is
-       fixed, and the cache read's slack is reported against run 046
-     - SKEW_COVER
+       fixed, and the cache read's slack is reported against run 046. The
+       trace found the scan lockup latch, timed on its falling edge in
+       ``shift`` mode, against the earliest ``clk`` register, with no
+       timing path between them. It was not skewed on purpose, so the latch
+       now takes its clock from above its leaf (specification, Clock tree)
+     - The pair in the record of run 048, with the sink latencies of
+       both runs in every mode and corner, and the cache read's slack
+       against run 046's
    * - SP-4
      - A 30 um pitch with one cluster per end region and one per channel
        gives about 32 clusters, not 40, and leaves the corners of the

@@ -546,5 +546,5 @@ are beside this page.
      - +10.0 (FF)
      - 0
      - 0
-     - 58.3%
+     - 58.5%
      - ``048_release_3_1_first_build.rst``

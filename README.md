@@ -98,6 +98,7 @@ models).
 | `make kit`, `make synth` ... `make final` | Flow stages (kit, synth, floorplan, place, scan, cts, grt, preroute, route, eco, final); each reruns only when the content of its inputs changed |
 | `make views` | Hand-off views: GDS, LEF, netlists, SPEF and a timing model per corner, standalone SDCs, rule report, pin table, each checked |
 | `make abstract-check`, `make abstract-moved-pin` | The views' outline, pins and pin table against release 1.3's (`signoff/release_1_3_abstract.txt`); the same check on a copy with one pin moved, which must fail |
+| `make spare-cases` | The spare checks on edited copies of the stitched database (a cluster removed, an output loaded, inputs untied, a spare chained and unfixed, a bad spare list line), each of which must fail |
 | `make scan-flush`, `make xstate`, `make rule-counts`, `make clock-skew`, `make physical-targets`, `make review-grt` | The own checks, one at a time |
 | `make early`, `make check-placed`, `make check-floorplan` | Constraints and taps, then constraints, macros and supplies on the placed database; floorplan and scan targets on the stitched one |
 | `make probes` | Hierarchical probes on the RTL: gated clocks idle, port reset edges, SRAM reads a slice, no slice admitted under a `LOCK` bit set after its shadow load, the registered last-beat flag against the beat count and a one-hot queue read pointer |
@@ -119,5 +120,5 @@ before. The commits after `1fd46b0` change no file that they read.
 | `rtl/`, `tb/`, `model/` | Verilog, one module per file; self-checking top-level, scan, four-state and probe benches; reference and Murphi models |
 | `flow/` | Restricted kit, stage settings, outline, floorplan, pins, power grid, scan, clock tree, routing and ECO scripts, constraints, views |
 | `scripts/` | Landing checks, sign-off driver, view checks, the own target checks and the functional-ECO patch finder |
-| `tests/cases/` | Bad inputs that the checks must fail on: RTL patches for the probe bench, a moved pin for the abstract check |
+| `tests/cases/` | Bad inputs that the checks must fail on: RTL patches for the probe bench, a moved pin for the abstract check, edited databases for the spare, loadless-cell and placed-database checks |
 | `signoff/` | Sign-off configuration with the power goal, locked limits, release 1.3's abstract reference, open items |
