@@ -1212,5 +1212,5 @@ Cost
 ~~~~
 
 The spares take 80.8 um2 of cells, which raises the placed density by 0.26%
-of the core. They add only leakage to the power figure, as no spare
-input toggles.
+of the core. They add only leakage to the power figure, as no spare input
+toggles: 0.06 uW for the 630 RVT cells at TT in run 048.
