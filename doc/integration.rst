@@ -193,6 +193,9 @@ again.
        reserved tracks) on the routed database
    * - ``raker_ice_model_ss.rpt``, ``raker_ice_model_ff.rpt``
      - Each timing model compared with the routed block at its ports
+   * - ``raker_ice_spares.csv``
+     - From release 3.1, every spare cell with its cell, cluster, lower-left
+       corner in um and orientation (section Spare cells)
    * - ``manifest.txt``
      - Size and SHA-256 of every view, and the database it came from
 
@@ -229,6 +232,43 @@ parasitics.
    * - Ports
      - The same signal ports in the netlist, abstract, both models and both
        SPEF files
+
+Spare cells
+-----------
+
+From release 3.1 the block carries 42 clusters of spare cells for
+metal-only fixes, 630 cells in all, spread so that every logic cell lies
+within 26 um of a cluster centre: 28 over the south band, four in each end
+region beside the macro band and one in each channel between macro pairs.
+Each cluster holds two ``INVx1``, one ``BUFx2``, two ``NAND2x1``, two
+``NOR2x1``, one ``AOI22x1``, one ``OAI22x1``, one ``XOR2x1``, one ``AO22x1``
+and two ``SDFHx1`` scan flops, all RVT, with its own ``TIELOx1`` and
+``TIEHIx1``. Every spare input is tied to its cluster's tie cells and every
+output is open. The spares are named ``spare_NN_KIND`` (``spare_07_nand2_1``,
+for example), are fixed, and the gates and tie cells are don't-touch. They
+are in the netlists, DEF and GDS, on no scan chain and no clock net, and
+``raker_ice_spares.csv`` lists them. The specification's section Spare cells
+derives the set.
+
+A metal-only fix uses the spares as follows.
+
+1. Choose each gate from the list by cluster and distance to the logic it
+   joins. A wire of 26 um costs about 15 ps at SS behind a ``BUFx2`` and
+   about 29 ps behind an ``INVx1``, which must fit in the slack at the spot.
+2. Clear the spare's don't-touch flag, move its inputs from the tie nets to
+   the fix's nets, connect its output, and set the flag again. Leave the
+   cell where it is, so that the base layers do not change.
+3. For a spare flop, take the clock from a leaf net of the register's own
+   clock and gate as the fix's netlist names it, not from the nearest leaf,
+   and join it to the nearest scan chain in metal: ``SE`` to ``scan_en``,
+   ``SI`` from the previous flop's ``QN`` and its ``QN`` to the next flop's
+   ``SI``. That chain grows by one flop.
+4. List each spare that the fix connects as ``used NAME`` and each design
+   cell that it bypasses as ``retired NAME`` in ``flow/spare_changes.txt``.
+   The spare, skew, scan flush and loadless-cell checks read that list.
+5. Route only the changed nets, and time setup and hold at SS and FF for
+   every path through the changed nets and every sink of a leaf net that
+   gained a flop.
 
 Placing the block
 -----------------
