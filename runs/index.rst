@@ -548,3 +548,14 @@ are beside this page.
      - 0
      - 58.5%
      - ``048_release_3_1_first_build.rst``
+   * - 049
+     - f248f0c ECO and final stages on run 048's routed database
+     - Sign-off with ``--reuse``: SIGNOFF PASS, 29 checks and every own check pass
+     - 69,540 and 630 spares
+     - +7.5
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 58.5%
+     - ``049_eco_detour_reuse.rst``
