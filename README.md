@@ -54,13 +54,18 @@ derivations are in `signoff/raker_ice.toml`.
 
 | Item | State | Commit | Run |
 |---|---|---|---|
+| Release 3.1, 42 spare clusters, `clk` at 833 ps | Not signed off yet. The first clean build failed setup by 22.4 ps on one `llr_ready` path and the rule counts on one trunk net (run 048). With the ECO fixes of `f248f0c` on that build, `SIGNOFF PASS raker_ice: 29 passed` and every own check passed with `--reuse` (run 049). The clean build of `f248f0c` (run 050) is running | `f248f0c` | 048, 049 |
 | Release 3.0, `clk` at 833 ps | Signed off: `SIGNOFF PASS raker_ice: 28 passed`, all eight own checks passed, views checked, `signoff/pending` empty | `a70e5ef`, records and documents to `dddb7dd` | 046 |
 | Release 2.0, `clk` at 937 ps | Signed off: `SIGNOFF PASS raker_ice: 28 passed`, every own check passed | `6488b21` | 039 |
 
-The commits after `a70e5ef` change records, documents and two scripts that
-neither the flow nor the sign-off runs. The items below are open, and none of
-them is a sign-off item. Each is explained in the integration notes, section
-Open items.
+The target figures above are release 3.0's until release 3.1 is signed
+off. The items below are open in release 3.0, and none of them is a sign-off
+item. Each is explained in the integration notes, section Open items.
+Release 3.1 closes three of them in runs 048 and 049: `clock_skew_ns` falls
+to 51.0 ps once the lockup latch is clocked from above its leaf, the scan
+stitch leaves no buffer without a load, and `scripts/failing_classes.tcl`
+reads +4.3 ps on `llr_ready` as the command does (it had picked its port
+budget reference before reading the SPEF).
 
 | Open item | Figure | Run |
 |---|---|---|
