@@ -112,9 +112,10 @@ models).
 
 Every result goes to `build/`, which is not committed and can point to a
 cache folder. The landing checks (`.ci/run` in a clean clone with an empty
-`HOME`) passed 8 of 8 steps at commit `1fd46b0` in about 16.5 minutes
-(placement 892 s, the function checks 955 s beside it), and at `95b4e68`
-before. The commits after `1fd46b0` change no file that they read.
+`HOME`) passed 8 of 8 steps at commit `01d12d4` in about 17 minutes
+(placement with the spare insertion 913 s, the function checks 979 s beside
+it), and at `1fd46b0` before. The commits after `01d12d4` change no file
+that they read.
 
 | Folder or document | Contents |
 |---|---|
