@@ -9,12 +9,18 @@ signal pins on M4 and M5 at the die edge, and over it only on the reserved
 M6 and M7 tracks. What the ports carry and how they behave is specified in
 the interface document.
 
+Release 3.1 is release 3.0 with 42 clusters of spare cells for metal-only
+fixes and a cleaned hand-off, at the same function, boundary and 833 ps. It
+is signed off by run 050, ``make signoff`` on a clean checkout of commit
+``f248f0c``, which also wrote and checked the views; the sign-off command
+and every own check pass. Its changes for you are listed below, and the
+figures of the sections after them are release 3.0's, from run 046, unless a
+row names another release.
+
 Release 3.0 runs the same function and boundary at 833 ps. It is signed
 off by run 046, ``make signoff`` on a clean checkout of commit ``a70e5ef``,
 which also wrote and checked the views; the sign-off command and every own
-check pass. Its changes for you are listed below, and the figures of the
-sections after them are release 3.0's, from run 046, unless a row names
-another release.
+check pass.
 
 Release 2.0 is a new build from RTL with release 1.3's function. Each of
 the twelve SRAM macros is now clocked through a clock gate enabled by its
@@ -25,6 +31,48 @@ release 2.0 come from run 039, ``make signoff`` on a clean checkout of
 commit ``6488b21``, which also wrote and checked the views; the sign-off
 command and every own check pass. Release 1.3 builds from commit
 ``d3996c3``. The README lists what stays open.
+
+Changes in release 3.1
+----------------------
+
+Nothing changes at the ports, and the constraints are release 3.0's with each
+period stated once. Release 3.0 builds from commit ``a70e5ef``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View or figure
+     - Release 3.1 against release 3.0
+   * - Outline, pins, pin order, LEF abstract
+     - Unchanged: 444 pins and the pin table with 0 differences against
+       release 1.3's reference
+   * - SDC
+     - The same constraints. ``clk_period`` and ``reg_clk_period`` are set
+       once, and every one-period bound reads ``clk_period``
+   * - Netlist, GDS, DEF, SPEF
+     - New. 630 spare cells in 42 clusters (section Spare cells), the 30
+       ``BUFx2`` that drove nothing are gone, and the scan lockup latch is
+       clocked from above its leaf
+   * - Spare cell list
+     - New view, ``raker_ice_spares.csv``
+   * - Timing models
+     - New, at 833 ps. Take both from release 3.1. Their arcs against
+       release 3.0's are listed in the record of run 050
+   * - Scan chains
+     - Three of 1,109 and five of 1,108 flops as before, stitched anew over
+       the new placement. Regenerate your test patterns. The 84 spare flops
+       are on no chain
+   * - Power, workload at TT
+     - 51.42 mW (51.45 mW); the spares leak 0.06 uW
+   * - Static IR drop, worst rail
+     - 1.20% (1.53%)
+   * - ``clk`` insertion at SS
+     - 333 to 446 ps at the registers and SRAM clock pins, skew 59.1 ps
+       (63.8 ps); the sign-off
+       command's ``clock_skew_ns`` 51.0 ps (76.5 ps)
+
+The figures are those of run 050. Its ECO and final databases equal those of
+run 049, which judged the ECO fixes on the routed database of run 048.
 
 Changes in release 3.0
 ----------------------
@@ -700,47 +748,49 @@ Open items
 ----------
 
 None of the items below is a sign-off item. The sign-off command and every
-own check pass with each of them in place (run 046). These items came with
-release 3.0 (runs 044 to 046):
+own check pass with each of them in place (run 050). These items came with
+release 3.1 (runs 047 to 050):
+
+* The ECO stage moves one detoured gate for each endpoint that still fails
+  after the flavor swaps, once a round. In runs 049 and 050 the first move
+  (an ``OA211`` 94.7 um off the path to ``llr_data[40]``) left the next
+  egress bit at -3.5 ps, through the same kind of gate 85.8 um off its path,
+  and the second round moved that one. A pattern of such gates would need
+  more rounds than the three that the stage allows.
+* The signal route moves one clock trunk net (``clock_trunk_clkaaaaaa_2_net``,
+  7 shapes, 3.32 um) below M6, so the route stage's database has one
+  clock-layer violation in runs 048 and 050. The ECO stage's first trunk
+  pass routes it again, and the ECO and final databases have none. Release
+  3.0 had none at any stage.
+* The spare checks know a spare by its name, ``spare_NN_KIND``. A renamed
+  spare, or a design cell named like one, would be judged wrongly. The
+  chain check follows buffers but not inverters from a spare flop.
+* Setup at SS is +7.5 ps and hold at FF +10.0 ps in both modes. The cache
+  read into the plane windows has +63.0 ps of setup at SS (+43.0 ps in run
+  046), and it is still the class to watch first if the floorplan or the
+  macros change.
+
+These items came with release 3.0 (runs 044 to 046) and stay open:
 
 * The slew repair of the ECO stage places a buffer at the centre of the far
   loads of a net and does not judge the input of that buffer. Behind the
   ``BUFx2`` port buffer of ``scan_mode`` it saw 416 ps at SS in run 044.
   Since run 045 the ECO stage sizes such a driver up to ``BUFx6f``. A driver
   that is not a buffer is still left as it is.
-* ``clock_skew_ns`` is 76.5 ps against the 80 ps target, and
-  ``clock_skew.tcl`` reads 63.8 ps over the registers and SRAM clock pins at
-  SS. The port registers lie within 35.7 ps of the mean arrival, against
-  41.65 ps (5% of 833 ps).
-* The read from the cache into the plane windows has +43.0 ps of setup at
-  SS in run 046. Its worst path starts at the select of the read mux, whose
-  two ``BUFx5`` stages drive 50 and 79 loads. It is the class to watch first
-  if the floorplan or the macros change.
-* Setup at SS is +4.3 ps (release 2.0: +10.1 ps at 937 ps). Hold at FF is
-  +10.0 ps in ``func`` and +8.2 ps in shift, against +7.2 ps in both modes
-  in release 2.0.
-* ``scripts/failing_classes.tcl`` first read the extracted parasitics
-  without a SPEF round trip, and then saw no failing endpoint on a routed
-  database where the ECO saw 158. It now writes and reads the SPEF (record
-  of run 044), or reads a given one. Its classes and stage tables are the
-  project's own reading, not the sign-off command's. On the command's SS
-  parasitics of run 046 it equals the command on register-to-register
-  paths, but reads -0.5 ps on the ``llr_ready`` path that the command times
-  at +4.3 ps. The cause was not traced.
-* 30 ``BUFx2`` buffers that placement repair put in front of scan inputs in
-  the lanes drive nothing from the scan stitch stage on, and they stay in
-  the final netlist. This was read on the stage databases of run 046: 0 such
-  buffers on the placed database, 30 on the stitched one and on every one
-  after it. The stitch (``flow/scan_stitch.tcl``) disconnects each scan
-  input from its net before it orders the chain and connects the input to
-  the previous flop of the chain, which leaves a buffer that drove only that
-  input without a load. Each buffer still loads the flop output that feeds
-  it. Removing such buffers in the stitch would change every stage after it,
-  so the change waits for the next rebuild. The equivalence, gate simulation
-  and scan flush checks pass.
 * The lanes are modules in the netlist, so cell names inside a lane use
   ``/`` after ``u_lane`` (section Changes in release 3.0). The project's
   scripts accept both forms.
+
+Release 3.1 closed three release 3.0 items. The sign-off command's
+``clock_skew_ns`` was 76.5 ps in run 046, set by the scan lockup latch on its
+falling edge in ``shift`` mode against the earliest ``clk`` register, with no
+timing path between them. It is 51.0 ps now that the latch is clocked from
+above its leaf. ``scripts/failing_classes.tcl`` read -0.5 ps on the
+``llr_ready`` path that the command timed at +4.3 ps, because it picked the
+port budgets' reference register before it read the SPEF. It now reads the
+SPEF first and agrees with the command on every endpoint of run 046. The 30
+``BUFx2`` that drove nothing after the scan stitch are removed by the stitch,
+and the physical targets check fails on any such cell.
 
 These items are open from release 2.0:
 

@@ -4,10 +4,80 @@ Raker-ICE release notes
 Raker-ICE is delivered as one flat hard block, ``raker_ice``, in ASAP7, with
 six estimation lanes and twelve 256x64 SRAM macros. Release 2.0 and the
 releases before it run the core clock ``clk`` at 937 ps (1.067 GHz), and
-release 3.0 runs it at 833 ps (1.2 GHz). Each section below gives what a
-release changed and the figures of the run that built it, with the newest
-release first. What changes for chip integration is listed in the
+releases 3.0 and 3.1 run it at 833 ps (1.2 GHz). Each section below gives
+what a release changed and the figures of the run that built it, with the
+newest release first. What changes for chip integration is listed in the
 integration notes, and the records of the runs are listed in the run table.
+
+Release 3.1 (run 050, commit f248f0c)
+-------------------------------------
+
+Release 3.1 is release 3.0 rebuilt with spare cells for metal-only fixes.
+The function, RTL, ports, pins, pin order, LEF abstract, outline, power grid,
+clocks, constraints and limits are release 3.0's, and the locked testbench
+passes 16 of 16 at 833 ps. Forty-two clusters of 15 tied RVT cells, 630
+spares in all, lie over the south band, the two end regions and the six
+macro channels, so that every logic cell is within 26 um of a cluster. They
+are inserted after global placement, fixed, kept off the scan chains and
+clock nets, and listed in the views (``raker_ice_spares.csv``). The reasoning
+is in the specification, section Spare cells, and the review rows SP-1 to
+SP-7.
+
+The rebuild also cleans the hand-off. The scan stitch removes the buffers
+that it leaves without a load (30 in release 3.0), and the physical targets
+check fails on any such cell. The scan lockup latch takes its clock from
+above its leaf, because it opens on the falling edge, which had set the
+sign-off command's ``clock_skew_ns`` at 76.5 ps. The functional SDC states
+each period once. The ECO stage moves a gate that lies far off a path that
+still fails after the flavor swaps back between its path neighbours, and its
+trunk passes take up every trunk net that the signal route moved below M6.
+The first clean build (run 048) failed on both of those, run 049 judged the
+fixes on its routed database, and run 050 is the release run. The trunk net
+that the signal route moves still leaves one clock-layer violation on the
+route stage's database, which the ECO stage clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.0 (run 046)
+     - Release 3.1 (run 050)
+   * - Setup, func SS, TT, FF
+     - +4.3, +101.4, +157.0 ps
+     - +7.5, +105.3, +154.6 ps
+   * - Hold, func SS, TT, FF
+     - +11.4, +12.1, +10.0 ps
+     - +15.1, +14.5, +10.0 ps
+   * - Hold, shift SS, TT, FF
+     - +10.5, +12.8, +8.2 ps
+     - +13.8, +13.9, +10.0 ps
+   * - ``clock_skew_ns`` of the sign-off command
+     - 76.5 ps
+     - 51.0 ps
+   * - Port registers from the mean arrival
+     - 35.7 ps
+     - 32.7 ps
+   * - Clock-pin slew at TT
+     - 55.0 ps
+     - 45.3 ps
+   * - Power, workload at TT
+     - 51.45 mW
+     - 51.42 mW
+   * - Static IR drop, worst rail
+     - 1.53% (10.7 mV)
+     - 1.20% (8.4 mV)
+   * - Wire length
+     - 405,469 um
+     - 406,689 um
+   * - Placed logic instances
+     - 69,479
+     - 69,540 and 630 spares
+   * - SLVT share
+     - 12.18%
+     - 11.93%
+   * - Scan chains
+     - 3 of 1,109 and 5 of 1,108 flops
+     - the same lengths, 84 spare flops outside them
 
 Release 3.0 (run 046, commit a70e5ef)
 -------------------------------------

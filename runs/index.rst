@@ -559,3 +559,14 @@ are beside this page.
      - 0
      - 58.5%
      - ``049_eco_detour_reuse.rst``
+   * - 050
+     - f248f0c, clean make signoff, release 3.1
+     - Sign-off: SIGNOFF PASS, 28 checks and every own check pass; ECO and final databases equal to run 049's
+     - 69,540 and 630 spares
+     - +7.5
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 58.5%
+     - ``050_release_3_1.rst``

@@ -1,19 +1,19 @@
 name,figure,value
 raker_ice,bench_latency_cycles,8
 raker_ice,bench_slice_cycles,2731
-raker_ice,cell_area_um2,9472.41
+raker_ice,cell_area_um2,9558.17
 raker_ice,core_area_um2,30979.6
 raker_ice,die_area_um2,32920.5
 raker_ice,excepted_endpoints,204
 raker_ice,exceptions,20
-raker_ice,hold_slack_ns,0.008215
+raker_ice,hold_slack_ns,0.010002
 raker_ice,max_delays_ns,0.833
 raker_ice,period_ns,0.833
-raker_ice,power_mw,51.4498
-raker_ice,setup_slack_ns,0.004287
+raker_ice,power_mw,51.4249
+raker_ice,setup_slack_ns,0.007475
 raker_ice,synth_cells,60263
-raker_ice,timed_endpoints,38636
-raker_ice,wire_length_um,405469
+raker_ice,timed_endpoints,38624
+raker_ice,wire_length_um,406689
 raker_ice_eco1,bench_latency_cycles,8
 raker_ice_eco1,bench_slice_cycles,2731
 raker_ice_eco1,cell_area_um2,9153.85

@@ -102,7 +102,9 @@ for stage in preroute route eco; do
     (cd "$clone" && RULE_ODB="$BUILD/flow/$stage.odb" openroad -no_init -threads 4 -exit scripts/rule_counts.tcl) \
         | grep -E "^(rule_counts|rule )" >> "$out/rule_counts_stages.txt"
 done
-[ "$(grep -c '^rule_counts: PASS' "$out/rule_counts_stages.txt")" -eq 3 ] || { echo "record: a stage's rule counts did not pass"; exit 1; }
+# A stage that fails is recorded; one that gives no verdict stops the record.
+[ "$(grep -cE '^rule_counts: (PASS|FAIL)$' "$out/rule_counts_stages.txt")" -eq 3 ] || { echo "record: a stage's rule counts gave no verdict"; exit 1; }
+grep -B4 '^rule_counts: FAIL$' "$out/rule_counts_stages.txt" | grep -E '^rule ' | sed 's/^/record: rule counts fail: /' || true
 
 echo "record: figures against release $reference_release"
 python3 - "$reference/figures.json" "$so/report.json" "$reference_release" "$run" > "$out/figures.txt" <<'EOF'

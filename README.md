@@ -4,48 +4,49 @@ Raker-ICE is the wordline interference canceller of a TLC SSD controller. It
 streams the soft-sense bins of a 16,384-cell slice and returns 4-bit LLRs for
 the slice's three pages, correcting each cell for the charge that a
 later-programmed neighbor wordline added. It is one flat ASAP7 block with six
-estimation lanes and twelve fakeram_256x64 SRAM macros. Release 3.0 closes
-the core clock `clk` at 833 ps (1.2 GHz). The same block also meets the
-1.067 GHz grade, because the port delays are absolute and hold does not
-depend on the period.
+estimation lanes and twelve fakeram_256x64 SRAM macros. Release 3.1 closes
+the core clock `clk` at 833 ps (1.2 GHz) and carries 42 clusters of spare
+cells for metal-only fixes. The same block also meets the 1.067 GHz grade,
+because the port delays are absolute and hold does not depend on the period.
 
-![Final layout of run 046, release 3.0](runs/layout_small.png)
+![Final layout of run 050, release 3.1](runs/layout_small.png)
 
-Logic is blue, buffers and inverters green, flops orange, clock gates red and
-SRAM macros dark grey ([full size](runs/layout.png)).
+Logic is blue, buffers and inverters green, flops orange, clock gates red,
+spare cells magenta and SRAM macros dark grey ([full size](runs/layout.png)).
 
 ## Targets and results
 
-Figures are from run 046 (release 3.0, 833 ps, commit `a70e5ef`). Release
-2.0's figures from run 039 (937 ps) are given in brackets where they differ.
-A row that names another run says so.
+Figures are from run 050 (release 3.1, 833 ps, commit `f248f0c`). Release
+3.0's figures from run 046 are given in brackets where they differ.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock period (goal `period_clk_ns`) | 0.833 ns at most | 0.833 ns (0.937) | 046 |
-| Core clock, setup | slack >= 0 | +4.3 ps SS (+10.1), +101.4 ps TT (+166.7), +157.0 ps FF (+236.7) | 046 |
-| Hold, func | slack >= 0 | +11.4 ps SS (+16.0), +12.1 ps TT (+14.4), +10.0 ps FF (+7.2) | 046 |
-| Scan shift, 100 MHz | slack >= 0 | setup +4.75 ns; hold +10.5 ps SS, +12.8 ps TT, +8.2 ps FF | 046 |
-| Register port, 250 MHz | 2.0 ns each way | inside the figures above; crossings pass, bounds of one core period (833 ps) | 046 |
-| Port budgets, request and sense 420 ps, fill 375 ps, egress 375 ps | as given | set in the SDC; `sdc`, `constrained` and `exceptions` pass | 046 |
-| Skew, registers and SRAM clock pins | 80 ps | clk 63.8 ps SS (60.2), 35.4 ps FF (30.8); reg_clk 41.5 ps SS, 15.3 ps FF (`clock_skew.tcl`); `clock_skew_ns` 76.5 ps (51.2) | 046 |
-| Port registers from the mean arrival | 41.65 ps (5% of 833) | 35.7 ps (`port_skew_ns`; 31.4) | 046 |
-| Clock-pin slew at TT | 60 ps | 55.0 ps (56.7) | 046 |
-| Signal slew | 320 ps | 0 pins over at every corner (one pin at 416 ps in run 044, mended by the ECO stage) | 046 |
-| SLVT share | 25% of instances | 12.18% (6.70%) | 046 |
-| Static IR drop per rail, 2 mW per SRAM | 3% | 1.53% (10.7 mV) (1.34%) | 046 |
-| Power, workload at TT at the SDC period (goal `power_mw`) | 58.0 mW at most | 51.45 mW at 833 ps (48.16 at 937 ps) | 046 |
-| Bin-to-LLR latency | 9 cycles | 8 | 046 |
-| Slice time, unstalled | 2,731 cycles | 2,731 | 046 |
-| Die area | 32,921 um2 at most | 32,920.5 um2 | 046 |
-| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass; bench 16 of 16 at 833 ps, coverage 100% and 100%, mutants 29 of 30 and 18 of 20 | 046 |
-| Abstract against release 1.3 (outline, every pin, pin table) | no difference | 444 pins, 0 differences | 046 |
-| Rule counts (clock layers, padding, reserved tracks) | 0 each | 0 at the preroute, route, ECO and final stages | 046 |
-| Scan chains | 8 balanced | 3 chains of 1,109 and 5 of 1,108 flops (8,867), all flush | 046 |
-| Four-state reset simulation | no unknown control output | pass on RTL and final netlist | 046 |
-| Router checker, DRC deck, LVS | no marker | 0, 0, pass | 046 |
-| Starting utilization, outline | 52%, 4:1 | 51.8%; die 362.88 x 90.72 um | 046 |
-| Placed cells | about 47,000 estimated | 60,263 synthesized with six lanes; 69,479 logic instances with tree, repair, hold and ECO cells (58.2%) | 046 |
+| Core clock period (goal `period_clk_ns`) | 0.833 ns at most | 0.833 ns | 050 |
+| Core clock, setup | slack >= 0 | +7.5 ps SS (+4.3), +105.3 ps TT (+101.4), +154.6 ps FF (+157.0) | 050 |
+| Hold, func | slack >= 0 | +15.1 ps SS (+11.4), +14.5 ps TT (+12.1), +10.0 ps FF | 050 |
+| Scan shift, 100 MHz | slack >= 0 | setup +4.79 ns; hold +13.8 ps SS (+10.5), +13.9 ps TT (+12.8), +10.0 ps FF (+8.2) | 050 |
+| Register port, 250 MHz | 2.0 ns each way | inside the figures above; crossings pass, bounds of one core period (833 ps) | 050 |
+| Port budgets, request and sense 420 ps, fill 375 ps, egress 375 ps | as given | set in the SDC; `sdc`, `constrained` and `exceptions` pass | 050 |
+| Skew, registers and SRAM clock pins | 80 ps | `clock_skew_ns` 51.0 ps (76.5); clk 59.1 ps SS, 39.4 ps FF (`clock_skew.tcl`) | 050 |
+| Port registers from the mean arrival | 41.65 ps (5% of 833) | 32.7 ps (`port_skew_ns`; 35.7) | 050 |
+| Clock-pin slew at TT | 60 ps | 45.3 ps (55.0) | 050 |
+| Signal slew | 320 ps | 0 pins over at every corner | 050 |
+| SLVT share | 25% of instances | 11.93% (12.18%) | 050 |
+| Static IR drop per rail, 2 mW per SRAM | 3% | 1.20% (8.4 mV) (1.53%) | 050 |
+| Power, workload at TT at the SDC period (goal `power_mw`) | 58.0 mW at most | 51.42 mW (51.45) | 050 |
+| Bin-to-LLR latency | 9 cycles | 8 | 050 |
+| Slice time, unstalled | 2,731 cycles | 2,731 | 050 |
+| Die area | 32,921 um2 at most | 32,920.5 um2 | 050 |
+| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass; bench 16 of 16 at 833 ps, coverage 100% and 100%, mutants 29 of 30 and 18 of 20 | 050 |
+| Abstract against release 1.3 (outline, every pin, pin table) | no difference | 444 pins, 0 differences | 050 |
+| Rule counts (clock layers, padding, reserved tracks) | 0 each | 0 at the preroute, ECO and final stages; at the route stage 1 clock-layer violation (one trunk net), mended by the ECO stage (0 at every stage in run 046) | 050 |
+| Scan chains | 8 balanced | 3 chains of 1,109 and 5 of 1,108 flops (8,867), all flush | 050 |
+| Four-state reset simulation | no unknown control output | pass on RTL and final netlist | 050 |
+| Router checker, DRC deck, LVS | no marker | 0, 0, pass | 050 |
+| Spare cells | every logic cell within 26 um of a cluster | 42 clusters, 630 cells, farthest logic cell 24.23 um; all fixed, tied, open and off the chains | 050 |
+| Cells without a load | none but spares, ties, fill and taps | 0 (30 `BUFx2` in release 3.0) | 050 |
+| Starting utilization, outline | 52%, 4:1 | 51.8%; die 362.88 x 90.72 um | 050 |
+| Placed cells | about 47,000 estimated | 60,263 synthesized with six lanes; 69,540 logic instances with tree, repair, hold and ECO cells (58.5%), and 630 spares | 050 |
 
 The limits are in `signoff/raker_ice.limits.toml`. The goals and their
 derivations are in `signoff/raker_ice.toml`.
@@ -54,27 +55,25 @@ derivations are in `signoff/raker_ice.toml`.
 
 | Item | State | Commit | Run |
 |---|---|---|---|
-| Release 3.1, 42 spare clusters, `clk` at 833 ps | Not signed off yet. The first clean build failed setup by 22.4 ps on one `llr_ready` path and the rule counts on one trunk net (run 048). With the ECO fixes of `f248f0c` on that build, `SIGNOFF PASS raker_ice: 29 passed` and every own check passed with `--reuse` (run 049). The clean build of `f248f0c` (run 050) is running | `f248f0c` | 048, 049 |
+| Release 3.1, 42 spare clusters, `clk` at 833 ps | Signed off: `SIGNOFF PASS raker_ice: 29 passed`, all eight own checks passed, views checked, `signoff/pending` empty | `f248f0c`, records and documents after it | 050 |
 | Release 3.0, `clk` at 833 ps | Signed off: `SIGNOFF PASS raker_ice: 28 passed`, all eight own checks passed, views checked, `signoff/pending` empty | `a70e5ef`, records and documents to `dddb7dd` | 046 |
 | Release 2.0, `clk` at 937 ps | Signed off: `SIGNOFF PASS raker_ice: 28 passed`, every own check passed | `6488b21` | 039 |
 
-The target figures above are release 3.0's until release 3.1 is signed
-off. The items below are open in release 3.0, and none of them is a sign-off
-item. Each is explained in the integration notes, section Open items.
-Release 3.1 closes three of them in runs 048 and 049: `clock_skew_ns` falls
-to 51.0 ps once the lockup latch is clocked from above its leaf, the scan
-stitch leaves no buffer without a load, and `scripts/failing_classes.tcl`
-reads +4.3 ps on `llr_ready` as the command does (it had picked its port
-budget reference before reading the SPEF).
+Release 3.0 stays buildable from `a70e5ef`. The first clean build of release
+3.1 failed setup by 22.4 ps on one `llr_ready` path and the rule counts on one
+trunk net (run 048). The ECO stage's fixes were judged on that build with
+`--reuse` (run 049) before the release run. The items below are open, and
+none of them is a sign-off item. Each is explained in the integration notes,
+section Open items.
 
 | Open item | Figure | Run |
 |---|---|---|
 | The ECO slew repair does not judge the input of the buffer that it places | 416 ps at SS behind the `scan_mode` port buffer, now sized to `BUFx6f` | 044, 045 |
-| Clock skew and port register margins | `clock_skew_ns` 76.5 ps of 80, port registers 35.7 ps of 41.65 | 046 |
-| Cache read into the plane windows, the class to watch first | +43.0 ps setup at SS | 046 |
-| Setup and hold margins | setup +4.3 ps at SS; hold at FF +10.0 ps func, +8.2 ps shift (release 2.0: +7.2 ps both, run 039) | 046 |
-| `scripts/failing_classes.tcl` against the sign-off command on `llr_ready` | -0.5 ps against +4.3 ps, cause not traced | 046 |
-| Buffers without a load in front of lane scan inputs, left by the scan stitch | 30 `BUFx2` | 046 |
+| The signal route moves one trunk net below M6, so the route stage's database has 1 clock-layer violation until the ECO stage's trunk pass | 7 shapes, 3.32 um on `clock_trunk_clkaaaaaa_2_net` | 048, 050 |
+| The ECO moves one gate a failing endpoint a round, which took two rounds in run 050 | two egress `OA211` gates moved, 94.7 and 85.8 um off their paths | 048 to 050 |
+| Spare cells are known by their names, `spare_NN_KIND` | the checks would miss a renamed spare | 050 |
+| Cache read into the plane windows, the class to watch first | +63.0 ps setup at SS (+43.0 in run 046) | 050 |
+| Setup and hold margins | setup +7.5 ps at SS; hold at FF +10.0 ps in both modes | 050 |
 | Lane instance names use `/` after `u_lane` | accepted in both forms by the project's scripts | 046 |
 | Clock-tree leaf buffers not sized for their load | -0.30 mW clock power and 170 more hold buffers when sized; not taken | 038 |
 | Static IR drop rose in release 2.0 while the power fell | 1.10% to 1.34%, worst point 9.36 mV on VSS | 039 |
