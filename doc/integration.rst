@@ -56,8 +56,13 @@ period stated once. Release 3.0 builds from commit ``a70e5ef``.
    * - Spare cell list
      - New view, ``raker_ice_spares.csv``
    * - Timing models
-     - New, at 833 ps. Take both from release 3.1. Their arcs against
-       release 3.0's are listed in the record of run 050
+     - New, at 833 ps. Take both from release 3.1. Against release 3.0's
+       at SS, port group by port group: setup arcs -25.8 to +95.9 ps
+       (``req_data`` +95.9, ``fill_valid`` -25.8), hold arcs -13.4 to
+       +14.0 ps (``llr_ready`` -13.4, ``sense_valid`` +14.0), latest
+       clock-to-output -71.7 to +39.2 ps (``fill_req_tag`` -71.7,
+       ``llr_data`` +39.2 to 799.9 ps). The block meets every port budget
+       below at 833 ps (run 050)
    * - Scan chains
      - Three of 1,109 and five of 1,108 flops as before, stitched anew over
        the new placement. Regenerate your test patterns. The 84 spare flops

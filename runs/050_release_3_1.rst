@@ -150,8 +150,10 @@ among them::
     views: PASS
 
 The abstract check against release 1.3 passed (444 pins, 0 differences).
-The timing models against release 3.0's are in ``050/models_ss.txt`` and
-``050/models_ff.txt``.
+Against release 3.0's SS model, the setup arcs of the port groups moved by
+-25.8 to +95.9 ps, the hold arcs by -13.4 to +14.0 ps and the latest
+clock-to-output by -71.7 to +39.2 ps (``050/models_ss.txt``,
+``050/models_ff.txt``).
 
 .. image:: 050/layout_small.png
    :width: 800

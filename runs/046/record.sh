@@ -99,12 +99,13 @@ echo "record: rule counts at each stage"
 : > "$out/rule_counts_stages.txt"
 for stage in preroute route eco; do
     echo "== $stage" >> "$out/rule_counts_stages.txt"
+    # The script's status is its verdict, which the count below reads.
     (cd "$clone" && RULE_ODB="$BUILD/flow/$stage.odb" openroad -no_init -threads 4 -exit scripts/rule_counts.tcl) \
-        | grep -E "^(rule_counts|rule )" >> "$out/rule_counts_stages.txt"
+        | grep -E "^(rule_counts|rule )" >> "$out/rule_counts_stages.txt" || true
 done
 # A stage that fails is recorded; one that gives no verdict stops the record.
 [ "$(grep -cE '^rule_counts: (PASS|FAIL)$' "$out/rule_counts_stages.txt")" -eq 3 ] || { echo "record: a stage's rule counts gave no verdict"; exit 1; }
-grep -B4 '^rule_counts: FAIL$' "$out/rule_counts_stages.txt" | grep -E '^rule ' | sed 's/^/record: rule counts fail: /' || true
+awk '/^== /{stage = $2} /^rule_counts: FAIL$/{print "record: rule counts fail at the " stage " stage"}' "$out/rule_counts_stages.txt"
 
 echo "record: figures against release $reference_release"
 python3 - "$reference/figures.json" "$so/report.json" "$reference_release" "$run" > "$out/figures.txt" <<'EOF'
