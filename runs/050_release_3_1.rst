@@ -24,6 +24,8 @@ Release 3.0 against release 3.1
 
 Figures of the sign-off command and of the project's checks
 (``050/figures.txt``, ``050/clock_skew.txt``, ``050/wire_cells.txt``).
+Release 3.0's figures and timing model reports in ``runs/046`` were copied
+from run 046's build by ``050/record.sh``, which wrote this record's files.
 
 .. list-table::
    :header-rows: 1
