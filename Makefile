@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/raker_ice.toml
 FLOW := $(MAKE) -f flow/Makefile
 
-.PHONY: views abstract-check abstract-moved-pin spare-cases scan-flush xstate probes rule-counts clock-skew physical-targets review-grt check-placed check-floorplan picture all kit synth floorplan place scan cts grt preroute route eco final flow model model-check bench function early ci signoff clean
+.PHONY: eco2-tests eco2-tests-release views abstract-check abstract-moved-pin spare-cases scan-flush xstate probes rule-counts clock-skew physical-targets review-grt check-placed check-floorplan picture all kit synth floorplan place scan cts grt preroute route eco final flow model model-check bench function early ci signoff clean
 
 all: final
 
@@ -80,6 +80,20 @@ abstract-moved-pin:
 # The spare checks seen failing on edited copies of the stitched database
 spare-cases:
 	for name in cluster_removed output_loaded input_untied chain_and_status list_bad_line; do bash tests/cases/spare_$$name.sh build/flow/scan.odb || exit 1; done
+
+# ECO 2 tests on the patched copy, and on release 3.1's RTL, where every
+# test but the sustained workload must fail
+eco2-tests:
+	$(MAKE) -f flow/eco2.mk eco2-source
+	bash scripts/eco2_tests.sh build/eco2/src build/eco2/tests
+
+eco2-tests-release:
+	$(MAKE) -f flow/eco2.mk eco2-source
+	ECO2_BENCH=build/eco2/src/tb/raker_ice_eco2_tb.sv bash scripts/eco2_tests.sh . build/eco2/tests_release \
+	  > build/eco2/tests_release.log 2>&1; status=$$?; cat build/eco2/tests_release.log; \
+	  [ $$status -eq 1 ] && grep -q '^eco2_tests: 1 passed, 10 failed$$' build/eco2/tests_release.log \
+	  && grep -q 'workload.*PASS' build/eco2/tests_release.log \
+	  && echo "eco2 tests: release 3.1 fails every test but workload, as expected"
 
 # Hierarchical probes on the RTL
 probes:

@@ -407,6 +407,24 @@ Where requests meet
    * - Register read of a counter in the cycle it counts
      - The read returns the value before or after the count; the order is
        free.
+   * - Full LLR store at the edge at which the core side performs a write
+       to ``STATUS``
+     - ``STORE_FULL`` stays 1. A store full only at earlier edges is cleared
+       by the write.
+   * - Register read of ``STATUS`` at the edge at which ``STORE_FULL`` sets
+     - Bit 13 returns 0 or 1; the order is free.
+   * - Register port reset during a write to ``STATUS``
+     - ``STORE_FULL`` is cleared if the core side had performed the write,
+       even when ``reg_ack`` never rises. The core side performs it when the
+       first ``reg_clk`` edge that samples ``reg_req`` high comes no later
+       than the first edge that samples ``reg_rst_n`` low. Otherwise the flag
+       keeps its value.
+   * - Register write to ``STATUS`` whose ``reg_ack`` rises after ``rst_n``
+       is asserted
+     - ``STORE_FULL`` reads 0 once ``reg_ack`` has risen. A write that the
+       core side performs again after the reset does so before nine beats
+       can be accepted, so it never clears a later full store. The write is
+       acknowledged once.
 
 Registers
 ---------
@@ -453,11 +471,13 @@ of an unmapped address returns 0, and a write to it is ignored.
      - [27:0] ``TAG``, [31] ``ALL``
    * - 0x04
      - ``STATUS``
-     - RO
+     - RO, a write clears [13]
      - 0
      - [3:0] entry holds a tag, [7:4] entry marked for invalidation,
        [11:8] requests in the queue, the streaming one included (0 to 8),
-       [12] a slice is streaming
+       [12] a slice is streaming, [13] ``STORE_FULL``, sticky, set at every
+       ``clk`` edge at which the sense beats accepted so far exceed the LLR
+       beats transferred so far by nine
    * - 0x05
      - ``FILL_DROPPED``
      - RO, a write clears
@@ -473,6 +493,24 @@ of an unmapped address returns 0, and a write to it is ignored.
      - RW
      - none
      - Word w (0 to 12) of parameter set s (0 to 3)
+
+``STATUS.STORE_FULL`` exists from release 3.2, and bit 13 reads 0 in release
+3.1. The flag is set when every place of the LLR store is claimed, that is
+when nine sense beats have been accepted whose LLR beats have not yet
+transferred. Beats are counted from the end of the last core reset. A full
+store holds ``sense_ready`` low, so the flag is a condition that must hold
+before back-pressure on ``llr_ready`` can delay the sequencer. It does not
+show that a sense beat waited, because the store can also fill after the
+last beat of a burst or in a gap of ``sense_valid``. For example, when
+``llr_ready`` falls two cycles before the last beat of a burst, the last beats
+are still accepted and the last one takes the ninth place. The flag therefore
+makes no claim on the slice time. With ``llr_ready`` held high the flag stays
+0, because the ten edges of the credit loop accept at most eight beats.
+
+Any write to ``STATUS`` clears the flag, whatever its data, and a set at the
+same edge wins. A core reset clears the flag, and a register port reset alone
+leaves it as it is. Where requests meet gives the outcome of a reset during a
+write to ``STATUS``.
 
 Parameter sets
 --------------
@@ -567,10 +605,10 @@ discards every sense and LLR beat in flight. ``llr_valid`` and
 ``fill_req_valid`` fall even if their beat has not transferred, so the
 decoder must discard a partial slice and repeat any fill request it was
 taking. The sequencer must treat every request and beat that was not answered
-as lost. ``CONTROL``, ``LOCK`` and the counters return to their reset values,
-and the parameter sets are kept. The first slice after the reset takes
-``CONTROL`` at its own shadow load, so it uses k = 0 unless ``CONTROL`` is
-written first. A register access that the core side had not finished
+as lost. ``CONTROL``, ``LOCK``, the counters and ``STORE_FULL`` return to
+their reset values, and the parameter sets are kept. The first slice after
+the reset takes ``CONTROL`` at its own shadow load, so it uses k = 0 unless
+``CONTROL`` is written first. A register access that the core side had not finished
 is performed again after the core reset ends and is then acknowledged, so a
 write caught at the reset edge may take effect twice, which is harmless for
 every register. An access that the core side had already acknowledged is not

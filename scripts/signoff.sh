@@ -19,13 +19,19 @@ out=build/signoff
 
 # Rebuild every stage from nothing
 if [ "$reuse" -eq 0 ]; then
-    rm -rf build/flow build/kit build/views build/scan_flush build/xstate "$out"
+    rm -rf build/flow build/kit build/views build/eco2 build/scan_flush build/xstate "$out"
     echo "signoff: building the flow to its last stage"
     if ! make -f flow/Makefile final; then
         echo "signoff: the flow stopped before the final database; the checks run on what exists"
     fi
     echo "signoff: writing the hand-off views"
     bash scripts/views.sh || echo "signoff: the views are incomplete"
+    echo "signoff: applying ECO 2 to the final database"
+    if ! make -f flow/eco2.mk eco2-final; then
+        echo "signoff: ECO 2 stopped before its final database; the checks run on what exists"
+    fi
+    echo "signoff: writing the hand-off views of ECO 2"
+    make -f flow/eco2.mk eco2-views || echo "signoff: the views of ECO 2 are incomplete"
 fi
 mkdir -p "$out"
 slow_libs="$(ls build/kit/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_*VT_SS_nldm_2*.lib* 2>/dev/null | tr '\n' ' ')"
@@ -50,19 +56,20 @@ own() {
 
 # Sign off one level: the command, then every own check
 # $1 configuration name, $2 final database, $3 its work folder, $4 RTL folder,
-# $5 synthesis statistics, $6 planned chain lengths, $7 detailed route report
+# $5 synthesis statistics, $6 planned chain lengths, $7 detailed route report,
+# $8 list of used spares and retired cells
 level() {
-    local name=$1 final=$2 work=$3 rtl=$4 synth_stat=$5 lengths=$6 route_drc=$7
+    local name=$1 final=$2 work=$3 rtl=$4 synth_stat=$5 lengths=$6 route_drc=$7 changes=$8
     echo "signoff: running every check of the sign-off command on $name"
     signoff run "signoff/$name.toml" "${record[@]}" --out "$out/$name" 2>&1 | tee "$out/$name.log"
     verdicts+=("$name: $(tail -n 1 "$out/$name.log")")
 
-    own "$name.scan_flush" env SCAN_BUILD="$work/scan_flush" SCAN_LENGTHS="$lengths" bash scripts/scan_flush.sh "$final"
+    own "$name.scan_flush" env SCAN_BUILD="$work/scan_flush" SCAN_LENGTHS="$lengths" SCAN_SPARE_CHANGES="$changes" bash scripts/scan_flush.sh "$final"
     own "$name.xstate" env XSTATE_BUILD="$work/xstate" XSTATE_RTL="$rtl" bash scripts/xstate_sim.sh "$final"
     own "$name.rule_counts" env RULE_ODB="$final" openroad -no_init -threads 4 -exit scripts/rule_counts.tcl
-    own "$name.clock_skew" env SKEW_ODB="$final" openroad -no_init -threads 4 -exit scripts/clock_skew.tcl
-    own "$name.physical_targets" env PHYSICAL_ODB="$final" openroad -no_init -threads 4 -exit scripts/physical_targets.tcl
-    own "$name.floorplan_targets" env CHECK_ODB="$final" CHECK_PIN_ORDER=flow/pin_order.cfg \
+    own "$name.clock_skew" env SKEW_ODB="$final" SKEW_SPARE_CHANGES="$changes" openroad -no_init -threads 4 -exit scripts/clock_skew.tcl
+    own "$name.physical_targets" env PHYSICAL_ODB="$final" PHYSICAL_SPARE_CHANGES="$changes" openroad -no_init -threads 4 -exit scripts/physical_targets.tcl
+    own "$name.floorplan_targets" env CHECK_ODB="$final" CHECK_PIN_ORDER=flow/pin_order.cfg CHECK_SPARE_CHANGES="$changes" \
         CHECK_SYNTH_STAT="$synth_stat" CHECK_CONFIG=build/kit/asap7/config.mk \
         openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
     own "$name.review_routed" env REVIEW_ODB="$final" REVIEW_STAGE=routed \
@@ -76,9 +83,24 @@ level() {
 # 8,867 scan flops in eight chains, three of 1,109 and five of 1,108, and 80
 # spare flops outside them
 level raker_ice build/flow/final.odb build/signoff_work/raker_ice rtl build/flow/reports/synth_stat.txt \
-    "1109 1109 1109 1108 1108 1108 1108 1108" build/flow/reports/asap7/raker_ice/base/5_route_drc.rpt
+    "1109 1109 1109 1108 1108 1108 1108 1108" build/flow/reports/asap7/raker_ice/base/5_route_drc.rpt \
+    flow/spare_changes.txt
 own raker_ice.abstract python3 scripts/abstract_compare.py --reference signoff/release_1_3_abstract.txt \
     --lef build/views/raker_ice.lef --pins build/views/raker_ice_pins.rst
+
+# Release 3.2, ECO 2 on release 3.1
+# The flag flop joins chain 6 between two counter bits, so that chain grows
+# by one and turns inverting.
+level raker_ice_eco2 build/eco2/final.odb build/signoff_work/raker_ice_eco2 build/eco2/src/rtl \
+    build/flow/reports/synth_stat.txt "1109 1109 1109 1108 1108 1108 1109 1108" \
+    build/eco2/flow/reports/asap7/raker_ice/base/eco2_drc.rpt eco/eco2_used_spares.txt
+own raker_ice_eco2.abstract python3 scripts/abstract_compare.py --reference signoff/release_1_3_abstract.txt \
+    --lef build/eco2/views/raker_ice.lef --pins build/eco2/views/raker_ice_pins.rst
+own raker_ice_eco2.masks "$PYTHON_EXE" scripts/compare_gds_layers.py build/flow/results/asap7/raker_ice/base/6_final.gds \
+    build/eco2/flow/results/asap7/raker_ice/base/6_final.gds --allowed M1,M2,M3,M4,M5,V1,V2,V3,V4 \
+    --out "$out/raker_ice_eco2.masks.txt"
+own raker_ice_eco2.new_tests bash scripts/eco2_tests.sh build/eco2/src build/signoff_work/raker_ice_eco2/new_tests
+own raker_ice_eco2.new_tests_on_3_1 make -s eco2-tests-release
 
 # Summarize
 # The command's last line is "SIGNOFF PASS <block>: ..." when every check
@@ -91,7 +113,7 @@ for verdict in "${verdicts[@]}"; do
 done
 echo "signoff: own checks passed: ${passed[*]:-none}"
 echo "signoff: own checks failed: ${failed[*]:-none}"
-if [ "$all_pass" -eq 1 ] && [ "${#verdicts[@]}" -eq 1 ] && [ "${#failed[@]}" -eq 0 ]; then
+if [ "$all_pass" -eq 1 ] && [ "${#verdicts[@]}" -eq 2 ] && [ "${#failed[@]}" -eq 0 ]; then
     echo "signoff: signed off"
     exit 0
 fi

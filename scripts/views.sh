@@ -98,6 +98,7 @@ pair() {
 }
 
 export VIEWS_ODB=$odb VIEWS_DIR=$out
+export VIEWS_SPARE_CHANGES=$(realpath "${VIEWS_SPARE_CHANGES:-flow/spare_changes.txt}")
 
 if [ "$check_only" != 1 ]; then
     for view in "${views[@]}" manifest.txt; do
@@ -225,8 +226,10 @@ check $? "raker_ice.def is of raker_ice"
 listed=$(grep -c '^spare_' "$out/raker_ice_spares.csv")
 clusters=$(grep '^spare_' "$out/raker_ice_spares.csv" | cut -d, -f3 | sort -u | wc -l)
 in_netlist=$(grep -cE '^ *[A-Za-z0-9_]+ +spare_[0-9]+_[a-z0-9_]+ +\(' "$out/raker_ice_pwr.v")
-[ "$listed" -gt 0 ] && [ "$listed" -eq "$in_netlist" ]
-check $? "raker_ice_spares.csv lists $listed spare cells in $clusters clusters, $in_netlist in the netlist"
+used=$(grep -c '^spare_.*,yes$' "$out/raker_ice_spares.csv")
+expected_used=$(grep -cE '^used +spare_' "$VIEWS_SPARE_CHANGES")
+[ "$listed" -gt 0 ] && [ "$listed" -eq "$in_netlist" ] && [ "$used" -eq "$expected_used" ]
+check $? "raker_ice_spares.csv lists $listed spare cells in $clusters clusters, $in_netlist in the netlist, $used used ($expected_used in the used list)"
 
 # Load abstract and models in openroad
 export CHECK_VIEWS=$out CHECK_ODB=$odb CHECK_MODELS="$out/raker_ice_ss.lib $out/raker_ice_ff.lib"
