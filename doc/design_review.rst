@@ -813,7 +813,9 @@ when the insertion first ran.
        the fix's synthesized netlist names it, and the spare is chosen by
        distance to that net. Setup and hold are timed at SS and FF for
        every sink of the net
-     - The metal-only fix that follows release 3.1 (not run yet)
+     - ECO 2: the flag flop takes ``clock_leaf_clk_17_net``, a plain
+       ``clk`` leaf of the core-side counters, and every sink of that leaf
+       is timed at SS, TT and FF in both modes (runs 053 and 054)
    * - SP-6
      - The spare checks would fail by construction on the first metal-only
        fix, since a used spare is no longer tied and a bypassed gate drives
@@ -829,3 +831,108 @@ when the insertion first ran.
      - Medium
      - The insertion connects the supplies first and sets the flag last
      - LVS and the power grid check of the release run
+
+ECO 2 review
+------------
+
+The plan's section on ECO 2, the ``STORE_FULL`` flag made in metal on
+release 3.1's routed database, was reviewed by a reviewer with no part in it,
+who got only the requirements and that section. The flag's next state for a
+set, a clearing write, a core reset and a store full for one edge, the set
+path's timing, hold at FF on the new paths and the spares of the four west
+clusters were worked through and held. E2-1 to E2-5 are that review's
+findings. E2-6 to E2-8 were found when the fix was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E2-1
+     - A full store does not show that the channel waited. When the decoder
+       drops ``llr_ready`` two cycles before a burst's last sense beat, the
+       last beats are still accepted, the last one takes the ninth place and
+       the flag sets, although the sequencer never waits
+     - High
+     - The register map defines the bit as every place of the LLR store
+       claimed, a condition needed before back-pressure can delay the
+       channel, with no claim on the slice time. The set term stays off
+       ``sense_valid``
+     - The patched bench's ``burst_end`` test, which fills the store after a
+       burst's last beat and expects the flag set, and fails on release 3.1
+   * - E2-2
+     - A new scan link from the previous flop's output would leave a shift
+       hold buffer on that link without a load, which the loadless check
+       fails and the no-cell-removed goal forbids mending
+     - Medium
+     - The chain is cut at the next flop's ``SI``. The spare's ``SI`` takes
+       the net that drove it, and only the link from the spare is new
+     - The loadless and chain checks of the ECO level, and shift hold at FF
+       on both links (+36.8 and +32.9 ps in run 052's timing, run 054's
+       figures in its record)
+   * - E2-3
+     - Routing a changed net again with M5 as its top layer drops its shapes
+       on M6 and above, which changes held layers if the net is a root of
+       the ``scan_en`` or reset tree
+     - Medium
+     - The fix joins only local branches that lie wholly in M1 to M5, and
+       the spare table names each one. The connect stage stops on a joined
+       net with a shape on a held layer
+     - The frozen check's held layers and the per-layer GDS comparison
+       (only M1 to M5 and V1 to V4 differ, run 053)
+   * - E2-4
+     - A register port reset can interrupt a clearing write after the core
+       side performed it, so ``reg_ack`` never rises but the flag is 0
+     - Low
+     - The interface's table of requests that meet gives this case: cleared
+       if the core side had performed the write
+     - The patched bench's ``reg_reset_write`` test, a register port reset
+       at each phase of a ``STATUS`` write
+   * - E2-5
+     - A used spare's inputs leave their cluster's tie nets, which are then
+       routed again, so a rerouted-net goal that counts only joined nets
+       fails
+     - Low
+     - The spare table gives for each pin the net it leaves and the net it
+       joins, and ``nets_rerouted`` counts both: 25 nets, 7 of them tie nets
+     - The frozen check's ``nets_rerouted`` against the goal (25 of at most
+       25, run 053)
+   * - E2-6
+     - The locked testbench fails any ``STATUS`` read whose bits 31:13 are
+       not 0. In its run ``core_reset+gear_resets+shift_reset`` the random
+       ``llr_ready`` drops fill the store before such a read, so the
+       required flag reads 1 and that run fails on the patch
+     - High
+     - None within the requirements: they ask for the flag at bit 13, for
+       the flag set whenever the store is full, and for the locked bench to
+       pass unchanged. The failing run, and the gate-level, coverage and
+       mutant checks that need it, stand in the ECO level's pending list
+     - The ECO level's bench check, 15 of 16 (runs 053 and 054); the same run
+       passes on release 3.1
+   * - E2-7
+     - The scratch router takes the held nets as special wires and does not
+       check corner spacing against them, so nine new wire ends came within
+       the corner spacing of held wires on M2 and M3, which the sign-off
+       routing and DRC checks found
+     - Medium
+     - The route stage checks the spliced database with the router's own
+       checker and routes again around each marker that names a changed
+       net, up to four attempts
+     - The route stage's check (0 markers on changed nets) and the sign-off
+       routing and DRC checks of run 054
+   * - E2-8
+     - Tapping the eight ``core_addr_q`` outputs for the address decode
+       loaded the weak ``QN`` of each flop, and the ``AO22`` after the old
+       bit 13 mux lengthened that path, so read hold paths lost up to 30 ps
+       and bit 13 lost 74 ps, with ``read_hold_q[9]`` at -5.5 ps at SS
+     - High
+     - The fix takes the read mux's own ``STATUS`` select (``_07909_``) and
+       puts the read term in front of the non-critical input of the last
+       gate of bit 13
+     - Run 052 (trial) against run 053: read hold paths at release 3.1's
+       figures
+

@@ -1214,3 +1214,116 @@ Cost
 The spares take 80.8 um2 of cells, which raises the placed density by 0.26%
 of the core. They add only leakage to the power figure, as no spare input
 toggles: 0.06 uW for the 630 RVT cells at TT in run 048.
+
+ECO 2
+-----
+
+Release 3.2 adds ``STATUS[13]`` ``STORE_FULL`` (interface, Register map) as a
+metal-only fix on release 3.1's routed database. Every cell, its place and
+the fill stay as release 3.1 has them, and only spare cells are rewired. The
+RTL, model and testbench changes are a patch, ``eco/eco2.patch``, that the
+build applies to a copy. Release 3.1's own files stay as they are, so that
+``make signoff`` builds release 3.1 first and then applies the fix.
+
+Logic
+~~~~~
+
+The flag is one register on the plain ``clk`` with the core-side registers
+of ``raker_regs``. Its next state, with ``set`` meaning that the egress credit
+count is 0, is
+
+.. code-block:: text
+
+   store_full_next = rst_n & (set | (store_full & ~(core_write & status_selected)))
+
+so a set wins over a clearing write at the same edge. The synthesized
+reference names the register ``u_regs.store_full_q``. In the layout it is the
+spare ``SDFHx1`` ``spare_29_flop_0``, whose only output is ``QN``, so every
+gate below takes the inverted flag.
+
+The read mux of release 3.1 already decodes the ``STATUS`` address for bits
+0 to 12. Net ``_07909_``, the output of ``NAND2`` ``_19848_``, is the
+complement of ``core_addr_q == 0x04``, and the fix takes its address decode
+from there rather than from the eight ``core_addr_q`` outputs. The read term
+enters bit 13 at input ``A`` of ``_19846_``, the last ``NAND2`` of that bit,
+whose other input carries the critical path. A first trial (run 052) that
+decoded the address from the ``core_addr_q`` outputs and put the term after
+the old mux output lost 30 ps on every read hold path and 74 ps on bit 13,
+and left ``read_hold_q[9]`` at -5.5 ps at SS.
+
+Spare table
+~~~~~~~~~~~
+
+``eco/eco2_spares.csv`` lists each pin that changes net, the net it leaves
+and the net it joins, and ``flow/eco2_connect.tcl`` checks each row against
+the database before it changes anything. The fix uses 9 spares and changes 32
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Cluster
+     - Function
+   * - ``spare_38_inv_0``
+     - 38 (channel at x = 161 um)
+     - ``set``, the complement of ``u_egress.credit_above_zero``
+   * - ``spare_19_buf_0``, ``spare_17_buf_0``, ``spare_15_buf_0``
+     - 19, 17, 15 (south band, y = 35 um)
+     - Repeaters that carry ``set`` 180 um west
+   * - ``spare_15_nor2_0``
+     - 15
+     - ``core_we_q & status_selected`` from ``_05141_`` (``core_we_q``
+       inverted) and ``_07909_``
+   * - ``spare_29_aoi22_0``
+     - 29 (west end)
+     - Flag kept: ``store_full & ~(core_done & write)``
+   * - ``spare_29_ao22_0``
+     - 29
+     - Next state, ``rst_n & (set | kept)``, with ``rst_n`` from
+       ``net21021``, the core reset leaf of the west registers
+   * - ``spare_29_flop_0``
+     - 29
+     - The flag, clocked by ``clock_leaf_clk_17_net``
+   * - ``spare_15_ao22_0``
+     - 15
+     - Read term: ``_07808_ & (~status_selected | ~store_full)`` into
+       ``_19846_/A``
+
+The flop's clock leaf drives eight bits of the core-side ``dropped_q`` and
+``malformed_q`` counters, on the plain ``clk`` tree. Chain 6 passes from
+``dropped_q[12]`` to ``dropped_q[13]`` on that leaf, and is cut at
+``dropped_q[13]``'s ``SI``. The spare's ``SI`` takes ``dropped_q[12]``'s
+output net and its ``QN`` drives ``dropped_q[13]``'s ``SI``, with ``SE`` on
+``net24807``, the ``scan_en`` leaf of both. Chain 6 grows from 1,108 to 1,109
+flops and turns inverting. The tie nets of clusters 15, 17, 19, 29 and 38 lose
+the used inputs, and the unused spares of those clusters stay tied.
+
+Every net that the fix joins lies wholly in M2 to M4 in release 3.1, so none
+has a shape on a held layer. The table names 25 nets: 9 that release 3.1
+routed and the fix joins, 9 new ones and 7 tie nets.
+
+Routing
+~~~~~~~
+
+The stock incremental router moves neighbouring nets and the clock trunks.
+``flow/eco2_route.tcl`` therefore works on a scratch database read from the
+DEF of the connected design, in which every net outside the table becomes a
+special net whose wires are fixed shapes, and routes the 25 nets with M5 as
+their top layer. ``flow/eco2_splice.tcl`` writes their wires into the
+connected database through the wire encoder and checks each shape against
+the scratch database. The final stage of the release flow then writes the
+layout. Only M1 to M5 and V1 to V4 change (integration notes, Changes in
+3.2).
+
+Timing
+~~~~~~
+
+The set path runs from the credit register in the channel at x = 160 um to
+the flag in the west end through four spares and about 190 um of wire. The
+read term and the clearing decode are local. The loads added to release
+3.1's nets are a spare input on each of ``credit_above_zero``, ``_05141_``,
+``_07909_``, ``core_done`` and ``_07808_``, two on ``net21021``, and one each
+on the clock leaf, the ``scan_en`` leaf and ``dropped_q[12]``'s output. Hold
+at FF on the new paths needs no buffer. The figures of each path at SS, TT
+and FF are in the record of the release run.

@@ -18,7 +18,7 @@ ORFS_ECO2 = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
   DESIGN_CONFIG=$(ROOT)/flow/$(1) WORK_HOME=$(ECO2)/flow \
   NUM_CORES=$(NUM_CORES) SDC_FILE=$(SDC_FILE) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: eco2-source eco2-synth eco2-connect eco2-route eco2-splice eco2-final eco2-views
+.PHONY: eco2-source eco2-synth eco2-connect eco2-route eco2-final eco2-views
 
 # Patched copy of the RTL, testbench and model
 ECO2_SOURCE_INPUTS := $(ECO2_PATCH) $(sort $(wildcard rtl/*.v tb/*.sv tb/*.v model/*.py))
@@ -45,26 +45,47 @@ eco2-connect: final
 	    ECO2_OUTPUT=$(ECO2)/connected.odb ECO2_DEF=$(ECO2)/connected.def WIRE_SHAPES_TCL=$(ROOT)/scripts/wire_shapes.tcl \
 	    openroad -no_init -threads 1 -exit flow/eco2_connect.tcl 2>&1 | tee $(ECO2_REPORTS)/eco2_connect.log)
 
-# Changed nets routed on a scratch database read from the DEF
-ECO2_ROUTE_INPUTS := $(ECO2_CONNECT_INPUTS) $(ECO2)/connected.odb flow/eco2_route.tcl flow/eco2_shapes.tcl flow/route.mk flow/cts.mk
-eco2-route: eco2-connect
-	$(call staged,eco2-route,$(ECO2_ROUTE_INPUTS),$(ECO2)/wires.txt,\
-	  $(call ORFS_ECO2,route.mk) run RUN_SCRIPT=$(ROOT)/flow/eco2_route.tcl RUN_LOG_NAME_STEM=eco2_route \
-	    ECO2_DEF=$(ECO2)/connected.def ECO2_NETS=$(ECO2)/nets.txt ECO2_WIRES=$(ECO2)/wires.txt \
-	    WIRE_SHAPES_TCL=$(ROOT)/scripts/wire_shapes.tcl KIT_PADDING_TCL=$(KIT)/rules/padding.tcl \
-	    2>&1 | tee $(ECO2_REPORTS)/eco2_route.log)
+# Changed nets routed on a scratch database read from the DEF, spliced into
+# the connected database and checked there (flow/eco2_drc.tcl)
+# A marker on a changed net becomes an obstruction for the next attempt, up
+# to ECO2_ROUTE_ATTEMPTS attempts.
+ECO2_ROUTE_ATTEMPTS := 4
+define ECO2_ROUTE_COMMANDS
+: > $(ECO2)/avoid.txt && attempt=1 && \
+while true; do \
+  $(call ORFS_ECO2,route.mk) run RUN_SCRIPT=$(ROOT)/flow/eco2_route.tcl RUN_LOG_NAME_STEM=eco2_route_$$attempt \
+    ECO2_DEF=$(ECO2)/connected.def ECO2_NETS=$(ECO2)/nets.txt ECO2_WIRES=$(ECO2)/wires.txt ECO2_AVOID=$(ECO2)/avoid.txt \
+    WIRE_SHAPES_TCL=$(ROOT)/scripts/wire_shapes.tcl KIT_PADDING_TCL=$(KIT)/rules/padding.tcl \
+    > $(ECO2_REPORTS)/eco2_route_$$attempt.log 2>&1 || { tail -n 20 $(ECO2_REPORTS)/eco2_route_$$attempt.log; exit 1; }; \
+  grep -h "eco2_route:" $(ECO2_REPORTS)/eco2_route_$$attempt.log; \
+  ECO2_INPUT=$(ECO2)/connected.odb ECO2_WIRES=$(ECO2)/wires.txt ECO2_OUTPUT=$(ECO2)/route_try.odb \
+    WIRE_SHAPES_TCL=$(ROOT)/scripts/wire_shapes.tcl \
+    openroad -no_init -threads 1 -exit flow/eco2_splice.tcl > $(ECO2_REPORTS)/eco2_splice_$$attempt.log 2>&1 \
+    || { tail -n 20 $(ECO2_REPORTS)/eco2_splice_$$attempt.log; exit 1; }; \
+  grep -h "eco2_splice:" $(ECO2_REPORTS)/eco2_splice_$$attempt.log; \
+  if ECO2_INPUT=$(ECO2)/route_try.odb ECO2_NETS=$(ECO2)/nets.txt ECO2_AVOID=$(ECO2)/avoid.txt \
+      WIRE_SHAPES_TCL=$(ROOT)/scripts/wire_shapes.tcl \
+      ECO2_DRC_REPORT=$(ECO2_REPORTS)/eco2_drc_$$attempt.rpt \
+      openroad -no_init -threads $(NUM_CORES) -exit flow/eco2_drc.tcl > $(ECO2_REPORTS)/eco2_drc_$$attempt.log 2>&1; then \
+    grep -h "eco2_drc:" $(ECO2_REPORTS)/eco2_drc_$$attempt.log; break; \
+  fi; \
+  grep -h "eco2_drc:" $(ECO2_REPORTS)/eco2_drc_$$attempt.log; \
+  if [ $$attempt -ge $(ECO2_ROUTE_ATTEMPTS) ]; then echo "flow: eco2-route: markers left after $$attempt attempts"; exit 1; fi; \
+  echo "flow: eco2-route: attempt $$attempt left markers on changed nets, routing again around them"; \
+  attempt=$$((attempt + 1)); \
+done && \
+cp $(ECO2_REPORTS)/eco2_drc_$$attempt.rpt $(ECO2_REPORTS)/eco2_check.rpt && \
+mv $(ECO2)/route_try.odb $(ECO2)/route.odb
+endef
 
-# Routed wires put into the connected database
-ECO2_SPLICE_INPUTS := $(ECO2_ROUTE_INPUTS) $(ECO2)/wires.txt flow/eco2_splice.tcl
-eco2-splice: eco2-route
-	$(call staged,eco2-splice,$(ECO2_SPLICE_INPUTS),$(ECO2)/route.odb,\
-	  ECO2_INPUT=$(ECO2)/connected.odb ECO2_WIRES=$(ECO2)/wires.txt ECO2_OUTPUT=$(ECO2)/route.odb \
-	    WIRE_SHAPES_TCL=$(ROOT)/scripts/wire_shapes.tcl \
-	    openroad -no_init -threads 1 -exit flow/eco2_splice.tcl 2>&1 | tee $(ECO2_REPORTS)/eco2_splice.log)
+ECO2_ROUTE_INPUTS := $(ECO2_CONNECT_INPUTS) $(ECO2)/connected.odb flow/eco2_route.tcl flow/eco2_shapes.tcl \
+  flow/eco2_splice.tcl flow/eco2_drc.tcl flow/route.mk flow/cts.mk
+eco2-route: eco2-connect
+	$(call staged,eco2-route,$(ECO2_ROUTE_INPUTS),$(ECO2)/route.odb,$(ECO2_ROUTE_COMMANDS))
 
 # Final stage of the release flow and the layout
-ECO2_FINAL_INPUTS := $(ECO2_SPLICE_INPUTS) $(ECO2)/route.odb flow/hooks/pre_final_report.tcl
-eco2-final: eco2-splice eco2-synth
+ECO2_FINAL_INPUTS := $(ECO2_ROUTE_INPUTS) $(ECO2)/route.odb flow/hooks/pre_final_report.tcl
+eco2-final: eco2-route eco2-synth
 	$(call staged,eco2-final,$(ECO2_FINAL_INPUTS),$(ECO2)/final.odb,\
 	  mkdir -p $(ECO2_RESULTS) && cp $(ECO2)/route.odb $(ECO2_RESULTS)/5_route.odb && \
 	  cp $(RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc && \

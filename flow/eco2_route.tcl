@@ -62,6 +62,20 @@ foreach net [$block getNets] {
 }
 puts "eco2_route: $held nets held as $shapes special shapes, [dict size $changed] nets to route"
 
+# Keep the new wires off the markers of earlier attempts
+set avoided 0
+set channel [open $::env(ECO2_AVOID) r]
+while {[gets $channel line] >= 0} {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line layer_name x1 y1 x2 y2
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
+  incr avoided
+}
+close $channel
+puts "eco2_route: $avoided obstructions from earlier attempts"
+
 # Route the changed nets up to M5
 source $::env(KIT_PADDING_TCL)
 set_routing_layers -signal M2-M5 -clock M2-M5

@@ -45,6 +45,13 @@ signoff_step build/ci/function --only lock,design,bench,coverage,mutants >build/
 function_pid=$!
 function_start=$SECONDS
 
+# Check the ECO 2 patch: the locked bench on the patched copy, and the new
+# tests on the patch and on release 3.1's RTL
+step eco2-source make -f flow/eco2.mk eco2-source
+SIGNOFF_CONFIG=signoff/raker_ice_eco2.toml step eco2-bench signoff_step build/ci/eco2_bench --only lock,design,bench
+step eco2-tests make -s eco2-tests
+step eco2-tests-release make -s eco2-tests-release
+
 step placement make -f flow/Makefile NUM_CORES=8 place
 step placement-checks make -s check-placed
 step early signoff_step build/ci/early --early build/flow/place.odb
