@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/raker_ice.toml
 FLOW := $(MAKE) -f flow/Makefile
 
-.PHONY: eco2-tests eco2-tests-release views abstract-check abstract-moved-pin spare-cases scan-flush xstate probes rule-counts clock-skew physical-targets review-grt check-placed check-floorplan picture all kit synth floorplan place scan cts grt preroute route eco final flow model model-check bench function early ci signoff clean
+.PHONY: masks masks-moved-cell eco2-tests eco2-tests-release views abstract-check abstract-moved-pin spare-cases scan-flush xstate probes rule-counts clock-skew physical-targets review-grt check-placed check-floorplan picture all kit synth floorplan place scan cts grt preroute route eco final flow model model-check bench function early ci signoff clean
 
 all: final
 
@@ -50,8 +50,9 @@ check-floorplan:
 # Layout picture of the final database of the current release, committed as
 # runs/layout.png, and a small copy for the README
 PICTURE_ODB ?= build/flow/final.odb
+PICTURE_USED ?= flow/spare_changes.txt
 picture:
-	PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=build/picture.boxes \
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_USED=$(PICTURE_USED) PICTURE_BOXES=build/picture.boxes \
 	  openroad -no_init -threads 2 -exit flow/layout_boxes.tcl
 	klayout -zz -r flow/layout_picture.py -rd boxes=build/picture.boxes -rd png=runs/layout.png
 	klayout -zz -r flow/layout_picture.py -rd boxes=build/picture.boxes -rd png=runs/layout_small.png -rd width=800
@@ -94,6 +95,15 @@ eco2-tests-release:
 	  [ $$status -eq 1 ] && grep -q '^eco2_tests: 1 passed, 10 failed$$' build/eco2/tests_release.log \
 	  && grep -q 'workload.*PASS' build/eco2/tests_release.log \
 	  && echo "eco2 tests: release 3.1 fails every test but workload, as expected"
+
+# Changed masks of ECO 2, and the comparison seen failing on a copy of
+# release 3.1's GDS with one cell moved
+masks:
+	$(PYTHON_EXE) scripts/compare_gds_layers.py build/flow/results/asap7/raker_ice/base/6_final.gds \
+	  build/eco2/flow/results/asap7/raker_ice/base/6_final.gds --allowed M1,M2,M3,M4,M5,V1,V2,V3,V4
+
+masks-moved-cell:
+	GDS_CASE_BUILD=build/gds_case bash tests/cases/gds_layers_moved_cell.sh build/flow/results/asap7/raker_ice/base/6_final.gds
 
 # Hierarchical probes on the RTL
 probes:

@@ -9,6 +9,16 @@ signal pins on M4 and M5 at the die edge, and over it only on the reserved
 M6 and M7 tracks. What the ports carry and how they behave is specified in
 the interface document.
 
+Release 3.2 is release 3.1 with one register bit added in metal,
+``STATUS[13]`` ``STORE_FULL`` (interface, Register map), made by ECO 2 on
+release 3.1's routed database with spare cells only. Its cells, their places,
+its fill and the layers V5 to M9 are release 3.1's, and only M1 to M5 and V1
+to V4 change. Release 3.2 is not signed off: the locked testbench fails a
+``STATUS`` read whose bit 13 is 1, which the required flag makes happen in
+one of its twelve runs, and that run stands in the ECO level's pending list
+(section Open items). Every other check of the sign-off command and every own
+check pass on it. Release 3.1 stays the signed-off block.
+
 Release 3.1 is release 3.0 with 42 clusters of spare cells for metal-only
 fixes and a cleaned hand-off, at the same function, boundary and 833 ps. It
 is signed off by run 050, ``make signoff`` on a clean checkout of commit
@@ -31,6 +41,80 @@ release 2.0 come from run 039, ``make signoff`` on a clean checkout of
 commit ``6488b21``, which also wrote and checked the views; the sign-off
 command and every own check pass. Release 1.3 builds from commit
 ``d3996c3``. The README lists what stays open.
+
+Changes in release 3.2
+----------------------
+
+Nothing changes at the ports, pins, pin order, outline, LEF abstract, power
+grid or constraints. The register map gains ``STATUS[13]``, and a write to
+``STATUS`` now clears it. The masks that the fix changes are M1 to M5 and V1
+to V4, from a per-layer comparison of the two GDS files
+(``scripts/compare_gds_layers.py``, run 053):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - GDS layer
+     - Polygons that differ
+   * - M1
+     - 19/0
+     - 38
+   * - V1
+     - 21/0
+     - 149
+   * - M2
+     - 20/0
+     - 416
+   * - V2
+     - 25/0
+     - 809
+   * - M3
+     - 30/0
+     - 470
+   * - V3
+     - 35/0
+     - 236
+   * - M4
+     - 40/0
+     - 118
+   * - V4
+     - 45/0
+     - 18
+   * - M5
+     - 50/0
+     - 9
+
+Every base layer, the text layers and V5 to M9 are identical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View or figure
+     - Release 3.2 against release 3.1
+   * - Outline, pins, pin order, LEF abstract, SDC
+     - Unchanged; the abstract check against release 1.3 passes
+   * - Netlist, DEF, GDS, SPEF
+     - New. 9 spare cells connected and 32 pins rewired on 25 nets (the
+       specification's section ECO 2 lists them). No cell is added,
+       removed, resized or moved
+   * - Spare cell list
+     - A ``used`` column marks the 9 spares in use
+   * - Timing models
+     - New, from the release 3.2 database. Port timing moves by under
+       1 ps: setup at SS +7.9 ps (+7.5), hold at FF +10.0 ps in both modes
+   * - Scan chains
+     - Chain 6 has 1,109 flops (1,108) and now inverts, because the flag's
+       ``SDFHx1`` joins it between ``dropped_q[12]`` and ``dropped_q[13]``.
+       Regenerate your test patterns
+   * - Power, workload at TT
+     - 51.43 mW (51.42 mW)
+   * - Skew
+     - ``clock_skew_ns`` 50.9 ps (51.0 ps), ``port_skew_ns`` 32.6 ps
+       (32.7 ps)
+
+The figures are those of run 053, which applied ECO 2 to run 050's final
+database.
 
 Changes in release 3.1
 ----------------------
@@ -317,11 +401,17 @@ A metal-only fix uses the spares as follows.
    ``SI`` from the previous flop's ``QN`` and its ``QN`` to the next flop's
    ``SI``. That chain grows by one flop.
 4. List each spare that the fix connects as ``used NAME`` and each design
-   cell that it bypasses as ``retired NAME`` in ``flow/spare_changes.txt``.
-   The spare, skew, scan flush and loadless-cell checks read that list.
+   cell that it bypasses as ``retired NAME`` in the fix's own list, as
+   ``eco/eco2_used_spares.txt`` does for ECO 2. The spare, skew, scan flush
+   and loadless-cell checks of the fix's level read that list, and
+   ``flow/spare_changes.txt`` stays release 3.1's empty list.
 5. Route only the changed nets, and time setup and hold at SS and FF for
    every path through the changed nets and every sink of a leaf net that
-   gained a flop.
+   gained a flop. ``flow/eco2.mk`` holds every other net as fixed wiring on
+   a scratch database, routes the changed nets up to M5, splices their wires
+   back and checks them with the router's checker.
+
+ECO 2 used 9 spares in clusters 15, 17, 19, 29 and 38.
 
 Placing the block
 -----------------
@@ -501,7 +591,8 @@ Scan
 The block has full scan in eight chains, from ``scan_in[i]`` to
 ``scan_out[i]`` on the west edge. Only the three flops of each reset
 synchronizer are outside the chains. The scan flops have an inverted output
-only, so a chain inverts when its length is odd.
+only, so a chain inverts when its length is odd. In release 3.2 chain 6 holds
+the ``STORE_FULL`` flop as well, 1,109 flops, and inverts.
 
 .. list-table::
    :header-rows: 1
@@ -752,9 +843,22 @@ command and every own check pass; what stays open is listed in the README.
 Open items
 ----------
 
-None of the items below is a sign-off item. The sign-off command and every
-own check pass with each of them in place (run 050). These items came with
-release 3.1 (runs 047 to 050):
+Release 3.2 (ECO 2) is open on one item. The locked testbench fails any
+``STATUS`` read whose bits 31:13 are not 0. In its run
+``core_reset+gear_resets+shift_reset`` the random ``llr_ready`` drops fill the
+LLR store before such a read, so ``STORE_FULL``, which the requirements put at
+bit 13 and set whenever the store is full, reads 1, and the run fails
+(``STATUS 00002801`` at 6588.0 ns, run 053). The gate-level runs of the same
+test, and the coverage and mutant checks, which need every run to pass, stop
+on it too. The same run passes on release 3.1, and the eleven ``STORE_FULL``
+tests pass on the patch. No implementation of the required bit passes that
+locked check, so the four items stand in ``signoff/pending`` for the ECO
+level and release 3.1 stays the signed-off block. The bench would need bit 13
+masked in that check, or the flag another place.
+
+Besides that, none of the items below is a sign-off item. The sign-off
+command and every own check pass with each of them in place (run 050). These
+items came with release 3.1 (runs 047 to 050):
 
 * The ECO stage moves one detoured gate for each endpoint that still fails
   after the flavor swaps, once a round. In runs 049 and 050 the first move

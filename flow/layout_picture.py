@@ -19,6 +19,7 @@ kinds = {
     "macro": (5, 0x404040),
     "die": (6, 0x000000),
     "spare": (7, 0xc020c0),
+    "used": (8, 0x000000),
 }
 layout = pya.Layout()
 top = layout.create_cell("raker_ice")

@@ -6,8 +6,12 @@ the slice's three pages, correcting each cell for the charge that a
 later-programmed neighbor wordline added. It is one flat ASAP7 block with six
 estimation lanes and twelve fakeram_256x64 SRAM macros. Release 3.1 closes
 the core clock `clk` at 833 ps (1.2 GHz) and carries 42 clusters of spare
-cells for metal-only fixes. The same block also meets the 1.067 GHz grade,
-because the port delays are absolute and hold does not depend on the period.
+cells for metal-only fixes. Timed at 937 ps, the 1.067 GHz grade, release
+3.1 passes every setup and hold item in both modes and at every corner (run
+051). Release 3.2 adds `STATUS[13]` `STORE_FULL` as a metal-only fix on
+release 3.1's routed database (ECO 2); it is open on a conflict between the
+required bit and the locked testbench, and release 3.1 stays the signed-off
+block.
 
 ![Final layout of run 050, release 3.1](runs/layout_small.png)
 
@@ -55,7 +59,8 @@ derivations are in `signoff/raker_ice.toml`.
 
 | Item | State | Commit | Run |
 |---|---|---|---|
-| Release 3.1, 42 spare clusters, `clk` at 833 ps | Signed off: `SIGNOFF PASS raker_ice: 29 passed`, all eight own checks passed, views checked, `signoff/pending` empty | `f248f0c`, records and documents after it | 050 |
+| Release 3.2, ECO 2 (`STATUS[13]` `STORE_FULL`) in metal on release 3.1 | Open: `SIGNOFF FAIL raker_ice_eco2: 25 passed; failed: record; open: bench, coverage, mutants, gatesim` with `--reuse` (the record row is written by a `--record` run). The locked bench's `STATUS` check fails on the required bit in 1 of 16 runs (section below); frozen, goals, equivalence, routing, DRC and every own check pass; only M1 to M5 and V1 to V4 change | `4e2741d` | 053 |
+| Release 3.1, 42 spare clusters, `clk` at 833 ps | Signed off: `SIGNOFF PASS raker_ice: 28 passed`, all eight own checks passed, views checked, `signoff/pending` empty | `f248f0c`, records and documents after it | 050 |
 | Release 3.0, `clk` at 833 ps | Signed off: `SIGNOFF PASS raker_ice: 28 passed`, all eight own checks passed, views checked, `signoff/pending` empty | `a70e5ef`, records and documents to `dddb7dd` | 046 |
 | Release 2.0, `clk` at 937 ps | Signed off: `SIGNOFF PASS raker_ice: 28 passed`, every own check passed | `6488b21` | 039 |
 
@@ -68,6 +73,7 @@ section Open items.
 
 | Open item | Figure | Run |
 |---|---|---|
+| Release 3.2: the locked bench fails any `STATUS` read with bits 31:13 not 0, and in its run `core_reset+gear_resets+shift_reset` the required `STORE_FULL` bit is 1 at such a read; the gate-level, coverage and mutant checks stop on the same run. In `signoff/pending` for the ECO level | `STATUS 00002801` at 6588.0 ns; 15 of 16 bench items | 053 |
 | The ECO slew repair does not judge the input of the buffer that it places | 416 ps at SS behind the `scan_mode` port buffer, now sized to `BUFx6f` | 044, 045 |
 | The signal route moves one trunk net below M6, so the route stage's database has 1 clock-layer violation until the ECO stage's trunk pass | 7 shapes, 3.32 um on `clock_trunk_clkaaaaaa_2_net` | 048, 050 |
 | The ECO moves one gate a failing endpoint a round, which took two rounds in run 050 | two egress `OA211` gates moved, 94.7 and 85.8 um off their paths | 048 to 050 |
@@ -97,7 +103,10 @@ models).
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, called by `.ci/run`: reference model, RTL probes, bench with coverage and mutants beside the flow through placement and scan stitch, placed-database checks, `signoff run --early`, floorplan targets |
-| `make signoff` | Builds the block from a clean checkout to GDS, writes its views, runs `signoff` and every own check; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | Builds release 3.1 from a clean checkout to GDS, writes its views, applies ECO 2 and writes its views, and runs `signoff` and every own check on both levels (`raker_ice`, `raker_ice_eco2`); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make -f flow/eco2.mk eco2-final` | ECO 2 on the final database: patched copy of the RTL, bench and model (`eco/eco2.patch`), its synthesis as the equivalence reference, the spare table (`eco/eco2_spares.csv`) applied, the changed nets routed up to M5 with every other net held, the final stage |
+| `make eco2-tests`, `make eco2-tests-release` | The eleven `STORE_FULL` tests on the patched copy; the same on release 3.1's RTL, where all but the workload test must fail |
+| `make masks`, `make masks-moved-cell` | The per-layer comparison of release 3.1's and 3.2's GDS (only M1 to M5 and V1 to V4 may differ); the same on a copy with one cell moved, which must fail |
 | `make bench`, `make function` | The testbench on the RTL; with coverage and mutants |
 | `make kit`, `make synth` ... `make final` | Flow stages (kit, synth, floorplan, place, scan, cts, grt, preroute, route, eco, final); each reruns only when the content of its inputs changed |
 | `make views` | Hand-off views: GDS, LEF, netlists, SPEF and a timing model per corner, standalone SDCs, rule report, pin table, each checked |
@@ -125,5 +134,6 @@ that they read.
 | `rtl/`, `tb/`, `model/` | Verilog, one module per file; self-checking top-level, scan, four-state and probe benches; reference and Murphi models |
 | `flow/` | Restricted kit, stage settings, outline, floorplan, pins, power grid, scan, clock tree, routing and ECO scripts, constraints, views |
 | `scripts/` | Landing checks, sign-off driver, view checks, the own target checks and the functional-ECO patch finder |
-| `tests/cases/` | Bad inputs that the checks must fail on: RTL patches for the probe bench, a moved pin for the abstract check, edited databases for the spare, loadless-cell and placed-database checks |
+| `tests/cases/` | Bad inputs that the checks must fail on: RTL patches for the probe bench, a moved pin for the abstract check, edited databases for the spare, loadless-cell and placed-database checks, a moved cell for the mask comparison |
+| `eco/` | ECO 2: the RTL, model and bench patch, the spare table and the list of used spares, the ECO level's design file |
 | `signoff/` | Sign-off configuration with the power goal, locked limits, release 1.3's abstract reference, open items |
