@@ -815,7 +815,7 @@ when the insertion first ran.
        every sink of the net
      - ECO 2: the flag flop takes ``clock_leaf_clk_17_net``, a plain
        ``clk`` leaf of the core-side counters, and every sink of that leaf
-       is timed at SS, TT and FF in both modes (runs 053 and 054)
+       is timed at SS, TT and FF in both modes (run 053)
    * - SP-6
      - The spare checks would fail by construction on the first metal-only
        fix, since a used spare is no longer tied and a bypassed gate drives
@@ -872,8 +872,8 @@ findings. E2-6 to E2-8 were found when the fix was built.
      - The chain is cut at the next flop's ``SI``. The spare's ``SI`` takes
        the net that drove it, and only the link from the spare is new
      - The loadless and chain checks of the ECO level, and shift hold at FF
-       on both links (+36.8 and +32.9 ps in run 052's timing, run 054's
-       figures in its record)
+       on both links: +36.9 ps into the flag's ``SI`` and +40.7 ps into
+       ``dropped_q[13]``'s ``SI`` (run 053)
    * - E2-3
      - Routing a changed net again with M5 as its top layer drops its shapes
        on M6 and above, which changes held layers if the net is a root of
@@ -911,7 +911,7 @@ findings. E2-6 to E2-8 were found when the fix was built.
        the flag set whenever the store is full, and for the locked bench to
        pass unchanged. The failing run, and the gate-level, coverage and
        mutant checks that need it, stand in the ECO level's pending list
-     - The ECO level's bench check, 15 of 16 (runs 053 and 054); the same run
+     - The ECO level's bench check, 15 of 16 (run 053); the same run
        passes on release 3.1
    * - E2-7
      - The scratch router takes the held nets as special wires and does not
@@ -922,8 +922,8 @@ findings. E2-6 to E2-8 were found when the fix was built.
      - The route stage checks the spliced database with the router's own
        checker and routes again around each marker that names a changed
        net, up to four attempts
-     - The route stage's check (0 markers on changed nets) and the sign-off
-       routing and DRC checks of run 054
+     - The route stage's check (0 markers on changed nets after three
+       attempts) and the sign-off routing and DRC checks (run 053)
    * - E2-8
      - Tapping the eight ``core_addr_q`` outputs for the address decode
        loaded the weak ``QN`` of each flop, and the ``AO22`` after the old

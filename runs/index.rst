@@ -570,3 +570,36 @@ are beside this page.
      - 0
      - 58.5%
      - ``050_release_3_1.rst``
+   * - 051
+     - f248f0c, run 050's final database timed at 937 ps
+     - Timing group only: every setup and hold item passes in both modes at SS, TT and FF; ``target/clk`` fails against the 833 ps target
+     - 69,540 and 630 spares
+     - +111.5
+     - 0
+     - +10.0 (FF)
+     - -
+     - -
+     - 58.5%
+     - ``051_grade_937.rst``
+   * - 052
+     - Working tree before 4e2741d, ECO 2 with the first spare table on run 050's final database
+     - ECO 2 routed (43 nets, no violation in the scratch router); read hold paths at -5.5 ps at SS with the final stage's SPEF; not signed off
+     - 69,540 and 630 spares, 18 used
+     - -5.5
+     - -
+     - -
+     - 0
+     - -
+     - 58.5%
+     - ``052_eco2_first_table.rst``
+   * - 053
+     - 4e2741d, ECO 2 stages on run 050's final database
+     - Sign-off of the ECO level: SIGNOFF FAIL on ``record`` alone (no row before a ``--record`` run), bench, coverage, mutants and gate simulation open on the locked bench's ``STATUS`` check (E2-6); every own check passes
+     - 69,540 and 630 spares, 9 used
+     - +7.9
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 58.5%
+     - ``053_eco2_judged.rst``

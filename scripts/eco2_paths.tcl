@@ -2,7 +2,9 @@
 #
 # Settings: PATHS_ODB, PATHS_SPEF (the sign-off command's SPEF of the
 # corner), PATHS_CORNER (SS, TT or FF), PATHS_MODE (func or shift),
-# PATHS_OUT (table file). Run from the repository root, one corner a session.
+# PATHS_TABLE (the spare table), PATHS_OUT (table file). Run from the
+# repository root, one corner a session. In func mode a row without a timed
+# path stops the script.
 
 proc give_up {message} {
   puts "eco2_paths: $message"
@@ -78,10 +80,26 @@ foreach iterm [$leaf getITerms] {
     lappend rows [list "leaf sink" to "$inst/$pin"]
   }
 }
-foreach pin {spare_38_inv_0/A spare_29_aoi22_0/B1 spare_29_nor2_0/A spare_29_ao22_0/A1 spare_28_ao22_0/A1
-  spare_28_nand2_0/A spare_14_nand2_1/A} {
-  lappend rows [list "added load" through $pin]
+
+# Add each data input that the spare table joins to a net of release 3.1
+# The scan enable is constant in both modes, and the clock and scan inputs
+# are timed with the leaf sinks above.
+set channel [open $::env(PATHS_TABLE) r]
+while {[gets $channel line] >= 0} {
+  if {$line eq "" || [string index $line 0] eq "#" || [string match instance,* $line]} {
+    continue
+  }
+  lassign [split $line ,] inst_name cell cluster pin leaves joins
+  if {[string match eco2_* $joins] || [string match spare_*_low $joins] || [string match spare_*_high $joins]} {
+    continue
+  }
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  if {![$iterm isInputSignal] || $pin in {CLK SI SE}} {
+    continue
+  }
+  lappend rows [list "added load" through "$inst_name/$pin"]
 }
+close $channel
 lappend rows [list "credit select" through {u_egress.credit_above_zero}]
 
 # Time each row
@@ -101,12 +119,16 @@ foreach row $rows {
   }
   set setup [worst $direction max $pin]
   set hold [worst $direction min $pin]
+  if {$mode eq "func" && ($setup eq "" || $hold eq "")} {
+    puts "eco2_paths: no timed path $direction $pin"
+    incr missing
+  }
   set setup_text [expr {$setup eq "" ? "unconstrained" : [format %.1f [lindex $setup 0]]}]
   set hold_text [expr {$hold eq "" ? "unconstrained" : [format %.1f [lindex $hold 0]]}]
   puts $channel [format "%-17s %-7s %-45s %10s %10s  %s" $group $direction $pin $setup_text $hold_text [lindex $setup 1]]
 }
 close $channel
 if {$missing} {
-  give_up "$missing pins not found"
+  give_up "$missing pins not found or not timed"
 }
 puts "eco2_paths: $corner $mode: [llength $rows] rows in $::env(PATHS_OUT)"

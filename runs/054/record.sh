@@ -61,7 +61,7 @@ echo "record: new paths and added loads"
 for corner in SS TT FF; do
     for mode in func shift; do
         (cd "$CLONE" && PATHS_ODB="$BUILD/eco2/final.odb" PATHS_SPEF="$eco/parasitics/$corner.spef" \
-            PATHS_CORNER=$corner PATHS_MODE=$mode PATHS_OUT="$BUILD/eco2/paths_${corner}_$mode.txt" \
+            PATHS_CORNER=$corner PATHS_MODE=$mode PATHS_TABLE=eco/eco2_spares.csv PATHS_OUT="$BUILD/eco2/paths_${corner}_$mode.txt" \
             openroad -no_init -threads 4 -exit scripts/eco2_paths.tcl) > "$BUILD/eco2/paths_${corner}_$mode.log" 2>&1
         grep -q "^eco2_paths: $corner $mode:" "$BUILD/eco2/paths_${corner}_$mode.log" \
             || { echo "record: eco2_paths stopped at $corner $mode"; tail -3 "$BUILD/eco2/paths_${corner}_$mode.log"; exit 1; }
