@@ -4,10 +4,53 @@ Raker-ICE release notes
 Raker-ICE is delivered as one flat hard block, ``raker_ice``, in ASAP7, with
 six estimation lanes and twelve 256x64 SRAM macros. Release 2.0 and the
 releases before it run the core clock ``clk`` at 937 ps (1.067 GHz), and
-releases 3.0 and 3.1 run it at 833 ps (1.2 GHz). Each section below gives
+releases 3.0 to 3.2 run it at 833 ps (1.2 GHz). Each section below gives
 what a release changed and the figures of the run that built it, with the
 newest release first. What changes for chip integration is listed in the
 integration notes, and the records of the runs are listed in the run table.
+
+Release 3.2 (ECO 2, run 053, commit 4e2741d), not signed off
+-------------------------------------------------------------
+
+Release 3.2 adds ``STATUS[13]`` ``STORE_FULL``, a sticky flag set whenever
+every place of the LLR store is claimed and cleared by any write to
+``STATUS``, as a metal-only fix on release 3.1's routed database. Nine spare
+cells of clusters 15, 17, 19, 29 and 38 are rewired on 25 nets, the flag's
+flop joins chain 6, and only M1 to M5 and V1 to V4 change. The RTL, model and
+bench changes are a patch in ``eco/`` that the build applies to a copy, and
+``make signoff`` builds release 3.1 and then applies the fix. The reasoning is
+in the specification, section ECO 2, and the review rows E2-1 to E2-8.
+
+The sign-off command passes every check of the ECO level but four, which
+stand in ``signoff/pending``: the locked testbench fails any ``STATUS`` read
+whose bits 31:13 are not 0, and in one of its twelve runs the store fills
+before such a read, so the required flag reads 1. The gate-level, coverage
+and mutant checks need that run. Release 3.1 stays the signed-off block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.2
+     - Release 3.1
+   * - Setup func SS / TT / FF
+     - +7.9 / +105.1 / +154.9 ps
+     - +7.5 / +105.3 / +154.6 ps
+   * - Hold func and shift at FF
+     - +10.0 ps
+     - +10.0 ps
+   * - ``clock_skew_ns``
+     - 50.9 ps
+     - 51.0 ps
+   * - Power, workload at TT
+     - 51.43 mW
+     - 51.42 mW
+   * - Cells added, removed, resized, moved; nets rerouted
+     - 0, 0, 0, 0; 25
+     - -
+   * - Chain 6
+     - 1,109 flops, inverting
+     - 1,108 flops
 
 Release 3.1 (run 050, commit f248f0c)
 -------------------------------------

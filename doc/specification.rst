@@ -1325,5 +1325,8 @@ read term and the clearing decode are local. The loads added to release
 3.1's nets are a spare input on each of ``credit_above_zero``, ``_05141_``,
 ``_07909_``, ``core_done`` and ``_07808_``, two on ``net21021``, and one each
 on the clock leaf, the ``scan_en`` leaf and ``dropped_q[12]``'s output. Hold
-at FF on the new paths needs no buffer. The figures of each path at SS, TT
-and FF are in the record of the release run.
+at FF on the new paths needs no buffer. In run 053, with the sign-off
+command's parasitics, the flag's ``D`` had +93.8 ps of setup at SS, read hold
+bit 13 +61.4 ps (+76.1 ps in release 3.1), and the two scan links around the
+flag +36.9 and +40.7 ps of hold at FF. Each path at SS, TT and FF is in that
+run's record.
