@@ -120,10 +120,12 @@ models).
 
 Every result goes to `build/`, which is not committed and can point to a
 cache folder. The landing checks (`.ci/run` in a clean clone with an empty
-`HOME`) passed 8 of 8 steps at commit `01d12d4` in about 17 minutes
-(placement with the spare insertion 913 s, the function checks 979 s beside
-it), and at `1fd46b0` before. The commits after `01d12d4` change no file
-that they read.
+`HOME`, pinned to six cores) passed 12 of 12 steps at commit `36df25a` in
+about 21 minutes: the ECO level's locked bench on the patched copy (open on
+the one pending run, as `SIGNOFF PARTIAL` with exit 0), the `STORE_FULL`
+tests on the patch and on release 3.1's RTL, placement 987 s and the function
+checks 1,125 s beside it. The commits after `36df25a` change no file that
+they read.
 
 | Folder or document | Contents |
 |---|---|
