@@ -102,7 +102,7 @@ models).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, called by `.ci/run`: reference model, RTL probes, bench with coverage and mutants beside the flow through placement and scan stitch, placed-database checks, `signoff run --early`, floorplan targets |
+| `make ci` | The test command, called by `.ci/run`: reference model, RTL probes, the ECO level's locked bench and `STORE_FULL` tests, bench with coverage and mutants beside the flow through placement and scan stitch, placed-database checks, `signoff run --early`, floorplan targets |
 | `make signoff` | Builds release 3.1 from a clean checkout to GDS, writes its views, applies ECO 2 and writes its views, and runs `signoff` and every own check on both levels (`raker_ice`, `raker_ice_eco2`); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make -f flow/eco2.mk eco2-final` | ECO 2 on the final database: patched copy of the RTL, bench and model (`eco/eco2.patch`), its synthesis as the equivalence reference, the spare table (`eco/eco2_spares.csv`) applied, the changed nets routed up to M5 with every other net held, the final stage |
 | `make eco2-tests`, `make eco2-tests-release` | The eleven `STORE_FULL` tests on the patched copy; the same on release 3.1's RTL, where all but the workload test must fail |
