@@ -17,7 +17,8 @@ to V4 change. Release 3.2 is not signed off: the locked testbench fails a
 ``STATUS`` read whose bit 13 is 1, which the required flag makes happen in
 one of its twelve runs, and that run stands in the ECO level's pending list
 (section Open items). Every other check of the sign-off command and every own
-check pass on it. Release 3.1 stays the signed-off block.
+check pass on it (run 054: ``SIGNOFF OPEN raker_ice_eco2``). Release 3.1
+stays the signed-off block.
 
 Release 3.1 is release 3.0 with 42 clusters of spare cells for metal-only
 fixes and a cleaned hand-off, at the same function, boundary and 833 ps. It
@@ -49,7 +50,7 @@ Nothing changes at the ports, pins, pin order, outline, LEF abstract, power
 grid or constraints. The register map gains ``STATUS[13]``, and a write to
 ``STATUS`` now clears it. The masks that the fix changes are M1 to M5 and V1
 to V4, from a per-layer comparison of the two GDS files
-(``scripts/compare_gds_layers.py``, run 053):
+(``scripts/compare_gds_layers.py``, runs 053 and 054):
 
 .. list-table::
    :header-rows: 1
@@ -113,8 +114,10 @@ Every base layer, the text layers and V5 to M9 are identical.
      - ``clock_skew_ns`` 50.9 ps (51.0 ps), ``port_skew_ns`` 32.6 ps
        (32.7 ps)
 
-The figures are those of run 053, which applied ECO 2 to run 050's final
-database.
+The figures are those of run 054, ``make signoff`` on a clean checkout of
+commit ``4e2741d``, which built release 3.1 (its final database equal to run
+050's), applied ECO 2 and wrote and checked both levels' views. Its ECO
+database equals that of run 053, which judged the fix first.
 
 Changes in release 3.1
 ----------------------
@@ -848,7 +851,7 @@ Release 3.2 (ECO 2) is open on one item. The locked testbench fails any
 ``core_reset+gear_resets+shift_reset`` the random ``llr_ready`` drops fill the
 LLR store before such a read, so ``STORE_FULL``, which the requirements put at
 bit 13 and set whenever the store is full, reads 1, and the run fails
-(``STATUS 00002801`` at 6588.0 ns, run 053). The gate-level runs of the same
+(``STATUS 00002801`` at 6588.0 ns, runs 053 and 054). The gate-level runs of the same
 test, and the coverage and mutant checks, which need every run to pass, stop
 on it too. The same run passes on release 3.1, and the eleven ``STORE_FULL``
 tests pass on the patch. No implementation of the required bit passes that

@@ -9,7 +9,7 @@ what a release changed and the figures of the run that built it, with the
 newest release first. What changes for chip integration is listed in the
 integration notes, and the records of the runs are listed in the run table.
 
-Release 3.2 (ECO 2, run 053, commit 4e2741d), not signed off
+Release 3.2 (ECO 2, run 054, commit 4e2741d), not signed off
 -------------------------------------------------------------
 
 Release 3.2 adds ``STATUS[13]`` ``STORE_FULL``, a sticky flag set whenever
@@ -21,8 +21,10 @@ bench changes are a patch in ``eco/`` that the build applies to a copy, and
 ``make signoff`` builds release 3.1 and then applies the fix. The reasoning is
 in the specification, section ECO 2, and the review rows E2-1 to E2-8.
 
-The sign-off command passes every check of the ECO level but four, which
-stand in ``signoff/pending``: the locked testbench fails any ``STATUS`` read
+Run 054, ``make signoff`` from a clean checkout, gave ``SIGNOFF PASS
+raker_ice`` for release 3.1 and ``SIGNOFF OPEN raker_ice_eco2`` for release
+3.2, with every own check passing on both. The sign-off command passes every
+check of the ECO level but four, which stand in ``signoff/pending``: the locked testbench fails any ``STATUS`` read
 whose bits 31:13 are not 0, and in one of its twelve runs the store fills
 before such a read, so the required flag reads 1. The gate-level, coverage
 and mutant checks need that run. Release 3.1 stays the signed-off block.

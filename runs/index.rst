@@ -603,3 +603,14 @@ are beside this page.
      - 0
      - 58.5%
      - ``053_eco2_judged.rst``
+   * - 054
+     - 4e2741d, clean make signoff, release 3.1 and ECO 2
+     - Sign-off: SIGNOFF PASS raker_ice (28 checks, final database equal to run 050's); SIGNOFF OPEN raker_ice_eco2 (25 checks pass, bench, coverage, mutants and gate simulation open on the locked bench's ``STATUS`` check); all 19 own checks pass; ECO database equal to run 053's
+     - 69,540 and 630 spares, 9 used
+     - +7.9
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 58.5%
+     - ``054_release_3_2.rst``

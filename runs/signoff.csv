@@ -29,3 +29,18 @@ raker_ice_eco1,setup_slack_ns,0.008062
 raker_ice_eco1,synth_cells,60445
 raker_ice_eco1,timed_endpoints,38571
 raker_ice_eco1,wire_length_um,420586
+raker_ice_eco2,bench_latency_cycles,8
+raker_ice_eco2,bench_slice_cycles,2731
+raker_ice_eco2,cell_area_um2,9558.17
+raker_ice_eco2,core_area_um2,30979.6
+raker_ice_eco2,die_area_um2,32920.5
+raker_ice_eco2,excepted_endpoints,204
+raker_ice_eco2,exceptions,20
+raker_ice_eco2,hold_slack_ns,0.009991
+raker_ice_eco2,max_delays_ns,0.833
+raker_ice_eco2,period_ns,0.833
+raker_ice_eco2,power_mw,51.4276
+raker_ice_eco2,setup_slack_ns,0.007869
+raker_ice_eco2,synth_cells,60018
+raker_ice_eco2,timed_endpoints,38628
+raker_ice_eco2,wire_length_um,407023

@@ -8,7 +8,8 @@
 # Steps: the spare table as built (connect log and the ECO level's spare
 # view); the frozen figures and goals of the ECO level; the new paths and the
 # nets that gained a load at SS, TT and FF in both modes
-# (scripts/eco2_paths.tcl with the ECO level's parasitics); both levels'
+# (this repository's scripts/eco2_paths.tcl, run in the clone with the ECO
+# level's parasitics); both levels'
 # figures side by side; rule counts at each ECO stage; the route stage's
 # attempts; the changed masks.
 set -euo pipefail
@@ -62,7 +63,7 @@ for corner in SS TT FF; do
     for mode in func shift; do
         (cd "$CLONE" && PATHS_ODB="$BUILD/eco2/final.odb" PATHS_SPEF="$eco/parasitics/$corner.spef" \
             PATHS_CORNER=$corner PATHS_MODE=$mode PATHS_TABLE=eco/eco2_spares.csv PATHS_OUT="$BUILD/eco2/paths_${corner}_$mode.txt" \
-            openroad -no_init -threads 4 -exit scripts/eco2_paths.tcl) > "$BUILD/eco2/paths_${corner}_$mode.log" 2>&1
+            openroad -no_init -threads 4 -exit "$OLDPWD/scripts/eco2_paths.tcl") > "$BUILD/eco2/paths_${corner}_$mode.log" 2>&1
         grep -q "^eco2_paths: $corner $mode:" "$BUILD/eco2/paths_${corner}_$mode.log" \
             || { echo "record: eco2_paths stopped at $corner $mode"; tail -3 "$BUILD/eco2/paths_${corner}_$mode.log"; exit 1; }
         { echo "== $corner $mode"; cat "$BUILD/eco2/paths_${corner}_$mode.txt"; echo; } >> "$OUT/paths.txt"

@@ -11,7 +11,8 @@ cells for metal-only fixes. Timed at 937 ps, the 1.067 GHz grade, release
 051). Release 3.2 adds `STATUS[13]` `STORE_FULL` as a metal-only fix on
 release 3.1's routed database (ECO 2); it is open on a conflict between the
 required bit and the locked testbench, and release 3.1 stays the signed-off
-block.
+block (run 054: `SIGNOFF PASS raker_ice`, `SIGNOFF OPEN raker_ice_eco2`). The
+layout of release 3.2 with its used spares is `runs/054/layout.png`.
 
 ![Final layout of run 050, release 3.1](runs/layout_small.png)
 
@@ -59,7 +60,8 @@ derivations are in `signoff/raker_ice.toml`.
 
 | Item | State | Commit | Run |
 |---|---|---|---|
-| Release 3.2, ECO 2 (`STATUS[13]` `STORE_FULL`) in metal on release 3.1 | Open: `SIGNOFF FAIL raker_ice_eco2: 25 passed; failed: record; open: bench, coverage, mutants, gatesim` with `--reuse` (the record row is written by a `--record` run). The locked bench's `STATUS` check fails on the required bit in 1 of 16 runs (section below); frozen, goals, equivalence, routing, DRC and every own check pass; only M1 to M5 and V1 to V4 change | `4e2741d` | 053 |
+| Release 3.2, ECO 2 (`STATUS[13]` `STORE_FULL`) in metal on release 3.1 | Open: `SIGNOFF OPEN raker_ice_eco2: 25 passed; open: bench, coverage, mutants, gatesim`. The locked bench's `STATUS` check fails on the required bit in 1 of 16 runs, which the other three checks need (section below); frozen, goals, equivalence, routing, DRC and all 11 own checks of the level pass; only M1 to M5 and V1 to V4 change | `4e2741d`, records and documents after it | 054 (053) |
+| Release 3.1, rebuilt by the same run | Signed off again: `SIGNOFF PASS raker_ice: 28 passed`, all eight own checks passed; final database equal to run 050's | `4e2741d` | 054 |
 | Release 3.1, 42 spare clusters, `clk` at 833 ps | Signed off: `SIGNOFF PASS raker_ice: 28 passed`, all eight own checks passed, views checked, `signoff/pending` empty | `f248f0c`, records and documents after it | 050 |
 | Release 3.0, `clk` at 833 ps | Signed off: `SIGNOFF PASS raker_ice: 28 passed`, all eight own checks passed, views checked, `signoff/pending` empty | `a70e5ef`, records and documents to `dddb7dd` | 046 |
 | Release 2.0, `clk` at 937 ps | Signed off: `SIGNOFF PASS raker_ice: 28 passed`, every own check passed | `6488b21` | 039 |
@@ -73,7 +75,8 @@ section Open items.
 
 | Open item | Figure | Run |
 |---|---|---|
-| Release 3.2: the locked bench fails any `STATUS` read with bits 31:13 not 0, and in its run `core_reset+gear_resets+shift_reset` the required `STORE_FULL` bit is 1 at such a read; the gate-level, coverage and mutant checks stop on the same run. In `signoff/pending` for the ECO level | `STATUS 00002801` at 6588.0 ns; 15 of 16 bench items | 053 |
+| Release 3.2: the locked bench fails any `STATUS` read with bits 31:13 not 0, and in its run `core_reset+gear_resets+shift_reset` the required `STORE_FULL` bit is 1 at such a read; the gate-level, coverage and mutant checks stop on the same run. In `signoff/pending` for the ECO level | `STATUS 00002801` at 6588.0 ns; 15 of 16 bench items | 053, 054 |
+| Release 3.2: port paths moved by up to 1.8 ps against release 3.1, not traced | setup +7.9 ps at SS (+7.5) | 053, 054 |
 | The ECO slew repair does not judge the input of the buffer that it places | 416 ps at SS behind the `scan_mode` port buffer, now sized to `BUFx6f` | 044, 045 |
 | The signal route moves one trunk net below M6, so the route stage's database has 1 clock-layer violation until the ECO stage's trunk pass | 7 shapes, 3.32 um on `clock_trunk_clkaaaaaa_2_net` | 048, 050 |
 | The ECO moves one gate a failing endpoint a round, which took two rounds in run 050 | two egress `OA211` gates moved, 94.7 and 85.8 um off their paths | 048 to 050 |
