@@ -458,6 +458,7 @@ class Stream:
         self.driven = {}
         self.transfer = {}
         self.ready = []
+        self.full = []
         self.most_stored = 0
 
     def run(self, limit=None):
@@ -474,6 +475,10 @@ class Stream:
         for edge in range(1, limit + 1):
             accepted = valid and ready and source[0] < self.slices
             moved = bool(store) and self.llr_ready(edge)
+
+            # STATUS.STORE_FULL sets at every edge with no unclaimed place
+            if credit == 0:
+                self.full.append(edge)
 
             # Issue, then take the beat into P
             for kind, beat, bins in step_gear(gear):
@@ -749,6 +754,35 @@ def self_test():
     checker.check("every beat leaves once and in order under llr_ready stalls", order == sorted(stream.accept))
     checker.check("a long stall fills the store to 9 beats", stream.most_stored == STORE_PLACES,
                   str(stream.most_stored))
+
+    # STORE_FULL against the beats claimed at the ports
+    claims = 0
+    claimed = set()
+    accepts = sorted(stream.accept.values())
+    transfers = sorted(stream.transfer.values())
+    for edge in range(1, max(transfers) + 1):
+        while accepts and accepts[0] < edge:
+            claims += 1
+            accepts.pop(0)
+        while transfers and transfers[0] < edge:
+            claims -= 1
+            transfers.pop(0)
+        if claims == STORE_PLACES:
+            claimed.add(edge)
+    checker.check("STORE_FULL sets exactly at the edges with nine beats accepted and not sent",
+                  stream.full and set(stream.full) == claimed, f"{len(stream.full)} full edges, {len(claimed)} claimed")
+
+    # STORE_FULL without a waiting sense beat
+    stream = Stream(3).run()
+    checker.check("STORE_FULL stays 0 on the sustained workload", not stream.full, str(stream.full[:4]))
+    burst_end = (0, 300)
+    free = Stream(1, {burst_end: 20}).run()
+    last = free.accept[burst_end]
+    stream = Stream(1, {burst_end: 20}, lambda edge: not last - 2 <= edge < last + 10).run()
+    unmoved = all(stream.accept[b] == free.accept[b] for b in free.accept if b <= burst_end)
+    checker.check("llr_ready low from two edges before a burst's last beat fills the store behind that beat",
+                  unmoved and stream.full[:1] == [last + 1], f"full from {stream.full[:1]}, last beat at {last}")
+
     stream = Stream(2, places=STORE_PLACES - 1).run()
     span = stream.accept[(1, 0)] - stream.accept[(0, 0)]
     checker.check("a store of 8 places loses throughput", span > 2731, str(span))

@@ -22,6 +22,7 @@ module raker_cache (
   output [191:0] plane_word,
 
   input          inval_valid,
+  input          inval_window,
   input          inval_all,
   input  [27:0]  inval_tag,
   output [3:0]   entry_valid,
@@ -91,13 +92,17 @@ module raker_cache (
   reg  [15:0]  refs_q;
   reg  [11:0]  plane_valid_q;
   reg  [11:0]  pending_q;
+  reg  [3:0]   blocked_q;
   reg  [7:0]   age_q;
   wire [111:0] tag_flat;
 
   wire [3:0] lookup_match;
   wire [3:0] fill_match;
   wire [3:0] inval_match;
+  wire [3:0] fill_missing;
+  wire [3:0] fill_blocked;
   wire [3:0] fill_target;
+  wire [3:0] refill;
   wire [3:0] busy;
   wire [3:0] eligible;
   wire [3:0] victim;
@@ -114,6 +119,7 @@ module raker_cache (
   reg  [1:0] xfer_plane_q;
   reg  [8:0] xfer_count_q;
   reg        xfer_bad_q;
+  reg        xfer_stale_q;
 
   // Look up request tag
   // A tag that matches no entry at all can allocate, so allocation does not
@@ -145,7 +151,7 @@ module raker_cache (
   wire        mismatch = (in_tag_q != xfer_tag) | (in_plane_q != xfer_plane_q);
   wire        transfer_end = in_valid_q & in_last_q;
   wire        well_formed = !first_beat & (xfer_count_q == 9'd255) & !xfer_bad_q & !mismatch;
-  wire        plane_done = transfer_end & write_transfer & well_formed;
+  wire        plane_done = transfer_end & write_transfer & well_formed & !xfer_stale_q;
   wire        malformed = transfer_end & write_transfer & !well_formed;
 
   // Track transfer
@@ -167,6 +173,19 @@ module raker_cache (
     end else if (in_valid_q) begin
       xfer_count_q <= xfer_count_q + {8'd0, !xfer_count_q[8]};
       xfer_bad_q <= xfer_bad_q | mismatch;
+    end
+  end
+
+  // Discard a transfer caught by an invalidation
+  // A write transfer still in progress into an entry that the command matches
+  // may carry data from before the erase, so it leaves its plane missing.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      xfer_stale_q <= 1'b0;
+    end else if (first_beat) begin
+      xfer_stale_q <= 1'b0;
+    end else if (inval_valid & (|(busy & inval_match))) begin
+      xfer_stale_q <= 1'b1;
     end
   end
 
@@ -193,6 +212,7 @@ module raker_cache (
   wire       request_clk;
   wire [3:0] pending_any;
   wire       request_load = !fill_req_valid_q | fill_req_ready;
+  wire       alloc_blocked = inval_window & (inval_all | (lookup_tag == inval_tag));
   wire       serve = request_load & (|pending_any);
 
   always @(*) begin
@@ -252,7 +272,10 @@ module raker_cache (
       assign lookup_match[e] = tag_valid_q[e] & (tag_q == lookup_tag);
       assign fill_match[e] = tag_valid_q[e] & (tag_q == in_tag_q);
       assign inval_match[e] = tag_valid_q[e] & (inval_all | (tag_q == inval_tag));
-      assign fill_target[e] = fill_match[e] & !valid_or_none[in_plane_q];
+      assign fill_missing[e] = fill_match[e] & !valid_or_none[in_plane_q];
+      assign fill_blocked[e] = blocked_q[e] | (inval_valid & inval_match[e]);
+      assign fill_target[e] = fill_missing[e] & !fill_blocked[e];
+      assign refill[e] = first_beat & fill_missing[e] & fill_blocked[e];
       assign busy[e] = xfer_active_q & xfer_write_q & (xfer_entry_q == INDEX);
       assign eligible[e] = (refs == 4'd0) & !busy[e] & !marked_q[e];
       assign hit[e] = lookup_match[e] & !marked_q[e];
@@ -265,6 +288,29 @@ module raker_cache (
         assign newer[p] = age_q[2 * p +: 2] > age;
       end
       assign victim[e] = eligible[e] & !(|older);
+
+      // Restart an incomplete entry that the command matches
+      // Its valid planes may be from before the erase, so it asks for all
+      // three again. An entry left with no reference is never hit again and
+      // is retired once its transfer ends, so it needs no data.
+      wire [3:0] refs_next = refs + {3'd0, touch[e]} - {3'd0, ref_drop[e]};
+      wire       restart = inval_valid & inval_match[e] & !(&valid) & (refs_next != 4'd0);
+
+      // Block fills while the command is in force
+      // From the command's edge until the core side sees the register request
+      // fall, a transfer for an entry that the command matched, or that was
+      // allocated for its tag, is dropped and its plane requested again.
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          blocked_q[e] <= 1'b0;
+        end else if (alloc[e]) begin
+          blocked_q[e] <= alloc_blocked;
+        end else if (!inval_window) begin
+          blocked_q[e] <= 1'b0;
+        end else if (inval_valid & inval_match[e]) begin
+          blocked_q[e] <= 1'b1;
+        end
+      end
 
       // Retire marked entry once idle
       // The command always marks first, so an idle entry is dropped one edge
@@ -290,7 +336,7 @@ module raker_cache (
           plane_valid_q[3 * e +: 3] <= 3'd0;
           pending_q[3 * e +: 3] <= 3'd0;
         end else begin
-          refs_q[4 * e +: 4] <= refs + {3'd0, touch[e]} - {3'd0, ref_drop[e]};
+          refs_q[4 * e +: 4] <= refs_next;
           if (retire[e]) begin
             tag_valid_q[e] <= 1'b0;
             marked_q[e] <= 1'b0;
@@ -302,11 +348,16 @@ module raker_cache (
             pending_q[3 * e +: 3] <= 3'b111;
           end else begin
             marked_q[e] <= marked_q[e] | (inval_valid & inval_match[e]);
-            if (plane_done & xfer_here) begin
-              plane_valid_q[3 * e +: 3] <= valid | write_plane_bit;
+            if (restart) begin
+              plane_valid_q[3 * e +: 3] <= 3'd0;
+              pending_q[3 * e +: 3] <= 3'b111;
+            end else begin
+              if (plane_done & xfer_here) begin
+                plane_valid_q[3 * e +: 3] <= valid | write_plane_bit;
+              end
+              pending_q[3 * e +: 3] <= (pending_q[3 * e +: 3] & {3{!(serve & (pick == INDEX))}})
+                                       | ({3{(malformed & xfer_here) | refill[e]}} & write_plane_bit);
             end
-            pending_q[3 * e +: 3] <= (pending_q[3 * e +: 3] & {3{!(serve & (pick == INDEX))}})
-                                     | ({3{malformed & xfer_here}} & write_plane_bit);
           end
         end
       end

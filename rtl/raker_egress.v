@@ -2,7 +2,7 @@
 
 module raker_egress (
   input clk, input rst_n, input port_rst_n, input scan_en,
-  input beat_accept, output credit_ok,
+  input beat_accept, output credit_ok, output store_free,
   input [1:0] issue_phase, input issue_old, input issue_new, input issue_last,
   input [71:0] lane_llr,
   input llr_ready, output llr_valid, output llr_last, output [95:0] llr_data);
@@ -197,5 +197,6 @@ module raker_egress (
   (* keep *) wire credit_above_one = credit > 4'd1;
 
   assign credit_ok = beat_accept ? credit_above_one : credit_above_zero;
+  assign store_free = credit_above_zero;
 
 endmodule

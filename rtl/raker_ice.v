@@ -48,6 +48,7 @@ module raker_ice #(parameter LANES = 6) (
   wire core_rst_n;
   wire reg_port_rst_n;
   wire reg_logic_rst_n;
+  wire lock_rst_n;
 
   raker_reset_sync u_core_reset (
     .clk         (clk),
@@ -63,6 +64,15 @@ module raker_ice #(parameter LANES = 6) (
     .scan_mode   (scan_mode),
     .port_rst_n  (reg_port_rst_n),
     .logic_rst_n (reg_logic_rst_n)
+  );
+
+  // The register port reset taken into clk, for LOCK alone
+  raker_reset_sync u_lock_reset (
+    .clk         (clk),
+    .rst_pin_n   (reg_rst_n),
+    .scan_mode   (scan_mode),
+    .port_rst_n  (),
+    .logic_rst_n (lock_rst_n)
   );
 
   // Queue to scheduler
@@ -119,6 +129,7 @@ module raker_ice #(parameter LANES = 6) (
   wire [3:0]   quantizer_shift;
   wire [3:0]   lock;
   wire         inval_valid;
+  wire         inval_window;
   wire         inval_all;
   wire [27:0]  inval_tag;
   wire         param_wr_valid;
@@ -134,6 +145,7 @@ module raker_ice #(parameter LANES = 6) (
   wire [3:0]   entry_valid;
   wire [3:0]   entry_marked;
   wire         streaming;
+  wire         store_free;
   wire         credit_ok;
 
   // Ingress gearbox to lanes, scheduler and egress
@@ -273,6 +285,7 @@ module raker_ice #(parameter LANES = 6) (
     .plane_half      (plane_half),
     .plane_word      (plane_word),
     .inval_valid     (inval_valid),
+    .inval_window    (inval_window),
     .inval_all       (inval_all),
     .inval_tag       (inval_tag),
     .entry_valid     (entry_valid),
@@ -366,6 +379,7 @@ module raker_ice #(parameter LANES = 6) (
     .scan_en     (scan_en),
     .beat_accept (beat_accept),
     .credit_ok   (credit_ok),
+    .store_free  (store_free),
     .issue_phase (lane_phase),
     .issue_old   (issue_old),
     .issue_new   (issue_new),
@@ -389,10 +403,12 @@ module raker_ice #(parameter LANES = 6) (
     .reg_rdata       (reg_rdata),
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .lock_rst_n      (lock_rst_n),
     .scan_en         (scan_en),
     .llr_shift       (llr_shift),
     .lock            (lock),
     .inval_valid     (inval_valid),
+    .inval_window    (inval_window),
     .inval_all       (inval_all),
     .inval_tag       (inval_tag),
     .param_wr_valid  (param_wr_valid),
@@ -408,7 +424,8 @@ module raker_ice #(parameter LANES = 6) (
     .entry_valid     (entry_valid),
     .entry_marked    (entry_marked),
     .queue_count     (queue_count),
-    .streaming       (streaming)
+    .streaming       (streaming),
+    .store_free      (store_free)
   );
 
   assign scan_out = 8'd0;

@@ -12,10 +12,12 @@ module raker_regs (
   output [31:0] reg_rdata,
   input         clk,
   input         rst_n,
+  input         lock_rst_n,
   input         scan_en,
   output [3:0]  llr_shift,
   output [3:0]  lock,
   output        inval_valid,
+  output        inval_window,
   output        inval_all,
   output [27:0] inval_tag,
   output        param_wr_valid,
@@ -31,7 +33,8 @@ module raker_regs (
   input  [3:0]  entry_valid,
   input  [3:0]  entry_marked,
   input  [3:0]  queue_count,
-  input         streaming
+  input         streaming,
+  input         store_free
 );
 
   localparam [31:0] BLOCK_ID = 32'h524B4943;
@@ -74,9 +77,21 @@ module raker_regs (
   reg [31:0] read_hold_q;
   reg [3:0]  control_q;
   reg [3:0]  lock_q;
+  reg [3:0]  kept_q;
+  reg [3:0]  written_q;
+  reg [3:0]  held_q;
+  reg [3:0]  lock_next;
+  reg [3:0]  kept_next;
+  reg [3:0]  written_next;
+  wire       lock_write;
+  wire       lock_access;
+  wire       param_write;
+  wire [3:0] set_bit;
   reg        inval_valid_q;
+  reg        inval_open_q;
   reg [15:0] dropped_q;
   reg [15:0] malformed_q;
+  reg        store_full_q;
   wire       req_sync;
   wire       hold_param;
   wire       core_start;
@@ -86,6 +101,7 @@ module raker_regs (
   wire       read_clk;
   wire       clear_dropped;
   wire       clear_malformed;
+  wire       clear_status;
 
   // Register the port inputs
   always @(posedge reg_clk) begin
@@ -241,7 +257,7 @@ module raker_regs (
       ADDR_LOCK:
         read_data = {28'd0, lock_q};
       ADDR_STATUS:
-        read_data = {19'd0, streaming, queue_count, entry_marked, entry_valid};
+        read_data = {18'd0, store_full_q, streaming, queue_count, entry_marked, entry_valid};
       ADDR_DROPPED:
         read_data = {16'd0, dropped_q};
       ADDR_MALFORMED:
@@ -274,8 +290,53 @@ module raker_regs (
   always @(posedge clk) begin
     if (!rst_n)
       lock_q <= 4'd0;
-    else if (core_write && core_addr_q == ADDR_LOCK)
+    else if (lock_write)
       lock_q <= core_wdata_q[3:0];
+  end
+
+  // Hold the sets that a core reset leaves half written
+  // The sets outlive a core reset, which clears LOCK. A bit that was set at
+  // the reset still holds its set until the core side performs an access to
+  // LOCK, and a set with a word written while its bit held it stays held
+  // until a write clears the bit. Both are cleared by the register port
+  // reset, taken into clk. The held bits are registered from their next
+  // values, so that they follow a LOCK write at the same edge as LOCK does.
+  assign lock_write = core_write & (core_addr_q == ADDR_LOCK);
+  assign lock_access = core_done & (core_addr_q == ADDR_LOCK);
+  assign param_write = core_write & core_param_q;
+  assign set_bit = 4'b0001 << core_set_q;
+
+  always @(*) begin
+    if (!rst_n)
+      lock_next = 4'd0;
+    else if (lock_write)
+      lock_next = core_wdata_q[3:0];
+    else
+      lock_next = lock_q;
+
+    if (!lock_rst_n)
+      kept_next = 4'd0;
+    else if (!rst_n)
+      kept_next = kept_q | lock_q;
+    else if (lock_access)
+      kept_next = 4'd0;
+    else
+      kept_next = kept_q;
+
+    if (!lock_rst_n)
+      written_next = 4'd0;
+    else if (lock_write)
+      written_next = written_q & core_wdata_q[3:0];
+    else if (param_write)
+      written_next = written_q | (set_bit & (lock_q | kept_q));
+    else
+      written_next = written_q;
+  end
+
+  always @(posedge clk) begin
+    kept_q <= kept_next;
+    written_q <= written_next;
+    held_q <= lock_next | kept_next | written_next;
   end
 
   // Pulse the invalidation
@@ -284,6 +345,17 @@ module raker_regs (
       inval_valid_q <= 1'b0;
     else
       inval_valid_q <= core_write & (core_addr_q == ADDR_INVALIDATE);
+  end
+
+  // Hold the invalidation in force
+  // From the edge that pulses the command until the request is seen low,
+  // which follows reg_ack. It has no reset, like the acknowledge, so that a
+  // core reset inside that time leaves it in force.
+  always @(posedge clk) begin
+    if (core_write && core_addr_q == ADDR_INVALIDATE)
+      inval_open_q <= 1'b1;
+    else if (!req_sync)
+      inval_open_q <= 1'b0;
   end
 
   // Count dropped and malformed transfers
@@ -309,10 +381,25 @@ module raker_regs (
       malformed_q <= malformed_q + 16'd1;
   end
 
+  // Flag a full LLR store
+  // Any write to STATUS clears the flag, and a set at the same edge wins so
+  // that no full store is lost.
+  assign clear_status = core_write & (core_addr_q == ADDR_STATUS);
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      store_full_q <= 1'b0;
+    else if (!store_free)
+      store_full_q <= 1'b1;
+    else if (clear_status)
+      store_full_q <= 1'b0;
+  end
+
   // Drive the core outputs
   assign llr_shift = control_q;
-  assign lock = lock_q;
+  assign lock = held_q;
   assign inval_valid = inval_valid_q;
+  assign inval_window = inval_open_q;
   assign inval_all = core_wdata_q[31];
   assign inval_tag = core_wdata_q[27:0];
   assign param_wr_valid = param_wr_valid_q;

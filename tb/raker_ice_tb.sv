@@ -693,6 +693,8 @@ module raker_ice_tb;
   bit predict_ready = 0;
   bit predict_must = 0;
   int outstanding_max = 0;
+  realtime store_full_time = -1.0;
+  realtime store_clear_time = 0.0;
   longint last_accept_edge = 0;
   int pause_hits [3][3];
   int reset_ingress_hits [3][8];
@@ -810,6 +812,7 @@ module raker_ice_tb;
     slices.delete();
     sense_todo.delete();
     inflight_slice.delete();
+    store_clear_time = $realtime;
     inflight_index.delete();
     inflight_bins.delete();
     inflight_edge.delete();
@@ -1111,6 +1114,7 @@ module raker_ice_tb;
     if (inflight_slice.size() > STORE_PLACES)
       fail($sformatf("%0d beats accepted and not yet sent, the store holds %0d", inflight_slice.size(), STORE_PLACES));
     if (inflight_slice.size() > outstanding_max) outstanding_max = inflight_slice.size();
+    if (inflight_slice.size() == STORE_PLACES) store_full_time = $realtime;
     predict_ready = gear.ready() && credit_ok;
     predict_must = 0;
     if (predict_ready && lock_bits == 0 && sense_todo.size() > 0)
@@ -1565,6 +1569,7 @@ module raker_ice_tb;
     wait (reg_turn == ticket);
     while (!reg_open_next) reg_cycle();
     start_resets = reg_resets;
+    if (write && address == ADDR_STATUS) store_clear_time = $realtime;
     reg_addr = address;
     reg_we = write;
     reg_wdata = data;
@@ -1932,11 +1937,14 @@ module raker_ice_tb;
     reg_read(ADDR_STATUS, status);
   endtask
 
+  // STORE_FULL may read 1 only after a full store since the last clear that came before the read
   task automatic expect_status(int holding, int marked, int held, int streaming, string what);
     bit [31:0] status;
+    realtime cleared = store_clear_time;
     read_status(status);
     if ((holding >= 0 && count_ones(status[3:0]) != holding) || (marked >= 0 && count_ones(status[7:4]) != marked)
-        || (held >= 0 && int'(status[11:8]) != held) || (streaming >= 0 && int'(status[12]) != streaming) || status[31:13] != 0)
+        || (held >= 0 && int'(status[11:8]) != held) || (streaming >= 0 && int'(status[12]) != streaming) || status[31:14] != 0
+        || (status[13] && store_full_time <= cleared))
       fail($sformatf("STATUS %08h %s: expected %0d entries holding tags, %0d marked, %0d requests held, streaming %0d",
                      status, what, holding, marked, held, streaming));
   endtask
