@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/raker_ice.toml
 FLOW := $(MAKE) -f flow/Makefile
 
-.PHONY: masks masks-moved-cell eco2-tests eco2-tests-release views abstract-check abstract-moved-pin spare-cases scan-flush xstate probes rule-counts clock-skew physical-targets review-grt check-placed check-floorplan picture all kit synth floorplan place scan cts grt preroute route eco final flow model model-check bench function early ci signoff clean
+.PHONY: store-full-tests case-tests cases-on-3-2 views abstract-check abstract-moved-pin spare-cases scan-flush xstate probes rule-counts clock-skew physical-targets review-grt check-placed check-floorplan picture all kit synth floorplan place scan cts grt preroute route eco final flow model model-check bench function early ci signoff clean
 
 all: final
 
@@ -82,28 +82,17 @@ abstract-moved-pin:
 spare-cases:
 	for name in cluster_removed output_loaded input_untied chain_and_status list_bad_line; do bash tests/cases/spare_$$name.sh build/flow/scan.odb || exit 1; done
 
-# ECO 2 tests on the patched copy, and on release 3.1's RTL, where every
-# test but the sustained workload must fail
-eco2-tests:
-	$(MAKE) -f flow/eco2.mk eco2-source
-	bash scripts/eco2_tests.sh build/eco2/src build/eco2/tests
+# Project benches on the RTL
+store-full-tests:
+	bash scripts/bench_tests.sh raker_ice_store_full_tb . build/store_full set_hold clear_write set_clear_edge \
+	  read_set_edge core_reset reg_reset reg_reset_write core_reset_write one_edge burst_end workload
 
-eco2-tests-release:
-	$(MAKE) -f flow/eco2.mk eco2-source
-	ECO2_BENCH=build/eco2/src/tb/raker_ice_eco2_tb.sv bash scripts/eco2_tests.sh . build/eco2/tests_release \
-	  > build/eco2/tests_release.log 2>&1; status=$$?; cat build/eco2/tests_release.log; \
-	  [ $$status -eq 1 ] && grep -q '^eco2_tests: 1 passed, 10 failed$$' build/eco2/tests_release.log \
-	  && grep -q 'workload.*PASS' build/eco2/tests_release.log \
-	  && echo "eco2 tests: release 3.1 fails every test but workload, as expected"
+case-tests:
+	bash scripts/bench_tests.sh raker_ice_cases_tb . build/cases inval_after_ack inval_mixed_planes lock_core_reset lock_reset_before_words
 
-# Changed masks of ECO 2, and the comparison seen failing on a copy of
-# release 3.1's GDS with one cell moved
-masks:
-	$(PYTHON_EXE) scripts/compare_gds_layers.py build/flow/results/asap7/raker_ice/base/6_final.gds \
-	  build/eco2/flow/results/asap7/raker_ice/base/6_final.gds --allowed M1,M2,M3,M4,M5,V1,V2,V3,V4
-
-masks-moved-cell:
-	GDS_CASE_BUILD=build/gds_case bash tests/cases/gds_layers_moved_cell.sh build/flow/results/asap7/raker_ice/base/6_final.gds
+# The invalidation and lock cases on release 3.2's RTL, where each must fail
+cases-on-3-2:
+	bash scripts/cases_on_release_3_2.sh build/cases_on_3_2
 
 # Hierarchical probes on the RTL
 probes:

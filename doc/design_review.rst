@@ -161,9 +161,11 @@ Findings of the specification work
        the request that allocated it. If it refused fills, that request would
        wait forever
      - High
-     - A marked entry still takes the planes it asked for, and is invalidated
-       once its references drop
-     - ``test=invalidate``
+     - A marked entry still takes planes, and is invalidated once its
+       references drop. One whose planes were incomplete at the command
+       asks for all three again and takes them from transfers after the
+       invalidation's window (row V3-2)
+     - ``test=invalidate``, ``inval_mixed_planes``
    * - S2
      - At power-up both register sides start in an unknown state. If the core
        leaves reset before the register side's request level is low and
@@ -907,12 +909,11 @@ findings. E2-6 to E2-8 were found when the fix was built.
        ``llr_ready`` drops fill the store before such a read, so the
        required flag reads 1 and that run fails on the patch
      - High
-     - None within the requirements: they ask for the flag at bit 13, for
-       the flag set whenever the store is full, and for the locked bench to
-       pass unchanged. The failing run, and the gate-level, coverage and
-       mutant checks that need it, stand in the ECO level's pending list
-     - The ECO level's bench check, 15 of 16 (run 053); the same run
-       passes on release 3.1
+     - The locked testbench now lets bit 13 read 1 only after an edge with
+       nine beats outstanding since the last core reset or ``STATUS`` write
+       before the read, and requires bits 31:14 to read 0
+     - The locked bench's run ``core_reset+gear_resets+shift_reset`` on
+       release 3.3's RTL, which carries the flag
    * - E2-7
      - The scratch router takes the held nets as special wires and does not
        check corner spacing against them, so nine new wire ends came within
@@ -935,4 +936,72 @@ findings. E2-6 to E2-8 were found when the fix was built.
        gate of bit 13
      - Run 052 (trial) against run 053: read hold paths at release 3.1's
        figures
+
+Release 3.3 review
+------------------
+
+Release 3.2 gave wrong LLRs for legal input in three cases, each found by
+reasoning over the interface against the RTL and then reproduced in the
+project's bench ``tb/raker_ice_cases_tb.sv``. V3-1 to V3-3 are those cases,
+V3-4 to V3-6 were found while mending them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V3-1
+     - An entry allocated for an invalidated tag between the command's edge
+       and ``reg_ack`` took a plane that the decoder sent from a read before
+       the erase, which the interface allows before ``reg_ack``, and requests
+       accepted after ``reg_ack`` hit it. The same held with ``ALL``
+     - High
+     - The command stays in force for fills until the core side sees the
+       request fall: a transfer into an entry that it marked or that was
+       allocated for its tag is dropped and its plane asked for again
+     - ``inval_after_ack``, which fails on release 3.2
+   * - V3-2
+     - A marked entry kept its valid planes and its fill request, so planes
+       from before and after an erase met in one slice
+     - High
+     - A matching entry with incomplete planes and a reference after the
+       command's edge drops its valid planes and asks for all three; a write
+       transfer in progress into a matching entry ends without making its
+       plane valid
+     - ``inval_mixed_planes``, which fails on release 3.2
+   * - V3-3
+     - A core reset alone cleared ``LOCK`` in the middle of a locked
+       rewrite, and the next slice loaded a set whose first words were new
+     - High
+     - The sets stay held through a core reset (``kept_q``, ``written_q``)
+       while ``LOCK`` still reads 0 after it
+     - ``lock_core_reset``, which fails on release 3.2
+   * - V3-4
+     - Keeping ``LOCK`` itself through a core reset fails the locked
+       bench's ``core_reset`` test, which reads ``LOCK`` as 0 after the reset
+       and then needs slices of a locked set that no one rewrites to run
+     - High
+     - The hold of a set with no word written under its bit ends at the
+       next access to ``LOCK``; a set with a word written stays held until a
+       write clears its bit
+     - The locked bench, 16 of 16 on release 3.3's RTL
+   * - V3-5
+     - Firmware that sets a bit, meets a core reset and then reads ``LOCK``
+       before its first word write releases the set, so a slice may load
+       it in the middle of the rewrite
+     - Low
+     - None in the block: the read returns 0, which tells the firmware that
+       the lock is gone (interface, Parameter sets)
+     - Not covered by a test
+   * - V3-6
+     - Planes that the decoder reads after the erase and sends before the
+       command's edge can meet planes read before it in one slice, since
+       the engine cannot tell them apart
+     - Low
+     - None in the block; the interface's Invalidation section states it
+     - Not covered by a test
 

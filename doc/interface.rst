@@ -26,7 +26,7 @@ output changes only just after a rising edge of its clock.
      - in
      - 1
      -
-     - Core clock, 1.067 GHz (937 ps)
+     - Core clock, 1.2 GHz (833 ps), also rated at 1.067 GHz (937 ps)
    * - ``rst_n``
      - in
      - 1
@@ -175,8 +175,9 @@ Requests
      - Ignored
 
 The cache tag is ``{neighbor, slice}``, 28 bits, the same value that
-``fill_tag`` and ``fill_req_tag`` carry. The engine holds up to eight accepted
-requests and serves them strictly in order of acceptance. ``req_ready`` is
+``fill_tag`` and ``fill_req_tag`` carry. The engine holds up to nine accepted
+requests, eight in its queue and one in the request port register, and serves
+them strictly in order of acceptance. ``req_ready`` is
 high only while the block's request port register is empty, so it is low for
 at least one cycle after each accepted request.
 
@@ -189,6 +190,10 @@ cache. A request with the flag set looks up its tag when it is accepted:
   marked missing, and a fill request for all three planes follows on the
   ``fill_req_`` stream.
 * With no such entry, ``req_ready`` stays low until one frees.
+
+After a core reset the entries rank as unused in the order 0, 1, 2, 3, and
+invalidation leaves an entry's rank unchanged. A request held at the request
+port looks its tag up again in every cycle.
 
 The queue head starts its slice when its flag is clear or its entry holds all
 three planes, and when its parameter set is loaded (see Parameter sets). Until
@@ -315,7 +320,9 @@ drop the whole transfer, and holds that decision until ``fill_last``:
 * It writes the transfer when an entry holds the beat's tag and the beat's
   plane is still missing in that entry.
 * Otherwise it drops the transfer and counts it in ``FILL_DROPPED``. This
-  covers duplicates, tags that no entry holds, and planes already valid.
+  covers duplicates, tags that no entry holds, planes already valid and
+  ``fill_plane`` 3, and transfers that an invalidation in force blocks (see
+  Invalidation).
 
 A written transfer makes its plane valid only if it has exactly 256 beats,
 with ``fill_last`` on beat 255 and the same tag and plane on every beat. Any
@@ -324,32 +331,53 @@ plane stays missing, and a new fill request for that plane follows, so a
 waiting slice still completes once a good transfer arrives. Beats past 255
 are never written. A dropped transfer is not checked for its form.
 
-A fill request is raised for every allocation (all three planes) and for every
-malformed written transfer (its plane). The engine keeps one pending request
-per entry and merges further planes into it until it is transferred. After
-the request of entry e transfers, the next goes to the first entry after e, in
-the order 0, 1, 2, 3, 0, that has a request pending. A decoder that fills only on
-request therefore sees every plane it must send.
+A fill request is raised for every allocation (all three planes), for every
+malformed written transfer (its plane), and as Invalidation describes. The
+engine keeps one pending request per entry and merges further planes into it
+until it is driven on the ``fill_req_`` port. A plane raised after that goes
+into the entry's next request. After the request of entry e transfers, the
+next goes to the first entry after e, in the order 0, 1, 2, 3, 0, that has a
+request pending. After a core reset the first request goes to the
+lowest-numbered entry that has one pending. A fill request is first driven
+within two edges of its cause (the edge that allocates the entry, the edge of
+a malformed transfer's last beat, or an edge that Invalidation names), once
+the requests ahead of it in round-robin order have transferred. A decoder that
+fills only on request therefore sees every plane it must send.
 
 Invalidation
 ------------
 
 A write to ``INVALIDATE`` removes one tag, or every tag with ``ALL`` set, for
-use after the neighbor block is erased. An entry with no reference and no
-transfer in progress is invalidated at the edge after the command, well
-before ``reg_ack`` rises. Any other matching entry is
-marked for invalidation: requests already accepted keep using it, it is never
-hit again, and it is invalidated when its last reference drops and its
-transfer ends. A request for a tag held by an entry marked for invalidation is
-held at the request port (``req_ready`` low) until that entry is invalidated,
-and then misses, so it fetches all three planes again. The command has taken
-effect when ``reg_ack`` rises for the write.
+use after the neighbor block is erased. The command acts at one ``clk`` edge,
+the command's edge, after the first ``reg_clk`` edge that samples ``reg_req``
+high and before ``reg_ack`` rises. Each entry that holds a matching tag then is
+marked for invalidation: it is never hit again, and it is invalidated at the
+edge after its last reference drops and its transfer ends, which for an entry
+with no reference and no transfer in progress is the edge after the command's
+edge. Requests already accepted keep using a marked entry. If all its planes
+were valid at the command's edge, they keep them. Otherwise the entry drops
+its valid planes and the plane of any transfer in progress, and a fill request
+for all three planes follows within two edges. A request for a tag held by a
+marked entry is held at the request port (``req_ready`` low) until that entry
+is invalidated, and then misses, so it fetches all three planes again.
+
+The command stays in force for fills from its edge until the core side sees
+``reg_req`` low, two to three ``clk`` edges after ``reg_ack`` rises. While it
+is in force, a transfer into an entry that it marked, or that was allocated
+for its tag (for any tag with ``ALL``), is dropped at its first beat and
+counted in ``FILL_DROPPED``, and its plane is requested again within two
+edges. A slice therefore takes all three planes from transfers that started
+before the command's edge, or all from transfers that started after
+``reg_ack`` rose, and a request accepted after ``reg_ack`` rose only from the
+latter.
 
 Fill transfers carry no request number, so the engine cannot tell an old
 answer from a new one. Every transfer that the decoder starts for a tag after
 ``reg_ack`` has risen for an invalidation of that tag must therefore carry
 data read after the erase: the decoder must read again, not replay, any
-answer that it still holds for the tag.
+answer that it still holds for the tag. Before ``reg_ack`` it may still answer
+from a read that it holds. A plane that it reads after the erase and sends
+before the command's edge can meet planes read before the erase in one slice.
 
 Where requests meet
 -------------------
@@ -404,6 +432,11 @@ Where requests meet
    * - Invalidation of a referenced entry
      - See Invalidation. Requests accepted before ``reg_ack`` rises for the
        command may use the old entry; later ones never do.
+   * - Transfer for an invalidated tag that starts after the command's edge
+       and before ``reg_ack`` rises
+     - Dropped, counted and requested again; see Invalidation. One that
+       starts after ``reg_ack`` rose and while the command is still in force
+       is handled the same way.
    * - Register read of a counter in the cycle it counts
      - The read returns the value before or after the count; the order is
        free.
@@ -435,9 +468,10 @@ them until ``reg_ack`` is high. ``reg_rdata`` is valid while ``reg_ack`` is
 high. You then lower ``reg_req``, and the engine lowers ``reg_ack`` after it
 sees ``reg_req`` low. Raise ``reg_req`` again only after ``reg_ack`` is low.
 Counted from the first ``reg_clk`` edge that samples ``reg_req`` high,
-``reg_ack`` rises just after edge 5 to 7, because the access crosses to
-``clk`` and back, and it falls just after the second edge that samples
-``reg_req`` low. Addresses are word addresses. Every access is acknowledged. A read
+``reg_ack`` rises just after edge 5 to 7 in functional mode at the rated
+clocks, because the access crosses to ``clk`` and back, and it falls just
+after the second edge that samples ``reg_req`` low. In ``scan_mode`` the
+access takes longer, and its length is not specified. Addresses are word addresses. Every access is acknowledged. A read
 of an unmapped address returns 0, and a write to it is ignored.
 
 .. list-table:: Register map
@@ -477,7 +511,10 @@ of an unmapped address returns 0, and a write to it is ignored.
        [11:8] requests in the queue, the streaming one included (0 to 8),
        [12] a slice is streaming, [13] ``STORE_FULL``, sticky, set at every
        ``clk`` edge at which the sense beats accepted so far exceed the LLR
-       beats transferred so far by nine
+       beats transferred so far by nine. A slice leaves [11:8] at the edge
+       that accepts its beat 2,047 and drops its entry reference at the next
+       edge, and a marked entry is invalidated at the edge after its last
+       reference drops and its transfer ends.
    * - 0x05
      - ``FILL_DROPPED``
      - RO, a write clears
@@ -494,8 +531,9 @@ of an unmapped address returns 0, and a write to it is ignored.
      - none
      - Word w (0 to 12) of parameter set s (0 to 3)
 
-``STATUS.STORE_FULL`` exists from release 3.2, and bit 13 reads 0 in release
-3.1. The flag is set when every place of the LLR store is claimed, that is
+Bits outside the listed fields read 0, and writes to them are ignored.
+
+The ``STORE_FULL`` flag is set when every place of the LLR store is claimed, that is
 when nine sense beats have been accepted whose LLR beats have not yet
 transferred. Beats are counted from the end of the last core reset. A full
 store holds ``sense_ready`` low, so the flag is a condition that must hold
@@ -524,21 +562,24 @@ request names it.
 The engine copies a slice's set into a shadow copy, 64 bits a cycle, while the
 previous slice streams, and swaps it in at the slice's first beat. To change a
 set that queued requests name, set its bit in ``LOCK``, write its 13 words,
-and clear the bit. While the bit is set, no slice naming the set starts, and
-requests behind it wait.
+and clear the bit. While the set is held, no slice naming it starts, and
+requests behind it wait. A set is held while its bit is set, and through a
+core reset, which clears ``LOCK``: a set whose bit was set at the reset stays
+held until the core side next performs an access to ``LOCK``, and a set with a
+word written while it was held stays held until a write to ``LOCK`` clears its
+bit. A register port reset ends both holds.
 
 The shadow load starts at one ``clk`` edge, which fixes both the values of the
 set and the shift k that the slice takes from ``CONTROL.LLR_SHIFT``. A write
 to ``CONTROL`` therefore applies from the first slice whose load starts after
 it, while a read returns the written value at once. When the request of slice
-N + 1 is already queued and its set is not locked, its load starts two edges
+N + 1 is already queued and its set is not held, its load starts two edges
 after beat 0 of slice N is accepted. A write whose ``reg_req`` rises after
-that edge applies from slice N + 2 at the earliest. Release 1.2 applied the shift at once instead, to
-every beat that reached the quantizer after the write.
+that edge applies from slice N + 2 at the earliest.
 
 For slice N in request order, the load starts inside the following window of
-``clk`` edges. It does not start while the ``LOCK`` bit of the slice's set is
-1, which can only move the start later inside the window. A register write to
+``clk`` edges. It does not start while the slice's set is held, which can
+only move the start later inside the window. A register write to
 a parameter set waits for a running load, and a load never waits for a
 register write.
 
@@ -588,13 +629,13 @@ no output changes inside a neighbor's setup window.
      - Minimum low time
      - Reason
    * - ``rst_n`` alone
-     - 2 ``clk`` periods (1.9 ns, 0.5 ``reg_clk`` period)
+     - 2 ``clk`` periods (1.7 ns, 0.5 ``reg_clk`` period)
      - One clean sample at the synchronizer; the rest follows by itself
    * - ``reg_rst_n`` alone
-     - 2 ``reg_clk`` periods (8 ns, 8.5 ``clk`` periods)
+     - 2 ``reg_clk`` periods (8 ns, 10 ``clk`` periods)
      - As for ``rst_n``
    * - Both together, and at power-up
-     - 6 ``reg_clk`` periods each (24 ns, 26 ``clk`` periods)
+     - 6 ``reg_clk`` periods each (24 ns, 29 ``clk`` periods)
      - The register side's request must be low and seen by the core side
        before the core leaves reset, about 3 ``reg_clk`` plus 3 ``clk``
        periods
@@ -606,7 +647,8 @@ discards every sense and LLR beat in flight. ``llr_valid`` and
 decoder must discard a partial slice and repeat any fill request it was
 taking. The sequencer must treat every request and beat that was not answered
 as lost. ``CONTROL``, ``LOCK``, the counters and ``STORE_FULL`` return to
-their reset values, and the parameter sets are kept. The first slice after
+their reset values, and the parameter sets are kept, with a set that was
+locked held as Parameter sets describes. The first slice after
 the reset takes ``CONTROL`` at its own shadow load, so it uses k = 0 unless
 ``CONTROL`` is written first. A register access that the core side had not finished
 is performed again after the core reset ends and is then acknowledged, so a
@@ -616,8 +658,10 @@ repeated.
 
 A register port reset (``reg_rst_n``) lowers ``reg_ack`` and abandons the
 access in progress. A write that had already crossed to the core may still
-take effect. If ``reg_req`` is still high when the reset ends, the access is
-performed and acknowledged, so such a write can take effect twice. The core side keeps working.
+take effect. If ``reg_req`` is still high at the third edge that samples
+``reg_rst_n`` high, the access is performed from edge 4 and acknowledged, so
+such a write can take effect twice. The core side keeps working, and ends the
+hold of any set that a core reset left held (see Parameter sets).
 
 In ``scan_mode`` each reset pin acts as a synchronous reset of its domain.
 Every edge that samples the pin low resets the ports and the logic, so every

@@ -361,11 +361,55 @@ Cache state
      - 3, 3
    * - Transfer in progress
      - 1
+   * - Blocked by an invalidation in force
+     - 1
    * - LRU rank
      - 2
 
 The LRU rank is updated at allocation and at every hit. After reset entry 0
 is used first, and invalidation leaves the rank unchanged.
+
+Invalidation
+~~~~~~~~~~~~
+
+``raker_regs`` pulses ``inval_valid`` at the edge after the core side performs
+a write to ``INVALIDATE``, and raises ``inval_window`` (``inval_open_q``) at
+the same edge. The window falls at the first edge at which the synchronized
+request is low, two to three ``clk`` edges after ``reg_ack`` rises, and it has
+no reset, like the acknowledge, so a core reset inside it leaves it in force.
+``inval_tag`` and ``inval_all`` come from ``core_wdata_q``, which holds until
+the next access starts, after the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State in ``raker_cache``
+     - Rule
+   * - ``marked_q[e]``
+     - Set at the command's edge (``inval_valid`` high) for each entry that
+       holds a matching tag. An entry allocated at that edge is not marked.
+   * - ``blocked_q[e]``
+     - Set at the command's edge for each matching entry, and at an
+       allocation inside the window when the request's tag matches (any tag
+       with ``ALL``). Cleared when the window falls.
+   * - Restart
+     - At the command's edge, a matching entry whose planes are not all
+       valid and that still has a reference after that edge clears its plane
+       valid bits and sets all three pending bits.
+   * - ``xfer_stale_q``
+     - Set at the command's edge when the write transfer in progress goes to
+       a matching entry; such a transfer ends without making its plane valid.
+       Cleared at the next first beat.
+
+At a first beat, an entry that holds the beat's tag and misses its plane
+takes the transfer only if it is not blocked (``blocked_q``, or a match at
+the command's edge itself). A blocked transfer is dropped and counted, and its
+plane is set pending again, like a malformed one. The decoder answers each
+request after its transfer, so a plane dropped inside the window is asked for
+again, and the window ends; every slice therefore completes. An entry holds
+only planes from transfers decided before the command's edge, or, once
+restarted or allocated, from transfers decided after the window, which the
+decoder started after ``reg_ack`` rose.
 
 The fill port register accepts a beat at every edge outside reset. A transfer
 state machine takes the write or drop decision at the first beat, from the
@@ -483,7 +527,8 @@ synchronized level says so. The synchronizer flops have no reset, so after a
 reset of one side they still show the other side's true level within two
 edges.
 
-Each domain has one ``raker_reset_sync``: three plain flops in a chain that
+Each domain has one ``raker_reset_sync``, and ``reg_rst_n`` has a second one
+on ``clk`` (``u_lock_reset``) for the ``LOCK`` holds: three plain flops in a chain that
 sample the reset pin, giving a port reset (low while stage 2 or stage 3 is
 low) and a logic reset (stage 3). Port registers of ready, valid and
 acknowledge outputs clear on the port reset, one edge before the logic behind
@@ -492,8 +537,8 @@ asynchronous gating of the port outputs after their flops, because that
 gating moves a handshake output at an arbitrary time inside a neighbor's
 setup window, which the neighbor cannot tolerate when only this block is
 reset. All other registers use the logic reset synchronously, since the ASAP7
-scan flops have no reset pin. The three reset synchronizer flops of each
-domain are the only flops outside the scan chains. In ``scan_mode`` both
+scan flops have no reset pin. The nine reset synchronizer flops are the only
+design flops outside the scan chains. In ``scan_mode`` both
 resets are taken from their pins.
 
 The minimum reset lengths and their derivation are in the interface document.
@@ -729,6 +774,41 @@ given in Raker-ICE interface, Parameter sets and Where requests meet.
 
 Registers
 ~~~~~~~~~
+
+``LOCK`` holds
+^^^^^^^^^^^^^^
+
+``lock_q`` is ``LOCK`` as written and read, cleared by the core reset. The
+scheduler takes ``lock`` = ``held_q``, registered from the next values of
+three sets of bits, so that it follows a ``LOCK`` write at the same edge as
+``lock_q``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Set
+     - Cleared
+   * - ``lock_q[s]``
+     - A write to ``LOCK`` with bit s at 1
+     - A write with bit s at 0, the core reset
+   * - ``kept_q[s]``
+     - At each core reset edge, from ``lock_q``
+     - An access to ``LOCK`` that the core side performs, the register port
+       reset
+   * - ``written_q[s]``
+     - A write to a word of set s while ``lock_q[s]`` or ``kept_q[s]`` is 1
+     - A write to ``LOCK`` with bit s at 0, the register port reset
+
+``kept_q`` and ``written_q`` take the register port reset through a third
+``raker_reset_sync`` (``u_lock_reset``) on ``clk``, so they outlive a core
+reset alone. A rewrite cut by a core reset thus keeps its set held until
+the firmware's own closing write to ``LOCK``; a set whose bit was set with no
+word written since is released by the next access to ``LOCK``, for firmware
+that reads ``LOCK`` after a reset and finds it 0.
+
+Shift registers
+^^^^^^^^^^^^^^^
 
 Four 4-bit registers in ``raker_params`` carry the shift from the register
 port to the quantizers, 16 flops in all.
@@ -1217,6 +1297,11 @@ toggles: 0.06 uW for the 630 RVT cells at TT in run 048.
 
 ECO 2
 -----
+
+Release 3.3 has ``STATUS[13]`` ``STORE_FULL`` in its RTL (``u_regs.store_full_q``)
+and layout. This section describes release 3.2, which added the flag as a
+metal-only fix on release 3.1's routed database; its files stay in ``eco/``
+and ``flow/eco2*`` and run at commit ``827d9ec``.
 
 Release 3.2 adds ``STATUS[13]`` ``STORE_FULL`` (interface, Register map) as a
 metal-only fix on release 3.1's routed database. Every cell, its place and

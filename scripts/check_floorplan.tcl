@@ -272,8 +272,8 @@ verdict pin_sides [expr {$side_misses == 0 && $unplaced == 0 && $seen > 0}] \
   "$seen pins checked, $side_misses off their edge, $unplaced unplaced"
 
 # Scan flops
-verdict scan_swap [expr {$scan_flops > 0 && [llength $plain_flops] == 6}] \
-  "$scan_flops design scan flops, [llength $plain_flops] plain flops (the six reset synchronizer stages), spares left out"
+verdict scan_swap [expr {$scan_flops > 0 && [llength $plain_flops] == 9}] \
+  "$scan_flops design scan flops, [llength $plain_flops] plain flops (the nine reset synchronizer stages), spares left out"
 set stray {}
 foreach name $plain_flops {
   if {![string match *reset* $name]} {

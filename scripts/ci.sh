@@ -45,12 +45,14 @@ signoff_step build/ci/function --only lock,design,bench,coverage,mutants >build/
 function_pid=$!
 function_start=$SECONDS
 
-# Check the ECO 2 patch: the locked bench on the patched copy, and the new
-# tests on the patch and on release 3.1's RTL
-step eco2-source make -f flow/eco2.mk eco2-source
-SIGNOFF_CONFIG=signoff/raker_ice_eco2.toml step eco2-bench signoff_step build/ci/eco2_bench --only lock,design,bench
-step eco2-tests make -s eco2-tests
-step eco2-tests-release make -s eco2-tests-release
+# Project benches on the RTL, and the invalidation and lock cases on
+# release 3.2's RTL, where each must fail
+step store-full-tests bash scripts/bench_tests.sh raker_ice_store_full_tb . build/ci/store_full \
+    set_hold clear_write set_clear_edge read_set_edge core_reset reg_reset reg_reset_write core_reset_write \
+    one_edge burst_end workload
+step case-tests bash scripts/bench_tests.sh raker_ice_cases_tb . build/ci/cases \
+    inval_after_ack inval_mixed_planes lock_core_reset lock_reset_before_words
+step cases-on-3-2 bash scripts/cases_on_release_3_2.sh build/ci/cases_on_3_2
 
 step placement make -f flow/Makefile NUM_CORES=8 place
 step placement-checks make -s check-placed

@@ -19,19 +19,13 @@ out=build/signoff
 
 # Rebuild every stage from nothing
 if [ "$reuse" -eq 0 ]; then
-    rm -rf build/flow build/kit build/views build/eco2 build/scan_flush build/xstate "$out"
+    rm -rf build/flow build/kit build/views build/scan_flush build/xstate build/signoff_work "$out"
     echo "signoff: building the flow to its last stage"
     if ! make -f flow/Makefile final; then
         echo "signoff: the flow stopped before the final database; the checks run on what exists"
     fi
     echo "signoff: writing the hand-off views"
     bash scripts/views.sh || echo "signoff: the views are incomplete"
-    echo "signoff: applying ECO 2 to the final database"
-    if ! make -f flow/eco2.mk eco2-final; then
-        echo "signoff: ECO 2 stopped before its final database; the checks run on what exists"
-    fi
-    echo "signoff: writing the hand-off views of ECO 2"
-    make -f flow/eco2.mk eco2-views || echo "signoff: the views of ECO 2 are incomplete"
 fi
 mkdir -p "$out"
 slow_libs="$(ls build/kit/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_*VT_SS_nldm_2*.lib* 2>/dev/null | tr '\n' ' ')"
@@ -79,28 +73,18 @@ level() {
         openroad -no_init -threads 4 -exit scripts/review_runs.tcl
 }
 
-# Release 3.1
-# 8,867 scan flops in eight chains, three of 1,109 and five of 1,108, and 80
-# spare flops outside them
+# Release 3.3
+# 8,886 scan flops in eight chains, six of 1,111 and two of 1,110, and 80 spare
+# flops outside them
 level raker_ice build/flow/final.odb build/signoff_work/raker_ice rtl build/flow/reports/synth_stat.txt \
-    "1109 1109 1109 1108 1108 1108 1108 1108" build/flow/reports/asap7/raker_ice/base/5_route_drc.rpt \
+    "1111 1111 1111 1111 1111 1111 1110 1110" build/flow/reports/asap7/raker_ice/base/5_route_drc.rpt \
     flow/spare_changes.txt
 own raker_ice.abstract python3 scripts/abstract_compare.py --reference signoff/release_1_3_abstract.txt \
     --lef build/views/raker_ice.lef --pins build/views/raker_ice_pins.rst
-
-# Release 3.2, ECO 2 on release 3.1
-# The flag flop joins chain 6 between two counter bits, so that chain grows
-# by one and turns inverting.
-level raker_ice_eco2 build/eco2/final.odb build/signoff_work/raker_ice_eco2 build/eco2/src/rtl \
-    build/flow/reports/synth_stat.txt "1109 1109 1109 1108 1108 1108 1109 1108" \
-    build/eco2/flow/reports/asap7/raker_ice/base/eco2_drc.rpt eco/eco2_used_spares.txt
-own raker_ice_eco2.abstract python3 scripts/abstract_compare.py --reference signoff/release_1_3_abstract.txt \
-    --lef build/eco2/views/raker_ice.lef --pins build/eco2/views/raker_ice_pins.rst
-own raker_ice_eco2.masks "$PYTHON_EXE" scripts/compare_gds_layers.py build/flow/results/asap7/raker_ice/base/6_final.gds \
-    build/eco2/flow/results/asap7/raker_ice/base/6_final.gds --allowed M1,M2,M3,M4,M5,V1,V2,V3,V4 \
-    --out "$out/raker_ice_eco2.masks.txt"
-own raker_ice_eco2.new_tests bash scripts/eco2_tests.sh build/eco2/src build/signoff_work/raker_ice_eco2/new_tests
-own raker_ice_eco2.new_tests_on_3_1 make -s eco2-tests-release
+# The invalidation and lock cases pass on this RTL and fail on release 3.2's
+own raker_ice.new_tests bash scripts/bench_tests.sh raker_ice_cases_tb . build/signoff_work/raker_ice/new_tests \
+    inval_after_ack inval_mixed_planes lock_core_reset lock_reset_before_words
+own raker_ice.new_tests_on_3_2 bash scripts/cases_on_release_3_2.sh build/signoff_work/raker_ice/new_tests_on_3_2
 
 # Summarize
 # The command's last line is "SIGNOFF PASS <block>: ..." when every check
@@ -113,7 +97,7 @@ for verdict in "${verdicts[@]}"; do
 done
 echo "signoff: own checks passed: ${passed[*]:-none}"
 echo "signoff: own checks failed: ${failed[*]:-none}"
-if [ "$all_pass" -eq 1 ] && [ "${#verdicts[@]}" -eq 2 ] && [ "${#failed[@]}" -eq 0 ]; then
+if [ "$all_pass" -eq 1 ] && [ "${#verdicts[@]}" -eq 1 ] && [ "${#failed[@]}" -eq 0 ]; then
     echo "signoff: signed off"
     exit 0
 fi

@@ -9,6 +9,24 @@ gds = "build/flow/results/asap7/raker_ice/base/6_final.gds"
 [[macro]]
 name = "fakeram_256x64"
 
+# Project benches beside the locked one: STATUS.STORE_FULL, and the
+# invalidation and lock cases
+[[extra_bench]]
+top = "raker_ice_store_full_tb"
+files = ["tb/raker_ice_store_full_tb.sv"]
+plusargs = ["+test=set_hold +period_ns=0.833", "+test=clear_write +period_ns=0.833",
+            "+test=set_clear_edge +period_ns=0.833", "+test=read_set_edge +period_ns=0.833",
+            "+test=core_reset +period_ns=0.833", "+test=reg_reset +period_ns=0.833",
+            "+test=reg_reset_write +period_ns=0.833", "+test=core_reset_write +period_ns=0.833",
+            "+test=one_edge +period_ns=0.833", "+test=burst_end +period_ns=0.833",
+            "+test=workload +period_ns=0.833"]
+
+[[extra_bench]]
+top = "raker_ice_cases_tb"
+files = ["tb/raker_ice_cases_tb.sv"]
+plusargs = ["+test=inval_after_ack +period_ns=0.833", "+test=inval_mixed_planes +period_ns=0.833",
+            "+test=lock_core_reset +period_ns=0.833", "+test=lock_reset_before_words +period_ns=0.833"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/raker_ice_func.sdc"]
@@ -22,7 +40,7 @@ sdc = ["flow/constraints/raker_ice_shift.sdc"]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "Each reset pin is asynchronous and enters its own three-flop raker_reset_sync, whose first two stages form the synchronizer."
+reason = "Each reset pin is asynchronous and enters a three-flop raker_reset_sync in each clock domain that it resets (rst_n in clk; reg_rst_n in reg_clk, and in clk for the LOCK hold state), whose first two stages form the synchronizer."
 
 [[crossing]]
 scheme = "other"

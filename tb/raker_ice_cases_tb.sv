@@ -8,6 +8,8 @@
 //                       neighbor when INVALIDATE comes between its planes
 //   lock_core_reset     a set rewritten under its LOCK bit is seen whole by
 //                       a slice that a core reset alone lets in mid-rewrite
+//   lock_reset_before_words  the same with the reset between the LOCK write
+//                       and the first word
 // The expected LLRs are computed here from the interface's LLR computation.
 
 `timescale 1ns/100fs
@@ -627,6 +629,39 @@ module raker_ice_cases_tb;
     check_slice(0, sets, versions, 0, "slice after the core reset", set_used, version_used);
   endtask
 
+  task automatic test_lock_reset_before_words();
+    bit [407:0] sets [$];
+    int versions [$];
+    int set_used;
+    int version_used;
+    bit [407:0] old_set = random_set();
+    bit [407:0] new_set = random_set();
+    note("lock_reset_before_words: a core reset between LOCK = 1 and the first word leaves the set held");
+    write_set(0, old_set, 0, 12);
+    reg_write(ADDR_LOCK, 32'h1);
+    note("LOCK = 1 acknowledged; rst_n low for 2 clk periods");
+    @(posedge clk);
+    #(period_ns / 3.0);
+    rst_n = 0;
+    #(2.0 * period_ns);
+    rst_n = 1;
+    while (!core_open) @(posedge clk);
+
+    // The firmware, not told of the reset, writes its words; a request for the
+    // set comes in the middle of them
+    write_set(0, new_set, 0, 3);
+    request_words.push_back(request_word(0, 0, 28'h0));
+    wait_accepted(1, "request in the rewrite");
+    note("request for set 0 accepted after words 0 to 3");
+    write_set(0, new_set, 4, 12);
+    reg_write(ADDR_LOCK, 32'h0);
+    wait_llrs(1, "slice after the reset");
+    sets.push_back(old_set);
+    sets.push_back(new_set);
+    versions = '{0};
+    check_slice(0, sets, versions, 0, "slice named in the rewrite", set_used, version_used);
+  endtask
+
   initial begin
     bit [31:0] access_data;
     real value;
@@ -665,6 +700,7 @@ module raker_ice_cases_tb;
       "inval_after_ack": test_inval_after_ack();
       "inval_mixed_planes": test_inval_mixed_planes();
       "lock_core_reset": test_lock_core_reset();
+      "lock_reset_before_words": test_lock_reset_before_words();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 
