@@ -557,7 +557,7 @@ alive (29 of 30 and 18 of 20).
      - Change
      - Why no port changes
      - Where it shows
-   * - 16
+   * - 21
      - ``g_lane[2].u_lane.valid[4]`` stuck at 1 (``raker_lane.v``). The
        clock gates of stages 5 and 6 of lane 2 stay enabled, so those
        registers load at every edge instead of only with a lane cycle part
@@ -568,7 +568,7 @@ alive (29 of 30 and 18 of 20).
        have without the mutant
      - Gated clocks of lane 2, stages 5 and 6 (specification, Pipeline).
        The probe bench's clock gate probe fails on it (run 023)
-   * - 92
+   * - 93
      - ``u_reg_reset.stage3_rst`` stuck at 0 in the port reset
        (``raker_reset_sync.v``). The register port reset follows stage 2
        alone. It is asserted as before, but the request and ``reg_ack``
@@ -581,7 +581,7 @@ alive (29 of 30 and 18 of 20).
        ``fill_ready`` an edge early, which the reset monitors catch
      - The port reset net of the register side (specification, Clocks and
        resets). The probe bench's reset probe fails on it (run 023)
-   * - 100
+   * - 103
      - ``word0_read`` stuck at 0 in the update of ``word0_done_q``
        (``raker_scheduler.v``). Word 0 of the next slice's entry is read
        again at every edge from its first read until that slice starts
@@ -600,7 +600,7 @@ fill, write, fill request and tag registers. Its reset probe compares the
 reset inputs of the port registers and the logic with the edges that the
 specification numbers, and its SRAM read probe counts the reads of every
 macro by word and slice. Each probe passes on the RTL and fails on its
-mutation applied with ``sed`` to a copy of the RTL (run 023). Mutant 92 was
+mutation applied with ``sed`` to a copy of the RTL (run 023). Mutant 93 was
 applied at the register port's connection to its port reset, because
 ``raker_reset_sync`` serves both domains. Sign-off's mutant check runs only
 the sign-off bench, so it still counts the three as survivors. The probes

@@ -632,7 +632,7 @@ no output changes inside a neighbor's setup window.
      - 2 ``clk`` periods (1.7 ns, 0.5 ``reg_clk`` period)
      - One clean sample at the synchronizer; the rest follows by itself
    * - ``reg_rst_n`` alone
-     - 2 ``reg_clk`` periods (8 ns, 10 ``clk`` periods)
+     - 2 ``reg_clk`` periods (8 ns, 9.6 ``clk`` periods)
      - As for ``rst_n``
    * - Both together, and at power-up
      - 6 ``reg_clk`` periods each (24 ns, 29 ``clk`` periods)
