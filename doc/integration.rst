@@ -9,16 +9,16 @@ signal pins on M4 and M5 at the die edge, and over it only on the reserved
 M6 and M7 tracks. What the ports carry and how they behave is specified in
 the interface document.
 
-Release 3.2 is release 3.1 with one register bit added in metal,
-``STATUS[13]`` ``STORE_FULL`` (interface, Register map), made by ECO 2 on
-release 3.1's routed database with spare cells only. Its cells, their places,
-its fill and the layers V5 to M9 are release 3.1's, and only M1 to M5 and V1
-to V4 change. Release 3.2 is not signed off: the locked testbench fails a
-``STATUS`` read whose bit 13 is 1, which the required flag makes happen in
-one of its twelve runs, and that run stands in the ECO level's pending list
-(section Open items). Every other check of the sign-off command and every own
-check pass on it (run 054: ``SIGNOFF OPEN raker_ice_eco2``). Release 3.1
-stays the signed-off block.
+Release 3.3 is a new build from RTL at the same boundary and 833 ps. It
+carries ``STATUS[13]`` ``STORE_FULL`` (interface, Register map) in its RTL,
+and it mends how an invalidation meets fills in flight and how a core reset
+alone meets a locked parameter rewrite (interface, Invalidation and
+Parameter sets). Its changes for you are listed below. RELEASE_3_3_SIGNOFF
+
+Release 3.2 added ``STORE_FULL`` in metal, by ECO 2 on release 3.1's routed
+database with spare cells only, and was not signed off. Release 3.3
+replaces it; its ECO files stay in ``eco/`` and ``flow/eco2*`` and run at
+commit ``827d9ec``.
 
 Release 3.1 is release 3.0 with 42 clusters of spare cells for metal-only
 fixes and a cleaned hand-off, at the same function, boundary and 833 ps. It
@@ -42,6 +42,11 @@ release 2.0 come from run 039, ``make signoff`` on a clean checkout of
 commit ``6488b21``, which also wrote and checked the views; the sign-off
 command and every own check pass. Release 1.3 builds from commit
 ``d3996c3``. The README lists what stays open.
+
+Changes in release 3.3
+----------------------
+
+RELEASE_3_3_CHANGES
 
 Changes in release 3.2
 ----------------------

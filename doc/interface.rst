@@ -355,21 +355,21 @@ marked for invalidation: it is never hit again, and it is invalidated at the
 edge after its last reference drops and its transfer ends, which for an entry
 with no reference and no transfer in progress is the edge after the command's
 edge. Requests already accepted keep using a marked entry. If all its planes
-were valid at the command's edge, they keep them. Otherwise the entry drops
-its valid planes and the plane of any transfer in progress, and a fill request
-for all three planes follows within two edges. A request for a tag held by a
-marked entry is held at the request port (``req_ready`` low) until that entry
-is invalidated, and then misses, so it fetches all three planes again.
+were valid at the command's edge, it keeps them; otherwise it drops its valid
+planes and the plane of any transfer in progress, and a fill request for all
+three planes follows within two edges. A request for a tag held by a marked
+entry is held at the request port (``req_ready`` low) until that entry is
+invalidated, and then misses, so it fetches all three planes again.
 
-The command stays in force for fills from its edge until the core side sees
-``reg_req`` low, two to three ``clk`` edges after ``reg_ack`` rises. While it
-is in force, a transfer into an entry that it marked, or that was allocated
-for its tag (for any tag with ``ALL``), is dropped at its first beat and
-counted in ``FILL_DROPPED``, and its plane is requested again within two
-edges. A slice therefore takes all three planes from transfers that started
-before the command's edge, or all from transfers that started after
-``reg_ack`` rose, and a request accepted after ``reg_ack`` rose only from the
-latter.
+The command stays in force for fills from the edge before its edge to the
+third ``clk`` edge after ``reg_ack`` rises, by when the core side has seen
+``reg_req`` low. A transfer whose first beat transfers in that time, into an
+entry that the command marks or that is allocated for its tag in that time
+(for any tag with ``ALL``), is dropped and counted in ``FILL_DROPPED``, and
+its plane is requested again within two edges. A slice therefore takes all
+three planes from transfers that started before the command was in force, or
+all from transfers that started after ``reg_ack`` rose, and a request
+accepted after ``reg_ack`` rose takes them only from the latter.
 
 Fill transfers carry no request number, so the engine cannot tell an old
 answer from a new one. Every transfer that the decoder starts for a tag after
@@ -432,11 +432,10 @@ Where requests meet
    * - Invalidation of a referenced entry
      - See Invalidation. Requests accepted before ``reg_ack`` rises for the
        command may use the old entry; later ones never do.
-   * - Transfer for an invalidated tag that starts after the command's edge
-       and before ``reg_ack`` rises
-     - Dropped, counted and requested again; see Invalidation. One that
-       starts after ``reg_ack`` rose and while the command is still in force
-       is handled the same way.
+   * - Transfer for an invalidated tag whose first beat transfers from the
+       edge before the command's edge to the third ``clk`` edge after
+       ``reg_ack`` rises
+     - Dropped, counted and its plane requested again; see Invalidation.
    * - Register read of a counter in the cycle it counts
      - The read returns the value before or after the count; the order is
        free.

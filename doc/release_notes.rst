@@ -4,10 +4,39 @@ Raker-ICE release notes
 Raker-ICE is delivered as one flat hard block, ``raker_ice``, in ASAP7, with
 six estimation lanes and twelve 256x64 SRAM macros. Release 2.0 and the
 releases before it run the core clock ``clk`` at 937 ps (1.067 GHz), and
-releases 3.0 to 3.2 run it at 833 ps (1.2 GHz). Each section below gives
+releases 3.0 to 3.3 run it at 833 ps (1.2 GHz). Each section below gives
 what a release changed and the figures of the run that built it, with the
 newest release first. What changes for chip integration is listed in the
 integration notes, and the records of the runs are listed in the run table.
+
+Release 3.3 (run 056, commit ac7c8d6)
+-------------------------------------
+
+Release 3.3 is a new build from RTL. It carries release 3.2's
+``STATUS[13]`` ``STORE_FULL`` in its RTL, and mends three cases in which
+release 3.2 gave wrong LLRs for legal input (design review, rows V3-1 to
+V3-6):
+
+* A request accepted after ``reg_ack`` of ``INVALIDATE`` could use a plane
+  that the decoder sent from a read before the erase, into an entry
+  allocated for the tag between the command and ``reg_ack``. The command now
+  stays in force for fills until the third ``clk`` edge after ``reg_ack``
+  rises, and the transfers that it blocks are dropped, counted and asked for
+  again (interface, Invalidation).
+* A slice could take planes from before and after an erase when the
+  invalidation came between its planes. A marked entry whose planes are
+  incomplete now drops them and asks for all three again.
+* A core reset alone in the middle of a locked parameter rewrite cleared
+  ``LOCK``, so the next slice could load a torn set. The set now stays held
+  through the reset while ``LOCK`` reads 0 (interface, Parameter sets).
+
+The locked testbench now checks ``STATUS[13]`` against the store, and passes
+on the flag. The project's bench ``tb/raker_ice_cases_tb.sv`` has a case for
+each mend and one for a reset before the first word; all four fail on
+release 3.2's RTL. Release 3.2's ECO files stay in the tree outside the
+build and run at commit ``827d9ec``.
+
+RELEASE_3_3_FIGURES
 
 Release 3.2 (ECO 2, run 054, commit 4e2741d), not signed off
 -------------------------------------------------------------

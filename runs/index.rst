@@ -614,3 +614,14 @@ are beside this page.
      - 0
      - 58.5%
      - ``054_release_3_2.rst``
+   * - 055
+     - 15c402a, flow of release 3.3's RTL
+     - Placement and scan stitch, then stopped for run 056
+     - 61,532 synthesized; 70,532 placed
+     - +25.8
+     - 0
+     - -
+     - -
+     - -
+     - 56.3%
+     - ``055_release_3_3_first_flow.rst``

@@ -105,12 +105,11 @@ models).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, called by `.ci/run`: reference model, RTL probes, the ECO level's locked bench and `STORE_FULL` tests, bench with coverage and mutants beside the flow through placement and scan stitch, placed-database checks, `signoff run --early`, floorplan targets |
-| `make signoff` | Builds release 3.1 from a clean checkout to GDS, writes its views, applies ECO 2 and writes its views, and runs `signoff` and every own check on both levels (`raker_ice`, `raker_ice_eco2`); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
-| `make -f flow/eco2.mk eco2-final` | ECO 2 on the final database: patched copy of the RTL, bench and model (`eco/eco2.patch`), its synthesis as the equivalence reference, the spare table (`eco/eco2_spares.csv`) applied, the changed nets routed up to M5 with every other net held, the final stage |
-| `make eco2-tests`, `make eco2-tests-release` | The eleven `STORE_FULL` tests on the patched copy; the same on release 3.1's RTL, where all but the workload test must fail |
-| `make masks`, `make masks-moved-cell` | The per-layer comparison of release 3.1's and 3.2's GDS (only M1 to M5 and V1 to V4 may differ); the same on a copy with one cell moved, which must fail |
-| `make bench`, `make function` | The testbench on the RTL; with coverage and mutants |
+| `make ci` | The test command, called by `.ci/run`: reference model, RTL probes, the `STORE_FULL` tests, the invalidation and lock cases on the RTL and on release 3.2's RTL, bench with coverage and mutants beside the flow through placement and scan stitch, placed-database checks, `signoff run --early`, floorplan targets |
+| `make signoff` | Builds release 3.3 from a clean checkout to GDS, writes its views, and runs `signoff` and every own check; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make store-full-tests`, `make case-tests` | The project's benches on the RTL: eleven `STORE_FULL` tests (`tb/raker_ice_store_full_tb.sv`); four invalidation and lock cases (`tb/raker_ice_cases_tb.sv`), each judged on its LLRs |
+| `make cases-on-3-2` | The four cases on release 3.2's RTL (`tests/cases/release_3_2_rtl.patch` on a copy of `rtl/`), where each must fail on its LLRs |
+| `make bench`, `make function` | The locked testbench on the RTL; with the project's benches, coverage and mutants |
 | `make kit`, `make synth` ... `make final` | Flow stages (kit, synth, floorplan, place, scan, cts, grt, preroute, route, eco, final); each reruns only when the content of its inputs changed |
 | `make views` | Hand-off views: GDS, LEF, netlists, SPEF and a timing model per corner, standalone SDCs, rule report, pin table, each checked |
 | `make abstract-check`, `make abstract-moved-pin` | The views' outline, pins and pin table against release 1.3's (`signoff/release_1_3_abstract.txt`); the same check on a copy with one pin moved, which must fail |
@@ -139,6 +138,6 @@ they read.
 | `rtl/`, `tb/`, `model/` | Verilog, one module per file; self-checking top-level, scan, four-state and probe benches; reference and Murphi models |
 | `flow/` | Restricted kit, stage settings, outline, floorplan, pins, power grid, scan, clock tree, routing and ECO scripts, constraints, views |
 | `scripts/` | Landing checks, sign-off driver, view checks, the own target checks and the functional-ECO patch finder |
-| `tests/cases/` | Bad inputs that the checks must fail on: RTL patches for the probe bench, a moved pin for the abstract check, edited databases for the spare, loadless-cell and placed-database checks, a moved cell for the mask comparison |
-| `eco/` | ECO 2: the RTL, model and bench patch, the spare table and the list of used spares, the ECO level's design file |
+| `tests/cases/` | Bad inputs that the checks must fail on: RTL patches for the probe bench, a moved pin for the abstract check, edited databases for the spare, loadless-cell and placed-database checks, a moved cell for the mask comparison (run at `827d9ec`), release 3.2's RTL as a patch for the invalidation and lock cases |
+| `eco/`, `flow/eco2*`, `signoff/raker_ice_eco2.toml` | ECO 2 of release 3.2 (the RTL, model and bench patch, the spare table, the used spares, the ECO stages and the level's configuration). The new layout of release 3.3 no longer needs them, and they are outside the build and CI; they run at commit `827d9ec` (`make signoff` there builds release 3.1 and applies ECO 2) |
 | `signoff/` | Sign-off configuration with the power goal, locked limits, release 1.3's abstract reference, open items |
