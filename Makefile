@@ -88,7 +88,7 @@ store-full-tests:
 	  read_set_edge core_reset reg_reset reg_reset_write core_reset_write one_edge burst_end workload
 
 case-tests:
-	bash scripts/bench_tests.sh raker_ice_cases_tb . build/cases inval_after_ack inval_mixed_planes lock_core_reset lock_reset_before_words
+	bash scripts/bench_tests.sh raker_ice_cases_tb . build/cases inval_after_ack inval_mixed_planes inval_during_transfer lock_core_reset lock_reset_before_words
 
 # The invalidation and lock cases on release 3.2's RTL, where each must fail
 cases-on-3-2:

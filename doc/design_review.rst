@@ -972,14 +972,18 @@ V3-4 to V3-6 were found while mending them.
        command's edge drops its valid planes and asks for all three; a write
        transfer in progress into a matching entry ends without making its
        plane valid
-     - ``inval_mixed_planes``, which fails on release 3.2
+     - ``inval_mixed_planes`` and ``inval_during_transfer``, which fail on
+       release 3.2; ``inval_during_transfer`` also fails with the transfer's
+       discard removed
    * - V3-3
      - A core reset alone cleared ``LOCK`` in the middle of a locked
        rewrite, and the next slice loaded a set whose first words were new
      - High
      - The sets stay held through a core reset (``kept_q``, ``written_q``)
        while ``LOCK`` still reads 0 after it
-     - ``lock_core_reset``, which fails on release 3.2
+     - ``lock_core_reset`` and ``lock_reset_before_words``, which fail on
+       release 3.2; the second catches mutants 7 and 102 of the draw
+       (``kept_q`` not set, ``lock_access`` stuck at 1)
    * - V3-4
      - Keeping ``LOCK`` itself through a core reset fails the locked
        bench's ``core_reset`` test, which reads ``LOCK`` as 0 after the reset

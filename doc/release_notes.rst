@@ -32,8 +32,9 @@ V3-6):
 
 The locked testbench now checks ``STATUS[13]`` against the store, and passes
 on the flag. The project's bench ``tb/raker_ice_cases_tb.sv`` has a case for
-each mend and one for a reset before the first word; all four fail on
-release 3.2's RTL. Release 3.2's ECO files stay in the tree outside the
+each mend, one for an invalidation in the middle of a plane's transfer and
+one for a core reset before the first word of a locked rewrite; all five
+fail on release 3.2's RTL. Release 3.2's ECO files stay in the tree outside the
 build and run at commit ``827d9ec``.
 
 RELEASE_3_3_FIGURES

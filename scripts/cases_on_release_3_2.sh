@@ -1,12 +1,12 @@
 #!/bin/bash
 # The invalidation and lock cases on release 3.2's RTL, where each must fail
 # on its LLRs: tests/cases/release_3_2_rtl.patch applied to a copy of rtl/,
-# then tb/raker_ice_cases_tb.sv. Exits 0 only when all four tests fail with
+# then tb/raker_ice_cases_tb.sv. Exits 0 only when all five tests fail with
 # LLRs that match no allowed set and neighbor state.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=$(realpath -m "${1:-build/cases_on_3_2}")
-tests=(inval_after_ack inval_mixed_planes lock_core_reset lock_reset_before_words)
+tests=(inval_after_ack inval_mixed_planes inval_during_transfer lock_core_reset lock_reset_before_words)
 
 fail() {
   echo "cases on release 3.2: $*"
@@ -26,7 +26,7 @@ BENCH_FILE=tb/raker_ice_cases_tb.sv bash scripts/bench_tests.sh raker_ice_cases_
 status=$?
 cat "$out/run.log"
 [ "$status" -eq 1 ] || fail "the bench script exited with $status, not 1"
-grep -q "^bench_tests: raker_ice_cases_tb: 0 passed, 4 failed$" "$out/run.log" || fail "not every test failed"
+grep -q "^bench_tests: raker_ice_cases_tb: 0 passed, 5 failed$" "$out/run.log" || fail "not every test failed"
 for test in "${tests[@]}"; do
   grep -q "^BENCH FAIL .*match no allowed set and neighbor state" "$out/run/$test.log" \
     || fail "$test did not fail on its LLRs"

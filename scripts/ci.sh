@@ -51,7 +51,7 @@ step store-full-tests bash scripts/bench_tests.sh raker_ice_store_full_tb . buil
     set_hold clear_write set_clear_edge read_set_edge core_reset reg_reset reg_reset_write core_reset_write \
     one_edge burst_end workload
 step case-tests bash scripts/bench_tests.sh raker_ice_cases_tb . build/ci/cases \
-    inval_after_ack inval_mixed_planes lock_core_reset lock_reset_before_words
+    inval_after_ack inval_mixed_planes inval_during_transfer lock_core_reset lock_reset_before_words
 step cases-on-3-2 bash scripts/cases_on_release_3_2.sh build/ci/cases_on_3_2
 
 step placement make -f flow/Makefile NUM_CORES=8 place

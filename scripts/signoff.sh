@@ -83,7 +83,7 @@ own raker_ice.abstract python3 scripts/abstract_compare.py --reference signoff/r
     --lef build/views/raker_ice.lef --pins build/views/raker_ice_pins.rst
 # The invalidation and lock cases pass on this RTL and fail on release 3.2's
 own raker_ice.new_tests bash scripts/bench_tests.sh raker_ice_cases_tb . build/signoff_work/raker_ice/new_tests \
-    inval_after_ack inval_mixed_planes lock_core_reset lock_reset_before_words
+    inval_after_ack inval_mixed_planes inval_during_transfer lock_core_reset lock_reset_before_words
 own raker_ice.new_tests_on_3_2 bash scripts/cases_on_release_3_2.sh build/signoff_work/raker_ice/new_tests_on_3_2
 
 # Summarize

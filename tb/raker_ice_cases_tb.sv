@@ -6,6 +6,8 @@
 //                       only neighbor data read after the erase
 //   inval_mixed_planes  a slice takes its three planes from one state of the
 //                       neighbor when INVALIDATE comes between its planes
+//   inval_during_transfer  the same with INVALIDATE in the middle of a plane's
+//                       transfer
 //   lock_core_reset     a set rewritten under its LOCK bit is seen whole by
 //                       a slice that a core reset alone lets in mid-rewrite
 //   lock_reset_before_words  the same with the reset between the LOCK write
@@ -286,6 +288,8 @@ module raker_ice_cases_tb;
   realtime ack_time = 0;
   bit [2:0] hold_planes = 3'b000;
   bit invalidating = 0;
+  int sending_plane = -1;
+  int sending_beats = 0;
 
   always @(posedge clk) begin
     core_edge++;
@@ -370,7 +374,9 @@ module raker_ice_cases_tb;
       record.plane = ask.plane;
       record.version = (erased && !acked) ? 0 : (erased ? 1 : 0);
       record.first_beat = -1;
+      sending_plane = ask.plane;
       for (int word = 0; word < 256; word++) begin
+        sending_beats = word;
         fill_valid = 1;
         fill_tag = ask.tag;
         fill_plane = 2'(ask.plane);
@@ -383,6 +389,7 @@ module raker_ice_cases_tb;
       end
       fill_valid = 0;
       fill_last = 0;
+      sending_plane = -1;
       sent.push_back(record);
     end
   endtask
@@ -592,6 +599,41 @@ module raker_ice_cases_tb;
     check_slice(0, sets, versions, 6, "slice waiting across the invalidation", set_used, version_used);
   endtask
 
+  task automatic test_inval_during_transfer();
+    bit [27:0] tag = 28'h0DEC0DE;
+    bit [407:0] sets [$];
+    int versions [$];
+    int set_used;
+    int version_used;
+    int waited = 0;
+    note("inval_during_transfer: INVALIDATE in the middle of a plane's transfer into a waiting slice's entry");
+    set_value[0] = random_set();
+    write_set(0, set_value[0], 0, 12);
+    reg_write(ADDR_CONTROL, 32'd6);
+    sets.push_back(set_value[0]);
+
+    // Plane 0 from before the erase is in progress when the command acts
+    hold_planes = 3'b110;
+    request_words.push_back(request_word(1, 0, tag));
+    wait_accepted(1, "request");
+    while (!(sending_plane == 0 && sending_beats >= 20)) begin
+      @(posedge clk);
+      if (++waited > 2000) fail("plane 0 never started");
+    end
+    erased = 1;
+    invalidating = 1;
+    reg_write(ADDR_INVALIDATE, {4'h0, tag});
+    if (!acked) fail("no reg_ack seen for INVALIDATE");
+    if (sent.size() != 0 || sending_plane != 0)
+      fail("scenario not reached: plane 0's transfer ended before reg_ack");
+    note($sformatf("INVALIDATE acknowledged at %0.3f ns, with plane 0 at beat %0d of its transfer", ack_time,
+                   sending_beats));
+    wait_llrs(1, "slice");
+    versions = '{0, 1};
+    check_slice(0, sets, versions, 6, "slice whose plane was in transfer at the invalidation", set_used,
+                version_used);
+  endtask
+
   task automatic test_lock_core_reset();
     bit [407:0] sets [$];
     int versions [$];
@@ -699,6 +741,7 @@ module raker_ice_cases_tb;
     case (test_name)
       "inval_after_ack": test_inval_after_ack();
       "inval_mixed_planes": test_inval_mixed_planes();
+      "inval_during_transfer": test_inval_during_transfer();
       "lock_core_reset": test_lock_core_reset();
       "lock_reset_before_words": test_lock_reset_before_words();
       default: fail($sformatf("unknown test '%s'", test_name));

@@ -107,8 +107,8 @@ models).
 |---|---|
 | `make ci` | The test command, called by `.ci/run`: reference model, RTL probes, the `STORE_FULL` tests, the invalidation and lock cases on the RTL and on release 3.2's RTL, bench with coverage and mutants beside the flow through placement and scan stitch, placed-database checks, `signoff run --early`, floorplan targets |
 | `make signoff` | Builds release 3.3 from a clean checkout to GDS, writes its views, and runs `signoff` and every own check; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
-| `make store-full-tests`, `make case-tests` | The project's benches on the RTL: eleven `STORE_FULL` tests (`tb/raker_ice_store_full_tb.sv`); four invalidation and lock cases (`tb/raker_ice_cases_tb.sv`), each judged on its LLRs |
-| `make cases-on-3-2` | The four cases on release 3.2's RTL (`tests/cases/release_3_2_rtl.patch` on a copy of `rtl/`), where each must fail on its LLRs |
+| `make store-full-tests`, `make case-tests` | The project's benches on the RTL: eleven `STORE_FULL` tests (`tb/raker_ice_store_full_tb.sv`); five invalidation and lock cases (`tb/raker_ice_cases_tb.sv`), each judged on its LLRs |
+| `make cases-on-3-2` | The five cases on release 3.2's RTL (`tests/cases/release_3_2_rtl.patch` on a copy of `rtl/`), where each must fail on its LLRs |
 | `make bench`, `make function` | The locked testbench on the RTL; with the project's benches, coverage and mutants |
 | `make kit`, `make synth` ... `make final` | Flow stages (kit, synth, floorplan, place, scan, cts, grt, preroute, route, eco, final); each reruns only when the content of its inputs changed |
 | `make views` | Hand-off views: GDS, LEF, netlists, SPEF and a timing model per corner, standalone SDCs, rule report, pin table, each checked |
