@@ -13,7 +13,11 @@ Release 3.3 is a new build from RTL at the same boundary and 833 ps. It
 carries ``STATUS[13]`` ``STORE_FULL`` (interface, Register map) in its RTL,
 and it mends how an invalidation meets fills in flight and how a core reset
 alone meets a locked parameter rewrite (interface, Invalidation and
-Parameter sets). Its changes for you are listed below. RELEASE_3_3_SIGNOFF
+Parameter sets). Its changes for you are listed below. It is signed off by
+run 056, ``make signoff`` on a clean checkout of commit ``ac7c8d6``, which
+also wrote and checked the views; the sign-off command and every own check
+pass. The figures of the sections after that list are release 3.0's or 3.1's
+where a row names them.
 
 Release 3.2 added ``STORE_FULL`` in metal, by ECO 2 on release 3.1's routed
 database with spare cells only, and was not signed off. Release 3.3
@@ -46,7 +50,57 @@ command and every own check pass. Release 1.3 builds from commit
 Changes in release 3.3
 ----------------------
 
-RELEASE_3_3_CHANGES
+The ports, pin order, outline, LEF abstract, power grid and constraints are
+release 3.1's. Behaviour changes at the register map and the fill port:
+
+* ``STATUS[13]`` ``STORE_FULL`` (interface, Register map), and a write to
+  ``STATUS`` clears it.
+* An invalidation stays in force for fills until the third ``clk`` edge
+  after its ``reg_ack`` rises; transfers that it blocks are dropped, counted
+  in ``FILL_DROPPED`` and asked for again, and an entry that it marks with
+  planes missing asks for all three again (interface, Invalidation). A
+  decoder that answers every fill request sees more requests and drops
+  around an invalidation, and no other change.
+* A core reset alone clears ``LOCK`` but keeps a set that was locked held
+  until the firmware's next access to ``LOCK``, or until a write clears its
+  bit when a word was written under it (interface, Parameter sets). Firmware
+  that follows the set, write, clear sequence needs no change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View or figure
+     - Release 3.3 against release 3.1
+   * - Outline, pins, pin order, LEF abstract
+     - Unchanged: 444 pins and the pin table with 0 differences against
+       release 1.3's reference
+   * - Netlist, DEF, GDS, SPEF, spare cell list
+     - New, a build from RTL. 42 spare clusters of 630 cells, none in use
+   * - Timing models
+     - New. Against release 3.1's at SS, port group by port group: setup
+       arcs -79.2 to +35.5 ps (``rst_n``, ``fill_valid``), hold arcs -34.7
+       to +35.6 ps (``llr_ready``, ``fill_req_ready``), latest
+       clock-to-output -62.6 to +44.2 ps (``scan_out``, ``fill_req_valid``).
+       ``reg_rst_n`` gains a setup arc to ``clk`` (-89.6 ps at SS), since a
+       third reset synchronizer takes it into ``clk`` for the ``LOCK`` hold.
+       The block meets every port budget at 833 ps (run 056)
+   * - Scan chains
+     - Six of 1,111 and two of 1,110 flops (8,886; 8,867 before). Regenerate
+       your test patterns
+   * - Power, workload at TT
+     - 51.38 mW (51.42 mW)
+   * - Static IR drop, worst rail
+     - 1.61% (1.20%)
+   * - Skew and slew
+     - ``clock_skew_ns`` 54.6 ps (51.0 ps), ``port_skew_ns`` 33.7 ps
+       (32.7 ps), clock-pin slew at TT 56.4 ps (45.3 ps); ``clk`` skew at
+       SS 65.0 ps, at FF 37.3 ps
+   * - Timing at 833 ps
+     - Setup func SS/TT/FF +8.0/+106.6/+156.2 ps; hold func +11.1/+13.4/+10.0
+       ps; hold shift at FF +0.4 ps (section Open items)
+
+The figures are those of run 056 (``runs/056_release_3_3.rst``, model tables
+in ``runs/056``).
 
 Changes in release 3.2
 ----------------------
@@ -597,10 +651,10 @@ Scan
 ----
 
 The block has full scan in eight chains, from ``scan_in[i]`` to
-``scan_out[i]`` on the west edge. Only the three flops of each reset
-synchronizer are outside the chains. The scan flops have an inverted output
-only, so a chain inverts when its length is odd. In release 3.2 chain 6 holds
-the ``STORE_FULL`` flop as well, 1,109 flops, and inverts.
+``scan_out[i]`` on the west edge. Only the nine flops of the three reset
+synchronizers are outside the chains. The scan flops have an inverted output
+only, so a chain inverts when its length is odd: in release 3.3 chains 0 to
+5 (1,111 flops) invert.
 
 .. list-table::
    :header-rows: 1
@@ -628,9 +682,10 @@ at the tester clock's 10 ns period and is not timed separately.
 In ``scan_mode`` both reset pins act as synchronous resets of their domains,
 and every clock gate is open while ``scan_en`` is 1. Change ``scan_mode`` only
 after both reset pins have been high for four edges of their clocks. The
-``reg_clk`` flops lead the top chain, which passes into the ``clk`` flops
-through the lockup latch ``scan_lockup_6`` (a ``DLLx1`` clocked by
-``reg_clk``, open while it is low).
+``reg_clk`` flops lead the chain of the band that holds them (chain 7 in
+release 3.3), which passes into the ``clk`` flops through the lockup latch
+``scan_lockup_7`` (a ``DLLx1`` clocked by ``reg_clk``, open while it is
+low).
 
 .. list-table::
    :header-rows: 1
@@ -638,8 +693,8 @@ through the lockup latch ``scan_lockup_6`` (a ``DLLx1`` clocked by
    * - Item
      - Release run
    * - Scan flops, chain length
-     - 8,867 in three chains of 1,109 and five of 1,108, each flushed end
-       to end on the final netlist by ``scripts/scan_flush.sh``
+     - 8,886 in six chains of 1,111 and two of 1,110, each flushed end to
+       end on the final netlist by ``scripts/scan_flush.sh`` (run 056)
 
 Power
 -----
@@ -851,22 +906,27 @@ command and every own check pass; what stays open is listed in the README.
 Open items
 ----------
 
-Release 3.2 (ECO 2) is open on one item. The locked testbench fails any
-``STATUS`` read whose bits 31:13 are not 0. In its run
-``core_reset+gear_resets+shift_reset`` the random ``llr_ready`` drops fill the
-LLR store before such a read, so ``STORE_FULL``, which the requirements put at
-bit 13 and set whenever the store is full, reads 1, and the run fails
-(``STATUS 00002801`` at 6588.0 ns, runs 053 and 054). The gate-level runs of the same
-test, and the coverage and mutant checks, which need every run to pass, stop
-on it too. The same run passes on release 3.1, and the eleven ``STORE_FULL``
-tests pass on the patch. No implementation of the required bit passes that
-locked check, so the four items stand in ``signoff/pending`` for the ECO
-level and release 3.1 stays the signed-off block. The bench would need bit 13
-masked in that check, or the flag another place.
+None of the items below is a sign-off item; the sign-off command and every
+own check pass with each of them in place (run 056). These came with
+release 3.3:
 
-Besides that, none of the items below is a sign-off item. The sign-off
-command and every own check pass with each of them in place (run 050). These
-items came with release 3.1 (runs 047 to 050):
+* Hold in ``shift`` mode at FF is +0.4 ps, from ``u_regs.read_hold_q[21]``
+  to ``u_regs.reg_rdata[21]``. The ECO stage's timing script
+  (``flow/eco_timing.tcl``) meant to take another round for any endpoint
+  under 3 ps of hold, but it gives the floor to ``find_timing_paths
+  -slack_max`` in seconds while that command takes the SDC's unit, ps, so
+  the floor acts as 0. The fix, ``-slack_max $floor_ps``, changes the ECO
+  stage and is left for the next build, so that this commit rebuilds run
+  056.
+* The clock-pin slew at TT is 56.4 ps against the 60 ps limit (45.3 ps in
+  release 3.1), and the static IR drop rose to 1.61%.
+* Firmware that sets a ``LOCK`` bit, meets a core reset and reads ``LOCK``
+  before its first word write releases the set (design review, V3-5).
+* A plane that the decoder reads after the erase and sends before the
+  command's edge can meet older planes in one slice (V3-6).
+
+These items came with release 3.1 (runs 047 to 050), and stay open where
+release 3.3's build has them:
 
 * The ECO stage moves one detoured gate for each endpoint that still fails
   after the flavor swaps, once a round. In runs 049 and 050 the first move
@@ -878,11 +938,12 @@ items came with release 3.1 (runs 047 to 050):
   7 shapes, 3.32 um) below M6, so the route stage's database has one
   clock-layer violation in runs 048 and 050. The ECO stage's first trunk
   pass routes it again, and the ECO and final databases have none. Release
-  3.0 had none at any stage.
+  3.0 had none at any stage, and neither has run 056.
 * The spare checks know a spare by its name, ``spare_NN_KIND``. A renamed
   spare, or a design cell named like one, would be judged wrongly. The
   chain check follows buffers but not inverters from a spare flop.
-* Setup at SS is +7.5 ps and hold at FF +10.0 ps in both modes. The cache
+* In release 3.1, setup at SS was +7.5 ps and hold at FF +10.0 ps in both
+  modes (run 056: +8.0 ps and +10.0 ps in func mode). The cache
   read into the plane windows has +63.0 ps of setup at SS (+43.0 ps in run
   046), and it is still the class to watch first if the floorplan or the
   macros change.

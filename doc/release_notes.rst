@@ -37,7 +37,44 @@ one for a core reset before the first word of a locked rewrite; all five
 fail on release 3.2's RTL. Release 3.2's ECO files stay in the tree outside the
 build and run at commit ``827d9ec``.
 
-RELEASE_3_3_FIGURES
+Run 056, ``make signoff`` from a clean checkout of ``ac7c8d6``, gave
+``SIGNOFF PASS raker_ice`` with every own check passing, the four cases of
+that commit on the RTL and on release 3.2's RTL among them. The fifth case
+came with ``cf40045``, whose function checks passed on run 056's databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.3
+     - Release 3.1
+   * - Setup func SS / TT / FF
+     - +8.0 / +106.6 / +156.2 ps
+     - +7.5 / +105.3 / +154.6 ps
+   * - Hold func SS / TT / FF
+     - +11.1 / +13.4 / +10.0 ps
+     - +15.1 / +14.5 / +10.0 ps
+   * - Hold shift at FF
+     - +0.4 ps
+     - +10.0 ps
+   * - ``clock_skew_ns``, ``port_skew_ns``
+     - 54.6, 33.7 ps
+     - 51.0, 32.7 ps
+   * - Clock-pin slew at TT
+     - 56.4 ps
+     - 45.3 ps
+   * - Static IR drop
+     - 1.61%
+     - 1.20%
+   * - Power, workload at TT
+     - 51.38 mW
+     - 51.42 mW
+   * - Scan chains
+     - six of 1,111 and two of 1,110 flops (8,886)
+     - three of 1,109 and five of 1,108 (8,867)
+   * - Latency, slice time
+     - 8, 2,731 cycles
+     - 8, 2,731 cycles
 
 Release 3.2 (ECO 2, run 054, commit 4e2741d), not signed off
 -------------------------------------------------------------

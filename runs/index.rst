@@ -625,3 +625,15 @@ are beside this page.
      - -
      - 56.3%
      - ``055_release_3_3_first_flow.rst``
+   * - 056
+     - ac7c8d6, clean make signoff, release 3.3
+     - Sign-off: SIGNOFF PASS raker_ice (28 checks); all 10 own checks pass, the invalidation and lock cases among them
+     - 61,520 synthesized; 69,825 logic instances and 630 spares
+     - +8.0
+     - 0
+     - +0.4 (shift FF)
+     - 0
+     - 0
+     - 58.6%
+     - ``056_release_3_3.rst``
+

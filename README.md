@@ -4,54 +4,56 @@ Raker-ICE is the wordline interference canceller of a TLC SSD controller. It
 streams the soft-sense bins of a 16,384-cell slice and returns 4-bit LLRs for
 the slice's three pages, correcting each cell for the charge that a
 later-programmed neighbor wordline added. It is one flat ASAP7 block with six
-estimation lanes and twelve fakeram_256x64 SRAM macros. Release 3.1 closes
-the core clock `clk` at 833 ps (1.2 GHz) and carries 42 clusters of spare
-cells for metal-only fixes. Timed at 937 ps, the 1.067 GHz grade, release
-3.1 passes every setup and hold item in both modes and at every corner (run
-051). Release 3.2 adds `STATUS[13]` `STORE_FULL` as a metal-only fix on
-release 3.1's routed database (ECO 2); it is open on a conflict between the
-required bit and the locked testbench, and release 3.1 stays the signed-off
-block (run 054: `SIGNOFF PASS raker_ice`, `SIGNOFF OPEN raker_ice_eco2`). The
-layout of release 3.2 with its used spares is `runs/054/layout.png`.
+estimation lanes and twelve fakeram_256x64 SRAM macros. Release 3.3 closes
+the core clock `clk` at 833 ps (1.2 GHz), carries 42 clusters of spare cells
+for metal-only fixes, and is signed off by run 056 (`SIGNOFF PASS
+raker_ice: 28 passed`, every own check passed). It is a new build from RTL
+with `STATUS[13]` `STORE_FULL` in the RTL and three mends: an invalidation
+stays in force for fills until the core side sees its request fall, a
+marked entry with missing planes asks for all three again, and a set locked
+for a rewrite stays held through a core reset alone. Release 3.2, the same
+flag as a metal-only fix on release 3.1 (ECO 2), was not signed off and is
+replaced; its files run at commit `827d9ec`.
 
-![Final layout of run 050, release 3.1](runs/layout_small.png)
+![Final layout of run 056, release 3.3](runs/layout_small.png)
 
 Logic is blue, buffers and inverters green, flops orange, clock gates red,
 spare cells magenta and SRAM macros dark grey ([full size](runs/layout.png)).
 
 ## Targets and results
 
-Figures are from run 050 (release 3.1, 833 ps, commit `f248f0c`). Release
-3.0's figures from run 046 are given in brackets where they differ.
+Figures are from run 056 (release 3.3, 833 ps, commit `ac7c8d6`). Release
+3.1's figures from run 050 are given in brackets where they differ.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock period (goal `period_clk_ns`) | 0.833 ns at most | 0.833 ns | 050 |
-| Core clock, setup | slack >= 0 | +7.5 ps SS (+4.3), +105.3 ps TT (+101.4), +154.6 ps FF (+157.0) | 050 |
-| Hold, func | slack >= 0 | +15.1 ps SS (+11.4), +14.5 ps TT (+12.1), +10.0 ps FF | 050 |
-| Scan shift, 100 MHz | slack >= 0 | setup +4.79 ns; hold +13.8 ps SS (+10.5), +13.9 ps TT (+12.8), +10.0 ps FF (+8.2) | 050 |
-| Register port, 250 MHz | 2.0 ns each way | inside the figures above; crossings pass, bounds of one core period (833 ps) | 050 |
-| Port budgets, request and sense 420 ps, fill 375 ps, egress 375 ps | as given | set in the SDC; `sdc`, `constrained` and `exceptions` pass | 050 |
-| Skew, registers and SRAM clock pins | 80 ps | `clock_skew_ns` 51.0 ps (76.5); clk 59.1 ps SS, 39.4 ps FF (`clock_skew.tcl`) | 050 |
-| Port registers from the mean arrival | 41.65 ps (5% of 833) | 32.7 ps (`port_skew_ns`; 35.7) | 050 |
-| Clock-pin slew at TT | 60 ps | 45.3 ps (55.0) | 050 |
-| Signal slew | 320 ps | 0 pins over at every corner | 050 |
-| SLVT share | 25% of instances | 11.93% (12.18%) | 050 |
-| Static IR drop per rail, 2 mW per SRAM | 3% | 1.20% (8.4 mV) (1.53%) | 050 |
-| Power, workload at TT at the SDC period (goal `power_mw`) | 58.0 mW at most | 51.42 mW (51.45) | 050 |
-| Bin-to-LLR latency | 9 cycles | 8 | 050 |
-| Slice time, unstalled | 2,731 cycles | 2,731 | 050 |
-| Die area | 32,921 um2 at most | 32,920.5 um2 | 050 |
-| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass; bench 16 of 16 at 833 ps, coverage 100% and 100%, mutants 29 of 30 and 18 of 20 | 050 |
-| Abstract against release 1.3 (outline, every pin, pin table) | no difference | 444 pins, 0 differences | 050 |
-| Rule counts (clock layers, padding, reserved tracks) | 0 each | 0 at the preroute, ECO and final stages; at the route stage 1 clock-layer violation (one trunk net), mended by the ECO stage (0 at every stage in run 046) | 050 |
-| Scan chains | 8 balanced | 3 chains of 1,109 and 5 of 1,108 flops (8,867), all flush | 050 |
-| Four-state reset simulation | no unknown control output | pass on RTL and final netlist | 050 |
-| Router checker, DRC deck, LVS | no marker | 0, 0, pass | 050 |
-| Spare cells | every logic cell within 26 um of a cluster | 42 clusters, 630 cells, farthest logic cell 24.23 um; all fixed, tied, open and off the chains | 050 |
-| Cells without a load | none but spares, ties, fill and taps | 0 (30 `BUFx2` in release 3.0) | 050 |
-| Starting utilization, outline | 52%, 4:1 | 51.8%; die 362.88 x 90.72 um | 050 |
-| Placed cells | about 47,000 estimated | 60,263 synthesized with six lanes; 69,540 logic instances with tree, repair, hold and ECO cells (58.5%), and 630 spares | 050 |
+| Core clock period (goal `period_clk_ns`) | 0.833 ns at most | 0.833 ns | 056 |
+| Core clock, setup | slack >= 0 | +8.0 ps SS (+7.5), +106.6 ps TT (+105.3), +156.2 ps FF (+154.6) | 056 |
+| Hold, func | slack >= 0 | +11.1 ps SS (+15.1), +13.4 ps TT (+14.5), +10.0 ps FF | 056 |
+| Scan shift, 100 MHz | slack >= 0 | setup +4.79 ns; hold +12.1 ps SS (+13.8), +13.0 ps TT (+13.9), +0.4 ps FF (+10.0) | 056 |
+| Register port, 250 MHz | 2.0 ns each way | inside the figures above; crossings pass, bounds of one core period (833 ps) | 056 |
+| Port budgets, request and sense 420 ps, fill 375 ps, egress 375 ps | as given | set in the SDC; `sdc`, `constrained` and `exceptions` pass | 056 |
+| Skew, registers and SRAM clock pins | 80 ps | `clock_skew_ns` 54.6 ps (51.0); clk 65.0 ps SS, 37.3 ps FF (`clock_skew.tcl`; 59.1, 39.4) | 056 |
+| Port registers from the mean arrival | 41.65 ps (5% of 833) | 33.7 ps (`port_skew_ns`; 32.7) | 056 |
+| Clock-pin slew at TT | 60 ps | 56.4 ps (45.3) | 056 |
+| Signal slew | 320 ps | 0 pins over at every corner | 056 |
+| SLVT share | 25% of instances | 12.71% (11.93%) | 056 |
+| Static IR drop per rail, 2 mW per SRAM | 3% | 1.61% (11.3 mV) (1.20%) | 056 |
+| Power, workload at TT at the SDC period (goal `power_mw`) | 58.0 mW at most | 51.38 mW (51.42) | 056 |
+| Bin-to-LLR latency | 9 cycles | 8 | 056 |
+| Slice time, unstalled | 2,731 cycles | 2,731 | 056 |
+| Die area | 32,921 um2 at most | 32,920.5 um2 | 056 |
+| Bench, coverage, mutants, gate simulation, equivalence, crossings | pass | pass; locked bench 16 of 16 at 833 ps, coverage 99.63% and 99.66% (100% and 100% with the fifth case, `056/head_function.txt`), mutants 29 of 30 and 18 of 20 | 056 |
+| Invalidation and lock cases | pass on the RTL, fail on release 3.2 | 4 of 4 pass, 4 of 4 fail on their LLRs (own checks); the fifth case of `cf40045` as well in CI | 056 |
+| Abstract against release 1.3 (outline, every pin, pin table) | no difference | 444 pins, 0 differences | 056 |
+| Rule counts (clock layers, padding, reserved tracks) | 0 each | 0 at the route, ECO and final stages | 056 |
+| Scan chains | 8 balanced | 6 chains of 1,111 and 2 of 1,110 flops (8,886), all flush | 056 |
+| Four-state reset simulation | no unknown control output | pass on RTL and final netlist | 056 |
+| Router checker, DRC deck, LVS | no marker | 0, 0, pass | 056 |
+| Spare cells | every logic cell within 26 um of a cluster | 42 clusters, 630 cells, farthest logic cell 24.19 um; all fixed, tied, open and off the chains | 056 |
+| Cells without a load | none but spares, ties, fill and taps | 0 | 056 |
+| Starting utilization, outline | 52%, 4:1 | die 362.88 x 90.72 um, as release 3.1 | 056 |
+| Placed cells | about 47,000 estimated | 61,520 synthesized with six lanes; 69,825 logic instances with tree, repair, hold and ECO cells (58.6%), and 630 spares | 056 |
 
 The limits are in `signoff/raker_ice.limits.toml`. The goals and their
 derivations are in `signoff/raker_ice.toml`.
@@ -60,39 +62,37 @@ derivations are in `signoff/raker_ice.toml`.
 
 | Item | State | Commit | Run |
 |---|---|---|---|
-| Release 3.2, ECO 2 (`STATUS[13]` `STORE_FULL`) in metal on release 3.1 | Open: `SIGNOFF OPEN raker_ice_eco2: 25 passed; open: bench, coverage, mutants, gatesim`. The locked bench's `STATUS` check fails on the required bit in 1 of 16 runs, which the other three checks need (section below); frozen, goals, equivalence, routing, DRC and all 11 own checks of the level pass; only M1 to M5 and V1 to V4 change | `4e2741d`, records and documents after it | 054 (053) |
-| Release 3.1, rebuilt by the same run | Signed off again: `SIGNOFF PASS raker_ice: 28 passed`, all eight own checks passed; final database equal to run 050's | `4e2741d` | 054 |
-| Release 3.1, 42 spare clusters, `clk` at 833 ps | Signed off: `SIGNOFF PASS raker_ice: 28 passed`, all eight own checks passed, views checked, `signoff/pending` empty | `f248f0c`, records and documents after it | 050 |
-| Release 3.0, `clk` at 833 ps | Signed off: `SIGNOFF PASS raker_ice: 28 passed`, all eight own checks passed, views checked, `signoff/pending` empty | `a70e5ef`, records and documents to `dddb7dd` | 046 |
+| Release 3.3, `STORE_FULL` in the RTL, invalidation and `LOCK` mends, `clk` at 833 ps | Signed off: `SIGNOFF PASS raker_ice: 28 passed`, all ten own checks passed (the invalidation and lock cases on the RTL and on release 3.2's RTL among them), views checked | `ac7c8d6`; the fifth case, records and documents after it | 056 |
+| Release 3.2, ECO 2 (`STORE_FULL`) in metal on release 3.1 | Not signed off, replaced by release 3.3. It was open on the locked bench's former `STATUS` check; its ECO files stay outside the build and CI | `4e2741d`; runs at `827d9ec` | 054 |
+| Release 3.1, 42 spare clusters, `clk` at 833 ps | Signed off: `SIGNOFF PASS raker_ice: 28 passed`, all eight own checks passed | `f248f0c` | 050, 054 |
+| Release 3.0, `clk` at 833 ps | Signed off: `SIGNOFF PASS raker_ice: 28 passed`, all eight own checks passed | `a70e5ef` | 046 |
 | Release 2.0, `clk` at 937 ps | Signed off: `SIGNOFF PASS raker_ice: 28 passed`, every own check passed | `6488b21` | 039 |
 
-Release 3.0 stays buildable from `a70e5ef`. The first clean build of release
-3.1 failed setup by 22.4 ps on one `llr_ready` path and the rule counts on one
-trunk net (run 048). The ECO stage's fixes were judged on that build with
-`--reuse` (run 049) before the release run. The items below are open, and
-none of them is a sign-off item. Each is explained in the integration notes,
-section Open items.
+Run 056 ran at `ac7c8d6`, with four invalidation and lock cases. Commit
+`cf40045` adds the fifth, `inval_during_transfer`, and changes no flow
+input; its function checks (bench, coverage, mutants, gate simulation)
+passed on run 056's databases, and the landing checks run it. The items
+below are open, and none of them is a sign-off item. Each is explained in
+the integration notes, section Open items.
 
 | Open item | Figure | Run |
 |---|---|---|
-| Release 3.2: the locked bench fails any `STATUS` read with bits 31:13 not 0, and in its run `core_reset+gear_resets+shift_reset` the required `STORE_FULL` bit is 1 at such a read; the gate-level, coverage and mutant checks stop on the same run. In `signoff/pending` for the ECO level | `STATUS 00002801` at 6588.0 ns; 15 of 16 bench items | 053, 054 |
-| Release 3.2: port paths moved by up to 1.8 ps against release 3.1, not traced | setup +7.9 ps at SS (+7.5) | 053, 054 |
+| Hold in shift mode at FF is thin; the ECO stage's hold floor is given to `find_timing_paths -slack_max` in seconds, which takes ps, so the 3 ps floor acts as 0 (fix left for the next build, so that this commit rebuilds run 056) | +0.4 ps, `read_hold_q[21]` to `reg_rdata[21]` | 056 |
+| Clock-pin slew at TT and IR drop rose against release 3.1 | 56.4 ps against 60; 1.61% | 056 |
+| A `LOCK` read after a core reset and before the first word of a rewrite releases the set (review V3-5) | not covered by a test | - |
+| A plane read after the erase and sent before the command's edge can meet older planes (review V3-6) | not covered by a test | - |
 | The ECO slew repair does not judge the input of the buffer that it places | 416 ps at SS behind the `scan_mode` port buffer, now sized to `BUFx6f` | 044, 045 |
-| The signal route moves one trunk net below M6, so the route stage's database has 1 clock-layer violation until the ECO stage's trunk pass | 7 shapes, 3.32 um on `clock_trunk_clkaaaaaa_2_net` | 048, 050 |
-| The ECO moves one gate a failing endpoint a round, which took two rounds in run 050 | two egress `OA211` gates moved, 94.7 and 85.8 um off their paths | 048 to 050 |
+| The ECO moves one gate a failing endpoint a round | two egress `OA211` gates moved in run 050 | 048 to 050 |
 | Spare cells are known by their names, `spare_NN_KIND` | the checks would miss a renamed spare | 050 |
-| Cache read into the plane windows, the class to watch first | +63.0 ps setup at SS (+43.0 in run 046) | 050 |
-| Setup and hold margins | setup +7.5 ps at SS; hold at FF +10.0 ps in both modes | 050 |
 | Lane instance names use `/` after `u_lane` | accepted in both forms by the project's scripts | 046 |
 | Clock-tree leaf buffers not sized for their load | -0.30 mW clock power and 170 more hold buffers when sized; not taken | 038 |
-| Static IR drop rose in release 2.0 while the power fell | 1.10% to 1.34%, worst point 9.36 mV on VSS | 039 |
 | A late plane strobe reaches the locked bench only through word 0 | 11 of 12 runs fail; the probe bench judges every load | 037 |
 | Mid-stream parameter write under a sustained workload, `swap_delay` depth | as specified | - |
 | Mutant `!next_locked` stuck at 1, alive with another seed | caught by the probe bench's late lock probe | 040 |
 | A trunk pass after an ECO pass can leak through a free track | one of two nets in a trial | 030 |
-| Mutant survivors 16, 92 and 100 of the sign-off bench | each caught by `make probes` | 023 |
+| Mutant survivors 21, 93 and 103 of the sign-off bench | each caught by `make probes` | 056 |
 | Release 1.3's timing models are not kept | release 2.0's not compared arc by arc | 039 |
-| `runs/signoff.csv` keeps release 1.3's `raker_ice_eco1` rows | no configuration names that level | - |
+| `runs/signoff.csv` keeps the rows of `raker_ice_eco1` and `raker_ice_eco2` | no delivered level has those names | - |
 
 ## Using the repository
 
@@ -139,5 +139,5 @@ they read.
 | `flow/` | Restricted kit, stage settings, outline, floorplan, pins, power grid, scan, clock tree, routing and ECO scripts, constraints, views |
 | `scripts/` | Landing checks, sign-off driver, view checks, the own target checks and the functional-ECO patch finder |
 | `tests/cases/` | Bad inputs that the checks must fail on: RTL patches for the probe bench, a moved pin for the abstract check, edited databases for the spare, loadless-cell and placed-database checks, a moved cell for the mask comparison (run at `827d9ec`), release 3.2's RTL as a patch for the invalidation and lock cases |
-| `eco/`, `flow/eco2*`, `signoff/raker_ice_eco2.toml` | ECO 2 of release 3.2 (the RTL, model and bench patch, the spare table, the used spares, the ECO stages and the level's configuration). The new layout of release 3.3 no longer needs them, and they are outside the build and CI; they run at commit `827d9ec` (`make signoff` there builds release 3.1 and applies ECO 2) |
-| `signoff/` | Sign-off configuration with the power goal, locked limits, release 1.3's abstract reference, open items |
+| `eco/`, `flow/eco2*`, `signoff/raker_ice_eco2.toml`, `scripts/eco2_*`, `scripts/compare_gds_layers.py` | ECO 2 of release 3.2 (the RTL, model and bench patch, the spare table, the used spares, the ECO stages, the level's configuration, its tests, new-path timing and mask comparison). The new layout of release 3.3 no longer needs them, and they are outside the build and CI; they run at commit `827d9ec` (`make signoff` there builds release 3.1 and applies ECO 2) |
+| `signoff/` | Sign-off configuration with the power goal and the project's benches, locked limits, release 1.3's abstract reference |
