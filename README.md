@@ -122,12 +122,11 @@ models).
 
 Every result goes to `build/`, which is not committed and can point to a
 cache folder. The landing checks (`.ci/run` in a clean clone with an empty
-`HOME`, pinned to six cores) passed 12 of 12 steps at commit `36df25a` in
-about 21 minutes: the ECO level's locked bench on the patched copy (open on
-the one pending run, as `SIGNOFF PARTIAL` with exit 0), the `STORE_FULL`
-tests on the patch and on release 3.1's RTL, placement 987 s and the function
-checks 1,125 s beside it. The commits after `36df25a` change no file that
-they read.
+`HOME`, pinned to eight cores) passed 11 of 11 steps at commit `cf40045` in
+about 22 minutes: the `STORE_FULL` tests, the five invalidation and lock
+cases on the RTL and their failure on release 3.2's RTL, placement 1,129 s
+and the function checks 1,252 s beside it. The commits after `cf40045`
+change no file that they read.
 
 | Folder or document | Contents |
 |---|---|
