@@ -355,7 +355,7 @@ marked for invalidation: it is never hit again, and it is invalidated at the
 edge after its last reference drops and its transfer ends, which for an entry
 with no reference and no transfer in progress is the edge after the command's
 edge. Requests already accepted keep using a marked entry. If all its planes
-were valid at the command's edge, it keeps them; otherwise it drops its valid
+were valid at the command's edge, it keeps them. Otherwise it drops its valid
 planes and the plane of any transfer in progress, and a fill request for all
 three planes follows within two edges. A request for a tag held by a marked
 entry is held at the request port (``req_ready`` low) until that entry is
@@ -435,7 +435,7 @@ Where requests meet
    * - Transfer for an invalidated tag whose first beat transfers from the
        edge before the command's edge to the third ``clk`` edge after
        ``reg_ack`` rises
-     - Dropped, counted and its plane requested again; see Invalidation.
+     - Dropped, counted and its plane requested again (see Invalidation).
    * - Register read of a counter in the cycle it counts
      - The read returns the value before or after the count; the order is
        free.

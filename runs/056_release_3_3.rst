@@ -117,4 +117,6 @@ discard of a transfer in progress at the command) are the ones that
 
 Logic is blue, buffers and inverters green, flops orange, clock gates red,
 spare cells magenta and SRAM macros dark grey (``runs/layout.png`` is the
-full size). ``056/record.sh`` wrote the excerpts from the run's build folder.
+full size). ``056/record.sh`` wrote the excerpts from the run's build
+folder, and ``056/models_compare.py`` wrote the timing model tables
+``056/models_ss.txt`` and ``056/models_ff.txt``.

@@ -1,9 +1,5 @@
 #!/bin/bash
-# Project testbench runs on an RTL tree: each test of one testbench top,
-# judged on its log
-#   scripts/bench_tests.sh TOP SOURCE_DIR OUT_DIR TEST...
-# TOP is the module of tb/TOP.sv (BENCH_FILE names another file). Exits 0
-# only when every test passes.
+# Project testbench runs
 set -uo pipefail
 
 if [ $# -lt 4 ]; then

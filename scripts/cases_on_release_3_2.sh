@@ -1,8 +1,5 @@
 #!/bin/bash
-# The invalidation and lock cases on release 3.2's RTL, where each must fail
-# on its LLRs: tests/cases/release_3_2_rtl.patch applied to a copy of rtl/,
-# then tb/raker_ice_cases_tb.sv. Exits 0 only when all five tests fail with
-# LLRs that match no allowed set and neighbor state.
+# Invalidation and lock cases on release 3.2
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=$(realpath -m "${1:-build/cases_on_3_2}")

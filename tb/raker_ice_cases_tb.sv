@@ -1,18 +1,4 @@
 // Raker-ICE invalidation and lock testbench
-//
-// Three cases from the interface's Invalidation, Parameter sets, Resets and
-// Where requests meet sections, each judged on the LLR stream:
-//   inval_after_ack     a request accepted after reg_ack of INVALIDATE uses
-//                       only neighbor data read after the erase
-//   inval_mixed_planes  a slice takes its three planes from one state of the
-//                       neighbor when INVALIDATE comes between its planes
-//   inval_during_transfer  the same with INVALIDATE in the middle of a plane's
-//                       transfer
-//   lock_core_reset     a set rewritten under its LOCK bit is seen whole by
-//                       a slice that a core reset alone lets in mid-rewrite
-//   lock_reset_before_words  the same with the reset between the LOCK write
-//                       and the first word
-// The expected LLRs are computed here from the interface's LLR computation.
 
 `timescale 1ns/100fs
 

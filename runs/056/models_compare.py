@@ -1,10 +1,4 @@
-"""Timing models of release 3.3 (run 056) against release 3.1 (run 050), by port group.
-
-Reads runs/050/models_CORNER.txt (the 3.1 column, from run 050's record) and
-runs/056/raker_ice_model_CORNER.rpt (run 056's view report, parsed by
-scripts/compare_model_reports.py), and writes runs/056/models_CORNER.txt.
-Run from the repository root: python3 runs/056/models_compare.py
-"""
+"""Timing models of run 056 against run 050"""
 import importlib.util
 import sys
 

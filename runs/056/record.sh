@@ -1,16 +1,6 @@
 #!/bin/bash
-# Record script of run 056 (release 3.3), run by hand after the run; not part
-# of the flow. Reads the run's build folder and writes the excerpts of the run
-# record into runs/056. Every step that cannot run stops the script with a
-# message.
-#
+# Record of run 056
 #   CLONE=/path/to/clone BUILD=/path/to/its/build bash runs/056/record.sh
-#
-# Steps: the sign-off driver's verdict lines; the sign-off command's figures
-# beside release 3.1's (runs/050/figures.txt, column run 050); the slack,
-# clocks and goals items; the own checks' verdict lines; rule counts at the
-# route, ECO and final stages; the ECO stage's rounds; wire length; the scan
-# chains; the layout picture.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 : "${BUILD:?BUILD names the build folder of the run}"
