@@ -122,10 +122,10 @@ models).
 
 Every result goes to `build/`, which is not committed and can point to a
 cache folder. The landing checks (`.ci/run` in a clean clone with an empty
-`HOME`, pinned to eight cores) passed 11 of 11 steps at commit `cf40045` in
-about 22 minutes: the `STORE_FULL` tests, the five invalidation and lock
-cases on the RTL and their failure on release 3.2's RTL, placement 1,129 s
-and the function checks 1,252 s beside it. The commits after `cf40045`
+`HOME`, pinned to eight cores) passed 11 of 11 steps at commit `026c65f` in
+about 19 minutes: the `STORE_FULL` tests, the five invalidation and lock
+cases on the RTL and their failure on release 3.2's RTL, placement 984 s
+and the function checks 1,104 s beside it. The commits after `026c65f`
 change no file that they read.
 
 | Folder or document | Contents |
