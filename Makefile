@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/raker_ice.toml
 FLOW := $(MAKE) -f flow/Makefile
 
-.PHONY: store-full-tests case-tests cases-on-3-2 views abstract-check abstract-moved-pin spare-cases scan-flush xstate probes rule-counts clock-skew physical-targets review-grt check-placed check-floorplan picture all kit synth floorplan place scan cts grt preroute route eco final flow model model-check bench function early ci signoff clean
+.PHONY: store-full-tests case-tests cases-on-3-2 cases-on-3-3 views abstract-check abstract-moved-pin spare-cases scan-flush xstate probes rule-counts clock-skew physical-targets review-grt check-placed check-floorplan picture all kit synth floorplan place scan cts grt preroute route eco final flow model model-check bench function early ci signoff clean
 
 all: final
 
@@ -88,11 +88,16 @@ store-full-tests:
 	  read_set_edge core_reset reg_reset reg_reset_write core_reset_write one_edge burst_end workload
 
 case-tests:
-	bash scripts/bench_tests.sh raker_ice_cases_tb . build/cases inval_after_ack inval_mixed_planes inval_during_transfer lock_core_reset lock_reset_before_words
+	bash scripts/bench_tests.sh raker_ice_cases_tb . build/cases inval_after_ack inval_mixed_planes inval_during_transfer \
+	  lock_core_reset lock_reset_before_words lock_rmw_core_reset lock_read_core_reset
 
-# The invalidation and lock cases on release 3.2's RTL, where each must fail
+# The invalidation and lock cases on release 3.2's RTL, and the two lock
+# cases of release 3.4 on release 3.3's RTL, where each must fail
 cases-on-3-2:
-	bash scripts/cases_on_release_3_2.sh build/cases_on_3_2
+	bash scripts/cases_on_release.sh 3.2 build/cases_on_3_2
+
+cases-on-3-3:
+	bash scripts/cases_on_release.sh 3.3 build/cases_on_3_3
 
 # Hierarchical probes on the RTL
 probes:

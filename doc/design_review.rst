@@ -943,7 +943,8 @@ Release 3.3 review
 Release 3.2 gave wrong LLRs for legal input in three cases, each found by
 reasoning over the interface against the RTL and then reproduced in the
 project's bench ``tb/raker_ice_cases_tb.sv``. V3-1 to V3-3 are those cases,
-V3-4 to V3-6 were found while mending them.
+V3-4 to V3-6 were found while mending them. Release 3.4 mends V3-4 and V3-5
+by the fix of V3-3 given here.
 
 .. list-table::
    :header-rows: 1
@@ -979,28 +980,28 @@ V3-4 to V3-6 were found while mending them.
      - A core reset alone cleared ``LOCK`` in the middle of a locked
        rewrite, and the next slice loaded a set whose first words were new
      - High
-     - The sets stay held through a core reset (``kept_q``, ``written_q``)
-       while ``LOCK`` still reads 0 after it
+     - ``LOCK`` keeps its bits through a reset of either domain alone and is
+       cleared only while the core logic reset and the register port reset,
+       taken into ``clk`` (``u_lock_reset``), are both active
      - ``lock_core_reset`` and ``lock_reset_before_words``, which fail on
-       release 3.2; the second catches mutants 7 and 102 of the draw
-       (``kept_q`` not set, ``lock_access`` stuck at 1)
+       release 3.2
    * - V3-4
-     - Keeping ``LOCK`` itself through a core reset fails the locked
-       bench's ``core_reset`` test, which reads ``LOCK`` as 0 after the reset
-       and then needs slices of a locked set that no one rewrites to run
+     - With ``LOCK`` cleared by a core reset and the set held by state
+       beside it, another task's read-modify-write of ``LOCK`` after the
+       reset (it reads 0 and writes its own bit) ended the hold in the middle
+       of the rewrite
      - High
-     - The hold of a set with no word written under its bit ends at the
-       next access to ``LOCK``; a set with a word written stays held until a
-       write clears its bit
-     - The locked bench, 16 of 16 on release 3.3's RTL
+     - As V3-3, with no hold beside ``LOCK``. The locked bench's
+       ``core_reset`` test reads ``LOCK`` after a core reset alone and
+       expects the bits written before it
+     - ``lock_rmw_core_reset``, which fails on release 3.3; the locked bench
    * - V3-5
-     - Firmware that sets a bit, meets a core reset and then reads ``LOCK``
-       before its first word write releases the set, so a slice may load
-       it in the middle of the rewrite
-     - Low
-     - None in the block: the read returns 0, which tells the firmware that
-       the lock is gone (interface, Parameter sets)
-     - Not covered by a test
+     - A read of ``LOCK`` after a core reset and before the first word of a
+       locked rewrite ended the hold, so a slice could load the set in the
+       middle of the rewrite
+     - High
+     - As V3-3
+     - ``lock_read_core_reset``, which fails on release 3.3
    * - V3-6
      - Planes that the decoder reads after the erase and sends before the
        command's edge can meet planes read before it in one slice, since

@@ -575,15 +575,16 @@ while the logic behind it is in reset.
        request, ends the fill transfer and discards every sense and LLR beat
        in flight. ``llr_valid`` and ``fill_req_valid`` fall even in mid-beat,
        so the decoder must discard a partial slice and repeat a fill request.
-       The parameter sets are kept. An unfinished register access is
-       performed again after the reset, then acknowledged.
+       ``LOCK`` and the parameter sets are kept. An unfinished register
+       access is performed again after the reset, then acknowledged.
      - 2 ``clk`` periods (1.7 ns at 833 ps)
    * - ``reg_rst_n``
      - Lowers ``reg_ack`` and abandons the access in progress. A write that
-       had crossed to the core may still take effect. The core keeps working.
+       had crossed to the core may still take effect. The core keeps working,
+       and ``LOCK`` and the parameter sets are kept.
      - 2 ``reg_clk`` periods (8 ns)
    * - Both, and at power-up
-     - Both domains start clean
+     - Both domains start clean, and ``LOCK`` is cleared
      - 6 ``reg_clk`` periods each (24 ns)
 
 In the constraints each reset pin is bounded to one core period
@@ -920,8 +921,6 @@ release 3.3:
   056.
 * The clock-pin slew at TT is 56.4 ps against the 60 ps limit (45.3 ps in
   release 3.1), and the static IR drop rose to 1.61%.
-* Firmware that sets a ``LOCK`` bit, meets a core reset and reads ``LOCK``
-  before its first word write releases the set (design review, V3-5).
 * A plane that the decoder reads after the erase and sends before the
   command's edge can meet older planes in one slice (V3-6).
 

@@ -355,9 +355,11 @@ marked for invalidation: it is never hit again, and it is invalidated at the
 edge after its last reference drops and its transfer ends, which for an entry
 with no reference and no transfer in progress is the edge after the command's
 edge. Requests already accepted keep using a marked entry. If all its planes
-were valid at the command's edge, it keeps them. Otherwise it drops its valid
-planes and the plane of any transfer in progress, and a fill request for all
-three planes follows within two edges. A request for a tag held by a marked
+were valid at the command's edge, it keeps them. Otherwise, if a request
+still uses it after the command's edge, it drops its valid planes and the
+plane of any transfer in progress, and a fill request for all three planes
+follows within two edges. A marked entry that no request uses asks for no
+planes. A request for a tag held by a marked
 entry is held at the request port (``req_ready`` low) until that entry is
 invalidated, and then misses, so it fetches all three planes again.
 
@@ -561,23 +563,23 @@ request names it.
 The engine copies a slice's set into a shadow copy, 64 bits a cycle, while the
 previous slice streams, and swaps it in at the slice's first beat. To change a
 set that queued requests name, set its bit in ``LOCK``, write its 13 words,
-and clear the bit. While the set is held, no slice naming it starts, and
-requests behind it wait. A set is held while its bit is set, and through a
-core reset, which clears ``LOCK``: a set whose bit was set at the reset stays
-held until the core side next performs an access to ``LOCK``, and a set with a
-word written while it was held stays held until a write to ``LOCK`` clears its
-bit. A register port reset ends both holds.
+and clear the bit. While the bit is set, no slice naming the set starts, and
+requests behind it wait. ``LOCK`` belongs to the firmware, like the sets: it
+keeps its bits through a core reset alone and through a register port reset
+alone, so a rewrite that either reset interrupts stays locked until the
+firmware clears the bit, and a read of ``LOCK`` returns the bits written
+before the reset. Only the two resets together clear ``LOCK`` (see Resets).
 
 The shadow load starts at one ``clk`` edge, which fixes both the values of the
 set and the shift k that the slice takes from ``CONTROL.LLR_SHIFT``. A write
 to ``CONTROL`` therefore applies from the first slice whose load starts after
 it, while a read returns the written value at once. When the request of slice
-N + 1 is already queued and its set is not held, its load starts two edges
+N + 1 is already queued and its set is not locked, its load starts two edges
 after beat 0 of slice N is accepted. A write whose ``reg_req`` rises after
 that edge applies from slice N + 2 at the earliest.
 
 For slice N in request order, the load starts inside the following window of
-``clk`` edges. It does not start while the slice's set is held, which can
+``clk`` edges. It does not start while the slice's set is locked, which can
 only move the start later inside the window. A register write to
 a parameter set waits for a running load, and a load never waits for a
 register write.
@@ -645,9 +647,8 @@ discards every sense and LLR beat in flight. ``llr_valid`` and
 ``fill_req_valid`` fall even if their beat has not transferred, so the
 decoder must discard a partial slice and repeat any fill request it was
 taking. The sequencer must treat every request and beat that was not answered
-as lost. ``CONTROL``, ``LOCK``, the counters and ``STORE_FULL`` return to
-their reset values, and the parameter sets are kept, with a set that was
-locked held as Parameter sets describes. The first slice after
+as lost. ``CONTROL``, the counters and ``STORE_FULL`` return to their reset
+values, and ``LOCK`` and the parameter sets are kept. The first slice after
 the reset takes ``CONTROL`` at its own shadow load, so it uses k = 0 unless
 ``CONTROL`` is written first. A register access that the core side had not finished
 is performed again after the core reset ends and is then acknowledged, so a
@@ -659,8 +660,15 @@ A register port reset (``reg_rst_n``) lowers ``reg_ack`` and abandons the
 access in progress. A write that had already crossed to the core may still
 take effect. If ``reg_req`` is still high at the third edge that samples
 ``reg_rst_n`` high, the access is performed from edge 4 and acknowledged, so
-such a write can take effect twice. The core side keeps working, and ends the
-hold of any set that a core reset left held (see Parameter sets).
+such a write can take effect twice. The core side keeps working, and
+``LOCK`` and the parameter sets are kept.
+
+``LOCK`` is cleared at each ``clk`` edge at which both logic resets are in
+force: that of the core, from edge 4 of ``rst_n`` until the logic leaves
+reset, and that of ``reg_rst_n`` taken into ``clk`` by a synchronizer of its
+own, numbered in the same way in ``clk`` edges that sample ``reg_rst_n``.
+Both pins held low together for the length in the table above always give
+such an edge; a reset of either pin alone never does.
 
 In ``scan_mode`` each reset pin acts as a synchronous reset of its domain.
 Every edge that samples the pin low resets the ports and the logic, so every

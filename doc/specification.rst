@@ -528,7 +528,7 @@ reset of one side they still show the other side's true level within two
 edges.
 
 Each domain has one ``raker_reset_sync``, and ``reg_rst_n`` has a second one
-on ``clk`` (``u_lock_reset``) for the ``LOCK`` holds: three plain flops in a chain that
+on ``clk`` (``u_lock_reset``) for ``LOCK``: three plain flops in a chain that
 sample the reset pin, giving a port reset (low while stage 2 or stage 3 is
 low) and a logic reset (stage 3). Port registers of ready, valid and
 acknowledge outputs clear on the port reset, one edge before the logic behind
@@ -774,37 +774,17 @@ given in Raker-ICE interface, Parameter sets and Where requests meet.
 Registers
 ~~~~~~~~~
 
-``LOCK`` holds
-^^^^^^^^^^^^^^
+``LOCK``
+^^^^^^^^
 
-``lock_q`` is ``LOCK`` as written and read, cleared by the core reset. The
-scheduler takes ``lock`` = ``held_q``, registered from the next values of
-three sets of bits, so that it follows a ``LOCK`` write at the same edge as
-``lock_q``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bits
-     - Set
-     - Cleared
-   * - ``lock_q[s]``
-     - A write to ``LOCK`` with bit s at 1
-     - A write with bit s at 0, the core reset
-   * - ``kept_q[s]``
-     - At each core reset edge, from ``lock_q``
-     - An access to ``LOCK`` that the core side performs, the register port
-       reset
-   * - ``written_q[s]``
-     - A write to a word of set s while ``lock_q[s]`` or ``kept_q[s]`` is 1
-     - A write to ``LOCK`` with bit s at 0, the register port reset
-
-``kept_q`` and ``written_q`` take the register port reset through a third
-``raker_reset_sync`` (``u_lock_reset``) on ``clk``, so they outlive a core
-reset alone. A rewrite cut by a core reset thus keeps its set held until
-the firmware's own closing write to ``LOCK``; a set whose bit was set with no
-word written since is released by the next access to ``LOCK``, for firmware
-that reads ``LOCK`` after a reset and finds it 0.
+``lock_q`` is ``LOCK`` as written and read, and the scheduler takes it as
+``lock``. It belongs to the firmware, like the parameter sets, so it is
+cleared only at an edge at which the core logic reset (``u_core_reset``) and
+the register port reset taken into ``clk`` (``u_lock_reset``, a third
+``raker_reset_sync``) are both active. A reset of either domain alone keeps
+its bits, so a rewrite cut by either stays locked until the firmware clears
+its bit, and a read-modify-write of ``LOCK`` by another task after the reset
+keeps the bit.
 
 Shift registers
 ^^^^^^^^^^^^^^^

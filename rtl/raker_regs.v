@@ -77,16 +77,6 @@ module raker_regs (
   reg [31:0] read_hold_q;
   reg [3:0]  control_q;
   reg [3:0]  lock_q;
-  reg [3:0]  kept_q;
-  reg [3:0]  written_q;
-  reg [3:0]  held_q;
-  reg [3:0]  lock_next;
-  reg [3:0]  kept_next;
-  reg [3:0]  written_next;
-  wire       lock_write;
-  wire       lock_access;
-  wire       param_write;
-  wire [3:0] set_bit;
   reg        inval_valid_q;
   reg        inval_open_q;
   reg [15:0] dropped_q;
@@ -287,56 +277,15 @@ module raker_regs (
       control_q <= core_wdata_q[3:0];
   end
 
+  // Write LOCK
+  // LOCK belongs to the firmware, like the parameter sets: it keeps its bits
+  // through a reset of either domain alone and is cleared only while the core
+  // logic reset and the register port reset, taken into clk, are both active.
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n && !lock_rst_n)
       lock_q <= 4'd0;
-    else if (lock_write)
+    else if (core_write && core_addr_q == ADDR_LOCK)
       lock_q <= core_wdata_q[3:0];
-  end
-
-  // Hold the sets that a core reset leaves half written
-  // The sets outlive a core reset, which clears LOCK. A bit that was set at
-  // the reset still holds its set until the core side performs an access to
-  // LOCK, and a set with a word written while its bit held it stays held
-  // until a write clears the bit. Both are cleared by the register port
-  // reset, taken into clk. The held bits are registered from their next
-  // values, so that they follow a LOCK write at the same edge as LOCK does.
-  assign lock_write = core_write & (core_addr_q == ADDR_LOCK);
-  assign lock_access = core_done & (core_addr_q == ADDR_LOCK);
-  assign param_write = core_write & core_param_q;
-  assign set_bit = 4'b0001 << core_set_q;
-
-  always @(*) begin
-    if (!rst_n)
-      lock_next = 4'd0;
-    else if (lock_write)
-      lock_next = core_wdata_q[3:0];
-    else
-      lock_next = lock_q;
-
-    if (!lock_rst_n)
-      kept_next = 4'd0;
-    else if (!rst_n)
-      kept_next = kept_q | lock_q;
-    else if (lock_access)
-      kept_next = 4'd0;
-    else
-      kept_next = kept_q;
-
-    if (!lock_rst_n)
-      written_next = 4'd0;
-    else if (lock_write)
-      written_next = written_q & core_wdata_q[3:0];
-    else if (param_write)
-      written_next = written_q | (set_bit & (lock_q | kept_q));
-    else
-      written_next = written_q;
-  end
-
-  always @(posedge clk) begin
-    kept_q <= kept_next;
-    written_q <= written_next;
-    held_q <= lock_next | kept_next | written_next;
   end
 
   // Pulse the invalidation
@@ -397,7 +346,7 @@ module raker_regs (
 
   // Drive the core outputs
   assign llr_shift = control_q;
-  assign lock = held_q;
+  assign lock = lock_q;
   assign inval_valid = inval_valid_q;
   assign inval_window = inval_open_q;
   assign inval_all = core_wdata_q[31];

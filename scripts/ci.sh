@@ -45,14 +45,17 @@ signoff_step build/ci/function --only lock,design,bench,coverage,mutants >build/
 function_pid=$!
 function_start=$SECONDS
 
-# Project benches on the RTL, and the invalidation and lock cases on
-# release 3.2's RTL, where each must fail
+# Project benches on the RTL, the invalidation and lock cases on release
+# 3.2's RTL and the two lock cases of release 3.4 on release 3.3's, where
+# each must fail
 step store-full-tests bash scripts/bench_tests.sh raker_ice_store_full_tb . build/ci/store_full \
     set_hold clear_write set_clear_edge read_set_edge core_reset reg_reset reg_reset_write core_reset_write \
     one_edge burst_end workload
 step case-tests bash scripts/bench_tests.sh raker_ice_cases_tb . build/ci/cases \
-    inval_after_ack inval_mixed_planes inval_during_transfer lock_core_reset lock_reset_before_words
-step cases-on-3-2 bash scripts/cases_on_release_3_2.sh build/ci/cases_on_3_2
+    inval_after_ack inval_mixed_planes inval_during_transfer lock_core_reset lock_reset_before_words \
+    lock_rmw_core_reset lock_read_core_reset
+step cases-on-3-2 bash scripts/cases_on_release.sh 3.2 build/ci/cases_on_3_2
+step cases-on-3-3 bash scripts/cases_on_release.sh 3.3 build/ci/cases_on_3_3
 
 step placement make -f flow/Makefile NUM_CORES=8 place
 step placement-checks make -s check-placed

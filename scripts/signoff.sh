@@ -73,7 +73,7 @@ level() {
         openroad -no_init -threads 4 -exit scripts/review_runs.tcl
 }
 
-# Release 3.3
+# Release 3.4
 # 8,886 scan flops in eight chains, six of 1,111 and two of 1,110, and 80 spare
 # flops outside them
 level raker_ice build/flow/final.odb build/signoff_work/raker_ice rtl build/flow/reports/synth_stat.txt \
@@ -81,10 +81,13 @@ level raker_ice build/flow/final.odb build/signoff_work/raker_ice rtl build/flow
     flow/spare_changes.txt
 own raker_ice.abstract python3 scripts/abstract_compare.py --reference signoff/release_1_3_abstract.txt \
     --lef build/views/raker_ice.lef --pins build/views/raker_ice_pins.rst
-# The invalidation and lock cases pass on this RTL and fail on release 3.2's
+# The invalidation and lock cases pass on this RTL and fail on release 3.2's;
+# the two lock cases of release 3.4 fail on release 3.3's
 own raker_ice.new_tests bash scripts/bench_tests.sh raker_ice_cases_tb . build/signoff_work/raker_ice/new_tests \
-    inval_after_ack inval_mixed_planes inval_during_transfer lock_core_reset lock_reset_before_words
-own raker_ice.new_tests_on_3_2 bash scripts/cases_on_release_3_2.sh build/signoff_work/raker_ice/new_tests_on_3_2
+    inval_after_ack inval_mixed_planes inval_during_transfer lock_core_reset lock_reset_before_words \
+    lock_rmw_core_reset lock_read_core_reset
+own raker_ice.new_tests_on_3_2 bash scripts/cases_on_release.sh 3.2 build/signoff_work/raker_ice/new_tests_on_3_2
+own raker_ice.new_tests_on_3_3 bash scripts/cases_on_release.sh 3.3 build/signoff_work/raker_ice/new_tests_on_3_3
 
 # Summarize
 # The command's last line is "SIGNOFF PASS <block>: ..." when every check

@@ -26,7 +26,8 @@ top = "raker_ice_cases_tb"
 files = ["tb/raker_ice_cases_tb.sv"]
 plusargs = ["+test=inval_after_ack +period_ns=0.833", "+test=inval_mixed_planes +period_ns=0.833",
             "+test=inval_during_transfer +period_ns=0.833",
-            "+test=lock_core_reset +period_ns=0.833", "+test=lock_reset_before_words +period_ns=0.833"]
+            "+test=lock_core_reset +period_ns=0.833", "+test=lock_reset_before_words +period_ns=0.833",
+            "+test=lock_rmw_core_reset +period_ns=0.833", "+test=lock_read_core_reset +period_ns=0.833"]
 
 [[mode]]
 name = "func"

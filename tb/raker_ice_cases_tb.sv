@@ -690,6 +690,89 @@ module raker_ice_cases_tb;
     check_slice(0, sets, versions, 0, "slice named in the rewrite", set_used, version_used);
   endtask
 
+  task automatic test_lock_rmw_core_reset();
+    bit [407:0] sets [$];
+    int versions [$];
+    int set_used;
+    int version_used;
+    bit [407:0] old_set = random_set();
+    bit [407:0] new_set = random_set();
+    bit [31:0] value;
+    note("lock_rmw_core_reset: another task's read-modify-write of LOCK after a core reset leaves a locked set whole");
+    write_set(0, old_set, 0, 12);
+    // Task A sets its bit by read-modify-write and writes words 0 to 3
+    reg_read(ADDR_LOCK, value);
+    reg_write(ADDR_LOCK, value | 32'h1);
+    write_set(0, new_set, 0, 3);
+    note("task A: LOCK bit 0 set and words 0 to 3 of the new set acknowledged; rst_n low for 2 clk periods");
+    @(posedge clk);
+    #(period_ns / 3.0);
+    rst_n = 0;
+    #(2.0 * period_ns);
+    rst_n = 1;
+
+    // A request in the first cycle after the core leaves reset
+    request_words.push_back(request_word(0, 0, 28'h0));
+    wait_accepted(1, "request after the reset");
+    if (accepted[0].run != 5)
+      fail($sformatf("request accepted at edge %0d after the release, not in the first cycle", accepted[0].run));
+    note("request for set 0 accepted at edge 5 after the release, the first cycle out of reset");
+
+    // Task B sets the bit of set 2 by read-modify-write
+    reg_read(ADDR_LOCK, value);
+    note($sformatf("task B: LOCK reads %08h after the core reset", value));
+    reg_write(ADDR_LOCK, value | 32'h4);
+
+    // Task A, not told of the reset, finishes its rewrite and clears its bit;
+    // then task B clears its own
+    write_set(0, new_set, 4, 12);
+    reg_read(ADDR_LOCK, value);
+    reg_write(ADDR_LOCK, value & ~32'h1);
+    reg_read(ADDR_LOCK, value);
+    reg_write(ADDR_LOCK, value & ~32'h4);
+    wait_llrs(1, "slice after the reset");
+    sets.push_back(old_set);
+    sets.push_back(new_set);
+    versions = '{0};
+    check_slice(0, sets, versions, 0, "slice after the core reset", set_used, version_used);
+  endtask
+
+  task automatic test_lock_read_core_reset();
+    bit [407:0] sets [$];
+    int versions [$];
+    int set_used;
+    int version_used;
+    bit [407:0] old_set = random_set();
+    bit [407:0] new_set = random_set();
+    bit [31:0] value;
+    note("lock_read_core_reset: a read of LOCK after a core reset and before the first word leaves the set locked");
+    write_set(0, old_set, 0, 12);
+    reg_write(ADDR_LOCK, 32'h1);
+    note("LOCK = 1 acknowledged; rst_n low for 2 clk periods");
+    @(posedge clk);
+    #(period_ns / 3.0);
+    rst_n = 0;
+    #(2.0 * period_ns);
+    rst_n = 1;
+    while (!core_open) @(posedge clk);
+
+    // The firmware, not told of the reset, reads LOCK and writes its words; a
+    // request for the set comes after word 4
+    reg_read(ADDR_LOCK, value);
+    note($sformatf("LOCK reads %08h after the core reset", value));
+    write_set(0, new_set, 0, 4);
+    request_words.push_back(request_word(0, 0, 28'h0));
+    wait_accepted(1, "request in the rewrite");
+    note("request for set 0 accepted after words 0 to 4");
+    write_set(0, new_set, 5, 12);
+    reg_write(ADDR_LOCK, 32'h0);
+    wait_llrs(1, "slice after the reset");
+    sets.push_back(old_set);
+    sets.push_back(new_set);
+    versions = '{0};
+    check_slice(0, sets, versions, 0, "slice named in the rewrite", set_used, version_used);
+  endtask
+
   initial begin
     bit [31:0] access_data;
     real value;
@@ -730,6 +813,8 @@ module raker_ice_cases_tb;
       "inval_during_transfer": test_inval_during_transfer();
       "lock_core_reset": test_lock_core_reset();
       "lock_reset_before_words": test_lock_reset_before_words();
+      "lock_rmw_core_reset": test_lock_rmw_core_reset();
+      "lock_read_core_reset": test_lock_read_core_reset();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 

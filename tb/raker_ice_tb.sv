@@ -826,12 +826,15 @@ module raker_ice_tb;
     expected_dropped = 0;
     expected_malformed = 0;
     current_shift = 0;
-    lock_bits = 0;
 
     // Keep a CONTROL write caught by the reset possible, since it may land before or after it
     control_held = 16'b1;
     if (pending_write && pending_address == ADDR_CONTROL) control_held[pending_data[3:0]] = 1;
-    lock_sure = 0;
+    // LOCK belongs to the firmware and keeps its bits through a core reset alone
+    if (!reg_rst_n) begin
+      lock_bits = 0;
+      lock_sure = 0;
+    end
     pending_write = 0;
     for (int set = 0; set < 4; set++) param_window[set] = 0;
   endfunction
@@ -2474,7 +2477,8 @@ module raker_ice_tb;
       after_core_reset($sformatf("reset %0d", round));
       check_first_offer();
       expect_reg(ADDR_CONTROL, 0);
-      expect_reg(ADDR_LOCK, 0);
+      expect_reg(ADDR_LOCK, {28'h0, lock_bits});
+      if (lock_bits != 0) set_lock(0);
       expect_reg(ADDR_DROPPED, 0);
       current_shift = 0;
       if (round % 2 == 1) wait_idle(12000, "finishing the slice sent after the reset");
