@@ -59,7 +59,7 @@ if {[info exists ::env(ECO_TIMING_CORNER)]} {
     }
   }
   set below_ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max [expr {$floor_ps * 1e-12}]]
+    -slack_max $floor_ps]
   set below [llength $below_ends]
   set channel [open $work_dir/hold_${mode}_$corner.txt w]
   foreach path_end $below_ends {
