@@ -654,8 +654,8 @@ Scan
 The block has full scan in eight chains, from ``scan_in[i]`` to
 ``scan_out[i]`` on the west edge. Only the nine flops of the three reset
 synchronizers are outside the chains. The scan flops have an inverted output
-only, so a chain inverts when its length is odd: in release 3.3 chains 0 to
-5 (1,111 flops) invert.
+only, so a chain inverts when its length is odd: in release 3.4 chains 2 to
+7 (1,109 flops) invert.
 
 .. list-table::
    :header-rows: 1
@@ -683,9 +683,9 @@ at the tester clock's 10 ns period and is not timed separately.
 In ``scan_mode`` both reset pins act as synchronous resets of their domains,
 and every clock gate is open while ``scan_en`` is 1. Change ``scan_mode`` only
 after both reset pins have been high for four edges of their clocks. The
-``reg_clk`` flops lead the chain of the band that holds them (chain 7 in
-release 3.3), which passes into the ``clk`` flops through the lockup latch
-``scan_lockup_7`` (a ``DLLx1`` clocked by ``reg_clk``, open while it is
+``reg_clk`` flops lead the chain of the band that holds them (chain 6 in
+release 3.4), which passes into the ``clk`` flops through the lockup latch
+``scan_lockup_6`` (a ``DLLx1`` clocked by ``reg_clk``, open while it is
 low).
 
 .. list-table::
@@ -694,8 +694,8 @@ low).
    * - Item
      - Release run
    * - Scan flops, chain length
-     - 8,886 in six chains of 1,111 and two of 1,110, each flushed end to
-       end on the final netlist by ``scripts/scan_flush.sh`` (run 056)
+     - 8,874 in two chains of 1,110 and six of 1,109, each flushed end to
+       end on the final netlist by ``scripts/scan_flush.sh`` (run 057)
 
 Power
 -----

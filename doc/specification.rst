@@ -559,11 +559,11 @@ stitched by location after placement, from ``scan_in`` on the west edge to
 ``scan_out``. The chain that crosses from the ``reg_clk`` tree to the ``clk``
 tree has a lockup latch, and no chain ends on a synchronizer's first stage.
 
-The 8,886 scan flops of release 3.3 make six chains of 1,111 flops and two
-of 1,110 (8,854 in the first six-lane build). Each chain takes one eighth of the flops by height, runs east through
+The 8,874 scan flops of release 3.4 make two chains of 1,110 flops and six
+of 1,109 (8,854 in the first six-lane build). Each chain takes one eighth of the flops by height, runs east through
 the lower half of its band and back west through the upper half, and so
 starts and ends beside its ports. The 119 ``reg_clk`` flops lead the chain of
-the band that holds them (chain 7 in release 3.3), which passes into the ``clk`` flops
+the band that holds them (chain 6 in release 3.4), which passes into the ``clk`` flops
 through a ``DLLx1`` latch clocked by ``reg_clk`` and open while it is low. Each synchronizer's second stage follows its first stage in the
 chain. The scan flops have only an inverted output, so a chain inverts when
 its length is odd.

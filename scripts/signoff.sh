@@ -74,10 +74,10 @@ level() {
 }
 
 # Release 3.4
-# 8,886 scan flops in eight chains, six of 1,111 and two of 1,110, and 80 spare
+# 8,874 scan flops in eight chains, two of 1,110 and six of 1,109, and 80 spare
 # flops outside them
 level raker_ice build/flow/final.odb build/signoff_work/raker_ice rtl build/flow/reports/synth_stat.txt \
-    "1111 1111 1111 1111 1111 1111 1110 1110" build/flow/reports/asap7/raker_ice/base/5_route_drc.rpt \
+    "1110 1110 1109 1109 1109 1109 1109 1109" build/flow/reports/asap7/raker_ice/base/5_route_drc.rpt \
     flow/spare_changes.txt
 own raker_ice.abstract python3 scripts/abstract_compare.py --reference signoff/release_1_3_abstract.txt \
     --lef build/views/raker_ice.lef --pins build/views/raker_ice_pins.rst
