@@ -133,6 +133,7 @@ foreach inst [$block getInsts] {
 # The first func pass does this ahead of every timing repair, which then
 # works on the clock arrivals that the block keeps.
 source $::env(ECO_REPAIRS_TCL)
+source $::env(ECO_EXCURSIONS_TCL)
 set early_leaves {}
 if {$mode eq "func" && $::env(ECO_BALANCE)} {
   set early_leaves [balance_clock_leaves slow $::env(ECO_CLOCK_BAND) \
@@ -157,8 +158,10 @@ if {$mode eq "func"} {
   set failing [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
   puts "eco: $failing setup endpoints fail after the flavor swaps"
 
-  # Move detoured gates on the paths that still fail
+  # Straighten excursions, then move detoured gates, on the paths that
+  # still fail
   if {$failing > 0} {
+    straighten_excursions $::env(ECO_EXCURSION_UM) $::env(REPORTS_DIR)/5_eco_${tag}_excursions.rpt
     move_detoured_cells $::env(ECO_DETOUR_UM) $::env(REPORTS_DIR)/5_eco_${tag}_detours.rpt
   }
 }
