@@ -581,7 +581,7 @@ alive (29 of 30 and 18 of 20).
        ``fill_ready`` an edge early, which the reset monitors catch
      - The port reset net of the register side (specification, Clocks and
        resets). The probe bench's reset probe fails on it (run 023)
-   * - 103
+   * - 102
      - ``word0_read`` stuck at 0 in the update of ``word0_done_q``
        (``raker_scheduler.v``). Word 0 of the next slice's entry is read
        again at every edge from its first read until that slice starts

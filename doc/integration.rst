@@ -58,7 +58,8 @@ release 3.1's. Behaviour changes at the register map and the fill port:
 * An invalidation stays in force for fills until the third ``clk`` edge
   after its ``reg_ack`` rises; transfers that it blocks are dropped, counted
   in ``FILL_DROPPED`` and asked for again, and an entry that it marks with
-  planes missing asks for all three again (interface, Invalidation). A
+  planes missing, while a request still uses it, asks for all three again
+  (interface, Invalidation). A
   decoder that answers every fill request sees more requests and drops
   around an invalidation, and no other change.
 * A core reset alone clears ``LOCK`` but keeps a set that was locked held
@@ -846,7 +847,13 @@ checkout.
   pass first balances the port registers' clock leaves on the extracted
   clock nets: a late leaf changes to LVT, an early one gets a delay stage
   beside it. It then swaps the cells of paths under 10 ps of setup slack to
-  their SLVT flavor, which keeps every footprint and wire, buffers nets over
+  their SLVT flavor, which keeps every footprint and wire. On each path
+  still under zero it then straightens the stretch with the largest
+  excursion of wire over the distance between its ends, if over 40 um
+  (``flow/eco_excursions.tcl``): gates with one load go onto the line
+  between the stretch's ends, and a shared buffer inside it is bypassed
+  (runs 057, 058). A gate that lies over 20 um off the way between its two
+  path neighbours goes back between them. The pass then buffers nets over
   the slew limit and repairs hold. The shift pass repairs hold with the
   shift constraints. ``flow/eco_timing.tcl`` then times each mode and corner
   in a session of its own, as sign-off does. A mode with an endpoint under
@@ -927,12 +934,16 @@ release 3.3:
 These items came with release 3.1 (runs 047 to 050), and stay open where
 release 3.3's build has them:
 
-* The ECO stage moves one detoured gate for each endpoint that still fails
-  after the flavor swaps, once a round. In runs 049 and 050 the first move
-  (an ``OA211`` 94.7 um off the path to ``llr_data[40]``) left the next
-  egress bit at -3.5 ps, through the same kind of gate 85.8 um off its path,
-  and the second round moved that one. A pattern of such gates would need
-  more rounds than the three that the stage allows.
+* The ECO stage's moves (straightened stretches, detoured gates) look only
+  at the worst path of each endpoint that still fails after the flavor
+  swaps, once a round, for up to three rounds. In runs 049 and 050 the first
+  move (an ``OA211`` 94.7 um off the path to ``llr_data[40]``) left the next
+  egress bit at -3.5 ps through the same kind of gate, and the second round
+  moved that one. In run 057 the egress ``OA211`` gates beside the LLR store
+  head left four ``llr_ready`` paths at -24.1 ps after three rounds; the
+  straightening of run 058 mended nine such paths in one round. Placement
+  does not keep those gates near the port registers, so each build depends
+  on the ECO stage for them.
 * The signal route moves one clock trunk net (``clock_trunk_clkaaaaaa_2_net``,
   7 shapes, 3.32 um) below M6, so the route stage's database has one
   clock-layer violation in runs 048 and 050. The ECO stage's first trunk

@@ -359,9 +359,9 @@ were valid at the command's edge, it keeps them. Otherwise, if a request
 still uses it after the command's edge, it drops its valid planes and the
 plane of any transfer in progress, and a fill request for all three planes
 follows within two edges. A marked entry that no request uses asks for no
-planes. A request for a tag held by a marked
-entry is held at the request port (``req_ready`` low) until that entry is
-invalidated, and then misses, so it fetches all three planes again.
+planes. A request for a tag held by a marked entry is held at the request
+port (``req_ready`` low) until that entry is invalidated, and then misses,
+so it fetches all three planes again.
 
 The command stays in force for fills from the edge before its edge to the
 third ``clk`` edge after ``reg_ack`` rises, by when the core side has seen

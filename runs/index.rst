@@ -637,3 +637,25 @@ are beside this page.
      - 58.6%
      - ``056_release_3_3.rst``
 
+   * - 057
+     - a1ada8d, clean make signoff, release 3.4
+     - ECO, three rounds; stopped in the final stage with setup failing
+     - 60,569 synthesized; 70,369 placed
+     - -24.1
+     - -
+     - +9.1 (func FF)
+     - 0
+     - -
+     - 56.1% placed
+     - ``057_release_3_4_first_clean_run.rst``
+   * - 058
+     - 2efc289, ECO stage on run 057's routed database
+     - ECO, one round
+     - 70,369 placed, 269 cells changed in the func pass
+     - +4.7
+     - 0
+     - +8.5 (shift FF)
+     - 0
+     - -
+     - -
+     - ``058_eco_excursions.rst``

@@ -1,11 +1,11 @@
 #!/bin/bash
-# Record of run 057
-#   CLONE=/path/to/clone BUILD=/path/to/its/build bash runs/057/record.sh
+# Record of run 059
+#   CLONE=/path/to/clone BUILD=/path/to/its/build bash runs/059/record.sh
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 : "${BUILD:?BUILD names the build folder of the run}"
 : "${CLONE:?CLONE names the clean clone whose build BUILD is}"
-out=runs/057
+out=runs/059
 so=$BUILD/signoff/raker_ice
 for path in "$so/report.json" "$BUILD/signoff_run.log" "$BUILD/flow/final.odb" "$BUILD/flow/route.odb" \
             "$BUILD/flow/eco.odb" runs/056/figures.txt "$BUILD/flow/reports/stitch.log"; do
@@ -31,7 +31,7 @@ for line in lines[1:]:
     if len(words) != 3:
         sys.exit(f"record: unparsed line in runs/056/figures.txt: {line}")
     old[words[0]] = words[2]
-print(f"{'figure':<44} {'run 056':>14} {'run 057':>14}")
+print(f"{'figure':<44} {'run 056':>14} {'run 059':>14}")
 for key in sorted(set(old) | set(new)):
     value = new.get(key, {}).get("value") if isinstance(new.get(key), dict) else new.get(key)
     if isinstance(value, (dict, list)):
