@@ -166,6 +166,9 @@ ECO_DETOUR_UM := 20
 # The stretch of a failing path whose wire exceeds the distance between its
 # ends by more than this (um) is straightened first (flow/eco_excursions.tcl).
 ECO_EXCURSION_UM := 40
+# A moved gate's other input that lands farther than this (um) from its
+# driver gets a buffer beside the driver.
+ECO_EXCURSION_FAR_UM := 40
 
 # Rounds: the func pass, with clock leaf balancing, and the shift pass, then
 # a timing report of each mode and corner in a session of its own; a mode
@@ -199,7 +202,7 @@ ECO_PASS = $(ORFS_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5
   ECO_TAG=$(1) ECO_MODE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) ECO_BALANCE=$(5) ECO_HOLD_DIR=$(6) \
   ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) \
   ECO_LIBERTY_TCL=$(ROOT)/flow/eco_liberty.tcl ECO_REPAIRS_TCL=$(ROOT)/flow/eco_repairs.tcl \
-  ECO_EXCURSIONS_TCL=$(ROOT)/flow/eco_excursions.tcl ECO_EXCURSION_UM=$(ECO_EXCURSION_UM) \
+  ECO_EXCURSIONS_TCL=$(ROOT)/flow/eco_excursions.tcl ECO_EXCURSION_UM=$(ECO_EXCURSION_UM) ECO_EXCURSION_FAR_UM=$(ECO_EXCURSION_FAR_UM) \
   ECO_VT_HOLD_GUARD=$(ECO_VT_HOLD_GUARD) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) \
   ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) ECO_DETOUR_UM=$(ECO_DETOUR_UM) ECO_CLOCK_BAND=$(ECO_CLOCK_BAND) ECO_CLOCK_DELAY_CELL=$(ECO_CLOCK_DELAY_CELL) \
   2>&1 | tee $(REPORTS)/eco_$(1).log && \

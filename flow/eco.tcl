@@ -161,7 +161,8 @@ if {$mode eq "func"} {
   # Straighten excursions, then move detoured gates, on the paths that
   # still fail
   if {$failing > 0} {
-    straighten_excursions $::env(ECO_EXCURSION_UM) $::env(REPORTS_DIR)/5_eco_${tag}_excursions.rpt
+    straighten_excursions $::env(ECO_EXCURSION_UM) $::env(ECO_EXCURSION_FAR_UM) \
+      $::env(REPORTS_DIR)/5_eco_${tag}_excursions.rpt
     move_detoured_cells $::env(ECO_DETOUR_UM) $::env(REPORTS_DIR)/5_eco_${tag}_detours.rpt
   }
 }
@@ -194,6 +195,7 @@ if {[dict size $early_leaves]} {
   }
 }
 if {$mode eq "func"} {
+  buffer_excursion_inputs $::env(ECO_SLEW_BUFFER) $::env(REPORTS_DIR)/5_eco_${tag}_excursions.rpt eco_${tag}
   slew_buffers $::env(ECO_SLEW_BUFFER) $::env(REPORTS_DIR)/5_eco_${tag}_slew.rpt eco_${tag}
 
   # Upsize weak buffers that drive the slew buffers

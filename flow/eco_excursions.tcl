@@ -1,5 +1,7 @@
 # Excursions on failing setup paths
 
+set ::excursion_far_inputs {}
+
 # A gate with one critical input and slack on the others can sit beside its
 # other inputs, far from its load, so that the critical signal runs out to it
 # and back. In run 057 each of the four endpoints that failed after the
@@ -20,6 +22,15 @@
 # stretch, each with one load, go to even steps on the line between its ends.
 # The legalizer then sets them down and their nets are routed again, so only
 # the next round's timing judges the change.
+#
+# A moved gate's other inputs then run the way back instead. In run 059 two
+# of them broke the 320 ps slew limit at SS (412 ps at the OA211 of
+# llr_data[38], 150 um from the AO21x1 that drives it, and 345 ps at the
+# eight store entries beside an INVx1 whose net now reached 81 um to a moved
+# OA211). So every other input of a moved gate that lands farther than the
+# given length from its driver gets a buffer beside the driver, which drives
+# the long wire alone (buffer_excursion_inputs, after the router has
+# started its incremental run, as for the slew buffers).
 
 proc excursion_centre {block pin} {
   if {[$pin is_top_level_port]} {
@@ -55,7 +66,7 @@ proc stretch_excursion {stages i j} {
   return [expr {$along - abs($px - $x0) - abs($py - $y0)}]
 }
 
-proc straighten_excursions {min_excursion_um report_file} {
+proc straighten_excursions {min_excursion_um far_input_um report_file} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set report [open $report_file w]
@@ -115,6 +126,7 @@ proc straighten_excursions {min_excursion_um report_file} {
   }
 
   set moved [dict create]
+  set path_inputs [dict create]
   set bypassed {}
   set straightened 0
   foreach path $paths {
@@ -192,6 +204,7 @@ proc straighten_excursions {min_excursion_um report_file} {
           [$source getName] $old]
       }
       lappend movers $inst
+      dict set path_inputs "[$inst getName]/[[$input getMTerm] getName]" 1
       set source [$output getNet]
     }
     # The endpoint side of the stretch takes the value from the last stage
@@ -240,7 +253,60 @@ proc straighten_excursions {min_excursion_um report_file} {
       incr removed
     }
   }
+  # Note the other inputs of each moved gate that now lie far from their
+  # drivers
+  set ::excursion_far_inputs {}
+  foreach name [dict keys $moved] {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [dict exists $path_inputs "$name/[[$iterm getMTerm] getName]"]} {
+        continue
+      }
+      set net [$iterm getNet]
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set driver_box [$driver getBBox]
+      set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+      set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $far_input_um * $dbu} {
+        lappend ::excursion_far_inputs [list "$name/[[$iterm getMTerm] getName]" [expr {double($driver_x) / $dbu}] \
+          [expr {double($driver_y) / $dbu}] [expr {double($distance) / $dbu}]]
+      }
+    }
+  }
   close $report
-  puts "eco: [llength $paths] failing endpoints looked at, $straightened paths straightened, [dict size $moved] gates moved, $removed bypassed buffers removed"
+  puts "eco: [llength $paths] failing endpoints looked at, $straightened paths straightened, [dict size $moved] gates moved, $removed bypassed buffers removed, [llength $::excursion_far_inputs] inputs left far from their drivers"
   return [dict size $moved]
+}
+
+# Buffer beside its driver each input that straightening left far from it
+proc buffer_excursion_inputs {buffer_cell report_file prefix} {
+  set report [open $report_file a]
+  set count 0
+  foreach entry $::excursion_far_inputs {
+    lassign $entry iterm_name x y distance
+    set pin [get_pins [string map {[ \\[ ] \\]} $iterm_name]]
+    if {[llength $pin] != 1} {
+      error "eco: no single pin $iterm_name to buffer"
+    }
+    incr count
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+      -location [list $x $y] -buffer_name ${prefix}_far_$count -net_name ${prefix}_far_net_$count
+    puts $report [format "  buffer %s_far_%d at (%.2f, %.2f) um drives %s, %.1f um from its driver" $prefix $count $x $y \
+      $iterm_name $distance]
+  }
+  close $report
+  puts "eco: $count far inputs of straightened gates buffered"
+  return $count
 }
