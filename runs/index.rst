@@ -659,3 +659,14 @@ are beside this page.
      - -
      - -
      - ``058_eco_excursions.rst``
+   * - 059
+     - 2efc289, clean make signoff, release 3.4
+     - Sign-off: SIGNOFF FAIL raker_ice, electrical (13 pins over the slew limit at SS); all 11 own checks pass
+     - 60,557 synthesized; 70,279 placed
+     - +4.7
+     - 0
+     - +8.5 (shift FF)
+     - 0
+     - 0
+     - 58.5%
+     - ``059_release_3_4_slew.rst``

@@ -15,6 +15,16 @@ for a rewrite stays held through a core reset alone. Release 3.2, the same
 flag as a metal-only fix on release 3.1 (ECO 2), was not signed off and is
 replaced; its files run at commit `827d9ec`.
 
+Release 3.4, in the head's RTL, keeps `LOCK` through a reset of either
+domain alone and clears it only when both resets are in force together, so
+that no read of `LOCK` and no other task's read-modify-write after a core
+reset can release a set in the middle of its rewrite. It is not signed off
+yet: its clean sign-off run 059 (commit `2efc289`) passed every check but
+`electrical` (13 pins over the 320 ps slew limit at SS, left by the ECO
+stage's new path straightening), and every own check. Commit `d582491`
+mends that in the ECO stage, and its clean sign-off run, run 060, is in
+progress. Until it passes, release 3.3 is the signed-off block.
+
 ![Final layout of run 056, release 3.3](runs/layout_small.png)
 
 Logic is blue, buffers and inverters green, flops orange, clock gates red,
@@ -62,6 +72,7 @@ derivations are in `signoff/raker_ice.toml`.
 
 | Item | State | Commit | Run |
 |---|---|---|---|
+| Release 3.4, `LOCK` kept through either reset alone, ECO straightening | Not signed off yet: run 059 `SIGNOFF FAIL raker_ice: 27 passed; failed: electrical`, all eleven own checks passed; run 060 of `d582491` in progress | `2efc289` (059), `d582491` (060) | 057 to 060 |
 | Release 3.3, `STORE_FULL` in the RTL, invalidation and `LOCK` mends, `clk` at 833 ps | Signed off: `SIGNOFF PASS raker_ice: 28 passed`, all ten own checks passed (the invalidation and lock cases on the RTL and on release 3.2's RTL among them), views checked | `ac7c8d6`; the fifth case, records and documents after it | 056 |
 | Release 3.2, ECO 2 (`STORE_FULL`) in metal on release 3.1 | Not signed off, replaced by release 3.3. It was open on the locked bench's former `STATUS` check; its ECO files stay outside the build and CI | `4e2741d`; runs at `827d9ec` | 054 |
 | Release 3.1, 42 spare clusters, `clk` at 833 ps | Signed off: `SIGNOFF PASS raker_ice: 28 passed`, all eight own checks passed | `f248f0c` | 050, 054 |
@@ -77,12 +88,12 @@ the integration notes, section Open items.
 
 | Open item | Figure | Run |
 |---|---|---|
-| Hold in shift mode at FF is thin; the ECO stage's hold floor is given to `find_timing_paths -slack_max` in seconds, which takes ps, so the 3 ps floor acts as 0 (fix left for the next build, so that this commit rebuilds run 056) | +0.4 ps, `read_hold_q[21]` to `reg_rdata[21]` | 056 |
+| Release 3.4 is not signed off: run 059 failed `electrical`, signal slew at SS on nets of gates that the ECO straightening moved; the fix (`d582491`, far inputs buffered beside their drivers) awaits run 060 | 13 pins over 320 ps, worst 412 ps | 059 |
+| Hold in shift mode at FF in release 3.3 (the ECO stage's hold floor acted as 0; given in ps from `757308e`) | +0.4 ps in run 056; +8.5 ps in run 059 | 056, 059 |
 | Clock-pin slew at TT and IR drop rose against release 3.1 | 56.4 ps against 60; 1.61% | 056 |
-| A `LOCK` read after a core reset and before the first word of a rewrite releases the set (review V3-5) | not covered by a test | - |
 | A plane read after the erase and sent before the command's edge can meet older planes (review V3-6) | not covered by a test | - |
 | The ECO slew repair does not judge the input of the buffer that it places | 416 ps at SS behind the `scan_mode` port buffer, now sized to `BUFx6f` | 044, 045 |
-| The ECO moves one gate a failing endpoint a round | two egress `OA211` gates moved in run 050 | 048 to 050 |
+| The ECO moves (straightened stretches, detoured gates) look at one path a failing endpoint a round, and placement does not keep the egress `OA211` gates near the port registers | four `llr_ready` paths at -24.1 ps after three rounds in run 057; nine straightened in one round in run 058 | 048 to 058 |
 | Spare cells are known by their names, `spare_NN_KIND` | the checks would miss a renamed spare | 050 |
 | Lane instance names use `/` after `u_lane` | accepted in both forms by the project's scripts | 046 |
 | Clock-tree leaf buffers not sized for their load | -0.30 mW clock power and 170 more hold buffers when sized; not taken | 038 |
@@ -90,7 +101,7 @@ the integration notes, section Open items.
 | Mid-stream parameter write under a sustained workload, `swap_delay` depth | as specified | - |
 | Mutant `!next_locked` stuck at 1, alive with another seed | caught by the probe bench's late lock probe | 040 |
 | A trunk pass after an ECO pass can leak through a free track | one of two nets in a trial | 030 |
-| Mutant survivors 21, 93 and 103 of the sign-off bench | each caught by `make probes` | 056 |
+| Mutant survivors 21, 93 and 102 of the sign-off bench (102 is 056's 103) | each caught by `make probes` (`runs/057/probe_mutants.txt`) | 056, 057 |
 | Release 1.3's timing models are not kept | release 2.0's not compared arc by arc | 039 |
 | `runs/signoff.csv` keeps the rows of `raker_ice_eco1` and `raker_ice_eco2` | no delivered level has those names | - |
 
@@ -105,10 +116,10 @@ models).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, called by `.ci/run`: reference model, RTL probes, the `STORE_FULL` tests, the invalidation and lock cases on the RTL and on release 3.2's RTL, bench with coverage and mutants beside the flow through placement and scan stitch, placed-database checks, `signoff run --early`, floorplan targets |
-| `make signoff` | Builds release 3.3 from a clean checkout to GDS, writes its views, and runs `signoff` and every own check; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
-| `make store-full-tests`, `make case-tests` | The project's benches on the RTL: eleven `STORE_FULL` tests (`tb/raker_ice_store_full_tb.sv`); five invalidation and lock cases (`tb/raker_ice_cases_tb.sv`), each judged on its LLRs |
-| `make cases-on-3-2` | The five cases on release 3.2's RTL (`tests/cases/release_3_2_rtl.patch` on a copy of `rtl/`), where each must fail on its LLRs |
+| `make ci` | The test command, called by `.ci/run`: reference model, RTL probes, the `STORE_FULL` tests, the invalidation and lock cases on the RTL, on release 3.2's RTL and on release 3.3's RTL, bench with coverage and mutants beside the flow through placement and scan stitch, placed-database checks, `signoff run --early`, floorplan targets |
+| `make signoff` | Builds release 3.4 from a clean checkout to GDS, writes its views, and runs `signoff` and every own check; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make store-full-tests`, `make case-tests` | The project's benches on the RTL: eleven `STORE_FULL` tests (`tb/raker_ice_store_full_tb.sv`); seven invalidation and lock cases (`tb/raker_ice_cases_tb.sv`), each judged on its LLRs |
+| `make cases-on-3-2`, `make cases-on-3-3` | The seven cases on release 3.2's RTL, and the two lock cases of release 3.4 (`lock_rmw_core_reset`, `lock_read_core_reset`) on release 3.3's RTL (`tests/cases/release_3_2_rtl.patch`, `release_3_3_rtl.patch` on a copy of `rtl/`, by `scripts/cases_on_release.sh`), where each must fail on its LLRs |
 | `make bench`, `make function` | The locked testbench on the RTL; with the project's benches, coverage and mutants |
 | `make kit`, `make synth` ... `make final` | Flow stages (kit, synth, floorplan, place, scan, cts, grt, preroute, route, eco, final); each reruns only when the content of its inputs changed |
 | `make views` | Hand-off views: GDS, LEF, netlists, SPEF and a timing model per corner, standalone SDCs, rule report, pin table, each checked |
@@ -122,11 +133,12 @@ models).
 
 Every result goes to `build/`, which is not committed and can point to a
 cache folder. The landing checks (`.ci/run` in a clean clone with an empty
-`HOME`, pinned to eight cores) passed 11 of 11 steps at commit `026c65f` in
-about 19 minutes: the `STORE_FULL` tests, the five invalidation and lock
-cases on the RTL and their failure on release 3.2's RTL, placement 984 s
-and the function checks 1,104 s beside it. The commits after `026c65f`
-change no file that they read.
+`HOME`, pinned to seven cores) passed 12 of 12 steps at commit `acb40da` in
+about 18 minutes: the `STORE_FULL` tests, the seven invalidation and lock
+cases on the RTL, their failure on release 3.2's RTL and the two new lock
+cases' failure on release 3.3's, placement 898 s and the function checks
+1,022 s beside it. The commits after `acb40da` change no file that they
+read.
 
 | Folder or document | Contents |
 |---|---|
@@ -137,6 +149,6 @@ change no file that they read.
 | `rtl/`, `tb/`, `model/` | Verilog, one module per file; self-checking top-level, scan, four-state and probe benches; reference and Murphi models |
 | `flow/` | Restricted kit, stage settings, outline, floorplan, pins, power grid, scan, clock tree, routing and ECO scripts, constraints, views |
 | `scripts/` | Landing checks, sign-off driver, view checks, the own target checks and the functional-ECO patch finder |
-| `tests/cases/` | Bad inputs that the checks must fail on: RTL patches for the probe bench, a moved pin for the abstract check, edited databases for the spare, loadless-cell and placed-database checks, a moved cell for the mask comparison (run at `827d9ec`), release 3.2's RTL as a patch for the invalidation and lock cases |
-| `eco/`, `flow/eco2*`, `signoff/raker_ice_eco2.toml`, `scripts/eco2_*`, `scripts/compare_gds_layers.py` | ECO 2 of release 3.2 (the RTL, model and bench patch, the spare table, the used spares, the ECO stages, the level's configuration, its tests, new-path timing and mask comparison). The new layout of release 3.3 no longer needs them, and they are outside the build and CI; they run at commit `827d9ec` (`make signoff` there builds release 3.1 and applies ECO 2) |
+| `tests/cases/` | Bad inputs that the checks must fail on: RTL patches for the probe bench, a moved pin for the abstract check, edited databases for the spare, loadless-cell and placed-database checks, a moved cell for the mask comparison (run at `827d9ec`), release 3.2's and release 3.3's RTL as patches for the invalidation and lock cases |
+| `eco/`, `flow/eco2*`, `signoff/raker_ice_eco2.toml`, `scripts/eco2_*`, `scripts/compare_gds_layers.py` | ECO 2 of release 3.2 (the RTL, model and bench patch, the spare table, the used spares, the ECO stages, the level's configuration, its tests, new-path timing and mask comparison). The new layouts of releases 3.3 and 3.4 no longer need them, and they are outside the build and CI; they run at commit `827d9ec` (`make signoff` there builds release 3.1 and applies ECO 2) |
 | `signoff/` | Sign-off configuration with the power goal and the project's benches, locked limits, release 1.3's abstract reference |
