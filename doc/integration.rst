@@ -9,6 +9,13 @@ signal pins on M4 and M5 at the die edge, and over it only on the reserved
 M6 and M7 tracks. What the ports carry and how they behave is specified in
 the interface document.
 
+Release 3.4 is a new build from RTL at the same boundary and 833 ps. It
+keeps ``LOCK`` through a reset of either domain alone (interface, Parameter
+sets and Resets). Its changes for you are listed below. It is signed off by
+run 060, ``make signoff`` on a clean checkout of commit ``d582491``, which
+also wrote and checked the views; the sign-off command and every own check
+pass.
+
 Release 3.3 is a new build from RTL at the same boundary and 833 ps. It
 carries ``STATUS[13]`` ``STORE_FULL`` (interface, Register map) in its RTL,
 and it mends how an invalidation meets fills in flight and how a core reset
@@ -46,6 +53,55 @@ release 2.0 come from run 039, ``make signoff`` on a clean checkout of
 commit ``6488b21``, which also wrote and checked the views; the sign-off
 command and every own check pass. Release 1.3 builds from commit
 ``d3996c3``. The README lists what stays open.
+
+Changes in release 3.4
+----------------------
+
+The ports, pin order, outline, LEF abstract, power grid and constraints are
+release 3.3's. One behaviour changes, at the register map:
+
+* ``LOCK`` keeps its bits through a core reset alone and through a register
+  port reset alone; only both resets together clear it (interface,
+  Parameter sets and Resets). A read of ``LOCK`` after a core reset returns
+  the bits written before it, so a set whose rewrite a reset cut stays
+  locked until the firmware clears its bit, and slices naming it wait until
+  then. Firmware that abandons a rewrite after a core reset must still clear
+  its bit. Release 3.3's holds beside ``LOCK`` are gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View or figure
+     - Release 3.4 against release 3.3
+   * - Outline, pins, pin order, LEF abstract
+     - Unchanged: 444 pins and the pin table with 0 differences against
+       release 1.3's reference
+   * - Netlist, DEF, GDS, SPEF, spare cell list
+     - New, a build from RTL. 42 spare clusters of 630 cells, none in use
+   * - Timing models
+     - New. Against release 3.3's at SS, port group by port group: setup
+       arcs -146.2 to +142.1 ps (``reg_rst_n`` into ``clk``, ``rst_n``),
+       hold arcs -7.2 to +41.6 ps (``reg_req``, ``fill_tag``), latest
+       clock-to-output -29.5 to +59.8 ps (``fill_ready``,
+       ``fill_req_planes``). The block meets every port budget at 833 ps
+       (run 060)
+   * - Scan chains
+     - Two of 1,110 and six of 1,109 flops (8,874; 8,886 before); the
+       ``reg_clk`` flops lead chain 6. Regenerate your test patterns
+   * - Power, workload at TT
+     - 51.66 mW (51.38 mW)
+   * - Static IR drop, worst rail
+     - 1.41% (1.61%)
+   * - Skew and slew
+     - ``clock_skew_ns`` 49.1 ps (54.6 ps), ``port_skew_ns`` 30.7 ps
+       (33.7 ps), clock-pin slew at TT 55.6 ps (56.4 ps); ``clk`` skew at
+       SS 58.3 ps, at FF 34.2 ps
+   * - Timing at 833 ps
+     - Setup func SS/TT/FF +3.4/+98.0/+147.0 ps; hold func +10.1/+12.5/+9.9
+       ps; hold shift at FF +8.9 ps (+0.4 ps)
+
+The figures are those of run 060 (``runs/060_release_3_4.rst``, model tables
+in ``runs/060``).
 
 Changes in release 3.3
 ----------------------
@@ -915,24 +971,25 @@ Open items
 ----------
 
 None of the items below is a sign-off item; the sign-off command and every
-own check pass with each of them in place (run 056). These came with
-release 3.3:
+own check pass with each of them in place (run 060). These came with
+release 3.4:
 
-* Hold in ``shift`` mode at FF is +0.4 ps, from ``u_regs.read_hold_q[21]``
-  to ``u_regs.reg_rdata[21]``. The ECO stage's timing script
-  (``flow/eco_timing.tcl``) meant to take another round for any endpoint
-  under 3 ps of hold, but it gives the floor to ``find_timing_paths
-  -slack_max`` in seconds while that command takes the SDC's unit, ps, so
-  the floor acts as 0. The fix, ``-slack_max $floor_ps``, changes the ECO
-  stage and is left for the next build, so that this commit rebuilds run
-  056.
-* The clock-pin slew at TT is 56.4 ps against the 60 ps limit (45.3 ps in
-  release 3.1), and the static IR drop rose to 1.61%.
+* Setup at SS is +3.4 ps (``sense_valid`` to ``u_queue.count[1]``), the
+  least since release 3.0, after the ECO stage's straightening and the
+  buffers of the inputs that it left far from their drivers (runs 057 to
+  060). The ECO timing script judges clock-pin slew but not signal slew, so
+  a signal slew miss that an ECO pass makes is seen only at sign-off
+  (run 059).
+
+These came with release 3.3:
+
+* The clock-pin slew at TT is 55.6 ps against the 60 ps limit (56.4 ps in
+  release 3.3, 45.3 ps in release 3.1).
 * A plane that the decoder reads after the erase and sends before the
   command's edge can meet older planes in one slice (V3-6).
 
 These items came with release 3.1 (runs 047 to 050), and stay open where
-release 3.3's build has them:
+release 3.4's build has them:
 
 * The ECO stage's moves (straightened stretches, detoured gates) look only
   at the worst path of each endpoint that still fails after the flavor
@@ -948,12 +1005,12 @@ release 3.3's build has them:
   7 shapes, 3.32 um) below M6, so the route stage's database has one
   clock-layer violation in runs 048 and 050. The ECO stage's first trunk
   pass routes it again, and the ECO and final databases have none. Release
-  3.0 had none at any stage, and neither has run 056.
+  3.0 had none at any stage, and neither have runs 056 and 059.
 * The spare checks know a spare by its name, ``spare_NN_KIND``. A renamed
   spare, or a design cell named like one, would be judged wrongly. The
   chain check follows buffers but not inverters from a spare flop.
 * In release 3.1, setup at SS was +7.5 ps and hold at FF +10.0 ps in both
-  modes (run 056: +8.0 ps and +10.0 ps in func mode). The cache
+  modes (run 060: +3.4 ps and +9.9 ps in func mode). The cache
   read into the plane windows has +63.0 ps of setup at SS (+43.0 ps in run
   046), and it is still the class to watch first if the floorplan or the
   macros change.

@@ -4,10 +4,73 @@ Raker-ICE release notes
 Raker-ICE is delivered as one flat hard block, ``raker_ice``, in ASAP7, with
 six estimation lanes and twelve 256x64 SRAM macros. Release 2.0 and the
 releases before it run the core clock ``clk`` at 937 ps (1.067 GHz), and
-releases 3.0 to 3.3 run it at 833 ps (1.2 GHz). Each section below gives
+releases 3.0 to 3.4 run it at 833 ps (1.2 GHz). Each section below gives
 what a release changed and the figures of the run that built it, with the
 newest release first. What changes for chip integration is listed in the
 integration notes, and the records of the runs are listed in the run table.
+
+Release 3.4 (run 059, commit 2efc289)
+-------------------------------------
+
+Release 3.4 is a new build from RTL. It mends two cases in which release
+3.3 still gave a torn parameter set after a core reset alone (design
+review, rows V3-4 and V3-5): another task's read-modify-write of ``LOCK``
+after the reset, or a read of ``LOCK`` before the first word, ended the hold
+that release 3.3 kept beside ``LOCK``. ``LOCK`` itself now keeps its bits
+through a reset of either domain alone and is cleared only by both
+together (interface, Parameter sets and Resets), and the holds beside it
+are gone. The locked testbench's ``core_reset`` test now expects ``LOCK``
+kept through a core reset alone. The project's bench has a case for each
+(``lock_rmw_core_reset``, ``lock_read_core_reset``); both fail on release
+3.3's RTL and pass on this one, and all seven cases fail on release 3.2's.
+
+The ECO stage now gives its 3 ps hold floor to the timer in ps, and
+straightens a stretch of a failing path that runs out and back (run 058):
+the first clean run of this RTL (run 057) left four ``llr_ready`` paths at
+-24.1 ps after three ECO rounds, through egress ``OA211`` gates placed
+beside the LLR store, and one round with the straightening took setup at
+SS to +4.7 ps.
+
+Run 060, ``make signoff`` from a clean checkout of ``d582491``, gave
+``SIGNOFF PASS raker_ice`` with every own check passing, the seven cases on
+the RTL, on release 3.2's RTL and the two new ones on release 3.3's RTL
+among them. Run 059 of ``2efc289`` had failed only on signal slew at SS, on
+nets of gates that the straightening moved; ``d582491`` buffers those
+inputs beside their drivers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.4
+     - Release 3.3
+   * - Setup func SS / TT / FF
+     - +3.4 / +98.0 / +147.0 ps
+     - +8.0 / +106.6 / +156.2 ps
+   * - Hold func SS / TT / FF
+     - +10.1 / +12.5 / +9.9 ps
+     - +11.1 / +13.4 / +10.0 ps
+   * - Hold shift at FF
+     - +8.9 ps
+     - +0.4 ps
+   * - ``clock_skew_ns``, ``port_skew_ns``
+     - 49.1, 30.7 ps
+     - 54.6, 33.7 ps
+   * - Clock-pin slew at TT
+     - 55.6 ps
+     - 56.4 ps
+   * - Static IR drop
+     - 1.41%
+     - 1.61%
+   * - Power, workload at TT
+     - 51.66 mW
+     - 51.38 mW
+   * - Scan chains
+     - two of 1,110 and six of 1,109 flops (8,874)
+     - six of 1,111 and two of 1,110 (8,886)
+   * - Latency, slice time
+     - 8, 2,731 cycles
+     - 8, 2,731 cycles
 
 Release 3.3 (run 056, commit ac7c8d6)
 -------------------------------------

@@ -670,3 +670,14 @@ are beside this page.
      - 0
      - 58.5%
      - ``059_release_3_4_slew.rst``
+   * - 060
+     - d582491, clean make signoff, release 3.4
+     - Sign-off: SIGNOFF PASS raker_ice (28 checks); all 11 own checks pass, the invalidation and lock cases on the RTL, on release 3.2 and on release 3.3 among them
+     - 60,557 synthesized; 69,686 logic instances and 630 spares
+     - +3.4
+     - 0
+     - +8.9 (shift FF)
+     - 0
+     - 0
+     - 58.5%
+     - ``060_release_3_4.rst``

@@ -1,19 +1,19 @@
 name,figure,value
 raker_ice,bench_latency_cycles,8
 raker_ice,bench_slice_cycles,2731
-raker_ice,cell_area_um2,9606.85
+raker_ice,cell_area_um2,9574.64
 raker_ice,core_area_um2,30979.6
 raker_ice,die_area_um2,32920.5
-raker_ice,excepted_endpoints,208
+raker_ice,excepted_endpoints,204
 raker_ice,exceptions,20
-raker_ice,hold_slack_ns,0.000431
+raker_ice,hold_slack_ns,0.008857
 raker_ice,max_delays_ns,0.833
 raker_ice,period_ns,0.833
-raker_ice,power_mw,51.3839
-raker_ice,setup_slack_ns,0.00795
-raker_ice,synth_cells,61520
-raker_ice,timed_endpoints,38715
-raker_ice,wire_length_um,408396
+raker_ice,power_mw,51.6623
+raker_ice,setup_slack_ns,0.003424
+raker_ice,synth_cells,60557
+raker_ice,timed_endpoints,38655
+raker_ice,wire_length_um,409894
 raker_ice_eco1,bench_latency_cycles,8
 raker_ice_eco1,bench_slice_cycles,2731
 raker_ice_eco1,cell_area_um2,9153.85
