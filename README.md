@@ -122,11 +122,11 @@ models).
 
 Every result goes to `build/`, which is not committed and can point to a
 cache folder. The landing checks (`.ci/run` in a clean clone with an empty
-`HOME`, pinned to seven cores) passed 12 of 12 steps at commit `acb40da` in
+`HOME`, pinned to eight cores) passed 12 of 12 steps at commit `d5d8b22` in
 about 18 minutes: the `STORE_FULL` tests, the seven invalidation and lock
 cases on the RTL, their failure on release 3.2's RTL and the two new lock
-cases' failure on release 3.3's, placement 898 s and the function checks
-1,022 s beside it. The commits after `acb40da` change no file that they
+cases' failure on release 3.3's, placement 945 s and the function checks
+1,067 s beside it. The commits after `d5d8b22` change no file that they
 read.
 
 | Folder or document | Contents |
