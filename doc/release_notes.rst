@@ -9,7 +9,7 @@ what a release changed and the figures of the run that built it, with the
 newest release first. What changes for chip integration is listed in the
 integration notes, and the records of the runs are listed in the run table.
 
-Release 3.4 (run 059, commit 2efc289)
+Release 3.4 (run 060, commit d582491)
 -------------------------------------
 
 Release 3.4 is a new build from RTL. It mends two cases in which release
